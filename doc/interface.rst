@@ -1,0 +1,279 @@
+.. ===========================================================================
+.. interface.rst
+.. Scafell-TCE ports, register ring and registers
+.. ===========================================================================
+
+=====================================
+Scafell-TCE Interface Specification
+=====================================
+
+This document gives what is seen at the ports and in the registers of
+``scafell_tce``, fully enough to verify the block from outside. The function
+behind it is in the block specification.
+
+1 Ports
+=======
+
+All ports are listed below, grouped by interface. Inputs are sampled and
+outputs launched on the rising edge of the named clock. Widths are fixed.
+
+1.1 Trace input (west edge)
+---------------------------
+
+The trace port has no handshake. A sample is taken in every clk_trc cycle.
+
+================= ===== ===== ======== ===========================================
+Port              Dir   Width Clock    Meaning
+================= ===== ===== ======== ===========================================
+``trc_valid``     in    4     clk_trc  Channel c has a sample in this cycle
+``trc_data``      in    256   clk_trc  Channel c in bits 64c+63 to 64c
+``trc_trigger``   in    1     clk_trc  Trigger on this cycle's sample, if
+                                       enabled in CAPTURE_CONFIG
+================= ===== ===== ======== ===========================================
+
+1.2 AXI4 write master (east edge)
+---------------------------------
+
+The write address, write data and write response channels follow AXI4. The
+read channels are not present. The fixed field values are in the block
+specification, section 5.3.
+
+================= ===== ===== ======== ===========================================
+Port              Dir   Width Clock    Meaning
+================= ===== ===== ======== ===========================================
+``axi_awvalid``   out   1     clk_noc  Write address valid
+``axi_awready``   in    1     clk_noc  Write address ready
+``axi_awaddr``    out   40    clk_noc  Burst byte address, 512-byte aligned
+``axi_awlen``     out   8     clk_noc  15
+``axi_awsize``    out   3     clk_noc  5
+``axi_awburst``   out   2     clk_noc  1
+``axi_awid``      out   4     clk_noc  0
+``axi_awcache``   out   4     clk_noc  3
+``axi_awprot``    out   3     clk_noc  0
+``axi_wvalid``    out   1     clk_noc  Write data valid
+``axi_wready``    in    1     clk_noc  Write data ready
+``axi_wdata``     out   256   clk_noc  One stream word
+``axi_wstrb``     out   32    clk_noc  All ones
+``axi_wlast``     out   1     clk_noc  Sixteenth beat of a burst
+``axi_bvalid``    in    1     clk_noc  Write response valid
+``axi_bready``    out   1     clk_noc  High whenever the noc side is out of
+                                       reset
+``axi_bresp``     in    2     clk_noc  Response; other than 0 counts as an
+                                       error
+``axi_bid``       in    4     clk_noc  Response ID; other than 0 counts as an
+                                       error
+================= ===== ===== ======== ===========================================
+
+The address of a burst is sent no later than its first data beat, and the W
+beats of bursts follow the order of their addresses. ``axi_awvalid`` and
+``axi_wvalid``, once high, stay high with stable payload until accepted.
+
+1.3 Register ring (south edge)
+------------------------------
+
+The ring carries frames of bytes between ring nodes (section 2).
+
+==================== ===== ===== ========= ======================================
+Port                 Dir   Width Clock     Meaning
+==================== ===== ===== ========= ======================================
+``ring_in_valid``    in    1     clk_ring  A frame byte is on ``ring_in_data``
+``ring_in_data``     in    8     clk_ring  Frame byte
+``ring_out_valid``   out   1     clk_ring  A frame byte is on ``ring_out_data``
+``ring_out_data``    out   8     clk_ring  Frame byte
+==================== ===== ===== ========= ======================================
+
+1.4 Test (south edge)
+---------------------
+
+The test ports are used only with ``scan_mode`` high. In functional use,
+``scan_mode`` and ``scan_en`` must be low.
+
+============== ===== ===== ========= ==============================================
+Port           Dir   Width Clock     Meaning
+============== ===== ===== ========= ==============================================
+``scan_clk``   in    1     (clock)   Shift clock, slow clock of both OCCs
+``scan_mode``  in    1     static    Test mode: all trees from the OCCs and the
+                                     ring test mux
+``scan_en``    in    1     scan_clk  Shift when high, capture when low
+``scan_in``    in    16    scan_clk  Scan chain inputs
+``scan_out``   out   16    scan_clk  Scan chain outputs
+============== ===== ===== ========= ==============================================
+
+1.5 Clocks and resets (south edge)
+----------------------------------
+
+The clocks and resets are listed below. Each reset is asynchronous at the pin
+and active low. Its synchronization and minimum length are in the block
+specification, sections 7.1 and 9.
+
+============== ===== =====================================================
+Port           Dir   Meaning
+============== ===== =====================================================
+``clk_trc``    in    1.0 GHz, trace domain, through OCC A
+``clk_noc``    in    800 MHz, NoC domain, through OCC B
+``clk_ring``   in    100 MHz, register ring domain
+``rst_trc_n``  in    Reset of the trc domain
+``rst_noc_n``  in    Reset of the noc domain; assert with the interconnect's
+                     reset of this port
+``rst_ring_n`` in    Reset of the ring domain
+============== ===== =====================================================
+
+2 Register Ring
+===============
+
+2.1 Frames
+----------
+
+A frame is 11 bytes on consecutive clk_ring cycles with ``ring_in_valid``
+high. Frames may follow each other with no gap. Its bytes are listed below.
+
+====== ============================================================================
+Byte   Contents
+====== ============================================================================
+0      Header: bits 3:0 hop count, bits 5:4 operation (0 none, 1 write, 2 read,
+       3 unused), bit 6 error, bit 7 done
+1      Register address, bits 15:8
+2      Register address, bits 7:0
+3-10   Data, bits 7:0 in byte 3 up to bits 63:56 in byte 10
+====== ============================================================================
+
+2.2 Node behaviour
+------------------
+
+The node passes every frame on with a fixed delay: byte ``i`` of a frame that
+starts at clk_ring edge ``e`` on ``ring_in`` leaves on ``ring_out`` at edge
+``e + 16 + i``. ``ring_out_valid`` is high for exactly those bytes.
+
+A frame whose done bit is 0, whose operation is write or read and whose hop
+count is 0 is served by this node. It leaves with the done bit set and, for a
+read, the register's value in bytes 3 to 10. A served frame that fails leaves
+with both the done and the error bits set and, for a read, zero data. A frame
+whose done bit is 0 and whose hop count is not 0 leaves with the hop count
+decremented by one. Any other frame leaves unchanged.
+
+A served frame fails when its address is not in the register map, when a
+register on another domain does not answer before byte 3 leaves, or when that
+domain is in reset. A write that fails on one domain may have changed the
+copy on another. A write to a read-only register is ignored and does not
+fail.
+
+2.3 Timing of an access
+-----------------------
+
+The access starts when byte 10 of the frame has been taken and must complete
+before byte 3 leaves the node, 8 clk_ring cycles later. A read of a register
+on the trc or noc side takes at most 6 clk_ring cycles with both clocks
+running. The access of the next frame starts only after the previous one has
+completed or failed. If a trc or noc access is still unanswered when a later
+frame is served, that later access to the same domain fails until the answer
+arrives or that domain is reset.
+
+3 Registers
+===========
+
+3.1 Map
+-------
+
+Registers are 64 bits wide. Addresses not listed here fail. A read-write
+register reads back the ring's copy, which is the last value written since
+rst_ring_n.
+
+======== ================== ===== ======= ===================================
+Address  Name               Kind  Domain  Reset value
+======== ================== ===== ======= ===================================
+0x0000   ID                 RO    ring    see 3.2
+0x0001   COMMAND            WO    trc     reads 0
+0x0002   CAPTURE_CONFIG     RW    trc     0
+0x0003   BUFFER_CONFIG      RW    trc,noc 0
+0x0004   TEST_CONTROL       RW    ring    0
+0x0005   RESET_STATUS       RW1C  ring    0
+0x0008   STATUS             RO    trc     0
+0x0009   TRIGGER_TIME       RO    trc     0
+0x000A   NOC_STATUS         RO    noc     0
+0x0100+k INDEX[k]           RO    trc     not reset (k = 0 to 255)
+======== ================== ===== ======= ===================================
+
+3.2 Fields
+----------
+
+The fields of each register are listed below. Bits not listed read 0 and are
+ignored on write.
+
+================ ======= ===================================================
+Register         Bits    Field
+================ ======= ===================================================
+ID               7:0     Revision, 1
+                 15:8    DICT_DEPTH
+                 63:32   0x54434531
+COMMAND          0       Arm
+                 1       Trigger
+                 2       Stop
+                 3       Clear the sticky flags of STATUS
+CAPTURE_CONFIG   31:0    Stop count: live cycles after the trigger; 0 means
+                         no limit
+                 32      Decimation enable
+                 33      Trigger pin enable
+BUFFER_CONFIG    39:12   Base address bits 39:12 (the base is page aligned)
+                 47:40   Page count minus one (1 to 255 for 2 to 256 pages)
+TEST_CONTROL     0       OCC A issues two pulses (else one)
+                 1       OCC B issues two pulses (else one)
+RESET_STATUS     0       rst_trc_n was seen since last cleared
+                 1       rst_noc_n was seen since last cleared
+STATUS           2:0     State (block specification, section 6.1)
+                 3       Command ignored (sticky)
+                 4       Arm refused (sticky)
+                 5       Configuration loaded in trc (both copies)
+                 6       Noc side ready
+                 8:7     Keep ratio (0 for 1, 1 for 1/2, 2 for 1/4)
+                 9       Paused
+                 17:10   Capture ring fill count (0 to 128)
+                 33:18   Segment count S of the current or last capture
+                         (saturates at 65535)
+TRIGGER_TIME     47:0    Timestamp of the first live sample
+NOC_STATUS       15:0    Write responses received (wraps)
+                 31:16   Error responses received (saturates)
+                 32      Error flag (sticky until rst_noc_n)
+                 33      Clearing
+                 34      BUFFER_CONFIG loaded in noc
+INDEX[k]         63:0    Index entry of page k (block specification, 5.2)
+================ ======= ===================================================
+
+A write to CAPTURE_CONFIG or BUFFER_CONFIG updates the ring's copy and loads
+the copies on the trc side (and the noc side for BUFFER_CONFIG). A capture
+uses the values latched at its arm, so a write during a capture takes effect
+at the next arm. TEST_CONTROL is held in the ring domain, which is on
+``scan_clk`` in test mode, so its flops are loaded by the scan chains there.
+
+4 Requests That Meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as listed below.
+
+========================================== ====================================
+Case                                       Outcome
+========================================== ====================================
+Ring read of INDEX[k] in the cycle that    The read waits one clk_trc cycle and
+the packer writes an index entry           returns the table after the write
+Ring read of INDEX[k] for the page being   Returns the entry as it is; it may
+written in the current capture             belong to the previous lap or capture
+Write to CAPTURE_CONFIG or BUFFER_CONFIG   Accepted into the copies; the running
+while a capture runs                       capture keeps its latched values
+Arm while the FIFO still holds words of    CLEARING waits until the writer has
+the previous capture                       sent them
+Trigger pin and trigger command in the     One trigger
+same cycle
+Trigger, stop or arm in each state         Block specification, section 6.2
+rst_trc_n during a ring access to trc      The frame fails; the next access
+                                           after the reset works
+rst_ring_n during a ring access            The frame is lost; the copies in trc
+                                           and noc keep their values
+rst_trc_n or rst_noc_n during a burst      Issued bursts complete unless
+                                           rst_noc_n is asserted; then the
+                                           paired clear (block specification,
+                                           7.4)
+Write response error during later bursts   Counted; later bursts are issued as
+                                           normal and nothing is repeated
+Write responses and new addresses          The order between them is free; at
+                                           most eight bursts are outstanding
+========================================== ====================================

@@ -1,0 +1,29 @@
+// =============================================================================
+// tce_ram_128x64_2p.v    Two-clock 128x64 register file with bit mask
+// =============================================================================
+
+module tce_ram_128x64_2p (
+  input         write_clk,
+  input         write_enable,
+  input  [6:0]  write_address,
+  input  [63:0] write_data,
+  input  [63:0] write_mask,
+  input         read_clk,
+  input         read_enable,
+  input  [6:0]  read_address,
+  output [63:0] read_data
+);
+
+  fakeregfile_128x64 u_regfile (
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule

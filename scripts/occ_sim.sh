@@ -1,0 +1,116 @@
+#!/usr/bin/env bash
+# =============================================================================
+# occ_sim.sh    OCC simulation on RTL or a gate netlist
+# =============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+source_kind=${1:?usage: occ_sim.sh rtl|NETLIST [icarus|verilator|files] [+plusarg ...]}
+simulator=${2:-icarus}
+shift $(( $# < 2 ? $# : 2 ))
+plusargs=("$@")
+
+kit_cells=${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}/platforms/asap7/verilog/stdcell
+cell_files=(
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v
+  asap7sc7p5t_AO_RVT_TT_201020.v
+  asap7sc7p5t_OA_RVT_TT_201020.v
+  asap7sc7p5t_SEQ_RVT_TT_220101.v
+)
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+if [ "$source_kind" = rtl ]; then
+  build=$root/build/occ/rtl
+  design=("$root/rtl/tce_occ.v" "$root/rtl/tce_sync.v" "$root/rtl/tce_clock_gate.v")
+else
+  # The testbench instantiates tce_occ, so the netlist must keep that module.
+  netlist=$(readlink -f "$source_kind")
+  [ -f "$netlist" ] || { echo "occ_sim: no netlist at $source_kind" >&2; exit 1; }
+  build=$root/build/occ/netlist_$(basename "$netlist" .v)
+  design=("$netlist")
+fi
+mkdir -p "$build"
+
+# The kit models only the regular threshold voltage. Netlists with LVT or SLVT
+# cells get renamed run-time copies of the same models.
+models=()
+for file in "${cell_files[@]}"; do
+  models+=("$kit_cells/$file")
+done
+if [ "$source_kind" != rtl ]; then
+  mkdir -p "$build/cells"
+  for flavour in L SL; do
+    for file in "${cell_files[@]}"; do
+      copy=$build/cells/${file%.v}_$flavour.v
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$kit_cells/$file" > "$copy"
+      models+=("$copy")
+    done
+  done
+  models+=("$kit_cells/empty.v")
+fi
+
+file_list=$build/occ_sim.f
+printf '%s\n' "$root/tests/occ/occ_clock_monitor.sv" "$root/tests/occ/occ_tb.sv" \
+  "${design[@]}" "${models[@]}" > "$file_list"
+
+# Another simulator takes the list from here
+if [ "$simulator" = files ]; then
+  echo "$file_list"
+  exit 0
+fi
+
+# -----------------------------------------------------------------------------
+# Build and run
+# -----------------------------------------------------------------------------
+
+log=$build/$simulator.log
+case $simulator in
+  icarus)
+    iverilog -g2012 -o "$build/occ_tb.vvp" -s occ_tb -c "$file_list" 2> "$build/icarus_build.log" \
+      || { cat "$build/icarus_build.log" >&2; exit 1; }
+    vvp -n "$build/occ_tb.vvp" "${plusargs[@]}" | tee "$log"
+    ;;
+  verilator)
+    # Verilator lets a kit flip-flop table pass its new value on through the next flop on the same edge.
+    # The flow's plain models replace DFFHQNx1 to x3 (first declaration wins), and other flops are refused.
+    flops=()
+    if [ "$source_kind" != rtl ]; then
+      others=$(grep -oE '\b(DFF|SDF)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL)\b' "$netlist" \
+        | sed -E 's/_ASAP7_75t_.*//' | sort -u | grep -vE '^DFFHQNx[123]$' || true)
+      if [ -n "$others" ]; then
+        echo "occ_sim: Verilator can't model" $others "here, use icarus" >&2
+        exit 1
+      fi
+      flops=("$kit_cells/dff.v")
+      for flavour in L SL; do
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$kit_cells/dff.v" > "$build/cells/dff_$flavour.v"
+        flops+=("$build/cells/dff_$flavour.v")
+      done
+    fi
+    verilator --binary --timing -j 2 --threads 1 --top-module occ_tb --timescale 1ns/1ps \
+      -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-MODDUP \
+      --Mdir "$build/verilator" "${flops[@]}" -f "$file_list" > "$build/verilator_build.log" 2>&1 \
+      || { tail -n 40 "$build/verilator_build.log" >&2; exit 1; }
+    "$build/verilator/Vocc_tb" "${plusargs[@]}" | tee "$log"
+    ;;
+  *)
+    echo "occ_sim: unknown simulator $simulator" >&2
+    exit 1
+    ;;
+esac
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1 || true)
+if echo "$summary" | grep -Eq '^[1-9][0-9]* passed, 0 failed$'; then
+  exit 0
+fi
+echo "occ_sim: failed, see $log" >&2
+exit 1

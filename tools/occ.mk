@@ -1,0 +1,21 @@
+# =============================================================================
+# occ.mk    OCC simulation in Poppy
+# =============================================================================
+
+OCC_SOURCE   ?= rtl
+OCC_PLUSARGS ?=
+OCC_SEED     ?= 1
+
+.PHONY: occ-sim-poppy
+
+# The source list comes from scripts/occ_sim.sh, which also serves Icarus and Verilator.
+occ-sim-poppy:
+	@list=$$(scripts/occ_sim.sh $(OCC_SOURCE) files) || exit 1; \
+	log=$${list%/*}/poppy.log; \
+	status=0; \
+	poppy sim -f $$list --top occ_tb --seed $(OCC_SEED) --threads 1 --build-threads 2 -nospecify \
+	  $(OCC_PLUSARGS) > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	[ $$status -eq 0 ] || exit 1; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' \
+	  || { echo "occ-sim-poppy: failed, see $$log" >&2; exit 1; }

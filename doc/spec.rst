@@ -528,3 +528,534 @@ pointer of 0. Each side ignores the other's pointer while the flag is raised.
 Because the flag is held until the noc side has finished its bursts, no new
 capture can be armed, or write into the FIFO, while an old burst is still
 being sent, however long the interconnect stalls it.
+
+
+8 Clocks, OCCs and Test Modes
+=============================
+
+8.1 Clocks per mode
+-------------------
+
+Each clock domain has one tree with one root. OCC A sits between the
+``clk_trc`` pin and the trc tree, OCC B between the ``clk_noc`` pin and the
+noc tree, and ``tce_clock_mux`` selects the source of the ring tree. The
+source of each tree in each mode is given below.
+
+======= ========= ======= ========================== ============================= =================
+Mode    scan_mode scan_en trc tree                   noc tree                      ring tree
+======= ========= ======= ========================== ============================= =================
+func    0         0       clk_trc, 1.000 ns          clk_noc, 1.250 ns             clk_ring, 10.0 ns
+shift   1         1       scan_clk, 10.0 ns          scan_clk                      scan_clk
+capture 1         0       1 or 2 pulses of clk_trc   1 or 2 pulses of clk_noc,     scan_clk
+                                                     after OCC A
+======= ========= ======= ========================== ============================= =================
+
+The constraints declare ``clk_trc``, ``clk_noc`` and ``clk_ring`` in func
+mode, ``scan_clk`` in shift mode and all four in capture mode. In capture,
+``clk_ring`` reaches no register, since the ring tree runs on ``scan_clk``,
+but the specification's limits name it in that mode. ``scan_mode`` is held by
+case analysis in each mode.
+
+8.2 On-chip clock controllers
+-----------------------------
+
+Each OCC contains two latch-based clock gates whose outputs are joined by
+an OR gate. One gate passes ``scan_clk`` while ``scan_mode`` and ``scan_en``
+are both high. The other passes the fast clock while ``scan_mode`` is low, or
+while a capture pulse train is active and ``scan_en`` is low. The two enables
+are never high together, so the OR gate never sees both clocks. In func mode
+the OCC therefore passes the fast clock, in shift mode ``scan_clk``, and in
+capture mode the programmed count of fast pulses, once per capture, holding
+the tree low otherwise.
+
+In capture, ``scan_en`` falls after the last shift edge and the
+``scan_clk`` gate closes in the following low phase, so the first
+``scan_clk`` rising edge after the fall (E0) is not passed to the tree. A flop
+on ``scan_clk`` takes that edge as the trigger. A two-stage synchronizer
+carries it into the fast domain, the fast gate opens for one or two cycles,
+and OCC A then sets its done flag. OCC B takes its trigger from that flag
+through a two-stage synchronizer on ``clk_noc``, so the two domains are pulsed
+in turn.
+
+Each gate changes its enable only in the low phase of its own clock, because
+the gate's latch is transparent then. The fast gate opens only after the
+``scan_clk`` gate has closed, and ``scan_en`` closes the fast gate again
+before the ``scan_clk`` gate reopens. No pulse at either switchover is
+therefore shorter than half a period of its source clock.
+
+The pulse count of each OCC comes from TEST_CONTROL (interface
+specification, section 3.2). That register is on the ring tree, which runs on
+``scan_clk`` in test mode, so it is loaded by the scan chains and holds still
+through the capture. The OCC reads it without a synchronizer. The OCC's own
+flops are not on the scan chains, and ``scan_mode`` low holds them cleared.
+
+8.3 Capture window
+------------------
+
+The sequence from E0 to the last pulse of OCC B is given below, with two
+pulses on each OCC and each synchronizer taking its slowest case (one cycle
+of unknown phase, one cycle lost to a metastable first stage, one cycle for
+the second stage).
+
+====================================================== ======= ======== =======
+Step                                                   Clock   Cycles   ns
+====================================================== ======= ======== =======
+Trigger into the fast domain                           clk_trc 3        3.00
+Gate enable register of OCC A                          clk_trc 1        1.00
+Two pulses of OCC A                                    clk_trc 2        2.00
+Done flag of OCC A                                     clk_trc 1        1.00
+Done flag into clk_noc                                 clk_noc 3        3.75
+Gate enable register of OCC B                          clk_noc 1        1.25
+Two pulses of OCC B                                    clk_noc 2        2.50
+Clock-to-Q of the trigger flop, insertion delay                         0.50
+Total from E0                                                           15.00
+====================================================== ======= ======== =======
+
+The last pulse of OCC B arrives at most 15 ns after E0, between E1 (10 ns)
+and E2 (20 ns). Since ``scan_en`` has a minimum input delay of 0, it is
+launched high at E2, not at E1, where it could change while OCC B still
+pulses.
+
+``scan_en`` must stay low for **3** ``scan_clk`` cycles (30 ns), launched low
+at the last shift edge and high at E2. E0, E1 and E2 see it low, E3 is the
+first shift edge, and the margin is about 5 ns. The OCC simulation applies
+this window on RTL and on the final netlist, measures the time from E0 to
+the last pulse of each OCC, and checks the pulse counts and the shortest
+pulse at each switchover. The ring domain captures at E0, E1 and E2, which
+patterns model, and patterns hold ``ring_in_valid`` low in the window.
+
+8.4 Scan
+--------
+
+Functional flops are mapped to ``DFFHQNx*`` cells and replaced by mux-D
+``SDFHx*`` scan flops after the floorplan. These have only a QN output, so
+the shift data inverts at every flop, and the scan shift simulation accounts
+for the parity of each chain. No scan flop has an asynchronous reset, so
+functional flops use synchronous resets, which cannot disturb a shift
+because ``scan_en`` selects SI. With ``scan_mode`` high, each reset
+synchronizer is bypassed, so the reset pins drive the domain resets directly
+in test.
+
+The chains are stitched by location after global placement. Each chain stays
+in one domain, so no lockup latch is needed. The chain count per domain
+follows the estimated flop counts of section 11.2.
+
+======== ======= ========================== ===========================
+Chains   Domain  Estimated flops            Estimated length per chain
+======== ======= ========================== ===========================
+0 to 12  trc     8,000                      620
+13, 14   noc     1,100                      550
+15       ring    300                        300
+======== ======= ========================== ===========================
+
+Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. A load takes about
+620 cycles of ``scan_clk`` (6.2 µs) at the estimated lengths. The OCC flops
+(trigger flop, synchronizers, counters, done flags and gate enables) stay
+off the chains. Synchronizer flops are on the chains of their receiving
+domain, and no chain ends on a synchronizer's first stage.
+
+``scan_en`` drives the SE pins of about 9,400 flops and of the clock gates
+through a buffer tree of about four levels, with a fanout of 16 or less. It
+is timed in shift mode against ``scan_clk`` (section 12.4).
+
+8.5 Clock gates and clock-path cells
+------------------------------------
+
+Functional clock gates are ICG cells behind ``tce_clock_gate``, with their
+test enable (SE) on ``scan_en`` so that gated registers shift. The layout
+flow swaps the cells on the clock paths to SLVT: the pin buffer, the OCC
+gates, mux and OR gate, ``tce_clock_mux``, the tree buffers and the
+functional clock gates (``ICGx*_ASAP7_75t_SL``). An RVT gate alone takes
+about 44 ps at SS against 28 ps in SLVT (11.5 fF), more than the margin of
+section 8.6. These are about 500 cells, far inside the SLVT limit of 32% of
+cells. Logic uses LVT as the base flavour, with RVT where slack allows.
+
+8.6 Insertion delay and skew
+----------------------------
+
+Insertion delay is at most 350 ps from each clock pin at SS, OCC included.
+The budget below is an estimate from the SLVT Liberty at SS, with the clock
+wires' resistance and capacitance taken on M5 (about 19 Ω/µm, against the
+platform's 51 Ω/µm default for clock wires).
+
+======================================================== ================
+Part                                                     Estimate (ps)
+======================================================== ================
+Pin buffer (BUFx12f, SLVT)                               30
+OCC (clock gate and OR gate; the ring mux alike)         50
+Tree of about 10,000 sinks, one level of clock gates     260
+Total                                                    340
+Limit                                                    350
+======================================================== ================
+
+The margin is 10 ps, so the insertion script measures each tree at SS in
+all three modes. Skew is at most 80 ps within each domain, macros' clock
+pins included. The tree is built without the macros' clock pins, which are
+then hung on the register tree beside their registers, so that the macros
+are not clocked early on a tree of their own.
+
+9 Resets
+========
+
+9.1 Synchronization
+-------------------
+
+Each reset pin passes a three-stage synchronizer in its own domain (section
+7.1), and each domain's reset state crosses into the other two through
+two-stage synchronizers. A domain's time in reset can fall short of the pin's
+low time L by one period of its own clock.
+
+9.2 Minimum lengths
+-------------------
+
+Each minimum length must meet three conditions, with all clocks running at
+their nominal periods.
+
+1. Each other domain sees the reset state at three consecutive edges of its
+   own clock. Two edges pass the two-stage synchronizer, and the third covers
+   the skew between the reset-state synchronizer and the toggle
+   synchronizers of the handshakes, so that each receiver reloads a settled
+   toggle (section 7.3). With the crossing bound d of section 10, this needs
+   L >= 3 T(other) + d + T(own).
+2. For rst_trc_n, the noc side raises its clearing flag and the flag reaches
+   trc while trc is still in reset, so that trc never reads an old noc
+   pointer against its cleared write pointer. The loop takes 3 T(trc) to
+   enter reset, 3 T(noc) + d to reach noc, T(noc) to raise the flag, and
+   3 T(trc) + d to return: 3 + 4.75 + 1.25 + 4 = 13 ns. The release delay
+   of trc is not counted, as margin.
+3. L is at least three clk_ring cycles (30 ns).
+
+The paired clear itself can outlast the reset, because the noc side
+finishes the bursts that it has issued, however long the interconnect
+stalls them. That time is not part of the minimum length. The clearing flag
+keeps the trc write side cleared and refuses arming until the clear ends
+(section 7.4).
+
+The derivation for each reset is given below, in ns.
+
+========== ====== ================================== =========== ===== ==================
+Reset      T(own) Condition 1, slowest other         Condition 2 Floor Minimum
+========== ====== ================================== =========== ===== ==================
+rst_trc_n  1.00   30 + 1.00 + 1.00 = 32.00 (ring)    13.00       30    **40 ns** (4 cycles)
+rst_noc_n  1.25   30 + 1.25 + 1.25 = 32.50 (ring)    none        30    **40 ns** (4 cycles)
+rst_ring_n 10.00  3.75 + 1.25 + 10 = 15.00 (noc)     none        30    **30 ns** (3 cycles)
+========== ====== ================================== =========== ===== ==================
+
+Each result is rounded up to whole clk_ring cycles. The same lengths apply
+when resets are asserted together. With a slower clk_ring, the lengths are
+four and three of its cycles. The bench run "reset_min_length" applies
+these lengths.
+
+10 Crossings
+============
+
+10.1 Crossing table
+-------------------
+
+Every crossing is listed below with its scheme. Each gets a
+``set_max_delay -ignore_clock_latency`` with the bound d and a
+``set_false_path -hold``, written between the two clocks in each mode where
+both exist. In shift mode all trees run on ``scan_clk``, and the paths
+between domains are timed as ordinary ``scan_clk`` paths.
+
+================== ================================ ================================ ========
+From, to           Signal                           Scheme                           d (ns)
+================== ================================ ================================ ========
+trc to noc         FIFO write pointer, Gray         Two-stage synchronizer           1.00
+noc to trc         FIFO read pointer, Gray          Two-stage synchronizer           1.00
+trc to noc         FIFO words                       Written before the pointer moves none
+trc, noc           Clear request, clearing flag     Two-stage synchronizer           1.00
+each to the others Reset state                      Two-stage synchronizer           1.00 (a)
+ring to trc, noc   Configuration, commands          Toggle handshake, data held      1.00 (a)
+trc, noc to ring   Status, index data, answers      Toggle handshake, data held      1.00 (a)
+ring to OCC A, B   Pulse counts                     Two-stage synchronizer           1.00 (a)
+scan_clk to trc    OCC A trigger                    Two-stage synchronizer           1.00
+trc to noc         OCC A done flag                  Two-stage synchronizer           1.00
+reset pins         rst_trc_n, rst_noc_n, rst_ring_n Three-stage reset synchronizer   (b)
+================== ================================ ================================ ========
+
+Rows marked (a) take 1.25 ns between noc and ring. For the reset pins (b),
+the bound runs from the pin to the first stage and is one period of the
+reset's own clock (1.00, 1.25 and 10.0 ns).
+
+The FIFO macros have no timing arc from ``wclk`` to ``rdata_out``, so the
+words need no exception. A word is read only after its pointer has passed the
+synchronizer, at least two ``clk_noc`` cycles after the write.
+
+10.2 The bound
+--------------
+
+The bound d is one period of the faster clock of each pair. It keeps the
+skew between the bits of a Gray pointer within one period of the sending
+clock, and it is shorter than the two cycles that a toggle spends in its
+synchronizer, so held data is stable before the toggle is seen. In capture
+mode the same exceptions cover the cross-domain paths, because the OCCs
+pulse trc and noc in turn and each path between them ends on a synchronizer
+or on held data.
+
+11 Floorplan
+============
+
+The figures below are first estimates from the unit areas of section 11.2
+and the kit's views. They are derived again from the first placed netlist.
+
+11.1 Core
+---------
+
+The cell area is estimated at 6,400 µm² (about 50,000 cells) and the macro
+area is 2,949 µm² (eight 8.36 x 33.6 µm regfiles and one 16.72 x 42.0 µm
+RAM). At 56% utilization the core needs (6,400 + 2,949) / 0.56 = 16,695 µm²,
+and at a width of 1.5 times the height that is 105.5 µm tall. The height is
+rounded up to 105.84 µm (392 rows). That is a multiple of 2.16 µm, the least
+common multiple of the 0.27 µm row and the 0.048 µm M4 pitch, so a macro
+flush with the north edge keeps its M4 pins on tracks. The width is
+1.5 x 105.84 = 158.76 µm (2,940 sites).
+
+The core is **158.76 x 105.84 µm** (16,803 µm²), at 55.6% utilization for
+the estimated cell area. The outline is fixed at RTL freeze.
+
+11.2 Unit areas
+---------------
+
+The estimate is split over the units as below. Flops are ``SDFHx1`` at
+0.365 µm², and the buffers that repair and hold fixing add are spread in
+proportion.
+
+============================================ ========= ================
+Unit                                         Flops     Cell area (µm²)
+============================================ ========= ================
+Trace input                                  330       220
+Capture rings, logic of four                 640       390
+Encoders, four at DICT_DEPTH 8               3,680     2,150
+Packer                                       2,700     2,200
+Decimator, segment, index control            300       250
+Spill FIFO logic                             380       290
+AXI writer and output buffer                 660       480
+Register ring and configuration copies       700       370
+Clock control, reset synchronizers           60        50
+Total                                        9,450     6,400
+============================================ ========= ================
+
+11.3 Bands
+----------
+
+The units are placed in bands from west to east, following the data flow.
+Each band's width comes from the macros that it holds, or from its cells at
+the average density of 52% of the area left free by macros and pin
+channels.
+
+==== ================================= ================ ====== ======= ===================================
+Band Contents                          x (µm)           Width  Density Width set by
+==== ================================= ================ ====== ======= ===================================
+1    Trace input                       0 to 12.96       12.96  with 2  Tap rule, north rows 15.96 µm
+2    Capture rings, encoders           12.96 to 66.40   53.44  52.8%   4 x (5.0 channel + 8.36 macro)
+3    Packer, decimator, segment, index 66.40 to 115.84  49.44  54.4%   Cells at the average density
+4    Spill FIFO, two columns           115.84 to 142.56 26.72  47.5%   2 x (5.0 channel + 8.36 macro)
+5    AXI writer, ring node             142.56 to 158.76 16.20  46.7%   Tap rule, rows 14.2 µm
+==== ================================= ================ ====== ======= ===================================
+
+Bands 1 and 5 are set by the tap rule of section 11.4.
+
+The encoders fill band 2 below the ring row and the south part of band 1.
+The packer's write data and mask registers sit in the FIFO gap, next to the
+macros' pins. The noc copies, the ring node and OCC B sit in band 5. Taps,
+repair and the clock tree add about 7 to 10 points of density, which leaves
+the densest band (3) near 63% before routing.
+
+11.4 Macros
+-----------
+
+The macros are placed unrotated (R0), because their M4 pins leave the track
+grid when turned. Positions are lower-left corners before snapping to the
+0.054 µm site grid in x, and y origins are multiples of 0.048 µm.
+
+=========================== ==================== =============== ============
+Macro                       Cell                 x (µm)          y (µm)
+=========================== ==================== =============== ============
+Capture ring c (0 to 3)     fakeregfile_128x64   17.96 + 13.36 c 72.24
+Index table                 fakeram_256x64       99.12           0
+FIFO lanes 0, 1 (column 1)  fakeregfile_128x64   120.84          72.24, 0
+FIFO lanes 2, 3 (column 2)  fakeregfile_128x64   134.20          72.24, 0
+=========================== ==================== =============== ============
+
+All signal pins of both macro types are on M4 at the west edge. The
+regfile's 210 signal pins lie at a pitch of 0.144 µm (three M4 tracks) over
+31.8 µm. Each macro keeps a 5.0 µm channel on its west side, where the pins
+turn onto M3, M5 and M7 (about 320 vertical tracks). FIFO lane k holds bits
+64k to 64k+63 of each word. The gap in band 4 runs from y 33.60
+to 72.24 (38.64 µm) and holds the FIFO write pointer, the synchronizers and
+the read registers. FIFO read data crosses the gap and the macros on M5 to
+M7. The macros block M1 to M4 only.
+
+The keep-outs are as follows.
+
+- Rows are cut back 2 µm from each macro side that is not flush with the
+  core edge (the platform's row halo).
+- A pin channel between two macros (rings 1 to 3, FIFO column 2, and FIFO
+  column 1 beside the index macro) is a hard placement blockage.
+- A pin channel that opens onto logic (ring 0, FIFO column 1 north, index)
+  gets a soft blockage, to keep the placer from filling the pins' mouth.
+- No row segment beside a macro is shorter than 14 µm unless it is blocked,
+  because such rows get no tap cells. Bands 1 and 5 are sized for this.
+
+11.5 Pins
+---------
+
+Pins are placed on these edges. The west and east edges use horizontal
+layers, and the south edge a vertical one.
+
+===== ======================================= ===== ================ =============== ======================
+Edge  Ports                                   Pins  Layers           Pitch (µm)      Track use
+===== ======================================= ===== ================ =============== ======================
+West  trc_valid, trc_data, trc_trigger        261   M4               0.384           12% of 2,205
+East  axi_*                                   365   M4, M6 alternate 0.576 per layer 8% of M4, 11% of M6
+South clocks, resets, ring, scan              59    M5               0.384           2% of 3,307
+North none                                    0
+===== ======================================= ===== ================ =============== ======================
+
+On the west edge, channel 0 is at the north. Each channel's valid bit
+precedes its 64 data bits, and ``trc_trigger`` follows channel 0. The 261
+pins span 100.2 µm. On the east edge, 183 pins on M4 and 182 on M6 interleave
+at half a pitch over 105.4 µm. The 0.576 µm pitch is 12 M4 tracks and 9 M6
+tracks. The south edge holds, from west to east, ``clk_trc`` and
+``rst_trc_n`` near x 63 with OCC A beside them, the scan ports from x 68 to
+82, ``rst_noc_n`` and ``clk_noc`` near x 146 with OCC B, and the ring ports
+with ``clk_ring`` and ``rst_ring_n`` from x 150 to 158. Signals route on
+M2 to M7, and M8 and M9 carry only the supply grid.
+
+12 Power Grid and Budgets
+=========================
+
+12.1 Grid
+---------
+
+The grid is given below. M5 and M6 keep the platform's straps. M7 straps
+are needed because M6 and M8 both run horizontally. The M7 width is one of
+the widths that the layer's width table allows, and M8 and M9 stay under
+their 2.0 µm maximum width.
+
+====== =========== ========== ============ =================================
+Layer  Direction   Width (µm) Pitch (µm)   Use
+====== =========== ========== ============ =================================
+M1, M2 horizontal  0.018      0.54         Rails on the cell rows
+M5     vertical    0.12       2.16         Straps, also over macros to their
+                                           M4 supply pins
+M6     horizontal  0.288      4.32         Straps
+M7     vertical    0.544      10.8         Straps joining M6 to M8
+M8     horizontal  1.6        21.6         Mesh
+M9     vertical    1.6        21.6         Mesh, block supply pins
+====== =========== ========== ============ =================================
+
+Pitches are per net. VDD and VSS alternate at half the pitch. The via arrays
+from M6 to M7 and from M8 to M9 get explicit cut pitches, because the
+default arrays break the kit's via spacing. The M7 straps take about 11% of
+the M7 tracks.
+
+12.2 IR drop estimate
+---------------------
+
+The power is estimated at about 0.8 µW per cell at 1 GHz at the typical
+corner (0.70 V), where clocking of the flops dominates. That is 40 mW for
+50,000 cells. The nine macros add 2 mW each, so the total is **58 mW**
+(83 mA). The densest current is over a regfile (2.86 mA on 281 µm², or
+10.2 µA/µm²), and logic averages 4.6 µA/µm². The estimate assumes that the
+supply enters at the M9 pins over their full length. Each term below is the
+worst drop in its own layer over a macro. Summing them overstates the drop,
+because their worst points do not coincide.
+
+================================================= =========== ==============
+Term                                              Drop (mV)   Basis
+================================================= =========== ==============
+M8, between M9 crossings                          2.3         0.21 Ω/µm
+Vias M7 to M9 at a crossing                       1.9         12 cuts or more
+M7 straps, fed every 21.6 µm                      3.9         0.74 Ω/µm
+Vias M6 to M7                                     1.0         4 cuts or more
+M6 straps, fed every 10.8 µm                      0.9         1.32 Ω/µm
+Vias M5 to M6                                     1.1         1 cut
+M5 straps, fed every 4.32 µm                      0.2         3.86 Ω/µm
+Vias to the macro pins, or rails and stacks       0.3
+Total, each rail                                  **11.6**
+Limit, 3% of 0.70 V                               21.0
+================================================= =========== ==============
+
+The estimate is about 1.7% per rail. M7 straps at 21.6 µm would bring it to
+about 19 mV, too close to the limit for an estimate. Sign-off measures the
+drop at the workload's power.
+
+12.3 Timing budget at SS
+------------------------
+
+The budget of a register-to-register path at SS (0.63 V, 100 °C) is given
+below. The flop figures come from the LVT Liberty at a 30 ps clock slew and
+a 6 fF load.
+
+=================================================== =========== ===========
+Item                                                clk_trc     clk_noc
+=================================================== =========== ===========
+Period                                              1000        1250
+Setup uncertainty                                   30          38
+Clock-to-QN of SDFHx1                               85          85
+Setup of D                                          25          25
+5% late derate on the data path                     44          56
+5% derate on about 150 ps of unshared clock path    15          15
+Logic and wire left (ps)                            **800**     **1031**
+=================================================== =========== ===========
+
+The stages to watch are listed below with the estimates of the design
+review. Those of P1 and P3 assumed 265-bit groups. A group now holds up to
+329 bits with its record (section 4.2), so they are estimated again from the
+first synthesis.
+
+================================================== ============ ===========
+Stage                                              Estimate     Budget
+================================================== ============ ===========
+E1 dictionary match and update at DICT_DEPTH 12    630 ps       800 ps
+P1 group length and write offset loop              750 ps       800 ps
+P3 rotation of the group                           750 ps       800 ps
+Synchronized reset to about 8,000 trc flops        300 ps       800 ps
+================================================== ============ ===========
+
+The macros have a typical view only, so figures that rest on them are
+estimates. Their clock-to-data delay of 218 ps takes a 10% derate, giving
+240 ps. Read data is registered beside each pin channel before any logic,
+which leaves about 690 ps for the wire. Macro inputs need 50 ps of setup and
+50 ps of hold at each corner. The hold needs about five buffers on each of
+the 970 switching macro inputs (the capture rings' masks are tied), about
+4,900 cells, which the estimate of section 11.2 carries in its buffers.
+
+``axi_awready`` and ``axi_wready`` drive the load enables of the output
+registers and the two-word buffer in the same cycle. Of the 1250 ps period,
+500 ps is the input delay, 38 ps uncertainty, 25 ps setup and 17 ps the
+early derate of the capture clock. With 5% derate this leaves 638 ps for the
+input buffer, a fanout tree to about 600 enables and the buffer's select.
+That path is estimated at 250 ps.
+
+12.4 Port budgets
+-----------------
+
+Port delays count from the mean clock arrival at the port registers. Inputs
+go straight into registers and outputs come straight from registers, with a
+buffer beside each pin. The trace, AXI and ring budgets are the sign-off
+limits, and the scan port budgets are set here at the ring's figures. The
+time left inside the block is an estimate at SS after uncertainty, setup or
+clock-to-QN, and derate.
+
+=============================== ======== ============= ============ ==========
+Ports                           Clock    Input max,    Output max,  Left (ns)
+                                         min (ns)      min (ns)
+=============================== ======== ============= ============ ==========
+trc_*                           clk_trc  0.450, 0                   0.455
+axi_* inputs                    clk_noc  0.500, 0                   0.638
+axi_* outputs                   clk_noc                0.560, 0     0.520
+ring_in_*                       clk_ring 4.0, 0                     5.4
+ring_out_*                      clk_ring               4.5, 0       4.9
+scan_in, scan_en                scan_clk 4.0, 0                     5.4
+scan_out                        scan_clk               4.5, 0       4.9
+=============================== ======== ============= ============ ==========
+
+``scan_en`` is timed in shift mode, where its fanout tree has about 5.4 ns,
+and is held low by case analysis in func and capture modes.
+
+All inputs, the clocks included, are driven by a ``BUFx4_ASAP7_75t_L``,
+which stands for a neighbouring block's output buffer. Each output carries
+8 fF, about 45 µm of wire at 0.17 fF/µm and one input pin.

@@ -1,0 +1,246 @@
+.. ===========================================================================
+.. design_review.rst
+.. Scafell-TCE design review record
+.. ===========================================================================
+
+==========================
+Scafell-TCE Design Review
+==========================
+
+The architecture plan of Scafell-TCE was reviewed against the requirements
+by reading only. Concrete cases were worked through the plan step by step:
+ordinary operation, then limits, errors and mode changes, then the budgets
+(area and pin counts against the floorplan, timing across boundaries and
+corners, clocks and power). Each row below is a case that failed, with its
+severity, the fix that the plan and the block specification now carry, and
+the testbench run, assertion, script or sign-off run that covers it. Rows
+DR-15 to DR-18 were added later, and each also held for the plan as
+reviewed. The macro area, the outline at 56% utilization, the pin counts per
+edge, the code and group sizes, the burst and page arithmetic and the FIFO
+thresholds were checked and held. Static IR drop was not reviewed, because
+the plan gave no strap pitch, and is estimated in the block specification,
+section 12.2.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A restart cleared the delta base one stage late. With a ramp trace
+       (+1 a cycle), the group at T2 during the restart was coded as a
+       delta of 1 against the old segment but placed after the restart
+       record, so a decoder starting at the index entry read 1, and every
+       later delta of the segment was wrong.
+     - Serious
+     - The restart is taken at T2 and tags the first kept group, which is
+       coded at E1 against a base of 0 and an empty dictionary
+       (block specification, sections 3.3 and 4.3).
+     - "segments" and "decimation": ramp and counter traces across three
+       or more segment boundaries at keep ratios 1, 1/2 and 1/4, each
+       segment decoded from its own index entry.
+   * - DR-2
+     - Whole-word FIFO writes left the latency from port to FIFO unbounded
+       for compressible data. A 21-bit all-hit group waited about 12 cycles
+       for its word (written in cycle 23), a 9-bit idle group about 28, and
+       a lone sample followed by silence until stop.
+     - Serious
+     - The open word is written every cycle through the macros' bit write
+       masks. The Gray pointer advances only when the word closes, and
+       spilled bits follow one cycle later (section 2.2).
+     - Assertion "port_to_fifo_latency" on every kept group, at most 14
+       cycles, under all-hit, all-idle, single-sample and four-literal
+       traffic in "workload" and "decimation".
+   * - DR-3
+     - The 64-bit capture ring macro holds no valid bit. A channel valid
+       every other cycle drained 64 phantom samples, and history groups took
+       the timestamp of the drain.
+     - Serious
+     - 128 valid-bit flops per channel beside the macro, and history time
+       counted back from the trigger (sections 3.4 and 6.3).
+     - "capture_history": 300 armed cycles with 50% random valid bits,
+       trigger, 50 live cycles and stop, with the decoded history compared
+       per cycle and channel.
+   * - DR-4
+     - History assumed 128 recorded samples. A trigger 40 cycles after arm
+       drained 88 stale or never-written entries (X in RTL, random in the
+       netlist).
+     - Serious
+     - A fill count cleared at arm saturates at 128. The drain reads
+       min(fill, 128) cycles, and the history record carries the count.
+     - "capture_history": triggers 0, 1, 40, 127 and 128 cycles after arm,
+       after a re-arm and after rst_trc_n.
+   * - DR-5
+     - The history drain was decimated and paused. Four random channels
+       give 265-bit groups, so the backlog rule dropped stored history, and
+       an AXI stall during the drain paused it.
+     - Serious
+     - The drain is paced by the ring read pointer, which advances only
+       while the backlog is under 256 bits and the FIFO has room for the
+       words in flight. It is never decimated or paused (section 6.3).
+     - "capture_history" and "pause_stall": stop right after a trigger with
+       random data and ``axi_wready`` low for 200 clk_noc cycles in the
+       drain. All history decodes, and the section holds no ratio or pause
+       record.
+   * - DR-6
+     - The backlog rule tripped on one large group. With 250 bits in the
+       window, a single 265-bit group left 259 bits, which counted as more
+       than one word, so a sparse stream was decimated. About a quarter of
+       restarts would also trip it.
+     - Serious
+     - A 1024-bit window, with backlog flagged above 336 bits, more than
+       one cycle can leave (328 bits with a record). About 37 four-literal
+       cycles in a row are absorbed, and longer runs are decimated
+       (section 4.2).
+     - "decimation": a four-literal group at each window content from 240
+       to 255 bits and right after a restart, with no record and no loss,
+       and a sustained random run that still decimates. Assertion
+       "window_occupancy".
+   * - DR-7
+     - DRAM pages and index entries disagreed. With a ring of 3 pages, page
+       0 held segment 3 while index entry 0 still described segment 0.
+     - Moderate
+     - The index entry is written at the segment's page number, k mod P
+       (section 5.1).
+     - "page_ring": rings of 3 and 5 pages through two wraps, each page
+       decoded from its own entry.
+   * - DR-8
+     - The AXI writer had no end-of-capture signal. A capture stopped at
+       1000 words left 8 words that never formed a 16-beat burst, and the
+       next capture started in mid-page.
+     - Serious
+     - At stop the packer pads the last segment to its 128th word, so pages
+       are whole and every burst has 16 beats (section 6.6).
+     - "stop_padding": back-to-back captures stopped at 16k+1 and 16k+15
+       words. Every word and end record reaches DRAM, and each entry decodes
+       from base + 4096 k + offset.
+   * - DR-9
+     - A reset of one domain alone corrupted the FIFO and the page mapping.
+       With write pointer 168 and read pointer 158, rst_trc_n alone cleared
+       the write pointer, and the noc side computed (0 - 158) mod 256 = 98
+       words, 88 of them stale. rst_noc_n alone left trc with a fill of 168
+       and the writer re-sent 158 words. A reset in mid-burst misaligned
+       WLAST.
+     - Serious
+     - The reset state crosses between domains. The FIFO pointers, the
+       segment and page counts and the writer's address clear together
+       through the paired clear once both sides have seen the reset. Queued
+       words are discarded, the capture aborts and issued bursts complete.
+       rst_noc_n is asserted with the interconnect's reset of the port
+       (sections 7.2 and 7.4).
+     - "reset_each" and "reset_min_length": each reset alone at its
+       minimum length in each cycle of a 16-beat burst and of a pointer
+       update, and all together from a random start. Assertion
+       "axi_protocol". DRAM holds no stale word, and every address lies in
+       the buffer.
+   * - DR-10
+     - Toggle handshakes misfired when one side was reset. After an odd
+       number of updates, rst_ring_n alone cleared the request toggle, the
+       noc side took the change as an update and copied a base address of
+       0, and trace data went to address 0. rst_trc_n during an index read
+       returned cleared data as the answer.
+     - Serious
+     - Receivers reload their last-seen toggle while either side is in
+       reset, and a request outstanding across a reset completes with the
+       error flag. Each reset lasts at least three clk_ring cycles
+       (sections 7.3 and 9.2).
+     - "register_ring", "reset_each" and "reset_min_length": rst_ring_n
+       alone with the toggle at 0 and at 1 and in each ring cycle of a
+       transfer, and rst_trc_n in each cycle of an index read.
+   * - DR-11
+     - The clk_trc insertion delay exceeded 350 ps. A 35 ps pin buffer, a
+       77 ps RVT OCC and an LVT tree of about 300 ps add up to about 410 ps.
+     - Serious
+     - SLVT on the clock path only (about 500 cells), clock wires estimated
+       on M5, and the macros' clock pins hung on the register tree after
+       the tree is built, for about 340 ps (section 8.6).
+     - Insertion and skew script, and sign-off timing at SS in all three
+       modes: at most 350 ps, with SLVT at most 32% of cells.
+   * - DR-12
+     - The FIFO macros did not fit their band. Four 8.36 x 33.6 µm macros
+       with 5 µm pin channels need 26.7 µm of width, or 134 µm of height,
+       against a 10 µm band in a 106 µm tall core, and the bands summed to
+       178 µm in a 158 µm wide core.
+     - Serious
+     - Two FIFO columns of two macros, one flush with the north edge and
+       one with the south edge, in a 26.72 µm band, with all band widths
+       derived again (section 11.3).
+     - Floorplan check on the full netlist (overlaps, keep-outs, pin sides,
+       orientation) and the sign-off early run.
+   * - DR-13
+     - A registered ``axi_wready`` let the W registers load only every
+       other cycle, so W carried 12.8 GB/s and a 25 GB/s stream was
+       decimated.
+     - Moderate
+     - ``axi_awready`` and ``axi_wready`` drive the output registers' load
+       enables in the same cycle, with a two-word buffer at the pins
+       (section 12.3).
+     - "workload" with ready held high reaches the throughput goal.
+       "pause_stall" with random ready loses and repeats no beat. Sign-off
+       timing of the ready paths at SS.
+   * - DR-14
+     - An OCC capture outlasted one scan_clk period. Trigger
+       synchronization, two pulses on OCC A, the done flag into clk_noc and
+       two pulses on OCC B take up to 15 ns, against a period of 10 ns.
+     - Moderate
+     - ``scan_en`` stays low for 3 scan_clk cycles in capture (section
+       8.3).
+     - OCC simulation on RTL and on the final netlist with that window:
+       the programmed count on both OCCs and no short pulse at either
+       switchover.
+   * - DR-15
+     - Nothing returned the page count and the writer's address to page 0
+       for a new capture. After a capture on 16 pages ended at page 11, a
+       second capture on 4 pages started at page 12, 32 KB past the end of
+       its 16 KB buffer.
+     - Serious
+     - At each arm, once the FIFO is empty and the configuration is
+       latched, the segment and page counts and the writer's address are
+       cleared through the paired clear before ARMED (state CLEARING,
+       section 6.3).
+     - "page_ring": a capture on 16 pages, then one on 4 pages. Every
+       address lies in the second buffer, and its page 0 holds segment 0.
+   * - DR-16
+     - End padding had no flow control. With the AXI port stalled and the
+       FIFO near full, padding the rest of a segment (up to 127 fill words)
+       overflowed the spill FIFO and overwrote words not yet sent.
+     - Serious
+     - The packer writes the end record and each fill word only while the
+       FIFO has room for the words in flight, below a fill of 112 words
+       (section 6.6).
+     - "stop_padding" and "pause_stall": stop with ``axi_wready`` low for
+       500 clk_noc cycles. No word is lost or overwritten, and every page
+       decodes.
+   * - DR-17
+     - A capture that ended just after a page boundary left that page
+       without a restart record. Stopped before any group of the new
+       segment was tagged, the page held only up to eight groups on the old
+       dictionary, the end record and fill, and its index entry was left
+       from an earlier lap or capture.
+     - Moderate
+     - Before padding, a segment with no restart or history record gets a
+       restart record with the stop's time ahead of the end record, and its
+       index entry is written (section 6.6).
+     - "stop_padding": stops in each of the first ten cycles after a
+       segment opens. The last page decodes from its own entry.
+   * - DR-18
+     - After rst_trc_n alone, a new capture could overwrite a burst still
+       being sent. With ``axi_wready`` stalled during a burst from FIFO
+       entries 32 to 47, the trc side left reset, was armed again and
+       wrote new words into entries 0 to 47 before the writer had sent
+       them.
+     - Serious
+     - The noc side holds a clearing flag from seeing the reset until its
+       burst ends and its pointers are cleared. The flag, synchronized to
+       trc, keeps the write side cleared and refuses arming while set
+       (section 7.4).
+     - "reset_each": rst_trc_n in each beat of a burst with
+       ``axi_wready`` stalled for up to 1,000 clk_noc cycles, then an
+       immediate arm. Assertion "axi_protocol". No word of the new capture
+       appears in an old burst.

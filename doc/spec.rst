@@ -229,9 +229,10 @@ a restart record if one is due.
 3.5 Timestamps and decoding
 ---------------------------
 
-The timestamp is a 48-bit count of clk_trc cycles that starts at 0 when
-rst_trc_n's synchronized reset ends and increments in every cycle. A sample's
-timestamp is the count in the cycle that it is held in the port register (T1).
+The timestamp is a 48-bit count of clk_trc cycles that is 0 in the first
+cycle after rst_trc_n's synchronized reset ends and increments in every cycle.
+A sample's timestamp is the count in the cycle that it is held in the port
+register (T1), so the first sample taken after a reset has timestamp 1.
 
 A decoder starts at a restart or history record, with an empty dictionary, a
 base of 0 and the record's time and ratio. Each sample group takes the
@@ -394,7 +395,9 @@ Arm is refused, and the arm-refused flag in STATUS set, while CAPTURE_CONFIG
 or BUFFER_CONFIG has not been loaded into the trc copies since rst_trc_n,
 while the noc side is not ready (in reset, its copy of BUFFER_CONFIG not
 loaded since rst_noc_n, or clearing), or when the page count is below 2. A
-command word with more than one of arm, trigger and stop set is ignored.
+command word with more than one of arm, trigger and stop set is ignored
+whole, its clear bit included. A trigger from the pin in the same cycle as a
+stop command in ARMED is overridden by the stop.
 
 6.3 Arm, trigger and stop
 -------------------------
@@ -404,11 +407,14 @@ the trc copies of CAPTURE_CONFIG and BUFFER_CONFIG for the capture, and
 clears the segment count, the page count and the capture rings' fill counts.
 The noc side then latches its copy of BUFFER_CONFIG and clears its page and
 burst counts through the paired clear of section 7.4. The engine is ARMED
-when the clear completes. Configuration written later takes effect at the
-next arm.
+when the clear completes. If the noc side stops being ready before then (a
+noc reset), the engine returns to IDLE. Configuration written later takes
+effect at the next arm.
 
 While ARMED, every cycle's samples and valid bits are written to the capture
-rings, and the fill count increments up to 128.
+rings, and the fill count increments up to 128. A sample belongs to the state
+of its T1 cycle: recording starts with the sample in T1 in the first ARMED
+cycle, so a trigger in that cycle gives a fill count of 0.
 
 A trigger takes effect on the sample in T1 when the trigger pin or command is
 seen. That sample is the first live sample. It is not recorded in the rings,
@@ -416,8 +422,10 @@ which are frozen from then on, and its timestamp becomes TRIGGER_TIME. The
 first live group is preceded by a restart record at stream bit 0.
 
 A stop takes effect after the last live cycle, either on a stop command or
-when the programmed count of live cycles since the trigger is reached. No
-later live cycle is kept. The history section follows: a history record with
+when the programmed count of live cycles, the trigger sample included, is
+reached. The sample in T1 when a stop command is seen is not live, and no
+later live cycle is kept. The end record's time is the timestamp of the first
+cycle that is not live. The history section follows: a history record with
 a count of ``h = min(fill, 128)`` and the time ``TRIGGER_TIME - h``, then one
 sample group for each recorded cycle, oldest first, with the recorded valid
 bits. The history section is never decimated or paused. The rings are read
@@ -440,7 +448,9 @@ taken, as seen from clk_trc.
   under 256 bits, and at least 16 cycles have passed since the last change.
 
 The first group kept after a change carries a ratio record. Each capture
-starts at a ratio of 1. With decimation disabled, the ratio stays 1 and only
+starts at a ratio of 1, and its first change needs no wait. History
+records, end records and restart records inside the history carry a ratio of
+0. A pause record carries the ratio in force. With decimation disabled, the ratio stays 1 and only
 the pause protects the FIFO.
 
 6.5 Pause

@@ -1,0 +1,130 @@
+// =============================================================================
+// tce_capture_ring.v    Pre-trigger history of one trace channel
+// =============================================================================
+
+module tce_capture_ring (
+  input         clk,
+  input         reset,
+  input         clear,
+  input         write_enable,
+  input  [63:0] write_data,
+  input         write_valid,
+  input         drain_start,
+  input         drain_advance,
+  output [7:0]  fill_count,
+  output        history_present,
+  output [63:0] history_data,
+  output        history_valid,
+  output        drain_idle
+);
+
+  // ---------------------------------------------------------------------------
+  // Write pointer and fill count
+  // ---------------------------------------------------------------------------
+
+  reg [6:0] write_pointer;
+  reg [7:0] fill_q;
+
+  always @(posedge clk) begin
+    if (reset || clear)
+      write_pointer <= 7'd0;
+    else if (write_enable)
+      write_pointer <= write_pointer + 7'd1;
+  end
+
+  always @(posedge clk) begin
+    if (reset || clear)
+      fill_q <= 8'd0;
+    else if (write_enable && !fill_q[7])
+      fill_q <= fill_q + 8'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Valid bits
+  // ---------------------------------------------------------------------------
+
+  // Entries beyond the fill count are never read, so the bits need no reset
+  reg [127:0] valid_bits;
+
+  always @(posedge clk) begin
+    if (write_enable)
+      valid_bits[write_pointer] <= write_valid;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drain pointer
+  // ---------------------------------------------------------------------------
+
+  reg  [6:0] read_pointer;
+  reg  [7:0] read_remaining;
+  wire       read_now;
+
+  assign read_now = drain_advance && (read_remaining != 8'd0);
+
+  // A full ring starts at the write pointer, because fill_q[6:0] is then 0
+  always @(posedge clk) begin
+    if (reset || clear) begin
+      read_pointer   <= 7'd0;
+      read_remaining <= 8'd0;
+    end else if (drain_start) begin
+      read_pointer   <= write_pointer - fill_q[6:0];
+      read_remaining <= fill_q;
+    end else if (read_now) begin
+      read_pointer   <= read_pointer + 7'd1;
+      read_remaining <= read_remaining - 8'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sample store
+  // ---------------------------------------------------------------------------
+
+  wire [63:0] macro_read_data;
+
+  tce_ram_128x64_2p u_ram (
+    .write_clk     (clk),
+    .write_enable  (write_enable),
+    .write_address (write_pointer),
+    .write_data    (write_data),
+    .write_mask    ({64{1'b1}}),
+    .read_clk      (clk),
+    .read_enable   (read_now),
+    .read_address  (read_pointer),
+    .read_data     (macro_read_data)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Read pipeline
+  // ---------------------------------------------------------------------------
+
+  // The macro has a typical-only timing view, so its read data goes straight
+  // into a register and the valid bit is delayed to meet it.
+  reg        read_issued;
+  reg        present_q;
+  reg        valid_issued;
+  reg        valid_present;
+  reg [63:0] data_present;
+
+  always @(posedge clk) begin
+    if (reset || clear) begin
+      read_issued <= 1'b0;
+      present_q   <= 1'b0;
+    end else begin
+      read_issued <= read_now;
+      present_q   <= read_issued;
+    end
+  end
+
+  always @(posedge clk) begin
+    valid_issued  <= valid_bits[read_pointer];
+    valid_present <= valid_issued;
+    data_present  <= macro_read_data;
+  end
+
+  assign fill_count      = fill_q;
+  assign history_present = present_q;
+  assign history_data    = data_present;
+  assign history_valid   = valid_present;
+  assign drain_idle      = (read_remaining == 8'd0) && !read_issued && !present_q;
+
+endmodule

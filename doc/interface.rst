@@ -161,12 +161,13 @@ fail.
 -----------------------
 
 The access starts when byte 10 of the frame has been taken and must complete
-before byte 3 leaves the node, 8 clk_ring cycles later. A read of a register
-on the trc or noc side takes at most 6 clk_ring cycles with both clocks
-running. The access of the next frame starts only after the previous one has
-completed or failed. If a trc or noc access is still unanswered when a later
-frame is served, that later access to the same domain fails until the answer
-arrives or that domain is reset.
+before the frame's header, which carries the done and error bits, leaves the
+node, 5 clk_ring cycles later. A read or write of a register on the trc or
+noc side takes about 3 clk_ring cycles with both clocks running. The access of
+the next frame starts only after the previous one has completed or failed. If
+a trc or noc access is still unanswered when a later frame is served, that
+later access to the same domain fails until the answer arrives or that domain
+is reset.
 
 3 Registers
 ===========

@@ -526,8 +526,11 @@ in the ring frame.
 7.4 Paired clear
 ----------------
 
-The FIFO pointers change only by increments and by the paired clear, so no
-Gray pointer jumps under a running synchronizer. The noc side starts a clear
+The FIFO pointers change only by increments, by the paired clear, and by
+their own domain's reset once it has been held for eight cycles of that
+domain's clock. By then the other side has seen the reset and ignores the
+pointer, so no Gray pointer jumps under a synchronizer that is in use, and
+the pointers are known after any reset of at least the minimum length. The noc side starts a clear
 when the trc side requests one at arm, when it sees the trc side in reset, or
 after its own reset. It raises its clearing flag, stops issuing bursts,
 finishes the W beats of every burst already issued, sets its read pointer and

@@ -90,7 +90,9 @@ module tce_spill_fifo (
   wire       ready_sync;
   wire       noc_reset_sync;
   wire [7:0] read_pointer_sync;
+  reg  [7:0] trc_reset_age_q;
   wire       write_clear;
+  wire       write_reset_clear;
   wire       write_advance;
   wire [7:0] write_pointer_next;
   wire [7:0] read_view_next;
@@ -105,19 +107,27 @@ module tce_spill_fifo (
 
   assign read_pointer_sync = gray_to_binary(read_gray_sync);
 
+  // Reset age
+  always @(posedge trc_clk) begin
+    trc_reset_age_q <= {trc_reset_age_q[6:0], trc_reset};
+  end
+
   // Pointer update
-  // The write pointer is not cleared by trc_reset. It drops to 0 only in the
-  // paired clear, once the noc side has published clearing and a read pointer
-  // of 0, so the noc synchronizer never sees it jump.
-  assign write_clear   = clearing_sync & (read_gray_sync == 8'd0);
+  // The write pointer drops to 0 in the paired clear, once the noc side has
+  // published clearing and a read pointer of 0, so the noc synchronizer never
+  // sees it jump. A reset held for eight cycles also clears it: by then the
+  // noc side has seen the reset and ignores this pointer until it reads 0, and
+  // the pointer is known again in a four-state start.
+  assign write_clear       = clearing_sync & (read_gray_sync == 8'd0);
+  assign write_reset_clear = trc_reset & trc_reset_age_q[7];
   assign write_advance = ~trc_reset & ~clearing_sync & fifo_write_enable & fifo_write_close;
 
-  assign write_pointer_next = write_clear   ? 8'd0 :
+  assign write_pointer_next = write_clear | write_reset_clear ? 8'd0 :
                               write_advance ? write_pointer_q + 8'd1 :
                                               write_pointer_q;
 
   // While the noc side clears, its pointer is ignored and the last one kept
-  assign read_view_next = write_clear    ? 8'd0 :
+  assign read_view_next = write_clear | write_reset_clear ? 8'd0 :
                           clearing_sync  ? read_view_q :
                                            read_pointer_sync;
 
@@ -174,6 +184,8 @@ module tce_spill_fifo (
   wire       clear_start;
   wire       clear_perform;
   wire       clear_end;
+  reg  [7:0] noc_reset_age_q;
+  wire       read_reset_clear;
   wire [7:0] read_pointer_next;
 
   tce_sync #(
@@ -226,10 +238,17 @@ module tce_spill_fifo (
       ready_q <= noc_config_loaded & ~clearing_q;
   end
 
+  // Reset age
+  always @(posedge noc_clk) begin
+    noc_reset_age_q <= {noc_reset_age_q[6:0], noc_reset};
+  end
+
   // Read pointer
-  // Like the write pointer, it is cleared only by the paired clear that the
-  // reset starts. The writer issues no read while in reset.
-  assign read_pointer_next = clear_perform ? 8'd0 :
+  // Like the write pointer, it is cleared by the paired clear, or by its own
+  // reset once that has been held for eight cycles, when the trc side has
+  // seen clearing and ignores it. The writer issues no read while in reset.
+  assign read_reset_clear  = noc_reset & noc_reset_age_q[7];
+  assign read_pointer_next = clear_perform | read_reset_clear ? 8'd0 :
                              read_request  ? read_pointer_q + 8'd1 :
                                              read_pointer_q;
 

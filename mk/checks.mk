@@ -1,0 +1,71 @@
+# =============================================================================
+# checks.mk    Clock tree, cell mix and scan shift checks
+# =============================================================================
+
+FLOW_HOME          ?= /opt/orfs/flow
+CHECK_FLOW_CONFIG  ?= flow/config.mk
+CHECK_RESULTS      ?= build/scafell_tce/layout/results/asap7/scafell_tce/base
+CHECK_TCL          ?= openroad -exit -no_init -threads 2
+
+# A setting of the layout flow, as its own make resolves it for the design
+flow_setting        = $(shell make -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+                        DESIGN_CONFIG=$(abspath $(CHECK_FLOW_CONFIG)) PROJECT_ROOT=$(CURDIR) \
+                        WORK_HOME=$(CURDIR)/build/checks/settings print-$(1) | sed 's/^[^:]*: *//')
+
+.PHONY: clock-tree clock-tree-all cell-mix scan-shift
+
+# =============================================================================
+# Clock trees
+# =============================================================================
+
+DB                 ?= $(CHECK_RESULTS)/4_cts.def
+CORNER             ?= slow
+MODE               ?= func
+SDC                ?= constraints/$(MODE).sdc
+SPEF               ?=
+
+clock-tree:
+	@case "$(CORNER)" in slow|fast) ;; *) echo "clock-tree: CORNER must be slow or fast" >&2; exit 1 ;; esac; \
+	libs="$(call flow_setting,$(if $(filter fast,$(CORNER)),FAST_LIB_FILES,SLOW_LIB_FILES))"; \
+	lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)"; \
+	platform="$(call flow_setting,PLATFORM_DIR)"; \
+	rc="$(or $(call flow_setting,LAYER_PARASITICS_FILE),$(call flow_setting,SET_RC_TCL))"; \
+	[ -n "$$(echo $$libs)" ] && [ -n "$$platform" ] && [ -n "$$rc" ] \
+	  || { echo "clock-tree: $(CHECK_FLOW_CONFIG) gives no $(CORNER) libraries, PLATFORM_DIR or RC script" >&2; exit 1; }; \
+	DB="$(DB)" CORNER="$(CORNER)" MODE="$(MODE)" SDC="$(SDC)" SPEF="$(SPEF)" LIBS="$$libs" LEFS="$$lefs" \
+	  PLATFORM_DIR="$$platform" RC_TCL="$$rc" $(CHECK_TCL) scripts/clock_tree_report.tcl
+
+# Every corner and mode, each from the constraints of its mode
+clock-tree-all:
+	@mkdir -p build/checks/clock_tree; \
+	failed=""; \
+	for corner in slow fast; do \
+	  for mode in func shift capture; do \
+	    log=build/checks/clock_tree/$$corner.$$mode.log; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree DB="$(DB)" SPEF="$(SPEF)" CORNER=$$corner MODE=$$mode \
+	      SDC=constraints/$$mode.sdc > $$log 2>&1 || failed="$$failed $$corner.$$mode"; \
+	    grep -q '^clock_tree_report:' $$log && sed -n '/^clock_tree_report:/,$$p' $$log || tail -n 20 $$log; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-tree-all: FAIL in$$failed"; exit 1; fi; \
+	echo "clock-tree-all: PASS"
+
+# =============================================================================
+# Utilization and SLVT share
+# =============================================================================
+
+PLACED_DB          ?= $(CHECK_RESULTS)/3_place.def
+
+cell-mix:
+	@lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)"; \
+	DB="$(PLACED_DB)" LEFS="$$lefs" $(CHECK_TCL) scripts/cell_mix_report.tcl
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+SCAN_NETLIST       ?= $(CHECK_RESULTS)/6_final.v
+SCAN_CHAINS        ?= build/scafell_tce/scan_chains.txt
+
+scan-shift:
+	@FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) icarus

@@ -1,0 +1,149 @@
+# =============================================================================
+# cell_mix_report.tcl    Placed utilization and SLVT share of cells
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Limits
+# -----------------------------------------------------------------------------
+
+# The outline is sized at 56% from the synthesized netlist. Row and site
+# rounding may take about a point off, and taps, the scan flop swap and the
+# placement repair add up to about ten before the clock tree.
+set utilization_target  56.0
+set utilization_minimum 55.0
+set utilization_maximum 66.0
+
+# Share of standard cells on SLVT masters. Fill, decap and tap cells are not
+# counted, and neither are macros.
+set slvt_maximum 32.0
+
+proc fail {message} {
+    puts "cell_mix_report: FAIL: $message"
+    exit 1
+}
+
+if {![info exists ::env(DB)] || ![file readable $::env(DB)]} {
+    fail "no readable database in DB"
+}
+set database $::env(DB)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+if {[string match *.odb $database]} {
+    read_db $database
+} else {
+    if {![info exists ::env(LEFS)] || $::env(LEFS) eq ""} { fail "LEFS is not set for $database" }
+    foreach lef $::env(LEFS) { read_lef $lef }
+    read_def $database
+}
+
+set block [ord::get_db_block]
+if {$block eq "NULL"} { fail "no block in $database" }
+
+# A component whose master is missing is dropped by the DEF reader with only a warning
+if {![string match *.odb $database]} {
+    set declared [exec grep -m1 -E {^COMPONENTS [0-9]+ ;} $database]
+    if {[lindex $declared 1] != [llength [$block getInsts]]} {
+        fail "$database declares [lindex $declared 1] components, [llength [$block getInsts]] were read"
+    }
+}
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / $unit * [$core dy] / $unit}]
+if {$core_area <= 0} { fail "core area is empty" }
+
+# -----------------------------------------------------------------------------
+# Tally
+# -----------------------------------------------------------------------------
+
+set macro_count  0
+set macro_area   0.0
+set tap_count    0
+set tap_area     0.0
+set cell_area    0.0
+set spacer_count 0
+set unplaced     {}
+set flavours     {R 0 L 0 SL 0 other 0}
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] / $unit * [$master getHeight] / $unit}]
+    if {![$inst isPlaced]} { lappend unplaced [$inst getName] }
+
+    switch -glob [$master getType] {
+        BLOCK* {
+            incr macro_count
+            set macro_area [expr {$macro_area + $area}]
+        }
+        CORE_SPACER {
+            incr spacer_count
+        }
+        CORE_WELLTAP {
+            incr tap_count
+            set tap_area [expr {$tap_area + $area}]
+        }
+        default {
+            set cell_area [expr {$cell_area + $area}]
+            if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+                dict incr flavours $flavour
+            } else {
+                dict incr flavours other
+            }
+        }
+    }
+}
+
+if {[llength $unplaced] > 0} {
+    fail "[llength $unplaced] instances are not placed (first [lindex $unplaced 0])"
+}
+
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+if {$cells == 0} { fail "no standard cells in $database" }
+
+set used        [expr {$cell_area + $tap_area + $macro_area}]
+set utilization [expr {100.0 * $used / $core_area}]
+set slvt_share  [expr {100.0 * [dict get $flavours SL] / $cells}]
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
+puts "cell_mix_report: database $database"
+puts [format "%-24s %10s %12s" item count area_um2]
+puts [format "%-24s %10s %12.1f" core "" $core_area]
+puts [format "%-24s %10d %12.1f" "standard cells" $cells $cell_area]
+puts [format "%-24s %10d %12.1f" taps $tap_count $tap_area]
+puts [format "%-24s %10d %12.1f" macros $macro_count $macro_area]
+puts [format "%-24s %10d %12s" "fill and decap, ignored" $spacer_count ""]
+puts ""
+puts [format "%-24s %10s %8s" flavour cells share]
+dict for {flavour count} $flavours {
+    puts [format "%-24s %10d %7.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+puts ""
+puts [format "%-24s %9.1f%%  target %.0f%%, allowed %.0f%% to %.0f%%" utilization $utilization \
+    $utilization_target $utilization_minimum $utilization_maximum]
+puts [format "%-24s %9.1f%%  at most %.0f%%" "SLVT share" $slvt_share $slvt_maximum]
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+set failures {}
+if {$utilization < $utilization_minimum || $utilization > $utilization_maximum} {
+    lappend failures [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization \
+        $utilization_minimum $utilization_maximum]
+}
+if {$slvt_share > $slvt_maximum} {
+    lappend failures [format "SLVT share %.1f%% over %.0f%%" $slvt_share $slvt_maximum]
+}
+if {[dict get $flavours other] > 0} {
+    lappend failures "[dict get $flavours other] cells of no known flavour"
+}
+
+if {[llength $failures] > 0} {
+    fail [join $failures ", "]
+}
+puts "cell_mix_report: PASS"

@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build of scafell_tce from RTL to layout
+# ----------------------------------------------------------------------------
+#
+# Each stage keeps its database under build/scafell_tce and is redone only
+# when the content of its inputs changes: a stage's stamp carries a hash of
+# its inputs and of the stage before it.
+
+include tools/tools.mk
+
+FLOW_HOME         ?= /opt/orfs/flow
+BUILD             ?= build/scafell_tce
+STAMPS            := $(BUILD)/stamps
+LAYOUT            := $(BUILD)/layout
+RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
+
+.PHONY: all synth floorplan place cts route gds signoff check-floorplan early equivalence clean
+all: place
+
+# ============================================================================
+# Inputs and hashes
+# ============================================================================
+
+# RTL from design.json, without the macros' behavioural models.
+RTL_FILES         ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/macros/")))' 2>/dev/null)
+
+hash_of            = $(shell (echo $(1); cat $(1)) 2>/dev/null | sha256sum | cut -c1-16)
+chain_of           = $(shell echo $(1) $(call hash_of,$(2)) | sha256sum | cut -c1-16)
+
+SYNTH_INPUTS      := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS  := Makefile flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
+                     flow/pdn.tcl flow/scan_swap.tcl flow/clock_paths.tcl
+PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl
+CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl
+
+SYNTH_KEY         := $(call hash_of,$(SYNTH_INPUTS))
+FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
+PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
+CTS_KEY           := $(call chain_of,$(PLACE_KEY),$(CTS_INPUTS))
+ROUTE_KEY         := $(call chain_of,$(CTS_KEY),)
+GDS_KEY           := $(call chain_of,$(ROUTE_KEY),)
+
+# ============================================================================
+# Layout flow
+# ============================================================================
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin; scan flops and clock gates stay usable.
+DONT_USE          := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+LAYOUT_RUN         = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                     PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(LAYOUT) \
+                     SYNTH_NETLIST=$(CURDIR)/$(BUILD)/synth/scafell_tce.v \
+                     DONT_USE_CELLS="$(DONT_USE)"
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+synth: $(STAMPS)/synth.$(SYNTH_KEY)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+place: $(STAMPS)/place.$(PLACE_KEY)
+cts: $(STAMPS)/cts.$(CTS_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+gds: $(STAMPS)/gds.$(GDS_KEY)
+
+$(STAMPS)/synth.%:
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	rm -f $(STAMPS)/synth.*
+	mkdir -p $(BUILD)/synth $(STAMPS)
+	rm -rf $(BUILD)/synth/stages
+	$(SYNTHESIZE) $(BUILD)/synth/scafell_tce.v constraints/func.sdc $(BUILD)/synth/stages $(RTL_FILES) \
+	    > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	touch $@
+
+$(STAMPS)/floorplan.%: $(STAMPS)/synth.$(SYNTH_KEY)
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/gds.*
+	rm -rf $(LAYOUT)
+	mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/scafell_tce.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_RUN) do-1_synth do-floorplan
+	touch $@
+
+$(STAMPS)/place.%: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/gds.*
+	$(LAYOUT_RUN) do-place
+	DATABASE=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_TCL) flow/write_def.tcl
+	touch $@
+
+$(STAMPS)/cts.%: $(STAMPS)/place.$(PLACE_KEY)
+	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/gds.*
+	$(LAYOUT_RUN) do-cts
+	touch $@
+
+$(STAMPS)/route.%: $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/route.* $(STAMPS)/gds.*
+	$(LAYOUT_RUN) do-route
+	touch $@
+
+$(STAMPS)/gds.%: $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/gds.*
+	$(LAYOUT_RUN) do-finish do-gds
+	touch $@
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-floorplan: place
+	DATABASE=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk $(LAYOUT_TCL) scripts/check_floorplan.tcl
+
+# Constraints and taps of the placed design in every mode and corner.
+early: place
+	signoff run signoff/scafell_tce.toml --early $(RESULTS)/3_place.def
+
+# The placed netlist against the RTL. The layout's scan outputs and tap
+# cells are taken off a scratch copy first.
+EQUIVALENCE       := $(shell realpath -m $(BUILD))/equivalence
+
+equivalence: place
+	rm -rf $(EQUIVALENCE)
+	mkdir -p $(EQUIVALENCE)/inputs
+	cp -r $(BUILD)/synth/stages $(EQUIVALENCE)/inputs/stages
+	$(REFERENCE) $(EQUIVALENCE)/inputs/reference.v $(RTL_FILES)
+	DATABASE=$(RESULTS)/3_place.odb NETLIST=$(EQUIVALENCE)/inputs/netlist.v \
+	    $(LAYOUT_TCL) flow/write_netlist.tcl
+	echo "$$EQUIVALENCE_JOB" > $(EQUIVALENCE)/job.yaml
+	cd $(EQUIVALENCE) && $(PROVE_EQUIVALENT)
+
+signoff: gds
+	signoff run signoff/scafell_tce.toml
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,107 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Layout flow settings for scafell_tce
+# ----------------------------------------------------------------------------
+#
+# Read by the layout flow with the project root as the working folder.
+# PROJECT_ROOT, SYNTH_NETLIST and NUM_CORES come from the Makefile.
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME         = scafell_tce
+export DESIGN_NICKNAME     = scafell_tce
+export PLATFORM            = asap7
+
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+
+# The flow empties SDC_FILE after synthesis, so the clock tree hook finds the
+# constraints under this name. The flow times the functional mode with
+# scan_mode left free (see func.sdc).
+export LAYOUT_SDC          = $(PROJECT_ROOT)/constraints/func.sdc
+export LAYOUT_FREE_SCAN_MODE = 1
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# LVT is the base flavour and gives ties, taps, fill and hold buffers.
+# Synthesis takes RVT where slack allows, and the clock gates of the RTL are
+# RVT. SLVT is for the clock path and for repair.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+
+MACRO_NAMES                = fakeregfile_128x64 fakeram_256x64
+MACRO_LEFS                 = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS                 = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS    += $(MACRO_LEFS)
+export ADDITIONAL_LIBS    += $(MACRO_LIBS)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The kit's register files have no layout.
+export GDS_ALLOW_EMPTY     = fake.*
+
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Until the outline is frozen the core follows the synthesized netlist at the
+# starting utilization, 1.5 times as wide as tall. A frozen outline is given
+# as CORE_OUTLINE and DIE_OUTLINE, each "x0 y0 x1 y1" in um.
+CORE_OUTLINE              ?=
+DIE_OUTLINE               ?=
+
+ifeq ($(CORE_OUTLINE),)
+export CORE_UTILIZATION    = 56
+export CORE_ASPECT_RATIO   = 0.6667
+export CORE_MARGIN         = 2.16
+else
+export CORE_AREA           = $(CORE_OUTLINE)
+export DIE_AREA            = $(DIE_OUTLINE)
+endif
+
+export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
+
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY       = 0.66
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/report_place.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export CTS_BUF_LIST        = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN   = 15
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------------
+# macro_place.tcl
+# Macro placement and pin-side keep-outs
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_west  [expr {[$core xMin] / double($unit)}]
+set core_south [expr {[$core yMin] / double($unit)}]
+set core_north [expr {[$core yMax] / double($unit)}]
+
+# The bands are given for a core 158 um wide and scale with the real one.
+set scale [expr {([$core xMax] - [$core xMin]) / double($unit) / 158.0}]
+
+# Every macro has its pins on its west edge, and a ring with its channel
+# takes 13.4 um.
+set channel 5.04
+
+# ============================================================================
+# Macros by query
+# ============================================================================
+
+set capture_rings {}
+set fifo_banks    {}
+set index_tables  {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x64"} {
+        lappend index_tables $inst
+    } elseif {$master eq "fakeregfile_128x64"} {
+        if {[string match *capture* [$inst getName]]} {
+            lappend capture_rings $inst
+        } else {
+            lappend fifo_banks $inst
+        }
+    }
+}
+
+if {[llength $capture_rings] != 4 || [llength $fifo_banks] != 4 || [llength $index_tables] != 1} {
+    utl::error FLW 901 "expected 4 capture rings, 4 FIFO banks and 1 index table, found\
+        [llength $capture_rings], [llength $fifo_banks] and [llength $index_tables]"
+}
+
+proc by_name {insts} {
+    set names {}
+    foreach inst $insts {
+        dict set names [$inst getName] $inst
+    }
+    lmap name [lsort -dictionary [dict keys $names]] { dict get $names $name }
+}
+
+# Lower left on a 0.432 um step in x, which holds both the site and the M5
+# tracks over the pins, and on the M4 pitch in y, which keeps the M4 pins on
+# their tracks.
+proc place_unrotated {inst x y} {
+    set x [expr {floor($x / 0.432 + 0.5) * 0.432}]
+    set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+}
+
+proc width_of {inst} {
+    expr {[[$inst getMaster] getWidth] / double([[$inst getBlock] getDbUnitsPerMicron])}
+}
+
+proc height_of {inst} {
+    expr {[[$inst getMaster] getHeight] / double([[$inst getBlock] getDbUnitsPerMicron])}
+}
+
+# ============================================================================
+# Capture rings
+# ============================================================================
+
+# A row flush with the north edge from x 16, channel 0 west.
+set x [expr {$core_west + 16.0 * $scale + $channel}]
+foreach inst [by_name $capture_rings] {
+    place_unrotated $inst $x [expr {$core_north - [height_of $inst]}]
+    set x [expr {$x + [width_of $inst] + $channel}]
+}
+
+# ============================================================================
+# Index table
+# ============================================================================
+
+# Flush with the south edge, centred near x 95 in the packer band.
+set inst [lindex $index_tables 0]
+place_unrotated $inst [expr {$core_west + 95.0 * $scale - [width_of $inst] / 2}] $core_south
+
+# ============================================================================
+# Spill FIFO
+# ============================================================================
+
+# Two columns from x 115, each with one bank flush north and one flush south,
+# banks 0 and 1 in the west column.
+set x [expr {$core_west + 115.0 * $scale + $channel}]
+set banks [by_name $fifo_banks]
+foreach {north south} $banks {
+    place_unrotated $north $x [expr {$core_north - [height_of $north]}]
+    place_unrotated $south $x $core_south
+    set x [expr {$x + [width_of $north] + $channel}]
+}
+
+# ============================================================================
+# Pin channels
+# ============================================================================
+
+# The channel on the west side of every macro is kept free of cells for the
+# 130 to 200 pin wires. The rows are cut at the channel's west edge, so the
+# tap cells end them there, and a hard placement blockage marks the channel.
+# Hold buffers for the macro inputs land just west of it.
+proc cut_rows_at {block x0 y0 x1 y1} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+
+        set site    [$row getSite]
+        set step    [$site getWidth]
+        set name    [$row getName]
+        set orient  [$row getOrient]
+        set spacing [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set row_end [$box xMax]
+        odb::dbRow_destroy $row
+
+        set west_sites [expr {($x0 - $origin_x) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL \
+                $west_sites $spacing
+        }
+        set east_x [expr {$origin_x + (($x1 - $origin_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {($row_end - $east_x) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL \
+                $east_sites $spacing
+        }
+    }
+}
+
+foreach inst [concat $capture_rings $fifo_banks $index_tables] {
+    set box  [$inst getBBox]
+    set west [expr {[$box xMin] - round($channel * $unit)}]
+    cut_rows_at $block $west [$box yMin] [$box xMin] [$box yMax]
+    odb::dbBlockage_create $block $west [$box yMin] [$box xMin] [$box yMax]
+}

@@ -1,0 +1,310 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl
+# Holds the placed design to the floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+source flow/clock_paths.tcl
+
+set passed 0
+set failed 0
+
+proc result {name ok detail} {
+    upvar #0 passed passed failed failed
+    if {$ok} {
+        incr passed
+        puts [format "PASS %-24s %s" $name $detail]
+    } else {
+        incr failed
+        puts [format "FAIL %-24s %s" $name $detail]
+    }
+}
+
+# A check that stops with an error fails; it never passes silently.
+proc check {name body} {
+    if {[catch {uplevel #0 $body} message]} {
+        result $name 0 "could not run: $message"
+    }
+}
+
+proc near {a b tolerance} { expr {abs($a - $b) <= $tolerance} }
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# Settings of the layout flow, as NAME = VALUE lines.
+set settings {}
+set file [open $::env(FLOW_CONFIG)]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $file
+
+proc setting {name} {
+    upvar #0 settings settings
+    if {![dict exists $settings $name]} { error "$name is not set in $::env(FLOW_CONFIG)" }
+    dict get $settings $name
+}
+
+set macros {}
+set cells  {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+
+# ============================================================================
+# Outline and utilization
+# ============================================================================
+
+check outline {
+    set width  [um [expr {[$core xMax] - [$core xMin]}]]
+    set height [um [expr {[$core yMax] - [$core yMin]}]]
+    set aspect [expr {$width / $height}]
+    if {[dict exists $settings CORE_UTILIZATION]} {
+        set ok [expr {[setting CORE_UTILIZATION] == 56 && [near $aspect 1.5 0.02]}]
+        set how "from CORE_UTILIZATION [setting CORE_UTILIZATION]"
+    } else {
+        set ok [near $aspect 1.5 0.02]
+        set how "frozen"
+    }
+    result outline $ok [format "core %.2f x %.2f um, aspect %.3f, %s" $width $height $aspect $how]
+}
+
+check utilization {
+    set area 0.0
+    foreach inst [concat $cells $macros] {
+        set master [$inst getMaster]
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set share [expr {100.0 * $area / $core_area}]
+    result utilization [expr {$share <= 70.0}] [format "%.1f%% of the core after placement, at most 70%%" $share]
+}
+
+check slvt_share {
+    set slvt 0
+    set counted 0
+    foreach inst $cells {
+        set name [[$inst getMaster] getName]
+        if {[string match TAPCELL* $name]} continue
+        incr counted
+        if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+    }
+    set share [expr {100.0 * $slvt / $counted}]
+    result slvt_share [expr {$share <= 32.0}] [format "%.1f%% of %d cells, at most 32%%" $share $counted]
+}
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+check macro_count {
+    set names [lmap inst $macros { [$inst getMaster] getName }]
+    set rings [llength [lsearch -all $names fakeregfile_128x64]]
+    set index [llength [lsearch -all $names fakeram_256x64]]
+    result macro_count [expr {$rings == 8 && $index == 1}] "$rings fakeregfile_128x64, $index fakeram_256x64"
+}
+
+check macro_orientation {
+    set wrong {}
+    foreach inst $macros {
+        if {[$inst getOrient] ne "R0" || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend wrong "[$inst getName] [$inst getOrient] [$inst getPlacementStatus]"
+        }
+    }
+    result macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "all R0 and fixed"}]
+}
+
+check macro_edges {
+    set wrong {}
+    set north 0
+    set south 0
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+            [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            lappend wrong "[$inst getName] outside the core"
+        } elseif {[near [um [$box yMax]] [um [$core yMax]] 0.05]} {
+            incr north
+        } elseif {[near [um [$box yMin]] [um [$core yMin]] 0.05]} {
+            incr south
+        } else {
+            lappend wrong "[$inst getName] on neither edge"
+        }
+        foreach other $macros {
+            set area [$other getBBox]
+            if {$other ne $inst && [$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] &&
+                [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+                lappend wrong "[$inst getName] overlaps [$other getName]"
+            }
+        }
+    }
+    set ok [expr {![llength $wrong] && $north == 6 && $south == 3}]
+    result macro_edges $ok [expr {[llength $wrong] ? [join $wrong ", "] : "$north flush north, $south flush south"}]
+}
+
+check pin_channels {
+    set wrong {}
+    foreach inst $macros {
+        set box   [$inst getBBox]
+        set west  [expr {[$box xMin] - round(5.0 * $unit)}]
+        set found 0
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {![$blockage isSoft] && [$area xMin] <= $west && [$area xMax] >= [$box xMin] &&
+                [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+                set found 1
+            }
+        }
+        if {!$found} { lappend wrong "[$inst getName] has no 5 um keep-out" }
+        foreach cell $cells {
+            set place [$cell getBBox]
+            if {[$place xMax] > $west && [$place xMin] < [$box xMin] &&
+                [$place yMax] > [$box yMin] && [$place yMin] < [$box yMax]} {
+                lappend wrong "[$cell getName] in the channel of [$inst getName]"
+                break
+            }
+        }
+    }
+    result pin_channels [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "5 um west of every macro free"}]
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+check pin_sides {
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        switch -glob $name {
+            trc_*   { set side west;  set layers {M4} }
+            axi_*   { set side east;  set layers {M4 M6} }
+            default { set side south; set layers {M5} }
+        }
+        set pin [lindex [$bterm getBPins] 0]
+        if {$pin eq ""} {
+            lappend wrong "$name unplaced"
+            continue
+        }
+        set shape [lindex [$pin getBoxes] 0]
+        set layer [[$shape getTechLayer] getName]
+        switch $side {
+            west  { set ok [expr {[$shape xMin] == [$die xMin]}] }
+            east  { set ok [expr {[$shape xMax] == [$die xMax]}] }
+            south { set ok [expr {[$shape yMin] == [$die yMin]}] }
+        }
+        if {!$ok || $layer ni $layers} { lappend wrong "$name on $layer off the $side edge" }
+    }
+    result pin_sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : "trace west, AXI east, the rest south"}]
+}
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+check routing_layers {
+    set low  [setting MIN_ROUTING_LAYER]
+    set high [setting MAX_ROUTING_LAYER]
+    result routing_layers [expr {$low eq "M2" && $high eq "M7"}] "signals on $low to $high"
+}
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Follows a net through buffers and inverters to the scan inputs and ports
+# that it reaches.
+proc chain_next {net} {
+    set flops {}
+    set ports {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] { lappend ports [$bterm getName] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+    list $flops $ports
+}
+
+check scan_chains {
+    set domains [clock_paths::domains $block]
+    set wrong {}
+    set count {}
+    set stitched 0
+    for {set number 0} {$number < 16} {incr number} {
+        set bterm [$block findBTerm "scan_in\[$number\]"]
+        lassign [chain_next [$bterm getNet]] flops ports
+        set members {}
+        while {[llength $flops] == 1} {
+            set flop [lindex $flops 0]
+            lappend members $flop
+            if {[llength $members] > 100000} break
+            lassign [chain_next [[$flop findITerm QN] getNet]] flops ports
+        }
+        if {[llength $flops] > 1 || [lsearch -exact $ports "scan_out\[$number\]"] < 0} {
+            lappend wrong "chain $number does not end on scan_out\[$number\]"
+            continue
+        }
+        set kinds [lsort -unique [lmap flop $members {
+            expr {[dict exists $domains [$flop getName]] ? [dict get $domains [$flop getName]] : "none"}
+        }]]
+        if {[llength $kinds] != 1} { lappend wrong "chain $number mixes $kinds" }
+        if {[string match *meta_q* [[lindex $members end] getName]]} {
+            lappend wrong "chain $number ends on [[lindex $members end] getName]"
+        }
+        dict incr count [lindex $kinds 0]
+        incr stitched [llength $members]
+    }
+    set scan 0
+    foreach inst $cells {
+        if {[string match SDF* [[$inst getMaster] getName]]} { incr scan }
+    }
+    if {$stitched != $scan} { lappend wrong "$stitched of $scan scan flops on chains" }
+    foreach {domain expected} {trc 13 noc 2 ring 1} {
+        if {![dict exists $count $domain] || [dict get $count $domain] != $expected} {
+            lappend wrong "[expr {[dict exists $count $domain] ? [dict get $count $domain] : 0}] $domain chains, not $expected"
+        }
+    }
+    result scan_chains [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : "16 chains, $stitched flops, 13 trc, 2 noc, 1 ring"}]
+}
+
+check scan_enable_tree {
+    set net [[$block findBTerm scan_en] getNet]
+    set loads [llength [$net getITerms]]
+    result scan_enable_tree [expr {$loads <= 64}] "$loads loads on the scan_en port net, at most 64"
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]

@@ -8,6 +8,9 @@
 # its inputs and of the stage before it.
 
 include tools/tools.mk
+include tools/occ.mk
+include tools/checks.mk
+include mk/checks.mk
 
 FLOW_HOME         ?= /opt/orfs/flow
 BUILD             ?= build/scafell_tce
@@ -15,7 +18,8 @@ STAMPS            := $(BUILD)/stamps
 LAYOUT            := $(BUILD)/layout
 RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 
-.PHONY: all synth floorplan place cts route gds signoff check-floorplan early equivalence clean
+.PHONY: all synth floorplan place cts route gds signoff check-floorplan early equivalence clean \
+        bench bench-signoff occ-sim ci-steps
 all: place
 
 # ============================================================================
@@ -131,6 +135,31 @@ equivalence: place
 
 signoff: gds
 	signoff run signoff/scafell_tce.toml
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# Every run of the top-level testbench on the RTL.
+bench:
+	scripts/run_bench.sh all
+
+# The sign-off command's own view of the design and the bench.
+bench-signoff:
+	signoff run signoff/scafell_tce.toml --only lock,design,bench --out build/signoff/bench
+
+occ-sim:
+	scripts/occ_sim.sh rtl
+
+# ============================================================================
+# Landing checks
+# ============================================================================
+
+# The steps that .ci/run calls, one make target each, in order.
+CI_STEPS          := bench-signoff occ-sim reset-xcheck place check-floorplan equivalence early
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 clean:
 	rm -rf $(BUILD)

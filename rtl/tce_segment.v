@@ -1,0 +1,103 @@
+// =============================================================================
+// tce_segment.v    Segment count, restart requests and index entries
+// =============================================================================
+
+module tce_segment (
+  input             clk,
+  input             reset,
+  input             capture_start,
+  input      [7:0]  page_count_minus_one,
+
+  input             segment_open,
+  input             index_record,
+  input      [14:0] index_offset,
+  input      [47:0] index_time,
+  input             append_segment_end,
+
+  output            segment_has_entry,
+  output reg        segment_restart_request,
+  output reg [15:0] segment_count,
+
+  output reg        index_write_enable,
+  output reg [7:0]  index_write_page,
+  output reg [63:0] index_write_data
+);
+
+  wire clear;
+
+  assign clear = reset | capture_start;
+
+  // ---------------------------------------------------------------------------
+  // Segments written to the FIFO
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (clear)
+      segment_count <= 16'd0;
+    else if (segment_open && segment_count != 16'hffff)
+      segment_count <= segment_count + 16'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Restart request
+  // ---------------------------------------------------------------------------
+
+  // The request goes out as soon as a group is appended past the segment's
+  // start, not when the FIFO write reaches it. A backlog then cannot add to
+  // the groups that land in the segment ahead of its restart record.
+  always @(posedge clk) begin
+    if (clear)
+      segment_restart_request <= 1'b0;
+    else
+      segment_restart_request <= append_segment_end;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Page and entry of the segment being appended
+  // ---------------------------------------------------------------------------
+
+  reg  [7:0] append_page;
+  reg        entry_written;
+  wire       entry_write;
+
+  assign entry_write       = index_record & ~entry_written;
+  assign segment_has_entry = entry_written;
+
+  always @(posedge clk) begin
+    if (clear)
+      append_page <= 8'd0;
+    else if (append_segment_end && append_page == page_count_minus_one)
+      append_page <= 8'd0;
+    else if (append_segment_end)
+      append_page <= append_page + 8'd1;
+  end
+
+  // A record that starts a group crossing into the next segment belongs to
+  // the old one, so the crossing clears the flag after the record has set it.
+  always @(posedge clk) begin
+    if (clear)
+      entry_written <= 1'b0;
+    else if (append_segment_end)
+      entry_written <= 1'b0;
+    else if (index_record)
+      entry_written <= 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Index write
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (clear)
+      index_write_enable <= 1'b0;
+    else
+      index_write_enable <= entry_write;
+  end
+
+  // Datapath only: qualified by index_write_enable
+  always @(posedge clk) begin
+    index_write_page <= append_page;
+    index_write_data <= {1'b0, index_offset, index_time};
+  end
+
+endmodule

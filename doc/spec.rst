@@ -120,7 +120,9 @@ The packer does not wait for a word to fill. It writes the open word into its
 FIFO entry in every cycle that adds bits to it, using the bit write masks of
 the macros. The FIFO write pointer advances only when the word closes, so the
 read side never sees a partial word. The bound of 14 cycles is checked by an
-assertion on every kept group at the macro write of its last bit.
+assertion on every live group at the macro write of its last bit. History
+groups carry the timestamps of their recorded cycles and are read from the
+capture rings at stop, so the bound does not apply to them.
 
 3 Stream Format
 ===============
@@ -285,12 +287,13 @@ which an assertion checks.
 4.3 Segment restart
 -------------------
 
-A segment is 4096 bytes of stream, 128 words or 32,768 bits. When the packer
-opens word 0 of a segment, the segment unit requests a restart. The request
-is taken at T2, where it tags the next kept group, which is then preceded by a
-restart record. Up to eight groups that were past T2 when the word opened land
-at the start of the segment ahead of the record and are coded with the old
-dictionary, so a decoder of the segment starts at the record, not at bit 0.
+A segment is 4096 bytes of stream, 128 words or 32,768 bits. When the first
+group whose bits run past a segment boundary is appended to the window at P1,
+the segment unit requests a restart. The request is taken at T2, where it
+tags the next kept group, which is then preceded by a restart record. The
+groups that were between T2 and P1 at the time, at most five, land in the new
+segment ahead of the record and are coded with the old dictionary, so a
+decoder of the segment starts at the record, not at bit 0.
 
 When a restart or history record is placed, its bit offset within its segment
 (0 to 32,767) and its time field are written to the index entry of that
@@ -470,8 +473,11 @@ stays decodable.
 After the last history group, the packer writes an end record. If the
 segment in which the end record would start has no restart or history record
 yet, a restart record with the stop's time is written first, and writes that
-page's index entry. The packer then fills the rest of the segment with zero
-bits, so every page is whole and every burst has 16 beats. The end record and
+page's index entry. If the end record runs past the end of its segment, a
+restart record and a second end record, both with the stop's time, follow it
+in the next segment, and that restart record writes the next page's index
+entry, so the last page also decodes from its own entry. The packer then
+fills the rest of the segment with zero bits, so every page is whole and every burst has 16 beats. The end record and
 each fill word are written only while the FIFO fill is under 112 words. The
 engine returns to IDLE when the last fill word has been written to the FIFO.
 The writer then sends the remaining bursts by itself.

@@ -145,6 +145,8 @@ module scafell_tce #(
   wire         end_done;
   wire [15:0]  segment_count;
   wire         capture_start;
+  wire         capture_abort;
+  wire         packer_start;
   wire [7:0]   page_count_minus_one;
   wire         decimator_start;
   wire         decimator_enable;
@@ -200,6 +202,7 @@ module scafell_tce #(
     .end_done                    (end_done),
     .segment_count               (segment_count),
     .capture_start               (capture_start),
+    .capture_abort               (capture_abort),
     .page_count_minus_one        (page_count_minus_one),
     .decimator_start             (decimator_start),
     .decimator_enable            (decimator_enable),
@@ -394,6 +397,7 @@ module scafell_tce #(
   wire         segment_has_entry;
   wire         segment_open;
   wire         index_record;
+  wire         index_record_next;
   wire [14:0]  index_offset;
   wire [47:0]  index_time;
   wire         append_segment_end;
@@ -404,6 +408,10 @@ module scafell_tce #(
   wire [7:0]   index_read_address;
   wire         index_read_done;
   wire [63:0]  index_read_data;
+
+  // Packer start
+  // The packer is cleared at every capture start and after an abort.
+  assign packer_start = capture_start | capture_abort;
 
   tce_packer #(
     .DICT_DEPTH (DICT_DEPTH)
@@ -420,7 +428,7 @@ module scafell_tce #(
     .timestamp           (timestamp),
     .channel_code        (channel_code),
     .channel_code_length (channel_code_length),
-    .capture_start       (capture_start),
+    .capture_start       (packer_start),
     .fifo_fill           (fifo_fill),
     .segment_has_entry   (segment_has_entry),
     .fifo_write_enable   (fifo_write_enable),
@@ -432,6 +440,7 @@ module scafell_tce #(
     .end_done            (end_done),
     .segment_open        (segment_open),
     .index_record        (index_record),
+    .index_record_next   (index_record_next),
     .index_offset        (index_offset),
     .index_time          (index_time),
     .append_segment_end  (append_segment_end)
@@ -444,6 +453,7 @@ module scafell_tce #(
     .page_count_minus_one    (page_count_minus_one),
     .segment_open            (segment_open),
     .index_record            (index_record),
+    .index_record_next       (index_record_next),
     .index_offset            (index_offset),
     .index_time              (index_time),
     .append_segment_end      (append_segment_end),

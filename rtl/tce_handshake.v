@@ -163,10 +163,11 @@ module tce_handshake #(
       answer_toggle_q <= ~answer_toggle_q;
   end
 
+  // Held data only, qualified by the answer toggle. It keeps its value
+  // through a target reset, because an answer given just before the reset
+  // may still be on its way to the source.
   always @(posedge target_clk) begin
-    if (target_reset)
-      target_response_data_q <= {RESPONSE_WIDTH{1'b0}};
-    else if (target_done)
+    if (!target_reset && target_done)
       target_response_data_q <= target_response_data;
   end
 

@@ -35,6 +35,7 @@ module tce_packer #(
 
   output reg         segment_open,
   output             index_record,
+  output             index_record_next,
   output     [14:0]  index_offset,
   output     [47:0]  index_time,
   output             append_segment_end
@@ -166,6 +167,8 @@ module tce_packer #(
   reg  [14:0]  append_position;
   wire         end_record;
   wire         forced_restart;
+  wire [15:0]  end_sum;
+  wire         end_crossing;
   wire         append;
   wire [7:0]   length01;
   wire [7:0]   length23;
@@ -182,12 +185,19 @@ module tce_packer #(
   assign forced_restart = end_record & ~segment_has_entry;
   assign append         = record_valid_p1 | group_valid_p1;
 
+  // End record across a segment boundary
+  // A restart record and a second end record follow it in the next segment
+  // and give that segment its index entry, so the last page also decodes
+  // from its own entry.
+  assign end_sum      = {1'b0, append_position} + 16'd64;
+  assign end_crossing = end_record & segment_has_entry & end_sum[15] & (end_sum[14:0] != 15'd0);
+
   assign length01      = {1'b0, length0} + {1'b0, length1};
   assign length23      = {1'b0, length2} + {1'b0, length3};
   assign codes_length  = {1'b0, length01} + {1'b0, length23} + 9'd1;
   assign record_length = record_valid_p1 ? 9'd64 : 9'd0;
   assign body_length   = forced_restart ? 9'd64 : group_valid_p1 ? codes_length : 9'd0;
-  assign group_length  = record_length + body_length;
+  assign group_length  = record_length + body_length + (end_crossing ? 9'd128 : 9'd0);
   assign append_sum    = {1'b0, append_position} + {7'd0, group_length};
 
   // Word of the group's last bit, counted from the word that holds its first
@@ -206,7 +216,8 @@ module tce_packer #(
   // Index entry and segment change, for the segment unit
   assign index_record       = record_valid_p1 &
                               ((record_kind_p1 == RECORD_RESTART) | (record_kind_p1 == RECORD_HISTORY) | end_record);
-  assign index_offset       = append_position;
+  assign index_record_next  = end_crossing;
+  assign index_offset       = end_crossing ? end_sum[14:0] : append_position;
   assign index_time         = record_time_p1;
   assign append_segment_end = append & append_sum[15];
 
@@ -219,6 +230,7 @@ module tce_packer #(
   reg         live_p2;
   reg         record_p2;
   reg         body_end_p2;
+  reg         crossing_p2;
   reg [2:0]   record_kind_p2;
   reg [47:0]  record_time_p2;
   reg [1:0]   record_ratio_p2;
@@ -245,6 +257,7 @@ module tce_packer #(
   always @(posedge clk) begin
     record_p2       <= record_valid_p1;
     body_end_p2     <= forced_restart;
+    crossing_p2     <= end_crossing;
     record_kind_p2  <= forced_restart ? RECORD_RESTART : record_kind_p1;
     record_time_p2  <= record_time_p1;
     record_ratio_p2 <= record_ratio_p1;
@@ -264,17 +277,21 @@ module tce_packer #(
   wire [263:0] codes;
   wire [63:0]  record_word;
   wire [63:0]  end_word;
+  wire [63:0]  restart_word;
   wire [264:0] body;
   wire [328:0] group;
 
   assign codes       = {132'd0, pair_low_p2} | ({132'd0, pair_high_p2} << length01_p2);
   assign record_word = {2'b00, record_count_p2, record_ratio_p2, record_time_p2, record_kind_p2, 1'b1};
   assign end_word    = {2'b00, record_count_p2, record_ratio_p2, record_time_p2, RECORD_END, 1'b1};
+  assign restart_word = {2'b00, record_count_p2, record_ratio_p2, record_time_p2, RECORD_RESTART, 1'b1};
 
   // Bits past the group's length are never written, so a record alone
   // leaves whatever the code registers hold behind it
   assign body  = body_end_p2 ? {201'd0, end_word} : {codes, 1'b0};
-  assign group = record_p2 ? {body, record_word} : {64'd0, body};
+  assign group = crossing_p2 ? {137'd0, end_word, restart_word, record_word} :
+                 record_p2   ? {body, record_word} :
+                               {64'd0, body};
 
   reg         append_p3;
   reg         ending_p3;
@@ -556,6 +573,8 @@ module tce_packer #(
         assert (!deadline_margin[10]);
       if (record_valid && record_kind == RECORD_END)
         assert (!group_valid);
+      if (forced_restart)
+        assert (append_position <= 15'd32640);
       if (group_valid_p1)
         assert (legal_length(length0) && legal_length(length1) && legal_length(length2) && legal_length(length3));
     end

@@ -10,6 +10,7 @@ module tce_segment (
 
   input             segment_open,
   input             index_record,
+  input             index_record_next,
   input      [14:0] index_offset,
   input      [47:0] index_time,
   input             append_segment_end,
@@ -59,17 +60,19 @@ module tce_segment (
   reg  [7:0] append_page;
   reg        entry_written;
   wire       entry_write;
+  wire [7:0] next_page;
 
-  assign entry_write       = index_record & ~entry_written;
+  // An end record that crosses into the next segment gives that segment
+  // its entry instead; the old one has its own by then.
+  assign next_page         = (append_page == page_count_minus_one) ? 8'd0 : append_page + 8'd1;
+  assign entry_write       = index_record_next | (index_record & ~entry_written);
   assign segment_has_entry = entry_written;
 
   always @(posedge clk) begin
     if (clear)
       append_page <= 8'd0;
-    else if (append_segment_end && append_page == page_count_minus_one)
-      append_page <= 8'd0;
     else if (append_segment_end)
-      append_page <= append_page + 8'd1;
+      append_page <= next_page;
   end
 
   // A record that starts a group crossing into the next segment belongs to
@@ -78,7 +81,7 @@ module tce_segment (
     if (clear)
       entry_written <= 1'b0;
     else if (append_segment_end)
-      entry_written <= 1'b0;
+      entry_written <= index_record_next;
     else if (index_record)
       entry_written <= 1'b1;
   end
@@ -96,7 +99,7 @@ module tce_segment (
 
   // Datapath only: qualified by index_write_enable
   always @(posedge clk) begin
-    index_write_page <= append_page;
+    index_write_page <= index_record_next ? next_page : append_page;
     index_write_data <= {1'b0, index_offset, index_time};
   end
 

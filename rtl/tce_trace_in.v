@@ -31,6 +31,7 @@ module tce_trace_in (
   input          end_done,
   input  [15:0]  segment_count,
   output         capture_start,
+  output         capture_abort,
   output [7:0]   page_count_minus_one,
 
   output         decimator_start,
@@ -258,6 +259,18 @@ module tce_trace_in (
       capture_start_q <= 1'b0;
     else
       capture_start_q <= clear_finish;
+  end
+
+  // Abort pulse
+  // An abort leaves bits in the packer's window. They are dropped at once,
+  // so that none is written into the FIFO after the paired clear.
+  reg capture_abort_q;
+
+  always @(posedge clk) begin
+    if (reset)
+      capture_abort_q <= 1'b0;
+    else
+      capture_abort_q <= noc_abort | settle_fail;
   end
 
   // ===========================================================================
@@ -527,6 +540,7 @@ module tce_trace_in (
   assign trigger_time         = trigger_time_q;
   assign clear_request        = clear_request_q;
   assign capture_start        = capture_start_q;
+  assign capture_abort        = capture_abort_q;
   assign page_count_minus_one = page_count_q;
 
   assign decimator_start   = capture_start_q;

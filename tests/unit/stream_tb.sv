@@ -64,6 +64,7 @@ module stream_tb;
   wire         end_done;
   wire         segment_open;
   wire         index_record;
+  wire         index_record_next;
   wire [14:0]  index_offset;
   wire [47:0]  index_time;
   wire         append_segment_end;
@@ -122,6 +123,7 @@ module stream_tb;
     .end_done            (end_done),
     .segment_open        (segment_open),
     .index_record        (index_record),
+    .index_record_next   (index_record_next),
     .index_offset        (index_offset),
     .index_time          (index_time),
     .append_segment_end  (append_segment_end)
@@ -134,6 +136,7 @@ module stream_tb;
     .page_count_minus_one    (page_count_minus_one),
     .segment_open            (segment_open),
     .index_record            (index_record),
+    .index_record_next       (index_record_next),
     .index_offset            (index_offset),
     .index_time              (index_time),
     .append_segment_end      (append_segment_end),

@@ -39,12 +39,13 @@ lengths, crossings and budgets follow in sections 8 to 12.
 1.1 Parameters
 --------------
 
-The block has one sizing parameter.
+The block has one sizing parameter. Its value is the one of the accepted
+range that comes nearest the planned 50,000 placed cells (section 11).
 
 ============== ======= ========= ================================================
 Parameter      Range   Chosen    Effect
 ============== ======= ========= ================================================
-``DICT_DEPTH`` 4 to 12 8         Dictionary entries per channel. Sets the hit
+``DICT_DEPTH`` 4 to 12 12        Dictionary entries per channel. Sets the hit
                                  index width, clog2(DICT_DEPTH), and most of the
                                  encoder area.
 ============== ======= ========= ================================================
@@ -148,10 +149,10 @@ holds 9 to 265 bits.
 Each channel's code starts with a two-bit prefix, as listed below.
 
 ========= ====== ============================================ ================
-Code      Prefix Payload after the prefix                     Bits at depth 8
+Code      Prefix Payload after the prefix                     Bits at depth 12
 ========= ====== ============================================ ================
 idle      0      none (valid low)                             2
-hit       1      entry index, clog2(DICT_DEPTH) bits           5
+hit       1      entry index, clog2(DICT_DEPTH) bits           6
 delta     2      ``n - 1`` in 5 bits, then ``d[n-1:0]``        8 to 39
 literal   3      the 64-bit sample                            66
 ========= ====== ============================================ ================

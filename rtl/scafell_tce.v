@@ -3,7 +3,7 @@
 // =============================================================================
 
 module scafell_tce #(
-  parameter DICT_DEPTH = 8
+  parameter DICT_DEPTH = 12
 ) (
   input  [3:0]   trc_valid,
   input  [255:0] trc_data,

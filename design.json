@@ -64,8 +64,10 @@
   "bench": {
     "top": "scafell_tce_tb",
     "files": [
+      "tb/tce_bench_if.sv",
       "model/tce_model_pkg.sv",
       "tb/tce_bench_pkg.sv",
+      "tb/tce_test_pkg.sv",
       "tb/tce_axi_slave.sv",
       "tb/tce_ring_master.sv",
       "tb/scafell_tce_tb.sv"

@@ -455,16 +455,17 @@ The first group kept after a change carries a ratio record. Each capture
 starts at a ratio of 1, and its first change needs no wait. History
 records, end records and restart records inside the history carry a ratio of
 0. A pause record carries the ratio in force. With decimation disabled, the ratio stays 1 and only
-the pause protects the FIFO.
+the pause protects the FIFO and the window.
 
 6.5 Pause
 ---------
 
 Up to 15 words can still be on their way to the FIFO after a keep decision
 (eight groups with records in the pipeline and the window's backlog). In
-TRIGGERED, the engine pauses when the FIFO fill reaches 112 words: it keeps no
-group and writes a pause record. It resumes when the fill falls under 96
-words, and the first kept group carries a ratio record. This happens only
+TRIGGERED, the engine pauses when the FIFO fill reaches 112 words, or, with
+decimation disabled, when the backlog is over 336 bits: it keeps no group and
+writes a pause record. It resumes when the fill is under 96 words and the
+backlog under 256 bits, and the first kept group carries a ratio record. This happens only
 while the AXI port is stalled, so the FIFO never overflows and the stream
 stays decodable.
 

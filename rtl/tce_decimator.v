@@ -84,14 +84,21 @@ module tce_decimator (
   // Pause
   // ---------------------------------------------------------------------------
 
-  reg paused_q;
+  reg  paused_q;
+  wire pause_start;
+  wire pause_end;
+
+  // Without decimation a sustained excess would overrun the window, so the
+  // backlog then pauses the engine as the FIFO fill does.
+  assign pause_start = fill_at_112 | (backlog_high & ~decimation_enable);
+  assign pause_end   = fill_under_96 & backlog_low;
 
   always @(posedge clk) begin
     if (reset || start || !enable)
       paused_q <= 1'b0;
-    else if (paused_q && fill_under_96)
+    else if (paused_q && pause_end)
       paused_q <= 1'b0;
-    else if (!paused_q && fill_at_112)
+    else if (!paused_q && pause_start)
       paused_q <= 1'b1;
   end
 

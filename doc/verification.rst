@@ -1,0 +1,208 @@
+.. ===========================================================================
+.. verification.rst
+.. Scafell-TCE testbench and reference model
+.. ===========================================================================
+
+==========================================
+Scafell-TCE Testbench and Reference Model
+==========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``scafell_tce_tb`` instantiates ``scafell_tce`` once,
+with its default parameters, and drives it only at its ports. It learns
+DICT_DEPTH from the ID register. clk_trc runs at the period given by
+``+period_ns``, clk_noc at 1.25 ns and clk_ring at 10 ns, with their first
+edges offset so that no two clocks rise together. ``scan_clk``,
+``scan_mode``, ``scan_en`` and ``scan_in`` are held low in every run.
+
+The reference model codes the samples that the testbench drove and compares
+every AXI beat with the stream bit for bit. Some decisions depend on the
+FIFO fill and the pipeline: the keep ratio, pauses, the place of each
+segment's restart record and the end of the live section. The model takes
+these from the records in the stream and checks each against the rules of
+the block specification, sections 3 to 6. After each capture every page
+held in the DRAM model is decoded from its own index entry, read over the
+ring, and the samples and timestamps are compared with those driven.
+
+The files are listed below.
+
+============================ ==================================================
+File                         Contents
+============================ ==================================================
+``model/tce_model_pkg.sv``   Encoder, record fields, stream of words, decoder
+``model/tce_model_test.sv``  Model and decoder against the cases in
+                             ``tests/cases``
+``tb/tce_bench_if.sv``       Clocks, resets and edge counts
+``tb/tce_bench_pkg.sv``      Trace traffic, capture record and stream checker
+``tb/tce_test_pkg.sv``       The runs, ring accesses and capture sequencing
+``tb/tce_axi_slave.sv``      AXI write slave, sparse DRAM model, protocol
+                             checks
+``tb/tce_ring_master.sv``    Ring master and node timing checks
+``tb/scafell_tce_tb.sv``     Top module, trace driver
+``tb/rtl.f``                 RTL files of the design
+============================ ==================================================
+
+2 Checks
+========
+
+The checks below run in every run.
+
+- AXI protocol: valid and payload held until ready, the fixed fields of
+  section 5.3 of the block specification, 16 beats with ``axi_wlast`` on
+  the last, 512-byte aligned addresses inside [base, base + 4096 P), no
+  page crossing, the address no later than its first beat, at most eight
+  bursts without a response, and ``axi_awvalid``, ``axi_wvalid`` and
+  ``axi_bready`` low in reset and ``axi_bready`` high from the fourth edge.
+- Stream: every group coded from the driven samples, every record in its
+  place, the padding zero and the words of each capture in page ring order.
+- Index and pages: each entry against the segment's first restart or
+  history record, each page decoded from its entry, and the DRAM page equal
+  to the words sent, so that no stale or overwritten word stays.
+- Ring: each byte leaves 16 ``clk_ring`` edges after it entered, frames
+  for other nodes pass with their hop count decremented, and served frames
+  come back with done set and the register's value.
+- Status: STATUS, TRIGGER_TIME, NOC_STATUS and RESET_STATUS against the
+  bench's own counts after each capture or reset.
+
+A run passes when its last line is ``BENCH PASS``. A watchdog ends a run
+that hangs.
+
+3 Runs
+======
+
+The runs are listed below. Each finding of the design review named in the
+table is covered by the run, together with the RTL assertions named in the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 34 10 28
+
+   * - Run
+     - Plusargs
+     - What it covers
+     - Finding
+     - What it checks
+   * - workload
+     - ``+test=workload``
+     - All-hit, all-idle, single-sample and four-literal traffic, then all
+       four channels valid in every cycle for 6,000 cycles, 40% random
+       literals (at most three a cycle) and 60% deltas of 24 to 32 bits.
+     - DR-2, DR-13
+     - No ratio or pause record. Prints ``FIGURE encoded_bits_per_cycle``
+       and ``FIGURE axi_write_gbytes_per_s`` over the window.
+   * - decimation
+     - ``+test=decimation``
+     - A four-literal group at each open-word fill from 240 to 255 bits
+       and right after the first restart, then 700 cycles of four literals
+       and 2,500 cycles of ramp, counter and literal channels.
+     - DR-1, DR-2, DR-6
+     - No record and no loss in the first capture. The second steps down
+       and returns to full rate.
+   * - pause_stall
+     - ``+test=pause_stall``
+     - ``axi_wready`` low for 800 ns, random ready, and low for 500
+       ``clk_noc`` cycles at the stop. Then a history of 128 four-literal
+       groups drained with ``axi_wready`` low for 200 cycles.
+     - DR-5, DR-13, DR-16
+     - A pause record while stalled. No ratio or pause record in any
+       history section.
+   * - axi_errors
+     - ``+test=axi_errors``
+     - Random ready on AW and W, responses after 20 to 90 cycles, and an
+       error on every third (SLVERR, DECERR or a nonzero ``axi_bid``). Then
+       rst_noc_n.
+     - DR-13
+     - NOC_STATUS counts and flag, no burst repeated, NOC_STATUS and
+       RESET_STATUS after the reset.
+   * - segments
+     - ``+test=segments``
+     - Ramp and counter channels beside two literal channels. The write
+       port is throttled so that the FIFO holds the keep ratio at 1/2 and
+       then 1/4.
+     - DR-1
+     - At least three segment restarts at each ratio, each segment decoded
+       from its own entry.
+   * - capture_history
+     - ``+test=capture_history``
+     - Triggers 0, 1, 40, 127, 128 and 300 cycles after ARMED with 50%
+       random valid bits, after a stop in ARMED and after rst_trc_n, and by
+       command.
+     - DR-3, DR-4
+     - The history count is min(fill, 128), and each history cycle and
+       channel decodes to the sample driven.
+   * - page_ring
+     - ``+test=page_ring``
+     - Captures on 16, 4, 3 and 5 pages, the last three through two or
+       more wraps, with index reads during the capture.
+     - DR-7, DR-15
+     - Each capture starts at page 0 and stays in its buffer. Index reads
+       return an entry of this or an earlier lap.
+   * - stop_padding
+     - ``+test=stop_padding``
+     - Back-to-back captures ending in words 16k+1 and 16k+15, ten ends in
+       which the last history groups cross into a new segment, and an end
+       with ``axi_wready`` low for 500 cycles, followed at once by an arm
+       while the writer still sends.
+     - DR-8, DR-16, DR-17
+     - Padding to the segment's end, the restart records that an end
+       record needs, CLEARING until the old words are sent, every page
+       decoded.
+   * - register_ring
+     - ``+test=register_ring``
+     - Every register, unmapped addresses, frames for other nodes, served
+       frames, back-to-back frames, commands in each state, refused arms,
+       configuration written during a capture, and rst_ring_n in mid-frame
+       at both toggle parities.
+     - DR-10
+     - Read values and fields, the error flag, and a capture after
+       rst_ring_n that uses the copies held in trc and noc.
+   * - reset_each
+     - ``+test=reset_each``
+     - Each reset alone in mid-traffic, ring accesses across and inside
+       rst_trc_n and rst_noc_n, rst_noc_n during CLEARING, a frame at the
+       fourth edge after rst_ring_n, and rst_trc_n in each beat of a burst
+       stalled for up to 990 cycles, then an arm.
+     - DR-9, DR-10, DR-18
+     - Abort and status after each reset, failed accesses with zero data,
+       the arm refused while the noc side clears, no word of the new
+       capture in an old burst.
+   * - reset_min_length
+     - ``+test=reset_min_length``
+     - rst_trc_n and rst_noc_n of 40 ns in each of 20 ``clk_noc`` cycles
+       after a burst address, all three from random points, rst_ring_n of
+       30 ns in each ring cycle of a configuration write, and rst_trc_n in
+       each ring cycle of an index read.
+     - DR-9, DR-10
+     - Every word that reaches DRAM belongs to its capture, each new
+       capture starts at page 0, and an index read across the reset fails
+       or returns the entry.
+
+4 Use
+=====
+
+``scripts/run_bench.sh`` builds the testbench in Verilator and runs all
+runs, or one given by name, with one line per run and a count at the end.
+``scripts/run_bench.sh model`` checks the model and its decoder against the
+hand-worked cases, two of which are corrupted and must be rejected. The runs
+on the four-state simulator are in ``tools/``.
+
+The workload run gave the figures below with ``+period_ns=1.0``.
+
+=============================== ========= =========
+Figure                          Measured  Goal
+=============================== ========= =========
+encoded_bits_per_cycle          256.00    256
+axi_write_gbytes_per_s (GB/s)   23.77     23.0
+=============================== ========= =========
+
+5 Not Checked
+=============
+
+The port-to-FIFO latency and the window occupancy are not visible at the
+ports and are left to the RTL assertions. No run aims an index read at the
+cycle of an index write, or a trigger pin at the cycle of a stop command,
+and no run applies a slower ``clk_ring``. Test modes are covered by the OCC
+simulation and the scan shift simulation, not by this testbench.

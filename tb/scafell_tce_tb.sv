@@ -1,0 +1,245 @@
+// =============================================================================
+// scafell_tce_tb.sv    Self-checking top-level testbench
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module scafell_tce_tb;
+
+  import tce_model_pkg::*;
+  import tce_bench_pkg::*;
+  import tce_test_pkg::*;
+
+  localparam real NOC_PERIOD_NS  = 1.25;
+  localparam real RING_PERIOD_NS = 10.0;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  tce_bench_if bus ();
+
+  real trc_period_ns = 1.0;
+
+  initial begin
+    bus.clk_trc         = 1'b0;
+    bus.clk_noc         = 1'b0;
+    bus.clk_ring        = 1'b0;
+    bus.rst_trc_n       = 1'b0;
+    bus.rst_noc_n       = 1'b0;
+    bus.rst_ring_n      = 1'b0;
+    bus.trc_rise_edges  = 0;
+    bus.noc_rise_edges  = 0;
+    bus.ring_rise_edges = 0;
+  end
+
+  // First edges are offset so that no two clocks rise together
+  initial begin
+    void'($value$plusargs("period_ns=%f", trc_period_ns));
+    #0.5;
+    forever begin
+      bus.clk_trc = 1'b1;
+      #(trc_period_ns / 2.0);
+      bus.clk_trc = 1'b0;
+      #(trc_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      bus.clk_noc = 1'b1;
+      #(NOC_PERIOD_NS / 2.0);
+      bus.clk_noc = 1'b0;
+      #(NOC_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #0.7;
+    forever begin
+      bus.clk_ring = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      bus.clk_ring = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  always @(posedge bus.clk_trc)
+    bus.trc_rise_edges = bus.rst_trc_n ? bus.trc_rise_edges + 1 : 0;
+
+  always @(posedge bus.clk_noc)
+    bus.noc_rise_edges = bus.rst_noc_n ? bus.noc_rise_edges + 1 : 0;
+
+  always @(posedge bus.clk_ring)
+    bus.ring_rise_edges = bus.rst_ring_n ? bus.ring_rise_edges + 1 : 0;
+
+  // Timestamp of the sample held in the port register
+  longint trc_now;
+  assign trc_now = bus.trc_rise_edges - 3;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic [3:0]   trc_valid   = '0;
+  logic [255:0] trc_data    = '0;
+  logic         trc_trigger = 1'b0;
+
+  wire          axi_awvalid;
+  wire          axi_awready;
+  wire  [39:0]  axi_awaddr;
+  wire  [7:0]   axi_awlen;
+  wire  [2:0]   axi_awsize;
+  wire  [1:0]   axi_awburst;
+  wire  [3:0]   axi_awid;
+  wire  [3:0]   axi_awcache;
+  wire  [2:0]   axi_awprot;
+  wire          axi_wvalid;
+  wire          axi_wready;
+  wire  [255:0] axi_wdata;
+  wire  [31:0]  axi_wstrb;
+  wire          axi_wlast;
+  wire          axi_bvalid;
+  wire          axi_bready;
+  wire  [1:0]   axi_bresp;
+  wire  [3:0]   axi_bid;
+
+  wire          ring_in_valid;
+  wire  [7:0]   ring_in_data;
+  wire          ring_out_valid;
+  wire  [7:0]   ring_out_data;
+
+  logic         scan_clk  = 1'b0;
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  wire  [15:0]  scan_out;
+
+  scafell_tce dut (
+    .clk_trc        (bus.clk_trc),
+    .clk_noc        (bus.clk_noc),
+    .clk_ring       (bus.clk_ring),
+    .rst_trc_n      (bus.rst_trc_n),
+    .rst_noc_n      (bus.rst_noc_n),
+    .rst_ring_n     (bus.rst_ring_n),
+    .trc_valid      (trc_valid),
+    .trc_data       (trc_data),
+    .trc_trigger    (trc_trigger),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_awlen      (axi_awlen),
+    .axi_awsize     (axi_awsize),
+    .axi_awburst    (axi_awburst),
+    .axi_awid       (axi_awid),
+    .axi_awcache    (axi_awcache),
+    .axi_awprot     (axi_awprot),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_wlast      (axi_wlast),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_bid        (axi_bid),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  tce_axi_slave u_axi (
+    .clk     (bus.clk_noc),
+    .rst_n   (bus.rst_noc_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awid    (axi_awid),
+    .awcache (axi_awcache),
+    .awprot  (axi_awprot),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bresp   (axi_bresp),
+    .bid     (axi_bid)
+  );
+
+  tce_ring_master u_ring (
+    .clk       (bus.clk_ring),
+    .rst_n     (bus.rst_ring_n),
+    .trc_now   (trc_now),
+    .in_valid  (ring_in_valid),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Trace port
+  // ==========================================================================
+
+  int             seed = 1;
+  tce_random      random;
+  tce_trace_state trace;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed));
+    trace  = new(random);
+    u_axi.state.random = new(64'(seed) + 64'd101);
+  end
+
+  // Each reset of trc starts the timestamps again, so a capture keeps the
+  // store of its own epoch.
+  always @(negedge bus.rst_trc_n)
+    if (trace != null)
+      trace.store = new();
+
+  always @(negedge bus.clk_trc) begin
+    trace_sample_t sample;
+    longint        time_value;
+    time_value = trc_now + 1;
+    if (trace != null) begin
+      sample = trace.traffic.next(time_value);
+      if (trace.literal_at.exists(time_value)) begin
+        sample.valid = 4'b1111;
+        for (int c = 0; c < CHANNELS; c++)
+          sample.data[64*c +: 64] = random.next();
+      end
+      trc_valid   <= sample.valid;
+      trc_data    <= sample.data;
+      trc_trigger <= trace.trigger_hold || (time_value == trace.trigger_at);
+      if (bus.rst_trc_n)
+        trace.store.sample[time_value] = sample;
+    end
+  end
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    tce_test test;
+    string   test_name;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    #0.1;
+    test = new(bus, u_axi.state, u_ring.state, trace, test_name);
+    test.run();
+  end
+
+endmodule

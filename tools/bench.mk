@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------------
+# bench.mk
+# Testbench runs on the four-state simulator
+# ----------------------------------------------------------------------------
+
+THREADS           ?= 4
+BENCH_SIM_DIR     ?= build/tb/sim
+BENCH_SIM          = poppy sim -f $(BENCH_SIM_DIR)/bench.f --top scafell_tce_tb \
+                     --timescale 1ns/1ps --threads $(THREADS) --seed 1
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+# The same runs and files as scripts/run_bench.sh, one log each.
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(BENCH_SIM_DIR)
+	@scripts/run_bench.sh files > $(BENCH_SIM_DIR)/bench.f
+	@passed=0; failed=0; \
+	for run in $$(scripts/run_bench.sh runs); do \
+	  name=$${run#+test=}; log=$(BENCH_SIM_DIR)/$$name.log; \
+	  $(BENCH_SIM) $$run +period_ns=1.0 > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); printf '%-18s pass\n' $$name; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-18s FAIL  %s\n' $$name "$$(grep -m 1 'BENCH FAIL' $$log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -46,11 +46,8 @@ read_list() {
 case $source_kind in
   rtl)
     build=$root/build/checks/reset_xcheck/rtl
-    if [ -f "$root/tb/rtl.f" ]; then
-      mapfile -t design < <(read_list "$root/tb/rtl.f" "$root")
-    else
-      design=("$root"/rtl/*.v "$root"/rtl/macros/*.v)
-    fi
+    mapfile -t design < <(read_list "$root/tb/rtl.f" "$root")
+    design+=("$root"/rtl/macros/*.v)
     ;;
   *.f)
     list=$(readlink -f "$source_kind")

@@ -745,6 +745,9 @@ their nominal periods.
    3 T(trc) + d to return: 3 + 4.75 + 1.25 + 4 = 13 ns. The release delay
    of trc is not counted, as margin.
 3. L is at least three clk_ring cycles (30 ns).
+4. Each FIFO pointer clears once its domain has been in reset for eight
+   cycles of its own clock (section 7.4). With the three cycles of the
+   synchronizer that is 11 ns for rst_trc_n and 13.75 ns for rst_noc_n.
 
 The paired clear itself can outlast the reset, because the noc side
 finishes the bursts that it has issued, however long the interconnect

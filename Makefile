@@ -8,6 +8,7 @@
 # its inputs and of the stage before it.
 
 include tools/tools.mk
+include tools/layout.mk
 include tools/occ.mk
 include tools/checks.mk
 include mk/checks.mk
@@ -19,7 +20,7 @@ LAYOUT            := $(BUILD)/layout
 RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 
 .PHONY: all synth floorplan place cts route gds signoff check-floorplan early equivalence clean \
-        bench bench-signoff occ-sim ci-steps
+        bench bench-signoff occ-sim ci-steps pictures
 all: place
 
 # ============================================================================
@@ -36,13 +37,14 @@ SYNTH_INPUTS      := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl 
 FLOORPLAN_INPUTS  := Makefile flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl flow/clock_paths.tcl
 PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl
-CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl tools/layout.mk
+ROUTE_INPUTS      := flow/pre_global_route.tcl
 
 SYNTH_KEY         := $(call hash_of,$(SYNTH_INPUTS))
 FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
 PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
 CTS_KEY           := $(call chain_of,$(PLACE_KEY),$(CTS_INPUTS))
-ROUTE_KEY         := $(call chain_of,$(CTS_KEY),)
+ROUTE_KEY         := $(call chain_of,$(CTS_KEY),$(ROUTE_INPUTS))
 GDS_KEY           := $(call chain_of,$(ROUTE_KEY),)
 
 # ============================================================================
@@ -56,7 +58,18 @@ DONT_USE          := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 LAYOUT_RUN         = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                      PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(LAYOUT) \
                      SYNTH_NETLIST=$(CURDIR)/$(BUILD)/synth/scafell_tce.v \
-                     DONT_USE_CELLS="$(DONT_USE)"
+                     DONT_USE_CELLS="$(DONT_USE)" SCAN_CHAINS=$(CURDIR)/$(BUILD)/scan_chains.txt \
+                     REGFILE_LEF=$(CURDIR)/$(REGFILE_LEF) \
+                     $(LAYOUT_SETTINGS)
+
+# The register file's LEF with its M4 obstruction widened west to its pins.
+REGFILE_LEF       := $(BUILD)/macros/fakeregfile_128x64.lef
+
+$(REGFILE_LEF): $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+	mkdir -p $(@D)
+	sed '/^  OBS/,/^  END/{/LAYER M4/{n;s/RECT 0\.1 0 /RECT 0 0 /}}' $< > $@.tmp
+	grep -A1 'LAYER M4' $@.tmp | tail -1 | grep -q 'RECT 0 0 ' || { echo "$<: M4 obstruction not found"; exit 1; }
+	mv $@.tmp $@
 
 # ============================================================================
 # Stages
@@ -78,7 +91,7 @@ $(STAMPS)/synth.%:
 	    > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	touch $@
 
-$(STAMPS)/floorplan.%: $(STAMPS)/synth.$(SYNTH_KEY)
+$(STAMPS)/floorplan.%: $(STAMPS)/synth.$(SYNTH_KEY) $(REGFILE_LEF)
 	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/gds.*
 	rm -rf $(LAYOUT)
 	mkdir -p $(RESULTS)
@@ -96,6 +109,7 @@ $(STAMPS)/place.%: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 $(STAMPS)/cts.%: $(STAMPS)/place.$(PLACE_KEY)
 	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/gds.*
 	$(LAYOUT_RUN) do-cts
+	DATABASE=$(RESULTS)/4_cts.odb DEF=$(RESULTS)/4_cts.def $(LAYOUT_TCL) flow/write_def.tcl
 	touch $@
 
 $(STAMPS)/route.%: $(STAMPS)/cts.$(CTS_KEY)
@@ -135,6 +149,24 @@ equivalence: place
 
 signoff: gds
 	signoff run signoff/scafell_tce.toml
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The placed and the routed layout, drawn from the DEF and cut to 32 colours
+# to keep each file small.
+PICTURES          := $(BUILD)/pictures
+
+pictures: gds
+	mkdir -p $(PICTURES)
+	lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)"; \
+	for stage in 3_place 6_final; do \
+	    QT_QPA_PLATFORM=offscreen LEFS="$$lefs" DEF=$(RESULTS)/$$stage.def WIDTH=700 \
+	        PICTURE=$(PICTURES)/$$stage.png openroad -exit -no_init -threads $(THREADS) flow/picture.tcl \
+	        > $(PICTURES)/$$stage.log 2>&1 || { tail -5 $(PICTURES)/$$stage.log; exit 1; }; \
+	    convert $(PICTURES)/$$stage.png -colors 32 $(PICTURES)/$${stage}_small.png || exit 1; \
+	done
 
 # ============================================================================
 # Simulation

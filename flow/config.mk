@@ -35,15 +35,21 @@ export CORNER              = WC
 export CORNERS             = slow fast
 
 MACRO_NAMES                = fakeregfile_128x64 fakeram_256x64
-MACRO_LEFS                 = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
 MACRO_LIBS                 = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The register file's LEF leaves a gap on M4 between its pins and its own
+# obstruction. The router put pin patches into it that broke spacing to the
+# macro's supply bars at every pin, so the Makefile gives the layout a copy
+# whose M4 obstruction reaches the pins, as the RAM's LEF does.
+REGFILE_LEF               ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LEFS                 = $(REGFILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 export ADDITIONAL_LEFS    += $(MACRO_LEFS)
 export ADDITIONAL_LIBS    += $(MACRO_LIBS)
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
-# The kit's register files have no layout.
+# Neither of the kit's macros has a layout.
 export GDS_ALLOW_EMPTY     = fake.*
 
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
@@ -87,6 +93,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/report_place.tcl
 # Clock tree
 # ============================================================================
 
+# The make include of the router in tools/ adds a skew bound in CTS_ARGS,
+# which replaces this list and so repeats it.
 export CTS_BUF_LIST        = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/post_cts.tcl
@@ -99,6 +107,7 @@ export HOLD_SLACK_MARGIN   = 15
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 
 # ============================================================================
 # Reports

@@ -11,8 +11,13 @@ set block [ord::get_db_block]
 # Macro clock pins
 # ============================================================================
 
-# Each macro clock pin goes on the output net of the nearest tree buffer of
-# the tree it was taken from, so the macros are clocked with the registers.
+# Each macro clock pin gets a tree buffer of its own just west of its pin
+# channel, fed from the net above the nearest leaf buffer of the tree that
+# the pin was taken from. Hung on the leaf itself, the long wire to the
+# macro's west edge clocked the macros about 60 ps after the registers.
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set channel [expr {round(5.04 * [$block getDbUnitsPerMicron])}]
+
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
@@ -20,27 +25,40 @@ foreach inst [$block getInsts] {
         if {$property eq "NULL"} continue
 
         set root [$block findNet [$property getValue]]
+        set box  [$iterm getBBox]
         set best ""
         set best_distance 0
-        set box [$inst getBBox]
-        foreach buffer [clock_paths::downstream $block $root] {
-            set place [$buffer getBBox]
+        foreach leaf [clock_paths::downstream $block $root] {
+            set place [$leaf getBBox]
             set distance [expr {abs([$place xCenter] - [$box xMin]) + abs([$place yCenter] - [$box yCenter])}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $buffer
+                set best $leaf
                 set best_distance $distance
             }
         }
+        odb::dbProperty_destroy $property
+
         if {$best eq ""} {
             $iterm connect $root
-        } else {
-            foreach output [$best getITerms] {
-                if {[$output isOutputSignal]} { $iterm connect [$output getNet] }
-            }
+            continue
         }
-        odb::dbProperty_destroy $property
+
+        set name   "macro_clock_[$inst getId]_$pin"
+        set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer]
+        set net    [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$best findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+
+        set macro_box [$inst getBBox]
+        $buffer setLocation [expr {[$macro_box xMin] - $channel - [$clock_buffer getWidth]}] [$box yCenter]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 941 "[$inst getName]/$pin on $name below [$best getName]"
     }
 }
+
+detailed_placement
 
 # ============================================================================
 # Constraints with the tree
@@ -57,5 +75,52 @@ estimate_parasitics -placement
 # ============================================================================
 
 repair_timing_helper
+
+# ============================================================================
+# Shift mode repair
+# ============================================================================
+
+# The flow times func mode, where the scan inputs are held low, so the paths
+# from scan_in to the chain heads were never padded and missed hold in shift
+# by up to 56 ps at sign-off. Hold is repaired once more in the shift mode.
+# A second mode drops the constraints of the first, so func is read again as
+# a mode of its own, and the stage writes its constraints.
+
+# The scan port buffers are untouchable so that the func repair keeps them,
+# and are freed for this repair alone, which pads the nets behind them.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} { lappend port_buffers [$iterm getInst] }
+    }
+}
+foreach buffer $port_buffers { $buffer setDoNotTouch 0 }
+
+# scan_en is held by case analysis in every mode, so no repair looked at its
+# tree, and one branch left 27 SE pins at 342 ps against the 320 ps limit at
+# SS once routed. The port is freed for one repair of slew and load at SS,
+# with a margin for the routed wires.
+read_sdc -mode shift_slow $::env(PROJECT_ROOT)/constraints/shift.sdc
+define_scene shift_slow -mode shift_slow -liberty $::env(SLOW_LIB_FILES)
+set_mode shift_slow
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 1 [get_ports scan_en]
+
+# A mode with several scenes is repaired at its first, so hold at FF gets a
+# mode of its own.
+read_sdc -mode shift_fast $::env(PROJECT_ROOT)/constraints/shift.sdc
+define_scene shift_fast -mode shift_fast -liberty $::env(FAST_LIB_FILES)
+set_mode shift_fast
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+foreach buffer $port_buffers { $buffer setDoNotTouch 1 }
+
+read_sdc -mode func $::env(LAYOUT_SDC)
+set_mode func
+
 detailed_placement
 check_placement -verbose

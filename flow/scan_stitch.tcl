@@ -80,7 +80,9 @@ proc output_net {block iterm name} {
 
 # A buffer beside the port, between the port's net and the chain's net.
 # The port buffering of the flow has already passed the scan ports by, since
-# they were unread or tied.
+# they were unread or tied. The timing repair after the clock tree, which
+# sees these paths untimed in func mode, removed the input buffers until they
+# were made untouchable.
 proc port_buffer {block bterm inner direction} {
     set name   [string map {[ _ ] {}} [$bterm getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
@@ -100,6 +102,7 @@ proc port_buffer {block bterm inner direction} {
         [$buffer findITerm A] connect $inner
         [$buffer findITerm Y] connect $outer
     }
+    $buffer setDoNotTouch 1
 }
 
 dict for {number flops} $chains {
@@ -133,6 +136,13 @@ dict for {number flops} $chains {
 
     utl::info FLW 922 "scan chain $number: [llength $flops] flops"
 }
+
+# Chain lengths for the shift simulation
+set chain_file [open $::env(SCAN_CHAINS) w]
+dict for {number flops} $chains {
+    puts $chain_file "$number [llength $flops]"
+}
+close $chain_file
 
 # ============================================================================
 # Scan enable tree

@@ -89,9 +89,12 @@ load_ff   = 8
 # Macros
 # ============================================================================
 
+# The layout is made with a copy of the register file's LEF whose M4
+# obstruction reaches the pins (see flow/config.mk), which the Makefile writes.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lef   = "build/scafell_tce/macros/fakeregfile_128x64.lef"
 
 [[macro]]
 name  = "fakeram_256x64"

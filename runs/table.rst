@@ -1,0 +1,62 @@
+.. ===========================================================================
+.. table.rst
+.. Layout and sign-off runs of scafell_tce
+.. ===========================================================================
+
+=====================
+Runs of scafell_tce
+=====================
+
+1 Runs
+======
+
+Every run that decided something is listed below, with its record in this
+folder. Setup slack is the worst slack (WNS) and total negative slack (TNS)
+per clock in ps at SS in func mode, except for scan_clk, which is given in
+shift mode. Hold is the worst hold slack in ps at FF over all modes that the
+run timed. The cts and gds rows are timed by the flow's constraints (func
+mode with scan_mode free), on placement estimates after the tree and on the
+extracted SPEF after routing. The signoff and timing rows are the sign-off
+command's own timing. Overflow counts
+gcell edges over the reserved capacity at the end of global routing, and DRC
+counts the detailed router's violations. Runs 001 to 005 were made on commit
+d5d2539 with the stream engine's RTL and the flow changes of the working
+tree, and runs 006 and 007 on commit db9ddd4 with the flow changes of the
+working tree. A dash marks a figure that the run did not measure.
+
+===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
+Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Overflow DRC    Cell area Util.
+                  WNS / TNS    WNS / TNS    WNS / TNS    WNS / TNS    FF     (edges)         (µm²)     (%)
+===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
+001   cts         \-           \-           \-           \-           +15.0  \-       \-     \-        67.6
+002   route, DRC  \-           \-           \-           \-           \-     2        2,740  \-        66.5
+003   route, cut  \-           \-           \-           \-           \-     2        4,727  \-        \-
+004   cts         +30.1 / 0    +287.6 / 0   +4588.8 / 0  +5502.0 / 0  +13.4  \-       \-     7,633.8   66.4
+004   gds         +118.7 / 0   +301.0 / 0   +4597.7 / 0  +5475.0 / 0  +11.8  0        0      7,699.8   66.7
+005   signoff     +135.7 / 0   +308.0 / 0   +4702.4 / 0  +4706.0 / 0  -40.4  0        0      7,699.8   66.7
+006   cts         +109.0 / 0   +145.9 / 0   +4486.9 / 0  +5507.4 / 0  +13.8  \-       \-     8,446.8   67.3
+006   gds         +118.8 / 0   +149.2 / 0   +4497.7 / 0  +5224.3 / 0  +14.1  1        0      8,481.7   67.5
+007   cts         +109.0 / 0   +145.4 / 0   +4486.3 / 0  +5507.3 / 0  +14.4  \-       \-     8,353.6   67.1
+007   gds         +118.9 / 0   +149.5 / 0   +4500.0 / 0  +5225.0 / 0  +10.9  1        0      8,408.6   67.1
+007   timing      +133.3 / 0   +160.5 / 0   +4594.6 / 0  +4602.1 / 0  +8.9   1        0      8,408.6   67.1
+008   signoff     +133.3 / 0   +160.5 / 0   +4594.6 / 0  +4602.1 / 0  +8.9   1        0      8,408.6   67.0
+===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
+
+Notes on the rows:
+
+* 001: the hold figure is the flow's own at the end of its repair, over
+  both corners, and the worst setup slack over all clocks was +49.2 ps.
+* 003: stopped in the fourteenth round of detailed routing, the count no
+  longer falling.
+* 005: the hold figure is shift mode (``scan_in[13]`` to the head of chain
+  13), and func mode held +10.8 ps at FF. Shift setup missed by 3,519.6 ps
+  on the reset to AXI output paths, which the ``path`` group carries, not
+  scan_clk. The same miss stands in every later sign-off timing run.
+* 006 onwards: the RTL has a dictionary depth of 12. The overflow of one
+  edge appears only after the reroute that follows the routing stage's
+  repair, and the first global route of each run had none.
+* 007 timing: ``signoff run --only slack,electrical,clocks``. Its worst hold
+  is in shift mode, and func mode held +9.7 ps at FF.
+* 008: the whole sign-off run on the layout of run 007, whose timing it
+  repeats. Utilization is the sign-off figure, cells, taps and macros over
+  the core.

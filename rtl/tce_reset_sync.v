@@ -21,7 +21,29 @@ module tce_reset_sync (
     reset_q <= sync_q;
   end
 
-  // Test drives the reset straight from the pin
-  assign reset = scan_mode ? ~reset_n : reset_q;
+  // Test bypass
+  // Test drives the reset straight from the pin. The select is built from
+  // kit cells, so that scan_mode low cuts the pin's path in the netlist as
+  // well as in function; synthesis had kept a redundant term open to it.
+  wire pin_reset;
+  wire scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_pin_inv (
+    .A (reset_n),
+    .Y (pin_reset)
+  );
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_select (
+    .A1 (pin_reset),
+    .A2 (scan_mode),
+    .B1 (reset_q),
+    .B2 (scan_mode_n),
+    .Y  (reset)
+  );
 
 endmodule

@@ -643,7 +643,9 @@ first shift edge, and the margin is about 5 ns. The OCC simulation applies
 this window on RTL and on the final netlist, measures the time from E0 to
 the last pulse of each OCC, and checks the pulse counts and the shortest
 pulse at each switchover. The ring domain captures at E0, E1 and E2, which
-patterns model, and patterns hold ``ring_in_valid`` low in the window.
+patterns model. Patterns hold ``ring_in_valid`` low in the window and load
+no ring frame that writes TEST_CONTROL, so the pulse counts hold still from
+the last shift to the end of the capture.
 
 8.4 Scan
 --------
@@ -788,19 +790,27 @@ From, to           Signal                           Scheme                      
 trc to noc         FIFO write pointer, Gray         Two-stage synchronizer           1.00
 noc to trc         FIFO read pointer, Gray          Two-stage synchronizer           1.00
 trc to noc         FIFO words                       Written before the pointer moves none
-trc, noc           Clear request, clearing flag     Two-stage synchronizer           1.00
+trc to noc         Clear request                    Two-stage synchronizer           1.00
+noc to trc         Clearing, clear served, ready    Two-stage synchronizer           1.00
 each to the others Reset state                      Two-stage synchronizer           1.00 (a)
 ring to trc, noc   Configuration, commands          Toggle handshake, data held      1.00 (a)
 trc, noc to ring   Status, index data, answers      Toggle handshake, data held      1.00 (a)
-ring to OCC A, B   Pulse counts                     Two-stage synchronizer           1.00 (a)
+ring to OCC A, B   Pulse counts (TEST_CONTROL)      Static through capture           none
 scan_clk to trc    OCC A trigger                    Two-stage synchronizer           1.00
 trc to noc         OCC A done flag                  Two-stage synchronizer           1.00
+trc, noc, ring to  Last register of each chain      Read only in shift               (c)
+``scan_out``
 reset pins         rst_trc_n, rst_noc_n, rst_ring_n Three-stage reset synchronizer   (b)
 ================== ================================ ================================ ========
 
 Rows marked (a) take 1.25 ns between noc and ring. For the reset pins (b),
 the bound runs from the pin to the first stage and is one period of the
-reset's own clock (1.00, 1.25 and 10.0 ns).
+reset's own clock (1.00, 1.25 and 10.0 ns). In both test modes the reset
+synchronizers pass the pins straight to their domains, and the tester holds
+each pin still through a shift or capture. The chain ends (c) are bounded
+to 5.5 ns outside shift, because nothing samples ``scan_out`` until the next
+shift, where every register runs on ``scan_clk``. No scan chain ends on a
+synchronizer stage that feeds another stage.
 
 The FIFO macros have no timing arc from ``wclk`` to ``rdata_out``, so the
 words need no exception. A word is read only after its pointer has passed the

@@ -40,7 +40,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -87,7 +87,8 @@
       "+test=stop_padding",
       "+test=register_ring",
       "+test=reset_each",
-      "+test=reset_min_length"
+      "+test=reset_min_length",
+      "+test=test_modes"
     ]
   },
   "spec": "doc/spec.rst",

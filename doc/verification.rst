@@ -14,8 +14,9 @@ The top-level testbench ``scafell_tce_tb`` instantiates ``scafell_tce`` once,
 with its default parameters, and drives it only at its ports. It learns
 DICT_DEPTH from the ID register. clk_trc runs at the period given by
 ``+period_ns``, clk_noc at 1.25 ns and clk_ring at 10 ns, with their first
-edges offset so that no two clocks rise together. ``scan_clk``,
-``scan_mode``, ``scan_en`` and ``scan_in`` are held low in every run.
+edges offset so that no two clocks rise together. ``scan_in`` is held low
+in every run, and ``scan_clk``, ``scan_mode`` and ``scan_en`` are held low
+in every run but test_modes.
 
 The reference model codes the samples that the testbench drove and compares
 every AXI beat with the stream bit for bit. Some decisions depend on the
@@ -136,10 +137,14 @@ review.
    * - page_ring
      - ``+test=page_ring``
      - Captures on 16, 4, 3 and 5 pages, the last three through two or
-       more wraps, with index reads during the capture.
+       more wraps, with index reads during the capture. Then nine short
+       captures, each with a read of INDEX[0] whose access reaches trc in
+       one of the nine cycles around the write of entry 0.
      - DR-7, DR-15
      - Each capture starts at page 0 and stays in its buffer. Index reads
-       return an entry of this or an earlier lap.
+       return an entry of this or an earlier lap. A read near the entry
+       write returns the old or the new entry, and no read after one that
+       returned the new entry returns the old one.
    * - stop_padding
      - ``+test=stop_padding``
      - Back-to-back captures ending in words 16k+1 and 16k+15, ten ends in
@@ -173,18 +178,62 @@ review.
      - ``+test=reset_min_length``
      - rst_trc_n and rst_noc_n of 40 ns in each of 20 ``clk_noc`` cycles
        after a burst address, all three from random points, rst_ring_n of
-       30 ns in each ring cycle of a configuration write, and rst_trc_n in
-       each ring cycle of an index read.
+       30 ns in each ring cycle of a configuration write and of an arm,
+       and rst_trc_n in each ring cycle of an index read.
      - DR-9, DR-10
      - Every word that reaches DRAM belongs to its capture, each new
        capture starts at page 0, and an index read across the reset fails
-       or returns the entry.
+       or returns the entry. An arm whose byte 10 was not sent before
+       rst_ring_n fell leaves the engine in IDLE.
+   * - test_modes
+     - ``+test=test_modes``
+     - Captures of 16 values a channel, more than the dictionary holds.
+       Between them, one OCC capture window for each value of
+       TEST_CONTROL, entered from functional mode with ``scan_en`` low.
+     - DR-14
+     - Hits on every dictionary entry. NOC_STATUS counts exactly the
+       pulses of OCC B, and the next capture's timestamps have advanced by
+       exactly the pulses of OCC A.
+
+3.1 Capture windows
+-------------------
+
+The test_modes run checks the OCCs from the ports, without scan chains.
+``scan_clk`` runs at 10 ns, 0.1 ns ahead of ``clk_ring``, so the ring
+domain keeps its cycle when ``scan_mode`` switches its clock mux in the
+common low phase. The window is entered from functional mode with the
+engine idle, no burst outstanding and no frame on the ring. ``scan_mode``
+rises, which stops the trc and noc trees, and the next ``scan_clk`` edge
+(E0) triggers the OCCs. After E2 ``scan_mode`` falls and both trees run
+again. ``scan_en`` stays low throughout, so no edge would shift the chains
+of a scan-inserted netlist, and the run holds on the final netlist as it
+does on RTL.
+
+Each pulse is then counted as shown below.
+
+========== =============================================================
+OCC        Counter
+========== =============================================================
+A (trc)    The 48-bit timestamp. The testbench counts no ``clk_trc`` edge
+           while ``scan_mode`` is high and adds the expected pulses, so
+           the next capture's restart and group times match only if trc
+           saw exactly those pulses.
+B (noc)    The response count of NOC_STATUS. ``axi_bvalid`` is held high
+           while the tree is stopped and low when it starts again, so the
+           count grows by exactly the pulses of OCC B.
+========== =============================================================
+
+The OCC trigger flop is cleared by the next ``scan_clk`` edges in
+functional mode. The second of them is taken with ``scan_en`` high for
+40 ps around the edge, away from every functional clock edge, which covers
+the shift branch of that flop.
 
 4 Use
 =====
 
 ``scripts/run_bench.sh`` builds the testbench in Verilator and runs all
 runs, or one given by name, with one line per run and a count at the end.
+The twelve runs take about 7 s together after a build of about 20 s.
 ``scripts/run_bench.sh model`` checks the model and its decoder against the
 hand-worked cases, two of which are corrupted and must be rejected. The runs
 on the four-state simulator are in ``tools/``.
@@ -202,7 +251,31 @@ axi_write_gbytes_per_s (GB/s)   23.77     23.0
 =============
 
 The port-to-FIFO latency and the window occupancy are not visible at the
-ports and are left to the RTL assertions. No run aims an index read at the
-cycle of an index write, or a trigger pin at the cycle of a stop command,
-and no run applies a slower ``clk_ring``. Test modes are covered by the OCC
-simulation and the scan shift simulation, not by this testbench.
+ports and are left to the RTL assertions. No run aims a trigger pin at the
+cycle of a stop command, and no run applies a slower ``clk_ring``. Shift
+mode, the chains and the timing of the capture window are covered by the
+OCC simulation and the scan shift simulation, not by this testbench.
+
+The mutants listed below survive the testbench. None of them changes what
+the specification fixes at the ports.
+
+================================================ ==============================================
+Mutant                                           Reason
+================================================ ==============================================
+Reset age of the FIFO write pointer stuck        The paired clear sets the pointer to 0 after
+(``trc_reset_age_q``)                            every trc reset of the minimum length, before
+                                                 the noc side stops ignoring it.
+Bit 60 of the trc answer stuck at 0              It is bit 12 of an index offset. The first
+                                                 record of a segment follows at most the groups
+                                                 in flight at its start, under 1,400 bits in
+                                                 every run.
+NOC_STATUS sampled one ``clk_noc`` cycle         Both samples fall inside the same access. The
+earlier (``noc_pending_q`` inverted)             interface specification fixes no cycle.
+Bit 45 of the history time counter               Needs timestamps above 2\ :sup:`45`.
+Settle count of CLEARING                         At 1.0 and 1.25 ns, noc ready trails the clear
+                                                 by at most one trc cycle in a zero-delay
+                                                 simulation, inside the first settle cycle.
+``noc_free`` ignoring the noc reset state        The handshake refuses the request while the
+                                                 noc side is in reset, so the frame fails
+                                                 either way.
+================================================ ==============================================

@@ -28,6 +28,7 @@ runs=(
   "+test=register_ring"
   "+test=reset_each"
   "+test=reset_min_length"
+  "+test=test_modes"
 )
 period="+period_ns=1.0"
 

@@ -28,6 +28,11 @@ module scafell_tce_tb;
     bus.rst_trc_n       = 1'b0;
     bus.rst_noc_n       = 1'b0;
     bus.rst_ring_n      = 1'b0;
+    bus.scan_clk        = 1'b0;
+    bus.scan_mode       = 1'b0;
+    bus.scan_en         = 1'b0;
+    bus.scan_clock_on   = 1'b0;
+    bus.trc_frozen      = 1'b0;
     bus.trc_rise_edges  = 0;
     bus.noc_rise_edges  = 0;
     bus.ring_rise_edges = 0;
@@ -65,8 +70,21 @@ module scafell_tce_tb;
     end
   end
 
+  // scan_clk rises 0.1 ns ahead of clk_ring. Both are then low together for
+  // most of each ring cycle, where scan_mode can switch the ring's clock mux
+  // without a runt pulse.
+  initial begin
+    #0.6;
+    forever begin
+      bus.scan_clk = bus.scan_clock_on;
+      #5.0;
+      bus.scan_clk = 1'b0;
+      #5.0;
+    end
+  end
+
   always @(posedge bus.clk_trc)
-    bus.trc_rise_edges = bus.rst_trc_n ? bus.trc_rise_edges + 1 : 0;
+    bus.trc_rise_edges = bus.rst_trc_n ? bus.trc_rise_edges + (bus.trc_frozen ? 0 : 1) : 0;
 
   always @(posedge bus.clk_noc)
     bus.noc_rise_edges = bus.rst_noc_n ? bus.noc_rise_edges + 1 : 0;
@@ -110,9 +128,6 @@ module scafell_tce_tb;
   wire          ring_out_valid;
   wire  [7:0]   ring_out_data;
 
-  logic         scan_clk  = 1'b0;
-  logic         scan_mode = 1'b0;
-  logic         scan_en   = 1'b0;
   logic [15:0]  scan_in   = '0;
   wire  [15:0]  scan_out;
 
@@ -148,9 +163,9 @@ module scafell_tce_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
+    .scan_clk       (bus.scan_clk),
+    .scan_mode      (bus.scan_mode),
+    .scan_en        (bus.scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );

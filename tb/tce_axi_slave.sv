@@ -202,7 +202,9 @@ module tce_axi_slave (
       // Response channel
       b_valid_next = state.responses.size() > 0 && state.responses[0].due <= $realtime;
       b_take = b_valid_next && bready === 1'b1;
-      bvalid <= b_valid_next;
+      // A forced bvalid answers no burst. Test mode uses it as a counter of
+      // clk_noc edges in NOC_STATUS.
+      bvalid <= b_valid_next | state.b_force;
       bresp  <= b_valid_next ? state.responses[0].resp : 2'd0;
       bid    <= b_valid_next ? state.responses[0].id : 4'd0;
       if (b_take) begin

@@ -12,6 +12,14 @@ interface tce_bench_if;
   logic   rst_trc_n;
   logic   rst_noc_n;
   logic   rst_ring_n;
+  logic   scan_clk;
+  logic   scan_mode;
+  logic   scan_en;
+
+  // scan_clk toggles only while scan_clock_on is set. While trc_frozen is
+  // set, clk_trc edges do not count as trc cycles.
+  bit     scan_clock_on;
+  bit     trc_frozen;
 
   // Rising edges of each clock since its reset pin last rose
   longint trc_rise_edges;

@@ -119,7 +119,8 @@ package tce_bench_pkg;
     bit [63:0]  value         [CHANNELS];
     bit [63:0]  ramp_offset   [CHANNELS];
     bit [63:0]  count_step    [CHANNELS];
-    bit [63:0]  palette       [CHANNELS][4];
+    bit [63:0]  palette       [CHANNELS][16];
+    int         palette_size;
 
     function new(tce_random random);
       this.random = random;
@@ -127,6 +128,7 @@ package tce_bench_pkg;
       literal_limit   = CHANNELS;
       delta_low  = 24;
       delta_high = 32;
+      palette_size = 4;
       for (int c = 0; c < CHANNELS; c++) begin
         mode[c]          = DATA_IDLE;
         valid_percent[c] = 100;
@@ -143,6 +145,18 @@ package tce_bench_pkg;
         mode[c]          = new_mode;
         valid_percent[c] = percent;
       end
+    endfunction
+
+    // More values than the dictionary holds, a few bits apart, so that every
+    // entry is hit and the misses stay short deltas
+    function void near_palette(int size);
+      bit [63:0] start;
+      for (int c = 0; c < CHANNELS; c++) begin
+        start = random.next();
+        for (int i = 0; i < size; i++)
+          palette[c][i] = start + 64'(37 * i);
+      end
+      palette_size = size;
     endfunction
 
     // A difference that needs exactly width bits in two's complement
@@ -184,7 +198,7 @@ package tce_bench_pkg;
             end
           DATA_PALETTE:
             if (valid)
-              data = palette[c][random.below(4)];
+              data = palette[c][random.below(palette_size)];
           default: ;
         endcase
         sample.valid[c] = valid;
@@ -251,6 +265,7 @@ package tce_bench_pkg;
     int            w_ready_percent;
     bit            aw_hold;
     bit            w_hold;
+    bit            b_force;
     real           credit_rate;
     int            b_delay_low;
     int            b_delay_high;
@@ -284,6 +299,7 @@ package tce_bench_pkg;
       w_ready_percent  = 100;
       aw_hold          = 1'b0;
       w_hold           = 1'b0;
+      b_force          = 1'b0;
       credit_rate      = 0.0;
       b_delay_low      = 2;
       b_delay_high     = 6;

@@ -13,6 +13,8 @@ package tce_test_pkg;
   localparam bit [39:0] BASE_A        = 40'h12_3450_0000;
   localparam bit [39:0] BASE_B        = 40'h80_0000_0000;
   localparam bit [39:0] BASE_C        = 40'h00_0010_0000;
+  localparam int        INDEX_READ_LEAD = 15;
+  localparam int        INDEX_SWEEP     = 4;
 
   class tce_test;
 
@@ -985,6 +987,54 @@ package tce_test_pkg;
                        capture.segment_count(), segments));
     endtask
 
+    // Reads of INDEX[0] whose access reaches trc from a few cycles before to
+    // a few cycles after the capture's first restart record writes entry 0.
+    // Each read returns the entry as it was or as written, never another
+    // page, and once the new entry has been returned every later read
+    // returns it too.
+    task index_read_at_write();
+      tce_capture capture;
+      bit [63:0]  old_entry;
+      bit [63:0]  value;
+      bit [87:0]  reply;
+      bit         lost;
+      bit         seen_new;
+      bit         seen_old;
+      int         tag;
+
+      configure(BASE_A, 16, 1'b0, 1'b1, 30);
+      read_ok(REG_INDEX, old_entry);
+      seen_new = 1'b0;
+      seen_old = 1'b0;
+      for (int offset = INDEX_SWEEP; offset >= -INDEX_SWEEP; offset--) begin
+        capture = new_capture($sformatf("index read with the trigger %0d cycles from the calibrated point", offset));
+        arm_and_wait(capture);
+        tag = ring.post(make_frame(4'd0, OP_READ, 1'b0, 1'b0, REG_INDEX, '0));
+        while (!ring.access_trc.exists(tag))
+          @(negedge vif.clk_trc);
+        capture.trigger_time = ring.access_trc[tag] + INDEX_READ_LEAD + offset;
+        trace.trigger_at = capture.trigger_time;
+        collect(tag, reply, lost);
+        finish_capture(capture);
+        value = frame_data(reply);
+        if (lost || frame_error(reply))
+          fail($sformatf("%s: the read failed", capture.name()));
+        else if (value == capture.expected_entry(0))
+          seen_new = 1'b1;
+        else if (value != old_entry)
+          fail($sformatf("%s: INDEX[0] reads %h, the entry was %h and is written as %h", capture.name(),
+                         value, old_entry, capture.expected_entry(0)));
+        else if (seen_new)
+          fail($sformatf("%s: INDEX[0] reads the old entry after an earlier read returned the new one",
+                         capture.name()));
+        else
+          seen_old = 1'b1;
+        old_entry = capture.expected_entry(0);
+      end
+      if (!seen_old || !seen_new)
+        fail("the index reads do not straddle the entry write");
+    endtask
+
     task run_page_ring();
       trace.traffic.literal_percent = 60;
       set_traffic_phase("mixed");
@@ -992,6 +1042,7 @@ package tce_test_pkg;
       ring_capture("4 pages after 16", 4, 9, 1'b1);
       ring_capture("3 pages", 3, 7, 1'b1);
       ring_capture("5 pages", 5, 11, 1'b1);
+      index_read_at_write();
     endtask
 
     // ========================================================================
@@ -1666,6 +1717,33 @@ package tce_test_pkg;
       trigger_after(capture, 4);
       finish_capture(capture);
 
+      // rst_ring_n 0.2 ns after a rising edge, in each ring cycle of an arm.
+      // An arm whose byte 10 was never driven is lost and must not act.
+      for (int offset = 0; offset < 14; offset++) begin
+        bit truncated;
+        tag = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND, COMMAND_ARM));
+        while (!ring.start_edge.exists(tag) || ring.edge_count < ring.start_edge[tag] + offset - 1)
+          @(negedge vif.clk_ring);
+        @(posedge vif.clk_ring);
+        #0.2;
+        vif.rst_ring_n = 1'b0;
+        #(RING_RESET_NS);
+        vif.rst_ring_n = 1'b1;
+        truncated = !ring.access_trc.exists(tag);
+        collect(tag, reply, lost);
+        wait_out_of_reset();
+        read_status(status);
+        if (truncated && state_of(status) != STATE_IDLE) begin
+          fail($sformatf("STATUS %h: an arm cut by rst_ring_n before its byte 10 was taken as a command",
+                         status));
+        end
+        if (state_of(status) != STATE_IDLE) begin
+          wait_state(STATE_ARMED, 20000.0, status);
+          command(COMMAND_STOP);
+          wait_state(STATE_IDLE, 2000.0, status);
+        end
+      end
+
       // rst_trc_n in each ring cycle of an index read
       failed_reads = 0;
       for (int offset = 0; offset < 24; offset++) begin
@@ -1691,6 +1769,96 @@ package tce_test_pkg;
     endtask
 
     // ========================================================================
+    // test_modes
+    // ========================================================================
+
+    // One capture window of the OCCs, entered from functional mode with the
+    // engine idle and every port quiet. scan_en stays low, so that no edge
+    // shifts the chains of a netlist. The trc and noc trees stop at the
+    // scan_mode switch and get only the OCC pulses until it switches back.
+    // bvalid is held high meanwhile, so each noc pulse counts a response.
+    task capture_window(int trc_pulses, int noc_pulses);
+      realtime give_up;
+
+      give_up = $realtime + 20000.0;
+      while ((axi.outstanding != 0 || axi.beats.size() != 0 || ring.requests.size() != 0 ||
+              ring.flights.size() != 0) && $realtime < give_up)
+        @(negedge vif.clk_noc);
+
+      // Capture mode, trigger at the next scan_clk edge (E0)
+      @(negedge vif.clk_ring);
+      #0.2;
+      vif.scan_mode  = 1'b1;
+      vif.trc_frozen = 1'b1;
+      axi.b_force    = 1'b1;
+
+      // E0, E1 and E2, then back to functional mode
+      repeat (3) @(posedge vif.scan_clk);
+      axi.b_force = 1'b0;
+      @(negedge vif.clk_ring);
+      #0.2;
+      vif.scan_mode      = 1'b0;
+      vif.trc_rise_edges = vif.trc_rise_edges + trc_pulses;
+      vif.trc_frozen     = 1'b0;
+      axi.responses_sent = axi.responses_sent + noc_pulses;
+
+      // The OCC trigger flop clears at any scan_clk edge out of capture mode.
+      // The second edge is taken with scan_en high, which is raised for 40 ps
+      // around it only, clear of every functional clock edge.
+      @(negedge vif.scan_clk);
+      @(negedge vif.scan_clk);
+      #4.98;
+      vif.scan_en = 1'b1;
+      #0.04;
+      vif.scan_en = 1'b0;
+    endtask
+
+    task pulse_capture(string label);
+      tce_capture capture;
+      configure(BASE_C, 4, 1'b0, 1'b1, 60);
+      capture = new_capture(label);
+      capture.history_expected = 128;
+      arm_and_wait(capture);
+      wait_cycles(150);
+      trigger_after(capture, 4);
+      wait_until_time(capture.trigger_time + 60);
+      finish_capture(capture);
+    endtask
+
+    task run_test_modes();
+      bit [63:0] before_window;
+      bit [63:0] after_window;
+      bit [63:0] wanted;
+      int        trc_pulses;
+      int        noc_pulses;
+
+      vif.scan_clock_on = 1'b1;
+      trace.traffic.near_palette(16);
+      trace.traffic.set_all(DATA_PALETTE, 90);
+      pulse_capture("sixteen values a channel");
+
+      // Each pulse count of each OCC. NOC_STATUS counts the noc pulses, and
+      // the next capture's timestamps show the trc pulses.
+      for (int control = 0; control < 4; control++) begin
+        trc_pulses = control[0] ? 2 : 1;
+        noc_pulses = control[1] ? 2 : 1;
+        write_ok(REG_TEST_CONTROL, 64'(control));
+        expect_register(REG_TEST_CONTROL, 64'(control), "before the capture window");
+        read_ok(REG_NOC_STATUS, before_window);
+        capture_window(trc_pulses, noc_pulses);
+        read_ok(REG_NOC_STATUS, after_window);
+        wanted = before_window;
+        wanted[15:0] = before_window[15:0] + 16'(noc_pulses);
+        if (after_window != wanted)
+          fail($sformatf("TEST_CONTROL %0d: NOC_STATUS %h after the capture window, %h expected for %0d pulses of OCC B",
+                         control, after_window, wanted, noc_pulses));
+        pulse_capture($sformatf("after %0d pulses of OCC A", trc_pulses));
+      end
+      write_ok(REG_TEST_CONTROL, 64'd0);
+      check_noc_status();
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
@@ -1712,6 +1880,7 @@ package tce_test_pkg;
         "register_ring":    run_register_ring();
         "reset_each":       run_reset_each();
         "reset_min_length": run_reset_min_length();
+        "test_modes":       run_test_modes();
         default:            fail({"unknown test ", test_name});
       endcase
       finish_run();

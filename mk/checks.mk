@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk    Clock tree, cell mix and scan shift checks
+# checks.mk    Clock tree, cell mix, OCC and scan checks
 # =============================================================================
 
 FLOW_HOME          ?= /opt/orfs/flow
@@ -12,7 +12,7 @@ flow_setting        = $(shell make -s --no-print-directory -f $(FLOW_HOME)/Makef
                         DESIGN_CONFIG=$(abspath $(CHECK_FLOW_CONFIG)) PROJECT_ROOT=$(CURDIR) \
                         WORK_HOME=$(CURDIR)/build/checks/settings print-$(1) | sed 's/^[^:]*: *//')
 
-.PHONY: clock-tree clock-tree-all cell-mix scan-shift
+.PHONY: clock-tree clock-tree-all cell-mix scan-shift occ-netlist own-checks
 
 # =============================================================================
 # Clock trees
@@ -64,8 +64,57 @@ cell-mix:
 # Scan shift
 # =============================================================================
 
-SCAN_NETLIST       ?= $(CHECK_RESULTS)/6_final.v
+FINAL_NETLIST      ?= $(CHECK_RESULTS)/6_final.v
+SCAN_NETLIST       ?= $(FINAL_NETLIST)
 SCAN_CHAINS        ?= build/scafell_tce/scan_chains.txt
 
 scan-shift:
 	@FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) icarus
+
+# =============================================================================
+# OCC on the final netlist
+# =============================================================================
+
+OCC_NETLIST        ?= $(FINAL_NETLIST)
+OCC_CHAINS         ?= $(SCAN_CHAINS)
+
+# Captures per TEST_CONTROL setting. Each one reloads the ring chain, and a
+# round of the four settings takes about ten minutes in Icarus.
+OCC_NETLIST_CAPTURES ?= 1
+
+occ-netlist:
+	@FLOW_HOME=$(FLOW_HOME) scripts/occ_netlist_sim.sh $(OCC_NETLIST) $(OCC_CHAINS) icarus \
+	  +captures=$(OCC_NETLIST_CAPTURES) $(OCC_PLUSARGS)
+
+# =============================================================================
+# Own checks
+# =============================================================================
+
+# Every run goes ahead after a failure, each with its own log, and the target
+# fails at the end if any run failed. SIMULATOR_CHECKS comes from tools/.
+OWN_CHECK_LOGS     ?= build/checks/own
+
+own-checks:
+	@mkdir -p $(OWN_CHECK_LOGS); \
+	failed=""; \
+	run() { \
+	  name=$$1; shift; \
+	  log=$(OWN_CHECK_LOGS)/$$name.log; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) "$$@" > $$log 2>&1; then \
+	    result=PASS; \
+	  else \
+	    result=FAIL; \
+	    failed="$$failed $$name"; \
+	  fi; \
+	  printf 'own-checks: %-24s %s  %s\n' $$name $$result "$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1)"; \
+	}; \
+	run occ-rtl occ-sim; \
+	run reset-xcheck-rtl reset-xcheck RESET_XCHECK_SOURCE=rtl; \
+	run occ-netlist occ-netlist OCC_NETLIST=$(FINAL_NETLIST); \
+	run reset-xcheck-netlist reset-xcheck RESET_XCHECK_SOURCE=$(FINAL_NETLIST); \
+	run scan-shift scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
+	for target in $(SIMULATOR_CHECKS); do \
+	  run $$target $$target OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST); \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"

@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# =============================================================================
+# occ_netlist_sim.sh    OCC simulation on the flat final netlist
+# =============================================================================
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+netlist_arg=${1:?usage: occ_netlist_sim.sh NETLIST [CHAIN_FILE] [icarus|files] [+plusarg ...]}
+chain_arg=${2:-$root/build/scafell_tce/scan_chains.txt}
+simulator=${3:-icarus}
+shift $(( $# < 3 ? $# : 3 ))
+plusargs=("$@")
+
+ring_chain=15
+
+fail() {
+  echo "occ_netlist_sim: $*" >&2
+  exit 1
+}
+
+case $simulator in
+  icarus|files) ;;
+  *) fail "unknown simulator $simulator" ;;
+esac
+
+netlist=$(readlink -f "$netlist_arg" || true)
+chain_file=$(readlink -f "$chain_arg" || true)
+[ -n "$netlist" ] && [ -f "$netlist" ] || fail "no netlist at $netlist_arg"
+[ -n "$chain_file" ] && [ -f "$chain_file" ] || fail "no chain file at $chain_arg"
+
+# The testbench reaches the OCC output gates by their instance names
+for occ in u_occ_trc u_occ_noc; do
+  grep -q "\\\\$occ\\.u_clock_or " "$netlist" || fail "no instance $occ.u_clock_or in $netlist"
+done
+
+kit_cells=${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}/platforms/asap7/verilog/stdcell
+cell_files=(
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v
+  asap7sc7p5t_AO_RVT_TT_201020.v
+  asap7sc7p5t_OA_RVT_TT_201020.v
+  asap7sc7p5t_SEQ_RVT_TT_220101.v
+)
+
+build=$root/build/occ/netlist_$(basename "$netlist" .v)
+mkdir -p "$build/cells"
+
+# -----------------------------------------------------------------------------
+# Ring chain length
+# -----------------------------------------------------------------------------
+
+ring_length=$(awk -v chain="$ring_chain" '$1 == chain && NF == 2 && $2 ~ /^[0-9]+$/ { print $2; found++ }
+  END { if (found != 1) exit 1 }' "$chain_file") || fail "chain $ring_chain has no single length in $chain_file"
+
+# -----------------------------------------------------------------------------
+# Cell models
+# -----------------------------------------------------------------------------
+
+# Run-time copies of the kit models for each flavour. Flops and latches get
+# 20 ps from clock to output, because the zero-delay clock tree reaches flops
+# at different depths in the same time step.
+models=()
+for flavour in R L SL; do
+  for file in "${cell_files[@]}"; do
+    copy=$build/cells/${file%.v}_$flavour.v
+    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" \
+        -e 's/^\(\s*\)buf (\(QN\?\), /\1buf #0.02 (\2, /' \
+        "$kit_cells/$file" > "$copy"
+    models+=("$copy")
+  done
+done
+models+=("$kit_cells/empty.v")
+
+file_list=$build/occ_netlist.f
+printf '%s\n' "$root/tests/occ/occ_clock_monitor.sv" "$root/tests/occ/occ_netlist_tb.sv" "$netlist" \
+  "$root"/rtl/macros/*.v "${models[@]}" > "$file_list"
+
+# Another simulator takes the sources and the chain length from one list
+if [ "$simulator" = files ]; then
+  printf '%s\n' "+ring_chain_length=$ring_length" | cat "$file_list" - > "$build/occ_netlist_args.f"
+  echo "$build/occ_netlist_args.f"
+  exit 0
+fi
+
+# -----------------------------------------------------------------------------
+# Build and run
+# -----------------------------------------------------------------------------
+
+iverilog -g2012 -o "$build/occ_netlist.vvp" -s occ_netlist_tb -c "$file_list" > "$build/icarus_build.log" 2>&1 \
+  || { tail -n 40 "$build/icarus_build.log" >&2; fail "build failed, see $build/icarus_build.log"; }
+
+log=$build/icarus.log
+status=0
+vvp -n "$build/occ_netlist.vvp" "+ring_chain_length=$ring_length" "${plusargs[@]}" > "$log" 2>&1 || status=$?
+cat "$log"
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1 || true)
+if [ "$status" -eq 0 ] && echo "$summary" | grep -Eq '^[1-9][0-9]* passed, 0 failed$'; then
+  exit 0
+fi
+fail "failed (exit $status, ${summary:-no summary}), see $log"

@@ -30,3 +30,10 @@ scan-shift-poppy:
 	[ $$status -eq 0 ] || { echo "scan-shift-poppy: failed (exit $$status), see $$log" >&2; exit 1; }; \
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1 | grep -Eq '^16 passed, 0 failed$$' \
 	  || { echo "scan-shift-poppy: failed, see $$log" >&2; exit 1; }
+
+# =============================================================================
+# Runs of own-checks
+# =============================================================================
+
+# Targets of this folder that own-checks in mk/checks.mk runs as well
+SIMULATOR_CHECKS   := occ-sim-poppy occ-netlist-poppy scan-shift-poppy

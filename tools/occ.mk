@@ -1,5 +1,5 @@
 # =============================================================================
-# occ.mk    OCC simulation in Poppy
+# occ.mk    OCC simulations in Poppy
 # =============================================================================
 
 OCC_SOURCE   ?= rtl
@@ -19,3 +19,25 @@ occ-sim-poppy:
 	[ $$status -eq 0 ] || exit 1; \
 	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' \
 	  || { echo "occ-sim-poppy: failed, see $$log" >&2; exit 1; }
+
+# =============================================================================
+# Final netlist
+# =============================================================================
+
+.PHONY: occ-netlist-poppy
+
+# Eight captures per setting take about 20 s here.
+OCC_SIMULATOR_CAPTURES ?= 8
+
+# OCC_NETLIST and OCC_CHAINS are set in mk/checks.mk. The script gives the
+# source list with the ring chain length, and also runs Icarus.
+occ-netlist-poppy:
+	@list=$$(FLOW_HOME=$(FLOW_HOME) scripts/occ_netlist_sim.sh $(OCC_NETLIST) $(OCC_CHAINS) files) || exit 1; \
+	log=$${list%/*}/poppy.log; \
+	status=0; \
+	poppy sim -f $$list --top occ_netlist_tb --seed $(OCC_SEED) --threads 1 --build-threads 2 -nospecify \
+	  +captures=$(OCC_SIMULATOR_CAPTURES) $(OCC_PLUSARGS) > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	[ $$status -eq 0 ] || { echo "occ-netlist-poppy: failed (exit $$status), see $$log" >&2; exit 1; }; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' \
+	  || { echo "occ-netlist-poppy: failed, see $$log" >&2; exit 1; }

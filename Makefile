@@ -20,7 +20,7 @@ LAYOUT            := $(BUILD)/layout
 RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 
 .PHONY: all synth floorplan place cts route gds signoff check-floorplan early equivalence clean \
-        bench bench-signoff occ-sim ci-steps pictures
+        bench bench-signoff occ-sim ci-steps pictures views
 all: place
 
 # ============================================================================
@@ -36,8 +36,8 @@ chain_of           = $(shell echo $(1) $(call hash_of,$(2)) | sha256sum | cut -c
 SYNTH_INPUTS      := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS  := Makefile flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl flow/clock_paths.tcl
-PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl
-CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl tools/layout.mk
+PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl tools/scan_enable_tree.tcl tools/layout.mk
+CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/layout.mk
 ROUTE_INPUTS      := flow/pre_global_route.tcl
 
 SYNTH_KEY         := $(call hash_of,$(SYNTH_INPUTS))
@@ -149,6 +149,41 @@ equivalence: place
 
 signoff: gds
 	signoff run signoff/scafell_tce.toml
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Abstract, netlist, parasitics, a Liberty view for each corner and the
+# constraints of the three modes, all from the routed database. Each Liberty
+# view is written in a session of its own, because a session that holds both
+# corners gives the fast view the slow clock-to-output delays. The views are
+# timed in func mode with scan_mode free, as the flow times it.
+VIEWS             := $(BUILD)/views
+VIEW_FILES        := scafell_tce.lef scafell_tce.v scafell_tce.slow.spef scafell_tce.fast.spef \
+                     scafell_tce.slow.lib scafell_tce.fast.lib \
+                     $(addprefix constraints/,common.sdc func.sdc shift.sdc capture.sdc)
+
+views: gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/constraints $(VIEWS)/logs
+	DATABASE=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) RCX_RULES="$(call flow_setting,RCX_RULES)" \
+	    $(LAYOUT_TCL) flow/write_views.tcl > $(VIEWS)/logs/views.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/views.log; exit 1; }
+	@for corner in slow fast; do \
+	    echo "views: Liberty view at the $$corner corner"; \
+	    case $$corner in slow) libs="$(call flow_setting,SLOW_LIB_FILES)" ;; fast) libs="$(call flow_setting,FAST_LIB_FILES)" ;; esac; \
+	    DATABASE=$(RESULTS)/6_final.odb CORNER=$$corner LIBS="$$libs" SDC=constraints/func.sdc \
+	        SPEF=$(VIEWS)/scafell_tce.$$corner.spef LIBERTY=$(VIEWS)/scafell_tce.$$corner.lib \
+	        TIMING_VIEW=1 LAYOUT_FREE_SCAN_MODE=1 \
+	        $(LAYOUT_TCL) flow/write_timing_view.tcl > $(VIEWS)/logs/$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
+	done
+	cp constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEWS)/constraints/
+	@for file in $(VIEW_FILES); do \
+	    test -s $(VIEWS)/$$file || { echo "views: $(VIEWS)/$$file is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
 
 # ============================================================================
 # Pictures

@@ -46,7 +46,13 @@ set_timing_derate -late  1.10 -cell_delay $macro_cells
 # Every input, clocks included, is driven like a BUFx4 output in the
 # neighbouring block. Every output sees a register input beside the edge and
 # about 30 um of M4, which is 8 fF.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+#
+# The hand-off timing views are written with TIMING_VIEW set and no driving
+# cells, because the model would count the driver into every arc and the
+# integrating block adds its own.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 8 [all_outputs]
 
 # ============================================================================
@@ -139,12 +145,23 @@ dict for {port clock} $reset_clocks {
     set_input_delay 0 -clock $clock [get_ports $port]
 }
 
+# Each reset pin is bounded by one period of the clock that runs its domain
+# in the mode. In shift the synchronizers are bypassed and every register
+# runs on scan_clk, so all three bounds are 10 ns. A fast bound there would
+# meet the 4.5 ns tester budget of the AXI valid outputs, which rst_noc_n
+# clears through gates alone. In capture the trc and noc trees run on their
+# fast pulses, so the fast bounds stay.
+if {$sdc_mode eq "shift"} {
+    set reset_bounds [dict create rst_trc_n 10000 rst_noc_n 10000 rst_ring_n 10000]
+} else {
+    set reset_bounds [dict create rst_trc_n 1000  rst_noc_n 1250  rst_ring_n 10000]
+}
+
 # Reset pins are asynchronous and pass through tce_reset_sync in their own
-# domain. Each is bounded by one period of that domain, and its hold check is
-# dropped because the synchronizer absorbs the arrival.
-set_max_delay 1000  -ignore_clock_latency -from [get_ports rst_trc_n]
-set_max_delay 1250  -ignore_clock_latency -from [get_ports rst_noc_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
+# domain, so each keeps the bound above and its hold check is dropped.
+set_max_delay [dict get $reset_bounds rst_trc_n]  -ignore_clock_latency -from [get_ports rst_trc_n]
+set_max_delay [dict get $reset_bounds rst_noc_n]  -ignore_clock_latency -from [get_ports rst_noc_n]
+set_max_delay [dict get $reset_bounds rst_ring_n] -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_trc_n rst_noc_n rst_ring_n}]
 
 # ============================================================================

@@ -58,20 +58,16 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
 # Floorplan
 # ============================================================================
 
-# Until the outline is frozen the core follows the synthesized netlist at the
-# starting utilization, 1.5 times as wide as tall. A frozen outline is given
-# as CORE_OUTLINE and DIE_OUTLINE, each "x0 y0 x1 y1" in um.
-CORE_OUTLINE              ?=
-DIE_OUTLINE               ?=
+# The outline is frozen at that of run 008, which the flow had sized from the
+# synthesized netlist at 56% utilization, 1.5 times as wide as tall. The core
+# is 160.056 x 106.650 um (17,070 um2, 395 rows) and the die 164.420 x
+# 111.059 um (18,260 um2). Cells, taps and macros filled 67.0% of that core
+# after routing.
+CORE_OUTLINE               = 2.160 2.160 162.216 108.810
+DIE_OUTLINE                = 0 0 164.420 111.059
 
-ifeq ($(CORE_OUTLINE),)
-export CORE_UTILIZATION    = 56
-export CORE_ASPECT_RATIO   = 0.6667
-export CORE_MARGIN         = 2.16
-else
 export CORE_AREA           = $(CORE_OUTLINE)
 export DIE_AREA            = $(DIE_OUTLINE)
-endif
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl

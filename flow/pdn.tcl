@@ -27,11 +27,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Straps
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.60 -offset 2.000
+
+# At a 21.6 um pitch the four capture ring macros, 7.5 mW each at the
+# workload, drew their supply through up to 18 um of M7 and 10 um of M6 from
+# the nearest M8 crossing, and the drop reached 3.9%. M7, M8 and M9 run at
+# half that pitch, so an M8 strap crosses the top of the north macro row.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
 
 # Mesh
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 4.000
 
 # The via arrays between M6 and M7 and between M8 and M9 need a wider cut
 # pitch than the default, or they break the V6 spacing rule and the GDS.

@@ -36,12 +36,17 @@ proc order_slice {slice} {
     concat $west $east
 }
 
-# A chain must not end on a synchronizer's first stage, which would then
-# drive a port as well as its second stage.
+# A chain must not end on a synchronizer stage that feeds another stage,
+# which would then drive a port as well. That is the first stage of every
+# synchronizer and the middle one of the three-stage reset synchronizers.
+proc feeds_next_stage {name} {
+    expr {[string match *meta_q* $name] || [string match *u_reset_sync_*sync_q* $name]}
+}
+
 proc move_first_stage_back {chain} {
     set last [expr {[llength $chain] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-        if {![string match *meta_q* [[lindex $chain $index 0] getName]]} break
+        if {![feeds_next_stage [[lindex $chain $index 0] getName]]} break
     }
     if {$index < 0 || $index == $last} { return $chain }
     set member [lindex $chain $index]
@@ -149,6 +154,6 @@ close $chain_file
 # ============================================================================
 
 # scan_en is held by case analysis in the functional constraints, so the
-# repair would leave its thousands of loads on one net unless told to buffer
-# ports under case analysis.
-repair_design -case_ports
+# usual repair leaves its thousands of loads on one net. The router's own
+# hook builds the tree.
+source $::env(SCAN_ENABLE_TREE_TCL)

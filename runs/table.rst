@@ -22,7 +22,9 @@ gcell edges over the reserved capacity at the end of global routing, and DRC
 counts the detailed router's violations. Runs 001 to 005 were made on commit
 d5d2539 with the stream engine's RTL and the flow changes of the working
 tree, and runs 006 and 007 on commit db9ddd4 with the flow changes of the
-working tree. A dash marks a figure that the run did not measure.
+working tree. Run 009 was made on commit 7b89161, runs 010 and 011 on
+commit d7bc62b and run 012 on commit 0a198ca, each with the flow and constraint changes of the working tree. A
+dash marks a figure that the run did not measure.
 
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Overflow DRC    Cell area Util.
@@ -40,6 +42,10 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 007   gds         +118.9 / 0   +149.5 / 0   +4500.0 / 0  +5225.0 / 0  +10.9  1        0      8,408.6   67.1
 007   timing      +133.3 / 0   +160.5 / 0   +4594.6 / 0  +4602.1 / 0  +8.9   1        0      8,408.6   67.1
 008   signoff     +133.3 / 0   +160.5 / 0   +4594.6 / 0  +4602.1 / 0  +8.9   1        0      8,408.6   67.0
+009   ir, timing  +95.9 / 0    +217.6 / 0   +4527.9 / 0  +4517.9 / 0  +11.1  0        0      \-        \-
+010   signoff     +161.7 / 0   +286.6 / 0   +4852.3 / 0  +4924.1 / 0  +12.2  1        0      8,377.3   66.8
+011   timing      +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
+012   signoff     +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -60,3 +66,15 @@ Notes on the rows:
 * 008: the whole sign-off run on the layout of run 007, whose timing it
   repeats. Utilization is the sign-off figure, cells, taps and macros over
   the core.
+* 009: ``signoff run --only power,ir,slack,grid`` on a scratch build with
+  the M7 to M9 pitch halved and the shift reset bounds at 10 ns. Timing has
+  no miss in any mode from here on.
+* 010: the whole sign-off run with ``--record``, on a rebuild with the
+  outline frozen. SIGNOFF PASS. Here the first global route already had
+  the one M6 edge a track over the reserve, and detailed routing closed it.
+* 011: a trial of run 010's flow with the chains reordered by clock leaf
+  after the tree, judged by ``signoff run --only
+  slack,electrical,placement``.
+* 012: the whole sign-off run with ``--record`` on the flow of run 011,
+  which repeated that layout exactly. SIGNOFF PASS. This is the layout that
+  ``runs/signoff.csv``, the pictures and the hand-off views come from.

@@ -202,8 +202,26 @@ namespace eval clock_tree_report {
     # Measurement
     # -------------------------------------------------------------------------
 
-    # Arrivals are the late rising arrivals with the derates of the mode's
-    # constraints. Skew is their spread within the domain.
+    # Latest rising arrival at a pin over the clock paths of one clock, or an
+    # empty string. A freed port that reaches the tree through a mux select or
+    # a gate enable brings a data arrival, which the pin property would take.
+    proc clock_arrival {pin clock} {
+        set latest ""
+        foreach vertex [$pin vertices] {
+            set paths [$vertex path_iterator rise max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp { (\S+) [\^v] \(clock } [$path tag] -> name] || $name ne $clock} continue
+                set arrival [sta::time_sta_ui [$path arrival]]
+                if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+            }
+            $paths finish
+        }
+        return $latest
+    }
+
+    # Arrivals are the late rising clock arrivals with the derates of the
+    # mode's constraints. Skew is their spread within the domain.
     puts "clock_tree_report: database $database"
     puts "clock_tree_report: corner $corner, mode $mode, constraints $sdc, parasitics $parasitics"
     puts [format "%-6s %-9s %-9s %7s %7s %11s %11s %9s  %s" \
@@ -212,7 +230,11 @@ namespace eval clock_tree_report {
     set failures {}
     foreach {domain port} $domains {
         lassign [dict get $roots $domain] root clock
-        set root_arrival [get_property [sta::get_port_pin [get_ports $root]] arrival_max_rise]
+        set root_arrival [clock_arrival [sta::get_port_pin [get_ports $root]] $clock]
+        if {$root_arrival eq ""} {
+            lappend failures "$domain: no rising edge of $clock at $root"
+            continue
+        }
         if {![dict exists $members $domain]} {
             lappend failures "$domain: no sinks"
             puts [format "%-6s %-9s %-9s %7d" $domain $root $clock 0]
@@ -226,8 +248,8 @@ namespace eval clock_tree_report {
         set macro_pins 0
         foreach pin [dict get $members $domain] {
             set name [get_full_name $pin]
-            set arrival [get_property $pin arrival_max_rise]
-            if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            set arrival [clock_arrival $pin $clock]
+            if {$arrival eq ""} {
                 lappend unclocked $name
                 continue
             }

@@ -3,7 +3,7 @@
 # Sign-off configuration of scafell_tce
 # ----------------------------------------------------------------------------
 
-include = "signoff/scafell_tce.limits.toml"
+include = ["signoff/scafell_tce.limits.toml", "signoff/logic.toml"]
 design  = "design.json"
 
 [files]
@@ -126,25 +126,14 @@ from   = ["rst_trc_n", "rst_noc_n", "rst_ring_n"]
 modes  = ["shift", "capture"]
 reason = "in the test modes tce_reset_sync passes the pin straight to its domain, and the tester holds it through each shift and capture"
 
-# Draft, to be completed from crossings/unlisted.toml of the first run on the
-# full RTL:
-#
-# [[crossing]]
-# scheme = "synchroniser"
-# from   = ["<FIFO write Gray pointer>", "<FIFO read Gray pointer>", "<reset states>"]
-# reason = "Gray pointers and reset states through tce_sync"
-#
-# [[crossing]]
-# scheme = "synchroniser"
-# from   = ["u_occ_trc.capture_request", "u_occ_trc.done_q"]
-# reason = "OCC trigger from scan_clk, and OCC A's done flag into clk_noc"
-#
-# [[crossing]]
-# scheme = "qualified"
-# from   = ["<configuration and status registers of the handshakes>"]
-# reason = "toggle handshake with the data held stable"
-#
-# [[crossing]]
-# scheme = "static"
-# from   = ["<ring register behind pulse_count>"]
-# reason = "pulse_count holds still through capture"
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# The spare word fills only while axi_wvalid waits for axi_wready, and the
+# pin register then stays valid until the spare has moved into it. A full
+# spare with room in the buffer therefore never meets a pin load.
+[[coverage.exclude]]
+module = "tce_axi_writer"
+text   = ["if (spare_full_q && data_move) begin"]
+reason = "unreachable: spare_full_q implies wvalid_q, which blocks data_move until the spare has been loaded into the pin register"

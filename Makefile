@@ -20,7 +20,7 @@ LAYOUT            := $(BUILD)/layout
 RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 
 .PHONY: all synth floorplan place cts route gds signoff check-floorplan early equivalence clean \
-        bench bench-signoff occ-sim ci-steps pictures views
+        bench bench-signoff occ-sim ci-steps pictures views check docs
 all: place
 
 # ============================================================================
@@ -147,8 +147,14 @@ equivalence: place
 	echo "$$EQUIVALENCE_JOB" > $(EQUIVALENCE)/job.yaml
 	cd $(EQUIVALENCE) && $(PROVE_EQUIVALENT)
 
+# The whole sign-off run, then the project's own checks of what it does not
+# measure: insertion and skew per domain, the SLVT share and utilization, and
+# the OCC, four-state reset and scan shift simulations on RTL and netlist.
 signoff: gds
-	signoff run signoff/scafell_tce.toml
+	signoff run signoff/scafell_tce.toml -j $(THREADS)
+	$(MAKE) --no-print-directory clock-tree-all DB=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/3_place.def
+	$(MAKE) --no-print-directory own-checks
 
 # ============================================================================
 # Hand-off views
@@ -213,7 +219,8 @@ bench:
 
 # The sign-off command's own view of the design and the bench.
 bench-signoff:
-	signoff run signoff/scafell_tce.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/scafell_tce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out build/signoff/bench
 
 occ-sim:
 	scripts/occ_sim.sh rtl
@@ -223,10 +230,29 @@ occ-sim:
 # ============================================================================
 
 # The steps that .ci/run calls, one make target each, in order.
-CI_STEPS          := bench-signoff occ-sim reset-xcheck place check-floorplan equivalence early
+CI_STEPS          := docs bench-signoff occ-sim reset-xcheck place check-floorplan equivalence early
 
 ci-steps:
 	@echo $(CI_STEPS)
+
+# Every landing step in turn, each going ahead after a failure.
+check:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every document parses without a warning.
+docs:
+	@for file in README.rst doc/*.rst runs/*.rst tools/README.rst; do \
+	    python3 -m docutils --halt=warning $$file /dev/null || { echo "docs: $$file"; exit 1; }; \
+	done; \
+	echo "docs: every document parses"
+
 
 clean:
 	rm -rf $(BUILD)

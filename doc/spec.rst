@@ -845,8 +845,11 @@ common multiple of the 0.27 µm row and the 0.048 µm M4 pitch, so a macro
 flush with the north edge keeps its M4 pins on tracks. The width is
 1.5 x 105.84 = 158.76 µm (2,940 sites).
 
-The core is **158.76 x 105.84 µm** (16,803 µm²), at 55.6% utilization for
-the estimated cell area. The outline is fixed at RTL freeze.
+The estimate gives a core of 158.76 x 105.84 µm (16,803 µm²). The first
+full layout, sized by the flow from the synthesized netlist at 56%
+utilization and a 1.5:1 aspect, gave a core of **160.056 x 106.650 µm**
+(17,070 µm², 395 rows) in a die of **164.420 x 111.059 µm** (18,260 µm²).
+That outline was frozen at RTL freeze and is fixed in the flow's settings.
 
 11.2 Unit areas
 ---------------
@@ -972,12 +975,13 @@ their 2.0 µm maximum width.
 Layer  Direction   Width (µm) Pitch (µm)   Use
 ====== =========== ========== ============ =================================
 M1, M2 horizontal  0.018      0.54         Rails on the cell rows
-M5     vertical    0.12       2.16         Straps, also over macros to their
-                                           M4 supply pins
-M6     horizontal  0.288      4.32         Straps
+M5     vertical    0.12       5.4          Straps; 2.16 over the macros, to
+                                           their M4 supply pins
+M6     horizontal  0.288      5.4          Straps
 M7     vertical    0.544      10.8         Straps joining M6 to M8
-M8     horizontal  1.6        21.6         Mesh
-M9     vertical    1.6        21.6         Mesh, block supply pins
+M8     horizontal  1.6        10.8         Mesh
+M9     vertical    1.6        10.8         Mesh, block supply pins (15
+                                           pin shapes a rail)
 ====== =========== ========== ============ =================================
 
 Pitches are per net. VDD and VSS alternate at half the pitch. The via arrays
@@ -1012,9 +1016,14 @@ Total, each rail                                  **11.6**
 Limit, 3% of 0.70 V                               21.0
 ================================================= =========== ==============
 
-The estimate is about 1.7% per rail. M7 straps at 21.6 µm would bring it to
-about 19 mV, too close to the limit for an estimate. Sign-off measures the
-drop at the workload's power.
+The estimate is about 1.7% per rail. Sign-off measures the drop at the
+workload's power, and at that power the 2 mW per macro basis is too low:
+each capture-ring macro draws about 7.5 mW (5.5 mW from its Liberty view and
+the specification's 2 mW), 43 mA on the north row together. With M7 to M9 at
+a pitch of 21.6 µm, sign-off read 3.8% at that row (run 008), mostly on the
+M7 straps that carried the row's current to an M8 strap below the macro
+tops. At the 10.8 µm pitch above it read 1.27% on VDD and 1.33% on VSS at
+86.4 mW (run 012).
 
 12.3 Timing budget at SS
 ------------------------

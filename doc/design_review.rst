@@ -15,7 +15,8 @@ corners, clocks and power). Each row below is a case that failed, with its
 severity, the fix that the plan and the block specification now carry, and
 the testbench run, assertion, script or sign-off run that covers it. Rows
 DR-15 to DR-18 were added later, and each also held for the plan as
-reviewed. The macro area, the outline at 56% utilization, the pin counts per
+reviewed. DR-19 to DR-22 were found later by the testbench, the project's
+own checks and the sign-off run, and each was fixed at its cause. The macro area, the outline at 56% utilization, the pin counts per
 edge, the code and group sizes, the burst and page arithmetic and the FIFO
 thresholds were checked and held. Static IR drop was not reviewed, because
 the plan gave no strap pitch, and is estimated in the block specification,
@@ -244,3 +245,41 @@ The findings are listed below.
        ``axi_wready`` stalled for up to 1,000 clk_noc cycles, then an
        immediate arm. Assertion "axi_protocol". No word of the new capture
        appears in an old burst.
+   * - DR-19
+     - An end record that started in the last 63 bits of a segment ran
+       into the next one, which then held only its tail and fill and had no
+       index entry of its own. Seen in "stop_padding", a capture ending at
+       bit 32,737.
+     - Moderate
+     - A restart record and a second end record follow such an end record
+       in the next segment and write that page's entry (section 6.6).
+     - "stop_padding": the capture that ends at bit 32,737 decodes from
+       the entries of both pages.
+   * - DR-20
+     - With decimation disabled, a sustained stream of groups over 256 bits
+       a cycle had nothing to stop the backlog, and the 1024-bit window
+       would overflow after about 80 four-literal cycles.
+     - Moderate
+     - Without decimation, a backlog over 336 bits pauses the engine as a
+       full FIFO does (section 6.5).
+     - Assertion "window_occupancy"; "decimation" and "pause_stall".
+   * - DR-21
+     - The FIFO pointers were cleared only by the paired clear, whose end
+       compares a synchronized pointer with 0. In a four-state simulation
+       of the synthesized netlist the pointers stayed unknown after reset,
+       and with them the AXI valid outputs.
+     - Serious
+     - Each pointer also clears once its domain's reset has been held for
+       eight cycles, when the other side has already seen the reset and
+       ignores the pointer (section 7.4).
+     - Four-state reset check on RTL and on the final netlist;
+       "reset_min_length".
+   * - DR-22
+     - Synthesis built the reset synchronizer's test bypass with a
+       redundant term, which left a structural path from each raw reset
+       pin to every functional register in func mode. The crossing check
+       found 2,634 such paths.
+     - Moderate
+     - The bypass select is built from kit cells, so that scan_mode low
+       cuts the pin's path in the netlist too.
+     - Sign-off crossing check, run 012.

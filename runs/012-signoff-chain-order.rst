@@ -70,7 +70,7 @@ FF      capture 144.1 / 29.4     96.1 / 15.3      124.6 / 6.4      scan_clk
 ``make scan-shift`` on the final netlist passed all 16 chains. ``make
 views`` wrote the ten hand-off files from this layout. The slow view gives
 ``axi_awvalid`` a clock-to-output of 322 ps and the fast view 174 ps. The
-pictures in this folder are of this layout.
+pictures in this folder are of this layout, drawn by ``make pictures``.
 
 3 Not Checked
 =============

@@ -300,6 +300,20 @@ When a restart or history record is placed, its bit offset within its segment
 (0 to 32,767) and its time field are written to the index entry of that
 segment's page. Only the first such record of a segment writes the entry.
 
+4.4 Throughput workload
+-----------------------
+
+The throughput of the block is shown with all four channels valid in every
+clk_trc cycle, so every cycle carries 256 bits of samples. Each channel's
+sample is a fresh random 64-bit value (a literal, 66 bits) with a
+probability of 0.4, and otherwise the previous sample plus a random
+difference of 24 to 32 significant bits (a delta of 31 to 39 bits, 35 on
+average). At most three channels of a cycle are literals, so that no run of
+four-literal groups builds a backlog. A group then averages
+1 + 4 x (0.4 x 66 + 0.6 x 35) = 190.6 bits, or about 189.8 bits with the cap
+of three literals. At 1.0 GHz that is 23.7 GB/s, 93% of the 25.6 GB/s of
+the AXI port, so the stream fits the port without decimation or pause.
+
 5 Segments, Index and DRAM Buffer
 =================================
 

@@ -23,13 +23,17 @@ counts the detailed router's violations. Runs 001 to 005 were made on commit
 d5d2539 with the stream engine's RTL and the flow changes of the working
 tree, and runs 006 and 007 on commit db9ddd4 with the flow changes of the
 working tree. Run 009 was made on commit 7b89161, runs 010 and 011 on
-commit d7bc62b and run 012 on commit 0a198ca, each with the flow and constraint changes of the working tree. A
-dash marks a figure that the run did not measure.
+commit d7bc62b and run 012 on commit 0a198ca, each with the flow and
+constraint changes of the working tree; those of run 012 were then committed
+as 28d044e. Run 000 is the first placement of the full RTL (DICT_DEPTH 8,
+commit 54f8417), and the place rows are the flow's own placement report,
+timed with ideal clocks. A dash marks a figure that the run did not measure.
 
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Overflow DRC    Cell area Util.
                   WNS / TNS    WNS / TNS    WNS / TNS    WNS / TNS    FF     (edges)         (µm²)     (%)
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
+000   place       +75.9 / 0    +169.4 / 0   +4557.4 / 0  +5566.2 / 0  \-     \-       \-     7,110.9   63.2
 001   cts         \-           \-           \-           \-           +15.0  \-       \-     \-        67.6
 002   route, DRC  \-           \-           \-           \-           \-     2        2,740  \-        66.5
 003   route, cut  \-           \-           \-           \-           \-     2        4,727  \-        \-
@@ -45,6 +49,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 009   ir, timing  +95.9 / 0    +217.6 / 0   +4527.9 / 0  +4517.9 / 0  +11.1  0        0      \-        \-
 010   signoff     +161.7 / 0   +286.6 / 0   +4852.3 / 0  +4924.1 / 0  +12.2  1        0      8,377.3   66.8
 011   timing      +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
+012   place       +67.2 / 0    +257.6 / 0   +4853.6 / 0  +5570.8 / 0  \-     \-       \-     7,674.6   62.7
 012   signoff     +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 

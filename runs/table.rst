@@ -27,7 +27,8 @@ commit d7bc62b and run 012 on commit 0a198ca, each with the flow and
 constraint changes of the working tree; those of run 012 were then committed
 as 28d044e. Run 000 is the first placement of the full RTL (DICT_DEPTH 8,
 commit 54f8417), and the place rows are the flow's own placement report,
-timed with ideal clocks. A dash marks a figure that the run did not measure.
+timed with ideal clocks. Run 013 is ``make signoff`` from a clean checkout
+of commit bb0fb2d. A dash marks a figure that the run did not measure.
 
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Overflow DRC    Cell area Util.
@@ -51,6 +52,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 011   timing      +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
 012   place       +67.2 / 0    +257.6 / 0   +4853.6 / 0  +5570.8 / 0  \-     \-       \-     7,674.6   62.7
 012   signoff     +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
+013   signoff     +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:

@@ -82,3 +82,13 @@ min    = 256
 [[goal]]
 figure = "bench_axi_write_gbytes_per_s"
 min    = 23.0
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+# The die fixed at RTL freeze: 164.420 x 111.059 um, from 56% starting
+# utilization in a rectangle 1.5 times as wide as tall. It does not grow.
+[[goal]]
+figure = "die_area_um2"
+max    = 18260.4

@@ -16,7 +16,8 @@ severity, the fix that the plan and the block specification now carry, and
 the testbench run, assertion, script or sign-off run that covers it. Rows
 DR-15 to DR-18 were added later, and each also held for the plan as
 reviewed. DR-19 to DR-22 were found later by the testbench, the project's
-own checks and the sign-off run, and each was fixed at its cause. The macro area, the outline at 56% utilization, the pin counts per
+own checks and the sign-off run, and each was fixed at its cause. DR-23 was
+found by a second reading of the capture window. The macro area, the outline at 56% utilization, the pin counts per
 edge, the code and group sizes, the burst and page arithmetic and the FIFO
 thresholds were checked and held. Static IR drop was not reviewed, because
 the plan gave no strap pitch, and is estimated in the block specification,
@@ -283,3 +284,18 @@ The findings are listed below.
      - The bypass select is built from kit cells, so that scan_mode low
        cuts the pin's path in the netlist too.
      - Sign-off crossing check, run 012.
+   * - DR-23
+     - In capture the ring tree ran on free-running ``scan_clk`` and took
+       E0, E1 and E2, while OCC B pulses between about 9 and 15 ns after
+       E0. A ring register that samples trc or noc state at E1, or a noc
+       register that samples ring state changed at E1, then takes the old
+       or the new value depending on the phase of the PLLs to
+       ``scan_clk``, and a good die fails patterns at random. Sign-off
+       timing cannot show this, because those paths are bounded as
+       asynchronous crossings.
+     - Serious
+     - ``tce_ring_scan_clock`` gates ``scan_clk`` ahead of the ring mux so
+       that the ring tree takes every shift edge and only E0 in capture
+       (section 8.3). The mask list is empty.
+     - Capture determinism simulation on RTL and on the final netlist,
+       eight phases; OCC simulations.

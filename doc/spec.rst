@@ -83,6 +83,7 @@ Module                  Domain     Contents
 ``tce_occ`` (x2)                   On-chip clock controllers A (clk_trc) and
                                    B (clk_noc)
 ``tce_clock_mux``                  Test clock mux of the ring tree
+``tce_ring_scan_clock``            Ring tree's scan clock, one capture edge
 ``tce_clock_gate``                 Clock gate cell wrapper
 ``tce_reset_sync``                 Reset synchronizer
 ``tce_sync``                       Two-stage synchronizer
@@ -573,7 +574,8 @@ being sent, however long the interconnect stalls it.
 
 Each clock domain has one tree with one root. OCC A sits between the
 ``clk_trc`` pin and the trc tree, OCC B between the ``clk_noc`` pin and the
-noc tree, and ``tce_clock_mux`` selects the source of the ring tree. The
+noc tree, and ``tce_clock_mux`` selects the source of the ring tree, which is
+``clk_ring`` or, in test, the gated ``scan_clk`` of ``tce_ring_scan_clock``. The
 source of each tree in each mode is given below.
 
 ======= ========= ======= ========================== ============================= =================
@@ -581,7 +583,7 @@ Mode    scan_mode scan_en trc tree                   noc tree                   
 ======= ========= ======= ========================== ============================= =================
 func    0         0       clk_trc, 1.000 ns          clk_noc, 1.250 ns             clk_ring, 10.0 ns
 shift   1         1       scan_clk, 10.0 ns          scan_clk                      scan_clk
-capture 1         0       1 or 2 pulses of clk_trc   1 or 2 pulses of clk_noc,     scan_clk
+capture 1         0       1 or 2 pulses of clk_trc   1 or 2 pulses of clk_noc,     E0 of scan_clk only
                                                      after OCC A
 ======= ========= ======= ========================== ============================= =================
 
@@ -656,10 +658,31 @@ at the last shift edge and high at E2. E0, E1 and E2 see it low, E3 is the
 first shift edge, and the margin is about 5 ns. The OCC simulation applies
 this window on RTL and on the final netlist, measures the time from E0 to
 the last pulse of each OCC, and checks the pulse counts and the shortest
-pulse at each switchover. The ring domain captures at E0, E1 and E2, which
-patterns model. Patterns hold ``ring_in_valid`` low in the window and load
-no ring frame that writes TEST_CONTROL, so the pulse counts hold still from
-the last shift to the end of the capture.
+pulse at each switchover. Patterns hold ``ring_in_valid`` low in the window
+and load no ring frame that writes TEST_CONTROL, so the pulse counts hold
+still from the last shift to the end of the capture.
+
+The ring domain captures at E0 alone. ``tce_ring_scan_clock`` gates
+``scan_clk`` ahead of the ring mux with a latch-based clock gate whose
+enable is ``scan_en`` or the inverse of a flop that E0 sets. The gate
+therefore passes every shift edge and E0, and stays closed from E1 until
+``scan_en`` rises again. At E0 no trc or noc register has been pulsed yet,
+so the ring registers take only loaded state, and OCC A's first pulse comes
+at least 3 ns after E0, when the ring registers have settled. If the ring
+tree also took E1 and E2, a ring register could sample trc or noc state
+while OCC B pulses (9 to 15 ns after E0), and a noc register could sample
+ring state as it changed, at a phase to the PLLs that differs from pattern
+to pattern. The flop that E0 sets is not on the chains.
+
+Within the window each synchronizer's input is stable when its first stage
+is pulsed. A trc register samples noc state before OCC B starts and ring
+state at least 3 ns after E0, and a noc register samples trc state three
+``clk_noc`` cycles after OCC A's last pulse. No scan flop is therefore
+unknown after a capture, and the mask list for the pattern generator is
+empty. The capture determinism simulation runs one scan load, then the same
+capture with ``clk_trc`` and ``clk_noc`` started at eight phases spread over
+one ``scan_clk`` period, and unloads every chain. Every scan flop must
+unload the same value at every phase.
 
 8.4 Scan
 --------

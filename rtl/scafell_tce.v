@@ -87,9 +87,18 @@ module scafell_tce #(
     .clk_out        (noc_clock)
   );
 
+  wire ring_scan_clock;
+
+  tce_ring_scan_clock u_ring_scan_clock (
+    .scan_clk  (scan_clk),
+    .scan_mode (scan_mode),
+    .scan_en   (scan_en),
+    .clk_out   (ring_scan_clock)
+  );
+
   tce_clock_mux u_ring_clock_mux (
     .clk_a    (clk_ring),
-    .clk_b    (scan_clk),
+    .clk_b    (ring_scan_clock),
     .select_b (scan_mode),
     .clk_out  (ring_clock)
   );

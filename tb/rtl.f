@@ -13,6 +13,7 @@ rtl/tce_ram_128x64_2p.v
 rtl/tce_ram_256x64_sp.v
 rtl/tce_reg_ring.v
 rtl/tce_reset_sync.v
+rtl/tce_ring_scan_clock.v
 rtl/tce_segment.v
 rtl/tce_spill_fifo.v
 rtl/tce_sync.v

@@ -33,19 +33,25 @@ RTL_FILES         ?= $(shell python3 -c 'import json; print(" ".join(f for f in 
 hash_of            = $(shell (echo $(1); cat $(1)) 2>/dev/null | sha256sum | cut -c1-16)
 chain_of           = $(shell echo $(1) $(call hash_of,$(2)) | sha256sum | cut -c1-16)
 
+# The text of this Makefile that a stage runs: its own rule, and for the
+# floorplan also the layout settings. Edits elsewhere in the file rebuild
+# nothing.
+rule_of            = $(shell sed -n '/^$$(STAMPS)\/$(1)\.%:/,/^$$/p' Makefile | sha256sum | cut -c1-16)
+LAYOUT_SETTINGS_KEY := $(shell sed -n '/^\# Layout flow$$/,/^\# Stages$$/p' Makefile | sha256sum | cut -c1-16)
+
 SYNTH_INPUTS      := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS  := Makefile flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
+FLOORPLAN_INPUTS  := flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl flow/clock_paths.tcl
 PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl tools/scan_enable_tree.tcl tools/layout.mk
 CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/layout.mk
 ROUTE_INPUTS      := flow/pre_global_route.tcl
 
-SYNTH_KEY         := $(call hash_of,$(SYNTH_INPUTS))
-FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
-PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY),$(PLACE_INPUTS))
-CTS_KEY           := $(call chain_of,$(PLACE_KEY),$(CTS_INPUTS))
-ROUTE_KEY         := $(call chain_of,$(CTS_KEY),$(ROUTE_INPUTS))
-GDS_KEY           := $(call chain_of,$(ROUTE_KEY),)
+SYNTH_KEY         := $(call chain_of,$(call rule_of,synth),$(SYNTH_INPUTS))
+FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY) $(LAYOUT_SETTINGS_KEY) $(call rule_of,floorplan),$(FLOORPLAN_INPUTS))
+PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY) $(call rule_of,place),$(PLACE_INPUTS))
+CTS_KEY           := $(call chain_of,$(PLACE_KEY) $(call rule_of,cts),$(CTS_INPUTS))
+ROUTE_KEY         := $(call chain_of,$(CTS_KEY) $(call rule_of,route),$(ROUTE_INPUTS))
+GDS_KEY           := $(call chain_of,$(ROUTE_KEY) $(call rule_of,gds),)
 
 # ============================================================================
 # Layout flow

@@ -6,10 +6,14 @@
 include = ["signoff/scafell_tce.limits.toml", "signoff/logic.toml"]
 design  = "design.json"
 
+# The build folder of the layout under judgement: -D build=FOLDER for another.
+[vars]
+build = "build/scafell_tce"
+
 [files]
-synth = "build/scafell_tce/synth/scafell_tce.v"
-def   = "build/scafell_tce/layout/results/asap7/scafell_tce/base/6_final.def"
-gds   = "build/scafell_tce/layout/results/asap7/scafell_tce/base/6_final.gds"
+synth = "$build/synth/scafell_tce.v"
+def   = "$build/layout/results/asap7/scafell_tce/base/6_final.def"
+gds   = "$build/layout/results/asap7/scafell_tce/base/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -94,7 +98,7 @@ load_ff   = 8
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
-lef   = "build/scafell_tce/macros/fakeregfile_128x64.lef"
+lef   = "$build/macros/fakeregfile_128x64.lef"
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -664,15 +664,15 @@ still from the last shift to the end of the capture.
 
 The ring domain captures at E0 alone. ``tce_ring_scan_clock`` gates
 ``scan_clk`` ahead of the ring mux with a latch-based clock gate whose
-enable is ``scan_en`` or the inverse of a flop that E0 sets. The gate
-therefore passes every shift edge and E0, and stays closed from E1 until
-``scan_en`` rises again. At E0 no trc or noc register has been pulsed yet,
-so the ring registers take only loaded state, and OCC A's first pulse comes
-at least 3 ns after E0, when the ring registers have settled. If the ring
-tree also took E1 and E2, a ring register could sample trc or noc state
-while OCC B pulses (9 to 15 ns after E0), and a noc register could sample
-ring state as it changed, at a phase to the PLLs that differs from pattern
-to pattern. The flop that E0 sets is not on the chains.
+enable is ``scan_en`` or the inverse of OCC A's trigger flop, which E0
+sets. The gate therefore passes every shift edge and E0, and stays closed
+from E1 until ``scan_en`` rises again. At E0 no trc or noc register has
+been pulsed yet, so the ring registers take only loaded state, and OCC A's
+first pulse comes at least 3 ns after E0, when the ring registers have
+settled. If the ring tree also took E1 and E2, a ring register could sample
+trc or noc state while OCC B pulses (9 to 15 ns after E0), and a noc
+register could sample ring state as it changed, at a phase to the PLLs that
+differs from pattern to pattern.
 
 Within the window each synchronizer's input is stable when its first stage
 is pulsed. A trc register samples noc state before OCC B starts and ring

@@ -61,39 +61,43 @@ module scafell_tce #(
   wire occ_noc_two_pulses;
   wire occ_trc_done;
   wire unused_occ_noc_done;
+  wire capture_started;
+  wire unused_occ_noc_capture_started;
 
   tce_occ u_occ_trc (
-    .fast_clk       (clk_trc),
-    .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .pulse_count    (occ_trc_two_pulses),
-    .external_start (1'b0),
-    .start          (1'b0),
-    .done           (occ_trc_done),
-    .clk_out        (trc_clock)
+    .fast_clk        (clk_trc),
+    .scan_clk        (scan_clk),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .pulse_count     (occ_trc_two_pulses),
+    .external_start  (1'b0),
+    .start           (1'b0),
+    .done            (occ_trc_done),
+    .capture_started (capture_started),
+    .clk_out         (trc_clock)
   );
 
   // OCC B starts when OCC A has finished its pulses
   tce_occ u_occ_noc (
-    .fast_clk       (clk_noc),
-    .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .pulse_count    (occ_noc_two_pulses),
-    .external_start (1'b1),
-    .start          (occ_trc_done),
-    .done           (unused_occ_noc_done),
-    .clk_out        (noc_clock)
+    .fast_clk        (clk_noc),
+    .scan_clk        (scan_clk),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .pulse_count     (occ_noc_two_pulses),
+    .external_start  (1'b1),
+    .start           (occ_trc_done),
+    .done            (unused_occ_noc_done),
+    .capture_started (unused_occ_noc_capture_started),
+    .clk_out         (noc_clock)
   );
 
   wire ring_scan_clock;
 
   tce_ring_scan_clock u_ring_scan_clock (
-    .scan_clk  (scan_clk),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .clk_out   (ring_scan_clock)
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .capture_started (capture_started),
+    .clk_out         (ring_scan_clock)
   );
 
   tce_clock_mux u_ring_clock_mux (

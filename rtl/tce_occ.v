@@ -11,6 +11,7 @@ module tce_occ (
   input  external_start,
   input  start,
   output done,
+  output capture_started,
   output clk_out
 );
 
@@ -29,7 +30,8 @@ module tce_occ (
       capture_request <= scan_mode;
   end
 
-  assign trigger = external_start ? start : capture_request;
+  assign trigger         = external_start ? start : capture_request;
+  assign capture_started = capture_request;
 
   tce_sync #(
     .WIDTH (1)

@@ -4,23 +4,18 @@
 
 module tce_ring_scan_clock (
   input  scan_clk,
-  input  scan_mode,
   input  scan_en,
+  input  capture_started,
   output clk_out
 );
 
-  reg  capture_taken;
   wire enable;
 
-  // Set by the first capture edge, cleared by the first shift edge
-  always @(posedge scan_clk) begin
-    capture_taken <= scan_mode & ~scan_en;
-  end
-
-  // The gate passes every shift edge and only the first capture edge (E0).
-  // Later capture edges would clock the ring domain while OCC B pulses, at a
-  // phase that changes from pattern to pattern.
-  assign enable = scan_en | ~capture_taken;
+  // The gate passes every shift edge and only the first capture edge (E0),
+  // which also sets OCC A's trigger flop. Later capture edges would clock the
+  // ring domain while OCC B pulses, at a phase that changes from pattern to
+  // pattern.
+  assign enable = scan_en | ~capture_started;
 
   tce_clock_gate u_gate (
     .clk_in      (scan_clk),

@@ -23,7 +23,8 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30  [get_clocks clk_trc]
 set_clock_uncertainty -setup 38  [get_clocks clk_noc]
 set_clock_uncertainty -setup 300 [get_clocks {clk_ring scan_clk}]
-set_clock_uncertainty -hold 8 [all_clocks]
+set hold_uncertainty 8
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # ============================================================================
 # Derates

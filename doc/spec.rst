@@ -1139,3 +1139,47 @@ and is held low by case analysis in func and capture modes.
 All inputs, the clocks included, are driven by a ``BUFx4_ASAP7_75t_L``,
 which stands for a neighbouring block's output buffer. Each output carries
 8 fF, about 45 µm of wire at 0.17 fF/µm and one input pin.
+
+12.5 Hold margins
+-----------------
+
+Hold is repaired at FF, where every class of end has its least slack. At SS
+no end came within 35 ps of its hold limit in run 012. The hold uncertainty
+of 8 ps is the specification's, and the layout flow repairs each end to a
+margin above it. The margin covers how far the estimate of the wires at the
+clock tree stage, from placement, reads better than the extracted layout.
+That difference was measured on the layout of run 012, end by end, at the
+ends that repair had left within 30 ps, and is given below with the margin
+of each class. Each margin is the measured worst difference plus a reserve
+of about 4 ps, the spread between two estimators of the same wires.
+
+=========================== ====== ========== ========== ======== ============
+Class of end                Ends   Difference Difference Margin   Repaired in
+                                   p99 (ps)   worst (ps) (ps)
+=========================== ====== ========== ========== ======== ============
+SI from another flop        8,627  2.6        6.2        10       func, FF
+Chain heads from scan_in    16                14.0       20       shift, FF
+D of a flop                 674    5.0        8.5        12       func, FF
+Macro inputs                525    6.2        10.9       15       func, FF
+First synchronizer stages   18     2.4        2.4        10       shift, FF
+Outputs                     301                          none     func, FF
+Clock gate enables          48                           none     func, FF
+=========================== ====== ========== ========== ======== ============
+
+SI is timed in func mode as well as in shift, because the SI hold check of
+the scan flop in the kit's Liberty has an arc without a condition on SE.
+The SI and D ends of one flop share its clock pin, so both take the larger
+margin, 12 ps, as HOLD_SLACK_MARGIN. Macro inputs and chain heads take the
+rest of their margin as added hold uncertainty on their clock pins, in the
+flow's own constraints only. Outputs had at least 42 ps of slack and clock
+gate enables at least 90 ps, so they need no margin.
+
+Run 012 carried 5,254 hold buffers, and 2,341 of its 4,592 buffers from
+the clock tree stage served ring registers on checks from ``clk_ring`` to
+``scan_clk``. Those checks existed only because the flow left ``scan_mode``
+free in func mode, so that the ring mux passed both clocks. The flow now
+holds ``scan_mode`` low in func mode, as sign-off does.
+
+The ends that only the routed wires decide are left to the ECO stage after
+routing, which times the extracted layout in every mode at SS and FF and
+pads each end that misses a hold slack of 5 ps at FF.

@@ -18,10 +18,8 @@ export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
 
 # The flow empties SDC_FILE after synthesis, so the clock tree hook finds the
-# constraints under this name. The flow times the functional mode with
-# scan_mode left free (see func.sdc).
+# constraints under this name.
 export LAYOUT_SDC          = $(PROJECT_ROOT)/constraints/func.sdc
-export LAYOUT_FREE_SCAN_MODE = 1
 
 # ============================================================================
 # Libraries and corners
@@ -95,7 +93,14 @@ export CTS_BUF_LIST        = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN   = 15
+
+# Hold margins over the placement estimate, by class of end (specification,
+# section 12.5). The SI and D ends of a flop share its clock pin and take the
+# larger of their two margins. Macro inputs and the chain heads take theirs
+# through the hold uncertainty of their clock pins, in the flow alone.
+export HOLD_SLACK_MARGIN   = 12
+export HOLD_MARGIN_MACRO   = 15
+export HOLD_MARGIN_CHAIN_HEAD = 20
 
 # ============================================================================
 # Routing

@@ -74,6 +74,35 @@ source $::env(PROJECT_ROOT)/flow/scan_order.tcl
 # constraints are read again now that it exists.
 set ::clock_tree_built 1
 source $::env(LAYOUT_SDC)
+
+# ============================================================================
+# Hold margins by class
+# ============================================================================
+
+# repair_timing takes one hold margin, HOLD_SLACK_MARGIN, which serves the
+# flops. A class that needs more gets the difference as extra hold
+# uncertainty on the clock pins of its ends. These settings stay in the
+# flow's constraints and never reach sign-off or the hand-off views.
+proc raise_hold_margin {clock_pins margin} {
+    upvar hold_uncertainty hold_uncertainty
+    set extra [expr {$margin - $::env(HOLD_SLACK_MARGIN)}]
+    if {[llength $clock_pins] == 0} {
+        utl::error FLW 961 "no clock pin for a hold margin of $margin ps"
+    }
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $clock_pins
+}
+
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]]} {
+            lappend macro_clock_pins [get_pins [$iterm getName]]
+        }
+    }
+}
+raise_hold_margin $macro_clock_pins $::env(HOLD_MARGIN_MACRO)
+
 estimate_parasitics -placement
 
 # ============================================================================
@@ -120,6 +149,17 @@ set_case_analysis 1 [get_ports scan_en]
 read_sdc -mode shift_fast $::env(PROJECT_ROOT)/constraints/shift.sdc
 define_scene shift_fast -mode shift_fast -liberty $::env(FAST_LIB_FILES)
 set_mode shift_fast
+
+# The chain heads take their margin here, the only mode in which scan_in is
+# not held: the first flop of each chain, behind its port buffer.
+set chain_heads [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only]
+set chain_head_clock_pins [get_pins -of_objects [get_cells -of_objects $chain_heads] -filter "name == CLK"]
+if {[llength $chain_head_clock_pins] != [llength [get_ports {scan_in[*]}]]} {
+    utl::error FLW 962 "[llength $chain_head_clock_pins] chain heads found for [llength [get_ports {scan_in[*]}]] chains"
+}
+raise_hold_margin $chain_head_clock_pins $::env(HOLD_MARGIN_CHAIN_HEAD)
+raise_hold_margin $macro_clock_pins $::env(HOLD_MARGIN_MACRO)
+
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -127,6 +167,7 @@ foreach buffer $port_buffers { $buffer setDoNotTouch 1 }
 
 read_sdc -mode func $::env(LAYOUT_SDC)
 set_mode func
+raise_hold_margin $macro_clock_pins $::env(HOLD_MARGIN_MACRO)
 
 detailed_placement
 check_placement -verbose

@@ -20,4 +20,14 @@ SCAN_ENABLE_TREE_TCL = $(CURDIR)/tools/scan_enable_tree.tcl
 CTS_MAX_SKEW         = 40
 CTS_ARGS             = -buf_list BUFx12_ASAP7_75t_SL -max_skew $(CTS_MAX_SKEW)
 
-LAYOUT_SETTINGS      = SCAN_ENABLE_TREE_TCL=$(SCAN_ENABLE_TREE_TCL) CTS_ARGS="$(CTS_ARGS)"
+# ============================================================================
+# ECO
+# ============================================================================
+
+# The ECO's hold repair pads only the ends under its margin. Left to pad the
+# ends that already met it too, a 15 ps margin cost 689 buffers and 1,979
+# resized cells on the routed block instead of 12 and 78.
+ECO_HOLD_REPAIR_ARGS = -hold_missed_only
+
+LAYOUT_SETTINGS      = SCAN_ENABLE_TREE_TCL=$(SCAN_ENABLE_TREE_TCL) CTS_ARGS="$(CTS_ARGS)" \
+                       ECO_HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)"

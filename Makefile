@@ -19,8 +19,8 @@ STAMPS            := $(BUILD)/stamps
 LAYOUT            := $(BUILD)/layout
 RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 
-.PHONY: all synth floorplan place cts route gds signoff check-floorplan early equivalence clean \
-        bench bench-signoff occ-sim ci-steps pictures views check docs
+.PHONY: all synth floorplan place cts route eco gds signoff check-floorplan early equivalence clean \
+        bench bench-signoff occ-sim ci-steps pictures views views-readback check docs
 all: place
 
 # ============================================================================
@@ -45,13 +45,18 @@ FLOORPLAN_INPUTS  := flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_pla
 PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl tools/scan_enable_tree.tcl tools/layout.mk
 CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/layout.mk
 ROUTE_INPUTS      := flow/pre_global_route.tcl
+ECO_INPUTS        := flow/eco.tcl tools/layout.mk
+
+# Hold slack in ps that the ECO keeps at FF on the extracted layout
+ECO_HOLD_MARGIN   ?= 5
 
 SYNTH_KEY         := $(call chain_of,$(call rule_of,synth),$(SYNTH_INPUTS))
 FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY) $(LAYOUT_SETTINGS_KEY) $(call rule_of,floorplan),$(FLOORPLAN_INPUTS))
 PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY) $(call rule_of,place),$(PLACE_INPUTS))
 CTS_KEY           := $(call chain_of,$(PLACE_KEY) $(call rule_of,cts),$(CTS_INPUTS))
 ROUTE_KEY         := $(call chain_of,$(CTS_KEY) $(call rule_of,route),$(ROUTE_INPUTS))
-GDS_KEY           := $(call chain_of,$(ROUTE_KEY) $(call rule_of,gds),)
+ECO_KEY           := $(call chain_of,$(ROUTE_KEY) $(call rule_of,eco) $(ECO_HOLD_MARGIN),$(ECO_INPUTS))
+GDS_KEY           := $(call chain_of,$(ECO_KEY) $(call rule_of,gds),)
 
 # ============================================================================
 # Layout flow
@@ -86,6 +91,7 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 cts: $(STAMPS)/cts.$(CTS_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
+eco: $(STAMPS)/eco.$(ECO_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
 
 $(STAMPS)/synth.%:
@@ -123,7 +129,17 @@ $(STAMPS)/route.%: $(STAMPS)/cts.$(CTS_KEY)
 	$(LAYOUT_RUN) do-route
 	touch $@
 
-$(STAMPS)/gds.%: $(STAMPS)/route.$(ROUTE_KEY)
+# Timing repair on the extracted routed layout and an incremental route. The
+# routed database keeps its name 5_3_fillcell.odb, and the finish stage reads
+# the result as 5_route.odb.
+$(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/gds.* $(RESULTS)/5_4_eco.*
+	$(LAYOUT_RUN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
+$(STAMPS)/gds.%: $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/gds.*
 	$(LAYOUT_RUN) do-finish do-gds
 	touch $@

@@ -12,7 +12,7 @@ flow_setting        = $(shell make -s --no-print-directory -f $(FLOW_HOME)/Makef
                         DESIGN_CONFIG=$(abspath $(CHECK_FLOW_CONFIG)) PROJECT_ROOT=$(CURDIR) \
                         WORK_HOME=$(CURDIR)/build/checks/settings print-$(1) | sed 's/^[^:]*: *//')
 
-.PHONY: clock-tree clock-tree-all cell-mix scan-shift occ-netlist own-checks
+.PHONY: clock-tree clock-tree-all cell-mix scan-shift occ-netlist capture-determinism own-checks
 
 # =============================================================================
 # Clock trees
@@ -87,6 +87,22 @@ occ-netlist:
 	  +captures=$(OCC_NETLIST_CAPTURES) $(OCC_PLUSARGS)
 
 # =============================================================================
+# Capture determinism
+# =============================================================================
+
+# rtl, a file list or a netlist; a netlist also needs its chain file. The mask
+# list names flops that may differ between phases, one pattern a line, and
+# the specification's list is empty.
+CAPTURE_SOURCE     ?= rtl
+CAPTURE_CHAINS     ?= $(SCAN_CHAINS)
+CAPTURE_MASK       ?=
+CAPTURE_PLUSARGS   ?=
+
+capture-determinism:
+	@FLOW_HOME=$(FLOW_HOME) CAPTURE_MASK=$(CAPTURE_MASK) scripts/capture_sim.sh $(CAPTURE_SOURCE) \
+	  $(if $(filter rtl %.f,$(CAPTURE_SOURCE)),,$(CAPTURE_CHAINS)) icarus $(CAPTURE_PLUSARGS)
+
+# =============================================================================
 # Own checks
 # =============================================================================
 
@@ -113,6 +129,8 @@ own-checks:
 	run occ-netlist occ-netlist OCC_NETLIST=$(FINAL_NETLIST); \
 	run reset-xcheck-netlist reset-xcheck RESET_XCHECK_SOURCE=$(FINAL_NETLIST); \
 	run scan-shift scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
+	run capture-rtl capture-determinism CAPTURE_SOURCE=rtl; \
+	run capture-netlist capture-determinism CAPTURE_SOURCE=$(FINAL_NETLIST); \
 	for target in $(SIMULATOR_CHECKS); do \
 	  run $$target $$target OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST); \
 	done; \

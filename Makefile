@@ -182,44 +182,70 @@ signoff: gds
 # Hand-off views
 # ============================================================================
 
-# Abstract, netlist, parasitics, a Liberty view for each corner and the
-# constraints of the three modes, all from the routed database. Each Liberty
-# view is written in a session of its own, because a session that holds both
-# corners gives the fast view the slow clock-to-output delays. The views are
-# timed in func mode with scan_mode free, as the flow times it.
-VIEWS             := $(BUILD)/views
-VIEW_FILES        := scafell_tce.lef scafell_tce.v scafell_tce.slow.spef scafell_tce.fast.spef \
-                     scafell_tce.slow.lib scafell_tce.fast.lib \
-                     $(addprefix constraints/,common.sdc func.sdc shift.sdc capture.sdc)
+# Every file that chip integration takes, in one folder: the layout, the
+# abstract, the netlist, parasitics and a Liberty view of func mode at each
+# corner, and the constraints of each mode written from the routed database.
+# Each Liberty view is written in a session of its own, because a session
+# that holds both corners gives the fast view the slow clock-to-output
+# delays. Logs, the timer's libraries and the readback stay beside the folder.
+VIEWS             ?= $(BUILD)/views
+VIEWS_WORK        ?= $(VIEWS).work
+VIEW_MODES        := func shift capture
 
 views: gds
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/constraints $(VIEWS)/logs
-	DATABASE=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) RCX_RULES="$(call flow_setting,RCX_RULES)" \
-	    $(LAYOUT_TCL) flow/write_views.tcl > $(VIEWS)/logs/views.log 2>&1 \
-	    || { tail -20 $(VIEWS)/logs/views.log; exit 1; }
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)/liberty
+	@echo "views: timer libraries"
 	@for corner in slow fast; do \
-	    echo "views: Liberty view at the $$corner corner"; \
 	    case $$corner in slow) libs="$(call flow_setting,SLOW_LIB_FILES)" ;; fast) libs="$(call flow_setting,FAST_LIB_FILES)" ;; esac; \
-	    DATABASE=$(RESULTS)/6_final.odb CORNER=$$corner LIBS="$$libs" SDC=constraints/func.sdc \
-	        SPEF=$(VIEWS)/scafell_tce.$$corner.spef LIBERTY=$(VIEWS)/scafell_tce.$$corner.lib \
-	        TIMING_VIEW=1 LAYOUT_FREE_SCAN_MODE=1 \
-	        $(LAYOUT_TCL) flow/write_timing_view.tcl > $(VIEWS)/logs/$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS)/logs/$$corner.log; exit 1; }; \
+	    for lib in $$libs; do \
+	        case $$(basename $$lib) in \
+	        asap7sc7p5t_SEQ_*) \
+	            copy=$(VIEWS_WORK)/liberty/$$(basename $$lib); \
+	            sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$lib > $$copy; \
+	            cmp -s $$lib $$copy && { echo "views: no clock gate arc changed in $$lib" >&2; exit 1; }; \
+	            echo $$copy ;; \
+	        *) echo $$lib ;; \
+	        esac; \
+	    done > $(VIEWS_WORK)/$$corner.libs; \
 	done
-	cp constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(VIEWS)/constraints/
-	@for file in $(VIEW_FILES); do \
-	    test -s $(VIEWS)/$$file || { echo "views: $(VIEWS)/$$file is missing or empty"; exit 1; }; \
+	@echo "views: abstract, netlist and parasitics"
+	@DATABASE=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) RCX_RULES="$(call flow_setting,RCX_RULES)" \
+	    $(LAYOUT_TCL) flow/write_views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+	cp $(RESULTS)/6_final.gds $(VIEWS)/scafell_tce.gds
+	@for mode in $(VIEW_MODES); do \
+	    echo "views: constraints of $$mode mode"; \
+	    DATABASE=$(RESULTS)/6_final.odb MODE=$$mode VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
+	        SLOW_LIBS="$$(cat $(VIEWS_WORK)/slow.libs)" FAST_LIBS="$$(cat $(VIEWS_WORK)/fast.libs)" \
+	        $(LAYOUT_TCL) flow/write_view_sdc.tcl > $(VIEWS_WORK)/sdc.$$mode.log 2>&1 \
+	        || { tail -20 $(VIEWS_WORK)/sdc.$$mode.log; exit 1; }; \
 	done
-	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+	@for corner in slow fast; do \
+	    echo "views: Liberty view of func mode at the $$corner corner"; \
+	    DATABASE=$(RESULTS)/6_final.odb CORNER=$$corner LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" \
+	        SDC=constraints/func.sdc SPEF=$(VIEWS)/scafell_tce.$$corner.spef \
+	        LIBERTY=$(VIEWS)/scafell_tce.$$corner.lib TIMING_VIEW=1 \
+	        $(LAYOUT_TCL) flow/write_timing_view.tcl > $(VIEWS_WORK)/liberty.$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_WORK)/liberty.$$corner.log; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory views-readback
+
+# Every view read back in fresh sessions. It fails on a file that does not
+# read, a constraint that matches nothing or an unconstrained endpoint.
+views-readback:
+	SLOW_LIBS="$$(cat $(VIEWS_WORK)/slow.libs)" FAST_LIBS="$$(cat $(VIEWS_WORK)/fast.libs)" \
+	    TECH_LEF="$(call flow_setting,TECH_LEF)" PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) \
+	    scripts/views_readback.sh $(VIEWS) $(VIEWS_WORK)/readback
 
 # ============================================================================
 # Pictures
 # ============================================================================
 
 # The placed and the routed layout, drawn from the DEF and cut to 32 colours
-# to keep each file small.
+# to keep each file small, and the labelled floorplan of the routed layout.
 PICTURES          := $(BUILD)/pictures
+PYTHON_EXE        ?= python3
 
 pictures: gds
 	mkdir -p $(PICTURES)
@@ -229,7 +255,10 @@ pictures: gds
 	        PICTURE=$(PICTURES)/$$stage.png openroad -exit -no_init -threads $(THREADS) flow/picture.tcl \
 	        > $(PICTURES)/$$stage.log 2>&1 || { tail -5 $(PICTURES)/$$stage.log; exit 1; }; \
 	    convert $(PICTURES)/$$stage.png -colors 32 $(PICTURES)/$${stage}_small.png || exit 1; \
-	done
+	done; \
+	LEFS="$$lefs" DEF=$(RESULTS)/6_final.def WIDTH=700 PICTURE=$(PICTURES)/floorplan.png \
+	    $(PYTHON_EXE) flow/floorplan_picture.py > $(PICTURES)/floorplan.log 2>&1 \
+	    || { tail -5 $(PICTURES)/floorplan.log; exit 1; }
 
 # ============================================================================
 # Simulation

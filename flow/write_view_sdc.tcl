@@ -1,0 +1,57 @@
+# ----------------------------------------------------------------------------
+# write_view_sdc.tcl
+# Self-contained constraints of one mode for hand-off
+# ----------------------------------------------------------------------------
+
+read_db $::env(DATABASE)
+
+# ============================================================================
+# Corners and parasitics
+# ============================================================================
+
+# Both corners are loaded, so the reference register of each port budget is
+# the one nearest the mean clock arrival at the slow and the fast corner.
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
+    read_spef -corner $corner $::env(VIEWS)/scafell_tce.$corner.spef
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The mode's own file is sourced as sign-off reads it, from the repository
+# root with the tree built, so each port budget is written as a number
+# against a reference register.
+set mode $::env(MODE)
+set ::clock_tree_built 1
+source constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+set written $::env(VIEWS_WORK)/$mode.written.sdc
+write_sdc -no_timestamp $written
+
+# ============================================================================
+# Driving cells
+# ============================================================================
+
+# The writer names the slow library of the driving cell, which no fast-corner
+# session has. The option is dropped so that the cell is found in the
+# libraries of either corner.
+set source [open $written]
+set text [read $source]
+close $source
+set lines {}
+foreach line [split [string trimright $text \n] \n] {
+    if {[string match "set_driving_cell *" $line]} {
+        regsub { -library \S+} $line {} line
+    }
+    lappend lines $line
+}
+
+set target [open $::env(VIEWS)/scafell_tce.$mode.sdc w]
+puts $target [join $lines \n]
+close $target

@@ -7,86 +7,128 @@
 Scafell-TCE Integration Notes
 ==============================
 
-Scafell-TCE is delivered as one hardened block, ``scafell_tce``, for
-placement once per compute die. This document lists what the die around it
-must provide. The ports and registers are defined in the interface
-specification, and the function in the block specification.
+Scafell-TCE is delivered as one hardened block, ``scafell_tce``, placed once
+on each compute die. It takes four trace channels from the west edge on
+clk_trc, writes the compressed stream to DRAM through an AXI4 write master
+on the east edge on clk_noc, and is configured over the debug register ring
+on the south edge. This document gives what the die around the block must
+provide and what the hand-off views contain. The ports and registers are
+defined in the interface specification, and the function in the block
+specification.
 
-1 Placement and Pins
-====================
+Figures measured on a layout carry the number of the run that measured them.
+Every other number is a requirement or a constraint of the block.
 
-The block is a rectangle with its trace pins on the west edge, its AXI pins
-on the east edge and the register ring, test, clock and reset pins on the
-south edge. Signal pins are on M4 and M6 on the west and east edges and on
-M5 on the south edge. The block routes signals up to M7 and carries its
-supply mesh on M8 and M9, with its supply pins on M9. The die's routing above
-the block may use M8 and M9 only where it does not cut the block's mesh.
+1 Block
+=======
 
-The trace source should place its launching registers near the west edge,
-and the NoC port its registers near the east edge, because the port budgets
-below leave little time for wire outside the block.
+The block is one flat layout in ASAP7 with nine SRAM macros. Its outline is
+given below.
+
+=============================== ==========================================
+Item                            Value
+=============================== ==========================================
+Die                             164.420 x 111.059 µm (18,260 µm²)
+Core                            160.056 x 106.650 µm, lower left at
+                                (2.160, 2.160) µm
+Macros                          four capture rings along the north edge,
+                                the index table on the south edge near
+                                x 98 µm, the spill FIFO as two columns of two
+                                macros from x 123.6 µm
+Placed cells                    50,324 (run 012)
+Signal routing                  M2 to M7
+Supply grid                     M1 and M2 rails, M5 to M9 straps, supply
+                                pins on M9
+=============================== ==========================================
 
 2 Clocks
 ========
 
-The clocks are listed below. Each enters through a buffer at its pin. The
-trc and noc trees start at the block's own clock controllers, so the die
-delivers plain clocks.
+2.1 Sources
+-----------
 
-========== ========== ============================================================
-Clock      Period     Source
-========== ========== ============================================================
-clk_trc    1.000 ns   SoC PLL; the trace port's clock
-clk_noc    1.250 ns   NoC PLL; asynchronous to clk_trc
-clk_ring   10.0 ns    Debug ring clock; asynchronous to both
-scan_clk   10.0 ns    Test pins; the shift clock and the slow input of both OCCs
-========== ========== ============================================================
+The block takes four clocks, listed below. The trc and noc trees start at the
+block's own on-chip clock controllers (OCCs), so the die delivers plain free
+running clocks to the pins. Each clock enters through a buffer at its pin.
 
-The insertion delay from each clock pin to the registers is at most 350 ps at
-the slow corner, OCC included, and the skew within each domain at most 80 ps.
-The figures measured on the layout are in the README's results table.
+========== ========= ================================ =================================
+Clock      Period    Source                           Use in the block
+========== ========= ================================ =================================
+clk_trc    1.000 ns  SoC PLL                          trc domain, through OCC A
+clk_noc    1.250 ns  NoC PLL, asynchronous to clk_trc noc domain, through OCC B
+clk_ring   10.0 ns   Debug ring clock, asynchronous   Ring domain in func mode, through
+                     to both                          the ring clock mux
+scan_clk   10.0 ns   Test pins                        Every tree in shift mode, the slow
+                                                      input of both OCCs, the ring tree
+                                                      in capture
+========== ========= ================================ =================================
 
-3 Port Budgets
-==============
+clk_trc and clk_noc must keep running in capture mode, because the OCCs cut
+their at-speed pulses from them. clk_ring is not used while ``scan_mode`` is
+high. The three functional clocks need no phase relation.
 
-The budgets below count from the mean clock arrival at the block's registers,
-so the die's clock tree must deliver the launching and capturing clocks of
-the neighbours balanced with the block's pin, as for any hardened block.
+2.2 Insertion delay and skew
+----------------------------
 
-============== ============= ============= ============================================
-Interface      Input delay   Output delay  Clock
-============== ============= ============= ============================================
-Trace          450 ps        none          clk_trc
-AXI            500 ps        560 ps        clk_noc
-Register ring  4.0 ns        4.5 ns        clk_ring (scan_clk in test modes)
-Scan           4.0 ns        4.5 ns        scan_clk
-============== ============= ============= ============================================
+Insertion delay is at most 350 ps from each clock pin to the registers at
+SS, OCC included, and skew at most 80 ps within each domain, macro clock
+pins included. The routed trees of run 012 measured the figures below at SS,
+in ps.
 
-Every input is assumed to be driven by a BUFx4 of the LVT library, and every
-output to see 8 fF.
+======== ================ ================ ===========
+Domain   Insertion, func  Insertion, shift Skew
+======== ================ ================ ===========
+trc      221.5            232.5            32.3
+noc      147.4            222.7            16.4
+ring     139.8            203.4            6.2
+======== ================ ================ ===========
 
-4 Resets
+At FF the worst insertion delay was 149.0 ps (trc, shift) in run 012.
+In capture mode the trc and noc trees read as in func mode and the ring tree
+as in shift mode.
+
+3 Resets
 ========
 
-Each reset is asynchronous at its pin and active low, and each must be held
-low for at least the lengths below, with its clocks running.
+3.1 Lengths and order
+---------------------
+
+Each reset is asynchronous at its pin and active low, and is synchronized in
+its own domain by three flip-flops, so assertion and release both take effect
+at a clock edge. Each must be held low for at least the length below, with
+every clock running. The lengths are derived in the block specification,
+section 9.2, and apply alone and together.
 
 ============ ========= =====================================================
-Reset        Minimum   Note
+Reset        Minimum   Outcome of this reset alone
 ============ ========= =====================================================
-rst_trc_n    40 ns     Aborts any capture
-rst_noc_n    40 ns     Must be asserted together with the interconnect's
-                       reset of this AXI port, because it ends any burst
-                       at once
-rst_ring_n   30 ns     Clears the ring node and its registers only
+rst_trc_n    40 ns     Aborts any capture, discards queued words and makes
+                       the trc copies of the configuration unloaded
+rst_noc_n    40 ns     Sets the AXI outputs idle at once, discards queued
+                       words, aborts any capture and makes the noc copy of
+                       BUFFER_CONFIG unloaded
+rst_ring_n   30 ns     Clears the ring node and its registers. The copies in
+                       trc and noc keep their values and a capture goes on
 ============ ========= =====================================================
 
-After rst_trc_n or rst_noc_n, software must write CAPTURE_CONFIG and
-BUFFER_CONFIG again before it arms the engine. A port takes transfers from
-the fourth rising edge of its clock after its reset pin rises.
+rst_noc_n must be asserted together with the interconnect's reset of this
+AXI port, because an AXI burst cannot be cut short and rst_noc_n drops the
+outputs at once (block specification, section 7.2).
 
-5 Software Sequence
-===================
+At power-up the three resets are asserted together. No order of release is
+required. A port takes transfers from the fourth rising edge of its clock
+after its reset pin rises, and no port accepts a transfer while the logic
+behind it is in reset. The engine refuses an arm until both configuration
+registers have been written since rst_trc_n and the noc side is ready, so
+software writes CAPTURE_CONFIG and BUFFER_CONFIG after every rst_trc_n or
+rst_noc_n.
+
+In both test modes the reset synchronizers are bypassed, so each reset pin
+drives its domain directly. The tester must hold every reset pin still
+through a shift or a capture.
+
+3.2 Software sequence
+---------------------
 
 A capture is set up and read as follows.
 
@@ -100,31 +142,309 @@ A capture is set up and read as follows.
 5. Read INDEX[k] for the pages 0 to min(S, P) - 1 and decode each page from
    its own entry.
 
-6 Test
-======
-
-In both test modes ``scan_mode`` is high. Shift has ``scan_en`` high and
-all three trees on ``scan_clk``. Capture has ``scan_en`` low for three
-``scan_clk`` cycles, in which OCC A gives the trc domain one or two pulses of
-clk_trc and then OCC B gives the noc domain one or two pulses of clk_noc, as
-TEST_CONTROL sets. ``scan_en`` must change only while ``scan_clk`` is low.
-The 16 scan chains run from ``scan_in[c]`` to ``scan_out[c]``: chains 0 to
-12 hold trc registers, 13 and 14 noc registers and 15 ring registers. The
-scan cells have inverting outputs, so a chain of odd length inverts its data.
-
-7 Power
+4 Ports
 =======
 
-The block has one supply, VDD, and its ground, VSS, at 0.63 V at the slow
-corner. Its static IR drop is held to 3% of the supply within the block,
-with 2 mW assumed for each SRAM macro. The die's grid adds its own drop, so
-the die-level budget must leave the block its 3%.
+4.1 Pin edges and layers
+------------------------
 
-8 Hand-off Views
+The pins are placed by interface on three edges, as listed below, and the
+north edge has none. The positions are those of the abstract of run 012.
+A signal pin on M4 or M5 is 0.024 µm wide and reaches 0.084 µm into the
+block, and one on M6 is 0.032 µm wide and 0.070 µm deep.
+
+===== ========================================= ===== ============ ======================================
+Edge  Ports                                     Pins  Layer        Position
+===== ========================================= ===== ============ ======================================
+West  ``trc_valid``, ``trc_data``,              261   M4           y 2.36 to 108.59 µm, about 0.41 µm
+      ``trc_trigger``                                              apart. Channel 0 at the north, each
+                                                                   channel's valid bit ahead of its
+                                                                   data, ``trc_trigger`` last
+East  ``axi_*``                                 365   M4 and M6    y 2.32 to 108.68 µm, the layers in
+                                                      in turn      turn about 0.29 µm apart. AW, then
+                                                                   W, then B from north to south
+South clocks, resets, ring and test             59    M5           ``clk_trc`` at x 62.94 µm,
+                                                                   ``clk_noc`` at x 152.08 µm, the
+                                                                   others about 1.53 µm apart between
+                                                                   them
+===== ========================================= ===== ============ ======================================
+
+On the south edge, from west to east, come ``clk_trc``, ``rst_trc_n``,
+``scan_clk``, ``scan_mode``, ``scan_en``, the pairs ``scan_in[c]`` and
+``scan_out[c]`` of chains 0 to 14, ``clk_ring``, ``rst_ring_n``, the ring
+input and output ports, the pair of chain 15, ``rst_noc_n`` and ``clk_noc``.
+The trace source should place its launching registers near the west edge,
+and the NoC port its registers near the east edge, because the budgets in
+section 4.2 leave little time for wire outside the block.
+
+4.2 Port budgets
+----------------
+
+Each budget is the time taken outside the block, counted from the mean
+arrival of the port's clock at the block's own registers. The hand-off
+constraints express this as a delay against one register clock pin near the
+mean arrival (``-reference_pin``). The die's tree must therefore reach the
+neighbours' registers at the same time as the block's registers, which is
+earlier at the block's clock pin by the insertion delay of section 2.2.
+Every port goes straight into a register or comes straight from one, with a
+buffer beside the pin. The budgets of func and capture mode are given below.
+
+============================== ========= ============= ============= =============
+Ports                          Clock     Input max,    Output max,   Left inside,
+                                         min (ns)      min (ns)      estimate (ns)
+============================== ========= ============= ============= =============
+``trc_*``                      clk_trc   0.450, 0                    0.455
+``axi_*`` inputs               clk_noc   0.500, 0                    0.638
+``axi_*`` outputs              clk_noc                 0.560, 0      0.520
+``ring_in_*``                  clk_ring  4.0, 0                      5.4
+``ring_out_*``                 clk_ring                4.5, 0        4.9
+``scan_out``                   scan_clk                4.5, 0        4.9
+============================== ========= ============= ============= =============
+
+The ring ports count from scan_clk whenever ``scan_mode`` is high, because
+the ring tree then runs on scan_clk. Outside shift, the paths to
+``scan_out`` are bounded to 5.5 ns in place of the crossing bounds, since
+nothing samples ``scan_out`` until the next shift.
+
+In shift mode every register runs on scan_clk, and every port counts from
+scan_clk with the tester's budgets: 4.0 ns on ``scan_in``, the trace, AXI
+and ring inputs, and 4.5 ns on ``scan_out``, the AXI and the ring outputs.
+
+The reset pins carry no budget. Each is bounded from the pin to the first
+stage of its synchronizer to one period of its own clock (1.0, 1.25 and
+10.0 ns), or 10.0 ns in shift mode, and has no hold check.
+
+4.3 Drivers and loads
+---------------------
+
+The block was timed with every input, the clocks and resets included, driven
+by a ``BUFx4_ASAP7_75t_L`` output, which stands for the driver in the
+neighbouring block. Every output was timed into 8 fF, which is one register
+input beside the edge and a short M4 wire. A neighbour that drives more
+weakly, or loads an output more heavily, takes the difference from its own
+side of the budget.
+
+The clock uncertainty assumed inside the block is 30 ps on clk_trc, 38 ps
+on clk_noc and 300 ps on clk_ring and scan_clk for setup, and 8 ps on every
+clock for hold. Cells carry a 5% derate and the SRAM macros 10%.
+
+5 Test
+======
+
+5.1 Modes
+---------
+
+The block has three modes, set at the pins as listed below. In functional
+use ``scan_mode`` and ``scan_en`` must be low and ``scan_in`` must be tied
+low.
+
+======= ============= =========== ============================ ============================= =====================
+Mode    ``scan_mode`` ``scan_en`` trc tree                     noc tree                      ring tree
+======= ============= =========== ============================ ============================= =====================
+func    0             0           clk_trc                      clk_noc                       clk_ring
+shift   1             1           scan_clk                     scan_clk                      scan_clk
+capture 1             0           1 or 2 pulses of clk_trc     1 or 2 pulses of clk_noc,     E0 of scan_clk only
+                                                               after OCC A
+======= ============= =========== ============================ ============================= =====================
+
+5.2 Scan chains
+---------------
+
+The block has 16 mux-D scan chains, each within one domain, so no lockup
+latch is needed. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The
+scan cells have only an inverting output, so a chain of odd length inverts
+its data. The lengths of run 012 are given below.
+
+======== ======= =================
+Chains   Domain  Flops per chain
+======== ======= =================
+0 to 12  trc     780 or 781
+13, 14   noc     592
+15       ring    659
+======== ======= =================
+
+A load takes 781 ``scan_clk`` cycles (7.81 µs) at these lengths (run 012).
+The OCC flops stay off the chains.
+
+5.3 Capture procedure
+---------------------
+
+The OCCs give each fast domain its capture pulses from the pins' own clocks,
+so the tester supplies only ``scan_clk``, ``scan_mode`` and ``scan_en``.
+The pulse counts come from TEST_CONTROL (interface specification, section
+3.2), bit 0 for OCC A and bit 1 for OCC B, which the chains load with the
+rest of the ring domain. One pattern runs as follows.
+
+1. ``scan_mode`` is high for the whole test, and clk_trc and clk_noc run at
+   speed.
+2. With ``scan_en`` high, the chains shift on ``scan_clk``. The last shift
+   edge launches ``scan_en`` low.
+3. The first ``scan_clk`` rising edge after ``scan_en`` falls (E0) is the
+   capture edge of the ring domain and the trigger of both OCCs. The OCCs
+   hold it back from the trc and noc trees.
+4. OCC A gives the trc tree one or two pulses of clk_trc. OCC B then gives
+   the noc tree one or two pulses of clk_noc, after OCC A's done flag has
+   crossed into clk_noc.
+5. ``scan_en`` is launched high at E2. The next edge (E3) is the first shift
+   edge of the unload.
+
+The timing of this window is fixed in the block specification, section 8.3,
+and summarized below.
+
+=================================================== ============================
+Item                                                Value
+=================================================== ============================
+``scan_en`` low                                     3 ``scan_clk`` cycles
+                                                    (30 ns), from the last shift
+                                                    edge to E2
+Last pulse of OCC B after E0, two pulses on each    at most 15 ns
+OCC and the slowest synchronizer case
+Margin to E3                                        about 5 ns
+``scan_en`` budget, from the ``scan_clk`` edge      4.0 ns max, 0 min
+Edges taken by the ring domain in the window        E0 only
+=================================================== ============================
+
+``scan_en`` is launched high at E2 and not at E1, because with a minimum
+input delay of 0 it could change at E1 while OCC B still pulses. Patterns
+hold ``ring_in_valid`` low in the window and load no ring frame that writes
+TEST_CONTROL, so the pulse counts hold still from the last shift to the end
+of the capture.
+
+5.4 Ring domain and masks
+-------------------------
+
+In capture the ring domain takes E0 alone. ``tce_ring_scan_clock`` gates
+``scan_clk`` ahead of the ring clock mux, so the ring tree sees every shift
+edge and E0, and no edge from E1 until ``scan_en`` rises again. At E0 no trc
+or noc register has been pulsed yet, so the ring registers take only loaded
+state, and OCC A's first pulse comes at least 3 ns later. Within the window
+every synchronizer's input is stable when its first stage is pulsed.
+
+No scan flop is therefore unknown after a capture, and the mask list for the
+pattern generator is empty. The capture determinism simulation checks this.
+It repeats one capture with clk_trc and clk_noc started at eight phases over
+one ``scan_clk`` period, and every scan flop must unload the same value at
+every phase.
+
+6 Physical
+==========
+
+6.1 Abstract and blockages
+--------------------------
+
+The abstract is the block's outline with its pins and a blockage over the
+whole outline on every metal layer from M1 to M9, and on the threshold
+voltage layers of the cells. The block routes signals over its whole core and
+carries its supply mesh on M7 to M9, so the die may route no wire and place
+no via over the block. Wires reach the signal pins at the edges on the pins'
+own layers. The abstract of run 012 has 687 pins: 685 signal pins and the two
+supplies.
+
+6.2 Power grid
+--------------
+
+The block has one supply, VDD, and its ground, VSS. The nominal supply is
+0.70 V, and the block is timed at 0.63 V (SS, 100 °C) and 0.77 V (FF,
+0 °C). Its grid is given below. Pitches are per net, with VDD and VSS
+alternating at half the pitch.
+
+====== =========== ========== ========== ==============================================
+Layer  Direction   Width (µm) Pitch (µm) Use
+====== =========== ========== ========== ==============================================
+M1, M2 horizontal  0.018      0.54       Rails on the cell rows
+M5     vertical    0.120      5.4        Straps, and 2.16 over each macro to its M4
+                                         supply bars
+M6     horizontal  0.288      5.4        Straps
+M7     vertical    0.544      10.8       Straps joining M6 to M8
+M8     horizontal  1.600      10.8       Mesh
+M9     vertical    1.600      10.8       Mesh and supply pins
+====== =========== ========== ========== ==============================================
+
+Each supply has 15 M9 pin shapes of 1.6 µm that run the height of the core,
+from y 2.151 to 108.819 µm (run 012). The die's grid must connect to every
+one of them.
+
+6.3 Power and IR drop
+---------------------
+
+The static IR drop within the block is limited to 3% of the 0.70 V supply
+(21 mV) on each rail, with 2 mW assumed for each of the nine SRAM macros on
+top of what their Liberty views give. The results of run 012 are given
+below.
+
+=============================== ===================== ===========
+Figure                          Run 012               Limit
+=============================== ===================== ===========
+Power at the throughput         86.4 mW
+workload, estimate
+IR drop on VDD, estimate        1.27% (8.91 mV)       3%
+IR drop on VSS, estimate        1.33% (9.28 mV)       3%
+=============================== ===================== ===========
+
+In run 010 the worst drop lay at the macro clock buffers beside the capture
+ring macros on the north edge, each of which draws about 7.5 mW at the
+workload (run 009). The die's grid adds
+its own drop ahead of the M9 pins, so the die's budget must leave the block
+its 3%.
+
+7 Hand-off Views
 ================
 
-The Makefile builds the views that integration reads from the routed block:
-GDS, LEF abstract, Liberty timing views at the slow and fast corners, the
-netlist, SPEF and the constraints of each mode. The build records in the
-README give the commit of each view. Figures that rest on the SRAM macros'
-typical-only timing views are estimates.
+``make views`` writes the views below from the routed database of one run
+into one folder, and then reads every file back in fresh sessions. The
+readback fails on a file that does not read, a constraint that matches
+nothing or an unconstrained endpoint. The figures given here are those of
+the views made from the layout of run 012.
+
+=========================== ======== ========= ==========================================
+File                        Corner   Mode      Contents
+=========================== ======== ========= ==========================================
+``scafell_tce.gds``         all      all       Layout, top cell ``scafell_tce``
+``scafell_tce.lef``         all      all       Abstract (section 6.1)
+``scafell_tce.v``           all      all       Netlist, without fill, decap and tap
+                                               cells
+``scafell_tce.slow.spef``   SS       all       Parasitics
+``scafell_tce.fast.spef``   FF       all       Parasitics
+``scafell_tce.slow.lib``    SS       func      Timing view
+``scafell_tce.fast.lib``    FF       func      Timing view
+``scafell_tce.func.sdc``    SS, FF   func      Constraints
+``scafell_tce.shift.sdc``   SS, FF   shift     Constraints
+``scafell_tce.capture.sdc`` SS, FF   capture   Constraints
+=========================== ======== ========= ==========================================
+
+Note the following about the views.
+
+- The kit gives both SRAM macros a timing and power view but no layout, so
+  they are empty cells in the GDS. The die's merge must bring its own
+  layout of ``fakeregfile_128x64`` and ``fakeram_256x64``.
+- The kit has one set of extraction rules, so both SPEF files hold the
+  same extraction.
+- Each SDC file holds its whole mode and sources no other file. The port
+  budgets are written against a reference register (section 4.2), every
+  clock is propagated, and the inputs are driven by ``BUFx4_ASAP7_75t_L``
+  without a library name, so that the libraries of either corner provide
+  it.
+- The timing views hold func mode with ``scan_mode`` and ``scan_en`` low.
+  They carry no driving cell, because the model would count the driver into
+  every arc and the die adds its own. The model leaves out exceptions with
+  ``-through`` or ``-to``, so the bound on ``scan_out`` is judged more
+  tightly there than in the SDC. Shift and capture are timed at the die from
+  the SDC files on the netlist and SPEF.
+- In run 012 the slow view gave ``axi_awvalid`` a clock-to-output delay of
+  322 ps, and the fast view 174 ps.
+- OpenSTA passes no rising edge through an ASAP7 clock gate that case
+  analysis holds open, because the condition on the gate's falling arc
+  disables the default arc. The readback therefore times with copies of the
+  kit's sequential libraries without that condition, and a die timed in
+  OpenSTA needs the same.
+
+8 Estimates
+===========
+
+The kit gives the SRAM macros a typical view only, which the block's
+constraints derate by 10% at both corners. Every figure that rests on the
+macros is therefore an estimate: setup and hold slack of the paths into and
+out of the macros, the timing views, the power, and the IR drop. Insertion
+delay and skew at the macro clock pins rest on the macros' pin capacitance
+from the same view. The port budgets, pin positions, chain lengths and the
+abstract do not depend on the macros' views.

@@ -1180,6 +1180,14 @@ the clock tree stage served ring registers on checks from ``clk_ring`` to
 free in func mode, so that the ring mux passed both clocks. The flow now
 holds ``scan_mode`` low in func mode, as sign-off does.
 
+The repair after global routing reads the wires from the global routes.
+On layout r4 these read at most 7.4 ps better than extraction at the ends
+within 30 ps (99th percentile 2.1 ps at SI, 4.9 ps at D and 5.9 ps at macro
+inputs), so that stage repairs flops to 11 ps: the ECO's 5 ps, the 99th
+percentile of D and 3 ps for the spread between two global routes of one
+netlist. Macro inputs keep their 3 ps of added uncertainty and get 14 ps.
+
 The ends that only the routed wires decide are left to the ECO stage after
-routing, which times the extracted layout in every mode at SS and FF and
-pads each end that misses a hold slack of 5 ps at FF.
+routing. It times the extracted layout in every mode at SS and FF and pads
+each end that misses a hold slack of 5 ps at FF, about 2 ps above what
+sign-off then reads at the same end.

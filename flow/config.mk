@@ -101,6 +101,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN   = 12
 export HOLD_MARGIN_MACRO   = 15
 export HOLD_MARGIN_CHAIN_HEAD = 20
+export HOLD_MARGIN_GLOBAL_ROUTE = 11
 
 # ============================================================================
 # Routing

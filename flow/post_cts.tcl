@@ -71,8 +71,11 @@ source $::env(PROJECT_ROOT)/flow/scan_order.tcl
 # ============================================================================
 
 # Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again now that it exists.
+# constraints are read again now that it exists. The flow's mode, with its
+# slow and fast scenes, is named func first, because the shift modes below
+# come later in the same session.
 set ::clock_tree_built 1
+set_mode func
 source $::env(LAYOUT_SDC)
 
 # ============================================================================
@@ -118,8 +121,8 @@ repair_timing_helper
 # The flow times func mode, where the scan inputs are held low, so the paths
 # from scan_in to the chain heads were never padded and missed hold in shift
 # by up to 56 ps at sign-off. Hold is repaired once more in the shift mode.
-# A second mode drops the constraints of the first, so func is read again as
-# a mode of its own, and the stage writes its constraints.
+# Each shift mode is made current before its constraints are read, because
+# the port budgets find their reference registers in the current mode.
 
 # The scan port buffers are untouchable so that the func repair keeps them,
 # and are freed for this repair alone, which pads the nets behind them.
@@ -136,9 +139,9 @@ foreach buffer $port_buffers { $buffer setDoNotTouch 0 }
 # tree, and one branch left 27 SE pins at 342 ps against the 320 ps limit at
 # SS once routed. The port is freed for one repair of slew and load at SS,
 # with a margin for the routed wires.
-read_sdc -mode shift_slow $::env(PROJECT_ROOT)/constraints/shift.sdc
-define_scene shift_slow -mode shift_slow -liberty $::env(SLOW_LIB_FILES)
 set_mode shift_slow
+define_scene shift_slow -mode shift_slow -liberty $::env(SLOW_LIB_FILES)
+read_sdc -mode shift_slow $::env(PROJECT_ROOT)/constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
@@ -146,9 +149,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 # A mode with several scenes is repaired at its first, so hold at FF gets a
 # mode of its own.
-read_sdc -mode shift_fast $::env(PROJECT_ROOT)/constraints/shift.sdc
-define_scene shift_fast -mode shift_fast -liberty $::env(FAST_LIB_FILES)
 set_mode shift_fast
+define_scene shift_fast -mode shift_fast -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift_fast $::env(PROJECT_ROOT)/constraints/shift.sdc
 
 # The chain heads take their margin here, the only mode in which scan_in is
 # not held: the first flop of each chain, behind its port buffer.
@@ -165,9 +168,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 foreach buffer $port_buffers { $buffer setDoNotTouch 1 }
 
-read_sdc -mode func $::env(LAYOUT_SDC)
+# The stage writes the constraints of the current mode for the later stages.
 set_mode func
-raise_hold_margin $macro_clock_pins $::env(HOLD_MARGIN_MACRO)
 
 detailed_placement
 check_placement -verbose

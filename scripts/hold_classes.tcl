@@ -35,10 +35,14 @@ namespace eval hold_classes {
     set output   [need OUT]
     set sdc      [setting SDC constraints/$mode.sdc]
     set spef     [setting SPEF ""]
+    set estimate [setting ESTIMATE placement]
     set copies   [setting LIBERTY_COPIES ""]
 
     foreach file [concat $database $sdc $libs $spef] {
         if {![file readable $file]} { fail "cannot read $file" }
+    }
+    if {$estimate ni {placement global_routing}} {
+        fail "ESTIMATE is $estimate, not placement or global_routing"
     }
 
     # -------------------------------------------------------------------------
@@ -97,17 +101,40 @@ namespace eval hold_classes {
         fail "time unit is [sta::unit_scale time] s, not 1 ps"
     }
 
+    # The global routes are read back from the guides that the router keeps
+    # in its database. A DEF holds none.
+    if {$spef eq "" && $estimate eq "global_routing"} {
+        set routed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[llength [$net getGuides]] > 0} { incr routed }
+        }
+        if {$routed == 0} { fail "$database holds no global routes" }
+        puts "hold_classes: $routed nets with global routes"
+    }
+
+    # Chain heads are found before the constraints, whose case analysis holds
+    # scan_in low in func and capture and would hide them.
+    set scan_ports [get_ports -quiet {scan_in[*]}]
+    set chain_heads {}
+    foreach pin [get_fanout -from $scan_ports -endpoints_only -flat] {
+        dict set chain_heads [get_full_name $pin] 1
+    }
+    if {[dict size $chain_heads] != [llength $scan_ports]} {
+        fail "[dict size $chain_heads] chain heads found for [llength $scan_ports] scan inputs"
+    }
+
     # -------------------------------------------------------------------------
     # Parasitics and constraints
     # -------------------------------------------------------------------------
 
     proc load_parasitics {} {
         variable spef
+        variable estimate
         if {$spef ne ""} {
             read_spef $spef
         } else {
             source [need RC_TCL]
-            estimate_parasitics -placement
+            estimate_parasitics -$estimate
         }
     }
 
@@ -141,6 +168,7 @@ namespace eval hold_classes {
     # synchronizer's first stage. A scan input of a synchronizer is fed from
     # its own chain and keeps the scan class.
     proc classify {pin start_clock end_clock} {
+        variable chain_heads
         if {[$pin is_top_level_port]} { return output }
         set inst [$pin instance]
         set inst_name [get_full_name $inst]
@@ -151,7 +179,10 @@ namespace eval hold_classes {
         if {[string match ICG* $cell]} { return clock_gate }
         if {[string match SDFH* $cell] || [string match DFF* $cell]} {
             switch $pin_name {
-                SI { return scan_in }
+                SI {
+                    if {[dict exists $chain_heads [get_full_name $pin]]} { return chain_head }
+                    return scan_in
+                }
                 SE { return scan_enable }
                 D  {
                     if {[string match *sync*meta_q* $inst_name]} { return crossing }
@@ -205,7 +236,11 @@ namespace eval hold_classes {
 
     puts "hold_classes: database $database"
     puts "hold_classes: corner $corner, mode $mode, constraints $sdc"
-    puts "hold_classes: parasitics [expr {$spef ne "" ? "extracted ($spef)" : "estimated from placement"}]"
+    if {$spef ne ""} {
+        puts "hold_classes: parasitics extracted ($spef)"
+    } else {
+        puts "hold_classes: parasitics estimated from [string map {_ " "} $estimate]"
+    }
     puts "hold_classes: [llength $ends] endpoints, [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps worst"
     puts "hold_classes: $unchecked registers without a hold check"
     dict for {class count} $counts { puts [format "hold_classes:   %-12s %6d" $class $count] }

@@ -14,10 +14,12 @@ include tools/checks.mk
 include mk/checks.mk
 
 FLOW_HOME         ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD             ?= build/scafell_tce
 STAMPS            := $(BUILD)/stamps
 LAYOUT            := $(BUILD)/layout
 RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
+ECO_LOGS          := $(LAYOUT)/logs/asap7/scafell_tce/base
 
 .PHONY: all synth floorplan place cts route eco gds signoff check-floorplan early equivalence clean \
         bench bench-signoff occ-sim ci-steps pictures views views-readback check docs
@@ -45,7 +47,7 @@ FLOORPLAN_INPUTS  := flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_pla
 PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl tools/scan_enable_tree.tcl tools/layout.mk
 CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/layout.mk
 ROUTE_INPUTS      := flow/pre_global_route.tcl
-ECO_INPUTS        := flow/eco.tcl tools/layout.mk
+ECO_INPUTS        := flow/eco.tcl flow/extract.tcl flow/write_mode_sdc.tcl tools/layout.mk
 
 # Hold slack in ps that the ECO keeps at FF on the extracted layout
 ECO_HOLD_MARGIN   ?= 5
@@ -134,6 +136,18 @@ $(STAMPS)/route.%: $(STAMPS)/cts.$(CTS_KEY)
 # the result as 5_route.odb.
 $(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/gds.* $(RESULTS)/5_4_eco.*
+	mkdir -p $(ECO_LOGS)
+	DATABASE=$(RESULTS)/5_3_fillcell.odb RCX_RULES="$(call flow_setting,RCX_RULES)" \
+	    SPEF=$(RESULTS)/5_4_eco.routed.spef $(LAYOUT_TCL) flow/extract.tcl > $(ECO_LOGS)/5_4_eco_extract.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/5_4_eco_extract.log; exit 1; }
+	@for mode in func shift capture; do \
+	    echo "eco: constraints of $$mode mode"; \
+	    DATABASE=$(RESULTS)/5_3_fillcell.odb MODE=$$mode OUTPUT=$(RESULTS)/5_4_eco.$$mode.sdc \
+	        SLOW_SPEF=$(RESULTS)/5_4_eco.routed.spef FAST_SPEF=$(RESULTS)/5_4_eco.routed.spef \
+	        SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" FAST_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
+	        $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $(ECO_LOGS)/5_4_eco_$$mode.sdc.log 2>&1 \
+	        || { tail -20 $(ECO_LOGS)/5_4_eco_$$mode.sdc.log; exit 1; }; \
+	done
 	$(LAYOUT_RUN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
@@ -216,9 +230,10 @@ views: gds
 	cp $(RESULTS)/6_final.gds $(VIEWS)/scafell_tce.gds
 	@for mode in $(VIEW_MODES); do \
 	    echo "views: constraints of $$mode mode"; \
-	    DATABASE=$(RESULTS)/6_final.odb MODE=$$mode VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) \
+	    DATABASE=$(RESULTS)/6_final.odb MODE=$$mode OUTPUT=$(VIEWS)/scafell_tce.$$mode.sdc \
+	        SLOW_SPEF=$(VIEWS)/scafell_tce.slow.spef FAST_SPEF=$(VIEWS)/scafell_tce.fast.spef \
 	        SLOW_LIBS="$$(cat $(VIEWS_WORK)/slow.libs)" FAST_LIBS="$$(cat $(VIEWS_WORK)/fast.libs)" \
-	        $(LAYOUT_TCL) flow/write_view_sdc.tcl > $(VIEWS_WORK)/sdc.$$mode.log 2>&1 \
+	        $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $(VIEWS_WORK)/sdc.$$mode.log 2>&1 \
 	        || { tail -20 $(VIEWS_WORK)/sdc.$$mode.log; exit 1; }; \
 	done
 	@for corner in slow fast; do \

@@ -44,9 +44,12 @@ timed extraction {
 
 # Each mode gets a scene at each corner. The flow's own two scenes are left
 # in a mode without constraints, because a mode otherwise keeps them as its
-# first scenes. The parasitics come before the constraints, since the port
-# budgets count from the mean clock arrival of the routed tree.
-set ::clock_tree_built 1
+# first scenes. Each mode's constraints were written beforehand by
+# write_mode_sdc.tcl in a session of that mode alone, with the port budgets
+# as numbers. Read here, the project's constraints would look for the
+# reference register of each budget among the scenes of every mode: in
+# layout r5 a ring port in capture was measured from a trc register and read
+# a hold miss of 136 ps that did not exist.
 set scenes {}
 set_mode flow
 timed constraints {
@@ -58,8 +61,7 @@ timed constraints {
             read_spef -corner $scene $spef
             lappend scenes $scene
         }
-        read_sdc -mode $mode $::env(PROJECT_ROOT)/constraints/$mode.sdc
-        set_propagated_clock [all_clocks]
+        read_sdc -mode $mode $::env(RESULTS_DIR)/5_4_eco.$mode.sdc
     }
 }
 

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
-# write_view_sdc.tcl
-# Self-contained constraints of one mode for hand-off
+# write_mode_sdc.tcl
+# Self-contained constraints of one mode
 # ----------------------------------------------------------------------------
 
 read_db $::env(DATABASE)
@@ -16,7 +16,7 @@ foreach corner {slow fast} {
     foreach lib $::env([string toupper $corner]_LIBS) {
         read_liberty -corner $corner $lib
     }
-    read_spef -corner $corner $::env(VIEWS)/scafell_tce.$corner.spef
+    read_spef -corner $corner $::env([string toupper $corner]_SPEF)
 }
 
 # ============================================================================
@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-set written $::env(VIEWS_WORK)/$mode.written.sdc
+set written $::env(OUTPUT).written
 write_sdc -no_timestamp $written
 
 # ============================================================================
@@ -52,6 +52,7 @@ foreach line [split [string trimright $text \n] \n] {
     lappend lines $line
 }
 
-set target [open $::env(VIEWS)/scafell_tce.$mode.sdc w]
+set target [open $::env(OUTPUT) w]
 puts $target [join $lines \n]
 close $target
+file delete $written

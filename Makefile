@@ -186,11 +186,18 @@ equivalence: place
 # The whole sign-off run, then the project's own checks of what it does not
 # measure: insertion and skew per domain, the SLVT share and utilization, and
 # the OCC, four-state reset and scan shift simulations on RTL and netlist.
+# Each part runs after a failure of another, and the target fails at the end.
+OWN_CHECK_ARGS    := CHECK_RESULTS=$(RESULTS) SCAN_CHAINS=$(BUILD)/scan_chains.txt
+
 signoff: gds
-	signoff run signoff/scafell_tce.toml -j $(THREADS)
-	$(MAKE) --no-print-directory clock-tree-all DB=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef
-	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/3_place.def
-	$(MAKE) --no-print-directory own-checks
+	@failed=""; \
+	signoff run signoff/scafell_tce.toml -D build=$(BUILD) -j $(THREADS) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory clock-tree-all DB=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+	    || failed="$$failed clock-tree-all"; \
+	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/3_place.def || failed="$$failed cell-mix"; \
+	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_ARGS) || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: sign-off and every own check passed"
 
 # ============================================================================
 # Hand-off views

@@ -61,9 +61,10 @@ The checks below run in every run.
 - Index and pages: each entry against the segment's first restart or
   history record, each page decoded from its entry, and the DRAM page equal
   to the words sent, so that no stale or overwritten word stays.
-- Ring: each byte leaves 16 ``clk_ring`` edges after it entered, frames
-  for other nodes pass with their hop count decremented, and served frames
-  come back with done set and the register's value.
+- Ring: each byte leaves 16 cycles of the ring node after it entered,
+  frames for other nodes pass with their hop count decremented, and served
+  frames come back with done set and the register's value. Outside a
+  capture window each ``clk_ring`` edge is one cycle of the node.
 - Status: STATUS, TRIGGER_TIME, NOC_STATUS and RESET_STATUS against the
   bench's own counts after each capture or reset.
 
@@ -189,11 +190,13 @@ review.
      - ``+test=test_modes``
      - Captures of 16 values a channel, more than the dictionary holds.
        Between them, one OCC capture window for each value of
-       TEST_CONTROL, entered from functional mode with ``scan_en`` low.
+       TEST_CONTROL, entered from functional mode with ``scan_en`` low,
+       with a frame for another node inside the ring node.
      - DR-14
      - Hits on every dictionary entry. NOC_STATUS counts exactly the
        pulses of OCC B, and the next capture's timestamps have advanced by
-       exactly the pulses of OCC A.
+       exactly the pulses of OCC A. The frame leaves one ring cycle later
+       than with no edge in the window.
 
 3.1 Capture windows
 -------------------
@@ -202,12 +205,12 @@ The test_modes run checks the OCCs from the ports, without scan chains.
 ``scan_clk`` runs at 10 ns, 0.1 ns ahead of ``clk_ring``, so the ring
 domain keeps its cycle when ``scan_mode`` switches its clock mux in the
 common low phase. The window is entered from functional mode with the
-engine idle, no burst outstanding and no frame on the ring. ``scan_mode``
-rises, which stops the trc and noc trees, and the next ``scan_clk`` edge
-(E0) triggers the OCCs. After E2 ``scan_mode`` falls and both trees run
-again. ``scan_en`` stays low throughout, so no edge would shift the chains
-of a scan-inserted netlist, and the run holds on the final netlist as it
-does on RTL.
+engine idle, no burst outstanding and one frame inside the ring node, whose
+last byte has been sent. ``scan_mode`` rises, which stops the trc and noc
+trees, and the next ``scan_clk`` edge (E0) triggers the OCCs. After E2
+``scan_mode`` falls and both trees run again. ``scan_en`` stays low
+throughout, so no edge would shift the chains of a scan-inserted netlist,
+and the run holds on the final netlist as it does on RTL.
 
 Each pulse is then counted as shown below.
 
@@ -222,6 +225,21 @@ B (noc)    The response count of NOC_STATUS. ``axi_bvalid`` is held high
            while the tree is stopped and low when it starts again, so the
            count grows by exactly the pulses of OCC B.
 ========== =============================================================
+
+The ring tree takes E0 alone (block specification, section 8.3), which is
+checked with a frame for another node that is inside the ring node across
+each window. Its last byte is taken before E0, and E0 comes 11, 16, 21 and
+26 ring cycles after its first byte in the four windows, so that it finds
+the frame wholly inside the node, at its first byte leaving, in mid-frame
+and at its last byte. The ring master counts the ``clk_ring`` edge just
+after E0 as the node's one cycle in the window and the edges after E1 and
+E2 as none. Every byte must leave at the node delay by that count, one
+cycle later than if the window had given the node no edge, and
+``ring_out`` must not change at E1 or E2. The node delay of the interface
+specification is taken in cycles of the ring tree, so a frame inside the
+node moves on at E0 only. ``ring_in_valid`` is low in the window, as the
+patterns hold it, and the node does not serve the frame, so no register
+changes.
 
 The OCC trigger flop is cleared by the next ``scan_clk`` edges in
 functional mode. The second of them is taken with ``scan_en`` high for
@@ -254,7 +272,20 @@ The port-to-FIFO latency and the window occupancy are not visible at the
 ports and are left to the RTL assertions. No run aims a trigger pin at the
 cycle of a stop command, and no run applies a slower ``clk_ring``. Shift
 mode, the chains and the timing of the capture window are covered by the
-OCC simulation and the scan shift simulation, not by this testbench.
+OCC simulation and the scan shift simulation, not by this testbench. No run
+raises ``scan_en`` with ``scan_mode`` high, because a shift would load the
+chains of a netlist, so the shift edges of the ring tree are not checked
+here.
+
+The sign-off command's mutant run (``make bench-signoff``) gave the figures
+below. Three further mutants of the full sample were proved equivalent.
+
+=============================== ========== ========= =========
+Sample                          Caught     Measured  Goal
+=============================== ========== ========= =========
+All modules                     27 of 30   90%       85%
+Control logic                   17 of 20   85%       70%
+=============================== ========== ========= =========
 
 The mutants listed below survive the testbench. None of them changes what
 the specification fixes at the ports.

@@ -33,6 +33,7 @@ module scafell_tce_tb;
     bus.scan_en         = 1'b0;
     bus.scan_clock_on   = 1'b0;
     bus.trc_frozen      = 1'b0;
+    bus.ring_frozen     = 1'b0;
     bus.trc_rise_edges  = 0;
     bus.noc_rise_edges  = 0;
     bus.ring_rise_edges = 0;
@@ -197,6 +198,7 @@ module scafell_tce_tb;
     .clk       (bus.clk_ring),
     .rst_n     (bus.rst_ring_n),
     .trc_now   (trc_now),
+    .frozen    (bus.ring_frozen),
     .in_valid  (ring_in_valid),
     .in_data   (ring_in_data),
     .out_valid (ring_out_valid),

@@ -17,9 +17,11 @@ interface tce_bench_if;
   logic   scan_en;
 
   // scan_clk toggles only while scan_clock_on is set. While trc_frozen is
-  // set, clk_trc edges do not count as trc cycles.
+  // set, clk_trc edges do not count as trc cycles, and while ring_frozen is
+  // set, clk_ring edges do not count as cycles of the ring node.
   bit     scan_clock_on;
   bit     trc_frozen;
+  bit     ring_frozen;
 
   // Rising edges of each clock since its reset pin last rose
   longint trc_rise_edges;

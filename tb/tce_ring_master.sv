@@ -8,6 +8,7 @@ module tce_ring_master (
   input  logic       clk,
   input  logic       rst_n,
   input  longint     trc_now,
+  input  logic       frozen,
   output logic       in_valid,
   output logic [7:0] in_data,
   input  logic       out_valid,
@@ -28,14 +29,17 @@ module tce_ring_master (
   int            byte_index;
   bit [87:0]     collecting;
   int            collected        = 0;
+  logic [8:0]    last_out         = '0;
 
   initial begin
     in_valid = 1'b0;
     in_data  = 8'd0;
   end
 
+  // While frozen, clk_ring edges are not ring cycles of the node
   always @(posedge clk) begin
-    state.edge_count = state.edge_count + 1;
+    if (!frozen)
+      state.edge_count = state.edge_count + 1;
     if (!rst_n) begin
       edges_since_fall = edges_since_fall + 1;
       edges_since_rise = 0;
@@ -61,7 +65,10 @@ module tce_ring_master (
   // --------------------------------------------------------------------------
 
   always @(negedge clk) begin
-    if (!rst_n || edges_since_rise < 3) begin
+    if (!rst_n || edges_since_rise < 3 || frozen) begin
+      if (frozen && sending)
+        state.errors.push_back($sformatf("ring at edge %0d: frame still being sent while the ring is frozen",
+                                         state.edge_count));
       in_valid <= 1'b0;
       in_data  <= 8'd0;
     end else begin
@@ -96,7 +103,11 @@ module tce_ring_master (
     expected = state.flights.size() > 0 &&
                state.edge_count == state.flights[0].start + NODE_DELAY + collected;
 
-    if (!rst_n && edges_since_fall < 3) begin
+    if (frozen) begin
+      if ({out_valid, out_data} !== last_out)
+        state.errors.push_back($sformatf("ring at edge %0d: ring_out changed to %0b %h with no ring cycle due",
+                                         state.edge_count, out_valid, out_data));
+    end else if (!rst_n && edges_since_fall < 3) begin
       // Bytes already in flight may still leave before the reset acts
     end else if (out_valid === 1'b1 && !expected) begin
       state.errors.push_back($sformatf("ring at edge %0d: ring_out_valid with no frame byte due",
@@ -116,6 +127,9 @@ module tce_ring_master (
         collected = 0;
       end
     end
+
+    if (!frozen)
+      last_out = {out_valid, out_data};
   end
 
 endmodule

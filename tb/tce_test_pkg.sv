@@ -1773,31 +1773,53 @@ package tce_test_pkg;
     // ========================================================================
 
     // One capture window of the OCCs, entered from functional mode with the
-    // engine idle and every port quiet. scan_en stays low, so that no edge
-    // shifts the chains of a netlist. The trc and noc trees stop at the
-    // scan_mode switch and get only the OCC pulses until it switches back.
-    // bvalid is held high meanwhile, so each noc pulse counts a response.
-    task capture_window(int trc_pulses, int noc_pulses);
-      realtime give_up;
+    // engine idle and the trace and AXI ports quiet. scan_en stays low, so
+    // that no edge shifts the chains of a netlist. The trc and noc trees stop
+    // at the scan_mode switch and get only the OCC pulses until it switches
+    // back. bvalid is held high meanwhile, so each noc pulse counts a response.
+    // A frame for another node is inside the ring node across the window, and
+    // E0 comes lead ring cycles after its first byte.
+    task capture_window(int trc_pulses, int noc_pulses, int lead);
+      realtime   give_up;
+      bit [87:0] frame;
+      bit [87:0] wanted;
+      bit [87:0] reply;
+      bit        lost;
+      int        tag;
 
       give_up = $realtime + 20000.0;
       while ((axi.outstanding != 0 || axi.beats.size() != 0 || ring.requests.size() != 0 ||
               ring.flights.size() != 0) && $realtime < give_up)
         @(negedge vif.clk_noc);
 
+      // Frame in the node, its last byte taken before E0
+      frame  = make_frame(4'd3, OP_READ, 1'b0, 1'b0, REG_ID, random.next());
+      wanted = make_frame(4'd2, OP_READ, 1'b0, 1'b0, REG_ID, frame_data(frame));
+      tag    = ring.post(frame);
+      while (!ring.start_edge.exists(tag) || ring.edge_count < ring.start_edge[tag] + lead - 1)
+        @(negedge vif.clk_ring);
+
       // Capture mode, trigger at the next scan_clk edge (E0)
-      @(negedge vif.clk_ring);
       #0.2;
       vif.scan_mode  = 1'b1;
       vif.trc_frozen = 1'b1;
       axi.b_force    = 1'b1;
 
-      // E0, E1 and E2, then back to functional mode
-      repeat (3) @(posedge vif.scan_clk);
+      // The ring tree takes E0 alone. The clk_ring edge just after E0 counts
+      // as that ring cycle, and the two after E1 and E2 count as none, so the
+      // frame must leave exactly one ring cycle later than with no edge at all.
+      @(posedge vif.scan_clk);
+      @(negedge vif.clk_ring);
+      #0.2;
+      vif.ring_frozen = 1'b1;
+
+      // E1 and E2, then back to functional mode
+      repeat (2) @(posedge vif.scan_clk);
       axi.b_force = 1'b0;
       @(negedge vif.clk_ring);
       #0.2;
       vif.scan_mode      = 1'b0;
+      vif.ring_frozen    = 1'b0;
       vif.trc_rise_edges = vif.trc_rise_edges + trc_pulses;
       vif.trc_frozen     = 1'b0;
       axi.responses_sent = axi.responses_sent + noc_pulses;
@@ -1811,6 +1833,11 @@ package tce_test_pkg;
       vif.scan_en = 1'b1;
       #0.04;
       vif.scan_en = 1'b0;
+
+      collect(tag, reply, lost);
+      if (lost || reply != wanted)
+        fail($sformatf("frame in the ring node across the capture window, E0 %0d ring cycles after its first byte: got %s, expected %s",
+                       lead, lost ? "nothing" : frame_text(reply), frame_text(wanted)));
     endtask
 
     task pulse_capture(string label);
@@ -1845,7 +1872,7 @@ package tce_test_pkg;
         write_ok(REG_TEST_CONTROL, 64'(control));
         expect_register(REG_TEST_CONTROL, 64'(control), "before the capture window");
         read_ok(REG_NOC_STATUS, before_window);
-        capture_window(trc_pulses, noc_pulses);
+        capture_window(trc_pulses, noc_pulses, 11 + 5 * control);
         read_ok(REG_NOC_STATUS, after_window);
         wanted = before_window;
         wanted[15:0] = before_window[15:0] + 16'(noc_pulses);

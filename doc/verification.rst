@@ -277,6 +277,13 @@ raises ``scan_en`` with ``scan_mode`` high, because a shift would load the
 chains of a netlist, so the shift edges of the ring tree are not checked
 here.
 
+The test_modes run passes at the sign-off period of 1.0 ns with seeds 1, 2,
+3, 7, 11 and 12345, but fails at a ``clk_trc`` period of 0.9 and 1.1 ns,
+where the next capture's timestamps are one cycle off. The cause is not
+confirmed; a ``clk_trc`` edge that falls at the instant the testbench
+switches ``scan_mode`` would explain it. The other runs were not tried at
+other periods.
+
 The sign-off command's mutant run (``make bench-signoff``) gave the figures
 below. Three further mutants of the full sample were proved equivalent.
 

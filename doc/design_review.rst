@@ -283,7 +283,7 @@ The findings are listed below.
      - Moderate
      - The bypass select is built from kit cells, so that scan_mode low
        cuts the pin's path in the netlist too.
-     - Sign-off crossing check, run 012.
+     - Sign-off crossing check, runs 012 and 016.
    * - DR-23
      - In capture the ring tree ran on free-running ``scan_clk`` and took
        E0, E1 and E2, while OCC B pulses between about 9 and 15 ns after

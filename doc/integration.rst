@@ -35,7 +35,7 @@ Macros                          four capture rings along the north edge,
                                 the index table on the south edge near
                                 x 98 µm, the spill FIFO as two columns of two
                                 macros from x 123.6 µm
-Placed cells                    50,324 (run 012)
+Placed cells                    48,022 (run 016)
 Signal routing                  M2 to M7
 Supply grid                     M1 and M2 rails, M5 to M9 straps, supply
                                 pins on M9
@@ -72,18 +72,18 @@ high. The three functional clocks need no phase relation.
 
 Insertion delay is at most 350 ps from each clock pin to the registers at
 SS, OCC included, and skew at most 80 ps within each domain, macro clock
-pins included. The routed trees of run 012 measured the figures below at SS,
+pins included. The routed trees of run 016 measured the figures below at SS,
 in ps.
 
 ======== ================ ================ ===========
 Domain   Insertion, func  Insertion, shift Skew
 ======== ================ ================ ===========
-trc      221.5            232.5            32.3
-noc      147.4            222.7            16.4
-ring     139.8            203.4            6.2
+trc      220.1            234.9            32.8
+noc      146.9            233.5            19.6
+ring     131.0            210.5            5.0
 ======== ================ ================ ===========
 
-At FF the worst insertion delay was 149.0 ps (trc, shift) in run 012.
+At FF the worst insertion delay was 152.0 ps (trc, shift) in run 016.
 In capture mode the trc and noc trees read as in func mode and the ring tree
 as in shift mode.
 
@@ -149,7 +149,7 @@ A capture is set up and read as follows.
 ------------------------
 
 The pins are placed by interface on three edges, as listed below, and the
-north edge has none. The positions are those of the abstract of run 012.
+north edge has none. The positions are those of the abstract of run 016.
 A signal pin on M4 or M5 is 0.024 µm wide and reaches 0.084 µm into the
 block, and one on M6 is 0.032 µm wide and 0.070 µm deep.
 
@@ -253,7 +253,7 @@ capture 1             0           1 or 2 pulses of clk_trc     1 or 2 pulses of 
 The block has 16 mux-D scan chains, each within one domain, so no lockup
 latch is needed. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The
 scan cells have only an inverting output, so a chain of odd length inverts
-its data. The lengths of run 012 are given below.
+its data. The lengths of run 016 are given below.
 
 ======== ======= =================
 Chains   Domain  Flops per chain
@@ -263,7 +263,7 @@ Chains   Domain  Flops per chain
 15       ring    659
 ======== ======= =================
 
-A load takes 781 ``scan_clk`` cycles (7.81 µs) at these lengths (run 012).
+A load takes 781 ``scan_clk`` cycles (7.81 µs) at these lengths (run 016).
 The OCC flops stay off the chains.
 
 5.3 Capture procedure
@@ -337,7 +337,7 @@ whole outline on every metal layer from M1 to M9, and on the threshold
 voltage layers of the cells. The block routes signals over its whole core and
 carries its supply mesh on M7 to M9, so the die may route no wire and place
 no via over the block. Wires reach the signal pins at the edges on the pins'
-own layers. The abstract of run 012 has 687 pins: 685 signal pins and the two
+own layers. The abstract of run 016 has 687 pins: 685 signal pins and the two
 supplies.
 
 6.2 Power grid
@@ -361,7 +361,7 @@ M9     vertical    1.600      10.8       Mesh and supply pins
 ====== =========== ========== ========== ==============================================
 
 Each supply has 15 M9 pin shapes of 1.6 µm that run the height of the core,
-from y 2.151 to 108.819 µm (run 012). The die's grid must connect to every
+from y 2.151 to 108.819 µm (run 016). The die's grid must connect to every
 one of them.
 
 6.3 Power and IR drop
@@ -369,23 +369,23 @@ one of them.
 
 The static IR drop within the block is limited to 3% of the 0.70 V supply
 (21 mV) on each rail, with 2 mW assumed for each of the nine SRAM macros on
-top of what their Liberty views give. The results of run 012 are given
+top of what their Liberty views give. The results of run 016 are given
 below.
 
 =============================== ===================== ===========
-Figure                          Run 012               Limit
+Figure                          Run 016               Limit
 =============================== ===================== ===========
-Power at the throughput         86.4 mW
+Power at the throughput         86.5 mW
 workload, estimate
-IR drop on VDD, estimate        1.27% (8.91 mV)       3%
-IR drop on VSS, estimate        1.33% (9.28 mV)       3%
+IR drop on VDD, estimate        1.73% (12.1 mV)       3%
+IR drop on VSS, estimate        1.56% (11.0 mV)       3%
 =============================== ===================== ===========
 
-In run 010 the worst drop lay at the macro clock buffers beside the capture
-ring macros on the north edge, each of which draws about 7.5 mW at the
-workload (run 009). The die's grid adds
-its own drop ahead of the M9 pins, so the die's budget must leave the block
-its 3%.
+In run 016 the worst drop on both rails lay at a macro clock buffer (the read
+clock of capture ring 1) near (17.7, 107.2) µm, west of the capture ring
+macros on the north edge. Each capture ring macro draws about 7.5 mW at the
+workload (run 009). The die's grid adds its own drop ahead of the M9 pins,
+so the die's budget must leave the block its 3%.
 
 7 Hand-off Views
 ================
@@ -394,7 +394,7 @@ its 3%.
 into one folder, and then reads every file back in fresh sessions. The
 readback fails on a file that does not read, a constraint that matches
 nothing or an unconstrained endpoint. The figures given here are those of
-the views made from the layout of run 012.
+the views made from the layout of run 016.
 
 =========================== ======== ========= ==========================================
 File                        Corner   Mode      Contents
@@ -430,8 +430,9 @@ Note the following about the views.
   ``-through`` or ``-to``, so the bound on ``scan_out`` is judged more
   tightly there than in the SDC. Shift and capture are timed at the die from
   the SDC files on the netlist and SPEF.
-- In run 012 the slow view gave ``axi_awvalid`` a clock-to-output delay of
-  322 ps, and the fast view 174 ps.
+- In run 016 the slow view gives ``axi_awvalid`` a clock-to-output delay of
+  293 ps at zero clock slew and the least load of its table (4.9 fF), and
+  the fast view 160 ps.
 - OpenSTA passes no rising edge through an ASAP7 clock gate that case
   analysis holds open, because the condition on the gate's falling arc
   disables the default arc. The readback therefore times with copies of the

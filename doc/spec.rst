@@ -40,7 +40,8 @@ lengths, crossings and budgets follow in sections 8 to 12.
 --------------
 
 The block has one sizing parameter. Its value is the one of the accepted
-range that comes nearest the planned 50,000 placed cells (section 11).
+range that comes nearest the planned 50,000 placed cells (section 11). At
+depth 12, run 016 placed 48,022 cells.
 
 ============== ======= ========= ================================================
 Parameter      Range   Chosen    Effect
@@ -658,7 +659,10 @@ at the last shift edge and high at E2. E0, E1 and E2 see it low, E3 is the
 first shift edge, and the margin is about 5 ns. The OCC simulation applies
 this window on RTL and on the final netlist, measures the time from E0 to
 the last pulse of each OCC, and checks the pulse counts and the shortest
-pulse at each switchover. Patterns hold ``ring_in_valid`` low in the window
+pulse at each switchover. On the final netlist of run 016 the last pulse of
+OCC B ended at most 12.9 ns after E0, over 32 captures, and no phase at a
+switchover was shorter than half a fast period (0.50 ns on clk_trc,
+0.625 ns on clk_noc). Patterns hold ``ring_in_valid`` low in the window
 and load no ring frame that writes TEST_CONTROL, so the pulse counts hold
 still from the last shift to the end of the capture.
 
@@ -696,9 +700,10 @@ because ``scan_en`` selects SI. With ``scan_mode`` high, each reset
 synchronizer is bypassed, so the reset pins drive the domain resets directly
 in test.
 
-The chains are stitched by location after global placement. Each chain stays
-in one domain, so no lockup latch is needed. The chain count per domain
-follows the estimated flop counts of section 11.2.
+The chains are stitched by location after global placement and reordered
+by clock tree leaf after the tree is built. Each chain stays in one domain,
+so no lockup latch is needed. The chain count per domain follows the
+estimated flop counts of section 11.2.
 
 ======== ======= ========================== ===========================
 Chains   Domain  Estimated flops            Estimated length per chain
@@ -709,14 +714,18 @@ Chains   Domain  Estimated flops            Estimated length per chain
 ======== ======= ========================== ===========================
 
 Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. A load takes about
-620 cycles of ``scan_clk`` (6.2 µs) at the estimated lengths. The OCC flops
+620 cycles of ``scan_clk`` (6.2 µs) at the estimated lengths. Run 016 built
+chains of 780 or 781 flops on trc, 592 on noc and 659 on ring, 11,988 in all,
+so a load takes 781 cycles (7.81 µs). The OCC flops
 (trigger flop, synchronizers, counters, done flags and gate enables) stay
 off the chains. Synchronizer flops are on the chains of their receiving
 domain, and no chain ends on a synchronizer's first stage.
 
-``scan_en`` drives the SE pins of about 9,400 flops and of the clock gates
-through a buffer tree of about four levels, with a fanout of 16 or less. It
-is timed in shift mode against ``scan_clk`` (section 12.4).
+``scan_en`` drives the SE pins of every scan flop and of the clock gates
+through a tree of buffers and inverters that the layout flow's repair
+builds. In run 016 the tree reached 11,988 scan flops and 48 clock gates
+through 3 to 11 levels, with a fanout of at most 45. It is timed in shift
+mode against ``scan_clk`` (section 12.4).
 
 8.5 Clock gates and clock-path cells
 ------------------------------------
@@ -728,7 +737,9 @@ gates, mux and OR gate, ``tce_clock_mux``, the tree buffers and the
 functional clock gates (``ICGx*_ASAP7_75t_SL``). An RVT gate alone takes
 about 44 ps at SS against 28 ps in SLVT (11.5 fF), more than the margin of
 section 8.6. These are about 500 cells, far inside the SLVT limit of 32% of
-cells. Logic uses LVT as the base flavour, with RVT where slack allows.
+cells. Synthesis chooses between LVT and RVT for the logic by slack. After
+placement in run 016, 96.3% of the cells were RVT, 2.7% LVT and 1.0% SLVT
+(446 cells).
 
 8.6 Insertion delay and skew
 ----------------------------
@@ -749,10 +760,14 @@ Limit                                                    350
 ======================================================== ================
 
 The margin is 10 ps, so the insertion script measures each tree at SS in
-all three modes. Skew is at most 80 ps within each domain, macros' clock
-pins included. The tree is built without the macros' clock pins, which are
-then hung on the register tree beside their registers, so that the macros
-are not clocked early on a tree of their own.
+all three modes. In run 016 the worst insertion delay at SS was 234.9 ps
+(trc, shift mode), and the figures of each domain are given in the
+integration notes, section 2.2. Skew is at most 80 ps within each domain,
+macros' clock pins included, and was at most 32.8 ps (trc) in run 016. The
+tree is built without the macros' clock pins. Each is then driven by an
+SLVT buffer of its own west of the macro's pin channel, fed from the nearest
+leaf of the register tree, so that the macros are not clocked early on a
+tree of their own.
 
 9 Resets
 ========
@@ -891,24 +906,33 @@ That outline was frozen at RTL freeze and is fixed in the flow's settings.
 11.2 Unit areas
 ---------------
 
-The estimate is split over the units as below. Flops are ``SDFHx1`` at
-0.365 µm², and the buffers that repair and hold fixing add are spread in
-proportion.
+The estimate is split over the units as below, at the planned
+DICT_DEPTH of 8. Flops are ``SDFHx1`` at 0.365 µm², and the buffers that
+repair and hold fixing add are spread in proportion. The flops of each unit
+in run 016, at DICT_DEPTH 12, are given beside the estimate.
 
-============================================ ========= ================
-Unit                                         Flops     Cell area (µm²)
-============================================ ========= ================
-Trace input                                  330       220
-Capture rings, logic of four                 640       390
-Encoders, four at DICT_DEPTH 8               3,680     2,150
-Packer                                       2,700     2,200
-Decimator, segment, index control            300       250
-Spill FIFO logic                             380       290
-AXI writer and output buffer                 660       480
-Register ring and configuration copies       700       370
-Clock control, reset synchronizers           60        50
-Total                                        9,450     6,400
-============================================ ========= ================
+============================================ ========= ================ ==========
+Unit                                         Flops     Cell area (µm²)  Flops,
+                                                                        run 016
+============================================ ========= ================ ==========
+Trace input                                  330       220              1,146
+Capture rings, logic of four                 640       390              904
+Encoders, four                               3,680     2,150            4,504
+Packer                                       2,700     2,200            3,114
+Decimator, segment, index control            300       250              182
+Spill FIFO logic                             380       290              381
+AXI writer and output buffer                 660       480              655
+Register ring and configuration copies       700       370              1,093
+Clock control, reset synchronizers           60        50               21
+Total                                        9,450     6,400            12,000
+============================================ ========= ================ ==========
+
+Run 016 placed 48,022 cells with 8,074 µm² of cell area, taps aside, which
+is 26% more area than the estimate. Most of the difference is in the flops,
+because depth 12 adds about 1,050 of them to the encoders and synthesis
+keeps every register. Of the placed cells, 3,095 are hold buffers
+(265 µm²), against the 4,900 that section 12.3 allows for the macro inputs
+alone. Section 12.5 gives their split by stage.
 
 11.3 Bands
 ----------
@@ -934,41 +958,45 @@ The encoders fill band 2 below the ring row and the south part of band 1.
 The packer's write data and mask registers sit in the FIFO gap, next to the
 macros' pins. The noc copies, the ring node and OCC B sit in band 5. Taps,
 repair and the clock tree add about 7 to 10 points of density, which leaves
-the densest band (3) near 63% before routing.
+the densest band (3) near 63% before routing. In run 016 cells, taps and
+macros filled 62.7% of the core after placement and 65.0% after routing.
 
 11.4 Macros
 -----------
 
 The macros are placed unrotated (R0), because their M4 pins leave the track
-grid when turned. Positions are lower-left corners before snapping to the
-0.054 µm site grid in x, and y origins are multiples of 0.048 µm.
+grid when turned. The layout flow places the capture ring row from x 16 µm,
+the index macro centred near x 95 µm and the FIFO columns from x 115 µm,
+each figure given for a core 158 µm wide and scaled to the frozen core, with
+every pin channel west of its macro. It snaps each lower-left corner to a
+0.432 µm step in x, which holds both the site and the M5 tracks over the
+pins, and to the 0.048 µm M4 pitch in y. The positions of run 016 are given
+below in die coordinates.
 
-=========================== ==================== =============== ============
-Macro                       Cell                 x (µm)          y (µm)
-=========================== ==================== =============== ============
-Capture ring c (0 to 3)     fakeregfile_128x64   17.96 + 13.36 c 72.24
-Index table                 fakeram_256x64       99.12           0
-FIFO lanes 0, 1 (column 1)  fakeregfile_128x64   120.84          72.24, 0
-FIFO lanes 2, 3 (column 2)  fakeregfile_128x64   134.20          72.24, 0
-=========================== ==================== =============== ============
+=========================== ==================== ================= ============
+Macro                       Cell                 x (µm)            y (µm)
+=========================== ==================== ================= ============
+Capture ring c (0 to 3)     fakeregfile_128x64   23.328 + 13.392 c 75.168
+Index table                 fakeram_256x64       89.856            2.160
+FIFO lanes 0, 1 (column 1)  fakeregfile_128x64   123.552           75.168, 2.160
+FIFO lanes 2, 3 (column 2)  fakeregfile_128x64   136.944           75.168, 2.160
+=========================== ==================== ================= ============
 
 All signal pins of both macro types are on M4 at the west edge. The
 regfile's 210 signal pins lie at a pitch of 0.144 µm (three M4 tracks) over
-31.8 µm. Each macro keeps a 5.0 µm channel on its west side, where the pins
+31.8 µm. Each macro keeps a 5.04 µm channel on its west side, where the pins
 turn onto M3, M5 and M7 (about 320 vertical tracks). FIFO lane k holds bits
-64k to 64k+63 of each word. The gap in band 4 runs from y 33.60
-to 72.24 (38.64 µm) and holds the FIFO write pointer, the synchronizers and
+64k to 64k+63 of each word. The gap in band 4 runs from y 35.76
+to 75.17 (39.41 µm) and holds the FIFO write pointer, the synchronizers and
 the read registers. FIFO read data crosses the gap and the macros on M5 to
 M7. The macros block M1 to M4 only.
 
 The keep-outs are as follows.
 
-- Rows are cut back 2 µm from each macro side that is not flush with the
-  core edge (the platform's row halo).
-- A pin channel between two macros (rings 1 to 3, FIFO column 2, and FIFO
-  column 1 beside the index macro) is a hard placement blockage.
-- A pin channel that opens onto logic (ring 0, FIFO column 1 north, index)
-  gets a soft blockage, to keep the placer from filling the pins' mouth.
+- Rows are cut back 1.08 µm from each macro side that is not flush with the
+  core edge (the platform's row halo, MACRO_ROWS_HALO_X and _Y).
+- The rows are cut at the west edge of every pin channel, so that tap cells
+  end them there, and each channel is a hard placement blockage.
 - No row segment beside a macro is shorter than 14 µm unless it is blocked,
   because such rows get no tap cells. Bands 1 and 5 are sized for this.
 
@@ -976,26 +1004,33 @@ The keep-outs are as follows.
 ---------
 
 Pins are placed on these edges. The west and east edges use horizontal
-layers, and the south edge a vertical one.
+layers, and the south edge a vertical one. The layout flow spreads each
+edge's pins evenly in a fixed order and snaps them to the tracks of their
+layer, so the pitch varies a little along each edge. The pitches below are
+those of the abstract of run 016.
 
 ===== ======================================= ===== ================ =============== ======================
 Edge  Ports                                   Pins  Layers           Pitch (µm)      Track use
 ===== ======================================= ===== ================ =============== ======================
-West  trc_valid, trc_data, trc_trigger        261   M4               0.384           12% of 2,205
-East  axi_*                                   365   M4, M6 alternate 0.576 per layer 8% of M4, 11% of M6
-South clocks, resets, ring, scan              59    M5               0.384           2% of 3,307
+West  trc_valid, trc_data, trc_trigger        261   M4               about 0.41      12% of 2,222
+East  axi_*                                   365   M4, M6 alternate about 0.58      8% of M4, 11% of M6
+                                                                     per layer
+South clocks, resets, ring, scan              59    M5               about 1.53      2% of 3,334
 North none                                    0
 ===== ======================================= ===== ================ =============== ======================
 
-On the west edge, channel 0 is at the north. Each channel's valid bit
-precedes its 64 data bits, and ``trc_trigger`` follows channel 0. The 261
-pins span 100.2 µm. On the east edge, 183 pins on M4 and 182 on M6 interleave
-at half a pitch over 105.4 µm. The 0.576 µm pitch is 12 M4 tracks and 9 M6
-tracks. The south edge holds, from west to east, ``clk_trc`` and
-``rst_trc_n`` near x 63 with OCC A beside them, the scan ports from x 68 to
-82, ``rst_noc_n`` and ``clk_noc`` near x 146 with OCC B, and the ring ports
-with ``clk_ring`` and ``rst_ring_n`` from x 150 to 158. Signals route on
-M2 to M7, and M8 and M9 carry only the supply grid.
+Positions are given in die coordinates. On the west edge, the pins run from
+y 108.59 down to y 2.36 µm, 0.384 or 0.432 µm apart. Channel 0 is at the
+north, each channel's valid bit precedes its 64 data bits, and
+``trc_trigger`` is last, south of channel 3. On the east edge, AW, W and B
+follow from north to south between y 108.68 and 2.32 µm, with 183 pins on
+M4 and 182 on M6 in turn, about 0.29 µm apart. The south edge holds, from
+west to east, ``clk_trc`` at x 62.94 µm with OCC A beside it, ``rst_trc_n``,
+``scan_clk``, ``scan_mode`` and ``scan_en``, the pairs ``scan_in[c]`` and
+``scan_out[c]`` of chains 0 to 14 from x 70.8 to 115.2 µm, ``clk_ring`` and
+``rst_ring_n``, the ring ports from x 119.7 to 145.7 µm, the pair of chain
+15, ``rst_noc_n``, and ``clk_noc`` at x 152.08 µm with OCC B. Signals route
+on M2 to M7, and M8 and M9 carry only the supply grid.
 
 12 Power Grid and Budgets
 =========================
@@ -1059,8 +1094,9 @@ each capture-ring macro draws about 7.5 mW (5.5 mW from its Liberty view and
 the specification's 2 mW), 43 mA on the north row together. With M7 to M9 at
 a pitch of 21.6 µm, sign-off read 3.8% at that row (run 008), mostly on the
 M7 straps that carried the row's current to an M8 strap below the macro
-tops. At the 10.8 µm pitch above it read 1.27% on VDD and 1.33% on VSS at
-86.4 mW (run 012).
+tops. At the 10.8 µm pitch above it reads 1.73% (12.1 mV) on VDD and 1.56%
+(11.0 mV) on VSS at 86.5 mW (run 016), both worst at a macro clock buffer
+near (17.7, 107.2) µm, west of the capture ring row.
 
 12.3 Timing budget at SS
 ------------------------
@@ -1095,13 +1131,19 @@ P3 rotation of the group                           750 ps       800 ps
 Synchronized reset to about 8,000 trc flops        300 ps       800 ps
 ================================================== ============ ===========
 
+In run 016 the worst setup path at SS lies in the P1 loop, from
+``u_packer.write_position`` to ``u_packer.backlog_high``, with 148.9 ps of
+slack.
+
 The macros have a typical view only, so figures that rest on them are
 estimates. Their clock-to-data delay of 218 ps takes a 10% derate, giving
 240 ps. Read data is registered beside each pin channel before any logic,
 which leaves about 690 ps for the wire. Macro inputs need 50 ps of setup and
 50 ps of hold at each corner. The hold needs about five buffers on each of
 the 970 switching macro inputs (the capture rings' masks are tied), about
-4,900 cells, which the estimate of section 11.2 carries in its buffers.
+4,900 cells, which the estimate of section 11.2 carries in its buffers. Run
+016 needed 3,095 hold buffers for every class of end together (section
+12.5).
 
 ``axi_awready`` and ``axi_wready`` drive the load enables of the output
 registers and the two-word buffer in the same cycle. Of the 1250 ps period,
@@ -1144,7 +1186,8 @@ which stands for a neighbouring block's output buffer. Each output carries
 -----------------
 
 Hold is repaired at FF, where every class of end has its least slack. At SS
-no end came within 35 ps of its hold limit in run 012. The hold uncertainty
+no end came within 35 ps of its hold limit in run 012, and the least hold
+slack at SS in run 016 was 37.7 ps. The hold uncertainty
 of 8 ps is the specification's, and the layout flow repairs each end to a
 margin above it. The margin covers how far the estimate of the wires at the
 clock tree stage, from placement, reads better than the extracted layout.
@@ -1181,13 +1224,33 @@ free in func mode, so that the ring mux passed both clocks. The flow now
 holds ``scan_mode`` low in func mode, as sign-off does.
 
 The repair after global routing reads the wires from the global routes.
-On layout r4 these read at most 7.4 ps better than extraction at the ends
-within 30 ps (99th percentile 2.1 ps at SI, 4.9 ps at D and 5.9 ps at macro
-inputs), so that stage repairs flops to 11 ps: the ECO's 5 ps, the 99th
-percentile of D and 3 ps for the spread between two global routes of one
-netlist. Macro inputs keep their 3 ps of added uncertainty and get 14 ps.
+On the layout of run 015 these read at most 7.4 ps better than extraction
+at the ends within 30 ps (99th percentile 2.1 ps at SI, 4.9 ps at D and
+5.9 ps at macro inputs), so that stage repairs flops to 11 ps: the ECO's
+5 ps, the 99th percentile of D and 3 ps for the spread between two global
+routes of one netlist. Macro inputs keep their 3 ps of added uncertainty and get 14 ps.
 
 The ends that only the routed wires decide are left to the ECO stage after
 routing. It times the extracted layout in every mode at SS and FF and pads
 each end that misses a hold slack of 5 ps at FF, about 2 ps above what
 sign-off then reads at the same end.
+
+The hold buffers of run 016, built with these margins, are compared with
+those of run 012 below.
+
+=============================== ========= =========
+Repair                          Run 012   Run 016
+=============================== ========= =========
+Clock tree stage, func mode     4,592     2,435
+Clock tree stage, shift mode    103       142
+Global route stage              559       518
+ECO stage                       none      0
+Total                           5,254     3,095
+Share of the placed cells       10.4%     6.4%
+=============================== ========= =========
+
+The ECO stage of run 016 found no end under its margin and changed no cell.
+At sign-off the least hold slack at FF was 11.7 ps in func mode and 7.9 ps
+in shift mode, at ``axi_awready`` into ``u_axi_writer.awvalid_q``. Only the
+clock tree and ECO stages time that end, because the global route stage
+repairs func mode alone.

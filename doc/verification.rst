@@ -251,18 +251,20 @@ the shift branch of that flop.
 
 ``scripts/run_bench.sh`` builds the testbench in Verilator and runs all
 runs, or one given by name, with one line per run and a count at the end.
-The twelve runs take about 7 s together after a build of about 20 s.
+The twelve runs took 5.0 s together in the sign-off of run 016, after a
+build of about 20 s.
 ``scripts/run_bench.sh model`` checks the model and its decoder against the
 hand-worked cases, two of which are corrupted and must be rejected. The runs
 on the four-state simulator are in ``tools/``.
 
-The workload run gave the figures below with ``+period_ns=1.0``.
+The workload run gave the figures below with ``+period_ns=1.0`` in the
+sign-off of run 016.
 
 =============================== ========= =========
 Figure                          Measured  Goal
 =============================== ========= =========
 encoded_bits_per_cycle          256.00    256
-axi_write_gbytes_per_s (GB/s)   23.77     23.0
+axi_write_gbytes_per_s (GB/s)   23.765    23.0
 =============================== ========= =========
 
 5 Not Checked
@@ -285,7 +287,8 @@ switches ``scan_mode`` would explain it. The other runs were not tried at
 other periods.
 
 The sign-off command's mutant run (``make bench-signoff``) gave the figures
-below. Three further mutants of the full sample were proved equivalent.
+below in run 016. Three further mutants of the full sample were proved
+equivalent.
 
 =============================== ========== ========= =========
 Sample                          Caught     Measured  Goal
@@ -293,6 +296,12 @@ Sample                          Caught     Measured  Goal
 All modules                     27 of 30   90%       85%
 Control logic                   17 of 20   85%       70%
 =============================== ========== ========= =========
+
+The same sign-off covered 981 of 981 lines and 468 of 468 branches of the
+RTL (goal 90%). Two points of one branch in ``tce_axi_writer`` are excluded
+in the sign-off configuration, because they cannot be reached: a full spare
+word implies a valid pin register, which blocks the data move that the
+branch needs.
 
 The mutants listed below survive the testbench. None of them changes what
 the specification fixes at the ports.

@@ -95,6 +95,16 @@ their reference. The global route stage's 586 buffers included 73 on nine
 ring input ports for the same kind of cause in the clock tree stage. Both
 are mended in run 016.
 
+The ECO stage was also tried on a copy of run 012's routed layout with
+``ECO_HOLD_MARGIN=15``, to see it work on ends that routing had left under
+its margin. It added 12 buffers, resized 78 cells and routed 180 nets
+again, and the router ended with no violation. Its own extracted hold at FF
+rose from +12.9 to +15.1 ps in func and capture and from +8.9 to +15.1 ps in
+shift, and ``signoff run --only slack`` on the result passed with a worst
+hold of +13.5 ps, at a register file data pin in ``u_spill_fifo`` that the
+ECO's timer put at +15.1 ps. Without the router's option for missed ends
+only, the same margin cost 689 buffers and 1,979 resized cells.
+
 3 Not Checked
 =============
 

@@ -25,9 +25,9 @@ export LAYOUT_SDC          = $(PROJECT_ROOT)/constraints/func.sdc
 # Libraries and corners
 # ============================================================================
 
-# LVT is the base flavour and gives ties, taps, fill and hold buffers.
-# Synthesis takes RVT where slack allows, and the clock gates of the RTL are
-# RVT. SLVT is for the clock path and for repair.
+# Synthesis mixes LVT and RVT and takes RVT wherever slack allows, 96% of
+# the placed cells in run 016. LVT gives ties, taps and fill, and SLVT is
+# for the clock path and for repair.
 export ASAP7_USE_VT        = LVT RVT SLVT
 export CORNER              = WC
 export CORNERS             = slow fast
@@ -60,7 +60,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
 # synthesized netlist at 56% utilization, 1.5 times as wide as tall. The core
 # is 160.056 x 106.650 um (17,070 um2, 395 rows) and the die 164.420 x
 # 111.059 um (18,260 um2). Cells, taps and macros filled 67.0% of that core
-# after routing.
+# after routing in run 008, and 65.0% in run 016.
 CORE_OUTLINE               = 2.160 2.160 162.216 108.810
 DIE_OUTLINE                = 0 0 164.420 111.059
 

@@ -1,16 +1,16 @@
 name,figure,value
 scafell_tce,bench_axi_write_gbytes_per_s,23.765
 scafell_tce,bench_encoded_bits_per_cycle,256
-scafell_tce,cell_area_um2,8258.94
+scafell_tce,cell_area_um2,8074.49
 scafell_tce,core_area_um2,17070
 scafell_tce,die_area_um2,18260.3
 scafell_tce,excepted_endpoints,12244
 scafell_tce,exceptions,33
-scafell_tce,hold_slack_ns,0.009996
+scafell_tce,hold_slack_ns,0.007908
 scafell_tce,max_delays_ns,17.75
 scafell_tce,period_ns,1
-scafell_tce,power_mw,86.4365
-scafell_tce,setup_slack_ns,0.159991
-scafell_tce,synth_cells,41173
-scafell_tce,timed_endpoints,75926
-scafell_tce,wire_length_um,330654
+scafell_tce,power_mw,86.461
+scafell_tce,setup_slack_ns,0.148881
+scafell_tce,synth_cells,41277
+scafell_tce,timed_endpoints,75928
+scafell_tce,wire_length_um,330245

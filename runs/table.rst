@@ -53,6 +53,9 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 012   place       +67.2 / 0    +257.6 / 0   +4853.6 / 0  +5570.8 / 0  \-     \-       \-     7,674.6   62.7
 012   signoff     +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
 013   signoff     +160.0 / 0   +284.0 / 0   +4790.2 / 0  +4925.2 / 0  +10.0  0        0      8,258.9   66.1
+014   signoff     +128.7 / 0   +259.9 / 0   +4705.8 / 0  +4910.0 / 0  +8.7   0        0      8,229.8   65.9
+015   signoff     +127.5 / 0   +253.7 / 0   +4592.9 / 0  +4929.0 / 0  +8.0   0        0      8,080.4   65.1
+016   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4932.0 / 0  +7.9   0        0      8,074.5   65.0
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -83,5 +86,15 @@ Notes on the rows:
   after the tree, judged by ``signoff run --only
   slack,electrical,placement``.
 * 012: the whole sign-off run with ``--record`` on the flow of run 011,
-  which repeated that layout exactly. SIGNOFF PASS. This is the layout that
-  ``runs/signoff.csv``, the pictures and the hand-off views come from.
+  which repeated that layout exactly. SIGNOFF PASS.
+* 014: layout r2, the first with the ring domain clocked at E0 alone, on
+  the flow of run 012. SIGNOFF FAIL on the gate-level bench (test_modes),
+  the mutant bar and the record.
+* 015: layout r4, with the hold margins by class, ``scan_mode`` held low in
+  the flow and the ECO stage. SIGNOFF FAIL on the mutant bar and the
+  record only.
+* 016: layout r5, the whole sign-off run with ``--record``. SIGNOFF PASS.
+  This is the layout that ``runs/signoff.csv``, the pictures and the
+  hand-off views come from. The cts and gds rows of runs 014 to 016 are
+  left out, because the sign-off rows time the same layouts. The flow's
+  constraints now hold ``scan_mode`` low in func mode.

@@ -28,7 +28,7 @@ constraint changes of the working tree; those of run 012 were then committed
 as 28d044e. Run 000 is the first placement of the full RTL (DICT_DEPTH 8,
 commit 54f8417), and the place rows are the flow's own placement report,
 timed with ideal clocks. Run 013 is ``make signoff`` from a clean checkout
-of commit bb0fb2d. A dash marks a figure that the run did not measure.
+of commit bb0fb2d, and run 017 of the release commit e042423. A dash marks a figure that the run did not measure.
 
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Overflow DRC    Cell area Util.
@@ -56,6 +56,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 014   signoff     +128.7 / 0   +259.9 / 0   +4705.8 / 0  +4910.0 / 0  +8.7   0        0      8,229.8   65.9
 015   signoff     +127.5 / 0   +253.7 / 0   +4592.9 / 0  +4929.0 / 0  +8.0   0        0      8,080.4   65.1
 016   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4932.0 / 0  +7.9   0        0      8,074.5   65.0
+017   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4932.0 / 0  +7.9   0        0      8,074.5   65.0
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -98,3 +99,6 @@ Notes on the rows:
   hand-off views come from. The cts and gds rows of runs 014 to 016 are
   left out, because the sign-off rows time the same layouts. The flow's
   constraints now hold ``scan_mode`` low in func mode.
+* 017: ``make signoff`` from a clean checkout of the release commit
+  e042423. SIGNOFF PASS, the same layout as run 016, and every own check
+  passed.

@@ -428,8 +428,10 @@ Note the following about the views.
   They carry no driving cell, because the model would count the driver into
   every arc and the die adds its own. The model leaves out exceptions with
   ``-through`` or ``-to``, so the bound on ``scan_out`` is judged more
-  tightly there than in the SDC. Shift and capture are timed at the die from
-  the SDC files on the netlist and SPEF.
+  tightly there than in the SDC. No timing view is given for shift or
+  capture, because the tester drives those modes from the pins
+  (``scan_clk`` at 100 MHz, ``scan_en`` and ``scan_mode``) and the die
+  times them flat, from the netlist, the SPEF and the mode's SDC file.
 - In run 016 the slow view gives ``axi_awvalid`` a clock-to-output delay of
   293 ps at zero clock slew and the least load of its table (4.9 fF), and
   the fast view 160 ps.

@@ -11,6 +11,11 @@ This document gives what is seen at the ports and in the registers of
 ``scafell_tce``, fully enough to verify the block from outside. The function
 behind it is in the block specification.
 
+It covers two releases. Release 1.1 is an ECO of the release 1.0 layout that
+adds the loss flags of STATUS (bits 34 and 35, section 3.3) and reads
+revision 2 in ID. Everything else is the same in both releases. Where a field
+applies to one release only, the field table says so.
+
 1 Ports
 =======
 
@@ -203,7 +208,7 @@ ignored on write.
 ================ ======= ===================================================
 Register         Bits    Field
 ================ ======= ===================================================
-ID               7:0     Revision, 1
+ID               7:0     Revision: 1 in release 1.0, 2 in release 1.1
                  15:8    DICT_DEPTH
                  63:32   0x54434531
 COMMAND          0       Arm
@@ -230,6 +235,8 @@ STATUS           2:0     State (block specification, section 6.1)
                  17:10   Capture ring fill count (0 to 128)
                  33:18   Segment count S of the current or last capture
                          (saturates at 65535)
+                 34      Decimated (sticky, release 1.1; reads 0 in 1.0)
+                 35      Paused (sticky, release 1.1; reads 0 in 1.0)
 TRIGGER_TIME     47:0    Timestamp of the first live sample
 NOC_STATUS       15:0    Write responses received (wraps)
                  31:16   Error responses received (saturates)
@@ -244,6 +251,32 @@ the copies on the trc side (and the noc side for BUFFER_CONFIG). A capture
 uses the values latched at its arm, so a write during a capture takes effect
 at the next arm. TEST_CONTROL is held in the ring domain, which is on
 ``scan_clk`` in test mode, so its flops are loaded by the scan chains there.
+
+3.3 Loss flags
+--------------
+
+The two loss flags of STATUS tell software, without decoding the stream,
+whether a capture kept every sample. Both are in the trc domain and read like
+the other STATUS bits. Their rules are listed below.
+
+============== ================================================================
+Flag           Rule
+============== ================================================================
+Decimated      Set at the end of every clk_trc cycle in TRIGGERED in which the
+(bit 34)       keep ratio is not 1 (STATUS bits 8:7 not 0)
+Paused         Set at the end of the clk_trc cycle in which the engine writes a
+(bit 35)       pause record (block specification, section 6.5)
+Both           Cleared by rst_trc_n, by a COMMAND write with bit 3 set that is
+               not ignored whole, and by an arm that is accepted (IDLE to
+               CLEARING), so that every capture starts with both clear
+============== ================================================================
+
+A set and a clear in the same clk_trc cycle leave the flag set, so a clear
+never hides a loss. A flag is set from the clk_trc cycle after the event, so
+a STATUS read that samples STATUS in the cycle of the event returns the flag
+as it was before, and the next read returns 1. A decimated or paused capture
+keeps both flags set through DRAIN and ENDING and in IDLE afterwards, until
+the next clear. In release 1.0 both bits read 0.
 
 4 Requests That Meet
 ====================
@@ -264,6 +297,8 @@ Arm while the FIFO still holds words of    CLEARING waits until the writer has
 the previous capture                       sent them
 Trigger pin and trigger command in the     One trigger
 same cycle
+Loss flag set and cleared in the same      The flag is set (section 3.3)
+clk_trc cycle
 Trigger, stop or arm in each state         Block specification, section 6.2
 rst_trc_n during a ring access to trc      The frame fails; the next access
                                            after the reset works

@@ -500,6 +500,31 @@ each fill word are written only while the FIFO fill is under 112 words. The
 engine returns to IDLE when the last fill word has been written to the FIFO.
 The writer then sends the remaining bursts by itself.
 
+6.7 Loss flags (release 1.1)
+----------------------------
+
+Release 1.1 adds two sticky flip-flops to the trace input unit, next to the
+command-ignored and arm-refused flags, and brings them to STATUS bits 34 and
+35 (interface specification, section 3.3). Release 1.0 has neither and reads
+0 there.
+
+========== =================================== ================================
+Flip-flop  Set in a clk_trc cycle with         Cleared in a clk_trc cycle with
+========== =================================== ================================
+decimated  state TRIGGERED and keep ratio      reset, a COMMAND clear that is
+           not 1                               not ignored whole, or an arm
+                                               that is accepted
+pause      a pause record requested (state     as decimated
+written    TRIGGERED, paused, and no pause
+           record for the current pause yet)
+========== =================================== ================================
+
+Each next state is the flag held and not cleared, or set, so a set wins over
+a clear in the same cycle. An accepted arm and a set cannot meet, since the
+arm is taken in IDLE and both sets need TRIGGERED. ID bits 7:0 read 2 in
+release 1.1. The change is made as an ECO of the release 1.0 layout; the
+integration notes give its cells and run.
+
 7 Resets and Clearing
 =====================
 

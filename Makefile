@@ -12,6 +12,7 @@ include tools/layout.mk
 include tools/occ.mk
 include tools/checks.mk
 include mk/checks.mk
+include flow/signoff_libraries.mk
 
 FLOW_HOME         ?= /opt/orfs/flow
 export FLOW_HOME
@@ -209,16 +210,21 @@ signoff: gds
 # Each Liberty view is written in a session of its own, because a session
 # that holds both corners gives the fast view the slow clock-to-output
 # delays. Logs, the timer's libraries and the readback stay beside the folder.
-VIEWS             ?= $(BUILD)/views
+# The timer reads the Liberty files that sign-off reads, so the views agree
+# with the signed-off timing. ECO=N takes the layout of ECO N instead of the
+# release layout and writes its views beside it.
+VIEWS_RESULTS     ?= $(if $(ECO),$(BUILD)/eco$(ECO)/layout/results/asap7/scafell_tce/base,$(RESULTS))
+VIEWS             ?= $(if $(ECO),$(BUILD)/eco$(ECO)/views,$(BUILD)/views)
 VIEWS_WORK        ?= $(VIEWS).work
+VIEWS_DEPENDS     ?= $(if $(ECO),eco$(ECO),gds)
 VIEW_MODES        := func shift capture
 
-views: gds
+views: $(VIEWS_DEPENDS)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)/liberty
 	@echo "views: timer libraries"
 	@for corner in slow fast; do \
-	    case $$corner in slow) libs="$(call flow_setting,SLOW_LIB_FILES)" ;; fast) libs="$(call flow_setting,FAST_LIB_FILES)" ;; esac; \
+	    case $$corner in slow) libs="$(SIGNOFF_SLOW_LIBS)" ;; fast) libs="$(SIGNOFF_FAST_LIBS)" ;; esac; \
 	    for lib in $$libs; do \
 	        case $$(basename $$lib) in \
 	        asap7sc7p5t_SEQ_*) \
@@ -231,13 +237,13 @@ views: gds
 	    done > $(VIEWS_WORK)/$$corner.libs; \
 	done
 	@echo "views: abstract, netlist and parasitics"
-	@DATABASE=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) RCX_RULES="$(call flow_setting,RCX_RULES)" \
+	@DATABASE=$(VIEWS_RESULTS)/6_final.odb VIEWS=$(VIEWS) RCX_RULES="$(call flow_setting,RCX_RULES)" \
 	    $(LAYOUT_TCL) flow/write_views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
-	cp $(RESULTS)/6_final.gds $(VIEWS)/scafell_tce.gds
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/scafell_tce.gds
 	@for mode in $(VIEW_MODES); do \
 	    echo "views: constraints of $$mode mode"; \
-	    DATABASE=$(RESULTS)/6_final.odb MODE=$$mode OUTPUT=$(VIEWS)/scafell_tce.$$mode.sdc \
+	    DATABASE=$(VIEWS_RESULTS)/6_final.odb MODE=$$mode OUTPUT=$(VIEWS)/scafell_tce.$$mode.sdc \
 	        SLOW_SPEF=$(VIEWS)/scafell_tce.slow.spef FAST_SPEF=$(VIEWS)/scafell_tce.fast.spef \
 	        SLOW_LIBS="$$(cat $(VIEWS_WORK)/slow.libs)" FAST_LIBS="$$(cat $(VIEWS_WORK)/fast.libs)" \
 	        $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $(VIEWS_WORK)/sdc.$$mode.log 2>&1 \
@@ -245,7 +251,7 @@ views: gds
 	done
 	@for corner in slow fast; do \
 	    echo "views: Liberty view of func mode at the $$corner corner"; \
-	    DATABASE=$(RESULTS)/6_final.odb CORNER=$$corner LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" \
+	    DATABASE=$(VIEWS_RESULTS)/6_final.odb CORNER=$$corner LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" \
 	        SDC=constraints/func.sdc SPEF=$(VIEWS)/scafell_tce.$$corner.spef \
 	        LIBERTY=$(VIEWS)/scafell_tce.$$corner.lib TIMING_VIEW=1 \
 	        $(LAYOUT_TCL) flow/write_timing_view.tcl > $(VIEWS_WORK)/liberty.$$corner.log 2>&1 \

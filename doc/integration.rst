@@ -441,6 +441,42 @@ Note the following about the views.
   kit's sequential libraries without that condition, and a die timed in
   OpenSTA needs the same.
 
+The Liberty views and the SDC files are written, and read back, with the
+kit's Liberty files that sign-off reads, for the LVT, RVT and SLVT cells at
+each corner. Their revisions are given below. Each file is named
+``asap7sc7p5t_FAMILY_VT_CORNER_nldm_REVISION``, with ``.lib`` for the SEQ
+files and ``.lib.gz`` for the others.
+
+=================== ======================== ========================
+Family              ``scafell_tce.slow.lib`` ``scafell_tce.fast.lib``
+                    (SS)                     (FF)
+=================== ======================== ========================
+AO, OA              211120                   211120
+INVBUF              220122                   220122
+SEQ                 220123                   220123
+SIMPLE, LVT, SLVT   211120                   211120
+SIMPLE, RVT         211120                   250407
+=================== ======================== ========================
+
+The kit's FF SIMPLE RVT file is named for revision 211120
+(``asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz``) but is a link to revision
+250407 (``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407.lib.gz``), and sign-off
+reads it under that name. In revision 250407, XOR2 and XNOR2 (x1 and x2)
+have a timing group from each input to Y without a condition, which the SS
+file lacks. Both corners take ``fakeregfile_128x64.lib`` and
+``fakeram_256x64.lib``, the macros' only view.
+
+The layout stages of release 1.0 read the same files through the flow's
+corner lists, so their FF SIMPLE RVT library is revision 250407 too. They
+load both corners in one session, however, and link the cells to the SS
+files, so the FF groups above are passed by. The flow's timing and hold
+repair at FF therefore did not see them as sign-off does, which reads one
+corner a session. The release 1.0 layout is frozen, so this stays open for
+the next layout. The sessions that write the SDC files also hold both
+corners, because each reference register is chosen at both, and pass the
+same groups by. Each Liberty view is written in a session of its own corner
+and holds every group.
+
 8 Estimates
 ===========
 

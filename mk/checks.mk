@@ -36,12 +36,14 @@ clock-tree:
 	  PLATFORM_DIR="$$platform" RC_TCL="$$rc" $(CHECK_TCL) scripts/clock_tree_report.tcl
 
 # Every corner and mode, each from the constraints of its mode
+CLOCK_TREE_LOGS    ?= build/checks/clock_tree
+
 clock-tree-all:
-	@mkdir -p build/checks/clock_tree; \
+	@mkdir -p $(CLOCK_TREE_LOGS); \
 	failed=""; \
 	for corner in slow fast; do \
 	  for mode in func shift capture; do \
-	    log=build/checks/clock_tree/$$corner.$$mode.log; \
+	    log=$(CLOCK_TREE_LOGS)/$$corner.$$mode.log; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree DB="$(DB)" SPEF="$(SPEF)" CORNER=$$corner MODE=$$mode \
 	      SDC=constraints/$$mode.sdc > $$log 2>&1 || failed="$$failed $$corner.$$mode"; \
 	    grep -q '^clock_tree_report:' $$log && sed -n '/^clock_tree_report:/,$$p' $$log || tail -n 20 $$log; \
@@ -108,7 +110,9 @@ capture-determinism:
 
 # Every run goes ahead after a failure, each with its own log, and the target
 # fails at the end if any run failed. SIMULATOR_CHECKS comes from tools/.
+# OWN_RTL_SOURCE is rtl, or a file list of another copy of the RTL.
 OWN_CHECK_LOGS     ?= build/checks/own
+OWN_RTL_SOURCE     ?= rtl
 
 own-checks:
 	@mkdir -p $(OWN_CHECK_LOGS); \
@@ -125,14 +129,15 @@ own-checks:
 	  printf 'own-checks: %-24s %s  %s\n' $$name $$result "$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -n 1)"; \
 	}; \
 	run occ-rtl occ-sim; \
-	run reset-xcheck-rtl reset-xcheck RESET_XCHECK_SOURCE=rtl; \
+	run reset-xcheck-rtl reset-xcheck RESET_XCHECK_SOURCE=$(OWN_RTL_SOURCE); \
 	run occ-netlist occ-netlist OCC_NETLIST=$(FINAL_NETLIST); \
 	run reset-xcheck-netlist reset-xcheck RESET_XCHECK_SOURCE=$(FINAL_NETLIST); \
 	run scan-shift scan-shift SCAN_NETLIST=$(FINAL_NETLIST); \
-	run capture-rtl capture-determinism CAPTURE_SOURCE=rtl; \
+	run capture-rtl capture-determinism CAPTURE_SOURCE=$(OWN_RTL_SOURCE); \
 	run capture-netlist capture-determinism CAPTURE_SOURCE=$(FINAL_NETLIST); \
 	for target in $(SIMULATOR_CHECKS); do \
-	  run $$target $$target OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST); \
+	  case $$target in *-netlist-*) rtl_source="" ;; *) rtl_source="CAPTURE_SOURCE=$(OWN_RTL_SOURCE)" ;; esac; \
+	  run $$target $$target OCC_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) $$rtl_source; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"

@@ -83,7 +83,7 @@
       "+test=pause_stall",
       "+test=axi_errors",
       "+test=segments",
-      "+test=capture_history",
+      "+test=capture_history +period_ns=0.9 +noc_period_ns=2.5",
       "+test=page_ring",
       "+test=stop_padding",
       "+test=register_ring",

@@ -13,10 +13,13 @@ Scafell-TCE Testbench and Reference Model
 The top-level testbench ``scafell_tce_tb`` instantiates ``scafell_tce`` once,
 with its default parameters, and drives it only at its ports. It learns
 DICT_DEPTH from the ID register. clk_trc runs at the period given by
-``+period_ns``, clk_noc at 1.25 ns and clk_ring at 10 ns, with their first
-edges offset so that no two clocks rise together. ``scan_in`` is held low
-in every run, and ``scan_clk``, ``scan_mode`` and ``scan_en`` are held low
-in every run but test_modes.
+``+period_ns`` and clk_noc at the period given by ``+noc_period_ns`` (1.0
+and 1.25 ns when not given), and clk_ring at 10 ns. Their first edges are
+offset so that no two clocks rise together at those periods. Where a run
+gives a plusarg twice, the first is taken, so a run listed with its own
+periods keeps them when sign-off adds ``+period_ns`` after it. ``scan_in``
+is held low in every run, and ``scan_clk``, ``scan_mode`` and ``scan_en``
+are held low in every run but test_modes.
 
 The reference model codes the samples that the testbench drove and compares
 every AXI beat with the stream bit for bit. Some decisions depend on the
@@ -121,20 +124,25 @@ review.
        RESET_STATUS after the reset.
    * - segments
      - ``+test=segments``
-     - Ramp and counter channels beside two literal channels. The write
-       port is throttled so that the FIFO holds the keep ratio at 1/2 and
-       then 1/4.
+     - Ramp and counter channels beside two literal channels, first with
+       the write port open. The ratio is then taken to 1/2 by four-literal
+       groups that pass the backlog threshold while the FIFO holds 32 to 96
+       words, and held there by a port at 0.45 of the measured stream.
+       Last, a port at 0.40 of the stream holds 1/4.
      - DR-1
      - At least three segment restarts at each ratio, each segment decoded
        from its own entry.
    * - capture_history
-     - ``+test=capture_history``
+     - ``+test=capture_history +period_ns=0.9 +noc_period_ns=2.5``
      - Triggers 0, 1, 40, 127, 128 and 300 cycles after ARMED with 50%
        random valid bits, after a stop in ARMED and after rst_trc_n, and by
-       command.
+       command. clk_trc runs at 0.9 ns and clk_noc at 2.5 ns, where noc
+       ready reaches trc up to three cycles after the clear in CLEARING.
+       Each arm is sent at the clock phases of the arm that measured the
+       latency to ARMED.
      - DR-3, DR-4
-     - The history count is min(fill, 128), and each history cycle and
-       channel decodes to the sample driven.
+     - Every arm reaches ARMED. The history count is min(fill, 128), and
+       each history cycle and channel decodes to the sample driven.
    * - page_ring
      - ``+test=page_ring``
      - Captures on 16, 4, 3 and 5 pages, the last three through two or
@@ -208,7 +216,9 @@ common low phase. The window is entered from functional mode with the
 engine idle, no burst outstanding and one frame inside the ring node, whose
 last byte has been sent. ``scan_mode`` rises, which stops the trc and noc
 trees, and the next ``scan_clk`` edge (E0) triggers the OCCs. After E2
-``scan_mode`` falls and both trees run again. ``scan_en`` stays low
+``scan_mode`` falls and both trees run again. Each change of ``scan_mode``
+is made at least 0.1 ns from every ``clk_trc`` and ``clk_noc`` edge, as a
+tester holds it static. ``scan_en`` stays low
 throughout, so no edge would shift the chains of a scan-inserted netlist,
 and the run holds on the final netlist as it does on RTL.
 
@@ -242,9 +252,9 @@ patterns hold it, and the node does not serve the frame, so no register
 changes.
 
 The OCC trigger flop is cleared by the next ``scan_clk`` edges in
-functional mode. The second of them is taken with ``scan_en`` high for
-40 ps around the edge, away from every functional clock edge, which covers
-the shift branch of that flop.
+functional mode. A later one, the first with no ``clk_trc`` or ``clk_noc``
+edge within 0.1 ns, is taken with ``scan_en`` high for 40 ps around the
+edge, which covers the shift branch of that flop.
 
 4 Use
 =====
@@ -267,6 +277,117 @@ encoded_bits_per_cycle          256.00    256
 axi_write_gbytes_per_s (GB/s)   23.765    23.0
 =============================== ========= =========
 
+4.1 Clock Periods
+-----------------
+
+The function of the block must not depend on the ratio of its asynchronous
+clocks. ``scripts/bench_periods.sh`` (``make bench-periods``) runs every run
+with clk_trc at 0.9, 1.0 and 1.1 ns against clk_noc at 1.0, 1.25 and 2.5 ns,
+with seeds 1, 2 and 3, four simulations at a time, in ``build/bench_periods``.
+A run listed with its own periods takes those of the sweep. The script prints
+the seeds passed for each run and pair, and fails when a run fails or ends
+without a verdict. ``BENCH_RTL`` names another copy of ``rtl/`` for it and
+for ``scripts/run_bench.sh``. The 324 runs take about a minute.
+
+The sweep gave the results below, in seeds passed out of 3, with the
+testbench of release 1.0 given only the ``+noc_period_ns`` plusarg, and then
+with the fixes of section 4.2. Pairs are given as clk_trc/clk_noc in ns.
+The other eight runs passed at every pair before the fixes.
+
+================ ======= ======== ======= ======= ======== ======= ======= ======== =======
+Run              0.9/1.0 0.9/1.25 0.9/2.5 1.0/1.0 1.0/1.25 1.0/2.5 1.1/1.0 1.1/1.25 1.1/2.5
+================ ======= ======== ======= ======= ======== ======= ======= ======== =======
+workload         3       0        0       3       3        0       3       3        0
+segments         3       3        0       2       3        0       0       3        0
+capture_history  0       0        0       3       3        3       0       0        0
+test_modes       3       0        3       3       3        3       0       0        3
+All, with fixes  3       3        3       3       3        3       3       3        3
+================ ======= ======== ======= ======= ======== ======= ======= ======== =======
+
+With the fixes, all 324 runs pass. The same sweep with seeds 4 to 8, 11 and
+12345 passed all 756 runs, after it had found the reset_each miss below with
+seed 8. No failure had its cause in the design.
+
+4.2 Causes and Fixes
+--------------------
+
+test_modes. At 1.1/1.25 ns with seed 1, ``scan_mode`` rose at 11,895.900
+ns, the instant of a ``clk_trc`` rising edge. The clock gate of OCC A still
+held its enable and passed the edge to the trc tree
+(``u_occ_trc.clk_out``), while the testbench had already frozen its count,
+so the next capture's timestamps ran one cycle ahead (first restart at
+12,044, trigger sample at 12,043). At 0.9/1.25 ns ``scan_mode`` fell at
+8,015.900 ns on a rising edge that the gate held back and the testbench
+counted, one cycle the other way. The testbench switched 0.2 ns after a
+falling edge of ``clk_ring``, a point that ``clk_trc`` edges meet every 90 or
+110 ns at 0.9 and 1.1 ns and never at 1.0 ns. The 40 ps ``scan_en`` pulse
+also met ``clk_trc`` edges there, which on a scan-inserted netlist would
+shift the trc chains. Both are now placed at least 0.1 ns from every
+``clk_trc`` and ``clk_noc`` edge.
+
+capture_history. The arm reaches ARMED through synchronizers from
+``clk_ring`` to ``clk_trc``, and from ``clk_trc`` to ``clk_noc`` and back
+twice, so its latency in ``clk_trc`` cycles depends on where the three clocks'
+edges fall. At 1.0 ns, ``clk_noc`` at any of the three periods divides the
+10 ns ring period, and every arm met the same phases. At 0.9/1.25 ns with
+seed 1 the calibrating arm took 43 cycles. The arm of the capture triggered
+one cycle after ARMED sent its last byte at 5,965.7 ns and reached ARMED
+(``u_trace_in.state`` 2) at 6,002.6 ns, 41 cycles later, so the history
+held 3 cycles where 1 was expected. At ``clk_noc`` 2.5 ns the latency varied
+by up to five cycles, and a trigger planned for the first ARMED cycle fell
+in CLEARING and was ignored. Each arm whose history is checked is now sent
+in the ring cycle, within 200, in which its last byte meets ``clk_trc`` and
+``clk_noc`` at the phases of the calibrating arm. That takes at most 9 ring
+cycles at 0.9 ns and 11 at 1.1 ns, and the history count stays exact.
+
+workload. The sustained stream of 189.8 bits a ``clk_trc`` cycle takes 93% of
+the port at the sign-off periods. At 0.9/1.25 ns it needs 26.4 GB/s of the
+port's 25.6 GB/s, and at ``clk_noc`` 2.5 ns the port carries 12.8 GB/s. The
+FIFO fill passed 96 words (at 4,925 ns at 0.9/1.25 ns with seed 1) and the
+ratio stepped down, as it must, but the run expected no change at any
+period. No change or pause is now expected where the stream takes at most
+93% of the port, and at least one change where it takes more than all of it.
+
+segments. The AXI slave's credit grew by the rate times a fixed 1.25 ns at
+each ``clk_noc`` edge, and its response delays were counted in the same
+fixed unit, so the throttle changed with ``clk_noc``. Both now use the
+``clk_noc`` period. Even so, ratio 1/2 could not be held at ``clk_noc``
+2.5 ns. The port then drains at most 0.4 words per ns, and when the fill
+passes 96 words, more words are in flight than it can drain before the
+decimator's 16-cycle wait ends, so the ratio goes on to 1/4. At 1.0/2.5 ns
+with seed 1 the ratio stepped to 1/2 at 3,647.5 ns with 96 words, still
+held 97 words at the end of the wait at 3,662.5 ns, and stepped to 1/4 at
+3,663.5 ns. Restarts at 1/2 came only from such 16-cycle spells, 0 to 2 in
+30 µs. The throttles are now fractions of the stream, measured in words per
+``clk_trc`` cycle on the first part of the capture. Ratio 1/2 is entered
+through the backlog rule: after light traffic has emptied the FIFO, 45
+four-literal cycles are sent with the port held, so that the step comes
+with 32 to 96 words in the FIFO. A port at 0.45 of the stream then lets the
+FIFO fill slowly at 1/2, and each such spell gave 2 to 5 restarts at 1/2 at
+every pair. A port at 0.40 of the stream holds 1/4. At 0.34, the share that
+the old 0.2 words per ns gave, the FIFO reached 112 words after the step
+from 1/2 to 1/4 in 8 of the 27 runs of the sweep, and the engine paused,
+where the release 1.1 checks of section 6.1 expect Decimated alone.
+
+reset_each. With seed 8 at 0.9/2.5 ns, the capture across rst_ring_n was
+stopped in the cycle in which the FIFO fill reached 97 words. At
+25,254.5 ns ``u_decimator.ratio_q`` stepped to 1/2 on the same ``clk_trc``
+edge as ``u_trace_in.stop_take``. The last live cycle, 11,405, is odd and
+was dropped at 1/2, and no group was kept at the new ratio, so no ratio
+record was written (block specification 3.4). The checker required the end
+record within one step of the last group, at 11,404. With decimation on and
+the ratio above 1/4, the end may now also fall on the next cycle that one
+further step down keeps.
+
+The CLEARING settle count is now checked by the capture_history run at
+0.9/2.5 ns, where noc ready reaches trc up to three cycles after the clear.
+The mutant that takes the first settle cycle as a noc reset returns the
+engine to IDLE in every run at 0.9/2.5 ns and in 8 of the 12 at 1.1/2.5 ns,
+and in no run at the other pairs. At 0.9/2.5 ns with seed 1,
+``u_spill_fifo.served_sync`` rose at 1,454.0 ns and ``ready_sync`` only at
+1,456.7 ns, three ``clk_trc`` cycles later, after the mutant had raised
+``settle_fail`` at 1,455.8 ns.
+
 5 Not Checked
 =============
 
@@ -279,32 +400,36 @@ raises ``scan_en`` with ``scan_mode`` high, because a shift would load the
 chains of a netlist, so the shift edges of the ring tree are not checked
 here.
 
-The test_modes run passes at the sign-off period of 1.0 ns with seeds 1, 2,
-3, 7, 11 and 12345, but fails at a ``clk_trc`` period of 0.9 and 1.1 ns,
-where the next capture's timestamps are one cycle off. The cause is not
-confirmed; a ``clk_trc`` edge that falls at the instant the testbench
-switches ``scan_mode`` would explain it. The other runs were not tried at
-other periods.
+The clock periods were tried only at the nine pairs of section 4.1, on RTL
+in Verilator. The gate-level runs of sign-off and the four-state simulator
+run them at the sign-off periods alone, except for the capture_history run.
+The exact history counts of that run need periods that meet the ring period
+again within 200 ring cycles, as every pair of the sweep does. Where a ratio
+steps down in the last live cycles, the stream does not show whether those
+cycles were dropped, so the checker cannot tell them from lost cycles.
 
 The sign-off command's mutant run (``make bench-signoff``) gave the figures
-below in run 016. Three further mutants of the full sample were proved
-equivalent.
+below in run 016, and again with the clock-period fixes of section 4.2,
+where the capture_history run at 0.9/2.5 ns catches the settle count of
+CLEARING. Three further mutants of the full sample were proved equivalent.
 
-=============================== ========== ========= =========
-Sample                          Caught     Measured  Goal
-=============================== ========== ========= =========
-All modules                     27 of 30   90%       85%
-Control logic                   17 of 20   85%       70%
-=============================== ========== ========= =========
+=============================== ========== ========== ========= =========
+Sample                          Run 016    Fixes      Measured  Goal
+=============================== ========== ========== ========= =========
+All modules                     27 of 30   27 of 30   90%       85%
+Control logic                   17 of 20   18 of 20   90%       70%
+=============================== ========== ========== ========= =========
 
 The same sign-off covered 981 of 981 lines and 468 of 468 branches of the
-RTL (goal 90%). Two points of one branch in ``tce_axi_writer`` are excluded
+RTL (goal 90%), and all lines and branches again with the fixes. Two points of one branch in ``tce_axi_writer`` are excluded
 in the sign-off configuration, because they cannot be reached: a full spare
 word implies a valid pin register, which blocks the data move that the
 branch needs.
 
-The mutants listed below survive the testbench. None of them changes what
-the specification fixes at the ports.
+The mutants listed below survive the testbench. Each was also applied by
+hand to a copy of the RTL and run through the clock-period sweep of section
+4.1, where every run passed. None of them changes what the specification
+fixes at the ports.
 
 ================================================ ==============================================
 Mutant                                           Reason
@@ -319,9 +444,6 @@ Bit 60 of the trc answer stuck at 0              It is bit 12 of an index offset
 NOC_STATUS sampled one ``clk_noc`` cycle         Both samples fall inside the same access. The
 earlier (``noc_pending_q`` inverted)             interface specification fixes no cycle.
 Bit 45 of the history time counter               Needs timestamps above 2\ :sup:`45`.
-Settle count of CLEARING                         At 1.0 and 1.25 ns, noc ready trails the clear
-                                                 by at most one trc cycle in a zero-delay
-                                                 simulation, inside the first settle cycle.
 ``noc_free`` ignoring the noc reset state        The handshake refuses the request while the
                                                  noc side is in reset, so the frame fails
                                                  either way.

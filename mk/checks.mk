@@ -141,3 +141,21 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
+
+# =============================================================================
+# Testbench over clock periods
+# =============================================================================
+
+# Every bench run at each pair of clk_trc and clk_noc periods and each seed,
+# at most four simulations at a time. The target fails if any run fails or
+# gives no verdict.
+BENCH_PERIODS_BUILD ?= build/bench_periods
+BENCH_PERIODS_TRC   ?= 0.9 1.0 1.1
+BENCH_PERIODS_NOC   ?= 1.0 1.25 2.5
+BENCH_PERIODS_SEEDS ?= 1 2 3
+
+.PHONY: bench-periods
+
+bench-periods:
+	@PERIODS_BUILD=$(abspath $(BENCH_PERIODS_BUILD)) TRC_PERIODS="$(BENCH_PERIODS_TRC)" \
+	  NOC_PERIODS="$(BENCH_PERIODS_NOC)" SEEDS="$(BENCH_PERIODS_SEEDS)" JOBS=4 scripts/bench_periods.sh

@@ -8,21 +8,23 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 selection=${1:-all}
-build=$root/build/tb
+build=${BENCH_BUILD:-$root/build/tb}
 mkdir -p "$build"
 
 # -----------------------------------------------------------------------------
 # Runs and sources
 # -----------------------------------------------------------------------------
 
-# The clock period goes after each run's plusargs, as sign-off adds it there
+# The clock period goes after each run's plusargs, as sign-off adds it there.
+# A run that sets its own periods keeps them, because $value$plusargs takes
+# the first match.
 runs=(
   "+test=workload"
   "+test=decimation"
   "+test=pause_stall"
   "+test=axi_errors"
   "+test=segments"
-  "+test=capture_history"
+  "+test=capture_history +period_ns=0.9 +noc_period_ns=2.5"
   "+test=page_ring"
   "+test=stop_padding"
   "+test=register_ring"
@@ -40,14 +42,16 @@ verilate() {
 
 sources=(tb/tce_bench_if.sv model/tce_model_pkg.sv tb/tce_bench_pkg.sv tb/tce_test_pkg.sv
          tb/tce_axi_slave.sv tb/tce_ring_master.sv tb/scafell_tce_tb.sv)
-mapfile -t rtl < <(grep -v '^\s*$' tb/rtl.f)
+# BENCH_RTL names another copy of rtl/, such as one with a mutant applied
+rtl_dir=${BENCH_RTL:-rtl}
+mapfile -t rtl < <(grep -v '^\s*$' tb/rtl.f | sed "s|^rtl/|$rtl_dir/|")
 kit_cells=${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}/platforms/asap7/verilog/stdcell
 cells=("$kit_cells"/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_RVT_TT_201020.v "$kit_cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
 # Another simulator takes the files and the runs from here
 case $selection in
   files)
-    printf '%s\n' "${sources[@]}" "${rtl[@]}" rtl/macros/*.v "${cells[@]}"
+    printf '%s\n' "${sources[@]}" "${rtl[@]}" "$rtl_dir"/macros/*.v "${cells[@]}"
     exit 0
     ;;
   runs)
@@ -78,7 +82,8 @@ fi
 # Testbench build
 # -----------------------------------------------------------------------------
 
-verilate scafell_tce_tb "$build/verilator" "${sources[@]}" "${rtl[@]}" rtl/macros/*.v "${cells[@]}"
+verilate scafell_tce_tb "$build/verilator" "${sources[@]}" "${rtl[@]}" "$rtl_dir"/macros/*.v "${cells[@]}"
+[ "$selection" != build ] || exit 0
 
 # -----------------------------------------------------------------------------
 # Runs
@@ -87,7 +92,8 @@ verilate scafell_tce_tb "$build/verilator" "${sources[@]}" "${rtl[@]}" rtl/macro
 passed=0
 failed=0
 for run in "${runs[@]}"; do
-  name=${run#+test=}
+  name=${run%% *}
+  name=${name#+test=}
   if [ "$selection" != all ] && [ "$selection" != "$name" ]; then
     continue
   fi

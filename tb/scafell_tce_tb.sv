@@ -10,7 +10,6 @@ module scafell_tce_tb;
   import tce_bench_pkg::*;
   import tce_test_pkg::*;
 
-  localparam real NOC_PERIOD_NS  = 1.25;
   localparam real RING_PERIOD_NS = 10.0;
 
   // ==========================================================================
@@ -20,6 +19,7 @@ module scafell_tce_tb;
   tce_bench_if bus ();
 
   real trc_period_ns = 1.0;
+  real noc_period_ns = 1.25;
 
   initial begin
     bus.clk_trc         = 1'b0;
@@ -42,8 +42,10 @@ module scafell_tce_tb;
   // First edges are offset so that no two clocks rise together
   initial begin
     void'($value$plusargs("period_ns=%f", trc_period_ns));
+    bus.trc_period_ns = trc_period_ns;
     #0.5;
     forever begin
+      bus.trc_rise_ns = $realtime;
       bus.clk_trc = 1'b1;
       #(trc_period_ns / 2.0);
       bus.clk_trc = 1'b0;
@@ -52,16 +54,21 @@ module scafell_tce_tb;
   end
 
   initial begin
+    void'($value$plusargs("noc_period_ns=%f", noc_period_ns));
+    bus.noc_period_ns = noc_period_ns;
+    u_axi.state.noc_period_ns = noc_period_ns;
     #0.3;
     forever begin
+      bus.noc_rise_ns = $realtime;
       bus.clk_noc = 1'b1;
-      #(NOC_PERIOD_NS / 2.0);
+      #(noc_period_ns / 2.0);
       bus.clk_noc = 1'b0;
-      #(NOC_PERIOD_NS / 2.0);
+      #(noc_period_ns / 2.0);
     end
   end
 
   initial begin
+    bus.ring_period_ns = RING_PERIOD_NS;
     #0.7;
     forever begin
       bus.clk_ring = 1'b1;

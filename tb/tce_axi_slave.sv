@@ -103,7 +103,7 @@ module tce_axi_slave (
 
       // Ready for the next edge
       if (state.credit_rate > 0.0) begin
-        state.credit = state.credit + state.credit_rate * 1.25;
+        state.credit = state.credit + state.credit_rate * state.noc_period_ns;
         if (state.credit > 48.0)
           state.credit = 48.0;
       end
@@ -183,7 +183,7 @@ module tce_axi_slave (
           state.beat_number++;
           if (state.beat_number == 16) begin
             state.beat_number = 0;
-            response.due  = $realtime + 1.25 * state.random.range(state.b_delay_low, state.b_delay_high);
+            response.due  = $realtime + state.noc_period_ns * state.random.range(state.b_delay_low, state.b_delay_high);
             response.resp = 2'd0;
             response.id   = 4'd0;
             state.responses_made++;

@@ -28,4 +28,11 @@ interface tce_bench_if;
   longint noc_rise_edges;
   longint ring_rise_edges;
 
+  // Clock periods and the time of each fast clock's last rising edge
+  real    trc_period_ns;
+  real    noc_period_ns;
+  real    ring_period_ns;
+  real    trc_rise_ns;
+  real    noc_rise_ns;
+
 endinterface

@@ -278,6 +278,7 @@ package tce_bench_pkg;
     int            hold_owner;
     bit [39:0]     window_base;
     longint        window_bytes;
+    real           noc_period_ns;
     tce_random     random;
 
     // State, logs and counters
@@ -312,6 +313,7 @@ package tce_bench_pkg;
       hold_owner       = -1;
       window_base      = '0;
       window_bytes     = 0;
+      noc_period_ns    = 1.25;
       burst_number     = 0;
       random           = new(64'd7);
       clear();
@@ -349,6 +351,7 @@ package tce_bench_pkg;
     bit [87:0]     replies    [int];
     bit            lost       [int];
     longint        access_trc [int];
+    real           access_ns  [int];
     longint        start_edge [int];
     string         errors[$];
     longint        edge_count;
@@ -998,7 +1001,14 @@ package tce_bench_pkg;
         if (live_pause_time > stop_time)
           fail(position, $sformatf("paused at %0d, after the stop at %0d", live_pause_time, stop_time));
       end else if (live_last >= 0) begin
-        if (stop_time <= live_last || stop_time > live_last + live_step)
+        // A step down of the ratio in the last live cycles leaves no ratio
+        // record, since no group is kept at the new ratio before the stop.
+        // The gap then reaches the next cycle that the new ratio keeps.
+        longint last_allowed;
+        last_allowed = live_last + live_step;
+        if (decimation && live_step < 4)
+          last_allowed = (live_last / (2 * live_step) + 1) * (2 * live_step);
+        if (stop_time <= live_last || stop_time > last_allowed)
           fail(position, $sformatf(
             "stop at time %0d, but the last live group was at %0d with a step of %0d, so live cycles are missing",
             stop_time, live_last, live_step));

@@ -84,6 +84,7 @@ module tce_ring_master (
         in_data  <= current.frame[8*byte_index +: 8];
         if (byte_index == 10) begin
           state.access_trc[current.tag] = trc_now;
+          state.access_ns[current.tag]  = $realtime;
           sending = 1'b0;
         end
         byte_index++;

@@ -35,6 +35,10 @@ package tce_test_pkg;
     bit                  config_decimation;
     bit                  config_pin;
     longint              config_stop;
+    real                 arm_trc_phase;
+    real                 arm_noc_phase;
+    real                 calibrated_trc_phase;
+    real                 calibrated_noc_phase;
     bit [63:0]           known_entry [int];
     longint              arm_latency;
     bit                  verbose;
@@ -66,6 +70,11 @@ package tce_test_pkg;
 
     function longint trc_now();
       return vif.trc_rise_edges - 3;
+    endfunction
+
+    // Time since the last rising edge of a clock, at a time now or later
+    function real clock_phase(real time_ns, real rise_ns, real period_ns);
+      return (time_ns - rise_ns) - period_ns * $floor((time_ns - rise_ns) / period_ns);
     endfunction
 
     // ========================================================================
@@ -331,6 +340,8 @@ package tce_test_pkg;
       while (!ring.access_trc.exists(tag))
         @(negedge vif.clk_trc);
       capture.armed_after = ring.access_trc[tag];
+      arm_trc_phase = clock_phase(ring.access_ns[tag], vif.trc_rise_ns, vif.trc_period_ns);
+      arm_noc_phase = clock_phase(ring.access_ns[tag], vif.noc_rise_ns, vif.noc_period_ns);
     endtask
 
     task collect_ok(int tag, string what);
@@ -625,6 +636,7 @@ package tce_test_pkg;
 
     task run_workload();
       tce_capture capture;
+      real        port_share;
       longint     window_start;
       longint     window_end;
       realtime    ns_start;
@@ -632,9 +644,14 @@ package tce_test_pkg;
       longint     sample_bits;
       longint     beats;
 
+      // The sustained stream averages 189.8 bits a clk_trc cycle (block
+      // specification 4.4), 93% of the port at the sign-off periods. It must
+      // pass without a ratio change or pause wherever it takes no more of the
+      // port than that, and be decimated wherever it takes more than all of it.
+      port_share = 189.8 * vif.noc_period_ns / (real'(WORD_BITS) * vif.trc_period_ns);
       configure(BASE_A, 128, 1'b1, 1'b1, 0);
       capture = new_capture("workload");
-      capture.expect_steady = 1'b1;
+      capture.expect_steady = (port_share <= 0.93);
       set_traffic_phase("hit");
       arm_and_wait(capture);
       trigger_after(capture, 4);
@@ -669,6 +686,8 @@ package tce_test_pkg;
           beats++;
       $display("FIGURE encoded_bits_per_cycle %0.2f", real'(sample_bits) / real'(window_end - window_start));
       $display("FIGURE axi_write_gbytes_per_s %0.3f", real'(beats) * 32.0 / (ns_end - ns_start));
+      if (port_share > 1.0 && capture.ratio_changes == 0)
+        fail($sformatf("the stream takes %0.2f of the port, but the keep ratio never changed", port_share));
       check_noc_status();
     endtask
 
@@ -807,26 +826,77 @@ package tce_test_pkg;
     // segments
     // ========================================================================
 
+    // Light traffic lets the FIFO drain and the ratio return to 1. Four-literal
+    // groups with the write port held then pass the backlog threshold while
+    // the FIFO holds 32 to 96 words, so the ratio steps to 1/2 and no further.
+    // A step taken on the FIFO fill instead goes on to 1/4 whenever the port
+    // cannot drain in 16 cycles the words still in flight.
+    task half_ratio_episode(tce_capture capture);
+      longint start;
+
+      trace.traffic.set_all(DATA_IDLE, 0);
+      trace.traffic.mode[0] = DATA_RAMP;
+      trace.traffic.mode[1] = DATA_COUNTER;
+      trace.traffic.valid_percent[0] = 100;
+      trace.traffic.valid_percent[1] = 75;
+      wait_cycles(400);
+
+      start = trc_now() + 2;
+      for (int k = 0; k < 45; k++)
+        trace.literal_at[start + k] = 1'b1;
+      axi.aw_hold = 1'b1;
+      axi.w_hold  = 1'b1;
+      wait_cycles(45);
+      ramp_traffic();
+      wait_cycles(20);
+      axi.credit  = 0.0;
+      axi.aw_hold = 1'b0;
+      axi.w_hold  = 1'b0;
+
+      for (int k = 0; k < 3; k++) begin
+        wait_cycles(500);
+        capture.check(1'b0);
+      end
+      trace.literal_at.delete();
+    endtask
+
+    // Words a kept group has taken in the stream so far, with its records
+    function real group_words(tce_capture capture);
+      return real'(capture.group_position[capture.group_position.size() - 1] -
+                   capture.group_position[0]) /
+             real'(capture.group_position.size() - 1) / real'(WORD_BITS);
+    endfunction
+
     task run_segments();
       tce_capture capture;
       real        rates [3];
       realtime    give_up;
 
-      rates = '{0.0, 0.45, 0.2};
+      // Write port at each ratio, as a share of the stream at full rate
+      rates = '{0.0, 0.45, 0.40};
       configure(BASE_A, 64, 1'b1, 1'b1, 0);
       capture = new_capture("segments at three ratios");
       ramp_traffic();
       arm_and_wait(capture);
       trigger_after(capture, 4);
 
-      // The write port is throttled below the stream so that the FIFO holds
-      // the keep ratio at 1/2 or 1/4 while segments pass.
+      // The port is throttled against the stream measured at full rate, in
+      // words per clk_trc cycle, so that each setting holds at every clock
+      // period. Just under half the stream lets the FIFO fill slowly at 1/2,
+      // and between a quarter and half holds 1/4.
       for (int ratio = 0; ratio < 3; ratio++) begin
+        if (ratio == 1)
+          foreach (rates[i])
+            rates[i] = rates[i] * group_words(capture) / vif.trc_period_ns;
         axi.credit_rate = rates[ratio];
         give_up = $realtime + 30000.0;
         while (capture.boundaries[ratio] < 3 && $realtime < give_up) begin
-          wait_cycles(500);
-          capture.check(1'b0);
+          if (ratio == 1) begin
+            half_ratio_episode(capture);
+          end else begin
+            wait_cycles(500);
+            capture.check(1'b0);
+          end
         end
       end
       axi.credit_rate = 0.0;
@@ -844,6 +914,49 @@ package tce_test_pkg;
     // capture_history
     // ========================================================================
 
+    // The arm reaches ARMED through synchronizers between the ring, trc and
+    // noc clocks, so its latency in clk_trc cycles depends on where the edges
+    // of the three clocks fall. Unless clk_trc and clk_noc divide the ring
+    // period, that changes from frame to frame by several cycles. The arm is
+    // therefore sent in a ring cycle in which its last byte meets clk_trc and
+    // clk_noc at the phases of the calibrating arm, found within 200 ring
+    // cycles.
+    task align_to_calibrated_arm();
+      real access_ns;
+      real trc_error;
+      real noc_error;
+      real error;
+      real best_error;
+      int  best_wait;
+
+      @(negedge vif.clk_ring);
+      best_error = 1.0e9;
+      best_wait  = 0;
+      for (int k = 0; k < 200; k++) begin
+        // Posted now, the frame starts at the next falling edge of clk_ring and
+        // its byte 10 goes out ten ring cycles later.
+        access_ns = $realtime + real'(k + 11) * vif.ring_period_ns;
+        trc_error = clock_phase(access_ns, vif.trc_rise_ns, vif.trc_period_ns) - calibrated_trc_phase;
+        noc_error = clock_phase(access_ns, vif.noc_rise_ns, vif.noc_period_ns) - calibrated_noc_phase;
+        trc_error = (trc_error < 0.0) ? -trc_error : trc_error;
+        noc_error = (noc_error < 0.0) ? -noc_error : noc_error;
+        trc_error = (trc_error < vif.trc_period_ns - trc_error) ? trc_error : vif.trc_period_ns - trc_error;
+        noc_error = (noc_error < vif.noc_period_ns - noc_error) ? noc_error : vif.noc_period_ns - noc_error;
+        error = trc_error + noc_error;
+        if (error < best_error - 0.0005) begin
+          best_error = error;
+          best_wait  = k;
+        end
+        if (best_error < 0.001)
+          break;
+      end
+      if (best_error >= 0.001)
+        note($sformatf("no ring cycle sends the arm at the calibrated clock phases, the nearest is %0.3f ns off",
+                       best_error));
+      repeat (best_wait) @(negedge vif.clk_ring);
+      #1.0;
+    endtask
+
     // Trigger pulse a number of cycles after the engine becomes ARMED. The
     // latency from the arm frame to ARMED is measured on a capture in the same
     // state, after another complete capture, because the paired clear takes
@@ -853,6 +966,7 @@ package tce_test_pkg;
       bit [63:0]  status;
       int         tag;
       capture = new_capture(label);
+      align_to_calibrated_arm();
       post_arm(capture, tag);
       capture.trigger_time = capture.armed_after + arm_latency + cycles;
       capture.history_expected = (cycles < HISTORY_ENTRIES) ? cycles : HISTORY_ENTRIES;
@@ -877,6 +991,8 @@ package tce_test_pkg;
       start_held_capture(capture);
       finish_capture(capture);
       arm_latency = capture.seen_trigger_time - capture.seen_history - capture.armed_after;
+      calibrated_trc_phase = arm_trc_phase;
+      calibrated_noc_phase = arm_noc_phase;
       note($sformatf("arm frame to ARMED: %0d cycles", arm_latency));
     endtask
 
@@ -1772,6 +1888,44 @@ package tce_test_pkg;
     // test_modes
     // ========================================================================
 
+    // Distance from a time to the nearest rising or falling edge of a clock
+    function real edge_distance(real time_ns, real rise_ns, real period_ns);
+      real phase;
+      phase = clock_phase(time_ns, rise_ns, period_ns / 2.0);
+      return (phase < period_ns / 2.0 - phase) ? phase : period_ns / 2.0 - phase;
+    endfunction
+
+    function real fast_edge_distance(real time_ns);
+      real trc;
+      real noc;
+      trc = edge_distance(time_ns, vif.trc_rise_ns, vif.trc_period_ns);
+      noc = edge_distance(time_ns, vif.noc_rise_ns, vif.noc_period_ns);
+      return (trc < noc) ? trc : noc;
+    endfunction
+
+    // scan_mode and scan_en must not change at a clk_trc or clk_noc edge.
+    // Where they did, the clock gate and the testbench's edge count took the
+    // edge in either order. Waits for the first instant within the given time
+    // that lies at least 0.1 ns from every edge of both clocks.
+    task wait_clear_of_fast_edges(real within_ns);
+      real delay;
+      real best_delay;
+      real best_distance;
+      real distance;
+      best_delay    = 0.0;
+      best_distance = -1.0;
+      for (delay = 0.0; delay <= within_ns; delay += 0.01) begin
+        distance = fast_edge_distance($realtime + delay);
+        if (distance > best_distance) begin
+          best_delay    = delay;
+          best_distance = distance;
+        end
+        if (distance >= 0.1)
+          break;
+      end
+      #(best_delay);
+    endtask
+
     // One capture window of the OCCs, entered from functional mode with the
     // engine idle and the trace and AXI ports quiet. scan_en stays low, so
     // that no edge shifts the chains of a netlist. The trc and noc trees stop
@@ -1801,6 +1955,7 @@ package tce_test_pkg;
 
       // Capture mode, trigger at the next scan_clk edge (E0)
       #0.2;
+      wait_clear_of_fast_edges(4.0);
       vif.scan_mode  = 1'b1;
       vif.trc_frozen = 1'b1;
       axi.b_force    = 1'b1;
@@ -1818,6 +1973,7 @@ package tce_test_pkg;
       axi.b_force = 1'b0;
       @(negedge vif.clk_ring);
       #0.2;
+      wait_clear_of_fast_edges(4.0);
       vif.scan_mode      = 1'b0;
       vif.ring_frozen    = 1'b0;
       vif.trc_rise_edges = vif.trc_rise_edges + trc_pulses;
@@ -1825,10 +1981,12 @@ package tce_test_pkg;
       axi.responses_sent = axi.responses_sent + noc_pulses;
 
       // The OCC trigger flop clears at any scan_clk edge out of capture mode.
-      // The second edge is taken with scan_en high, which is raised for 40 ps
-      // around it only, clear of every functional clock edge.
+      // A later edge with no clk_trc or clk_noc edge within 0.1 ns is taken
+      // with scan_en high, which is raised for 40 ps around it only.
       @(negedge vif.scan_clk);
-      @(negedge vif.scan_clk);
+      do
+        @(negedge vif.scan_clk);
+      while (fast_edge_distance($realtime + 5.0) < 0.1);
       #4.98;
       vif.scan_en = 1'b1;
       #0.04;

@@ -17,15 +17,16 @@ BENCH_SIM          = poppy sim -f $(BENCH_SIM_DIR)/bench.f --top scafell_tce_tb 
 bench-sim:
 	@mkdir -p $(BENCH_SIM_DIR)
 	@scripts/run_bench.sh files > $(BENCH_SIM_DIR)/bench.f
+	@scripts/run_bench.sh runs > $(BENCH_SIM_DIR)/runs.txt
 	@passed=0; failed=0; \
-	for run in $$(scripts/run_bench.sh runs); do \
-	  name=$${run#+test=}; log=$(BENCH_SIM_DIR)/$$name.log; \
-	  $(BENCH_SIM) $$run +period_ns=1.0 > $$log 2>&1; \
+	while read -r run; do \
+	  name=$${run%% *}; name=$${name#+test=}; log=$(BENCH_SIM_DIR)/$$name.log; \
+	  $(BENCH_SIM) $$run +period_ns=1.0 > $$log 2>&1 < /dev/null; \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); printf '%-18s pass\n' $$name; \
 	  else \
 	    failed=$$((failed + 1)); printf '%-18s FAIL  %s\n' $$name "$$(grep -m 1 'BENCH FAIL' $$log)"; \
 	  fi; \
-	done; \
+	done < $(BENCH_SIM_DIR)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

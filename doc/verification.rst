@@ -448,3 +448,110 @@ Bit 45 of the history time counter               Needs timestamps above 2\ :sup:
                                                  noc side is in reset, so the frame fails
                                                  either way.
 ================================================ ==============================================
+
+6 Release 1.1
+=============
+
+Release 1.1 adds the Decimated and Paused loss flags in STATUS bits 34 and
+35 and reads revision 2 in ID (interface specification, sections 3.2 and
+3.3). Its testbench change is kept in ``eco/bench.patch``, which is applied
+to a copy of ``tb/`` together with ``eco/rtl.patch`` on a copy of ``rtl/``.
+The testbench already has the twelve runs that sign-off allows, so the
+release 1.1 checks are placed in existing runs and the run lists are
+unchanged.
+
+6.1 Checks
+----------
+
+The checks below are made in every run.
+
+- ID bits 7:0 read 2 at start-up.
+- Both flags read 0 after the rst_trc_n of start-up, and in ARMED after
+  every accepted arm.
+- After every capture, each STATUS read in DRAIN, ENDING and IDLE shows
+  Decimated set exactly when a live record of the stream carries a keep
+  ratio below 1, and Paused set exactly when the stream holds a pause
+  record.
+
+The runs listed below add checks of their own.
+
+=============== ===============================================================
+Run             Checks
+=============== ===============================================================
+decimation      The decimated capture leaves Decimated set in IDLE, and
+                rst_trc_n clears it.
+segments        A command word with trigger, stop and clear, which is ignored
+                whole, keeps Decimated and sets the command-ignored flag. A
+                clear command then clears both.
+pause_stall     The stalled capture leaves Paused set. A command word with
+                arm, stop and clear and an arm refused for a one-page buffer
+                keep it, and rst_trc_n clears it. A further capture with
+                decimation on and ``axi_wready`` held low pauses at a keep
+                ratio of 1/4, and the next STATUS read shows both flags. A
+                stop with the clear bit is then taken in a TRIGGERED cycle
+                that also sets Decimated, because the ratio cannot return to
+                1 while the FIFO stays full. Decimated must stay set and
+                Paused must clear. ``axi_wready`` then lets about one burst
+                through between STATUS reads, and every read in DRAIN, ENDING
+                and IDLE shows Decimated alone. A refused arm keeps it and an
+                accepted arm clears it.
+stop_padding    The stalled end, with decimation off and ``axi_wready`` low
+                for over 300 cycles, must hold a pause record, and the arm
+                behind it clears Paused.
+=============== ===============================================================
+
+The ENDING read is required only when the padding after the end record is
+48 words or more, since a short ENDING can pass within one step of the
+write port. It was 120 words in the sign-off setting of the run.
+
+6.2 Results
+-----------
+
+The runs gave the results below with ``+period_ns=1.0``. The release 1.1
+testbench is ``tb/`` with ``eco/bench.patch`` applied, and release 1.1 RTL
+is ``rtl/`` with ``eco/rtl.patch`` applied.
+
+=================== ========================== ================================
+Testbench           RTL                        Result
+=================== ========================== ================================
+Release 1.0         Release 1.1                0 of 12 pass. Each run fails
+                                               once, at start-up, on ``ID
+                                               reads 5443453100000c02``
+Release 1.1         Release 1.1                12 of 12 pass
+Release 1.1         Release 1.0                0 of 12 pass, on the ID and on
+                                               every flag that must be set
+Release 1.1         ``flag_never_clears``      pause_stall, page_ring and
+                                               stop_padding fail, the other
+                                               nine pass
+=================== ========================== ================================
+
+``eco/bad/flag_never_clears.patch`` is ``eco/rtl.patch`` with the clear term
+of the Paused flip-flop removed, so that only rst_trc_n clears it.
+``make eco-bench-bad`` applies both patches to a copy and passes only when
+the pause_stall run fails with ``after a stop with the clear bit at a keep
+ratio below 1: Paused 1``. It fails when the run passes, fails otherwise or
+cannot be built. It passed, with the line below in the run's log::
+
+   BENCH FAIL 15125.700 ns: STATUS 0000000c000a0164 after a stop with the
+   clear bit at a keep ratio below 1: Paused 1 Decimated 1, expected 0 1
+   (interface specification 3.3)
+
+``make eco-bench-good`` runs all twelve runs of the release 1.1 testbench on
+the release 1.1 RTL. The sweep of section 4.1, run in a copy patched with
+both patches (``scripts/bench_periods.sh`` from that copy), passed all 324
+runs at the nine period pairs and seeds 1 to 3.
+
+6.3 Not Checked
+---------------
+
+The cycle in which a ring access samples STATUS in trc cannot be told from
+the ports to one cycle, so a read in the very cycle of a set is not aimed
+at. The testbench checks only that the read after one that shows the cause
+returns the flag. A set and a clear in the same cycle are checked for
+Decimated only. Paused is set in the single cycle of a pause record, whose
+place depends on the FIFO fill, so no command can be aimed at it. An
+accepted arm cannot meet a set. Decimated is expected from the records of
+the stream, so a capture stopped before any group is kept at its first
+reduced ratio would read Decimated with no record to show it. No run stops
+that way. The flags are not checked across rst_noc_n, because the capture
+it cuts has no complete stream.

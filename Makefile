@@ -23,7 +23,7 @@ RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 ECO_LOGS          := $(LAYOUT)/logs/asap7/scafell_tce/base
 
 .PHONY: all synth floorplan place cts route eco gds signoff check-floorplan early equivalence clean \
-        bench bench-signoff occ-sim ci-steps pictures views views-readback check docs
+        bench bench-signoff bench-signoff-eco1 occ-sim ci-steps pictures views views-readback check docs
 all: place
 
 # ============================================================================
@@ -314,6 +314,11 @@ bench-signoff:
 	signoff run signoff/scafell_tce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/bench
 
+# The same for release 1.1, on the patched copy of the RTL and testbench
+bench-signoff-eco1: eco1-source
+	signoff run signoff/scafell_tce_eco1.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/bench_eco1
+
 occ-sim:
 	scripts/occ_sim.sh rtl
 
@@ -322,7 +327,7 @@ occ-sim:
 # ============================================================================
 
 # The steps that .ci/run calls, one make target each, in order.
-CI_STEPS          := docs bench-signoff occ-sim reset-xcheck place check-floorplan equivalence early
+CI_STEPS          := docs bench-signoff bench-signoff-eco1 occ-sim reset-xcheck place check-floorplan equivalence early
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -1279,3 +1279,82 @@ At sign-off the least hold slack at FF was 11.7 ps in func mode and 7.9 ps
 in shift mode, at ``axi_awready`` into ``u_axi_writer.awvalid_q``. Only the
 clock tree and ECO stages time that end, because the global route stage
 repairs func mode alone.
+
+13 Functional ECO of Release 1.1
+================================
+
+Release 1.1 adds the loss flags of section 6.7 and ID revision 2 to the
+release 1.0 layout as an ECO, so that the rest of the layout stays as it
+was signed off. The RTL of release 1.0 and its scripts are left as they
+are, and ``make gds`` still rebuilds the release 1.0 database exactly. The
+change and its testbench are patches in ``eco/`` that make applies to a
+copy of the RTL, the testbench and the model.
+
+13.1 Steps
+----------
+
+The ECO runs as the stages below (``mk/eco1.mk``), each redone when the
+content of its inputs changes.
+
+=========== ==================================================================
+Stage       Work
+=========== ==================================================================
+source      Copy of the RTL, testbench and model, with every patch in
+            ``eco/`` applied, and a design description that names the copy
+synth       Synthesis of the copy with the release's script and settings
+patch       The registers whose next state changed, and the cells that make
+            the routed netlist compute it (``flow/eco_patch.py``)
+apply       The patch on a copy of the routed release database: new cells,
+            sweep of dead gates, placement of the new cells alone, scan,
+            incremental routing and fill (``flow/eco_apply.tcl``)
+timing      Hold repair at FF and setup repair at SS in every mode on the
+            extracted layout, one corner a session (``flow/eco_timing.tcl``)
+gds         The flow's final report, netlist, parasitics and GDS
+=========== ==================================================================
+
+The patch is found by simulating the routed release netlist and the new
+netlist on the same random values of their common leaves (input ports and
+the outputs of registers and macros). Sixteen sets of 4,096 values are
+used, and each set gives each word of the design a share of ones between
+1/64 and 63/64, so that decoders of wide words are reached. scan_en is held
+at 0, as the equivalence check holds it, and scan_mode is left free. A
+register, macro input or output port whose next value differs is a changed
+sink. Its cone is copied from the new netlist and cut at the nets of the
+routed netlist that carry the same values. A net that is nearly constant in
+every set is never a cut, and every cut is proved by SAT on the two cones
+before it is used; a cut that fails is dropped and the copy goes further
+down the cone.
+
+In the layout, every release cell is locked while the new cells are
+legalized, and each new cell gets two sites of padding on each side, so
+that the router does not have to move the neighbours' wires to reach its
+pins. A new register joins the scan chain just ahead of the nearest scan
+flop on its clock, or ahead of a new register already joined, and takes
+that flop's clock leaf and scan enable. The chain lengths are traced again
+from the scan ports. Only nets whose pins changed are routed again, and
+each filler that no new cell covers goes back under its own name.
+
+13.2 What the flow's ECO stage shares
+-------------------------------------
+
+The timing stage of the ECO repeats the flow's own ECO stage after routing
+(``flow/eco.tcl``, section 12.5), with the differences below. Both use the
+same extraction script, the per-mode constraints written in a session of
+each mode alone (``flow/write_mode_sdc.tcl``), a scene for each mode, a
+hold margin of 5 ps at FF that pads only the ends that miss it, setup
+repair of failing ends at SS, legalization with every unchanged cell
+locked, and the route settings of the flow.
+
+======================== ================================ ==============================
+Item                     Flow's ECO stage                 Release 1.1 timing stage
+======================== ================================ ==============================
+Corners in a session     SS and FF together               One; hold at FF first, then
+                                                          setup at SS
+Liberty                  Flow's corner lists              Sign-off's set
+                                                          (``flow/signoff_libraries.mk``)
+FF XOR2 and XNOR2 arcs   Passed by at link (the SS file   Timed; the stage fails if a
+                         lacks them)                      group is passed by
+Fill                     Removed and placed again         Put back under its own names
+======================== ================================ ==============================
+
+The flow's ECO stage is part of release 1.0 and is not changed.

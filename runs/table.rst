@@ -28,7 +28,10 @@ constraint changes of the working tree; those of run 012 were then committed
 as 28d044e. Run 000 is the first placement of the full RTL (DICT_DEPTH 8,
 commit 54f8417), and the place rows are the flow's own placement report,
 timed with ideal clocks. Run 013 is ``make signoff`` from a clean checkout
-of commit bb0fb2d, and run 017 of the release commit e042423. A dash marks a figure that the run did not measure.
+of commit bb0fb2d, and run 017 of the release commit e042423. Runs 018
+and 019 judge the ECO layout of release 1.1, made on commit 6bb1acd with
+the ECO stage of the working tree and on commit 14c8418. A dash marks a
+figure that the run did not measure.
 
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Overflow DRC    Cell area Util.
@@ -57,6 +60,8 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 015   signoff     +127.5 / 0   +253.7 / 0   +4592.9 / 0  +4929.0 / 0  +8.0   0        0      8,080.4   65.1
 016   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4932.0 / 0  +7.9   0        0      8,074.5   65.0
 017   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4932.0 / 0  +7.9   0        0      8,074.5   65.0
+018   signoff     +148.9 / 0   +254.0 / 0   +4549.7 / 0  +4931.8 / 0  +7.9   \-       0      8,076.3   65.0
+019   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4933.9 / 0  +7.9   \-       0      8,076.4   65.0
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -102,3 +107,10 @@ Notes on the rows:
 * 017: ``make signoff`` from a clean checkout of the release commit
   e042423. SIGNOFF PASS, the same layout as run 016, and every own check
   passed.
+* 018: the first layout of the release 1.1 ECO, judged by
+  ``signoff/scafell_tce_eco1.toml`` before its testbench was written.
+  SIGNOFF FAIL on equivalence (four registers), the nets-rerouted goal and
+  the bench. The ECO rows have no overflow figure, because the ECO routes
+  only the touched nets incrementally.
+* 019: the release 1.1 ECO layout, the whole sign-off run with
+  ``--record``. SIGNOFF PASS.

@@ -487,3 +487,43 @@ out of the macros, the timing views, the power, and the IR drop. Insertion
 delay and skew at the macro clock pins rest on the macros' pin capacitance
 from the same view. The port budgets, pin positions, chain lengths and the
 abstract do not depend on the macros' views.
+
+9 Release 1.1
+=============
+
+Release 1.1 is an ECO of the release 1.0 layout that adds the loss flags
+of STATUS (bits 34 and 35) and reads revision 2 in ID (interface
+specification, section 3.3). Software can tell the two releases apart by
+ID bits 7:0. The ports, pins, pin order, outline, abstract and the clock
+tree's cells and places are those of release 1.0, and the LEF written from
+either layout is the same file. What changes for integration is listed
+below; the figures are those of run 019.
+
+=========================== ===================================================
+Item                        Release 1.1
+=========================== ===================================================
+Cells                       28 added (26 gates and 2 registers), 16 gates
+                            removed, no release cell moved or resized
+Nets                        117 routed again, as sign-off counts them
+Scan chain 12               783 flops (781 in release 1.0); the two new
+                            registers sit next to each other ahead of
+                            ``u_trace_in.command_ignored``. A load takes 783
+                            ``scan_clk`` cycles, and patterns must be made
+                            again from the release 1.1 netlist
+Other chains                As in section 5.2
+Timing, IR drop, clock tree Within 1 ps, 0.01% and 0.1 ps of release 1.0
+Views                       ``make views ECO=1`` writes the same set as
+                            section 7 into ``build/scafell_tce/eco1/views``,
+                            from the same Liberty revisions, and reads it back
+=========================== ===================================================
+
+The timing views of release 1.1 differ from those of release 1.0 in the
+area (1.9 µm² more), in the minimum period of ``clk_ring`` (1,416 ps at SS
+and 834 ps at FF, against 1,405 ps and 830 ps, set by the new cone of the
+ring's read data), and in other arcs by at most 0.6 ps. The Liberty views of both releases are written in a session of their
+own corner with sign-off's Liberty files (section 7), so the FF view holds
+the XOR2 and XNOR2 groups of revision 250407. The ECO's own timing repair
+ran with one corner a session for the same reason. The cells of release 1.0
+around the patch were repaired by the flow's two-corner sessions, which
+pass those groups by; sign-off, which times each corner alone, found no
+miss in either release.

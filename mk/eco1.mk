@@ -38,7 +38,7 @@ ECO_LAYOUT_RUN      = $(LAYOUT_RUN) WORK_HOME=$(CURDIR)/$(ECO_LAYOUT) SCAN_CHAIN
                       SLOW_LIB_FILES="$(SIGNOFF_SLOW_LIBS)" FAST_LIB_FILES="$(SIGNOFF_FAST_LIBS)" \
                       LIB_FILES="$(SIGNOFF_FAST_LIBS)"
 
-.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-apply eco1-timing
+.PHONY: eco1 eco1-source eco1-synth eco1-patch eco1-apply eco1-timing eco1-picture
 
 eco1-source: $(ECO_STAMPS)/source.$(ECO_SOURCE_KEY)
 eco1-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
@@ -138,3 +138,18 @@ $(ECO_STAMPS)/gds.%: $(ECO_STAMPS)/timing.$(ECO_TIMING_KEY)
 	rm -f $(ECO_STAMPS)/gds.*
 	$(ECO_LAYOUT_RUN) do-finish do-gds
 	touch $@
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+# The new cells in red, the new registers in blue and the places of the
+# swept gates framed in orange, in the part of the die around them
+eco1-picture: $(ECO_STAMPS)/gds.$(ECO_GDS_KEY)
+	mkdir -p $(PICTURES)
+	LEFS="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+	    DEF=$(ECO_RESULTS)/6_final.def START_DEF=$(RESULTS)/6_final.def WIDTH=700 \
+	    NEW_REGISTERS="$$(sed -n '/^set eco_flops/,/^}/p' $(ECO_BUILD)/patch.tcl | awk '/^    / { print $$1 }' | tr -d '{}' | tr '\n' ' ')" \
+	    PICTURE=$(PICTURES)/eco1.png $(PYTHON_EXE) flow/eco_picture.py > $(PICTURES)/eco1.log 2>&1 \
+	    || { tail -5 $(PICTURES)/eco1.log; exit 1; }
+	convert $(PICTURES)/eco1.png -colors 16 $(PICTURES)/eco1_small.png

@@ -47,6 +47,17 @@ scan chain 12 next to each other, ahead of u_trace_in.command_ignored,
 0.8 µm away, so chain 12 now holds 783 flops. The timing stage found no end
 under its margins at FF or SS and changed nothing.
 
+.. image:: eco1.png
+   :width: 560
+   :alt: The new cells of the ECO in their part of the die
+
+The picture above (``make eco1-picture``) shows the part of the die around
+the new cells: the new gates in red, the two new registers in blue, the
+places of the swept gates framed in orange and the release cells in grey.
+The cluster at the lower right feeds the ring's read data beside the spill
+FIFO macros, and the registers sit among the trace input unit's flags. The
+figures of the frozen check are given below.
+
 =============================== ======= ==================================
 Figure (sign-off's frozen)      Value   Goal from the plan
 =============================== ======= ==================================

@@ -30,7 +30,8 @@ commit 54f8417), and the place rows are the flow's own placement report,
 timed with ideal clocks. Run 013 is ``make signoff`` from a clean checkout
 of commit bb0fb2d, and run 017 of the release commit e042423. Runs 018
 and 019 judge the ECO layout of release 1.1, made on commit 6bb1acd with
-the ECO stage of the working tree and on commit 14c8418. A dash marks a
+the ECO stage of the working tree and on commit 14c8418, and run 020 is
+``make signoff`` of both releases from a clean checkout of 5d1dd2d. A dash marks a
 figure that the run did not measure.
 
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
@@ -62,6 +63,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 017   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4932.0 / 0  +7.9   0        0      8,074.5   65.0
 018   signoff     +148.9 / 0   +254.0 / 0   +4549.7 / 0  +4931.8 / 0  +7.9   \-       0      8,076.3   65.0
 019   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4933.9 / 0  +7.9   \-       0      8,076.4   65.0
+020   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4933.9 / 0  +7.9   \-       0      8,076.4   65.0
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -114,3 +116,7 @@ Notes on the rows:
   only the touched nets incrementally.
 * 019: the release 1.1 ECO layout, the whole sign-off run with
   ``--record``. SIGNOFF PASS.
+* 020: ``make signoff`` from a clean checkout of the release 1.1 commit
+  5d1dd2d: both layouts rebuilt exactly, SIGNOFF PASS for each, and every
+  own check passed on each. The row gives release 1.1; release 1.0 read
+  the figures of run 016.

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # One corner is loaded in each session. With both, the fast corner's XOR2
-# and XNOR2 arcs that the slow Liberty lacks are dropped at link time
-# (STA-1122), so hold at FF would be repaired without them.
+# and XNOR2 arcs that the slow Liberty lacks are dropped at link time, so
+# hold at FF would be repaired without them.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 

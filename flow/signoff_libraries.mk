@@ -15,7 +15,7 @@ SIGNOFF_VTS         = RVT LVT SLVT
 # 250407, whose XOR2 and XNOR2 have a group from each input without a
 # condition, which the SS file lacks. Sign-off reads it under the 211120
 # name, one corner a session. A session that holds both corners links the
-# cells at SS and passes those groups by (STA-1122).
+# cells at SS and passes those groups by.
 signoff_cells       = $(foreach vt,$(SIGNOFF_VTS), \
                         $(SIGNOFF_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                         $(SIGNOFF_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \

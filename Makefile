@@ -23,7 +23,7 @@ RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 ECO_LOGS          := $(LAYOUT)/logs/asap7/scafell_tce/base
 
 .PHONY: all synth floorplan place cts route eco gds signoff check-floorplan early equivalence clean \
-        bench bench-signoff bench-signoff-eco1 occ-sim ci-steps pictures views views-readback check docs
+        bench bench-signoff occ-sim ci-steps pictures views views-readback check docs
 all: place
 
 # ============================================================================
@@ -159,7 +159,7 @@ $(STAMPS)/gds.%: $(STAMPS)/eco.$(ECO_KEY)
 	$(LAYOUT_RUN) do-finish do-gds
 	touch $@
 
-# Release 1.1, an ECO of this layout
+# The next functional ECO of this layout, from the patches in eco/
 include mk/eco1.mk
 
 # ============================================================================
@@ -190,28 +190,18 @@ equivalence: place
 # The whole sign-off run, then the project's own checks of what it does not
 # measure: insertion and skew per domain, the SLVT share and utilization, and
 # the OCC, four-state reset and scan shift simulations on RTL and netlist.
-# Release 1.0 is judged first, then its ECO, release 1.1, with the patched
-# RTL and its final layout. Each part runs after a failure of another, and
-# the target fails at the end.
+# Each part runs after a failure of another, and the target fails at the end.
 OWN_CHECK_ARGS    := CHECK_RESULTS=$(RESULTS) SCAN_CHAINS=$(BUILD)/scan_chains.txt
-ECO_CHECK_ARGS    := CHECK_RESULTS=$(ECO_RESULTS) SCAN_CHAINS=$(ECO_CHAINS) OWN_RTL_SOURCE=$(ECO_SOURCE)/rtl.f \
-                     OWN_CHECK_LOGS=build/checks/own_eco1
 
-signoff: gds eco1
+signoff: gds
 	@failed=""; \
 	signoff run signoff/scafell_tce.toml -D build=$(BUILD) -j $(THREADS) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-tree-all DB=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
 	    || failed="$$failed clock-tree-all"; \
-	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/3_place.def || failed="$$failed cell-mix"; \
+	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/6_final.def || failed="$$failed cell-mix"; \
 	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_ARGS) || failed="$$failed own-checks"; \
-	echo "signoff: release 1.1 (ECO)"; \
-	signoff run signoff/scafell_tce_eco1.toml -D build=$(BUILD) -j $(THREADS) || failed="$$failed sign-off-eco1"; \
-	$(MAKE) --no-print-directory clock-tree-all DB=$(ECO_RESULTS)/6_final.def SPEF=$(ECO_RESULTS)/6_final.spef \
-	    CLOCK_TREE_LOGS=build/checks/clock_tree_eco1 || failed="$$failed clock-tree-all-eco1"; \
-	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(ECO_RESULTS)/6_final.def || failed="$$failed cell-mix-eco1"; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_ARGS) || failed="$$failed own-checks-eco1"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and every own check passed on both releases"
+	echo "signoff: sign-off and every own check passed"
 
 # ============================================================================
 # Hand-off views
@@ -314,11 +304,6 @@ bench-signoff:
 	signoff run signoff/scafell_tce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/bench
 
-# The same for release 1.1, on the patched copy of the RTL and testbench
-bench-signoff-eco1: eco1-source
-	signoff run signoff/scafell_tce_eco1.toml --only lock,design,bench -j $(THREADS) \
-	    --out build/signoff/bench_eco1
-
 occ-sim:
 	scripts/occ_sim.sh rtl
 
@@ -327,7 +312,7 @@ occ-sim:
 # ============================================================================
 
 # The steps that .ci/run calls, one make target each, in order.
-CI_STEPS          := docs bench-signoff bench-signoff-eco1 occ-sim reset-xcheck place check-floorplan equivalence early
+CI_STEPS          := docs bench-signoff occ-sim reset-xcheck place check-floorplan equivalence early
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -143,45 +143,6 @@ own-checks:
 	echo "own-checks: PASS"
 
 # =============================================================================
-# Release 1.1 testbench
-# =============================================================================
-
-# A copy of rtl, tb and model with eco/bench.patch and one RTL patch applied
-ECO_BENCH_COPY_DIR  ?= build/eco_bench
-eco_bench_copy       = rm -rf $(1) && mkdir -p $(1)/scripts \
-                       && cp -r rtl tb model design.json $(1)/ && cp scripts/run_bench.sh $(1)/scripts/ \
-                       && patch -d $(1) -p1 -s < eco/bench.patch && patch -d $(1) -p1 -s < $(2)
-
-.PHONY: eco-bench-good eco-bench-bad
-
-# Every run on the release 1.1 RTL
-eco-bench-good:
-	@$(call eco_bench_copy,$(ECO_BENCH_COPY_DIR)/good,eco/rtl.patch) \
-	  || { echo "eco-bench-good: FAIL, the patches do not apply"; exit 1; }; \
-	$(ECO_BENCH_COPY_DIR)/good/scripts/run_bench.sh all
-
-# The Paused flag of this patch never clears. The target passes only when the
-# pause_stall run fails on it at the stop that carries the clear bit.
-ECO_BAD_PATCH       ?= eco/bad/flag_never_clears.patch
-ECO_BAD_RUN         ?= pause_stall
-ECO_BAD_MESSAGE     ?= after a stop with the clear bit at a keep ratio below 1: Paused 1
-
-eco-bench-bad:
-	@$(call eco_bench_copy,$(ECO_BENCH_COPY_DIR)/bad,$(ECO_BAD_PATCH)) \
-	  || { echo "eco-bench-bad: FAIL, the patches do not apply"; exit 1; }; \
-	$(ECO_BENCH_COPY_DIR)/bad/scripts/run_bench.sh $(ECO_BAD_RUN) > $(ECO_BENCH_COPY_DIR)/bad/bench.log 2>&1; \
-	cat $(ECO_BENCH_COPY_DIR)/bad/bench.log; \
-	log=$(ECO_BENCH_COPY_DIR)/bad/build/tb/$(ECO_BAD_RUN).log; \
-	if grep -q '^$(ECO_BAD_RUN) *FAIL ' $(ECO_BENCH_COPY_DIR)/bad/bench.log \
-	   && grep -q 'BENCH FAIL .*$(ECO_BAD_MESSAGE)' $$log; then \
-	  grep -m 1 'BENCH FAIL .*$(ECO_BAD_MESSAGE)' $$log; \
-	  echo "eco-bench-bad: PASS, $(ECO_BAD_RUN) fails on $(ECO_BAD_PATCH)"; \
-	else \
-	  echo "eco-bench-bad: FAIL, $(ECO_BAD_RUN) did not fail with: $(ECO_BAD_MESSAGE)"; \
-	  exit 1; \
-	fi
-
-# =============================================================================
 # Testbench over clock periods
 # =============================================================================
 

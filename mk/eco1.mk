@@ -1,8 +1,8 @@
 # =============================================================================
-# eco1.mk    Release 1.1: functional ECO on the release 1.0 layout
+# eco1.mk    Functional ECO on the release layout
 # =============================================================================
 #
-# The release 1.0 database stays as the Makefile builds it. The ECO copies
+# The release database stays as the Makefile builds it. The ECO copies
 # the RTL and the testbench, applies the patches in eco/, synthesizes the
 # copy, and changes a copy of the routed release database: the cones of the
 # changed registers go in, dead gates go out, only new cells are placed, and
@@ -54,6 +54,7 @@ eco1: $(ECO_STAMPS)/gds.$(ECO_GDS_KEY)
 # The copy's design.json names the copied files, so that sign-off reads the
 # patched RTL and testbench.
 $(ECO_STAMPS)/source.%:
+	@test -n "$(ECO_PATCHES)" || { echo "eco1: eco/ holds no patch"; exit 1; }
 	rm -rf $(ECO_SOURCE) $(ECO_STAMPS)
 	mkdir -p $(ECO_SOURCE) $(ECO_STAMPS)
 	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)/

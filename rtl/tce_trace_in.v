@@ -464,6 +464,27 @@ module tce_trace_in (
   end
 
   // ===========================================================================
+  // Loss flags
+  // ===========================================================================
+
+  // A set in the cycle of a clear wins, so that a clear never hides a loss.
+  reg  decimated;
+  reg  pause_written;
+  wire flags_clear;
+
+  assign flags_clear = clear_status | arm_take;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      decimated     <= 1'b0;
+      pause_written <= 1'b0;
+    end else begin
+      decimated     <= (decimated & ~flags_clear) | (live & (keep_ratio != 2'd0));
+      pause_written <= (pause_written & ~flags_clear) | pause_record;
+    end
+  end
+
+  // ===========================================================================
   // T2 bundle
   // ===========================================================================
 
@@ -526,7 +547,9 @@ module tce_trace_in (
   // Outputs
   // ===========================================================================
 
-  assign status = {30'd0,
+  assign status = {28'd0,
+                   pause_written,
+                   decimated,
                    segment_count,
                    ring_fill_count,
                    paused,

@@ -403,6 +403,8 @@ package tce_bench_pkg;
     longint          stop_after;
     longint          stop_before;
     bit              expect_steady;
+    int              expect_decimated;
+    int              expect_paused;
 
     // Words as they arrive
     tce_stream       stream;
@@ -445,6 +447,8 @@ package tce_bench_pkg;
       stop_after        = -1;
       stop_before       = -1;
       expect_steady     = 1'b0;
+      expect_decimated  = -1;
+      expect_paused     = -1;
     endfunction
 
     function string name();
@@ -902,6 +906,16 @@ package tce_bench_pkg;
         errors.push_back($sformatf(
           "%s: %0d ratio changes and %0d pauses, but the stream fits the port and none may occur",
           name(), ratio_changes, record_count[KIND_PAUSE]));
+    endfunction
+
+    // Loss flags that the capture leaves in STATUS, as {Paused, Decimated}.
+    // Decimated follows a live record at a keep ratio below 1, Paused a pause
+    // record, unless the run cleared one during the capture.
+    function bit [1:0] expected_loss();
+      bit [1:0] flags;
+      flags[0] = (expect_decimated >= 0) ? expect_decimated[0] : (lowest_ratio > 0);
+      flags[1] = (expect_paused >= 0) ? expect_paused[0] : (record_count[KIND_PAUSE] > 0);
+      return flags;
     endfunction
 
     // Time and ratio of a restart or ratio record ahead of a live group

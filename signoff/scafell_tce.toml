@@ -14,3 +14,13 @@ build = "build/scafell_tce"
 synth = "$build/synth/scafell_tce.v"
 def   = "$build/layout/results/asap7/scafell_tce/base/6_final.def"
 gds   = "$build/layout/results/asap7/scafell_tce/base/6_final.gds"
+
+# ============================================================================
+# Goals of release 2.0
+# ============================================================================
+
+# Workload power at most 8% below that of release 1.1, 86.41 mW at TT in
+# sign-off run 019.
+[[goal]]
+figure = "power_mw"
+max    = 79.5

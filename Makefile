@@ -12,6 +12,7 @@ include tools/layout.mk
 include tools/occ.mk
 include tools/checks.mk
 include mk/checks.mk
+include mk/release.mk
 include flow/signoff_libraries.mk
 
 FLOW_HOME         ?= /opt/orfs/flow

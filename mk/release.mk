@@ -1,0 +1,79 @@
+# =============================================================================
+# release.mk    Rebuild of a named release from its commit
+# =============================================================================
+
+RELEASE             ?=
+RELEASES            ?= build/releases
+RELEASE_FOLDER      ?= $(RELEASES)/$(RELEASE)
+RELEASE_LIST        ?= runs/releases.sha256
+
+.PHONY: release release-check
+
+# =============================================================================
+# Releases
+# =============================================================================
+
+# Each release is rebuilt with the make goals and the thread count of its own
+# clean run, and its checksums are known at that thread count only.
+RELEASE_NAMES       := 1.0 1.1
+
+RELEASE_COMMIT_1.0  := e042423
+RELEASE_GOALS_1.0   := gds
+RELEASE_THREADS_1.0 := 8
+
+RELEASE_COMMIT_1.1  := 5d1dd2d
+RELEASE_GOALS_1.1   := gds eco1
+RELEASE_THREADS_1.1 := 8
+
+# =============================================================================
+# Rebuild
+# =============================================================================
+
+# The folder must not exist, so that no earlier build is taken for this one.
+# The make of the release gets none of this make's variables, because a
+# BUILD or THREADS given here would move or change its build.
+release:
+	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: RELEASE must be one of $(RELEASE_NAMES)"; exit 1; }
+	@test ! -e $(RELEASE_FOLDER) || { echo "release: $(RELEASE_FOLDER) exists; remove it or set RELEASES"; exit 1; }
+	mkdir -p $(RELEASE_FOLDER)
+	git archive --output=$(RELEASE_FOLDER)/source.tar $(RELEASE_COMMIT_$(RELEASE))
+	tar -xf $(RELEASE_FOLDER)/source.tar -C $(RELEASE_FOLDER)
+	rm $(RELEASE_FOLDER)/source.tar
+	@for goal in $(RELEASE_GOALS_$(RELEASE)); do \
+	    echo "release $(RELEASE): make $$goal THREADS=$(RELEASE_THREADS_$(RELEASE)) in $(RELEASE_FOLDER)"; \
+	    start=$$(date +%s); \
+	    (cd $(RELEASE_FOLDER) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD \
+	        make $$goal THREADS=$(RELEASE_THREADS_$(RELEASE))) > $(RELEASE_FOLDER)/$$goal.log 2>&1 \
+	        || { tail -20 $(RELEASE_FOLDER)/$$goal.log; echo "release $(RELEASE): make $$goal failed"; exit 1; }; \
+	    echo "release $(RELEASE): make $$goal took $$(( $$(date +%s) - start )) s"; \
+	done
+	@$(MAKE) --no-print-directory release-check RELEASE=$(RELEASE) RELEASE_FOLDER=$(RELEASE_FOLDER)
+
+# =============================================================================
+# Checksums
+# =============================================================================
+
+# Every file that the list gives for the release, against its built copy.
+# A GDS is compared without its dates, which hold the time of the run.
+release-check:
+	@rows="$$(awk -v release="$(RELEASE)" '$$1 == release' $(RELEASE_LIST))"; \
+	test -n "$$rows" || { echo "release: $(RELEASE_LIST) lists no file of release '$(RELEASE)'"; exit 1; }; \
+	echo "$$rows" | { \
+	    failed=0; \
+	    while read release kind listed file; do \
+	        path=$(RELEASE_FOLDER)/$$file; \
+	        case $$kind in \
+	        def) built=$$(sha256sum < $$path | cut -c1-64) ;; \
+	        gds) built=$$(python3 scripts/gds_checksum.py $$path | cut -c1-64) ;; \
+	        *) echo "release $(RELEASE): $$file has the unknown kind '$$kind'"; failed=1; continue ;; \
+	        esac; \
+	        if [ -n "$$built" ] && [ "$$built" = "$$listed" ]; then \
+	            echo "release $(RELEASE): $$kind $$file matches"; \
+	        else \
+	            echo "release $(RELEASE): $$kind $$file differs, listed $$listed, built $${built:-nothing}"; \
+	            failed=1; \
+	        fi; \
+	    done; \
+	    exit $$failed; \
+	} || { echo "release $(RELEASE): FAIL against $(RELEASE_LIST)"; exit 1; }; \
+	echo "release $(RELEASE): every file matches $(RELEASE_LIST)"

@@ -193,6 +193,7 @@ module scafell_tce #(
   tce_trace_in u_trace_in (
     .clk                         (trc_clock),
     .reset                       (trc_reset),
+    .scan_enable                 (scan_en),
     .trc_valid                   (trc_valid),
     .trc_data                    (trc_data),
     .trc_trigger                 (trc_trigger),
@@ -257,6 +258,7 @@ module scafell_tce #(
   tce_capture_ring u_capture_ring_0 (
     .clk             (trc_clock),
     .reset           (trc_reset),
+    .scan_enable     (scan_en),
     .clear           (ring_clear),
     .write_enable    (ring_write_enable),
     .write_data      (ring_write_data[63:0]),
@@ -273,6 +275,7 @@ module scafell_tce #(
   tce_capture_ring u_capture_ring_1 (
     .clk             (trc_clock),
     .reset           (trc_reset),
+    .scan_enable     (scan_en),
     .clear           (ring_clear),
     .write_enable    (ring_write_enable),
     .write_data      (ring_write_data[127:64]),
@@ -289,6 +292,7 @@ module scafell_tce #(
   tce_capture_ring u_capture_ring_2 (
     .clk             (trc_clock),
     .reset           (trc_reset),
+    .scan_enable     (scan_en),
     .clear           (ring_clear),
     .write_enable    (ring_write_enable),
     .write_data      (ring_write_data[191:128]),
@@ -305,6 +309,7 @@ module scafell_tce #(
   tce_capture_ring u_capture_ring_3 (
     .clk             (trc_clock),
     .reset           (trc_reset),
+    .scan_enable     (scan_en),
     .clear           (ring_clear),
     .write_enable    (ring_write_enable),
     .write_data      (ring_write_data[255:192]),
@@ -462,6 +467,7 @@ module scafell_tce #(
   tce_segment u_segment (
     .clk                     (trc_clock),
     .reset                   (trc_reset),
+    .scan_enable             (scan_en),
     .capture_start           (capture_start),
     .page_count_minus_one    (page_count_minus_one),
     .segment_open            (segment_open),
@@ -481,6 +487,7 @@ module scafell_tce #(
   tce_index_table u_index_table (
     .clk                (trc_clock),
     .reset              (trc_reset),
+    .scan_enable        (scan_en),
     .index_write_enable (index_write_enable),
     .index_write_page   (index_write_page),
     .index_write_data   (index_write_data),
@@ -506,6 +513,7 @@ module scafell_tce #(
   wire [63:0]  noc_status;
 
   tce_spill_fifo u_spill_fifo (
+    .scan_enable       (scan_en),
     .trc_clk           (trc_clock),
     .trc_reset         (trc_reset),
     .fifo_write_enable (fifo_write_enable),
@@ -531,6 +539,7 @@ module scafell_tce #(
   tce_axi_writer u_axi_writer (
     .clk                      (noc_clock),
     .reset                    (noc_reset),
+    .scan_enable              (scan_en),
     .read_request             (read_request),
     .read_load                (read_load),
     .read_data                (read_data),
@@ -568,6 +577,7 @@ module scafell_tce #(
   tce_reg_ring #(
     .DICT_DEPTH (DICT_DEPTH)
   ) u_reg_ring (
+    .scan_enable                 (scan_en),
     .ring_clk                    (ring_clock),
     .ring_reset                  (ring_reset),
     .ring_in_valid               (ring_in_valid),

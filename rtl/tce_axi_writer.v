@@ -5,6 +5,7 @@
 module tce_axi_writer (
   input          clk,
   input          reset,
+  input          scan_enable,
 
   output         read_request,
   output         read_load,
@@ -198,7 +199,19 @@ module tce_axi_writer (
     end
   end
 
-  always @(posedge clk) begin
+  // The spare is clocked only while it holds a word or a word waits for
+  // axi_wready, since nothing in it changes otherwise. The enable comes from
+  // the pin in the same cycle, as the pin register's load does.
+  wire spare_clock;
+
+  tce_clock_gate u_spare_gate (
+    .clk_in      (clk),
+    .enable      (reset | spare_full_q | (data_move & ~w_load)),
+    .test_enable (scan_enable),
+    .clk_out     (spare_clock)
+  );
+
+  always @(posedge spare_clock) begin
     if (reset) begin
       spare_full_q <= 1'b0;
       spare_last_q <= 1'b0;

@@ -5,6 +5,7 @@
 module tce_capture_ring (
   input         clk,
   input         reset,
+  input         scan_enable,
   input         clear,
   input         write_enable,
   input  [63:0] write_data,
@@ -40,13 +41,29 @@ module tce_capture_ring (
   end
 
   // ---------------------------------------------------------------------------
+  // Store clock
+  // ---------------------------------------------------------------------------
+
+  // The valid bits and the read data register change only while the ring
+  // records or a read returns, so they take a clock gated by those two.
+  reg  read_issued;
+  wire store_clock;
+
+  tce_clock_gate u_store_gate (
+    .clk_in      (clk),
+    .enable      (write_enable | read_issued),
+    .test_enable (scan_enable),
+    .clk_out     (store_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Valid bits
   // ---------------------------------------------------------------------------
 
   // Entries beyond the fill count are never read, so the bits need no reset
   reg [127:0] valid_bits;
 
-  always @(posedge clk) begin
+  always @(posedge store_clock) begin
     if (write_enable)
       valid_bits[write_pointer] <= write_valid;
   end
@@ -82,6 +99,7 @@ module tce_capture_ring (
   wire [63:0] macro_read_data;
 
   tce_ram_128x64_2p u_ram (
+    .scan_enable   (scan_enable),
     .write_clk     (clk),
     .write_enable  (write_enable),
     .write_address (write_pointer),
@@ -99,7 +117,6 @@ module tce_capture_ring (
 
   // The macro has a typical-only timing view, so its read data goes straight
   // into a register and the valid bit is delayed to meet it.
-  reg        read_issued;
   reg        present_q;
   reg        valid_issued;
   reg        valid_present;
@@ -118,7 +135,12 @@ module tce_capture_ring (
   always @(posedge clk) begin
     valid_issued  <= valid_bits[read_pointer];
     valid_present <= valid_issued;
-    data_present  <= macro_read_data;
+  end
+
+  // The macro output holds between reads, so whatever opens the gate, the
+  // register loads the data of the last read.
+  always @(posedge store_clock) begin
+    data_present <= macro_read_data;
   end
 
   assign fill_count      = fill_q;

@@ -5,6 +5,7 @@
 module tce_index_table (
   input             clk,
   input             reset,
+  input             scan_enable,
 
   input             index_write_enable,
   input      [7:0]  index_write_page,
@@ -50,6 +51,7 @@ module tce_index_table (
   wire [63:0] macro_read_data;
 
   tce_ram_256x64_sp u_ram (
+    .scan_enable  (scan_enable),
     .clk          (clk),
     .chip_enable  (index_write_enable | read_now),
     .write_enable (index_write_enable),
@@ -73,8 +75,18 @@ module tce_index_table (
   end
 
   // The macro has a typical view only, so its data is registered before any
-  // logic. Its output holds between reads, so the register needs no enable.
-  always @(posedge clk) begin
+  // logic. Its output holds between reads, so the register is clocked only in
+  // the cycle after a read.
+  wire data_clock;
+
+  tce_clock_gate u_data_gate (
+    .clk_in      (clk),
+    .enable      (read_issued),
+    .test_enable (scan_enable),
+    .clk_out     (data_clock)
+  );
+
+  always @(posedge data_clock) begin
     index_read_data <= macro_read_data;
   end
 

@@ -5,6 +5,8 @@
 module tce_reg_ring #(
   parameter DICT_DEPTH = 8
 ) (
+  input         scan_enable,
+
   input         ring_clk,
   input         ring_reset,
   input         ring_in_valid,
@@ -478,26 +480,44 @@ module tce_reg_ring #(
   assign trc_payload_select = trc_payload_q[36:34];
   assign trc_write          = trc_pending_q & (trc_payload_select <= TRC_BUFFER_CONFIG);
 
+  // Copy clock
+  // The configuration copies and the answer register change only in a reset
+  // and in the cycles after a request, so they take a gated clock.
+  wire trc_copy_clock;
+
+  tce_clock_gate u_trc_copy_gate (
+    .clk_in      (trc_clk),
+    .enable      (trc_reset | trc_pending_q | (index_wait_q & index_read_done)),
+    .test_enable (scan_enable),
+    .clk_out     (trc_copy_clock)
+  );
+
   // Configuration copies and commands
   always @(posedge trc_clk) begin
     if (trc_reset) begin
-      capture_config_q <= 34'd0;
       capture_loaded_q <= 1'b0;
-      page_count_q     <= 8'd0;
       buffer_loaded_q  <= 1'b0;
       command_q        <= 4'd0;
     end else begin
       command_q <= 4'd0;
       if (trc_pending_q && trc_payload_select == TRC_COMMAND)
         command_q <= trc_payload_q[3:0];
-      if (trc_pending_q && trc_payload_select == TRC_CAPTURE_CONFIG) begin
-        capture_config_q <= trc_payload_q[33:0];
+      if (trc_pending_q && trc_payload_select == TRC_CAPTURE_CONFIG)
         capture_loaded_q <= 1'b1;
-      end
-      if (trc_pending_q && trc_payload_select == TRC_BUFFER_CONFIG) begin
-        page_count_q    <= trc_payload_q[7:0];
+      if (trc_pending_q && trc_payload_select == TRC_BUFFER_CONFIG)
         buffer_loaded_q <= 1'b1;
-      end
+    end
+  end
+
+  always @(posedge trc_copy_clock) begin
+    if (trc_reset) begin
+      capture_config_q <= 34'd0;
+      page_count_q     <= 8'd0;
+    end else begin
+      if (trc_pending_q && trc_payload_select == TRC_CAPTURE_CONFIG)
+        capture_config_q <= trc_payload_q[33:0];
+      if (trc_pending_q && trc_payload_select == TRC_BUFFER_CONFIG)
+        page_count_q <= trc_payload_q[7:0];
     end
   end
 
@@ -517,20 +537,23 @@ module tce_reg_ring #(
 
   // Answer
   always @(posedge trc_clk) begin
-    if (trc_reset) begin
+    if (trc_reset)
       trc_answer_ready <= 1'b0;
-      trc_answer_data  <= 64'd0;
-    end else begin
+    else
       trc_answer_ready <= trc_write | (trc_pending_q & (trc_payload_select == TRC_STATUS)) |
                           (trc_pending_q & (trc_payload_select == TRC_TRIGGER_TIME)) |
                           (index_wait_q & index_read_done);
-      if (trc_pending_q && trc_payload_select == TRC_STATUS)
-        trc_answer_data <= status;
-      else if (trc_pending_q && trc_payload_select == TRC_TRIGGER_TIME)
-        trc_answer_data <= {16'd0, trigger_time};
-      else if (index_wait_q && index_read_done)
-        trc_answer_data <= index_read_data;
-    end
+  end
+
+  always @(posedge trc_copy_clock) begin
+    if (trc_reset)
+      trc_answer_data <= 64'd0;
+    else if (trc_pending_q && trc_payload_select == TRC_STATUS)
+      trc_answer_data <= status;
+    else if (trc_pending_q && trc_payload_select == TRC_TRIGGER_TIME)
+      trc_answer_data <= {16'd0, trigger_time};
+    else if (index_wait_q && index_read_done)
+      trc_answer_data <= index_read_data;
   end
 
   assign capture_config              = capture_config_q;
@@ -564,7 +587,17 @@ module tce_reg_ring #(
     end
   end
 
-  always @(posedge noc_clk) begin
+  // Copy clock
+  wire noc_copy_clock;
+
+  tce_clock_gate u_noc_copy_gate (
+    .clk_in      (noc_clk),
+    .enable      (noc_reset | noc_pending_q),
+    .test_enable (scan_enable),
+    .clk_out     (noc_copy_clock)
+  );
+
+  always @(posedge noc_copy_clock) begin
     if (noc_reset) begin
       noc_base_q   <= 28'd0;
       noc_pages_q  <= 8'd0;
@@ -577,14 +610,18 @@ module tce_reg_ring #(
   end
 
   always @(posedge noc_clk) begin
-    if (noc_reset) begin
+    if (noc_reset)
       noc_answer_ready <= 1'b0;
-      noc_answer_data  <= 64'd0;
-    end else begin
+    else
       noc_answer_ready <= noc_pending_q;
-      if (noc_pending_q)
-        noc_answer_data <= noc_status;
-    end
+  end
+
+  // The gate opens only in a reset or for a pending request
+  always @(posedge noc_copy_clock) begin
+    if (noc_reset)
+      noc_answer_data <= 64'd0;
+    else
+      noc_answer_data <= noc_status;
   end
 
   assign noc_buffer_base          = noc_base_q;

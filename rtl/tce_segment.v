@@ -5,6 +5,7 @@
 module tce_segment (
   input             clk,
   input             reset,
+  input             scan_enable,
   input             capture_start,
   input      [7:0]  page_count_minus_one,
 
@@ -97,8 +98,18 @@ module tce_segment (
       index_write_enable <= entry_write;
   end
 
-  // Datapath only: qualified by index_write_enable
-  always @(posedge clk) begin
+  // Datapath only: qualified by index_write_enable. The entry changes every
+  // cycle but is used about once a segment, so its clock is gated.
+  wire entry_clock;
+
+  tce_clock_gate u_entry_gate (
+    .clk_in      (clk),
+    .enable      (entry_write),
+    .test_enable (scan_enable),
+    .clk_out     (entry_clock)
+  );
+
+  always @(posedge entry_clock) begin
     index_write_page <= index_record_next ? next_page : append_page;
     index_write_data <= {1'b0, index_offset, index_time};
   end

@@ -3,6 +3,8 @@
 // =============================================================================
 
 module tce_spill_fifo (
+  input          scan_enable,
+
   input          trc_clk,
   input          trc_reset,
   input          fifo_write_enable,
@@ -40,6 +42,7 @@ module tce_spill_fifo (
   generate
     for (b = 0; b < 4; b = b + 1) begin : g_macro
       tce_ram_128x64_2p u_ram (
+        .scan_enable   (scan_enable),
         .write_clk     (trc_clk),
         .write_enable  (fifo_write_enable),
         .write_address (write_pointer_q[6:0]),

@@ -5,6 +5,7 @@
 module tce_trace_in (
   input          clk,
   input          reset,
+  input          scan_enable,
 
   input  [3:0]   trc_valid,
   input  [255:0] trc_data,
@@ -312,20 +313,30 @@ module tce_trace_in (
   reg [47:0] stop_time;
   reg [47:0] history_time;
   wire       history_group;
+  wire       time_clock;
 
-  always @(posedge clk) begin
+  // The three times change only at a trigger, a stop and in the history
+  // drain, so they share a clock gated by those events and the reset.
+  tce_clock_gate u_time_gate (
+    .clk_in      (clk),
+    .enable      (reset | trigger_take | stop_take | history_group),
+    .test_enable (scan_enable),
+    .clk_out     (time_clock)
+  );
+
+  always @(posedge time_clock) begin
     if (reset)
       trigger_time_q <= 48'd0;
     else if (trigger_take)
       trigger_time_q <= timestamp_q;
   end
 
-  always @(posedge clk) begin
+  always @(posedge time_clock) begin
     if (stop_take)
       stop_time <= timestamp_q;
   end
 
-  always @(posedge clk) begin
+  always @(posedge time_clock) begin
     if (stop_take)
       history_time <= trigger_time_q - {40'd0, ring_fill_count};
     else if (history_group)

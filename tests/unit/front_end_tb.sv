@@ -91,6 +91,7 @@ module front_end_tb;
   wire [47:0]  timestamp;
 
   tce_trace_in u_trace_in (
+    .scan_enable                 (1'b0),
     .clk                         (clk),
     .reset                       (reset),
     .trc_valid                   (trc_valid),
@@ -165,6 +166,7 @@ module front_end_tb;
   generate
     for (channel = 0; channel < 4; channel = channel + 1) begin : g_ring
       tce_capture_ring u_capture_ring (
+        .scan_enable     (1'b0),
         .clk             (clk),
         .reset           (reset),
         .clear           (ring_clear),

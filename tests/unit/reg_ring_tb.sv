@@ -117,6 +117,7 @@ module reg_ring_tb;
   tce_reg_ring #(
     .DICT_DEPTH (DICT_DEPTH)
   ) u_reg_ring (
+    .scan_enable                 (1'b0),
     .ring_clk                    (clk_ring),
     .ring_reset                  (ring_reset),
     .ring_in_valid               (ring_in_valid),

@@ -101,6 +101,7 @@ module spill_path_tb;
   logic [3:0]   axi_bid   = '0;
 
   tce_spill_fifo u_spill_fifo (
+    .scan_enable       (1'b0),
     .trc_clk           (clk_trc),
     .trc_reset         (trc_reset),
     .fifo_write_enable (fifo_write_enable),
@@ -124,6 +125,7 @@ module spill_path_tb;
   );
 
   tce_axi_writer u_axi_writer (
+    .scan_enable              (1'b0),
     .clk                      (clk_noc),
     .reset                    (noc_reset),
     .read_request             (read_request),

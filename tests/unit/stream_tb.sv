@@ -130,6 +130,7 @@ module stream_tb;
   );
 
   tce_segment u_segment (
+    .scan_enable             (1'b0),
     .clk                     (clk),
     .reset                   (reset),
     .capture_start           (capture_start),
@@ -149,6 +150,7 @@ module stream_tb;
   );
 
   tce_index_table u_index (
+    .scan_enable        (1'b0),
     .clk                (clk),
     .reset              (reset),
     .index_write_enable (index_write_enable),

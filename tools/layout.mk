@@ -31,3 +31,20 @@ ECO_HOLD_REPAIR_ARGS = -hold_missed_only
 
 LAYOUT_SETTINGS      = SCAN_ENABLE_TREE_TCL=$(SCAN_ENABLE_TREE_TCL) CTS_ARGS="$(CTS_ARGS)" \
                        ECO_HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)"
+
+# ============================================================================
+# Liberty groups passed by
+# ============================================================================
+
+include tools/eco.mk
+
+# A stage fails if one of its logs holds the router's message for a Liberty
+# group passed by at link time. The count of each log is printed, and a log
+# that is missing fails too.
+check_dropped_groups = @failed=0; \
+    for log in $(1); do \
+        count=$$(grep -c '$(LAYOUT_DROPPED_GROUP)' $$log); \
+        printf '%-36s %s %s\n' "$${log\#\#*/}" $(LAYOUT_DROPPED_GROUP) "$${count:-missing}"; \
+        [ "$$count" = 0 ] || failed=1; \
+    done; \
+    [ $$failed -eq 0 ] || { echo "$(LAYOUT_DROPPED_GROUP) in a log of this stage" >&2; exit 1; }

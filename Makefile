@@ -21,9 +21,9 @@ BUILD             ?= build/scafell_tce
 STAMPS            := $(BUILD)/stamps
 LAYOUT            := $(BUILD)/layout
 RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
-ECO_LOGS          := $(LAYOUT)/logs/asap7/scafell_tce/base
+LAYOUT_LOGS       := $(LAYOUT)/logs/asap7/scafell_tce/base
 
-.PHONY: all synth floorplan place cts route eco gds signoff check-floorplan early equivalence clean \
+.PHONY: all synth floorplan place cts hold route eco gds signoff check-floorplan early equivalence clean \
         bench bench-signoff occ-sim ci-steps pictures views views-readback check docs
 all: place
 
@@ -48,6 +48,7 @@ FLOORPLAN_INPUTS  := flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_pla
                      flow/pdn.tcl flow/scan_swap.tcl flow/clock_paths.tcl
 PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl tools/scan_enable_tree.tcl tools/layout.mk
 CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/layout.mk
+HOLD_INPUTS       := flow/cts_hold.tcl tools/layout.mk
 ROUTE_INPUTS      := flow/pre_global_route.tcl
 ECO_INPUTS        := flow/eco.tcl flow/extract.tcl flow/write_mode_sdc.tcl tools/layout.mk
 
@@ -58,7 +59,8 @@ SYNTH_KEY         := $(call chain_of,$(call rule_of,synth),$(SYNTH_INPUTS))
 FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY) $(LAYOUT_SETTINGS_KEY) $(call rule_of,floorplan),$(FLOORPLAN_INPUTS))
 PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY) $(call rule_of,place),$(PLACE_INPUTS))
 CTS_KEY           := $(call chain_of,$(PLACE_KEY) $(call rule_of,cts),$(CTS_INPUTS))
-ROUTE_KEY         := $(call chain_of,$(CTS_KEY) $(call rule_of,route),$(ROUTE_INPUTS))
+HOLD_KEY          := $(call chain_of,$(CTS_KEY) $(call rule_of,hold),$(HOLD_INPUTS))
+ROUTE_KEY         := $(call chain_of,$(HOLD_KEY) $(call rule_of,route),$(ROUTE_INPUTS))
 ECO_KEY           := $(call chain_of,$(ROUTE_KEY) $(call rule_of,eco) $(ECO_HOLD_MARGIN),$(ECO_INPUTS))
 GDS_KEY           := $(call chain_of,$(ECO_KEY) $(call rule_of,gds),)
 
@@ -94,6 +96,7 @@ synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 cts: $(STAMPS)/cts.$(CTS_KEY)
+hold: $(STAMPS)/hold.$(HOLD_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
 eco: $(STAMPS)/eco.$(ECO_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
@@ -108,56 +111,78 @@ $(STAMPS)/synth.%:
 	touch $@
 
 $(STAMPS)/floorplan.%: $(STAMPS)/synth.$(SYNTH_KEY) $(REGFILE_LEF)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/gds.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/hold.* $(STAMPS)/route.* $(STAMPS)/gds.*
 	rm -rf $(LAYOUT)
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/scafell_tce.v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_RUN) do-1_synth do-floorplan
+	$(call check_dropped_groups,$(LAYOUT_LOGS)/1_*.log $(LAYOUT_LOGS)/2_*.log)
 	touch $@
 
 $(STAMPS)/place.%: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
-	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/gds.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/hold.* $(STAMPS)/route.* $(STAMPS)/gds.*
 	$(LAYOUT_RUN) do-place
+	$(call check_dropped_groups,$(LAYOUT_LOGS)/3_*.log)
 	DATABASE=$(RESULTS)/3_place.odb DEF=$(RESULTS)/3_place.def $(LAYOUT_TCL) flow/write_def.tcl
 	touch $@
 
 $(STAMPS)/cts.%: $(STAMPS)/place.$(PLACE_KEY)
-	rm -f $(STAMPS)/cts.* $(STAMPS)/route.* $(STAMPS)/gds.*
-	$(LAYOUT_RUN) do-cts
+	rm -f $(STAMPS)/cts.* $(STAMPS)/hold.* $(STAMPS)/route.* $(STAMPS)/gds.*
+	$(LAYOUT_RUN) do-4_1_cts
+	$(call check_dropped_groups,$(LAYOUT_LOGS)/4_1_cts.log)
+	touch $@
+
+# Hold repair at FF after the tree, in a session that holds the FF Liberty
+# alone. The tree stage's database stays as it was, and the route stage reads
+# the result as 4_cts.odb.
+$(STAMPS)/hold.%: $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/hold.* $(STAMPS)/route.* $(STAMPS)/gds.* $(RESULTS)/4_2_hold.odb
+	$(LAYOUT_RUN) LAYOUT_CORNER=fast RUN_SCRIPT=$(CURDIR)/flow/cts_hold.tcl RUN_LOG_NAME_STEM=4_2_hold run
+	$(call check_dropped_groups,$(LAYOUT_LOGS)/4_2_hold.log)
+	cp $(RESULTS)/4_2_hold.odb $(RESULTS)/4_cts.odb
 	DATABASE=$(RESULTS)/4_cts.odb DEF=$(RESULTS)/4_cts.def $(LAYOUT_TCL) flow/write_def.tcl
 	touch $@
 
-$(STAMPS)/route.%: $(STAMPS)/cts.$(CTS_KEY)
+$(STAMPS)/route.%: $(STAMPS)/hold.$(HOLD_KEY)
 	rm -f $(STAMPS)/route.* $(STAMPS)/gds.*
 	$(LAYOUT_RUN) do-route
+	$(call check_dropped_groups,$(LAYOUT_LOGS)/5_1_grt.log $(LAYOUT_LOGS)/5_2_route.log $(LAYOUT_LOGS)/5_3_fillcell.log)
 	touch $@
 
-# Timing repair on the extracted routed layout and an incremental route. The
+# Timing repair on the extracted routed layout and an incremental route, in
+# two sessions of one corner each: hold at FF, then setup at SS. Each mode's
+# constraints are written at each corner in a session of their own. The
 # routed database keeps its name 5_3_fillcell.odb, and the finish stage reads
 # the result as 5_route.odb.
 $(STAMPS)/eco.%: $(STAMPS)/route.$(ROUTE_KEY)
-	rm -f $(STAMPS)/eco.* $(STAMPS)/gds.* $(RESULTS)/5_4_eco.*
-	mkdir -p $(ECO_LOGS)
+	rm -f $(STAMPS)/eco.* $(STAMPS)/gds.* $(RESULTS)/5_4_eco* $(LAYOUT_LOGS)/5_4_eco*
+	mkdir -p $(LAYOUT_LOGS)
 	DATABASE=$(RESULTS)/5_3_fillcell.odb RCX_RULES="$(call flow_setting,RCX_RULES)" \
-	    SPEF=$(RESULTS)/5_4_eco.routed.spef $(LAYOUT_TCL) flow/extract.tcl > $(ECO_LOGS)/5_4_eco_extract.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/5_4_eco_extract.log; exit 1; }
-	@for mode in func shift capture; do \
-	    echo "eco: constraints of $$mode mode"; \
-	    DATABASE=$(RESULTS)/5_3_fillcell.odb MODE=$$mode OUTPUT=$(RESULTS)/5_4_eco.$$mode.sdc \
-	        SLOW_SPEF=$(RESULTS)/5_4_eco.routed.spef FAST_SPEF=$(RESULTS)/5_4_eco.routed.spef \
-	        SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" FAST_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
-	        $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $(ECO_LOGS)/5_4_eco_$$mode.sdc.log 2>&1 \
-	        || { tail -20 $(ECO_LOGS)/5_4_eco_$$mode.sdc.log; exit 1; }; \
+	    SPEF=$(RESULTS)/5_4_eco.routed.spef $(LAYOUT_TCL) flow/extract.tcl > $(LAYOUT_LOGS)/5_4_eco_extract.log 2>&1 \
+	    || { tail -20 $(LAYOUT_LOGS)/5_4_eco_extract.log; exit 1; }
+	@for corner in fast slow; do \
+	    case $$corner in slow) libs="$(SIGNOFF_SLOW_LIBS)" ;; fast) libs="$(SIGNOFF_FAST_LIBS)" ;; esac; \
+	    for mode in func shift capture; do \
+	        echo "eco: constraints of $$mode mode at the $$corner corner"; \
+	        log=$(LAYOUT_LOGS)/5_4_eco_$$mode.$$corner.sdc.log; \
+	        DATABASE=$(RESULTS)/5_3_fillcell.odb MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+	            SPEF=$(RESULTS)/5_4_eco.routed.spef OUTPUT=$(RESULTS)/5_4_eco.$$mode.$$corner.sdc \
+	            $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
 	done
-	$(LAYOUT_RUN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco run
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	$(LAYOUT_RUN) LAYOUT_CORNER=fast ECO_CORNER=fast ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_fast \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_fast run
+	$(LAYOUT_RUN) LAYOUT_CORNER=slow ECO_CORNER=slow ECO_INPUT=5_4_eco_fast.odb ECO_OUTPUT=5_4_eco_slow \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow run
+	$(call check_dropped_groups,$(LAYOUT_LOGS)/5_4_eco_*.log)
+	cp $(RESULTS)/5_4_eco_slow.odb $(RESULTS)/5_route.odb
 	touch $@
 
 $(STAMPS)/gds.%: $(STAMPS)/eco.$(ECO_KEY)
 	rm -f $(STAMPS)/gds.*
 	$(LAYOUT_RUN) do-finish do-gds
+	$(call check_dropped_groups,$(LAYOUT_LOGS)/6_*.log)
 	touch $@
 
 # The next functional ECO of this layout, from the patches in eco/

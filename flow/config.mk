@@ -30,7 +30,6 @@ export LAYOUT_SDC          = $(PROJECT_ROOT)/constraints/func.sdc
 # for the clock path and for repair.
 export ASAP7_USE_VT        = LVT RVT SLVT
 export CORNER              = WC
-export CORNERS             = slow fast
 
 MACRO_NAMES                = fakeregfile_128x64 fakeram_256x64
 MACRO_LIBS                 = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
@@ -44,8 +43,18 @@ MACRO_LEFS                 = $(REGFILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.l
 
 export ADDITIONAL_LEFS    += $(MACRO_LEFS)
 export ADDITIONAL_LIBS    += $(MACRO_LIBS)
-export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Every session holds one corner and reads the Liberty set that sign-off
+# times it with. With both corners, the cells are linked to the first and the
+# FF XOR2 and XNOR2 groups that the SS files lack are passed by. The stages
+# run at SS, and the hold repairs at FF are given LAYOUT_CORNER=fast. The
+# platform appends its own files to LIB_FILES, hence the override.
+include $(PROJECT_ROOT)/flow/signoff_libraries.mk
+LAYOUT_CORNER             ?= slow
+export CORNERS             = $(LAYOUT_CORNER)
+export SLOW_LIB_FILES      = $(SIGNOFF_SLOW_LIBS)
+export FAST_LIB_FILES      = $(SIGNOFF_FAST_LIBS)
+override export LIB_FILES  = $(if $(filter fast,$(LAYOUT_CORNER)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))
 
 # Neither of the kit's macros has a layout.
 export GDS_ALLOW_EMPTY     = fake.*
@@ -94,14 +103,23 @@ export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold margins over the placement estimate, by class of end (specification,
-# section 12.5). The SI and D ends of a flop share its clock pin and take the
-# larger of their two margins. Macro inputs and the chain heads take theirs
-# through the hold uncertainty of their clock pins, in the flow alone.
-export HOLD_SLACK_MARGIN   = 12
-export HOLD_MARGIN_MACRO   = 15
-export HOLD_MARGIN_CHAIN_HEAD = 20
-export HOLD_MARGIN_GLOBAL_ROUTE = 11
+# ============================================================================
+# Hold
+# ============================================================================
+
+# Hold margins at FF over the placement estimate, by class of end, for the
+# hold stage after the tree. The SI and D ends of a flop share its clock pin
+# and take the larger of their two margins. Macro inputs and the chain heads
+# take theirs through the hold uncertainty of their clock pins, in the flow
+# alone.
+export HOLD_SLACK_MARGIN   = 10
+export HOLD_MARGIN_MACRO   = 11
+export HOLD_MARGIN_CHAIN_HEAD = 15
+
+# Hold slack at FF that the ECO stage keeps on the extracted layout. Sign-off
+# read up to 2.3 ps less at the same end, so 11 ps keeps every end above the
+# 7.9 ps that release 1.0 signed off with.
+export HOLD_MARGIN_ECO     = 11
 
 # ============================================================================
 # Routing

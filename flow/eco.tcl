@@ -1,16 +1,19 @@
 # ----------------------------------------------------------------------------
 # eco.tcl
-# Timing repair and incremental routing on the routed database
+# Timing repair at one corner and incremental routing
 # ----------------------------------------------------------------------------
 
+# The session holds one corner, and repairs hold at FF or setup at SS.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block   [ord::get_db_block]
-set spef    $::env(RESULTS_DIR)/5_4_eco.spef
-set margin  $::env(ECO_HOLD_MARGIN)
+set corner  $::env(ECO_CORNER)
+set stem    $::env(ECO_OUTPUT)
+set spef    $::env(RESULTS_DIR)/$stem.spef
+set margin  $::env(HOLD_MARGIN_ECO)
 set modes   {func shift capture}
-set corners {slow fast}
 set notes   {}
 set times   {}
 
@@ -31,7 +34,7 @@ proc worst_slacks {} {
 }
 
 # ============================================================================
-# Modes and corners
+# Modes
 # ============================================================================
 
 # The platform's extraction rules hold a single model, so one extraction
@@ -42,26 +45,24 @@ timed extraction {
     write_spef $spef
 }
 
-# Each mode gets a scene at each corner. The flow's own two scenes are left
-# in a mode without constraints, because a mode otherwise keeps them as its
-# first scenes. Each mode's constraints were written beforehand by
-# write_mode_sdc.tcl in a session of that mode alone, with the port budgets
-# as numbers. Read here, the project's constraints would look for the
-# reference register of each budget among the scenes of every mode: in
-# layout r5 a ring port in capture was measured from a trc register and read
-# a hold miss of 136 ps that did not exist.
+# Each mode gets a scene at the session's corner. The flow's own scene is
+# left in a mode without constraints, because a mode otherwise keeps it as
+# its first scene. Each mode's constraints were written beforehand by
+# write_mode_sdc.tcl in a session of that mode and corner alone, with the
+# port budgets as numbers. Read here, the project's constraints would look
+# for the reference register of each budget among the scenes of every mode:
+# in layout r5 a ring port in capture was measured from a trc register and
+# read a hold miss of 136 ps that did not exist.
 set scenes {}
 set_mode flow
 timed constraints {
     foreach mode $modes {
         set_mode $mode
-        foreach corner $corners {
-            set scene ${mode}_$corner
-            define_scene $scene -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
-            read_spef -corner $scene $spef
-            lappend scenes $scene
-        }
-        read_sdc -mode $mode $::env(RESULTS_DIR)/5_4_eco.$mode.sdc
+        set scene ${mode}_$corner
+        define_scene $scene -mode $mode -liberty $::env(LIB_FILES)
+        read_spef -corner $scene $spef
+        lappend scenes $scene
+        read_sdc -mode $mode $::env(RESULTS_DIR)/5_4_eco.$mode.$corner.sdc
     }
 }
 
@@ -100,14 +101,16 @@ global_route -start_incremental
 
 timed repair {
     foreach mode $modes {
-        set_scene ${mode}_fast
-        repair_timing -hold -hold_margin $margin {*}$::env(ECO_HOLD_REPAIR_ARGS) -verbose
-        set worst [worst_slack -min -scene ${mode}_fast]
-        if {$worst < $margin} {
-            lappend notes [format "%s: hold repair at FF left %.1f ps, under the %s ps margin (RSZ-0064)" $mode $worst $margin]
+        set_scene ${mode}_$corner
+        if {$corner eq "fast"} {
+            repair_timing -hold -hold_margin $margin {*}$::env(ECO_HOLD_REPAIR_ARGS) -verbose
+            set worst [worst_slack -min -scene ${mode}_$corner]
+            if {$worst < $margin} {
+                lappend notes [format "%s: hold repair at FF left %.1f ps, under the %s ps margin" $mode $worst $margin]
+            }
+        } else {
+            repair_timing -setup -verbose
         }
-        set_scene ${mode}_slow
-        repair_timing -setup -verbose
     }
 }
 
@@ -176,15 +179,19 @@ append_env_var route_args OR_SEED -or_seed 1
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
 }
-lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+lappend route_args -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt
 
-timed "detailed route" {
-    detailed_route {*}$route_args
+# A session that changed no pin has nothing to route.
+set violations 0
+if {$rerouted > 0} {
+    timed "detailed route" {
+        detailed_route {*}$route_args
+    }
+    set violations [drt::detailed_route_num_drvs]
 }
-set violations [drt::detailed_route_num_drvs]
-set antennas   [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log]
 if {$violations > 0 || $antennas > 0 || ![design_is_routed]} {
-    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    write_db $::env(RESULTS_DIR)/${stem}_failed.odb
     utl::error FLW 964 "the ECO route left $violations violations, $antennas antenna violations or open nets"
 }
 
@@ -205,14 +212,18 @@ timed "final extraction" {
 }
 set after_slacks [worst_slacks]
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/$stem.odb
 
 # ============================================================================
 # Report
 # ============================================================================
 
-set report [open $::env(RESULTS_DIR)/5_4_eco.rpt w]
-puts $report "ECO on 5_3_fillcell.odb with a hold margin of $margin ps at FF\n"
+set report [open $::env(RESULTS_DIR)/$stem.rpt w]
+if {$corner eq "fast"} {
+    puts $report "Hold repair at FF on $::env(ECO_INPUT) with a hold margin of $margin ps\n"
+} else {
+    puts $report "Setup repair at SS on $::env(ECO_INPUT)\n"
+}
 foreach {label value} [list "cells added" $added "cells resized" $resized "cells moved" $moved \
                            "cells removed" $removed "nets rerouted" $rerouted \
                            "router violations" $violations "antenna violations" $antennas] {

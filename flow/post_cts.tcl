@@ -1,22 +1,25 @@
 # ----------------------------------------------------------------------------
 # post_cts.tcl
-# Macro clocks, propagated constraints and timing repair after the tree
+# Macro clock drivers, propagated constraints and setup repair
 # ----------------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/clock_paths.tcl
 
 set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
 
 # ============================================================================
-# Macro clock pins
+# Macro clock drivers
 # ============================================================================
 
-# Each macro clock pin gets a tree buffer of its own just west of its pin
-# channel, fed from the net above the nearest leaf buffer of the tree that
-# the pin was taken from. Hung on the leaf itself, the long wire to the
-# macro's west edge clocked the macros about 60 ps after the registers.
+# Each macro clock pin is hung on the net above the nearest leaf buffer of
+# the tree that it was taken from. Hung on the leaf itself, the long wire to
+# the macro's west edge clocked the macros about 60 ps after the registers.
+# A pin of its own gets a new SLVT buffer as its driver. A pin behind a clock
+# gate keeps the gate as its driver, and the gate's clock input joins the
+# tree in the buffer's place.
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set channel [expr {round(5.04 * [$block getDbUnitsPerMicron])}]
+set drivers {}
 
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -24,8 +27,21 @@ foreach inst [$block getInsts] {
         set property [odb::dbStringProperty_find $inst "clock_$pin"]
         if {$property eq "NULL"} continue
 
-        set root [$block findNet [$property getValue]]
-        set box  [$iterm getBBox]
+        set root   [$block findNet [$property getValue]]
+        set target [odb::dbStringProperty_find $inst "clock_target"]
+        if {$target eq "NULL"} {
+            set macro $inst
+            set macro_pin $iterm
+        } else {
+            set target_pin [odb::dbStringProperty_find $inst "clock_target_pin"]
+            set macro [$block findInst [$target getValue]]
+            set macro_pin [$macro findITerm [$target_pin getValue]]
+            odb::dbProperty_destroy $target
+            odb::dbProperty_destroy $target_pin
+        }
+        odb::dbProperty_destroy $property
+
+        set box  [$macro_pin getBBox]
         set best ""
         set best_distance 0
         foreach leaf [clock_paths::downstream $block $root] {
@@ -36,29 +52,145 @@ foreach inst [$block getInsts] {
                 set best_distance $distance
             }
         }
-        odb::dbProperty_destroy $property
-
         if {$best eq ""} {
             $iterm connect $root
             continue
         }
+        set feed [[$best findITerm A] getNet]
 
-        set name   "macro_clock_[$inst getId]_$pin"
-        set buffer [odb::dbInst_create $block $clock_buffer ${name}_buffer]
-        set net    [odb::dbNet_create $block $name]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [[$best findITerm A] getNet]
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
+        if {$target eq "NULL"} {
+            set name   "macro_clock_[$inst getId]_$pin"
+            set driver [odb::dbInst_create $block $clock_buffer ${name}_buffer]
+            set net    [odb::dbNet_create $block $name]
+            $net setSigType CLOCK
+            [$driver findITerm A] connect $feed
+            [$driver findITerm Y] connect $net
+            $iterm connect $net
+        } else {
+            set driver $inst
 
-        set macro_box [$inst getBBox]
-        $buffer setLocation [expr {[$macro_box xMin] - $channel - [$clock_buffer getWidth]}] [$box yCenter]
-        $buffer setPlacementStatus PLACED
-        utl::info FLW 941 "[$inst getName]/$pin on $name below [$best getName]"
+            # A gate is fed one level further up than a buffer would be. Its
+            # own delay then stands in for that level, and the macro is
+            # clocked a little ahead of the registers around it. Fed like a
+            # buffer, the gated macros came 40 ps after the registers, and
+            # their inputs took 2,038 hold buffers instead of 549 (run 022).
+            set above [$feed getFirstOutput]
+            if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
+                set feed [[[$above getInst] findITerm A] getNet]
+            }
+            $iterm connect $feed
+
+            # The RTL's ICGx1 drove the wire from the open end of a north
+            # channel to its macro's pin, about 34 um, with 320 ps of slew at
+            # SS and clocked the macros 130 ps after the registers. The gate
+            # takes the x4 size of its own flavour.
+            set strong [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} [[$inst getMaster] getName] ICGx4]]
+            if {$strong eq "NULL"} {
+                utl::error FLW 945 "no x4 size of [[$inst getMaster] getName]"
+            }
+            $inst swapMaster $strong
+        }
+        lappend drivers [list $driver $macro $box]
+        utl::info FLW 941 "[$macro getName]/[[$macro_pin getMTerm] getName] driven by [$driver getName] below [$best getName]"
     }
 }
 
+# Every driver is placed in the rows of its own macro's pin channel, on the
+# free site nearest the pin, and is fixed there. The channel is 5.04 um wide
+# (macro_place.tcl) and holds no rows beside the macro, so its rows are those
+# at its open end, within the 1.08 um row keep-out above or below the macro
+# (MACRO_ROWS_HALO_Y) and west of the keep-out at its west edge. Where no
+# site there is free, the nearest one that holds only movable cells is
+# taken, and the legalizer moves those.
+set channel [expr {round(5.04 * $unit)}]
+set halo    [expr {round(1.08 * $unit)}]
+
+set taken {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst isFixed]]
+}
+
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set places {}
+foreach entry $drivers {
+    lassign $entry driver macro box
+    set width  [[$driver getMaster] getWidth]
+    set height [[$driver getMaster] getHeight]
+    set pin_x  [$box xMin]
+    set pin_y  [$box yCenter]
+    set west   [expr {[[$macro getBBox] xMin] - $channel}]
+    set east   [[$macro getBBox] xMin]
+    set south  [expr {[[$macro getBBox] yMin] - $halo}]
+    set north  [expr {[[$macro getBBox] yMax] + $halo}]
+
+    # Rank 0 is a free site, rank 1 one over movable cells
+    set best {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $south || [$row_box yMin] >= $north} continue
+        set low  [expr {max([$row_box xMin], $west)}]
+        set high [expr {min([$row_box xMax], $east)}]
+        if {$high - $low < $width} continue
+        set step [[$row getSite] getWidth]
+        lassign [$row getOrigin] origin_x y
+        set cells [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+        for {set x [expr {$origin_x + (($low - $origin_x + $step - 1) / $step) * $step}]} \
+            {$x + $width <= $high} {incr x $step} {
+            set rank 0
+            foreach cell $cells {
+                lassign $cell cell_west cell_east fixed
+                if {$cell_west >= $x + $width || $cell_east <= $x} continue
+                set rank [expr {$fixed ? 2 : 1}]
+                if {$fixed} break
+            }
+            foreach area $hard_blockages {
+                lassign $area area_x area_y area_x_max area_y_max
+                if {$x < $area_x_max && $area_x < $x + $width && $y < $area_y_max && $area_y < $y + $height} {
+                    set rank 2
+                }
+            }
+            if {$rank == 2} continue
+            set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
+            if {$best eq "" || [lindex $best 0] > $rank
+                || ([lindex $best 0] == $rank && [lindex $best 1] > $distance)} {
+                set best [list $rank $distance $x $y [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 942 "no site for [$driver getName] in the pin channel of [$macro getName]"
+    }
+
+    lassign $best rank distance x y orient
+    $driver setOrient $orient
+    $driver setLocation $x $y
+    $driver setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + $width}] 1]
+    dict set places [$driver getName] [list $x $y]
+    utl::info FLW 943 [format "%s at (%.3f, %.3f) in the channel of %s, %.1f um from the pin%s" \
+        [$driver getName] [expr {$x / double($unit)}] [expr {$y / double($unit)}] [$macro getName] \
+        [expr {$distance / double($unit)}] [expr {$rank ? ", over movable cells" : ""}]]
+}
+
 detailed_placement
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set largest 0
+dict for {name place} $places {
+    lassign $place x y
+    lassign [[$block findInst $name] getLocation] now_x now_y
+    set move [expr {(abs($now_x - $x) + abs($now_y - $y)) / $site_width}]
+    if {$move > $largest} { set largest $move }
+}
+utl::info FLW 944 "[dict size $places] macro clock drivers fixed in their pin channels, largest move $largest sites"
 
 # ============================================================================
 # Scan chain order
@@ -71,102 +203,36 @@ source $::env(PROJECT_ROOT)/flow/scan_order.tcl
 # ============================================================================
 
 # Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again now that it exists. The flow's mode, with its
-# slow and fast scenes, is named func first, because the shift modes below
-# come later in the same session.
+# constraints are read again now that it exists. The flow's mode is named
+# func first, because the shift mode below comes later in the same session.
 set ::clock_tree_built 1
 set_mode func
 source $::env(LAYOUT_SDC)
-
-# ============================================================================
-# Hold margins by class
-# ============================================================================
-
-# repair_timing takes one hold margin, HOLD_SLACK_MARGIN, which serves the
-# flops. A class that needs more gets the difference as extra hold
-# uncertainty on the clock pins of its ends. These settings stay in the
-# flow's constraints and never reach sign-off or the hand-off views.
-proc raise_hold_margin {clock_pins margin} {
-    upvar hold_uncertainty hold_uncertainty
-    set extra [expr {$margin - $::env(HOLD_SLACK_MARGIN)}]
-    if {[llength $clock_pins] == 0} {
-        utl::error FLW 961 "no clock pin for a hold margin of $margin ps"
-    }
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] $clock_pins
-}
-
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[string match *clk [[$iterm getMTerm] getName]]} {
-            lappend macro_clock_pins [get_pins [$iterm getName]]
-        }
-    }
-}
-raise_hold_margin $macro_clock_pins $::env(HOLD_MARGIN_MACRO)
-
 estimate_parasitics -placement
 
 # ============================================================================
 # Repair
 # ============================================================================
 
+# The session holds the SS Liberty alone, so this repair is of setup, and of
+# hold only where SS misses it. Hold at FF is repaired in a stage of its own.
 repair_timing_helper
 
 # ============================================================================
-# Shift mode repair
+# Scan enable tree
 # ============================================================================
-
-# The flow times func mode, where the scan inputs are held low, so the paths
-# from scan_in to the chain heads were never padded and missed hold in shift
-# by up to 56 ps at sign-off. Hold is repaired once more in the shift mode.
-# Each shift mode is made current before its constraints are read, because
-# the port budgets find their reference registers in the current mode.
-
-# The scan port buffers are untouchable so that the func repair keeps them,
-# and are freed for this repair alone, which pads the nets behind them.
-set port_buffers {}
-foreach bterm [$block getBTerms] {
-    if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[[$iterm getInst] isDoNotTouch]} { lappend port_buffers [$iterm getInst] }
-    }
-}
-foreach buffer $port_buffers { $buffer setDoNotTouch 0 }
 
 # scan_en is held by case analysis in every mode, so no repair looked at its
 # tree, and one branch left 27 SE pins at 342 ps against the 320 ps limit at
 # SS once routed. The port is freed for one repair of slew and load at SS,
 # with a margin for the routed wires.
 set_mode shift_slow
-define_scene shift_slow -mode shift_slow -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_slow -mode shift_slow -liberty $::env(LIB_FILES)
 read_sdc -mode shift_slow $::env(PROJECT_ROOT)/constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 1 [get_ports scan_en]
-
-# A mode with several scenes is repaired at its first, so hold at FF gets a
-# mode of its own.
-set_mode shift_fast
-define_scene shift_fast -mode shift_fast -liberty $::env(FAST_LIB_FILES)
-read_sdc -mode shift_fast $::env(PROJECT_ROOT)/constraints/shift.sdc
-
-# The chain heads take their margin here, the only mode in which scan_in is
-# not held: the first flop of each chain, behind its port buffer.
-set chain_heads [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only]
-set chain_head_clock_pins [get_pins -of_objects [get_cells -of_objects $chain_heads] -filter "name == CLK"]
-if {[llength $chain_head_clock_pins] != [llength [get_ports {scan_in[*]}]]} {
-    utl::error FLW 962 "[llength $chain_head_clock_pins] chain heads found for [llength [get_ports {scan_in[*]}]] chains"
-}
-raise_hold_margin $chain_head_clock_pins $::env(HOLD_MARGIN_CHAIN_HEAD)
-raise_hold_margin $macro_clock_pins $::env(HOLD_MARGIN_MACRO)
-
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-foreach buffer $port_buffers { $buffer setDoNotTouch 1 }
 
 # The stage writes the constraints of the current mode for the later stages.
 set_mode func

@@ -40,12 +40,25 @@ detailed_placement
 
 # The tree builder would put the macros on a tree of their own and clock them
 # well before the registers. Their clock pins come off here and are hung on
-# the register tree afterwards. The net of each pin is kept as a property.
+# the register tree afterwards. Where a clock gate drives a macro pin alone,
+# the pin stays on the gate and the gate's clock pin comes off instead, so
+# that the gate becomes the macro's driver. The net that each pin leaves is
+# kept as a property, and a gate also keeps the macro pin that it drives.
 foreach port {clk_trc clk_noc clk_ring} {
     foreach iterm [dict get [clock_paths::reach $block $port] macro_pins] {
-        set inst [$iterm getInst]
-        set pin  [[$iterm getMTerm] getName]
-        odb::dbStringProperty_create $inst "clock_$pin" [[$iterm getNet] getName]
-        $iterm disconnect
+        set net    [$iterm getNet]
+        set driver [$net getFirstOutput]
+        set sink   $iterm
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == 2} {
+            set gate [$driver getInst]
+            set sink [$gate findITerm CLK]
+            odb::dbStringProperty_create $gate clock_target [[$iterm getInst] getName]
+            odb::dbStringProperty_create $gate clock_target_pin [[$iterm getMTerm] getName]
+        }
+        set inst [$sink getInst]
+        set pin  [[$sink getMTerm] getName]
+        odb::dbStringProperty_create $inst "clock_$pin" [[$sink getNet] getName]
+        $sink disconnect
     }
 }

@@ -9,14 +9,23 @@ read_db $::env(DATABASE)
 # Corners and parasitics
 # ============================================================================
 
-# Both corners are loaded, so the reference register of each port budget is
-# the one nearest the mean clock arrival at the slow and the fast corner.
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $::env([string toupper $corner]_LIBS) {
-        read_liberty -corner $corner $lib
+# With CORNER given, the session holds that corner alone, as sign-off times
+# it, and each port budget counts from the mean clock arrival at that corner.
+# Without it both corners are loaded, and the cells are linked to the slow
+# one, so the fast corner's XOR2 and XNOR2 groups that it lacks are passed by.
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    foreach lib $::env(LIBS) {
+        read_liberty $lib
     }
-    read_spef -corner $corner $::env([string toupper $corner]_SPEF)
+    read_spef $::env(SPEF)
+} else {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $::env([string toupper $corner]_LIBS) {
+            read_liberty -corner $corner $lib
+        }
+        read_spef -corner $corner $::env([string toupper $corner]_SPEF)
+    }
 }
 
 # ============================================================================

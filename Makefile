@@ -46,7 +46,8 @@ LAYOUT_SETTINGS_KEY := $(shell sed -n '/^\# Layout flow$$/,/^\# Stages$$/p' Make
 SYNTH_INPUTS      := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS  := flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
                      flow/pdn.tcl flow/scan_swap.tcl flow/clock_paths.tcl
-PLACE_INPUTS      := flow/scan_stitch.tcl flow/report_place.tcl tools/scan_enable_tree.tcl tools/layout.mk
+PLACE_INPUTS      := flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_place.tcl tools/scan_enable_tree.tcl \
+                     tools/layout.mk
 CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/layout.mk
 HOLD_INPUTS       := flow/cts_hold.tcl tools/layout.mk
 ROUTE_INPUTS      := flow/pre_global_route.tcl

@@ -89,8 +89,12 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # ============================================================================
 
 export PLACE_DENSITY       = 0.66
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/report_place.tcl
+
+# The spare cell hook stitches the scan chains before it adds the spares, so
+# that no chain takes a spare flop.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_GROUPS        = 32
 
 # ============================================================================
 # Clock tree

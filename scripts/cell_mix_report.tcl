@@ -1,5 +1,5 @@
 # =============================================================================
-# cell_mix_report.tcl    Placed utilization and SLVT share of cells
+# cell_mix_report.tcl    Placed utilization, SLVT share and spare cells
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -14,7 +14,7 @@ set utilization_minimum 55.0
 set utilization_maximum 66.0
 
 # Share of standard cells on SLVT masters. Fill, decap and tap cells are not
-# counted, and neither are macros.
+# counted, and neither are macros or spare cells.
 set slvt_maximum 32.0
 
 proc fail {message} {
@@ -66,6 +66,40 @@ set cell_area    0.0
 set spacer_count 0
 set unplaced     {}
 set flavours     {R 0 L 0 SL 0 other 0}
+set spare_kinds  {}
+set spare_area   0.0
+set spare_used   0
+set spare_faults {}
+
+# A spare whose output is connected has been taken by an ECO, and only has
+# to stay fixed. Every other spare is fixed and has each input on a tie cell
+# of its own group.
+proc spare_fault {inst} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        return "$name is [string tolower [$inst getPlacementStatus]], not fixed"
+    }
+    regexp {^(spare_[a-z0-9]+_[0-9]+)_} $name -> group
+    set used 0
+    set loose {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]] > 0} { set used 1 }
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net    [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![regexp "^${group}_tie(lo|hi)_\\d+\$" [[$driver getInst] getName]]} {
+            lappend loose [[$iterm getMTerm] getName]
+        }
+    }
+    if {[string match TIE* [[$inst getMaster] getName]]} { set used 0 }
+    if {!$used && [llength $loose]} {
+        return "$name has [join $loose {, }] not tied in its group"
+    }
+    return [expr {$used ? "used" : ""}]
+}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -85,6 +119,17 @@ foreach inst [$block getInsts] {
             set tap_area [expr {$tap_area + $area}]
         }
         default {
+            if {[regexp {^spare_[a-z0-9]+_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> kind]} {
+                dict incr spare_kinds $kind
+                set spare_area [expr {$spare_area + $area}]
+                set fault [spare_fault $inst]
+                if {$fault eq "used"} {
+                    incr spare_used
+                } elseif {$fault ne ""} {
+                    lappend spare_faults $fault
+                }
+                continue
+            }
             set cell_area [expr {$cell_area + $area}]
             if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
                 dict incr flavours $flavour
@@ -102,7 +147,8 @@ if {[llength $unplaced] > 0} {
 set cells [tcl::mathop::+ {*}[dict values $flavours]]
 if {$cells == 0} { fail "no standard cells in $database" }
 
-set used        [expr {$cell_area + $tap_area + $macro_area}]
+set spares      [tcl::mathop::+ 0 {*}[dict values $spare_kinds]]
+set used        [expr {$cell_area + $spare_area + $tap_area + $macro_area}]
 set utilization [expr {100.0 * $used / $core_area}]
 set slvt_share  [expr {100.0 * [dict get $flavours SL] / $cells}]
 
@@ -113,10 +159,17 @@ set slvt_share  [expr {100.0 * [dict get $flavours SL] / $cells}]
 puts "cell_mix_report: database $database"
 puts [format "%-24s %10s %12s" item count area_um2]
 puts [format "%-24s %10s %12.1f" core "" $core_area]
-puts [format "%-24s %10d %12.1f" "standard cells" $cells $cell_area]
+puts [format "%-24s %10d %12.1f" "function cells" $cells $cell_area]
+puts [format "%-24s %10d %12.1f" "spare cells" $spares $spare_area]
 puts [format "%-24s %10d %12.1f" taps $tap_count $tap_area]
 puts [format "%-24s %10d %12.1f" macros $macro_count $macro_area]
 puts [format "%-24s %10d %12s" "fill and decap, ignored" $spacer_count ""]
+puts ""
+puts [format "%-24s %10s" "spare kind" cells]
+dict for {kind count} $spare_kinds {
+    puts [format "%-24s %10d" $kind $count]
+}
+puts [format "%-24s %10d" "in use" $spare_used]
 puts ""
 puts [format "%-24s %10s %8s" flavour cells share]
 dict for {flavour count} $flavours {
@@ -141,6 +194,9 @@ if {$slvt_share > $slvt_maximum} {
 }
 if {[dict get $flavours other] > 0} {
     lappend failures "[dict get $flavours other] cells of no known flavour"
+}
+if {[llength $spare_faults] > 0} {
+    lappend failures "[llength $spare_faults] spare cells not fixed or not tied (first: [lindex $spare_faults 0])"
 }
 
 if {[llength $failures] > 0} {

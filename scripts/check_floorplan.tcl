@@ -283,9 +283,11 @@ check scan_chains {
         dict incr count [lindex $kinds 0]
         incr stitched [llength $members]
     }
+    # Spare flops stay off the chains, and a chain that took one would count
+    # one flop too many.
     set scan 0
     foreach inst $cells {
-        if {[string match SDF* [[$inst getMaster] getName]]} { incr scan }
+        if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan }
     }
     if {$stitched != $scan} { lappend wrong "$stitched of $scan scan flops on chains" }
     foreach {domain expected} {trc 13 noc 2 ring 1} {
@@ -294,6 +296,47 @@ check scan_chains {
         }
     }
     result scan_chains [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : "16 chains, $stitched flops, 13 trc, 2 noc, 1 ring"}]
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Every group holds the same mix and is fixed. A spare flop's scan input is
+# held by a tie cell of its own group, never by a chain.
+check spare_cells {
+    set wrong {}
+    set mixes {}
+    foreach inst $cells {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {![regexp {^spare_[a-z0-9]+_([0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> group kind]} {
+            lappend wrong "$name does not follow the spare name scheme"
+            continue
+        }
+        dict lappend mixes $group $kind
+        if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
+            lappend wrong "$name is [$inst getPlacementStatus], dont_touch [$inst isDoNotTouch]"
+        }
+        if {$kind eq "sdfh"} {
+            set net [[$inst findITerm SI] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match "spare_*_${group}_tie*" [[$driver getInst] getName]]} {
+                lappend wrong "$name/SI is not tied in its group"
+            }
+        }
+    }
+    set groups [setting SPARE_GROUPS]
+    set first  [lsort [lindex [dict values $mixes] 0]]
+    dict for {group kinds} $mixes {
+        if {[lsort $kinds] ne $first} { lappend wrong "group $group holds [lsort $kinds]" }
+    }
+    foreach kind {nand2 nor2 inv buf xor2 aoi21 oai21 ao22 sdfh tielo tiehi} {
+        if {$kind ni $first} { lappend wrong "no $kind in a group" }
+    }
+    if {[dict size $mixes] != $groups} { lappend wrong "[dict size $mixes] groups, not $groups" }
+    set count [llength [concat {*}[dict values $mixes]]]
+    result spare_cells [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 4] ", "] : "$count cells in $groups groups, fixed, flops off the chains"}]
 }
 
 check scan_enable_tree {

@@ -236,9 +236,10 @@ signoff: gds
 
 # Every file that chip integration takes, in one folder: the layout, the
 # abstract, the netlist, parasitics and a Liberty view of func mode at each
-# corner, and the constraints of each mode written from the routed database.
-# Each Liberty view is written in a session of its own, because a session
-# that holds both corners gives the fast view the slow clock-to-output
+# corner, and the constraints of each mode at each corner written from the
+# routed database. Every session that times the block holds one corner. With
+# both loaded, the cells are linked to the slow files, so the fast files' own
+# timing groups are passed by and the fast view gets the slow clock-to-output
 # delays. Logs, the timer's libraries and the readback stay beside the folder.
 # The timer reads the Liberty files that sign-off reads, so the views agree
 # with the signed-off timing. ECO=N takes the layout of ECO N instead of the
@@ -248,12 +249,19 @@ VIEWS             ?= $(if $(ECO),$(BUILD)/eco$(ECO)/views,$(BUILD)/views)
 VIEWS_WORK        ?= $(VIEWS).work
 VIEWS_DEPENDS     ?= $(if $(ECO),eco$(ECO),gds)
 VIEW_MODES        := func shift capture
+VIEW_CORNERS      := slow fast
+VIEWS_LOGS         = $(VIEWS_WORK)/views.log \
+                     $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc.$(mode).$(corner).log)) \
+                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/liberty.$(corner).log)
+READBACK_LOGS      = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/readback/timing.$(mode).$(corner).log)) \
+                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/readback/liberty.$(corner).log) \
+                     $(VIEWS_WORK)/readback/abstract.log $(VIEWS_WORK)/readback/gds.log
 
 views: $(VIEWS_DEPENDS)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)/liberty
 	@echo "views: timer libraries"
-	@for corner in slow fast; do \
+	@for corner in $(VIEW_CORNERS); do \
 	    case $$corner in slow) libs="$(SIGNOFF_SLOW_LIBS)" ;; fast) libs="$(SIGNOFF_FAST_LIBS)" ;; esac; \
 	    for lib in $$libs; do \
 	        case $$(basename $$lib) in \
@@ -271,15 +279,17 @@ views: $(VIEWS_DEPENDS)
 	    $(LAYOUT_TCL) flow/write_views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/scafell_tce.gds
-	@for mode in $(VIEW_MODES); do \
-	    echo "views: constraints of $$mode mode"; \
-	    DATABASE=$(VIEWS_RESULTS)/6_final.odb MODE=$$mode OUTPUT=$(VIEWS)/scafell_tce.$$mode.sdc \
-	        SLOW_SPEF=$(VIEWS)/scafell_tce.slow.spef FAST_SPEF=$(VIEWS)/scafell_tce.fast.spef \
-	        SLOW_LIBS="$$(cat $(VIEWS_WORK)/slow.libs)" FAST_LIBS="$$(cat $(VIEWS_WORK)/fast.libs)" \
-	        $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $(VIEWS_WORK)/sdc.$$mode.log 2>&1 \
-	        || { tail -20 $(VIEWS_WORK)/sdc.$$mode.log; exit 1; }; \
+	@for corner in $(VIEW_CORNERS); do \
+	    for mode in $(VIEW_MODES); do \
+	        echo "views: constraints of $$mode mode at the $$corner corner"; \
+	        log=$(VIEWS_WORK)/sdc.$$mode.$$corner.log; \
+	        DATABASE=$(VIEWS_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner \
+	            LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" SPEF=$(VIEWS)/scafell_tce.$$corner.spef \
+	            OUTPUT=$(VIEWS)/scafell_tce.$$mode.$$corner.sdc \
+	            $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
 	done
-	@for corner in slow fast; do \
+	@for corner in $(VIEW_CORNERS); do \
 	    echo "views: Liberty view of func mode at the $$corner corner"; \
 	    DATABASE=$(VIEWS_RESULTS)/6_final.odb CORNER=$$corner LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" \
 	        SDC=constraints/func.sdc SPEF=$(VIEWS)/scafell_tce.$$corner.spef \
@@ -287,14 +297,17 @@ views: $(VIEWS_DEPENDS)
 	        $(LAYOUT_TCL) flow/write_timing_view.tcl > $(VIEWS_WORK)/liberty.$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_WORK)/liberty.$$corner.log; exit 1; }; \
 	done
+	$(call check_dropped_groups,$(VIEWS_LOGS))
 	$(MAKE) --no-print-directory views-readback
 
-# Every view read back in fresh sessions. It fails on a file that does not
-# read, a constraint that matches nothing or an unconstrained endpoint.
+# Every view read back in fresh sessions, each with the Liberty files and the
+# constraints of one corner. It fails on a file that does not read, a
+# constraint that matches nothing or an unconstrained endpoint.
 views-readback:
 	SLOW_LIBS="$$(cat $(VIEWS_WORK)/slow.libs)" FAST_LIBS="$$(cat $(VIEWS_WORK)/fast.libs)" \
 	    TECH_LEF="$(call flow_setting,TECH_LEF)" PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) \
 	    scripts/views_readback.sh $(VIEWS) $(VIEWS_WORK)/readback
+	$(call check_dropped_groups,$(READBACK_LOGS))
 
 # ============================================================================
 # Pictures
@@ -317,6 +330,36 @@ pictures: gds
 	LEFS="$$lefs" DEF=$(RESULTS)/6_final.def WIDTH=700 PICTURE=$(PICTURES)/floorplan.png \
 	    $(PYTHON_EXE) flow/floorplan_picture.py > $(PICTURES)/floorplan.log 2>&1 \
 	    || { tail -5 $(PICTURES)/floorplan.log; exit 1; }
+
+# ============================================================================
+# Power breakdown
+# ============================================================================
+
+# Workload power of a final layout by group and by unit, read with the
+# activity, parasitics, port loads and macro views of sign-off's power check
+# on the same layout: POWER_SIGNOFF is the folder of a sign-off run with that
+# check. The groups must add up to its power_mw.
+POWER_SIGNOFF     ?= build/signoff/scafell_tce
+POWER_LAYOUT      ?= $(RESULTS)/6_final.def
+POWER_SPEF        ?= $(POWER_SIGNOFF)/parasitics/TT.spef
+POWER_ACTIVITY    ?= $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_OUT         ?= $(BUILD)/power
+POWER_CLOCKS      := $(shell python3 -c 'import json; print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open("design.json"))["clocks"]))' 2>/dev/null)
+POWER_MACRO_MW    := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/scafell_tce.limits.toml)
+
+.PHONY: power-breakdown
+power-breakdown:
+	@test -n "$(POWER_CLOCKS)" || { echo "power-breakdown: design.json gives no clocks"; exit 1; }
+	@test -n "$(POWER_MACRO_MW)" || { echo "power-breakdown: the limits give no macro allowance"; exit 1; }
+	mkdir -p $(POWER_OUT)
+	LAYOUT=$(POWER_LAYOUT) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_ACTIVITY) \
+	    LEFS="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+	    LIBS="$(call signoff_cells,TT) $(wildcard $(POWER_SIGNOFF)/power/macro*.lib)" \
+	    PORTS_SDC=$(POWER_SIGNOFF)/power/ports.sdc SIGNOFF_REPORT=$(POWER_SIGNOFF)/report.json \
+	    CLOCKS="$(POWER_CLOCKS)" MACRO_MW="$(POWER_MACRO_MW)" OUTPUT=$(POWER_OUT) \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) scripts/power_breakdown.tcl \
+	    > $(POWER_OUT)/power_breakdown.log 2>&1 || { tail -5 $(POWER_OUT)/power_breakdown.log; exit 1; }
+	@cat $(POWER_OUT)/breakdown.txt
 
 # ============================================================================
 # Simulation

@@ -17,7 +17,10 @@ the testbench run, assertion, script or sign-off run that covers it. Rows
 DR-15 to DR-18 were added later, and each also held for the plan as
 reviewed. DR-19 to DR-22 were found later by the testbench, the project's
 own checks and the sign-off run, and each was fixed at its cause. DR-23 was
-found by a second reading of the capture window. The macro area, the outline at 56% utilization, the pin counts per
+found by a second reading of the capture window. DR-24 and DR-25 come from
+a review of the clock gates of release 2.0 by reading, by simulation of
+each changed unit against its release 1.1 version, and by a clock tree run
+on the committed flow. The macro area, the outline at 56% utilization, the pin counts per
 edge, the code and group sizes, the burst and page arithmetic and the FIFO
 thresholds were checked and held. Static IR drop was not reviewed, because
 the plan gave no strap pitch, and is estimated in the block specification,
@@ -299,3 +302,30 @@ The findings are listed below.
        (section 8.3). The mask list is empty.
      - Capture determinism simulation on RTL and on the final netlist,
        eight phases; OCC simulations.
+   * - DR-24
+     - With the clock gates of release 2.0 on every macro clock pin, the
+       clock tree stage took each ICGx1 gate as its macro's clock pin and
+       left it, 4 to 40 µm from the pin, as the pin's only driver. After
+       the tree the macro clock pins saw 202 to 274 ps of slew at SS, trc
+       insertion reached 409.6 ps and skew 184.9 ps (noc 144.8 ps), and
+       hold repair added 7,206 buffers in func mode against 2,435 in run
+       016.
+     - Serious
+     - Each gate becomes the macro's clock driver: its clock pin is a sink
+       of the tree two levels above the nearest leaf, it is sized to ICGx4
+       SLVT and it is fixed on a free site of its own macro's pin channel
+       (section 8.6).
+     - Own clock tree report (``clock-tree-all``) and sign-off clocks,
+       slack and electrical checks, runs 022 and 024.
+   * - DR-25
+     - The register gates and the macro gates change nothing at the ports,
+       but a gate that closes in a cycle where its register must load
+       would be invisible to a bench that never reaches that cycle.
+     - Minor
+     - Every gated unit was simulated against its release 1.1 version with
+       random inputs and random resets of each domain, alone and together,
+       and every output compared every 0.5 ns. No output differed, and the
+       comparison caught a gate enable with one term removed (2,550 and
+       973,687 differences in two trials).
+     - Locked testbench, coverage and mutants (run 024); equivalence of
+       the placed netlist with the RTL.

@@ -391,26 +391,38 @@ so the die's budget must leave the block its 3%.
 ================
 
 ``make views`` writes the views below from the routed database of one run
-into one folder, and then reads every file back in fresh sessions. The
-readback fails on a file that does not read, a constraint that matches
-nothing or an unconstrained endpoint. The figures given here are those of
-the views made from the layout of run 016.
+into one folder, and then reads every file back in fresh sessions, each of
+which holds one corner. The readback fails on a file that does not read, a
+constraint that matches nothing or an unconstrained endpoint. Unless another
+layout is named, the figures given here are those of the views made from
+the layout of run 016. The files are listed below.
 
-=========================== ======== ========= ==========================================
-File                        Corner   Mode      Contents
-=========================== ======== ========= ==========================================
-``scafell_tce.gds``         all      all       Layout, top cell ``scafell_tce``
-``scafell_tce.lef``         all      all       Abstract (section 6.1)
-``scafell_tce.v``           all      all       Netlist, without fill, decap and tap
-                                               cells
-``scafell_tce.slow.spef``   SS       all       Parasitics
-``scafell_tce.fast.spef``   FF       all       Parasitics
-``scafell_tce.slow.lib``    SS       func      Timing view
-``scafell_tce.fast.lib``    FF       func      Timing view
-``scafell_tce.func.sdc``    SS, FF   func      Constraints
-``scafell_tce.shift.sdc``   SS, FF   shift     Constraints
-``scafell_tce.capture.sdc`` SS, FF   capture   Constraints
-=========================== ======== ========= ==========================================
+================================ ======== ========= =====================================
+File                             Corner   Mode      Contents
+================================ ======== ========= =====================================
+``scafell_tce.gds``              all      all       Layout, top cell ``scafell_tce``
+``scafell_tce.lef``              all      all       Abstract (section 6.1)
+``scafell_tce.v``                all      all       Netlist, without fill, decap and
+                                                    tap cells
+``scafell_tce.slow.spef``        SS       all       Parasitics
+``scafell_tce.fast.spef``        FF       all       Parasitics
+``scafell_tce.slow.lib``         SS       func      Timing view
+``scafell_tce.fast.lib``         FF       func      Timing view
+``scafell_tce.func.slow.sdc``    SS       func      Constraints
+``scafell_tce.func.fast.sdc``    FF       func      Constraints
+``scafell_tce.shift.slow.sdc``   SS       shift     Constraints
+``scafell_tce.shift.fast.sdc``   FF       shift     Constraints
+``scafell_tce.capture.slow.sdc`` SS       capture   Constraints
+``scafell_tce.capture.fast.sdc`` FF       capture   Constraints
+================================ ======== ========= =====================================
+
+From release 2.0 on, each mode has one SDC file for each corner, written in
+a session that holds the Liberty files and the parasitics of that corner
+alone. Releases 1.0 and 1.1 gave one file for each mode
+(``scafell_tce.func.sdc``, ``scafell_tce.shift.sdc`` and
+``scafell_tce.capture.sdc``), written in a session that held both corners
+and read at both. The die must now time each corner with the files of that
+corner. The other files keep the names of release 1.1.
 
 Note the following about the views.
 
@@ -419,11 +431,14 @@ Note the following about the views.
   layout of ``fakeregfile_128x64`` and ``fakeram_256x64``.
 - The kit has one set of extraction rules, so both SPEF files hold the
   same extraction.
-- Each SDC file holds its whole mode and sources no other file. The port
-  budgets are written against a reference register (section 4.2), every
-  clock is propagated, and the inputs are driven by ``BUFx4_ASAP7_75t_L``
-  without a library name, so that the libraries of either corner provide
-  it.
+- Each SDC file holds its whole mode at one corner and sources no other
+  file. The port budgets are written against a reference register (section
+  4.2) that is chosen at the file's own corner, so the two files of a mode
+  can name different registers. In ``make views`` on the release 2.0
+  layout, for example, the AXI ports of func mode count from
+  ``u_axi_writer.wdata_q[139]`` at SS and from ``u_axi_writer.wdata_q[237]``
+  at FF. Every clock is propagated, and the inputs are driven by
+  ``BUFx4_ASAP7_75t_L`` without a library name.
 - The timing views hold func mode with ``scan_mode`` and ``scan_en`` low.
   They carry no driving cell, because the model would count the driver into
   every arc and the die adds its own. The model leaves out exceptions with
@@ -431,7 +446,8 @@ Note the following about the views.
   tightly there than in the SDC. No timing view is given for shift or
   capture, because the tester drives those modes from the pins
   (``scan_clk`` at 100 MHz, ``scan_en`` and ``scan_mode``) and the die
-  times them flat, from the netlist, the SPEF and the mode's SDC file.
+  times them flat, from the netlist, the SPEF and the SDC file of the mode
+  and corner.
 - In run 016 the slow view gives ``axi_awvalid`` a clock-to-output delay of
   293 ps at zero clock slew and the least load of its table (4.9 fF), and
   the fast view 160 ps.
@@ -472,10 +488,12 @@ load both corners in one session, however, and link the cells to the SS
 files, so the FF groups above are passed by. The flow's timing and hold
 repair at FF therefore did not see them as sign-off does, which reads one
 corner a session. The release 1.0 layout is frozen, so this stays open for
-the next layout. The sessions that write the SDC files also hold both
-corners, because each reference register is chosen at both, and pass the
-same groups by. Each Liberty view is written in a session of its own corner
-and holds every group.
+that layout. The layout stages of release 2.0 hold one corner a session.
+The sessions of releases 1.0 and 1.1 that wrote the SDC files held both
+corners too, and passed the same groups by. In release 2.0, every session
+that writes an SDC file or a Liberty view, and every timing session of the
+readback, holds one corner and keeps every group. In ``make views``
+on the release 2.0 layout no session passed a group by.
 
 8 Estimates
 ===========
@@ -527,3 +545,86 @@ ran with one corner a session for the same reason. The cells of release 1.0
 around the patch were repaired by the flow's two-corner sessions, which
 pass those groups by; sign-off, which times each corner alone, found no
 miss in either release.
+
+10 Spare Cells
+==============
+
+The layout carries 480 spare cells for changes made in metal alone, in 32
+groups of 15 (block specification, section 15). Each group contains two
+NAND2, two NOR2, two inverters, a BUFx2, an XOR2, an AOI21, an OAI21, an
+AO22 and two SDFHx1 scan flops, all RVT, with a TIELO and a TIEHI that hold
+every input of the group. The spares are fixed, their outputs are open, and
+no spare flop is clocked or on a scan chain. What they change for the die is
+listed below.
+
+=================== ===========================================================
+Item                Effect
+=================== ===========================================================
+Netlist             480 instances named ``spare_*``, and two tie nets a group,
+                    ``spare_*_low`` and ``spare_*_high``. The cell mix report
+                    of the first layout with spare cells counts 47,603
+                    function cells and 480 spare cells
+Area and power      59.7 µm² inside the frozen outline. About 0.03 µW of
+                    leakage at TT and no switching
+Timing views        No spare reaches a port or a clock, so the views hold no
+                    arc of a spare
+Scan chains         The 16 chains and their lengths are as in section 5.2. The
+                    64 spare flops are SDFH cells with CLK, D, SE and SI tied
+                    low, so a test tool that finds scan cells by their type must
+                    be told that they are on no chain
+Test patterns       Every spare input is tied and no spare output is observed,
+                    so the faults of ``spare_*`` cannot be tested and belong
+                    outside the fault list
+Later ECOs          An ECO that uses spares changes metal and vias only. The
+                    base layers, the outline, the pins and the abstract stay as
+                    they are
+=================== ===========================================================
+
+The groups are listed below. The placement stage writes this table into its
+reports (``3_spare_cells.rst``, from ``flow/spare_cells.tcl``) whenever the
+layout is built, and the table given here is that of the first layout with
+spare cells, built by ``make gds``. The position is the lower-left corner of
+the group's two rows in die coordinates, and a group is about 3.8 µm wide.
+The region is the unit around the group, and the cells served are those of
+the part of the core for which the group was placed.
+
+===== ============ ========== ========== ============
+Group Region       x (µm)     y (µm)     Cells served
+===== ============ ========== ========== ============
+00    encoder1     8.154      54.000     1285
+01    encoder1     8.370      94.230     1179
+02    tracein      9.666      31.860     1182
+03    encoder2     10.800     13.230     1165
+04    encoder1     12.636     73.170     1325
+05    encoder0     23.598     54.540     1223
+06    encoder2     28.890     12.690     1112
+07    encoder0     28.944     33.210     1298
+08    encoder0     42.174     51.300     1369
+09    encoder3     47.034     12.420     1131
+10    encoder3     47.574     32.940     1491
+11    encoder0     53.298     63.720     1468
+12    capturering3 60.156     73.440     1301
+13    packer       64.746     50.760     1680
+14    encoder3     65.556     12.690     1189
+15    capturering0 65.556     32.670     1455
+16    capturering2 83.106     96.120     1461
+17    packer       83.106     72.360     1623
+18    tracein      80.892     23.220     1418
+19    packer       86.292     52.920     1395
+20    packer       98.658     72.090     1761
+21    packer       99.144     96.390     1332
+22    packer       110.160    52.110     1469
+23    regring      112.428    24.840     1304
+24    packer       113.400    87.480     1500
+25    packer       123.120    67.230     1394
+26    packer       130.302    51.840     1468
+27    regring      144.882    36.990     1441
+28    axiwriter    152.010    51.570     1475
+29    axiwriter    151.956    69.930     1446
+30    regring      151.632    15.660     1456
+31    regring      152.388    92.610     1483
+===== ============ ========== ========== ============
+
+The cells of group 13, for example, are named ``spare_packer_13_nand2_1``,
+``spare_packer_13_nand2_2`` and so on, and its tie nets are
+``spare_packer_13_low`` and ``spare_packer_13_high``.

@@ -89,8 +89,9 @@ Module                  Domain     Contents
 ``tce_reset_sync``                 Reset synchronizer
 ``tce_sync``                       Two-stage synchronizer
 ``tce_handshake``                  Toggle handshake with held data
-``tce_ram_128x64_2p``              Wrapper of ``fakeregfile_128x64``
-``tce_ram_256x64_sp``              Wrapper of ``fakeram_256x64``
+``tce_ram_128x64_2p``              Wrapper of ``fakeregfile_128x64``, with a clock
+                                   gate on each port (section 8.5)
+``tce_ram_256x64_sp``              Wrapper of ``fakeram_256x64``, with a clock gate
 ======================= ========== ================================================
 
 2.2 Pipeline
@@ -756,9 +757,78 @@ mode against ``scan_clk`` (section 12.4).
 ------------------------------------
 
 Functional clock gates are ICG cells behind ``tce_clock_gate``, with their
-test enable (SE) on ``scan_en`` so that gated registers shift. The layout
-flow swaps the cells on the clock paths to SLVT: the pin buffer, the OCC
-gates, mux and OR gate, ``tce_clock_mux``, the tree buffers and the
+test enable (SE) on ``scan_en`` so that gated registers and macros shift.
+A gate's latch takes its enable in the low phase before a rising edge, the
+edge at which the registers or the macro behind it sample the same terms,
+so no gate changes the function. Gates serve the dictionary entries of each
+encoder (48 gates), the nine macros' clock pins (17 gates) and seven groups
+of wide registers that hold their value for long stretches (10 gates).
+
+The kit's Liberty gives every macro clock pin (``rclk`` and ``wclk`` of
+``fakeregfile_128x64``, ``clk`` of ``fakeram_256x64``) 1.345 pJ of internal
+energy on each rising and each falling edge, whatever the enables, which is
+2.69 mW at 1 GHz and 2.15 mW at 800 MHz. In sign-off run 019, with every
+macro clock running in every cycle, the macros' own Liberty power was
+44.8 mW of the 86.41 mW at TT. Each RAM wrapper therefore gates each clock
+pin of its macro with the enable of that port. An edge with the enable low
+changes nothing in the macro models, and the read data of both macro types
+holds between reads, so the registers that take it see the same values as
+before. The layout flow must place each macro gate in front
+of its macro's clock pin. The macro gates are listed below, with N from 0
+to 3.
+
+================================================ ===================== ====== ===========
+Gate                                             Enable                Pin    Idle saving
+                                                                              (mW)
+================================================ ===================== ====== ===========
+``u_capture_ring_N.u_ram.u_write_gate``          ``write_enable``      wclk   2.69
+``u_capture_ring_N.u_ram.u_read_gate``           ``read_now``          rclk   2.69
+``u_spill_fifo.g_macro[N].u_ram.u_write_gate``   ``fifo_write_enable`` wclk   2.69
+``u_spill_fifo.g_macro[N].u_ram.u_read_gate``    ``read_request``      rclk   2.15
+``u_index_table.u_ram.u_clock_gate``             ``chip_enable``       clk    2.69
+================================================ ===================== ====== ===========
+
+The capture rings are written only while ARMED and read only in the drain,
+and the index macro is written about once a segment, so these clocks are
+idle in almost every cycle of a capture. The FIFO macros are clocked in the
+cycles that write the open word or read a word.
+
+A flop took about 1.03 µW at TT in run 019 (12.19 mW for 11,853 flops),
+most of it on its clock pin, and an ICGx1 with its enable costs about as
+much as one flop. Registers of 64 flops or more that were clocked in every
+cycle, but whose value is new or used only at rare events, are therefore
+gated in groups, one gate a group, so that few new sinks join the register
+trees. They are
+listed below with their enables.
+
+================================= ========================================== ===== ==========================
+Gate                              Registers                                  Flops Enable
+================================= ========================================== ===== ==========================
+``u_capture_ring_N.u_store_gate`` ``valid_bits``, ``data_present``           192   ``write_enable`` or
+                                                                                   ``read_issued``
+``u_index_table.u_data_gate``     ``index_read_data``                        64    ``read_issued``
+``u_segment.u_entry_gate``        ``index_write_page``, ``index_write_data`` 72    ``entry_write``
+``u_trace_in.u_time_gate``        ``trigger_time_q``, ``stop_time``,         144   reset, trigger, stop,
+                                  ``history_time``                                 history group
+``u_reg_ring.u_trc_copy_gate``    ``capture_config_q``, ``page_count_q``,    106   reset, pending request,
+                                  ``trc_answer_data``                              index answer
+``u_reg_ring.u_noc_copy_gate``    ``noc_base_q``, ``noc_pages_q``,           101   reset, pending request
+                                  ``noc_loaded_q``, ``noc_answer_data``
+``u_axi_writer.u_spare_gate``     ``spare_full_q``, ``spare_last_q``,        258   reset, spare full, word
+                                  ``spare_q``                                      waiting for ``axi_wready``
+================================= ========================================== ===== ==========================
+
+Idle, the ten gates save about 1.5 mW at 1.03 µW a flop (0.82 µW on
+clk_noc). The enable of ``u_spare_gate`` comes from ``axi_wready`` in the
+same cycle, as the load enable of the pin register does (section 12.3).
+Registers that take new values in most cycles of a capture, such as the
+port, sample and packer stages, the FIFO read register and the pin register,
+stay on the plain tree. So do the handshakes' response registers, the
+request payload copies, the live cycle count and the writer's address
+registers, which together would save about 0.3 mW for seven more gates.
+
+The layout flow swaps the cells on the clock paths to SLVT: the pin buffer,
+the OCC gates, mux and OR gate, ``tce_clock_mux``, the tree buffers and the
 functional clock gates (``ICGx*_ASAP7_75t_SL``). An RVT gate alone takes
 about 44 ps at SS against 28 ps in SLVT (11.5 fF), more than the margin of
 section 8.6. These are about 500 cells, far inside the SLVT limit of 32% of
@@ -784,15 +854,53 @@ Total                                                    340
 Limit                                                    350
 ======================================================== ================
 
-The margin is 10 ps, so the insertion script measures each tree at SS in
-all three modes. In run 016 the worst insertion delay at SS was 234.9 ps
-(trc, shift mode), and the figures of each domain are given in the
-integration notes, section 2.2. Skew is at most 80 ps within each domain,
-macros' clock pins included, and was at most 32.8 ps (trc) in run 016. The
-tree is built without the macros' clock pins. Each is then driven by an
-SLVT buffer of its own west of the macro's pin channel, fed from the nearest
-leaf of the register tree, so that the macros are not clocked early on a
-tree of their own.
+The margin is 10 ps, so the insertion script measures each tree at SS in all
+three modes. In layout r6 of run 022 the worst insertion delay at SS was
+234.1 ps (trc, shift mode), against 234.9 ps in run 016, and the figures of
+each domain are given in the integration notes, section 2.2. Skew is at most
+80 ps within each domain, macros' clock pins included, and was at most 57.3
+ps (trc) in layout r6, against 32.8 ps in run 016. Sign-off read a skew of
+30.4 ps there, against 28.1 ps in run 016.
+
+The tree is built without the macros' clock pins, so that the macros are not
+clocked early on a tree of their own. Each macro clock pin is driven by the
+clock gate of its port (section 8.5). The layout flow takes the gate's clock
+pin off the tree before the tree is built, and then hangs it on the net two
+levels above the register leaf nearest the macro pin. The gate's own delay
+stands in for a leaf buffer's, so the macros are clocked somewhat ahead of
+the registers around them, which keeps the hold buffers on their inputs few
+(section 12.5). In layout r6 of run 022 the earliest sink of the trc tree
+was the index table's clock pin at 172.0 ps, and the capture rings' pins
+were clocked at 187 to 196 ps. The same tree with the gates fed like leaf
+buffers (layout r4) clocked its earliest register at 195.4 ps and its macros
+last, up to 235.2 ps. The gate is sized up to ICGx4 in SLVT, because the
+RTL's ICGx1 drove the wire to a north macro's pin with 320 ps of slew at SS.
+A macro clock pin without a gate would get an SLVT BUFx12 of its own in the
+same place, fed from the net just above the nearest leaf.
+
+Each gate stands in its own macro's pin channel. The channel holds no rows
+beside the macro (section 11.4), so its rows are those at its open end,
+inside the 1.08 µm row keep-out below a north macro or above a south one,
+and west of the keep-out at the macro's west edge. The flow places each gate
+on the free site of those rows nearest the pin and fixes it there, so that
+no later stage moves it. The positions of layout r6 are listed below. From the
+open end of a north channel the wire runs about 34 µm to the pin.
+
+====================================== =================== ============ ===============
+Macros                                 Gate rows, y (µm)   Gates        Distance to the
+                                                                        pin (µm)
+====================================== =================== ============ ===============
+Capture rings 0 to 3                   74.25 to 74.79      8            33.7 to 37.1
+FIFO lanes 0 and 2 (north)             74.25 to 74.79      4            33.8 to 34.2
+FIFO lanes 1 and 3 (south)             35.91 to 36.45      4            3.9 to 5.9
+Index table                            44.28               1            3.3
+====================================== =================== ============ ===============
+
+In run 016 the flow aimed an SLVT buffer for each pin just west of the
+channel, where for capture rings 1 to 3 and the second FIFO column the spot
+lay inside the neighbouring macro. The legalizer moved those buffers by up
+to 27.4 µm (507 sites), and six of them stood together at the west end of
+the ring row, where the worst static IR drop of that layout lay.
 
 9 Resets
 ========
@@ -1210,75 +1318,98 @@ which stands for a neighbouring block's output buffer. Each output carries
 12.5 Hold margins
 -----------------
 
-Hold is repaired at FF, where every class of end has its least slack. At SS
-no end came within 35 ps of its hold limit in run 012, and the least hold
-slack at SS in run 016 was 37.7 ps. The hold uncertainty
-of 8 ps is the specification's, and the layout flow repairs each end to a
-margin above it. The margin covers how far the estimate of the wires at the
-clock tree stage, from placement, reads better than the extracted layout.
-That difference was measured on the layout of run 012, end by end, at the
-ends that repair had left within 30 ps, and is given below with the margin
-of each class. Each margin is the measured worst difference plus a reserve
-of about 4 ps, the spread between two estimators of the same wires.
+Hold is repaired at FF, where every class of end has its least slack. The
+least hold slack at SS was +28.4 ps at sign-off in run 022. The hold
+uncertainty of 8 ps is the specification's, and each repair keeps a margin
+above it. Sign-off times each corner in a session of its own, and a session
+that holds both corners links the cells to the first and passes by the FF
+XOR2 and XNOR2 timing groups that the SS files lack. Every session of the
+layout flow therefore holds one corner, with sign-off's Liberty set, and the
+stages repair hold as listed below.
 
-=========================== ====== ========== ========== ======== ============
-Class of end                Ends   Difference Difference Margin   Repaired in
-                                   p99 (ps)   worst (ps) (ps)
-=========================== ====== ========== ========== ======== ============
-SI from another flop        8,627  2.6        6.2        10       func, FF
-Chain heads from scan_in    16                14.0       20       shift, FF
-D of a flop                 674    5.0        8.5        12       func, FF
-Macro inputs                525    6.2        10.9       15       func, FF
-First synchronizer stages   18     2.4        2.4        10       shift, FF
-Outputs                     301                          none     func, FF
-Clock gate enables          48                           none     func, FF
-=========================== ====== ========== ========== ======== ============
+=============================== ====== ===================== ==================================
+Stage                           Corner Modes                 Hold repaired to
+=============================== ====== ===================== ==================================
+Clock tree                      SS     func                  10 ps on the placement estimate
+Hold, after the tree            FF     func, then shift      Margin of each class on the
+                                                             placement estimate
+Global route                    SS     func                  10 ps on the global routes
+ECO after routing, first        FF     func, shift, capture  11 ps on the extracted layout,
+session                                                      ends under it only
+ECO after routing, second       SS     func, shift, capture  Setup only
+session
+=============================== ====== ===================== ==================================
+
+At SS the ends under the margin are mostly trace port registers, which take
+their data straight from the pins. The margin of each class covers how far
+the placement estimate reads better than the extracted layout. That
+difference was measured on layout r2 of run 022, which had the margins of
+release 1.0, end by end at the ends that the hold stage had left within 30
+ps. The ECO stage pads every end that extraction puts under 11 ps, so a
+margin need not cover the worst difference of its class. Each margin is the
+99th percentile of the difference plus a reserve of about 4 ps, the spread
+between two estimators of the same wires, rounded up. The chain heads are
+only 16 ends and take their worst difference over the layouts of run 022,
+11.2 ps, plus the reserve.
+
+=========================== ====== ========== ========== ======== ========
+Class of end                Ends   Difference Difference Margin   Margin,
+                                   p99 (ps)   worst (ps) (ps)     release
+                                                                  1.0 (ps)
+=========================== ====== ========== ========== ======== ========
+SI from another flop        8,976  2.1        5.6        10       12
+D from a flop               453    3.3        5.4        10       12
+D from an input port        281    5.5        13.0       10       12
+Macro inputs                268    6.2        9.7        11       15
+Chain heads from scan_in    16                11.2       15       20
+First synchronizer stages   22     0.8        0.8        10       10
+=========================== ====== ========== ========== ======== ========
 
 SI is timed in func mode as well as in shift, because the SI hold check of
 the scan flop in the kit's Liberty has an arc without a condition on SE.
-The SI and D ends of one flop share its clock pin, so both take the larger
-margin, 12 ps, as HOLD_SLACK_MARGIN. Macro inputs and chain heads take the
-rest of their margin as added hold uncertainty on their clock pins, in the
-flow's own constraints only. Outputs had at least 42 ps of slack and clock
-gate enables at least 90 ps, so they need no margin.
+The SI and D ends of one flop share its clock pin, so the flops take the
+largest of their margins, 10 ps, as HOLD_SLACK_MARGIN. Macro inputs and
+chain heads take the rest of their margin as added hold uncertainty on
+their clock pins, in the flow's own constraints only. Outputs and clock gate
+enables had more than 17 ps of slack and need no margin. The worst
+difference, 13.0 ps at ``u_trace_in.port_valid[0]``, is on a path from an
+input port, whose budget counts from the mean clock arrival at its
+reference register and so moves with the extracted tree.
 
-Run 012 carried 5,254 hold buffers, and 2,341 of its 4,592 buffers from
-the clock tree stage served ring registers on checks from ``clk_ring`` to
-``scan_clk``. Those checks existed only because the flow left ``scan_mode``
-free in func mode, so that the ring mux passed both clocks. The flow now
-holds ``scan_mode`` low in func mode, as sign-off does.
+The macros' clock gates are fed two levels above the register leaves
+(section 8.6), so each macro is clocked a little ahead of the registers
+that drive its inputs. Fed like the leaf buffers, as in layout r4 of run
+022, the gated macros were clocked up to 40 ps after the registers and
+their inputs took 2,038 hold buffers, against 549 in layout r6.
 
-The repair after global routing reads the wires from the global routes.
-On the layout of run 015 these read at most 7.4 ps better than extraction
-at the ends within 30 ps (99th percentile 2.1 ps at SI, 4.9 ps at D and
-5.9 ps at macro inputs), so that stage repairs flops to 11 ps: the ECO's
-5 ps, the 99th percentile of D and 3 ps for the spread between two global
-routes of one netlist. Macro inputs keep their 3 ps of added uncertainty and get 14 ps.
+The hold buffers of layout r6 of run 022 are compared with those of the
+release layout (run 016) below, by stage and by class of end. Each buffer's
+class is that of the end with the least hold slack at FF in its fanout, in
+shift mode, where the chain heads are timed.
 
-The ends that only the routed wires decide are left to the ECO stage after
-routing. It times the extracted layout in every mode at SS and FF and pads
-each end that misses a hold slack of 5 ps at FF, about 2 ps above what
-sign-off then reads at the same end.
+=============================== ========= ========
+Hold buffers                    Run 016   Run 022
+=============================== ========= ========
+Clock tree stage                2,577     254
+Hold stage, func mode           none      1,115
+Hold stage, shift mode          none      98
+Global route stage              518       0
+ECO stage                       0         27
+D of a flop                     859       834
+SI of a flop                    156       62
+Macro inputs                    2,025     549
+Chain heads                     42        34
+Other ends                      13        15
+Total                           3,095     1,494
+Share of the placed cells       6.4%      3.2%
+=============================== ========= ========
 
-The hold buffers of run 016, built with these margins, are compared with
-those of run 012 below.
-
-=============================== ========= =========
-Repair                          Run 012   Run 016
-=============================== ========= =========
-Clock tree stage, func mode     4,592     2,435
-Clock tree stage, shift mode    103       142
-Global route stage              559       518
-ECO stage                       none      0
-Total                           5,254     3,095
-Share of the placed cells       10.4%     6.4%
-=============================== ========= =========
-
-The ECO stage of run 016 found no end under its margin and changed no cell.
-At sign-off the least hold slack at FF was 11.7 ps in func mode and 7.9 ps
-in shift mode, at ``axi_awready`` into ``u_axi_writer.awvalid_q``. Only the
-clock tree and ECO stages time that end, because the global route stage
-repairs func mode alone.
+Run 016 repaired hold at both corners in one session at the clock tree
+stage (2,435 buffers in func mode and 142 in shift mode) and again at FF
+after global routing. The other ends are outputs and first synchronizer
+stages. At sign-off the least hold slack at FF in run 022 was +9.9 ps in
+each of the three modes, against +11.7, +7.9 and +8.1 ps in func, shift and
+capture modes in run 016.
 
 13 Functional ECO of Release 1.1
 ================================
@@ -1358,3 +1489,360 @@ Fill                     Removed and placed again         Put back under its own
 ======================== ================================ ==============================
 
 The flow's ECO stage is part of release 1.0 and is not changed.
+
+14 Power
+========
+
+Sign-off measures the block's power at TT on the workload run of the
+testbench, with 2 mW added for each macro, and the release goal is a
+power_mw of at most **79.5 mW**. Release 1.1 reads 86.41 mW (run 019). The
+breakdown and the estimates below come from ``make power-breakdown`` on the
+release 1.1 layout with sign-off's activity, parasitics and macro views
+(run 021). Every row named below is a row of the tables that it writes.
+
+14.1 Breakdown
+--------------
+
+The power of release 1.1 is split below into its main parts, in mW at TT.
+The parts add up to sign-off's figure.
+
+============================== ============================================ ====== =====
+Part                           Rows of the breakdown                        Power  Share
+============================== ============================================ ====== =====
+Macros, Liberty                the three macro rows                         44.81  51.9%
+Macro allowance                macro allowance                              18.00  20.8%
+Flops' clock pins              flop clock pins                              9.42   10.9%
+Clock tree, gates and OCCs     clock tree buffers, clock gates, OCC and     4.92   5.7%
+                               clock muxes
+Flops' data                    registers                                    3.02   3.5%
+Logic                          logic gates, repair buffers, port buffers,   5.45   6.3%
+                               tie cells
+Hold buffers                   hold buffers                                 0.79   0.9%
+Total                                                                       86.41
+============================== ============================================ ====== =====
+
+The macros' views charge 1.345 pJ on each edge of each clock pin, whatever
+the enables, and every macro clock runs in every cycle. The flops spend
+three times as much on their clock pins as on their data, and with the tree
+the clock takes 14.3 mW of the 23.6 mW outside the macros. Leakage is
+1.20 mW, of which 1.16 mW is the macros'.
+
+14.2 Savings
+------------
+
+The savings below were judged against the breakdown. Each estimate is for
+the workload of sign-off, in which no capture runs for 48% of the time.
+
+================================================ ======== ===========================
+Saving                                           Estimate Status
+                                                 (mW)
+================================================ ======== ===========================
+Macro clock pins gated by their ports' enables   34.2     planned (section 8.5)
+Ten gates on wide registers that seldom load     1.6      planned (section 8.5)
+Fewer hold buffers from the repair of section    0.3      planned (section 12.5)
+12.5
+Trace path clock stopped while no capture runs   4.7      held in reserve
+Hold buffers, by their margins and chain order   0.5 or   not planned
+                                                 less
+Drive strengths, flavours and power recovery     0.6 or   not planned
+                                                 less
+================================================ ======== ===========================
+
+The planned savings bring the block to about 50.3 mW, and the macro gates
+alone to about 52.2 mW, well under the goal. The saving in reserve would
+take it to about 46 mW. Layout r6 of run 022 carries the 27 gates of
+section 8.5 and the hold repair of section 12.5. The breakdown script,
+given the activity, parasitics and macro views of that layout's IR check,
+read 49.54 mW on it. Its macros took 10.61 mW and its flops' clock pins
+7.78 mW, as estimated, and its clock tree 0.76 mW less than in release
+1.1, which the estimates leave out.
+
+14.3 Macro clocks
+-----------------
+
+The estimate for the macro gates gives each macro clock pin its clock's
+rate times the duty of its port's enable, and computes the macro's power
+again. The rows of the table "macro clocks gated by enable" are given
+below for one macro of each kind. The four capture rings read alike, and so
+do the four FIFO macros.
+
+============================ =============== =============== ===== ===== ======
+Macro                        Enables         Enable duty     Now   Gated Saving
+============================ =============== =============== ===== ===== ======
+Capture ring (each of 4)     wen_in, ren_in  0.0274, 0.0081  5.509 0.225 5.284
+Index table                  ce_in           0.0053          2.819 0.144 2.676
+Spill FIFO macro (each of 4) wen_in, ren_in  0.4927, 0.4279  4.990 2.395 2.596
+All nine                                                     44.81 10.62 34.20
+============================ =============== =============== ===== ===== ======
+
+The 17 gates add about 0.04 mW, at the 2.1 µW a gate of the row clock
+gates (48 gates, 0.101 mW). A gate in front of a macro's own clock buffer
+also stops that buffer, which the estimate leaves out (17 buffers,
+0.35 mW in the clock tree buffers). The FIFO's share rests on the
+workload's idle time, since its macros are written in every cycle of a
+capture. The allowance of 2 mW a macro stays as it is. The macro inputs
+carry 1,705 of the hold buffers and share 354 more with logic (0.55 mW
+together). These grow if the gates make the macro clocks later, as layout
+r4 of run 022 showed (section 12.5).
+
+14.4 Register groups
+--------------------
+
+Only the 48 dictionary entry gates gate registers in release 1.1. The
+largest groups that load through an enable mux and hold their value for
+long stretches are listed below from the table of register groups, with
+their output toggles per clock cycle. The clock pin power of each group
+is given in mW.
+
+======================================================== ===== ===== ======= ==========
+Registers                                                Flops Clock Toggles Clock pins
+                                                               (GHz)
+======================================================== ===== ===== ======= ==========
+``u_capture_ring_N.valid_bits``, N 0 to 3                512   1.0   0.0001  0.596
+``u_axi_writer.spare_q``                                 256   0.8   0.0000  0.248
+``u_reg_ring.trc_answer_data``                           64    1.0   0.0004  0.076
+``u_reg_ring.u_trc_handshake.target_response_data_q``    64    1.0   0.0004  0.076
+``u_reg_ring.noc_answer_data``                           64    0.8   0.0000  0.062
+``u_reg_ring.u_noc_handshake.target_response_data_q``    64    0.8   0.0000  0.062
+``u_trace_in.trigger_time_q``                            48    1.0   0.0000  0.058
+``u_trace_in.stop_time``                                 48    1.0   0.0000  0.057
+``u_trace_in.history_time``                              48    1.0   0.0004  0.057
+``u_reg_ring.trc_payload_q``                             37    1.0   0.0002  0.044
+``u_reg_ring.capture_config_q``                          34    1.0   0.0000  0.041
+======================================================== ===== ===== ======= ==========
+
+The registers behind the ten gates of section 8.5 are 1,513 flops with
+1.70 mW on their clock pins. Their enables are high only at rare events,
+so the gates save about 1.6 mW after their own power. The other groups
+with an enable mux and under 0.01 toggles a cycle hold 0.63 mW more, spread
+over many small groups. The wide pipeline registers of the packer and the
+trace input have no enable, and their bits change in 7% to 36% of the cycles
+of this workload (``u_packer.rotated_p4``, 584 flops, 0.688 mW, 0.114
+toggles), so a gate saves on them only while no capture runs.
+
+14.5 Trace path while no capture runs
+-------------------------------------
+
+While the engine is IDLE, the registers of the trace input, the encoders,
+the packer, the decimator and the segment unit hold their values but are
+clocked. Their clock pins take 6.74 mW in the unit table (u_packer 3.575,
+the four encoders 1.740, u_trace_in 1.297, u_segment 0.115, u_decimator
+0.010). The FIFO macros are written in 49.3% of the workload and the
+capture rings in 2.7%, so no capture runs in about 48% of it. A gate at the
+root of each of these units' trees, open from arm to the last fill word,
+would save about 3.2 mW at the clock pins, and about 1.5 mW more in the
+tree below the gates if that part of the tree draws in proportion to its
+sinks' clock pins (72% of the 4.43 mW of the tree without the macro
+buffers). The timestamp counter must stay on the plain tree. The saving
+rests on the idle share of the workload, and it adds a gate level to the
+trc tree, whose insertion delay in release 1.1 was 234.9 ps against the
+350 ps limit. It is not needed for the goal and is held in reserve.
+
+14.6 Hold buffers
+-----------------
+
+The 3,095 hold buffers of release 1.1 take 0.79 mW. By the pin at the end
+of each chain, through the buffers and inverters that follow, 1,705 end at
+macro inputs (0.451 mW), 354 at macro inputs and logic (0.103 mW), 820 at
+the D pins of flops (0.230 mW) and 198 at SI pins (0.008 mW), and 18 at
+other logic and output pins. The repair of section 12.5 leaves 1,494 hold
+buffers in layout r6 of run 022, which take 0.49 mW there, so it saves
+0.30 mW. The SI ends draw so little that the chain order is no lever for
+power. A cut in the margins of section 12.5 would remove part of the rest,
+but all of them together come to 0.49 mW, against the risk of a hold miss
+at sign-off. The margins are left as they are.
+
+14.7 Drive strengths, flavours and power recovery
+-------------------------------------------------
+
+The standard cells leak 0.04 mW at TT, so a move to higher threshold
+flavours saves nothing that sign-off measures. The flow's power recovery
+(RECOVER_POWER) downsizes cells with setup slack and changes their flavour
+after global routing. The rows it can change (logic gates, repair, port and
+hold buffers) take 6.24 mW, and a tenth of that, 0.6 mW, is the most that
+it is expected to give. It is not planned, and can be tried on a new layout
+if the goal is ever missed. The clock tree buffers (4.78 mW, 3.05 mW of it
+switching power of the clock nets) are sized for the insertion delay of
+section 8.6 and stay as they are.
+
+15 Spare Cells
+==============
+
+The layout carries 480 spare cells in 32 groups, so that a later change of
+logic can be made in the metal layers alone while every base layer stays as
+it was signed off. A group can build a small next-state change, such as one
+new register with its set, clear and hold terms, or a few gates in front of
+existing registers. The spares are added after global placement, once the
+scan chains are stitched. They are fixed in place and kept from repair, with
+every input tied and every output open.
+
+15.1 Mix of a group
+-------------------
+
+Each group contains the cells below. Every input is held at its
+non-controlling value, so that an ECO rewires only the inputs that it uses.
+A NAND2 with one input taken is an inverter, and an AOI21 whose B stays tied
+is a NAND2. The two tie cells of a group hold every input of that group.
+
+===== ======================= ===== ======================== =======================
+Kind  Cell                    Count Inputs held at           Use
+===== ======================= ===== ======================== =======================
+nand2 ``NAND2x1_ASAP7_75t_R`` 2     A, B at 1                Enable and set terms
+nor2  ``NOR2x1_ASAP7_75t_R``  2     A, B at 0                Clear terms
+inv   ``INVx1_ASAP7_75t_R``   2     A at 0                   Polarity, mux select
+buf   ``BUFx2_ASAP7_75t_R``   1     A at 0                   Long wire, hold delay
+xor2  ``XOR2x1_ASAP7_75t_R``  1     A, B at 0                Compare, toggle
+aoi21 ``AOI21x1_ASAP7_75t_R`` 1     A1, A2 at 1, B at 0      Next state with hold
+oai21 ``OAI21x1_ASAP7_75t_R`` 1     A1, A2 at 0, B at 1      Next state with hold
+ao22  ``AO22x1_ASAP7_75t_R``  1     A1, A2 at 1, B1, B2 at 0 Two-way mux
+sdfh  ``SDFHx1_ASAP7_75t_R``  2     CLK, D, SE, SI at 0      New register
+tielo ``TIELOx1_ASAP7_75t_R`` 1                              Constant 0 of the group
+tiehi ``TIEHIx1_ASAP7_75t_R`` 1                              Constant 1 of the group
+===== ======================= ===== ======================== =======================
+
+The kit's library has no MUX2 cell, so the AO22 with the group's second
+inverter on its select serves as a two-way mux. A sticky flag like those of
+section 6.7 takes one flop, an OAI21 and an inverter for its next state, a
+NAND2 or NOR2 for its set condition and the AO22 to bring it onto a read
+path, so one group builds one such flag with cells to spare.
+
+15.2 Flavour and size
+---------------------
+
+Every spare is an RVT cell, for three reasons.
+
+1. RVT is the base of the logic, 97% of the function cells after placement,
+   so a patch synthesized from changed RTL maps onto the same cells and
+   delays that synthesis timed.
+2. A metal-only change cannot change a cell's threshold implant, so the
+   flavour is chosen once. Hold is the repair that this block needs most
+   (3,095 hold buffers in run 016, against 148.9 ps of setup slack at SS),
+   and a slower cell pads a hold path with fewer cells.
+3. The leakage of idle spares is small in either flavour. In the kit's TT
+   tables NAND2x1 leaks 46 pW in RVT and 426 pW in LVT on average over its
+   input states, and the 480 RVT spares leak about 0.03 µW together.
+
+The gates are x1, the smallest drive that the flow's cell list allows and
+the size of most of the design's logic, and the buffer is BUFx2, the
+smallest allowed buffer. The flops are SDFHx1, like every register after the
+scan swap, so a register added by an ECO has the clock-to-QN and setup of
+section 12.3.
+
+15.3 Count and spread
+---------------------
+
+The count is about 1% of the placed cells. Release 1.1 placed 48,034 cells,
+which gives 480 spares, or 32 groups of 15 cells.
+
+The groups are spread in proportion to the logic. After global placement the
+core is cut in turn across its longer side into 32 parts of equal cell area,
+and each group is placed in the two free rows nearest to the cell that lies
+closest to its part's centroid. Dense logic therefore gets its groups closer
+together, and a part that lies beside a macro keeps its group on the side of
+the logic. The figures below are those of the first layout with spare cells
+(``make gds`` from these scripts), measured on its placed database.
+
+======================================================== ===================
+Figure                                                   Value
+======================================================== ===================
+Cells of each part at global placement                   1,112 to 1,761
+Function cell to the centre of its nearest group, median 10.1 µm
+Function cell to the centre of its nearest group, 95%    17.5 µm
+Function cell to the centre of its nearest group, worst  28.8 µm
+Area of the spares                                       59.7 µm², 0.35% of
+                                                         the core
+Utilization after placement                              63.1% (62.7% in
+                                                         run 016)
+======================================================== ===================
+
+Distances are Manhattan, between cell centres. A wire of 17.5 µm adds
+about 3 fF at 0.17 fF/µm, the load of three NAND2x1 inputs. Each group takes
+its region's name from the unit around it (section 15.5), and the groups of
+that layout fall into the units below. Each of the packer, the encoders, the
+register ring and the AXI writer holds groups of its own.
+
+================================= ======
+Region                            Groups
+================================= ======
+Encoders 0 to 3                   12
+Packer                            9
+Register ring                     4
+Capture rings 0, 2 and 3          3
+Trace input                       2
+AXI writer                        2
+Total                             32
+================================= ======
+
+15.4 Spare flops and the clock trees
+------------------------------------
+
+The clock pins of the spare flops are tied low, like their D, SE and SI
+pins. A tied flop adds no sink, load or clock power to any tree, and the tree
+builder never meets it, which matters because an untouchable flop on a clock
+net stops the tree builder. The alternative, each spare flop on the nearest
+leaf net of its region's domain, was counted on the same layout and is
+compared below.
+
+=============================== ================= ===============================
+Item                            Tied (chosen)     On the nearest leaf
+=============================== ================= ===============================
+Sinks added                     0                 64, 0.5% of the 11,990
+Pin capacitance added           0                 30.5 fF, 0.48 fF a flop
+Wire added                      0                 about 0.8 fF a flop (4.5 µm
+                                                  on average to the leaf driver)
+Clock power at 1 GHz, TT        0                 about 0.11 mW (1.7 fJ a flop
+                                                  and cycle)
+Skew                            unchanged         about 0.5 ps at each leaf that
+                                                  takes a flop
+=============================== ================= ===============================
+
+The clock energy is the internal energy of SDFHx1's clock pin in the TT
+tables (1.09 fJ a cycle on average) with the pin and wire charged at 0.70 V.
+A leaf of that layout drives 31 sinks on average, and its BUFx12 SLVT driver
+slows by 0.39 ps/fF at SS, so each flop hung on a leaf makes that leaf about
+0.5 ps later. The 0.11 mW would spend a tenth of a percent of the power of
+run 019, for flops that hold nothing. An ECO that takes a spare flop moves
+its clock pin from the tie to the nearest leaf net of its domain and adds
+that 0.5 ps to one leaf.
+
+15.5 Names
+----------
+
+Each spare is named ``spare_REGION_GROUP_KIND_N``, so that an ECO script
+finds the spares of a region and kind by pattern
+(``spare_packer_*_aoi21_*``).
+
+- REGION is the unit that owns most of the 40 nearest cells that carry a
+  unit's name, written without ``u_`` and underscores, for example
+  ``packer``, ``encoder0`` to ``encoder3``, ``capturering0`` to
+  ``capturering3``, ``tracein``, ``regring``, ``axiwriter`` or
+  ``spillfifo``.
+- GROUP is the group's number, two digits, counted from west to east.
+- KIND is the kind of section 15.1, and N counts from 1 within the group.
+
+The tie nets of a group are ``spare_REGION_GROUP_low`` and
+``spare_REGION_GROUP_high``.
+
+15.6 Scan and use
+-----------------
+
+The spares are added after the scan chains are stitched, and the SE and SI
+pins of the spare flops are tied low, so no chain takes a spare flop. The
+floorplan check counts the scan flops on the chains without the spares, and
+fails on a spare flop whose SI is not held by a tie cell of its own group.
+
+The spares and their tie nets are untouchable in the database. An ECO that
+uses a spare clears that mark on the spare and on its group's tie net,
+takes the inputs that it needs off the tie net, connects them and the output,
+and routes only the nets that changed. A used spare keeps its name and its
+place. The cell mix report counts spare cells apart from the function's
+cells and counts a spare with a connected output as in use. It fails on a
+spare that is not fixed, or on an unused spare with an input that is not
+held by a tie cell of its group.
+
+The spares need no entry in the sign-off configuration. On the first layout
+with spare cells, the early run on the placed design and the structure,
+equivalence, crossing, clock, electrical, placement, routing, DRC and LVS
+checks of sign-off all passed with them in, as did the equivalence check of
+the placed netlist against the RTL. Slack, power, IR drop and the netlist
+simulations were not run on that layout.

@@ -56,8 +56,10 @@ judge() {
 # ============================================================================
 
 expected="$top.gds $top.lef $top.v $top.slow.lib $top.fast.lib $top.slow.spef $top.fast.spef README.txt"
-for mode in $modes; do
-    expected="$expected $top.$mode.sdc"
+for corner in $corners; do
+    for mode in $modes; do
+        expected="$expected $top.$mode.$corner.sdc"
+    done
 done
 for file in $expected; do
     if [ ! -s "$views/$file" ]; then
@@ -82,32 +84,36 @@ if [ -z "$clocks" ]; then
     echo "views_readback: FAIL sdc: no clock found in constraints/common.sdc"
     failed="$failed sdc"
 fi
-for mode in $modes; do
-    sdc=$views/$top.$mode.sdc
-    for command in create_clock set_clock_uncertainty set_propagated_clock set_case_analysis \
-                   set_input_delay set_output_delay set_max_delay set_false_path set_timing_derate \
-                   set_driving_cell set_load; do
-        if ! grep -q "^$command " "$sdc" 2>/dev/null; then
-            echo "views_readback: FAIL sdc $mode: no $command"
-            failed="$failed sdc.$mode"
+for corner in $corners; do
+    for mode in $modes; do
+        name=$mode.$corner
+        sdc=$views/$top.$name.sdc
+        for command in create_clock set_clock_uncertainty set_propagated_clock set_case_analysis \
+                       set_input_delay set_output_delay set_max_delay set_false_path set_timing_derate \
+                       set_driving_cell set_load; do
+            if ! grep -q "^$command " "$sdc" 2>/dev/null; then
+                echo "views_readback: FAIL sdc $name: no $command"
+                failed="$failed sdc.$name"
+            fi
+        done
+        for clock in $clocks; do
+            if ! grep -qE "^create_clock -name $clock " "$sdc" 2>/dev/null; then
+                echo "views_readback: FAIL sdc $name: no clock $clock"
+                failed="$failed sdc.$name"
+            fi
+        done
+        if grep -vE '^[[:space:]]*#' "$sdc" 2>/dev/null | grep -qE '^[[:space:]]*(source|proc)[[:space:]]|mean_clock_arrival|at_mean_arrival'; then
+            echo "views_readback: FAIL sdc $name: refers to the project's helpers"
+            failed="$failed sdc.$name"
         fi
     done
-    for clock in $clocks; do
-        if ! grep -qE "^create_clock -name $clock " "$sdc" 2>/dev/null; then
-            echo "views_readback: FAIL sdc $mode: no clock $clock"
-            failed="$failed sdc.$mode"
-        fi
-    done
-    if grep -vE '^[[:space:]]*#' "$sdc" 2>/dev/null | grep -qE '^[[:space:]]*(source|proc)[[:space:]]|mean_clock_arrival|at_mean_arrival'; then
-        echo "views_readback: FAIL sdc $mode: refers to the project's helpers"
-        failed="$failed sdc.$mode"
-    fi
 done
 
 # ============================================================================
 # Timing sessions
 # ============================================================================
 
+# One corner a session
 for corner in $corners; do
     case $corner in
         slow) libs=$SLOW_LIBS ;;
@@ -116,7 +122,7 @@ for corner in $corners; do
     for mode in $modes; do
         log=$work/timing.$mode.$corner.log
         CHECK=timing LIBS="$libs" NETLIST=$views/$top.v SPEF=$views/$top.$corner.spef \
-            SDC=$views/$top.$mode.sdc PORTS=$ports \
+            SDC=$views/$top.$mode.$corner.sdc PORTS=$ports \
             sta -no_init -no_splash -exit -threads "$threads" scripts/views_readback.tcl > "$log" 2>&1
         judge "timing $mode $corner" "$log" $?
         grep -E '^(views_readback: clocks|worst slack)' "$log" | sed 's/^/    /'

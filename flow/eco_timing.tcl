@@ -60,7 +60,7 @@ foreach mode $modes {
     define_scene $scene -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
     read_spef -corner $scene $spef
     lappend scenes $scene
-    read_sdc -mode $mode $::env(RESULTS_DIR)/5_4_eco.$mode.sdc
+    read_sdc -mode $mode $::env(RESULTS_DIR)/5_4_eco.$mode.$corner.sdc
 }
 set before_slacks [worst_slacks]
 

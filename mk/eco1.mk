@@ -113,25 +113,28 @@ $(ECO_STAMPS)/apply.%: $(ECO_STAMPS)/patch.$(ECO_PATCH_KEY)
 	touch $@
 
 # Timing repair on the extracted layout, hold at FF and then setup at SS,
-# each in a session with that corner's Liberty alone
+# each in a session with that corner's Liberty alone, after each mode's
+# constraints have been written at each corner in a session of their own
 $(ECO_STAMPS)/timing.%: $(ECO_STAMPS)/apply.$(ECO_APPLY_KEY)
 	rm -f $(ECO_STAMPS)/timing.* $(ECO_STAMPS)/gds.* $(ECO_RESULTS)/5_4_eco*
 	DATABASE=$(ECO_RESULTS)/5_3_fillcell.odb RCX_RULES="$(call flow_setting,RCX_RULES)" \
 	    SPEF=$(ECO_RESULTS)/5_4_eco.routed.spef $(LAYOUT_TCL) flow/extract.tcl > $(ECO_LOGS)/5_4_eco_extract.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/5_4_eco_extract.log; exit 1; }
-	@for mode in func shift capture; do \
-	    echo "eco1: constraints of $$mode mode"; \
-	    DATABASE=$(ECO_RESULTS)/5_3_fillcell.odb MODE=$$mode OUTPUT=$(ECO_RESULTS)/5_4_eco.$$mode.sdc \
-	        SLOW_SPEF=$(ECO_RESULTS)/5_4_eco.routed.spef FAST_SPEF=$(ECO_RESULTS)/5_4_eco.routed.spef \
-	        SLOW_LIBS="$(SIGNOFF_SLOW_LIBS)" FAST_LIBS="$(SIGNOFF_FAST_LIBS)" \
-	        $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $(ECO_LOGS)/5_4_eco_$$mode.sdc.log 2>&1 \
-	        || { tail -20 $(ECO_LOGS)/5_4_eco_$$mode.sdc.log; exit 1; }; \
+	@for corner in fast slow; do \
+	    case $$corner in slow) libs="$(SIGNOFF_SLOW_LIBS)" ;; fast) libs="$(SIGNOFF_FAST_LIBS)" ;; esac; \
+	    for mode in func shift capture; do \
+	        echo "eco1: constraints of $$mode mode at the $$corner corner"; \
+	        log=$(ECO_LOGS)/5_4_eco_$$mode.$$corner.sdc.log; \
+	        DATABASE=$(ECO_RESULTS)/5_3_fillcell.odb MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+	            SPEF=$(ECO_RESULTS)/5_4_eco.routed.spef OUTPUT=$(ECO_RESULTS)/5_4_eco.$$mode.$$corner.sdc \
+	            $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
 	done
-	$(ECO_LAYOUT_RUN) CORNERS=fast ECO_CORNER=fast ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_fast \
+	$(ECO_LAYOUT_RUN) LAYOUT_CORNER=fast CORNERS=fast ECO_CORNER=fast ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_fast \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_fast run
-	$(ECO_LAYOUT_RUN) CORNERS=slow ECO_CORNER=slow ECO_INPUT=5_4_eco_fast.odb ECO_OUTPUT=5_4_eco_slow \
+	$(ECO_LAYOUT_RUN) LAYOUT_CORNER=slow CORNERS=slow ECO_CORNER=slow ECO_INPUT=5_4_eco_fast.odb ECO_OUTPUT=5_4_eco_slow \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_slow run
-	! grep -l $(LAYOUT_DROPPED_GROUP) $(ECO_LOGS)/5_4_eco_fast.log $(ECO_LOGS)/5_4_eco_slow.log
+	$(call check_dropped_groups,$(ECO_LOGS)/5_4_eco_*.log)
 	cp $(ECO_RESULTS)/5_4_eco_slow.odb $(ECO_RESULTS)/5_route.odb
 	touch $@
 

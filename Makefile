@@ -314,7 +314,8 @@ views-readback:
 # ============================================================================
 
 # The placed and the routed layout, drawn from the DEF and cut to 32 colours
-# to keep each file small, and the labelled floorplan of the routed layout.
+# to keep each file small, the labelled floorplan of the routed layout and
+# the routed layout with its spare cell groups framed.
 PICTURES          := $(BUILD)/pictures
 PYTHON_EXE        ?= python3
 
@@ -329,7 +330,11 @@ pictures: gds
 	done; \
 	LEFS="$$lefs" DEF=$(RESULTS)/6_final.def WIDTH=700 PICTURE=$(PICTURES)/floorplan.png \
 	    $(PYTHON_EXE) flow/floorplan_picture.py > $(PICTURES)/floorplan.log 2>&1 \
-	    || { tail -5 $(PICTURES)/floorplan.log; exit 1; }
+	    || { tail -5 $(PICTURES)/floorplan.log; exit 1; }; \
+	LEFS="$$lefs" DEF=$(RESULTS)/6_final.def WIDTH=700 PICTURE=$(PICTURES)/spares.png \
+	    $(PYTHON_EXE) flow/spare_picture.py > $(PICTURES)/spares.log 2>&1 \
+	    || { tail -5 $(PICTURES)/spares.log; exit 1; }; \
+	convert $(PICTURES)/spares.png -colors 32 $(PICTURES)/spares_small.png
 
 # ============================================================================
 # Power breakdown

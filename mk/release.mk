@@ -15,7 +15,7 @@ RELEASE_LIST        ?= runs/releases.sha256
 
 # Each release is rebuilt with the make goals and the thread count of its own
 # clean run, and its checksums are known at that thread count only.
-RELEASE_NAMES       := 1.0 1.1
+RELEASE_NAMES       := 1.0 1.1 2.0
 
 RELEASE_COMMIT_1.0  := e042423
 RELEASE_GOALS_1.0   := gds
@@ -24,6 +24,10 @@ RELEASE_THREADS_1.0 := 8
 RELEASE_COMMIT_1.1  := 5d1dd2d
 RELEASE_GOALS_1.1   := gds eco1
 RELEASE_THREADS_1.1 := 8
+
+RELEASE_COMMIT_2.0  := 249574f
+RELEASE_GOALS_2.0   := gds
+RELEASE_THREADS_2.0 := 8
 
 # =============================================================================
 # Rebuild

@@ -72,18 +72,23 @@ high. The three functional clocks need no phase relation.
 
 Insertion delay is at most 350 ps from each clock pin to the registers at
 SS, OCC included, and skew at most 80 ps within each domain, macro clock
-pins included. The routed trees of run 016 measured the figures below at SS,
-in ps.
+pins included. The routed trees of release 2.0 (run 024) measured the
+figures below at SS, in ps, with the figures of run 016 (releases 1.0 and
+1.1) beside them.
 
-======== ================ ================ ===========
-Domain   Insertion, func  Insertion, shift Skew
-======== ================ ================ ===========
-trc      220.1            234.9            32.8
-noc      146.9            233.5            19.6
-ring     131.0            210.5            5.0
-======== ================ ================ ===========
+======== ================ ================ =========== ===========
+Domain   Insertion, func  Insertion, shift Skew        Skew, run
+                                                       016
+======== ================ ================ =========== ===========
+trc      228.5            235.2            61.5        32.8
+noc      159.2            227.8            11.5        19.6
+ring     142.4            219.8            3.1         5.0
+======== ================ ================ =========== ===========
 
-At FF the worst insertion delay was 152.0 ps (trc, shift) in run 016.
+At FF the worst insertion delay was 150.3 ps (trc, shift) in run 024 and
+152.0 ps in run 016. In release 2.0 each macro clock pin is driven by its
+own clock gate, whose clock pin is a sink of the register tree, and the
+latest trc sink sits behind the trace input's time gate.
 In capture mode the trc and noc trees read as in func mode and the ring tree
 as in shift mode.
 
@@ -369,23 +374,25 @@ one of them.
 
 The static IR drop within the block is limited to 3% of the 0.70 V supply
 (21 mV) on each rail, with 2 mW assumed for each of the nine SRAM macros on
-top of what their Liberty views give. The results of run 016 are given
-below.
+top of what their Liberty views give. The results of release 2.0 (run 024)
+and of run 016 (releases 1.0 and 1.1) are given below.
 
-=============================== ===================== ===========
-Figure                          Run 016               Limit
-=============================== ===================== ===========
-Power at the throughput         86.5 mW
+=============================== ================ ================ ===========
+Figure                          Run 024          Run 016          Limit
+=============================== ================ ================ ===========
+Power at the throughput         49.4 mW          86.5 mW
 workload, estimate
-IR drop on VDD, estimate        1.73% (12.1 mV)       3%
-IR drop on VSS, estimate        1.56% (11.0 mV)       3%
-=============================== ===================== ===========
+IR drop on VDD, estimate        0.74% (5.2 mV)   1.73% (12.1 mV)  3%
+IR drop on VSS, estimate        0.68% (4.8 mV)   1.56% (11.0 mV)  3%
+=============================== ================ ================ ===========
 
-In run 016 the worst drop on both rails lay at a macro clock buffer (the read
-clock of capture ring 1) near (17.7, 107.2) µm, west of the capture ring
-macros on the north edge. Each capture ring macro draws about 7.5 mW at the
-workload (run 009). The die's grid adds its own drop ahead of the M9 pins,
-so the die's budget must leave the block its 3%.
+In run 024 the worst drop on both rails lay at a leaf buffer of the trc
+tree near (108.4, 43.5) µm, in the packer. In run 016 it lay at a macro
+clock buffer near (17.7, 107.2) µm, west of the capture ring macros, where
+the legalizer had gathered six of them. With the macro clocks gated, the
+capture ring macros draw about 0.23 mW each at the workload, against about
+5.5 mW in release 1.1. The die's grid adds its own drop ahead of the M9
+pins, so the die's budget must leave the block its 3%.
 
 7 Hand-off Views
 ================
@@ -562,8 +569,8 @@ Item                Effect
 =================== ===========================================================
 Netlist             480 instances named ``spare_*``, and two tie nets a group,
                     ``spare_*_low`` and ``spare_*_high``. The cell mix report
-                    of the first layout with spare cells counts 47,603
-                    function cells and 480 spare cells
+                    of release 2.0 (run 024) counts 46,152 function cells
+                    and 480 spare cells
 Area and power      59.7 µm² inside the frozen outline. About 0.03 µW of
                     leakage at TT and no switching
 Timing views        No spare reaches a port or a clock, so the views hold no
@@ -577,13 +584,15 @@ Test patterns       Every spare input is tied and no spare output is observed,
                     outside the fault list
 Later ECOs          An ECO that uses spares changes metal and vias only. The
                     base layers, the outline, the pins and the abstract stay as
-                    they are
+                    they are. The spares and their tie nets are marked dont
+                    touch, and an ECO must clear the mark on those it uses
+                    before it connects them
 =================== ===========================================================
 
 The groups are listed below. The placement stage writes this table into its
 reports (``3_spare_cells.rst``, from ``flow/spare_cells.tcl``) whenever the
-layout is built, and the table given here is that of the first layout with
-spare cells, built by ``make gds``. The position is the lower-left corner of
+layout is built, and the table given here is that of the release 2.0
+layout (run 024). The position is the lower-left corner of
 the group's two rows in die coordinates, and a group is about 3.8 µm wide.
 The region is the unit around the group, and the cells served are those of
 the part of the core for which the group was placed.
@@ -591,40 +600,75 @@ the part of the core for which the group was placed.
 ===== ============ ========== ========== ============
 Group Region       x (µm)     y (µm)     Cells served
 ===== ============ ========== ========== ============
-00    encoder1     8.154      54.000     1285
-01    encoder1     8.370      94.230     1179
-02    tracein      9.666      31.860     1182
-03    encoder2     10.800     13.230     1165
-04    encoder1     12.636     73.170     1325
-05    encoder0     23.598     54.540     1223
-06    encoder2     28.890     12.690     1112
-07    encoder0     28.944     33.210     1298
-08    encoder0     42.174     51.300     1369
-09    encoder3     47.034     12.420     1131
-10    encoder3     47.574     32.940     1491
-11    encoder0     53.298     63.720     1468
-12    capturering3 60.156     73.440     1301
-13    packer       64.746     50.760     1680
-14    encoder3     65.556     12.690     1189
-15    capturering0 65.556     32.670     1455
-16    capturering2 83.106     96.120     1461
-17    packer       83.106     72.360     1623
-18    tracein      80.892     23.220     1418
-19    packer       86.292     52.920     1395
-20    packer       98.658     72.090     1761
-21    packer       99.144     96.390     1332
-22    packer       110.160    52.110     1469
-23    regring      112.428    24.840     1304
-24    packer       113.400    87.480     1500
-25    packer       123.120    67.230     1394
-26    packer       130.302    51.840     1468
-27    regring      144.882    36.990     1441
-28    axiwriter    152.010    51.570     1475
-29    axiwriter    151.956    69.930     1446
-30    regring      151.632    15.660     1456
-31    regring      152.388    92.610     1483
+00    encoder0     8.154      54.810     1188
+01    encoder0     8.586      95.580     1192
+02    encoder1     9.828      32.670     1174
+03    encoder2     10.530     12.690     1074
+04    encoder0     12.690     73.710     1303
+05    encoder0     23.004     54.540     1218
+06    encoder1     28.188     32.400     1275
+07    encoder2     28.566     12.150     1432
+08    encoder1     42.174     50.760     1453
+09    encoder3     47.250     12.690     1131
+10    encoder2     47.520     32.130     1451
+11    packer       53.298     63.720     1445
+12    capturering3 58.860     73.440     1328
+13    packer       64.422     50.760     1663
+14    encoder3     65.826     31.860     1482
+15    encoder3     66.042     11.880     1126
+16    packer       83.430     72.630     1945
+17    capturering3 83.538     96.390     1395
+18    segment      80.730     25.650     1200
+19    packer       86.130     52.650     1309
+20    packer       98.766     72.630     1450
+21    packer       99.036     95.850     1379
+22    packer       109.134    52.650     1468
+23    tracein      112.752    24.300     1463
+24    packer       113.292    88.560     1587
+25    packer       122.742    66.690     1498
+26    packer       129.870    51.840     1478
+27    regring      145.530    36.990     1495
+28    regring      148.554    51.570     1396
+29    axiwriter    152.010    69.390     1439
+30    regring      151.308    15.120     1394
+31    spillfifo    152.550    92.340     1445
 ===== ============ ========== ========== ============
 
 The cells of group 13, for example, are named ``spare_packer_13_nand2_1``,
 ``spare_packer_13_nand2_2`` and so on, and its tie nets are
 ``spare_packer_13_low`` and ``spare_packer_13_high``.
+
+11 Release 2.0
+==============
+
+Release 2.0 is a new layout of the release 1.1 function, so software
+cannot tell it from release 1.1 (ID bits 7:0 read 2 in both). What changes
+for the die against release 1.1 is listed below; the figures are those of
+run 024.
+
+=========================== ===================================================
+Item                        Release 2.0 against release 1.1
+=========================== ===================================================
+Outline, pins, pin order    Unchanged. The PINS section of the final DEF is the
+                            same text in both layouts
+Abstract (LEF)              Unchanged. The LEF that ``make views`` writes from
+                            the release 2.0 layout is the same file as the one
+                            written by the same command from the release 1.1
+                            layout
+Liberty views               Written again from the new layout, one corner a
+                            session. The SS view gives an area of
+                            10,879.9 µm². Every arc must be taken from the
+                            release 2.0 views
+Constraints                 One SDC per mode and corner instead of one per mode
+                            (section 7)
+Power and IR drop           49.4 mW at the workload instead of 86.4 mW, and a
+                            drop of 0.74% instead of 1.73% (section 6.3)
+Clocks                      Insertion and skew as in section 2.2. Every macro
+                            clock pin is behind a clock gate, and 75 clock
+                            gates take ``scan_en`` on their test enable
+Scan chains                 16 chains of 780 or 781 (trc), 592 (noc) and 659
+                            (ring) flops, stitched again, so patterns must be
+                            made again from the release 2.0 netlist. Chain 12
+                            holds 781 flops, against 783 in release 1.1
+Spare cells                 480, in 32 groups (section 10)
+=========================== ===================================================

@@ -41,7 +41,8 @@ lengths, crossings and budgets follow in sections 8 to 12.
 
 The block has one sizing parameter. Its value is the one of the accepted
 range that comes nearest the planned 50,000 placed cells (section 11). At
-depth 12, run 016 placed 48,022 cells.
+depth 12, run 016 placed 48,022 cells, and release 2.0 (run 024) 46,152
+cells and 480 spare cells.
 
 ============== ======= ========= ================================================
 Parameter      Range   Chosen    Effect
@@ -750,7 +751,8 @@ domain, and no chain ends on a synchronizer's first stage.
 ``scan_en`` drives the SE pins of every scan flop and of the clock gates
 through a tree of buffers and inverters that the layout flow's repair
 builds. In run 016 the tree reached 11,988 scan flops and 48 clock gates
-through 3 to 11 levels, with a fanout of at most 45. It is timed in shift
+through 3 to 11 levels, with a fanout of at most 45. In release 2.0 it
+reaches the 75 clock gates of section 8.5 as well. It is timed in shift
 mode against ``scan_clk`` (section 12.4).
 
 8.5 Clock gates and clock-path cells
@@ -1065,7 +1067,8 @@ is 26% more area than the estimate. Most of the difference is in the flops,
 because depth 12 adds about 1,050 of them to the encoders and synthesis
 keeps every register. Of the placed cells, 3,095 are hold buffers
 (265 µm²), against the 4,900 that section 12.3 allows for the macro inputs
-alone. Section 12.5 gives their split by stage.
+alone. Release 2.0 has 1,341 (run 024). Section 12.5 gives their split by
+stage.
 
 11.3 Bands
 ----------
@@ -1477,7 +1480,9 @@ repair of failing ends at SS, legalization with every unchanged cell
 locked, and the route settings of the flow.
 
 ======================== ================================ ==============================
-Item                     Flow's ECO stage                 Release 1.1 timing stage
+Item                     Flow's ECO stage, release 1.0    Release 1.1 timing stage, and
+                                                          the flow's ECO stage from
+                                                          release 2.0
 ======================== ================================ ==============================
 Corners in a session     SS and FF together               One; hold at FF first, then
                                                           setup at SS
@@ -1486,9 +1491,12 @@ Liberty                  Flow's corner lists              Sign-off's set
 FF XOR2 and XNOR2 arcs   Passed by at link (the SS file   Timed; the stage fails if a
                          lacks them)                      group is passed by
 Fill                     Removed and placed again         Put back under its own names
+                                                          (release 1.1); removed and
+                                                          placed again (release 2.0)
 ======================== ================================ ==============================
 
-The flow's ECO stage is part of release 1.0 and is not changed.
+From release 2.0 the flow's ECO stage also repairs one corner a session,
+with its own hold margin of 11 ps (section 12.5).
 
 14 Power
 ========
@@ -1739,13 +1747,15 @@ core is cut in turn across its longer side into 32 parts of equal cell area,
 and each group is placed in the two free rows nearest to the cell that lies
 closest to its part's centroid. Dense logic therefore gets its groups closer
 together, and a part that lies beside a macro keeps its group on the side of
-the logic. The figures below are those of the first layout with spare cells
-(``make gds`` from these scripts), measured on its placed database.
+the logic. The figures below were measured on the placed database of the
+first layout with spare cells, a trial build of these scripts with the
+release 1.1 RTL, except the cells of each part, which are those of release
+2.0 (run 024).
 
 ======================================================== ===================
 Figure                                                   Value
 ======================================================== ===================
-Cells of each part at global placement                   1,112 to 1,761
+Cells of each part at global placement                   1,074 to 1,945
 Function cell to the centre of its nearest group, median 10.1 µm
 Function cell to the centre of its nearest group, 95%    17.5 µm
 Function cell to the centre of its nearest group, worst  28.8 µm
@@ -1758,18 +1768,20 @@ Utilization after placement                              63.1% (62.7% in
 Distances are Manhattan, between cell centres. A wire of 17.5 µm adds
 about 3 fF at 0.17 fF/µm, the load of three NAND2x1 inputs. Each group takes
 its region's name from the unit around it (section 15.5), and the groups of
-that layout fall into the units below. Each of the packer, the encoders, the
-register ring and the AXI writer holds groups of its own.
+release 2.0 (run 024) fall into the units below. Each of the packer, the
+encoders, the register ring and the AXI writer holds groups of its own.
 
 ================================= ======
 Region                            Groups
 ================================= ======
-Encoders 0 to 3                   12
-Packer                            9
-Register ring                     4
-Capture rings 0, 2 and 3          3
-Trace input                       2
-AXI writer                        2
+Encoders 0 to 3                   13
+Packer                            10
+Register ring                     3
+Capture ring 3                    2
+Segment                           1
+Trace input                       1
+AXI writer                        1
+Spill FIFO                        1
 Total                             32
 ================================= ======
 
@@ -1844,5 +1856,5 @@ The spares need no entry in the sign-off configuration. On the first layout
 with spare cells, the early run on the placed design and the structure,
 equivalence, crossing, clock, electrical, placement, routing, DRC and LVS
 checks of sign-off all passed with them in, as did the equivalence check of
-the placed netlist against the RTL. Slack, power, IR drop and the netlist
-simulations were not run on that layout.
+the placed netlist against the RTL. On release 2.0 the whole sign-off run
+and every own check passed with them in (run 024).

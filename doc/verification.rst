@@ -507,9 +507,11 @@ write port. It was 120 words in the sign-off setting of the run.
 6.2 Results
 -----------
 
-The runs gave the results below with ``+period_ns=1.0``. The release 1.1
-testbench is ``tb/`` with ``eco/bench.patch`` applied, and release 1.1 RTL
-is ``rtl/`` with ``eco/rtl.patch`` applied.
+The runs gave the results below with ``+period_ns=1.0``, when the release
+1.1 testbench and RTL were still kept as patches of ``tb/`` and ``rtl/``
+(``eco/bench.patch`` and ``eco/rtl.patch``). Both patches are now part of
+``tb/`` and ``rtl/``, and the targets ``make eco-bench-good`` and ``make
+eco-bench-bad`` below went with them.
 
 =================== ========================== ================================
 Testbench           RTL                        Result
@@ -525,18 +527,18 @@ Release 1.1         ``flag_never_clears``      pause_stall, page_ring and
                                                nine pass
 =================== ========================== ================================
 
-``eco/bad/flag_never_clears.patch`` is ``eco/rtl.patch`` with the clear term
+``eco/bad/flag_never_clears.patch`` was ``eco/rtl.patch`` with the clear term
 of the Paused flip-flop removed, so that only rst_trc_n clears it.
-``make eco-bench-bad`` applies both patches to a copy and passes only when
-the pause_stall run fails with ``after a stop with the clear bit at a keep
-ratio below 1: Paused 1``. It fails when the run passes, fails otherwise or
-cannot be built. It passed, with the line below in the run's log::
+``make eco-bench-bad`` applied both patches to a copy and passed only when
+the pause_stall run failed with ``after a stop with the clear bit at a keep
+ratio below 1: Paused 1``. It failed when the run passed, failed otherwise
+or could not be built. It passed, with the line below in the run's log::
 
    BENCH FAIL 15125.700 ns: STATUS 0000000c000a0164 after a stop with the
    clear bit at a keep ratio below 1: Paused 1 Decimated 1, expected 0 1
    (interface specification 3.3)
 
-``make eco-bench-good`` runs all twelve runs of the release 1.1 testbench on
+``make eco-bench-good`` ran all twelve runs of the release 1.1 testbench on
 the release 1.1 RTL. The sweep of section 4.1, run in a copy patched with
 both patches (``scripts/bench_periods.sh`` from that copy), passed all 324
 runs at the nine period pairs and seeds 1 to 3.
@@ -555,3 +557,52 @@ the stream, so a capture stopped before any group is kept at its first
 reduced ratio would read Decimated with no record to show it. No run stops
 that way. The flags are not checked across rst_noc_n, because the capture
 it cuts has no complete stream.
+
+7 Release 2.0
+=============
+
+Release 2.0 is a new layout of the release 1.1 function. The testbench is
+that of release 1.1, unchanged. The RTL adds 27 clock gates (block
+specification, section 8.5): one on each macro clock pin, opened by the
+enable of its port, and ten on register groups that seldom load. No port,
+register or stream bit changes, so the testbench must pass as it stands.
+
+7.1 Results
+-----------
+
+The whole sign-off run of the release 2.0 layout (run 024) gave the
+results below.
+
+================================= ========================= =========================
+Check                             Release 1.1 (run 019)     Release 2.0 (run 024)
+================================= ========================= =========================
+Testbench runs on RTL             12 of 12                  12 of 12
+Gate-level runs, synthesized and  passed                    24 of 24
+final netlist
+Lines covered                     100%                      995 of 995
+Branches covered                  100%                      477 of 477
+Mutants caught, all modules       27 of 30 (90%)            28 of 30 (93.3%)
+Mutants caught, control logic     18 of 20 (90%)            18 of 20 (90%)
+Workload encoded bits per cycle   256                       256
+Workload AXI write throughput     23.76 GB/s                23.76 GB/s
+================================= ========================= =========================
+
+Of the five mutants listed in section 5, four survive again. The fifth,
+``noc_pending_q`` inverted as the load condition of the NOC_STATUS sample,
+no longer exists, because the load condition that it inverted was taken
+out when the noc copies moved behind their clock gate.
+
+Each unit with a new gate was also simulated against its release 1.1
+version, with random inputs and random resets of each domain, alone and
+together, and every output was compared every 0.5 ns. No output differed.
+The same comparison found 2,550 and 973,687 differences when one term was
+taken out of the enable of the capture ring's store gate and of the AXI
+writer's spare gate. This comparison is not part of the project's checks,
+since its harness is not kept.
+
+7.2 Not Checked
+---------------
+
+The clock gates are not checked in shift mode by the testbench, which runs
+func mode only. They pass every shift edge with ``scan_en`` high, which the
+scan shift simulation of every chain on the final netlist covers.

@@ -64,6 +64,9 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 018   signoff     +148.9 / 0   +254.0 / 0   +4549.7 / 0  +4931.8 / 0  +7.9   \-       0      8,076.3   65.0
 019   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4933.9 / 0  +7.9   \-       0      8,076.4   65.0
 020   signoff     +148.9 / 0   +254.0 / 0   +4594.6 / 0  +4933.9 / 0  +7.9   \-       0      8,076.4   65.0
+022   timing      +108.6 / 0   \-           \-           \-           +9.9   \-       \-     \-        \-
+024   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
+025   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -120,3 +123,20 @@ Notes on the rows:
   5d1dd2d: both layouts rebuilt exactly, SIGNOFF PASS for each, and every
   own check passed on each. The row gives release 1.1; release 1.0 read
   the figures of run 016.
+* 021: the power breakdown of the release 1.1 layout, from sign-off's power
+  check alone (86.41 mW). No layout was built, so the run has no row.
+* 022: layout r6 of the flow with one corner a session, the hold stage and
+  the macro clock drivers in their pin channels, on the RTL with the clock
+  gates, judged by ``signoff run --only slack,electrical``. Its clk_trc
+  figure is the worst setup slack over all clocks, at the P1 loop. Layouts
+  r1 to r5 of the same record are left out.
+* 023: releases 1.0 and 1.1 rebuilt from their commits by ``make release``,
+  with equal checksums. No figure was measured, so the run has no row.
+* 024: the release 2.0 layout, the whole sign-off run with ``--record``.
+  SIGNOFF PASS. The clk_trc and scan_clk figures are sign-off's worst
+  setup slack over all clocks in func and in shift mode, both on clk_trc
+  or scan_clk registers. The other clocks were not read one by one, and
+  the ECO stage routes incrementally, so no overflow is given.
+* 025: ``make signoff`` from a clean checkout of the release 2.0 commit
+  249574f: the same layout as run 024, SIGNOFF PASS, and every own check
+  passed.

@@ -73,7 +73,9 @@ def read_netlist(path):
         instance = instance[1:] if instance.startswith("\\") else instance
         pins = {pin: net_name(net) for pin, net in PIN.findall(pins_text)}
         if cell.startswith("SDF"):
-            driver[pins["QN"]] = ("flop", instance, None)
+            # A spare flop leaves its output open and drives no chain
+            if "QN" in pins:
+                driver[pins["QN"]] = ("flop", instance, None)
             scan_input[instance] = pins["SI"]
         elif cell.startswith("BUF") and "Y" in pins:
             driver[pins["Y"]] = ("buffer", instance, pins["A"])

@@ -537,9 +537,10 @@ Scan chain 12               783 flops (781 in release 1.0); the two new
                             again from the release 1.1 netlist
 Other chains                As in section 5.2
 Timing, IR drop, clock tree Within 1 ps, 0.01% and 0.1 ps of release 1.0
-Views                       ``make views ECO=1`` writes the same set as
-                            section 7 into ``build/scafell_tce/eco1/views``,
-                            from the same Liberty revisions, and reads it back
+Views                       ``make views ECO=1`` wrote the set of section 7,
+                            with one SDC per mode as release 1.0 had, into
+                            ``build/scafell_tce/eco1/views``, from the same
+                            Liberty revisions, and read it back
 =========================== ===================================================
 
 The timing views of release 1.1 differ from those of release 1.0 in the

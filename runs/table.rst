@@ -138,5 +138,7 @@ Notes on the rows:
   or scan_clk registers. The other clocks were not read one by one, and
   the ECO stage routes incrementally, so no overflow is given.
 * 025: ``make signoff`` from a clean checkout of the release 2.0 commit
-  249574f: the same layout as run 024, SIGNOFF PASS, and every own check
-  passed.
+  073b183: the same layout as run 024, SIGNOFF PASS, and every own check
+  passed. A first clean run, of commit 249574f, gave SIGNOFF PASS on the
+  same layout and was stopped in its own checks, once run 024 had shown
+  the capture determinism failure that 073b183 mends.

@@ -11,10 +11,13 @@ This document gives what is seen at the ports and in the registers of
 ``scafell_tce``, fully enough to verify the block from outside. The function
 behind it is in the block specification.
 
-It covers two releases. Release 1.1 is an ECO of the release 1.0 layout that
-adds the loss flags of STATUS (bits 34 and 35, section 3.3) and reads
-revision 2 in ID. Everything else is the same in both releases. Where a field
-applies to one release only, the field table says so.
+It covers four releases. Release 1.1 is an ECO of the release 1.0 layout
+that adds the loss flags of STATUS (bits 34 and 35, section 3.3) and reads
+revision 2 in ID. Release 2.0 is a new layout of the release 1.1 function.
+Release 2.1 is a metal-only ECO of the release 2.0 layout that adds the
+Trigger pin seen flag (STATUS bit 36, section 3.3) and reads revision 3 in
+ID. Everything else is the same in every release. Where a field applies to
+some releases only, the field table says so.
 
 1 Ports
 =======
@@ -208,7 +211,8 @@ ignored on write.
 ================ ======= ===================================================
 Register         Bits    Field
 ================ ======= ===================================================
-ID               7:0     Revision: 1 in release 1.0, 2 in release 1.1
+ID               7:0     Revision: 1 in release 1.0, 2 in releases 1.1 and
+                         2.0, 3 in release 2.1
                  15:8    DICT_DEPTH
                  63:32   0x54434531
 COMMAND          0       Arm
@@ -237,6 +241,8 @@ STATUS           2:0     State (block specification, section 6.1)
                          (saturates at 65535)
                  34      Decimated (sticky, release 1.1; reads 0 in 1.0)
                  35      Paused (sticky, release 1.1; reads 0 in 1.0)
+                 36      Trigger pin seen (sticky, release 2.1; reads 0
+                         before 2.1)
 TRIGGER_TIME     47:0    Timestamp of the first live sample
 NOC_STATUS       15:0    Write responses received (wraps)
                  31:16   Error responses received (saturates)
@@ -252,31 +258,48 @@ uses the values latched at its arm, so a write during a capture takes effect
 at the next arm. TEST_CONTROL is held in the ring domain, which is on
 ``scan_clk`` in test mode, so its flops are loaded by the scan chains there.
 
-3.3 Loss flags
---------------
+3.3 Capture flags
+-----------------
 
-The two loss flags of STATUS tell software, without decoding the stream,
-whether a capture kept every sample. Both are in the trc domain and read like
-the other STATUS bits. Their rules are listed below.
+Three sticky flags of STATUS tell software, without decoding the stream, how
+a capture went. Decimated and Paused say whether it kept every sample, and
+Trigger pin seen says whether the trigger pin rose at all, so that a pin that
+never rose can be told from one that rose while the engine was not armed or
+the pin enable (CAPTURE_CONFIG bit 33) was off. All three are in the trc
+domain and read like the other STATUS bits. Their rules are listed below.
 
-============== ================================================================
-Flag           Rule
-============== ================================================================
-Decimated      Set at the end of every clk_trc cycle in TRIGGERED in which the
-(bit 34)       keep ratio is not 1 (STATUS bits 8:7 not 0)
-Paused         Set at the end of the clk_trc cycle in which the engine writes a
-(bit 35)       pause record (block specification, section 6.5)
-Both           Cleared by rst_trc_n, by a COMMAND write with bit 3 set that is
-               not ignored whole, and by an arm that is accepted (IDLE to
-               CLEARING), so that every capture starts with both clear
-============== ================================================================
+================ ==============================================================
+Flag             Rule
+================ ==============================================================
+Decimated        Set at the end of every clk_trc cycle in TRIGGERED in which
+(bit 34)         the keep ratio is not 1 (STATUS bits 8:7 not 0)
+Paused           Set at the end of the clk_trc cycle in which the engine writes
+(bit 35)         a pause record (block specification, section 6.5)
+Trigger pin      Set at the end of every clk_trc cycle in which the port
+seen (bit 36)    register of ``trc_trigger`` holds 1, in every state and
+                 whatever CAPTURE_CONFIG bit 33 holds
+All three        Cleared by rst_trc_n, by a COMMAND write with bit 3 set that is
+                 not ignored whole, and by an arm that is accepted (IDLE to
+                 CLEARING), so that every capture starts with all three clear
+================ ==============================================================
 
 A set and a clear in the same clk_trc cycle leave the flag set, so a clear
-never hides a loss. A flag is set from the clk_trc cycle after the event, so
+never hides an event. A flag is set from the clk_trc cycle after the event, so
 a STATUS read that samples STATUS in the cycle of the event returns the flag
 as it was before, and the next read returns 1. A decimated or paused capture
 keeps both flags set through DRAIN and ENDING and in IDLE afterwards, until
-the next clear. In release 1.0 both bits read 0.
+the next clear.
+
+The port register samples ``trc_trigger`` at every rising edge of clk_trc. A
+pin that is high at edge k holds the port register at 1 in the cycle from
+edge k to edge k + 1, which is the cycle of the event, and the flag is set at
+edge k + 1. A STATUS read that samples STATUS at edge k + 1 returns the flag
+as it was before, and one that samples at edge k + 2 or later returns 1. A
+pin pulse of one cycle is enough. The port register and the flag are both
+cleared by rst_trc_n.
+
+Decimated and Paused read 0 in release 1.0, and Trigger pin seen reads 0 in
+every release before 2.1.
 
 4 Requests That Meet
 ====================
@@ -297,7 +320,7 @@ Arm while the FIFO still holds words of    CLEARING waits until the writer has
 the previous capture                       sent them
 Trigger pin and trigger command in the     One trigger
 same cycle
-Loss flag set and cleared in the same      The flag is set (section 3.3)
+Capture flag set and cleared in the same   The flag is set (section 3.3)
 clk_trc cycle
 Trigger, stop or arm in each state         Block specification, section 6.2
 rst_trc_n during a ring access to trc      The frame fails; the next access

@@ -67,7 +67,7 @@ module tce_reg_ring #(
   localparam [2:0]  TRC_TRIGGER_TIME   = 3'd4;
   localparam [2:0]  TRC_INDEX          = 3'd5;
 
-  localparam [63:0] ID_VALUE = {32'h5443_4531, 16'd0, DICT_DEPTH[7:0], 8'd2};
+  localparam [63:0] ID_VALUE = {32'h5443_4531, 16'd0, DICT_DEPTH[7:0], 8'd3};
 
   // ===========================================================================
   // Ring input and frame assembly

@@ -481,17 +481,20 @@ module tce_trace_in (
   // A set in the cycle of a clear wins, so that a clear never hides a loss.
   reg  decimated;
   reg  pause_written;
+  reg  trigger_pin_seen;
   wire flags_clear;
 
   assign flags_clear = clear_status | arm_take;
 
   always @(posedge clk) begin
     if (reset) begin
-      decimated     <= 1'b0;
-      pause_written <= 1'b0;
+      decimated        <= 1'b0;
+      pause_written    <= 1'b0;
+      trigger_pin_seen <= 1'b0;
     end else begin
-      decimated     <= (decimated & ~flags_clear) | (live & (keep_ratio != 2'd0));
-      pause_written <= (pause_written & ~flags_clear) | pause_record;
+      decimated        <= (decimated & ~flags_clear) | (live & (keep_ratio != 2'd0));
+      pause_written    <= (pause_written & ~flags_clear) | pause_record;
+      trigger_pin_seen <= (trigger_pin_seen & ~flags_clear) | port_trigger;
     end
   end
 
@@ -558,7 +561,8 @@ module tce_trace_in (
   // Outputs
   // ===========================================================================
 
-  assign status = {28'd0,
+  assign status = {27'd0,
+                   trigger_pin_seen,
                    pause_written,
                    decimated,
                    segment_count,

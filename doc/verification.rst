@@ -39,7 +39,8 @@ File                         Contents
 ``model/tce_model_test.sv``  Model and decoder against the cases in
                              ``tests/cases``
 ``tb/tce_bench_if.sv``       Clocks, resets and edge counts
-``tb/tce_bench_pkg.sv``      Trace traffic, capture record and stream checker
+``tb/tce_bench_pkg.sv``      Trace traffic, capture record, stream checker and
+                             the Trigger pin seen record
 ``tb/tce_test_pkg.sv``       The runs, ring accesses and capture sequencing
 ``tb/tce_axi_slave.sv``      AXI write slave, sparse DRAM model, protocol
                              checks
@@ -266,6 +267,8 @@ build of about 20 s.
 ``scripts/run_bench.sh model`` checks the model and its decoder against the
 hand-worked cases, two of which are corrupted and must be rejected. The runs
 on the four-state simulator are in ``tools/``.
+``tests/unit/run_trigger_flag_tb.sh`` builds and runs the unit testbench of
+section 8.3, and ``BENCH_RTL`` names another copy of ``rtl/`` for it.
 
 The workload run gave the figures below with ``+period_ns=1.0`` in the
 sign-off of run 016.
@@ -465,7 +468,7 @@ unchanged.
 
 The checks below are made in every run.
 
-- ID bits 7:0 read 2 at start-up.
+- ID bits 7:0 read 2 at start-up (3 from release 2.1, section 8).
 - Both flags read 0 after the rst_trc_n of start-up, and in ARMED after
   every accepted arm.
 - After every capture, each STATUS read in DRAIN, ENDING and IDLE shows
@@ -608,3 +611,234 @@ since its harness is not kept.
 The clock gates are not checked in shift mode by the testbench, which runs
 func mode only. They pass every shift edge with ``scan_en`` high, which the
 scan shift simulation of every chain on the final netlist covers.
+
+8 Release 2.1
+=============
+
+Release 2.1 adds the Trigger pin seen flag in STATUS bit 36 and reads
+revision 3 in ID (interface specification, sections 3.2 and 3.3). The
+testbench of release 2.0 becomes that of release 2.1. It keeps the twelve
+runs that sign-off allows, so the new checks are placed in existing runs and
+the run lists are unchanged. The model needs no change, because the
+testbench compares a whole STATUS word only after reset, where bit 36 reads
+0.
+
+8.1 Checks in Every Run
+-----------------------
+
+ID bits 7:0 must read 3 at start-up. Bit 36 of every STATUS read is also
+predicted from a record that the testbench keeps of its own stimulus: each
+sample that it drove with ``trc_trigger`` high, and each ring frame that can
+clear the flag. Such a frame is a COMMAND write with bit 3 set and at most
+one of arm, trigger and stop, or an arm that the run expects to be accepted.
+The testbench cannot tell from the ports in which clk_trc cycle a ring
+access acts in trc, so each access is given a window, from the sample in the
+port register when byte 10 is driven to 6.5 ring cycles later, with two
+cycles to spare. A read is compared where every cycle of its window and
+every placing of the clears in theirs give the same flag, and is left open
+otherwise. A command frame that fails may or may not have acted, so it can
+only open the flag. rst_trc_n empties the record, and accesses that started
+before it are not used.
+
+Each run prints how many reads were predicted and how many were left open,
+and fails when none was predicted. The counts at the sign-off periods are
+listed below.
+
+================ ========= ====
+Run              Predicted Open
+================ ========= ====
+workload         3         0
+decimation       8         0
+pause_stall      32        1
+axi_errors       4         0
+segments         5         0
+capture_history  29        4
+page_ring        36        0
+stop_padding     53        2
+register_ring    105       33
+reset_each       78        1
+reset_min_length 87        12
+test_modes       16        0
+================ ========= ====
+
+8.2 Directed Checks
+-------------------
+
+The register_ring and reset_each runs add the checks listed below. Every
+expected value is checked on a STATUS read in the named state, and a pin
+pulse lasts one clk_trc cycle.
+
+=============== ===============================================================
+Run             Checks
+=============== ===============================================================
+register_ring   In each state, a clear command, a read, a pin pulse and a
+                read. Both reads must show the state, so that the pulse fell
+                inside it, and the flag must read 0 and then 1. This is done
+                in the two captures and the arms listed below, once with the
+                pin enable off and once with it on. With the pin enable on,
+                the pulse in ARMED triggers the capture and must be its first
+                live sample.
+register_ring   In TRIGGERED, each of the four command words with more than
+                one of arm, trigger and stop, with the clear bit, keeps the
+                flag and sets the command-ignored flag. An arm ignored in
+                ARMED and an arm refused for a one-page buffer keep the flag.
+                A pin pulse in IDLE sets it without setting the
+                command-ignored flag.
+register_ring   A clear that meets a set, in three or more captures with the
+                pin enable off. Each is triggered by a command word with the
+                trigger and clear bits, and a pin pulse is aimed at the cycle
+                before that command acts, at its cycle and at the one after.
+                The command triggers on the sample then in the port register,
+                so TRIGGER_TIME names the cycle in which it acted. The flag
+                must be 0 for the pulse before and 1 for the others. The
+                captures go on until the pulse has met the cycle before the
+                command, its own cycle and the one after, at most nine, and
+                the first two must have been met.
+register_ring   An accepted arm that meets a set. The arm is sent at the clock
+                phases of the trigger command above and aimed with its
+                latency, since both are COMMAND writes. The flag must read 0
+                in ARMED for a pulse in the cycle before the arm and 1 for a
+                pulse in its cycle and in the one after.
+register_ring   STATUS reads with a pin pulse 12 to 28 cycles after byte 10,
+                all sent at the same clock phases. The first read must show
+                the pulse up to one offset and miss it from the next on, and
+                the read after it must always return 1.
+reset_each      rst_trc_n alone in mid-traffic clears the flag. rst_noc_n
+                alone and rst_ring_n alone, each in mid-traffic, keep it, and
+                so does an arm refused while the noc side is not ready after
+                rst_noc_n.
+reset_each      rst_trc_n with the pin high for the sample of timestamp 0,
+                taken at the last edge in reset, leaves the flag 0. The pin
+                high for timestamp 1, at the first edge that the port takes,
+                sets it.
+=============== ===============================================================
+
+The states are held as listed below. The history of the two captures holds
+128 four-literal groups, more than the FIFO takes, and the live section is
+idle.
+
+========= ====================================================================
+State     Held by
+========= ====================================================================
+IDLE      The last words of the capture still in the FIFO, with
+          ``axi_wready`` low. The next capture is configured between two
+          pulses, so that IDLE sees both values of the pin enable.
+CLEARING  The arm behind the capture, which waits until those words are sent
+ARMED     No trigger while the pin enable is off
+TRIGGERED No stop count
+DRAIN     ``axi_wready`` low from the stop, with the history still to drain
+ENDING    ``axi_wready`` released one burst at a time until a read shows
+          ENDING. The stop is timed from the samples driven so that the end
+          record falls early in its segment, at bits 797 to 932 in the sweep
+          of section 8.4, which leaves over 120 words of padding.
+========= ====================================================================
+
+At the sign-off periods the trigger command acted 20 cycles after byte 10,
+and a STATUS read showed pulses up to 18 cycles after byte 10.
+
+8.3 Cycles That Meet
+--------------------
+
+The cycle in which a STATUS read samples STATUS in trc cannot be told from
+the ports, so the read check of section 8.2 shows only one change and the
+next read. The unit testbench ``tests/unit/trigger_flag_tb.sv`` checks the
+cycles themselves. It connects ``tce_trace_in`` and ``tce_reg_ring`` as the
+top level does, with the reset synchronizers and a stand-in for the paired
+clear of the noc side, and drives the ring with its own frames. The ring
+reads STATUS with the testbench's count of clk_trc cycles in bits 63:37,
+which read 0 at the top level, so every read names the cycle that it
+sampled. The clear and the arm are taken in the cycle in which
+``command_clear_status`` or ``command_arm`` is high between the two units.
+Its checks are listed below, for a pin pulse that the port register holds in
+cycle k.
+
+================================ ==============================================
+Check                            Expected
+================================ ==============================================
+Trigger pin seen at the output   0 in cycle k, 1 in cycle k + 1
+of ``tce_trace_in``
+STATUS read sampling cycle k - 1 0, 0, 1 and 1, and 1 on the read after each
+to k + 2
+Clear command in cycle k + 1, k  0, 1 and 1
+and k - 1
+Accepted arm in cycle k + 1, k   0, 1 and 1
+and k - 1
+================================ ==============================================
+
+A STATUS read sampled 14 cycles after the ring edge that took byte 10, and
+the clear command and the arm acted in trc 15 cycles after it. The check
+also requires bits 63:37 of the unit's STATUS to read 0.
+
+8.4 Results
+-----------
+
+The checks below were run on the release 2.1 RTL.
+
+=============================================== ===============================
+Check                                           Result
+=============================================== ===============================
+Testbench runs on RTL, Verilator                12 of 12, 5.8 s in sign-off
+Testbench runs on RTL, four-state simulator     12 of 12
+Lines covered                                   997 of 997
+Branches covered                                477 of 477
+Mutants caught, all modules                     28 of 30 (93.3%)
+Mutants caught, control logic                   18 of 20 (90%)
+Clock-period sweep, RTL                         324 of 324
+Unit testbench of section 8.3                   passed
+Four-state reset check                          8 passed, 0 failed
+OCC simulation on RTL                           637 passed, 0 failed
+=============================================== ===============================
+
+The mutants that survive are the four of section 5. No mutant of the draw
+falls on the new flag, so each copy of ``rtl/`` listed below, with one change
+to the flag, stands in for them. Each was run through all twelve runs and
+through the unit testbench.
+
+================== ============================================= =========== ======
+Copy               Change                                        Runs failed Unit
+================== ============================================= =========== ======
+never_set          No set term                                   12          fails
+always_set         Flag held at 1                                12          fails
+never_clears       No clear term                                 10          fails
+clear_inverted     Held only in a clear cycle                    12          fails
+clear_wins         Clear wins over a set in the same cycle       1           fails
+arm_keeps          Only the clear command clears                 8           fails
+ignored_clears     A word ignored whole clears                   3           passes
+abort_clears       The abort of a noc reset clears               1           passes
+no_reset           rst_trc_n does not clear                      4           passes
+armed_only         Set only in ARMED                             2           fails
+enabled_only       Set only with the pin enable on               2           fails
+late               Set one cycle late                            1           fails
+early              Shown in the cycle of the pin                 0           fails
+id_two             ID revision 2                                 12          passes
+================== ============================================= =========== ======
+
+The unit testbench sends no word ignored whole, no noc reset, no rst_trc_n
+after start-up and no ID read, so the four copies that it passes are left to
+the top-level runs.
+
+The early copy passes every run, as section 8.3 explains, and fails the unit
+testbench with the line below::
+
+   BENCH FAIL 3475.700 ns: STATUS read sampling cycle 3319 with the pin in
+   cycle 3319 returns Trigger pin seen 1
+
+The clear_wins copy fails register_ring with the line below::
+
+   BENCH FAIL 84255.700 ns: STATUS 0000000000060060 after the clear command
+   with the pin in its cycle: Trigger pin seen 0, expected 1 (interface
+   specification 3.3)
+
+8.5 Not Checked
+---------------
+
+The gate-level runs of sign-off were not run with this testbench, because
+the release 2.1 netlist was not built. On the release 2.0 netlist every run
+fails at its first ID read. At the top level, the arm is aimed at the pin
+with the latency of a trigger command sent at the same clock phases; only
+the unit testbench sees the cycle of the arm itself. rst_trc_n cannot meet a
+set, because the port register and the flag are in reset together, so the
+nearest case, a pin high at the first edge that the port takes, is checked
+instead. Reads whose window holds a pin sample or a clear are left open, and
+their counts are listed in section 8.1. The unit testbench is not part of
+``make check``.

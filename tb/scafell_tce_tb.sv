@@ -228,10 +228,13 @@ module scafell_tce_tb;
   end
 
   // Each reset of trc starts the timestamps again, so a capture keeps the
-  // store of its own epoch.
+  // store of its own epoch, and ring accesses are told apart by epoch.
   always @(negedge bus.rst_trc_n)
-    if (trace != null)
+    if (trace != null) begin
       trace.store = new();
+      trace.pin_flag.reset();
+      u_ring.state.trc_epoch++;
+    end
 
   always @(negedge bus.clk_trc) begin
     trace_sample_t sample;
@@ -249,6 +252,8 @@ module scafell_tce_tb;
       trc_trigger <= trace.trigger_hold || (time_value == trace.trigger_at);
       if (bus.rst_trc_n)
         trace.store.sample[time_value] = sample;
+      if (bus.rst_trc_n && time_value >= 1 && (trace.trigger_hold || time_value == trace.trigger_at))
+        trace.pin_flag.pin(time_value);
     end
   end
 

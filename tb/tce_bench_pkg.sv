@@ -218,6 +218,94 @@ package tce_bench_pkg;
   endclass
 
   // ==========================================================================
+  // Trigger pin seen
+  // ==========================================================================
+
+  // A clear acts in one clk_trc cycle somewhere from first to last. A clear
+  // that is not certain may also not act at all.
+  typedef struct {
+    longint first;
+    longint last;
+    bit     certain;
+  } pin_clear_t;
+
+  // The bench knows each sample that it drove with trc_trigger high, but a
+  // ring access acts in trc only somewhere in a window of cycles. A read is
+  // predicted where every cycle of its window and every placing of the
+  // clears give the same flag. Times are timestamps since the last
+  // rst_trc_n, and a read sampling cycle t sees the pin samples before t.
+  class tce_pin_flag;
+    longint     pin_high [$];
+    pin_clear_t clears [$];
+    int         predicted;
+    int         open;
+
+    function new();
+      predicted = 0;
+      open      = 0;
+    endfunction
+
+    function void reset();
+      pin_high.delete();
+      clears.delete();
+    endfunction
+
+    function void pin(longint time_value);
+      pin_high.push_back(time_value);
+    endfunction
+
+    function void clear(longint first, longint last, bit certain);
+      clears.push_back('{first, last, certain});
+    endfunction
+
+    // {can read 1, can read 0} for a read that samples cycle t
+    function bit [1:0] outcomes(longint t);
+      longint set_time;
+      longint low;
+      longint high;
+      bit     one;
+      bit     zero;
+      set_time = -1;
+      for (int i = pin_high.size() - 1; i >= 0; i--)
+        if (pin_high[i] < t) begin
+          set_time = pin_high[i];
+          break;
+        end
+      if (set_time < 0)
+        return 2'b01;
+      one  = 1'b1;
+      zero = 1'b0;
+      foreach (clears[i]) begin
+        if (clears[i].certain && clears[i].first > set_time && clears[i].last < t)
+          one = 1'b0;
+        low  = (clears[i].first > set_time + 1) ? clears[i].first : set_time + 1;
+        high = (clears[i].last < t - 1) ? clears[i].last : t - 1;
+        if (low <= high)
+          zero = 1'b1;
+      end
+      return {one, zero};
+    endfunction
+
+    // 0 or 1, or -1 where the window leaves the flag open
+    function int expected(longint first, longint last);
+      bit [1:0] seen;
+      seen = 2'b00;
+      for (longint t = first; t <= last; t++)
+        seen |= outcomes(t);
+      if (seen == 2'b10) begin
+        predicted++;
+        return 1;
+      end
+      if (seen == 2'b01) begin
+        predicted++;
+        return 0;
+      end
+      open++;
+      return -1;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // State shared with the trace driver, the AXI slave and the ring master
   // ==========================================================================
 
@@ -225,6 +313,7 @@ package tce_bench_pkg;
     tce_random       random;
     tce_traffic      traffic;
     tce_sample_store store;
+    tce_pin_flag     pin_flag;
     bit              trigger_hold;
     longint          trigger_at;
     bit              literal_at [longint];
@@ -233,6 +322,7 @@ package tce_bench_pkg;
       this.random  = random;
       traffic      = new(random);
       store        = new();
+      pin_flag     = new();
       trigger_hold = 1'b0;
       trigger_at   = -1;
     endfunction
@@ -348,18 +438,22 @@ package tce_bench_pkg;
 
     ring_request_t requests[$];
     ring_flight_t  flights[$];
-    bit [87:0]     replies    [int];
-    bit            lost       [int];
-    longint        access_trc [int];
-    real           access_ns  [int];
-    longint        start_edge [int];
+    bit [87:0]     sent         [int];
+    bit [87:0]     replies      [int];
+    bit            lost         [int];
+    longint        access_trc   [int];
+    real           access_ns    [int];
+    int            access_epoch [int];
+    longint        start_edge   [int];
     string         errors[$];
     longint        edge_count;
     int            next_tag;
+    int            trc_epoch;
 
     function new();
       edge_count = 0;
       next_tag   = 0;
+      trc_epoch  = 0;
     endfunction
 
     function int post(bit [87:0] frame);
@@ -367,6 +461,7 @@ package tce_bench_pkg;
       tag = next_tag;
       next_tag++;
       lost[tag] = 1'b0;
+      sent[tag] = frame;
       requests.push_back('{frame, tag});
       return tag;
     endfunction

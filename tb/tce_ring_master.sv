@@ -83,8 +83,9 @@ module tce_ring_master (
         in_valid <= 1'b1;
         in_data  <= current.frame[8*byte_index +: 8];
         if (byte_index == 10) begin
-          state.access_trc[current.tag] = trc_now;
-          state.access_ns[current.tag]  = $realtime;
+          state.access_trc[current.tag]   = trc_now;
+          state.access_ns[current.tag]    = $realtime;
+          state.access_epoch[current.tag] = state.trc_epoch;
           sending = 1'b0;
         end
         byte_index++;

@@ -43,6 +43,11 @@ package tce_test_pkg;
     longint              arm_latency;
     bit                  verbose;
     bit [63:0]           status_reads [$];
+    int                  pin_followed;
+    bit                  accepted_arm [int];
+    longint              command_latency;
+    real                 command_trc_phase;
+    real                 command_noc_phase;
 
     function new(virtual tce_bench_if vif, tce_axi_state axi, tce_ring_state ring,
                  tce_trace_state trace, string test_name);
@@ -55,6 +60,7 @@ package tce_test_pkg;
       failures       = 0;
       depth          = 8;
       capture_number = 0;
+      pin_followed   = 0;
       verbose        = $test$plusargs("verbose");
       case (test_name)
         "workload":         watchdog_ns = 150000.0;
@@ -95,6 +101,10 @@ package tce_test_pkg;
     task finish_run();
       repeat (4) @(negedge vif.clk_ring);
       forward_errors();
+      $display("  Trigger pin seen predicted on %0d STATUS reads, left open on %0d",
+               trace.pin_flag.predicted, trace.pin_flag.open);
+      if (trace.pin_flag.predicted == 0)
+        fail("no STATUS read had a predicted Trigger pin seen flag");
       if (failures == 0)
         $display("BENCH PASS");
       else
@@ -145,6 +155,69 @@ package tce_test_pkg;
         end
       end
     endtask
+
+    // ========================================================================
+    // Trigger pin seen on every STATUS read
+    // ========================================================================
+
+    // Cycles in which an access can act in trc: from the sample in the port
+    // register when byte 10 is driven to the header leaving the node 5.5
+    // ring cycles later, with cycles to spare.
+    function longint access_span();
+      return longint'($ceil(6.5 * vif.ring_period_ns / vif.trc_period_ns)) + 2;
+    endfunction
+
+    // Frames are followed in the order they were posted, which is the order
+    // of their accesses. Only accesses of the current trc epoch count.
+    task follow_pin_flag();
+      forever begin
+        @(negedge vif.clk_ring);
+        while (pin_followed < ring.next_tag &&
+               (ring.replies.exists(pin_followed) || ring.lost[pin_followed])) begin
+          follow_access(pin_followed);
+          pin_followed++;
+        end
+      end
+    endtask
+
+    function void follow_access(int tag);
+      bit [87:0] frame;
+      bit [87:0] reply;
+      bit [15:0] address;
+      bit [3:0]  bits;
+      bit        served;
+      longint    first;
+      longint    last;
+      int        wanted;
+
+      frame = ring.sent[tag];
+      if (frame[3:0] != 4'd0 || frame_done(frame) || !ring.access_trc.exists(tag) ||
+          ring.access_epoch[tag] != ring.trc_epoch)
+        return;
+      served  = !ring.lost[tag] && ring.replies.exists(tag);
+      reply   = served ? ring.replies[tag] : '0;
+      served  = served && frame_done(reply) && !frame_error(reply);
+      address = {frame[15:8], frame[23:16]};
+      first   = ring.access_trc[tag];
+      last    = first + access_span();
+
+      // A clear bit or an accepted arm, in a word not ignored whole
+      if (frame[5:4] == OP_WRITE && address == REG_COMMAND) begin
+        bits = frame_data(frame)[3:0];
+        if (int'(bits[0]) + int'(bits[1]) + int'(bits[2]) > 1)
+          return;
+        if (bits[3] || bits[2:0] == 3'b001)
+          trace.pin_flag.clear(first, served ? last : first + 10 * access_span(),
+                               served && (bits[3] || accepted_arm.exists(tag)));
+      end
+
+      if (frame[5:4] == OP_READ && address == REG_STATUS && served) begin
+        wanted = trace.pin_flag.expected(first, last);
+        if (wanted >= 0 && frame_data(reply)[36] != wanted[0])
+          fail($sformatf("STATUS %h, read at time %0d: Trigger pin seen %0b, the pin samples and clears give %0b (interface specification 3.3)",
+                         frame_data(reply), first, frame_data(reply)[36], wanted));
+      end
+    endfunction
 
     task collect(int tag, output bit [87:0] reply, output bit was_lost);
       while (!ring.replies.exists(tag) && !ring.lost[tag])
@@ -294,7 +367,7 @@ package tce_test_pkg;
     task learn_depth();
       bit [63:0] id;
       read_ok(REG_ID, id);
-      if (id[63:32] != 32'h54434531 || id[31:16] != 16'd0 || id[7:0] != 8'd2)
+      if (id[63:32] != 32'h54434531 || id[31:16] != 16'd0 || id[7:0] != 8'd3)
         fail($sformatf("ID reads %h", id));
       depth = int'(id[15:8]);
       if (depth < 4 || depth > 12) begin
@@ -351,6 +424,7 @@ package tce_test_pkg;
       axi.window_base  = capture.base;
       axi.window_bytes = 4096 * capture.pages;
       tag = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND, COMMAND_ARM));
+      accepted_arm[tag] = 1'b1;
       while (!ring.access_trc.exists(tag))
         @(negedge vif.clk_trc);
       capture.armed_after = ring.access_trc[tag];
@@ -1083,9 +1157,9 @@ package tce_test_pkg;
     // of the three clocks fall. Unless clk_trc and clk_noc divide the ring
     // period, that changes from frame to frame by several cycles. The arm is
     // therefore sent in a ring cycle in which its last byte meets clk_trc and
-    // clk_noc at the phases of the calibrating arm, found within 200 ring
+    // clk_noc at the phases of the calibrating frame, found within 200 ring
     // cycles.
-    task align_to_calibrated_arm();
+    task align_to_phases(real trc_phase, real noc_phase);
       real access_ns;
       real trc_error;
       real noc_error;
@@ -1100,8 +1174,8 @@ package tce_test_pkg;
         // Posted now, the frame starts at the next falling edge of clk_ring and
         // its byte 10 goes out ten ring cycles later.
         access_ns = $realtime + real'(k + 11) * vif.ring_period_ns;
-        trc_error = clock_phase(access_ns, vif.trc_rise_ns, vif.trc_period_ns) - calibrated_trc_phase;
-        noc_error = clock_phase(access_ns, vif.noc_rise_ns, vif.noc_period_ns) - calibrated_noc_phase;
+        trc_error = clock_phase(access_ns, vif.trc_rise_ns, vif.trc_period_ns) - trc_phase;
+        noc_error = clock_phase(access_ns, vif.noc_rise_ns, vif.noc_period_ns) - noc_phase;
         trc_error = (trc_error < 0.0) ? -trc_error : trc_error;
         noc_error = (noc_error < 0.0) ? -noc_error : noc_error;
         trc_error = (trc_error < vif.trc_period_ns - trc_error) ? trc_error : vif.trc_period_ns - trc_error;
@@ -1115,7 +1189,7 @@ package tce_test_pkg;
           break;
       end
       if (best_error >= 0.001)
-        note($sformatf("no ring cycle sends the arm at the calibrated clock phases, the nearest is %0.3f ns off",
+        note($sformatf("no ring cycle sends the frame at the calibrated clock phases, the nearest is %0.3f ns off",
                        best_error));
       repeat (best_wait) @(negedge vif.clk_ring);
       #1.0;
@@ -1130,7 +1204,7 @@ package tce_test_pkg;
       bit [63:0]  status;
       int         tag;
       capture = new_capture(label);
-      align_to_calibrated_arm();
+      align_to_phases(calibrated_trc_phase, calibrated_noc_phase);
       post_arm(capture, tag);
       capture.trigger_time = capture.armed_after + arm_latency + cycles;
       capture.history_expected = (cycles < HISTORY_ENTRIES) ? cycles : HISTORY_ENTRIES;
@@ -1453,6 +1527,7 @@ package tce_test_pkg;
       bit [87:0]  frames [8];
       bit [15:0]  unmapped [10];
       bit [15:0]  read_only [5];
+      longint     pin_time;
 
       // Reset values
       expect_register(REG_COMMAND, 64'd0, "reset");
@@ -1570,14 +1645,17 @@ package tce_test_pkg;
       read_ok(REG_NOC_STATUS, value);
       if (!value[34] || value[33])
         fail($sformatf("NOC_STATUS %h: BUFFER_CONFIG loaded and not clearing expected", value));
+      pin_pulse(pin_time);
       command(COMMAND_ARM);
       read_status(status);
       if (state_of(status) != STATE_IDLE || !status[4])
         fail($sformatf("STATUS %h: arm with one page must be refused", status));
+      check_pin_flag(status, 1'b1, "after a refused arm");
       clear_flags();
       read_status(status);
       if (status[4:3] != 2'b00)
         fail($sformatf("STATUS %h: sticky flags not cleared", status));
+      check_pin_flag(status, 1'b0, "after the clear command");
 
       // Commands that the state table ignores
       command(COMMAND_TRIGGER);
@@ -1601,6 +1679,7 @@ package tce_test_pkg;
       read_status(status);
       if (status[4:3] != 2'b00 || state_of(status) != STATE_IDLE)
         fail($sformatf("STATUS %h: the trigger pin in IDLE is ignored silently", status));
+      check_pin_flag(status, 1'b1, "after the trigger pin in IDLE");
 
       // Arm, stop in ARMED, arm again, and a capture driven by commands
       set_traffic_phase("mixed");
@@ -1667,6 +1746,362 @@ package tce_test_pkg;
         trigger_after(capture, 4);
         finish_capture(capture);
       end
+
+      run_pin_flag();
+    endtask
+
+    // ========================================================================
+    // Trigger pin seen
+    // ========================================================================
+
+    function void check_pin_flag(bit [63:0] status, bit wanted, string when);
+      if (status[36] != wanted)
+        fail($sformatf("STATUS %h %s: Trigger pin seen %0b, expected %0b (interface specification 3.3)",
+                       status, when, status[36], wanted));
+    endfunction
+
+    task expect_pin_flag(bit wanted, string when, output bit [63:0] status);
+      read_status(status);
+      check_pin_flag(status, wanted, when);
+    endtask
+
+    function string cycle_text(longint offset);
+      if (offset == 0)
+        return "in its cycle";
+      if (offset == -1)
+        return "in the cycle before it";
+      if (offset == 1)
+        return "in the cycle after it";
+      return $sformatf("%0d cycles from it", offset);
+    endfunction
+
+    // trc_trigger high for one sample, a few cycles ahead
+    task pin_pulse(output longint at);
+      at = trc_now() + 3;
+      trace.trigger_at = at;
+      wait_until_time(at + 2);
+    endtask
+
+    // A clear, then a pin pulse between two reads that both show the state,
+    // so that the pulse fell inside it
+    task pin_in_state(int state, string when);
+      bit [63:0] status;
+      longint    at;
+      clear_flags();
+      read_status(status);
+      if (state_of(status) != state)
+        fail($sformatf("STATUS %h: state %0d before the pin pulse %s, %0d expected", status,
+                       state_of(status), when, state));
+      check_pin_flag(status, 1'b0, {"after a clear ", when});
+      pin_pulse(at);
+      read_status(status);
+      if (state_of(status) != state)
+        fail($sformatf("STATUS %h: state %0d after the pin pulse %s, %0d expected", status,
+                       state_of(status), when, state));
+      check_pin_flag(status, 1'b1, {"after a pin pulse ", when});
+    endtask
+
+    // Lets one burst of a held write port through
+    task release_burst(tce_capture capture);
+      longint  words;
+      realtime give_up;
+      words   = capture.stream.words.size();
+      give_up = $realtime + 2000.0;
+      axi.w_hold = 1'b0;
+      while (capture.stream.words.size() < words + 16 && $realtime < give_up)
+        @(negedge vif.clk_noc);
+      axi.w_hold = 1'b1;
+    endtask
+
+    // A pin pulse in each state of one capture and of the arm behind it. The
+    // history holds four-literal groups, more than the FIFO takes, so a write
+    // port held from the stop keeps the engine in DRAIN, and in ENDING and
+    // CLEARING for as long as it stays held. The live section is idle, and
+    // the stop is timed so that the end record falls early in its segment,
+    // which leaves ENDING over 80 words of padding. The next capture is
+    // configured in IDLE, so that IDLE sees both values of the pin enable.
+    task pin_tour(tce_capture capture, bit enable, bit next_enable, output tce_capture next);
+      bit [63:0] status;
+      bit [63:0] words [4];
+      bit [63:0] trigger_time;
+      longint    at;
+      longint    lead;
+      longint    end_bit;
+      longint    history_bits;
+      int        segments;
+      int        tag;
+      realtime   give_up;
+      string     where;
+
+      // ARMED, recording four-literal samples
+      where = $sformatf("with the pin enable %0s", enable ? "on" : "off");
+      set_traffic_phase("literal");
+      wait_cycles(140);
+      if (enable) begin
+        clear_flags();
+        expect_pin_flag(1'b0, {"in ARMED after a clear ", where}, status);
+        at = trc_now() + 3;
+        capture.trigger_time = at;
+        trace.trigger_at = at;
+        set_traffic_phase("idle");
+        wait_until_time(at + 2);
+        read_status(status);
+        if (state_of(status) != STATE_TRIGGERED)
+          fail($sformatf("STATUS %h: a pin pulse in ARMED with the pin enable on must trigger", status));
+        check_pin_flag(status, 1'b1, "after the pin pulse that triggered");
+      end else begin
+        pin_in_state(STATE_ARMED, {"in ARMED ", where});
+
+        // An arm in ARMED is ignored, not accepted
+        command(COMMAND_ARM);
+        read_status(status);
+        if (state_of(status) != STATE_ARMED || !status[3])
+          fail($sformatf("STATUS %h: arm in ARMED must be ignored and flagged", status));
+        check_pin_flag(status, 1'b1, "after an arm ignored in ARMED");
+        tag = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND, COMMAND_TRIGGER));
+        while (!ring.access_trc.exists(tag))
+          @(negedge vif.clk_trc);
+        set_traffic_phase("idle");
+        collect_ok(tag, "trigger command");
+      end
+
+      // TRIGGERED, and words with more than one of arm, trigger and stop,
+      // which are ignored whole, their clear bit included
+      pin_in_state(STATE_TRIGGERED, {"in TRIGGERED ", where});
+      words = '{COMMAND_ARM | COMMAND_TRIGGER, COMMAND_ARM | COMMAND_STOP,
+                COMMAND_TRIGGER | COMMAND_STOP, COMMAND_ARM | COMMAND_TRIGGER | COMMAND_STOP};
+      if (!enable)
+        foreach (words[i]) begin
+          command(words[i] | COMMAND_CLEAR);
+          read_status(status);
+          if (state_of(status) != STATE_TRIGGERED || !status[3])
+            fail($sformatf("STATUS %h: command word %h must be ignored whole", status,
+                           words[i] | COMMAND_CLEAR));
+          check_pin_flag(status, 1'b1, $sformatf("after command word %h, which is ignored whole",
+                                                 words[i] | COMMAND_CLEAR));
+        end
+
+      // Idle groups take 9 bits a cycle. The history takes 66 bits for each
+      // valid sample and 2 for each other, plus 1 a group, and with its
+      // records and the end record about 320 bits more. The stop acts about
+      // 11 ring cycles and 20 clk_trc cycles after it is posted.
+      read_ok(REG_TRIGGER_TIME, trigger_time);
+      history_bits = 320;
+      for (longint t = longint'(trigger_time) - HISTORY_ENTRIES; t < longint'(trigger_time); t++) begin
+        history_bits += 1;
+        for (int c = 0; c < CHANNELS; c++)
+          history_bits += trace.store.sample[t].valid[c] ? 66 : 2;
+      end
+      lead = longint'($ceil(11.0 * vif.ring_period_ns / vif.trc_period_ns)) + 20;
+      forever begin
+        end_bit = (9 * (trc_now() + lead - longint'(trigger_time)) + history_bits) % SEGMENT_BITS;
+        if (end_bit >= 1000 && end_bit <= 7000)
+          break;
+        wait_cycles(1);
+      end
+
+      // DRAIN, held by the write port
+      axi.w_hold = 1'b1;
+      stop_by_command(capture);
+      pin_in_state(STATE_DRAIN, {"in DRAIN ", where});
+
+      // ENDING, reached one burst at a time
+      give_up = $realtime + 50000.0;
+      do begin
+        release_burst(capture);
+        read_status(status);
+      end while (state_of(status) == STATE_DRAIN && $realtime < give_up);
+      if (state_of(status) == STATE_ENDING)
+        pin_in_state(STATE_ENDING, {"in ENDING ", where});
+      else
+        fail($sformatf("STATUS %h: the held write port did not keep the engine in ENDING", status));
+
+      // IDLE, with the last words still in the FIFO
+      while (state_of(status) != STATE_IDLE && $realtime < give_up) begin
+        release_burst(capture);
+        read_status(status);
+      end
+      segments = int'(status[33:18]);
+      pin_in_state(STATE_IDLE, {"in IDLE ", where});
+      configure(BASE_C, 8, 1'b0, next_enable, 0);
+      pin_in_state(STATE_IDLE, $sformatf("in IDLE with the pin enable %0s", next_enable ? "on" : "off"));
+
+      // CLEARING until the writer has sent those words. The accepted arm
+      // clears the flag, and a pulse in CLEARING holds into ARMED.
+      next = new_capture($sformatf("pin pulses in every state, pin enable %0s", next_enable ? "on" : "off"));
+      next.history_expected = 128;
+      axi.next_owner      = next.number;
+      axi.handover_bursts = segments * SEGMENT_WORDS / 16;
+      tag = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND, COMMAND_ARM));
+      accepted_arm[tag] = 1'b1;
+      while (!ring.access_trc.exists(tag))
+        @(negedge vif.clk_trc);
+      next.armed_after = ring.access_trc[tag];
+      collect_ok(tag, "arm behind the capture");
+      read_status(status);
+      if (state_of(status) != STATE_CLEARING)
+        fail($sformatf("STATUS %h: an arm with words still in the FIFO must wait in CLEARING", status));
+      check_pin_flag(status, 1'b0, "after the arm in IDLE");
+      pin_pulse(at);
+      read_status(status);
+      if (state_of(status) != STATE_CLEARING)
+        fail($sformatf("STATUS %h: state %0d after the pin pulse in CLEARING", status, state_of(status)));
+      check_pin_flag(status, 1'b1, "after a pin pulse in CLEARING");
+      axi.w_hold = 1'b0;
+      complete_capture(capture, segments);
+      $display("  %s: end record at bit %0d of its segment", capture.name(),
+               (capture.content_bits - 64) % SEGMENT_BITS);
+      wait_state(STATE_ARMED, 20000.0, status);
+      check_pin_flag(status, 1'b1, "in ARMED after a pin pulse in CLEARING");
+    endtask
+
+    // A trigger command with the clear bit, sent in ARMED with the pin
+    // enable off, and one pin pulse aimed at the cycle in which the command
+    // acts. The command triggers on the sample then in the port register, so
+    // TRIGGER_TIME names that cycle. A pulse in that cycle or later must be
+    // kept, and one in an earlier cycle cleared. The first command measures
+    // the latency from byte 10, and the others are sent at its clock phases.
+    task clear_meets_pin();
+      tce_capture capture;
+      bit [63:0]  status;
+      longint     at;
+      longint     offset;
+      int         tag;
+      int         targets [3];
+      bit         seen [int];
+
+      targets = '{-1, 0, 1};
+      command_latency = 0;
+      configure(BASE_C, 8, 1'b0, 1'b0, 8);
+      set_traffic_phase("idle");
+      for (int trial = 0; trial < 9 && !(seen.exists(-1) && seen.exists(0) && seen.exists(1)); trial++) begin
+        capture = new_capture($sformatf("trigger command with the clear bit, trial %0d", trial));
+        arm_and_wait(capture);
+        wait_cycles(20);
+        if (trial > 0)
+          align_to_phases(command_trc_phase, command_noc_phase);
+        tag = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND,
+                                   COMMAND_TRIGGER | COMMAND_CLEAR));
+        while (!ring.access_trc.exists(tag))
+          @(negedge vif.clk_trc);
+        if (trial == 0) begin
+          command_trc_phase = clock_phase(ring.access_ns[tag], vif.trc_rise_ns, vif.trc_period_ns);
+          command_noc_phase = clock_phase(ring.access_ns[tag], vif.noc_rise_ns, vif.noc_period_ns);
+          at = trc_now() + 2;
+        end else
+          at = ring.access_trc[tag] + command_latency + targets[(trial - 1) % 3];
+        if (at < trc_now() + 2) begin
+          fail($sformatf("the clear command acts %0d cycles after byte 10, too soon to aim the pin at",
+                         command_latency));
+          at = trc_now() + 2;
+        end
+        trace.trigger_at = at;
+        collect_ok(tag, "trigger command with the clear bit");
+        finish_capture(capture);
+        if (capture.seen_trigger_time >= 0) begin
+          if (trial == 0)
+            command_latency = capture.seen_trigger_time - ring.access_trc[tag];
+          offset = at - capture.seen_trigger_time;
+          read_status(status);
+          check_pin_flag(status, offset >= 0, $sformatf("after the clear command with the pin %s",
+                                                        cycle_text(offset)));
+          seen[int'(offset)] = 1'b1;
+        end
+      end
+      note($sformatf("the trigger command acts %0d cycles after byte 10", command_latency));
+      if (!seen.exists(-1) || !seen.exists(0))
+        fail("no pin pulse fell in the cycle of the clear command and in the one before it");
+    endtask
+
+    // An accepted arm with a pin pulse in the cycle before it, its own cycle
+    // and the one after. The arm is the same COMMAND write as the trigger
+    // command above, sent at the same clock phases, so it acts after the same
+    // latency.
+    task arm_meets_pin();
+      tce_capture capture;
+      bit [63:0]  status;
+      longint     at;
+      int         tag;
+
+      configure(BASE_C, 8, 1'b0, 1'b0, 8);
+      for (int offset = -1; offset <= 1; offset++) begin
+        capture = new_capture($sformatf("arm with the pin %s", cycle_text(offset)));
+        align_to_phases(command_trc_phase, command_noc_phase);
+        post_arm(capture, tag);
+        at = capture.armed_after + command_latency + offset;
+        if (at < trc_now() + 2)
+          fail("the arm acts too soon after byte 10 to aim the pin at");
+        trace.trigger_at = at;
+        collect_ok(tag, "arm");
+        wait_state(STATE_ARMED, 20000.0, status);
+        check_pin_flag(status, offset >= 0, $sformatf("in ARMED after an accepted arm with the pin %s",
+                                                      cycle_text(offset)));
+        command(COMMAND_STOP);
+        wait_state(STATE_IDLE, 2000.0, status);
+      end
+    endtask
+
+    // A STATUS read with a pin pulse in each cycle around the point where it
+    // samples trc, all sent at the same clock phases. The read returns 1 for
+    // pulses before that point and 0 from it on, and the next read returns 1.
+    task read_meets_pin();
+      bit [63:0] status;
+      bit [87:0] reply;
+      bit        lost;
+      longint    at;
+      int        tag;
+      int        first_old;
+      int        last_new;
+      int        result [int];
+
+      first_old = -1;
+      last_new  = -1;
+      for (int offset = 12; offset <= 28; offset++) begin
+        clear_flags();
+        align_to_phases(command_trc_phase, command_noc_phase);
+        tag = ring.post(make_frame(4'd0, OP_READ, 1'b0, 1'b0, REG_STATUS, '0));
+        while (!ring.access_trc.exists(tag))
+          @(negedge vif.clk_trc);
+        at = ring.access_trc[tag] + offset;
+        if (at < trc_now() + 2)
+          fail($sformatf("a pin pulse %0d cycles after byte 10 comes too late to aim", offset));
+        trace.trigger_at = at;
+        collect(tag, reply, lost);
+        if (lost || frame_error(reply))
+          fail($sformatf("STATUS read with a pin pulse %0d cycles after byte 10 failed", offset));
+        else
+          result[offset] = int'(frame_data(reply)[36]);
+        expect_pin_flag(1'b1, $sformatf("on the read after one with a pin pulse %0d cycles after byte 10",
+                                        offset), status);
+      end
+      foreach (result[offset])
+        if (result[offset] == 1)
+          last_new = offset;
+        else if (first_old < 0)
+          first_old = offset;
+      note($sformatf("a STATUS read shows a pin pulse up to %0d cycles after byte 10", last_new));
+      if (first_old < 0 || last_new < 0 || last_new > first_old)
+        fail($sformatf("STATUS reads show the pin pulse up to %0d cycles after byte 10 and miss it from %0d: one change from 1 to 0 expected",
+                       last_new, first_old));
+    endtask
+
+    task run_pin_flag();
+      tce_capture capture;
+      tce_capture next;
+      bit [63:0]  status;
+
+      configure(BASE_C, 8, 1'b0, 1'b0, 0);
+      capture = new_capture("pin pulses in every state, pin enable off");
+      capture.history_expected = 128;
+      set_traffic_phase("literal");
+      arm_and_wait(capture);
+      pin_tour(capture, 1'b0, 1'b1, next);
+      pin_tour(next, 1'b1, 1'b0, capture);
+      command(COMMAND_STOP);
+      wait_state(STATE_IDLE, 2000.0, status);
+      clear_meets_pin();
+      arm_meets_pin();
+      read_meets_pin();
     endtask
 
     // ========================================================================
@@ -1690,10 +2125,12 @@ package tce_test_pkg;
       bit         lost;
       int         tag;
 
-      // rst_trc_n alone, with a ring access to trc across it
+      // rst_trc_n alone, with a ring access to trc across it. The pin was
+      // held through the arm, so Trigger pin seen is set until the reset.
       running_capture("cut by rst_trc_n", BASE_A);
       old = captures[capture_number - 1];
       wait_cycles(700);
+      expect_pin_flag(1'b1, "in mid-traffic before rst_trc_n", status);
       tag = ring.post(make_frame(4'd0, OP_READ, 1'b0, 1'b0, REG_STATUS, '0));
       while (!ring.access_trc.exists(tag))
         @(negedge vif.clk_ring);
@@ -1706,6 +2143,7 @@ package tce_test_pkg;
       read_status(status);
       if (state_of(status) != STATE_IDLE || status[5])
         fail($sformatf("STATUS %h after rst_trc_n: IDLE with the copies unloaded expected", status));
+      check_pin_flag(status, 1'b0, "after rst_trc_n alone in mid-traffic");
       expect_register(REG_RESET_STATUS, 64'd1, "after rst_trc_n");
       write_ok(REG_RESET_STATUS, 64'd1);
       expect_register(REG_RESET_STATUS, 64'd0, "after clearing");
@@ -1716,12 +2154,14 @@ package tce_test_pkg;
       arm_and_wait(capture);
       trigger_after(capture, 4);
       finish_capture(capture);
+      reset_meets_pin();
 
       // rst_noc_n alone, with a ring access to noc across it and the slave
       // checking the AXI outputs
       running_capture("cut by rst_noc_n", BASE_B);
       old = captures[capture_number - 1];
       wait_cycles(900);
+      expect_pin_flag(1'b1, "in mid-traffic before rst_noc_n", status);
       tag = ring.post(make_frame(4'd0, OP_READ, 1'b0, 1'b0, REG_NOC_STATUS, '0));
       while (!ring.access_trc.exists(tag))
         @(negedge vif.clk_ring);
@@ -1732,6 +2172,7 @@ package tce_test_pkg;
                        lost ? "lost" : frame_text(reply)));
       wait_out_of_reset();
       wait_state(STATE_IDLE, 5000.0, status);
+      check_pin_flag(status, 1'b1, "after rst_noc_n alone, which must keep it");
       expect_register(REG_RESET_STATUS, 64'd2, "after rst_noc_n");
       write_ok(REG_RESET_STATUS, 64'd3);
       expect_register(REG_NOC_STATUS, 64'd0, "after rst_noc_n");
@@ -1741,6 +2182,7 @@ package tce_test_pkg;
       read_status(status);
       if (state_of(status) != STATE_IDLE || !status[4] || status[6])
         fail($sformatf("STATUS %h: arm must be refused until the noc copy is loaded", status));
+      check_pin_flag(status, 1'b1, "after an arm refused while the noc side is not ready");
       clear_flags();
       configure(BASE_B, 8, 1'b1, 1'b1, 600);
       capture = new_capture("first after rst_noc_n");
@@ -1785,6 +2227,7 @@ package tce_test_pkg;
       running_capture("across rst_ring_n", BASE_C);
       capture = captures[capture_number - 1];
       wait_cycles(300);
+      expect_pin_flag(1'b1, "in mid-traffic before rst_ring_n", status);
       tag = ring.post(make_frame(4'd0, OP_READ, 1'b0, 1'b0, REG_STATUS, '0));
       while (!ring.start_edge.exists(tag) || ring.edge_count < ring.start_edge[tag] + 6)
         @(negedge vif.clk_ring);
@@ -1812,6 +2255,7 @@ package tce_test_pkg;
       read_status(status);
       if (state_of(status) != STATE_TRIGGERED)
         fail($sformatf("STATUS %h: the capture must go on across rst_ring_n", status));
+      check_pin_flag(status, 1'b1, "after rst_ring_n alone, which must keep it");
       wait_cycles(400);
       stop_by_command(capture);
       finish_capture(capture);
@@ -1826,6 +2270,23 @@ package tce_test_pkg;
       wait_cycles(300);
       stop_by_command(capture);
       finish_capture(capture);
+    endtask
+
+    // The port register and the flag leave reset at the same edge. A pin high
+    // for the sample of timestamp 0, at the last edge in reset, is not taken,
+    // and one high for timestamp 1, at the first edge after it, sets the flag.
+    task reset_meets_pin();
+      bit [63:0] status;
+      for (int first = 0; first < 2; first++) begin
+        trace.trigger_at = first;
+        reset_trc(TRC_RESET_NS);
+        wait_out_of_reset();
+        expect_pin_flag(first[0], $sformatf("after rst_trc_n with the pin high for timestamp %0d", first),
+                        status);
+        write_ok(REG_RESET_STATUS, 64'd1);
+      end
+      trace.trigger_at = -1;
+      wait_noc_clear();
     endtask
 
     // A read whose access starts about 30 ns after the reset pin falls, when
@@ -2222,6 +2683,7 @@ package tce_test_pkg;
       fork
         dispatch();
         watchdog();
+        follow_pin_flag();
       join_none
       start_up();
       case (test_name)

@@ -24,7 +24,7 @@ RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 LAYOUT_LOGS       := $(LAYOUT)/logs/asap7/scafell_tce/base
 
 .PHONY: all synth floorplan place cts hold route eco gds signoff check-floorplan early equivalence clean \
-        bench bench-signoff occ-sim ci-steps pictures views views-readback check docs
+        bench bench-signoff flag-unit occ-sim ci-steps pictures views views-readback check docs
 all: place
 
 # ============================================================================
@@ -189,6 +189,14 @@ $(STAMPS)/gds.%: $(STAMPS)/eco.$(ECO_KEY)
 # The next functional ECO of this layout, from the patches in eco/
 include mk/eco1.mk
 
+# Release 2.1, the metal-only ECO of the release 2.0 layout, which make
+# builds once and stamps
+ECO2              ?= $(BUILD)/eco2
+ECO2_BASE         ?= $(BASE_BUILD)
+include mk/eco2.mk
+
+eco2: $(BASE_STAMP)
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -198,7 +206,7 @@ check-floorplan: place
 
 # Constraints and taps of the placed design in every mode and corner.
 early: place
-	signoff run signoff/scafell_tce.toml --early $(RESULTS)/3_place.def
+	signoff run signoff/scafell_tce_eco2.toml -D build=$(BUILD) --early $(RESULTS)/3_place.def
 
 # The placed netlist against the RTL. The layout's scan outputs and tap
 # cells are taken off a scratch copy first.
@@ -214,21 +222,36 @@ equivalence: place
 	echo "$$EQUIVALENCE_JOB" > $(EQUIVALENCE)/job.yaml
 	cd $(EQUIVALENCE) && $(PROVE_EQUIVALENT)
 
-# The whole sign-off run, then the project's own checks of what it does not
-# measure: insertion and skew per domain, the SLVT share and utilization, and
-# the OCC, four-state reset and scan shift simulations on RTL and netlist.
-# Each part runs after a failure of another, and the target fails at the end.
-OWN_CHECK_ARGS    := CHECK_RESULTS=$(RESULTS) SCAN_CHAINS=$(BUILD)/scan_chains.txt
+# Sign-off of both releases: release 2.0 on its rebuilt layout with its own
+# RTL and testbench, and its metal-only ECO, release 2.1, with the RTL of
+# this checkout. The layer comparison of the two GDS files and the project's
+# own checks follow, the clock trees on both layouts and the rest on release
+# 2.1. Each part runs after a failure of another, and the target fails at the
+# end. The layout that make gds builds from this checkout is no release, so
+# it is not judged here. The layers given are those that the ECO may change
+# (block specification, section 16).
+ECO2_LAYERS       := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+OWN_CHECK_ARGS     = CHECK_RESULTS=$(ECO2_RESULTS) SCAN_CHAINS=$(ECO2)/scan_chains.txt \
+                     OWN_CHECK_LOGS=build/checks/own_eco2
 
-signoff: gds
+signoff: release-base eco2 $(REGFILE_LEF)
 	@failed=""; \
-	signoff run signoff/scafell_tce.toml -D build=$(BUILD) -j $(THREADS) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory clock-tree-all DB=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
-	    || failed="$$failed clock-tree-all"; \
-	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/6_final.def || failed="$$failed cell-mix"; \
-	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_ARGS) || failed="$$failed own-checks"; \
+	echo "signoff: release 2.0"; \
+	signoff run signoff/scafell_tce.toml -D release=$(BASE_FOLDER) -D build=$(BASE_BUILD) -j $(THREADS) \
+	    || failed="$$failed sign-off-2.0"; \
+	$(MAKE) --no-print-directory clock-tree-all DB=$(BASE_RESULTS)/6_final.def SPEF=$(BASE_RESULTS)/6_final.spef \
+	    CLOCK_TREE_LOGS=build/checks/clock_tree_2.0 || failed="$$failed clock-tree-all-2.0"; \
+	echo "signoff: release 2.1 (metal-only ECO)"; \
+	signoff run signoff/scafell_tce_eco2.toml -D build=$(BUILD) -D base=$(ECO2_BASE) -j $(THREADS) \
+	    || failed="$$failed sign-off-2.1"; \
+	$(PYTHON_EXE) scripts/gds_layers.py $(BASE_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds \
+	    --allow $(ECO2_LAYERS) --threads $(THREADS) || failed="$$failed gds-layers"; \
+	$(MAKE) --no-print-directory clock-tree-all DB=$(ECO2_RESULTS)/6_final.def SPEF=$(ECO2_RESULTS)/6_final.spef \
+	    CLOCK_TREE_LOGS=build/checks/clock_tree_eco2 || failed="$$failed clock-tree-all-2.1"; \
+	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(ECO2_RESULTS)/6_final.def || failed="$$failed cell-mix-2.1"; \
+	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_ARGS) || failed="$$failed own-checks-2.1"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and every own check passed"
+	echo "signoff: sign-off and every own check passed on both releases"
 
 # ============================================================================
 # Hand-off views
@@ -244,8 +267,9 @@ signoff: gds
 # The timer reads the Liberty files that sign-off reads, so the views agree
 # with the signed-off timing. ECO=N takes the layout of ECO N instead of the
 # release layout and writes its views beside it.
-VIEWS_RESULTS     ?= $(if $(ECO),$(BUILD)/eco$(ECO)/layout/results/asap7/scafell_tce/base,$(RESULTS))
-VIEWS             ?= $(if $(ECO),$(BUILD)/eco$(ECO)/views,$(BUILD)/views)
+VIEWS_ECO_FOLDER   = $(if $(filter 2,$(ECO)),$(ECO2),$(BUILD)/eco$(ECO))
+VIEWS_RESULTS     ?= $(if $(ECO),$(VIEWS_ECO_FOLDER)/layout/results/asap7/scafell_tce/base,$(RESULTS))
+VIEWS             ?= $(if $(ECO),$(VIEWS_ECO_FOLDER)/views,$(BUILD)/views)
 VIEWS_WORK        ?= $(VIEWS).work
 VIEWS_DEPENDS     ?= $(if $(ECO),eco$(ECO),gds)
 VIEW_MODES        := func shift capture
@@ -374,20 +398,25 @@ power-breakdown:
 bench:
 	scripts/run_bench.sh all
 
-# The sign-off command's own view of the design and the bench.
+# The sign-off command's own view of the design and the bench, in the
+# configuration of release 2.1, whose RTL and testbench this checkout holds.
 bench-signoff:
-	signoff run signoff/scafell_tce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	signoff run signoff/scafell_tce_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/bench
 
 occ-sim:
 	scripts/occ_sim.sh rtl
+
+# The cycle-exact unit testbench of the Trigger pin seen flag
+flag-unit:
+	tests/unit/run_trigger_flag_tb.sh
 
 # ============================================================================
 # Landing checks
 # ============================================================================
 
 # The steps that .ci/run calls, one make target each, in order.
-CI_STEPS          := docs bench-signoff occ-sim reset-xcheck place check-floorplan equivalence early
+CI_STEPS          := docs bench-signoff flag-unit occ-sim reset-xcheck place check-floorplan equivalence early
 
 ci-steps:
 	@echo $(CI_STEPS)

@@ -1,14 +1,20 @@
 # ----------------------------------------------------------------------------
 # scafell_tce.toml
-# Sign-off configuration of scafell_tce
+# Sign-off configuration of release 2.0
 # ----------------------------------------------------------------------------
 
 include = ["signoff/scafell_tce.limits.toml", "signoff/logic.toml", "signoff/implementation.toml"]
-design  = "design.json"
 
-# The build folder of the layout under judgement: -D build=FOLDER for another.
+# Release 2.0 is rebuilt from its commit in a folder of its own, and rtl/ and
+# tb/ hold the function of a later release. The design description that make
+# writes beside the release names the RTL and testbench of that folder.
+design  = "$release/design.release.json"
+
+# The release folder and the build folder of the layout under judgement:
+# -D release=FOLDER -D build=FOLDER for others.
 [vars]
-build = "build/scafell_tce"
+release = "build/releases/2.0"
+build   = "$release/build/scafell_tce"
 
 [files]
 synth = "$build/synth/scafell_tce.v"

@@ -502,8 +502,8 @@ each fill word are written only while the FIFO fill is under 112 words. The
 engine returns to IDLE when the last fill word has been written to the FIFO.
 The writer then sends the remaining bursts by itself.
 
-6.7 Loss flags (release 1.1)
-----------------------------
+6.7 Capture flags (releases 1.1 and 2.1)
+----------------------------------------
 
 Release 1.1 adds two sticky flip-flops to the trace input unit, next to the
 command-ignored and arm-refused flags, and brings them to STATUS bits 34 and
@@ -526,6 +526,14 @@ a clear in the same cycle. An accepted arm and a set cannot meet, since the
 arm is taken in IDLE and both sets need TRIGGERED. ID bits 7:0 read 2 in
 release 1.1. The change is made as an ECO of the release 1.0 layout; the
 integration notes give its cells and run.
+
+Release 2.1 adds a third sticky flip-flop, ``trigger_pin_seen``, brought to
+STATUS bit 36. It is set in every clk_trc cycle in which the port register
+of ``trc_trigger`` (T1) holds 1, in every state and whatever the pin enable
+holds, and is cleared as the two loss flags are. Unlike theirs, its set can
+meet an accepted arm, and the set wins. ID bits 7:0 read 3. The change is
+made in the metal layers of the release 2.0 layout with spare cells
+(section 16).
 
 7 Resets and Clearing
 =====================
@@ -1814,8 +1822,13 @@ A leaf of that layout drives 31 sinks on average, and its BUFx12 SLVT driver
 slows by 0.39 ps/fF at SS, so each flop hung on a leaf makes that leaf about
 0.5 ps later. The 0.11 mW would spend a tenth of a percent of the power of
 run 019, for flops that hold nothing. An ECO that takes a spare flop moves
-its clock pin from the tie to the nearest leaf net of its domain and adds
-that 0.5 ps to one leaf.
+its clock pin from the tie to the nearest leaf net that carries the clock of
+the register it builds, and adds that 0.5 ps to one leaf. Nearest by
+distance alone is not enough, because the leaves beside a group can belong
+to a gated branch of the same domain (a register group's clock gate, block
+specification section 14.4). A register that the RTL clocks in every cycle
+takes a leaf with no clock gate between it and the root, and a gated one
+takes a leaf behind its own gate.
 
 15.5 Names
 ----------
@@ -1840,8 +1853,10 @@ The tie nets of a group are ``spare_REGION_GROUP_low`` and
 
 The spares are added after the scan chains are stitched, and the SE and SI
 pins of the spare flops are tied low, so no chain takes a spare flop. The
-floorplan check counts the scan flops on the chains without the spares, and
-fails on a spare flop whose SI is not held by a tie cell of its own group.
+floorplan check of the placed layout counts the scan flops on the chains
+without the spares, and fails on a spare flop whose SI is not held by a tie
+cell of its own group. That check runs before any ECO. A spare that an ECO
+uses is a function cell from then on, on a chain if it is a flop.
 
 The spares and their tie nets are untouchable in the database. An ECO that
 uses a spare clears that mark on the spare and on its group's tie net,
@@ -1858,3 +1873,105 @@ equivalence, crossing, clock, electrical, placement, routing, DRC and LVS
 checks of sign-off all passed with them in, as did the equivalence check of
 the placed netlist against the RTL. On release 2.0 the whole sign-off run
 and every own check passed with them in (run 024).
+
+16 Metal-only ECO of Release 2.1
+================================
+
+Release 2.1 adds the Trigger pin seen flag of section 6.7 and ID revision 3
+to the release 2.0 layout with spare cells alone, so that every base layer
+stays as release 2.0 was signed off. ``rtl/`` and ``tb/`` hold the release
+2.1 function, and release 2.0 is rebuilt from its own commit by ``make
+release RELEASE=2.0``, which compares its final DEF and GDS with the
+checksums of the run records. The frozen design's RTL and scripts therefore
+stay as they are in that commit, and ``make gds`` of a later checkout builds
+a layout of the later RTL, which is no release.
+
+16.1 Stages
+-----------
+
+The ECO runs as the stages below (``mk/eco2_patch.mk`` and ``mk/eco2.mk``),
+each redone when the content of its inputs changes. The first needs the
+release 2.0 build, which make does once and stamps.
+
+=========== ==================================================================
+Stage       Work
+=========== ==================================================================
+synth       Synthesis of the release 2.1 RTL with the release's script
+points      Equivalence check of the release 2.0 netlist against the new one,
+            registers paired by name, scan_en and scan_mode at 0
+patch       Spare cells chosen for each differing point and joined to nets of
+            the layout, written as a list of pin moves (``patch.json``)
+proof       The patch applied to a copy of the release 2.0 netlist and
+            proved equal to the new netlist
+route       Every pin move made in a session read from the release DEF, the
+            touched nets routed beside every other net held as fixed metal,
+            and their wiring spliced into the release DEF
+database    Database and netlist written from the new DEF, rule, antenna and
+            open checks around the touched nets, and the scan chains traced
+gds         The flow's GDS merge of the new DEF, with the via count of each
+            layer against release 2.0
+extract     Parasitics of the new layout
+timing      Setup and hold of every mode at SS and FF, one corner a session
+=========== ==================================================================
+
+16.2 Differing points
+---------------------
+
+The points check lists the registers of the new netlist that have no
+partner in the layout and the registers whose next state differs. A second
+check cuts the registers without partner to inputs on both sides, so that
+what reads them is compared in full. Each point must be one that the change
+explains, and an undecided point stops the stage. The change gives the
+three points below.
+
+======================================= =========== ==========================
+Register                                Point       Cause
+======================================= =========== ==========================
+``u_trace_in.trigger_pin_seen``         no partner  The new flag
+``u_reg_ring.trc_answer_data[36]``      next state  STATUS bit 36 on the read
+                                                    path
+``u_reg_ring.access_data_q[0]``         next state  ID bit 0, revision 3
+======================================= =========== ==========================
+
+16.3 Patch
+----------
+
+Each point is built from the spares of section 15 that lie nearest to the
+nets that it joins, by kind and then by distance between cell centres. The
+nets that a term needs are taken from the layout where it already computes
+them: the flag's hold term is the one that the layout shares between the two
+loss flags, with the clear and the reset in it, and the new read terms are
+the STATUS select of bit 35 and the ID decode of bit 1. Each choice of net is
+proved by SAT on the two cones before it is used. The flag is held inverted
+in its spare flop, because SDFHx1 has only QN, so QN is the flag itself. The
+cells that release 2.1 uses are listed in the integration notes, section 12.
+
+The flop's clock pin leaves its tie for the nearest leaf of the clk_trc tree
+whose path to the root holds no clock gate, because the flag samples in
+every cycle (section 15.4). The flop joins a scan chain of its domain by
+metal: its SI takes the net of the link that it cuts, its QN drives the SI
+of the next flop and its SE takes that flop's scan enable. The link is the
+nearest one on a chain shorter than the longest, so the longest chain and
+the shift length of a pattern stay at 781.
+
+16.4 Layers
+-----------
+
+The change is meant to touch only the metal and via layers M2 to M7 and V1
+to V6. New wires use M2 to M5 and V1 to V4, which the router is given as its
+layers for the patch. The old wiring of each net that gains or loses a pin
+is routed again, and where that wiring ran on M6 or M7 those layers lose it.
+Every other layer must be equal to release 2.0: the base layers (wells,
+fins, gates, diffusion, implants, the local interconnect, V0 and M1, whose
+shapes lie in the cells and the rails) and M8, M9, V7, V8 and the pads.
+``scripts/gds_layers.py`` compares the two GDS files layer by layer and
+fails on a base layer or a layer outside that list that differs.
+
+16.5 Timing
+-----------
+
+The patch's paths are timed in every mode at SS and FF after extraction.
+Their repair may use only spare cells, a spare BUFx2 as a hold delay for
+instance. A path that no spare can mend stays a listed miss, and no base
+layer changes for it. The flop adds one sink to a leaf of 56 sinks, which
+adds about 0.5 ps to that leaf (section 15.4).

@@ -20,7 +20,9 @@ own checks and the sign-off run, and each was fixed at its cause. DR-23 was
 found by a second reading of the capture window. DR-24 and DR-25 come from
 a review of the clock gates of release 2.0 by reading, by simulation of
 each changed unit against its release 1.1 version, and by a clock tree run
-on the committed flow. The macro area, the outline at 56% utilization, the pin counts per
+on the committed flow. DR-26 to DR-31 come from a review of the release
+2.1 change and of its ECO plan by reading the documents, the RTL and the
+release 2.0 netlist and DEF, before the patch was routed. The macro area, the outline at 56% utilization, the pin counts per
 edge, the code and group sizes, the burst and page arithmetic and the FIFO
 thresholds were checked and held. Static IR drop was not reviewed, because
 the plan gave no strap pitch, and is estimated in the block specification,
@@ -329,3 +331,73 @@ The findings are listed below.
        973,687 differences in two trials).
      - Locked testbench, coverage and mutants (run 024); equivalence of
        the placed netlist with the RTL.
+   * - DR-26
+     - The plan of the spare flops took the nearest leaf net of the
+       register's domain for a spare flop's clock. Beside the spare group
+       next to ``trc_answer_data[36]`` the nearest clk_trc leaves are those
+       of the trace input's time gate and of the ring copy gate, so the flag
+       would sample only while those gates are open: a one-cycle pin pulse
+       in IDLE would never set it, and an arm after a pin-triggered capture
+       would not clear it.
+     - Serious
+     - The flop takes the nearest leaf whose path to the root holds no clock
+       gate, and the patch stage fails where none is found (block
+       specification, sections 15.4 and 16.3). The patch reports the path
+       of the leaf it took.
+     - Sign-off equivalence of release 2.1 with the resynthesized RTL,
+       clocks compared register by register (run 026); the patch report's
+       clock path.
+   * - DR-27
+     - The floorplan check and the spare text of the plan count every spare
+       flop as off the chains, held by its tie and untouchable, so a used
+       spare flop breaks three of their rules.
+     - Moderate
+     - A spare that an ECO uses is a function cell from then on (block
+       specification, section 15.6). The floorplan check runs on the placed
+       layout, before any ECO; the cell mix report counts a used spare
+       apart, and the integration notes give the used spares (section 12).
+     - ``cell-mix`` on the release 2.1 layout (6 spares in use, run 027).
+   * - DR-28
+     - The nearest chain link to the flag's flop lies on a chain of 781
+       flops, so the flop would make it the only chain of 782 and every
+       pattern one shift longer.
+     - Minor
+     - The flop joins the nearest link of a chain shorter than the longest
+       (block specification, section 16.3): chain 10 goes from 780 to 781
+       flops and a load still takes 781 cycles. The chain file of release
+       2.1 is written by the patch stage and checked against the traced
+       netlist.
+     - Scan shift simulation of the release 2.1 netlist with its chain file
+       (run 027).
+   * - DR-29
+     - The release 2.1 function is written into ``rtl/``, so ``make gds`` of
+       a later checkout no longer rebuilds the release 2.0 database, and the
+       bench of release 2.0 rejects the new ID revision.
+     - Serious
+     - Release 2.0 is rebuilt from its own commit by ``make release``, which
+       compares its DEF and GDS with the recorded checksums, and the ECO
+       starts from that build. The RTL and scripts of release 2.0 stay as
+       they are in that commit. The bench of release 2.1 lands with the RTL
+       change.
+     - ``make release RELEASE=2.0`` (run 026); sign-off of release 2.0 with
+       its own RTL and bench in ``make signoff`` (run 028); CI on every
+       landing.
+   * - DR-30
+     - The cycle rule of the new flag is stated at the clk_trc edge at
+       which a STATUS read samples STATUS, which the ports do not show: a
+       ring read that meets a pin pulse may return either value.
+     - Minor
+     - Section 4 of the interface specification gives the outcome: the read
+       may return either value and the next returns 1.
+     - Bench read sweep in register_ring; the unit bench of the flag checks
+       the cycle rule exactly (verification plan, section 8).
+   * - DR-31
+     - A pin held high through a clear sets the flag again at once, and a
+       pin high in the cycle of an accepted arm leaves it set, so "every
+       capture starts with all three flags clear" is false for the new flag.
+     - Minor
+     - The interface specification, section 3.3, and the block
+       specification, section 6.7, now say that a set meets an arm and wins.
+     - Bench cases of an arm and of a clear that meet a set, and of a pin
+       high at the first edge after rst_trc_n (verification plan, section
+       8).

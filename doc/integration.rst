@@ -673,3 +673,87 @@ Scan chains                 16 chains of 780 or 781 (trc), 592 (noc) and 659
                             holds 781 flops, against 783 in release 1.1
 Spare cells                 480, in 32 groups (section 10)
 =========================== ===================================================
+
+12 Release 2.1
+==============
+
+Release 2.1 is a metal-only ECO of the release 2.0 layout that adds the
+Trigger pin seen flag (STATUS bit 36) and reads revision 3 in ID (interface
+specification, sections 3.2 and 3.3). Software tells it from release 2.0 by
+ID bits 7:0. Every cell of release 2.0 keeps its master and its place, so
+the base masks of release 2.0 serve release 2.1, and only the metal and via
+masks listed below are made again. What changes for the die against release
+2.0 is listed below; the figures are those of runs 026 and 027.
+
+=========================== ===================================================
+Item                        Release 2.1 against release 2.0
+=========================== ===================================================
+Masks                       M2 to M7 and V1 to V6 differ. Every other layer of
+                            the GDS is equal, M1, V0 and every base layer
+                            among them (``scripts/gds_layers.py``)
+Cells                       None added, removed, moved or resized. Six spare
+                            cells are in use (listed below), and 474 stay
+                            free for later ECOs
+Nets                        24 routed again: 6 new and 18 that gained or lost
+                            a pin, with 179.4 µm more wire. The new wiring
+                            lies on M2 to M5
+Outline, pins, pin order    Unchanged. The PINS section of the final DEF is
+                            the same text in both layouts
+Abstract (LEF)              The same statements as the release 2.0 LEF, in
+                            another order (the supply pins come first): size,
+                            pins and obstructions are equal
+Constraints                 Written again from the release 2.1 layout. The
+                            port budgets take another register as reference
+                            pin where the one at the mean arrival of the
+                            clock has changed with the new sink
+Netlist                     The six spares and three release cells
+                            (``u_reg_ring.access_data_q[0]`` D,
+                            ``u_reg_ring.trc_answer_data[36]`` D and
+                            ``u_packer.window[1][252]`` SI) are connected
+                            anew. Every other instance keeps its connections
+Timing views                Written again from the release 2.1 layout, one
+                            corner a session. The area is unchanged
+                            (10,879.9 µm² at SS) and table values differ by
+                            at most 0.06 ps. Sign-off's worst setup and hold slack in
+                            every mode at SS and FF are those of release 2.0
+                            to the printed digit
+Clocks                      One more sink on the ungated clk_trc leaf
+                            ``clknet_leaf_116__12580_`` (10,161 trc sinks).
+                            Insertion and skew as in section 2.2
+Scan chains                 Chain 10 holds 781 flops (780 in release 2.0),
+                            the flag's flop between ``u_packer.window[2][120]``
+                            and ``u_packer.window[1][252]``. A load still takes
+                            781 ``scan_clk`` cycles, chain 10 now inverts its
+                            data, and patterns must be made again from the
+                            release 2.1 netlist. The other chains are as in
+                            section 11
+Power and IR drop           49.40 mW at the workload and a drop of 0.74%, as
+                            in release 2.0 (section 6.3)
+=========================== ===================================================
+
+The spares in use and their roles are listed below. Every other spare keeps
+its inputs on its group's tie nets and its output open. The tie cells stay in
+place and still hold the free inputs of their groups, and a used spare
+input that the patch holds at 1 moves from the low to the high tie net of
+its group.
+
+=========================== ====== =============================================
+Spare                       Kind   Role
+=========================== ====== =============================================
+``spare_packer_22_sdfh_2``  sdfh   The flag, held inverted (QN is the flag), on
+                                   ``clknet_leaf_116__12580_`` and chain 10
+``spare_packer_22_nor2_1``  nor2   Set term: the port register of
+                                   ``trc_trigger`` and not the trc reset
+``spare_packer_22_aoi21_1`` aoi21  Next state: the flag held unless cleared or
+                                   reset, or set
+``spare_tracein_23_ao22_1`` ao22   STATUS bit 36 on the read path: the STATUS
+                                   select and the flag, or the old next state
+                                   of ``trc_answer_data[36]``
+``spare_regring_30_nor2_1`` nor2   ID term of bit 0, from the terms of bit 1
+``spare_regring_30_ao22_1`` ao22   Next state of ``access_data_q[0]``: the ID
+                                   decode and the term, or the old next state
+=========================== ====== =============================================
+
+The spares of release 2.1 are fault sites of the pattern set like any
+other cell, and the 474 free ones stay outside the fault list as in section
+10.

@@ -264,9 +264,10 @@ at the next arm. TEST_CONTROL is held in the ring domain, which is on
 Three sticky flags of STATUS tell software, without decoding the stream, how
 a capture went. Decimated and Paused say whether it kept every sample, and
 Trigger pin seen says whether the trigger pin rose at all, so that a pin that
-never rose can be told from one that rose while the engine was not armed or
-the pin enable (CAPTURE_CONFIG bit 33) was off. All three are in the trc
-domain and read like the other STATUS bits. Their rules are listed below.
+was never high since the last clear can be told from one that was high
+while the engine was not armed or the pin enable (CAPTURE_CONFIG bit 33) was
+off. All three are in the trc domain and read like the other STATUS bits.
+Their rules are listed below.
 
 ================ ==============================================================
 Flag             Rule
@@ -280,11 +281,15 @@ seen (bit 36)    register of ``trc_trigger`` holds 1, in every state and
                  whatever CAPTURE_CONFIG bit 33 holds
 All three        Cleared by rst_trc_n, by a COMMAND write with bit 3 set that is
                  not ignored whole, and by an arm that is accepted (IDLE to
-                 CLEARING), so that every capture starts with all three clear
+                 CLEARING)
 ================ ==============================================================
 
 A set and a clear in the same clk_trc cycle leave the flag set, so a clear
-never hides an event. A flag is set from the clk_trc cycle after the event, so
+never hides an event. Decimated and Paused cannot be set in the cycle of an
+accepted arm, so every capture starts with both clear. Trigger pin seen
+stays set after an arm if the port register holds 1 in the cycle of the
+arm, and a pin that is held high sets it again in every cycle after a
+clear. A flag is set from the clk_trc cycle after the event, so
 a STATUS read that samples STATUS in the cycle of the event returns the flag
 as it was before, and the next read returns 1. A decimated or paused capture
 keeps both flags set through DRAIN and ENDING and in IDLE afterwards, until
@@ -322,6 +327,9 @@ Trigger pin and trigger command in the     One trigger
 same cycle
 Capture flag set and cleared in the same   The flag is set (section 3.3)
 clk_trc cycle
+Trigger pin high in the clk_trc cycle in   The read may return either value;
+which a STATUS read samples STATUS, which  the next STATUS read returns 1
+is not known from the ports to the cycle   (section 3.3)
 Trigger, stop or arm in each state         Block specification, section 6.2
 rst_trc_n during a ring access to trc      The frame fails; the next access
                                            after the reset works

@@ -15,7 +15,7 @@ RELEASE_LIST        ?= runs/releases.sha256
 
 # Each release is rebuilt with the make goals and the thread count of its own
 # clean run, and its checksums are known at that thread count only.
-RELEASE_NAMES       := 1.0 1.1 2.0
+RELEASE_NAMES       := 1.0 1.1 2.0 2.1
 
 RELEASE_COMMIT_1.0  := e042423
 RELEASE_GOALS_1.0   := gds
@@ -29,6 +29,13 @@ RELEASE_COMMIT_2.0  := 073b183
 RELEASE_GOALS_2.0   := gds
 RELEASE_THREADS_2.0 := 8
 
+# Release 2.1 is an ECO of the release 2.0 layout, which is rebuilt first in
+# its own folder beside it and given to the release's make as its base.
+RELEASE_COMMIT_2.1  := d4db252
+RELEASE_GOALS_2.1   := eco2
+RELEASE_THREADS_2.1 := 8
+RELEASE_BASE_2.1    := 2.0
+
 # =============================================================================
 # Rebuild
 # =============================================================================
@@ -39,6 +46,7 @@ RELEASE_THREADS_2.0 := 8
 release:
 	@test -n "$(RELEASE_COMMIT_$(RELEASE))" || { echo "release: RELEASE must be one of $(RELEASE_NAMES)"; exit 1; }
 	@test ! -e $(RELEASE_FOLDER) || { echo "release: $(RELEASE_FOLDER) exists; remove it or set RELEASES"; exit 1; }
+	$(if $(RELEASE_BASE_$(RELEASE)),$(MAKE) --no-print-directory $(RELEASES)/$(RELEASE_BASE_$(RELEASE))/release.ok)
 	mkdir -p $(RELEASE_FOLDER)
 	git archive --output=$(RELEASE_FOLDER)/source.tar $(RELEASE_COMMIT_$(RELEASE))
 	tar -xf $(RELEASE_FOLDER)/source.tar -C $(RELEASE_FOLDER)
@@ -47,7 +55,8 @@ release:
 	    echo "release $(RELEASE): make $$goal THREADS=$(RELEASE_THREADS_$(RELEASE)) in $(RELEASE_FOLDER)"; \
 	    start=$$(date +%s); \
 	    (cd $(RELEASE_FOLDER) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD \
-	        make $$goal THREADS=$(RELEASE_THREADS_$(RELEASE))) > $(RELEASE_FOLDER)/$$goal.log 2>&1 \
+	        make $$goal THREADS=$(RELEASE_THREADS_$(RELEASE)) \
+	        $(if $(RELEASE_BASE_$(RELEASE)),RELEASES=$(abspath $(RELEASES)))) > $(RELEASE_FOLDER)/$$goal.log 2>&1 \
 	        || { tail -20 $(RELEASE_FOLDER)/$$goal.log; echo "release $(RELEASE): make $$goal failed"; exit 1; }; \
 	    echo "release $(RELEASE): make $$goal took $$(( $$(date +%s) - start )) s"; \
 	done

@@ -67,6 +67,9 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 022   timing      +108.6 / 0   \-           \-           \-           +9.9   \-       \-     \-        \-
 024   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
 025   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
+026   timing      +64.6 / 0    \-           \-           +480.3 / 0   +9.7   \-       0      \-        \-
+026   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
+027   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -142,3 +145,13 @@ Notes on the rows:
   passed. A first clean run, of commit 249574f, gave SIGNOFF PASS on the
   same layout and was stopped in its own checks, once run 024 had shown
   the capture determinism failure that 073b183 mends.
+* 026: release 2.1, the metal-only ECO of the release 2.0 layout, which
+  ``make release RELEASE=2.0`` rebuilt from its commit. The timing row is
+  the ECO stage's own timer on the extracted layout, worst slack over all
+  clocks in func mode at SS and in shift mode, and hold at FF in shift mode.
+  The ECO routes 24 nets in a session that holds every other net fixed, so
+  no overflow is given, and the router left no violation. The sign-off row
+  failed only the record check, which had no row yet.
+* 027: the same layout, the whole sign-off run with ``--record``, SIGNOFF
+  PASS, and every own check on the release 2.1 netlist.
+

@@ -70,6 +70,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 026   timing      +64.6 / 0    \-           \-           +480.3 / 0   +9.7   \-       0      \-        \-
 026   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
 027   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
+028   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -154,4 +155,6 @@ Notes on the rows:
   failed only the record check, which had no row yet.
 * 027: the same layout, the whole sign-off run with ``--record``, SIGNOFF
   PASS, and every own check on the release 2.1 netlist.
-
+* 028: ``make signoff`` from a clean checkout of the release 2.1 commit
+  d4db252: release 2.0 and release 2.1 rebuilt with equal checksums, SIGNOFF
+  PASS for both, and every own check passed. The row is release 2.1.

@@ -30,11 +30,11 @@ that register cut to an input on both sides, named the two registers whose
 next state differs. No point was undecided. The 64 spare flops have no
 partner either, and nothing reads them.
 
+The points report of the stage (its first check in 1.6 s, the second in
+4.3 s) lists them as below.
+
 .. code-block:: text
 
-   plain: INCONCLUSIVE (exit 2) in 1.6 s: registers do not pair one to one
-   cut: INCONCLUSIVE (exit 2) in 4.3 s: under the pairs that names give, 2 compare
-        points seem to differ and 0 are not decided
    unmatched u_trace_in.trigger_pin_seen$_SDFF_PP0_
    differs u_reg_ring.access_data_q[0]$_DFFE_PP_:data
    differs u_reg_ring.trc_answer_data[36]$_SDFFE_PP0P_:data

@@ -77,12 +77,12 @@ Every own check passed on the release 2.1 netlist and its chain file.
    own-checks: scan-shift               PASS  16 passed, 0 failed
    own-checks: capture-rtl              PASS  32 passed, 0 failed
    own-checks: capture-netlist          PASS  16 passed, 0 failed
-   own-checks: occ-sim-poppy            PASS  637 passed, 0 failed
-   own-checks: occ-netlist-poppy        PASS  322 passed, 0 failed
-   own-checks: scan-shift-poppy         PASS  16 passed, 0 failed
-   own-checks: capture-determinism-poppy PASS  96 passed, 0 failed
-   own-checks: capture-determinism-netlist-poppy PASS  256 passed, 0 failed
    own-checks: PASS
+
+The same target ran the OCC simulations on RTL and on the netlist (637 and
+322 passed), the scan shift (16 passed) and capture determinism on RTL and
+on the netlist (96 runs and 256 unloads, none differing) in the simulator
+as well, whose target names are in the tools notes.
 
 ``clock-tree-all`` passed every mode at both corners, with the figures of
 run 026, section 8. The scan shift ran chain 10 at 781 flops, the flag's

@@ -28,7 +28,7 @@ source constraints/common.sdc
 # launched by one fast clock is never captured at speed by the other. These
 # paths are bounded as the asynchronous crossings they are in functional
 # mode, and their hold checks are dropped.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_trc] -to [get_clocks clk_noc]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_trc]
+set_max_delay $trc_period -ignore_clock_latency -from [get_clocks clk_trc] -to [get_clocks clk_noc]
+set_max_delay $trc_period -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_trc]
 set_false_path -hold -from [get_clocks clk_trc] -to [get_clocks clk_noc]
 set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_trc]

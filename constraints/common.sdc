@@ -9,16 +9,35 @@
 source /opt/signoff/sdc.tcl
 
 # ============================================================================
+# Speed grade
+# ============================================================================
+
+# GRADE selects the fast clocks' periods: 1000 for the 1.0 GHz part and 1100
+# for the 1.1 GHz part, whose periods are rounded down. A Tcl variable of
+# that name wins over the environment's, and the base grade is the default.
+if {![info exists GRADE]} {
+    set GRADE [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 1000}]
+}
+set grade_periods [dict create \
+    1000 {trc 1000 noc 1250} \
+    1100 {trc 909  noc 1136}]
+if {![dict exists $grade_periods $GRADE]} {
+    error "common.sdc: no speed grade $GRADE"
+}
+set trc_period [dict get $grade_periods $GRADE trc]
+set noc_period [dict get $grade_periods $GRADE noc]
+
+# ============================================================================
 # Clocks
 # ============================================================================
 
 # Every clock is defined in every mode. Outside its own trees each fast clock
 # still runs the registers of its OCC, and scan_clk the OCCs' trigger
 # registers, so none of them is left unclocked.
-create_clock -name clk_trc  -period 1000  [get_ports clk_trc]
-create_clock -name clk_noc  -period 1250  [get_ports clk_noc]
-create_clock -name clk_ring -period 10000 [get_ports clk_ring]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+create_clock -name clk_trc  -period $trc_period [get_ports clk_trc]
+create_clock -name clk_noc  -period $noc_period [get_ports clk_noc]
+create_clock -name clk_ring -period 10000       [get_ports clk_ring]
+create_clock -name scan_clk -period 10000       [get_ports scan_clk]
 
 set_clock_uncertainty -setup 30  [get_clocks clk_trc]
 set_clock_uncertainty -setup 38  [get_clocks clk_noc]
@@ -130,7 +149,7 @@ set_output_delay {*}$outside -min 0    $scan_outputs
 # clk_trc period beyond the output budget, in place of the crossing bounds
 # below, which would leave them less than nothing.
 if {$sdc_mode ne "shift"} {
-    set_max_delay 5500 -ignore_clock_latency -to $scan_outputs
+    set_max_delay [expr {4500 + $trc_period}] -ignore_clock_latency -to $scan_outputs
 }
 
 # ============================================================================
@@ -155,7 +174,7 @@ dict for {port clock} $reset_clocks {
 if {$sdc_mode eq "shift"} {
     set reset_bounds [dict create rst_trc_n 10000 rst_noc_n 10000 rst_ring_n 10000]
 } else {
-    set reset_bounds [dict create rst_trc_n 1000  rst_noc_n 1250  rst_ring_n 10000]
+    set reset_bounds [dict create rst_trc_n $trc_period rst_noc_n $noc_period rst_ring_n 10000]
 }
 
 # Reset pins are asynchronous and pass through tce_reset_sync in their own
@@ -175,8 +194,8 @@ if {$sdc_mode ne "capture"} {
     # Gray FIFO pointers and reset states pass through two-stage
     # synchronizers. The bits of one pointer must settle within one clk_trc
     # period of each other.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_trc] -to [get_clocks clk_noc]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_trc]
+    set_max_delay $trc_period -ignore_clock_latency -from [get_clocks clk_trc] -to [get_clocks clk_noc]
+    set_max_delay $trc_period -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_trc]
     set_false_path -hold -from [get_clocks clk_trc] -to [get_clocks clk_noc]
     set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_trc]
 }
@@ -185,10 +204,10 @@ if {$sdc_mode ne "capture"} {
 # Configuration and status move by toggle handshake with the data held
 # stable, so the data only has to settle within one period of the faster
 # clock before the synchronized toggle samples it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_trc]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_trc]  -to [get_clocks clk_ring]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_noc]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks clk_ring]
+set_max_delay $trc_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_trc]
+set_max_delay $trc_period -ignore_clock_latency -from [get_clocks clk_trc]  -to [get_clocks clk_ring]
+set_max_delay $noc_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_noc]
+set_max_delay $noc_period -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks {clk_trc clk_noc}]
 set_false_path -hold -from [get_clocks {clk_trc clk_noc}] -to [get_clocks clk_ring]
 
@@ -197,9 +216,9 @@ set_false_path -hold -from [get_clocks {clk_trc clk_noc}] -to [get_clocks clk_ri
 # synchronizer. With scan_mode high the ring tree and, in shift, every tree
 # run on scan_clk, so the ring handshakes and the OCCs' own registers cross
 # here too. Same bounds as above.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_trc]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_trc]  -to [get_clocks scan_clk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_noc]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks scan_clk]
+set_max_delay $trc_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_trc]
+set_max_delay $trc_period -ignore_clock_latency -from [get_clocks clk_trc]  -to [get_clocks scan_clk]
+set_max_delay $noc_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_noc]
+set_max_delay $noc_period -ignore_clock_latency -from [get_clocks clk_noc]  -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_trc clk_noc}]
 set_false_path -hold -from [get_clocks {clk_trc clk_noc}] -to [get_clocks scan_clk]

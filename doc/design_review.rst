@@ -22,7 +22,10 @@ a review of the clock gates of release 2.0 by reading, by simulation of
 each changed unit against its release 1.1 version, and by a clock tree run
 on the committed flow. DR-26 to DR-31 come from a review of the release
 2.1 change and of its ECO plan by reading the documents, the RTL and the
-release 2.0 netlist and DEF, before the patch was routed. The macro area, the outline at 56% utilization, the pin counts per
+release 2.0 netlist and DEF, before the patch was routed. DR-32 to DR-40
+come from a review of the plan for the 1.1 GHz grade (block specification,
+section 17) by reading the requirements and the block specification only,
+with every budget recomputed at 909 and 1136 ps. The macro area, the outline at 56% utilization, the pin counts per
 edge, the code and group sizes, the burst and page arithmetic and the FIFO
 thresholds were checked and held. Static IR drop was not reviewed, because
 the plan gave no strap pitch, and is estimated in the block specification,
@@ -401,3 +404,94 @@ The findings are listed below.
      - Bench cases of an arm and of a clear that meet a set, and of a pin
        high at the first edge after rst_trc_n (verification plan, section
        8).
+   * - DR-32
+     - The plan gave no crossing bound for the faster grade. At 1000 ps a
+       write pointer bit on a 0.98 ns path and the next step's bit on a
+       0.03 ns path arrive about 40 ps apart in the wrong order within one
+       0.909 ns clk_trc period, so a clk_noc edge between them reads a
+       pointer that is neither value.
+     - Moderate
+     - Every crossing, reset and scan_clk bound is one period of the faster
+       clock of its pair at the grade that ``GRADE`` names, 909 and 1136 ps
+       at 1.1 GHz (block specification, section 17.1), and the one layout
+       meets the tighter bounds.
+     - Sign-off constrained and slack checks at the 1.1 GHz grade (run
+       032).
+   * - DR-33
+     - The clock slot rows between two macros are 2.86 µm long, and the M5
+       straps 5.4 µm apart cross them only for some channel positions. With
+       the release 2.0 macro places the slots of capture ring 2 and of the
+       second FIFO column had no strap, and their rails and tap cells were
+       left unconnected.
+     - Moderate
+     - The grid script gives each slot that no strap pair crosses a pair of
+       its own (section 17.6). The tap step ends every slot row with a tap
+       cell at both ends.
+     - The grid step's connectivity report (no unconnected instance, run
+       031); sign-off grid, placement and DRC checks (run 032).
+   * - DR-34
+     - A soft blockage keeps only the global placer out of a slot. In the
+       first layout with slots the legalizer put the RTL's macro clock
+       gates and tie cells there, and five north gates then took the open
+       end of the channel, 34 µm from the pin.
+     - Moderate
+     - A hard blockage covers each slot up to its tap cells through
+       placement, and the clock tree stage removes it for the gates
+       (section 17.6).
+     - Floorplan check ``pin_channels`` (one slot a macro, no cell in a
+       channel); the tree stage's list of each gate's distance to its pin
+       (run 031).
+   * - DR-35
+     - The plan did not say whether the slack of the flow's timing carries
+       sign-off's 5% derate. Without it the E1 estimate of +50 ps would fall
+       by about 55 ps to -5 ps.
+     - Moderate
+     - The flow and the class script read the project's constraints, which
+       set the 5% derates and the 10% macro derate, with propagated clocks
+       (section 17.2).
+     - Sign-off slack of the first layout at the grade, +79.2 ps against
+       +75.7 ps by the flow (run 030).
+   * - DR-36
+     - The budget table at 1.1 GHz took the data path derate on a
+       different base from the 1.0 GHz column, giving 38 and 716 ps instead
+       of 40 and 714 ps on clk_trc, and 49 and 924 instead of 50 and 923 ps
+       on clk_noc.
+     - Minor
+     - Corrected, with the derate taken on the logic and the clock-to-QN
+       (section 17.2).
+     - None needed; the stage slacks are sign-off's (run 032).
+   * - DR-37
+     - The AXI outputs leave 0.411 ns at 1.1 GHz, not 0.415 ns, and the
+       ready inputs 529.5 ps, given as 528 ps.
+     - Minor
+     - Corrected (sections 17.2 and 17.4).
+     - Sign-off port budgets at the grade (run 032).
+   * - DR-38
+     - At 1.1 GHz the capture window is 13.68 ns and OCC A's first pulse
+       comes 2.73 ns after E0, while section 8.3 said at least 3 ns, and no
+       determinism run was planned at the faster grade.
+     - Minor
+     - Section 17.7 gives the window at both grades and section 8.3 points
+       to it. The OCC and capture determinism simulations run at each
+       grade's periods.
+     - Own checks at both grades in ``make signoff`` (runs 032 and 033).
+   * - DR-39
+     - The plan said that the north macros lose the delay of the 34 µm
+       wire. The wire moves to the gate's clock input, which changes the
+       arrival by a few ps, and the gates' enable nets, now the length of
+       the channel, were not among the timed classes.
+     - Minor
+     - Reworded (section 17.7). The gates' clock gating checks are part of
+       sign-off's slack check.
+     - Sign-off slack and clock checks, and the clock tree report of both
+       grades with the macro pins (run 032).
+   * - DR-40
+     - Section 17 contradicted earlier text in six places: the worst delta
+       path starts in the encoder's base register, not in T2; the worst E1
+       slack is -26.3 ps; section 12.3 calls the write position loop P1;
+       the reference for the missing setup repair was wrong; the skew limit
+       already included the macro pins; and the spare cells are placed
+       again, not kept.
+     - Minor
+     - Each statement corrected (sections 17.2, 17.3, 17.6 and 17.7).
+     - None needed.

@@ -708,7 +708,7 @@ sets. The gate therefore passes every shift edge and E0, and stays closed
 from E1 until ``scan_en`` rises again. At E0 no trc or noc register has
 been pulsed yet, so the ring registers take only loaded state, and OCC A's
 first pulse comes at least 3 ns after E0, when the ring registers have
-settled. If the ring tree also took E1 and E2, a ring register could sample
+settled (2.73 ns at the 1.1 GHz grade, section 17.7). If the ring tree also took E1 and E2, a ring register could sample
 trc or noc state while OCC B pulses (9 to 15 ns after E0), and a noc
 register could sample ring state as it changed, at a phase to the PLLs that
 differs from pattern to pattern.
@@ -1975,3 +1975,262 @@ Their repair may use only spare cells, a spare BUFx2 as a hold delay for
 instance. A path that no spare can mend stays a listed miss, and no base
 layer changes for it. The flop adds one sink to a leaf of 56 sinks, which
 adds about 0.5 ps to that leaf (section 15.4).
+
+17 The 1.1 GHz Speed Grade
+==========================
+
+Release 3.0 is one layout of the release 2.1 function that is signed off at
+two grades, so that one mask set serves both and parts are binned at test.
+The faster grade runs both fast clocks 10% faster, and every other target
+of the requirements stands at both grades. The layout is built at the
+faster grade's constraints.
+
+17.1 Clocks
+-----------
+
+The periods of each grade are given below in ns. Uncertainties and port
+budgets keep their absolute values at both grades. The constraints take
+the grade from the variable ``GRADE`` (1000 or 1100), which the layout
+flow and each sign-off configuration set, so there is one set of
+constraint files for the three modes.
+
+=========== ============ ============ ===================================
+Clock       1.0 GHz      1.1 GHz      Sign-off configuration
+=========== ============ ============ ===================================
+clk_trc     1.000        0.909        ``scafell_tce`` and
+clk_noc     1.250        1.136        ``scafell_tce_1100``
+clk_ring    10.0         10.0
+scan_clk    10.0         10.0
+=========== ============ ============ ===================================
+
+The ratio of the two fast clocks stays 1.25, and the grade's periods are
+rounded down. At the faster grade the AXI port carries 28.16 GB/s, and the
+workload's compressed stream must reach 25.3 GB/s of it, as the testbench's
+workload run measures it (verification plan).
+
+The bounds of section 10.2 follow the grade too. Each crossing between
+clk_trc and clk_noc or the ring, each reset pin and each path from scan_clk
+is bounded by one period of the faster clock of its pair at the grade
+(909 ps on clk_trc and 1136 ps on clk_noc at 1.1 GHz), and the scan outputs
+outside shift by 4.5 ns plus one clk_trc period. The one layout therefore
+meets the tighter bounds, and the Gray pointer rule of section 10.2 holds
+at both grades.
+
+17.2 Timing budget at SS
+------------------------
+
+The budget of section 12.3 is given again below at both grades, in ps, with
+the same flop figures. The data path derate is 5% of the logic and the
+clock-to-QN together, as in section 12.3.
+
+=================================================== ====== ====== ====== ======
+Item                                                trc    trc    noc    noc
+                                                    1.0    1.1    1.0    1.1
+=================================================== ====== ====== ====== ======
+Period                                              1000   909    1250   1136
+Setup uncertainty                                   30     30     38     38
+Clock-to-QN of SDFHx1                               85     85     85     85
+Setup of D                                          25     25     25     25
+5% late derate on the data path                     44     40     56     50
+5% derate on about 150 ps of unshared clock path    15     15     15     15
+Logic and wire left                                 800    714    1031   923
+=================================================== ====== ====== ====== ======
+
+The stages of section 12.3 are set against the new budget below. The
+estimates are those of the design review, and the measured column is the
+worst slack of the stage on the release 2.0 final database timed at SS at
+the faster grade's periods (run 029, func mode, the flow's extraction). The
+timing there reads the project's constraints, which carry sign-off's 5%
+early and late derates on cells and nets and 10% on the macros, with
+propagated clocks.
+
+================================================== ========= ======== ==============
+Stage                                              Estimate  Budget   Measured slack
+                                                   (ps)      (ps)     at 1.1 GHz (ps)
+================================================== ========= ======== ==============
+E1 delta subtract, dictionary match and update     630       714      -26.3
+P1 group length and write offset loop              750       714      +0.5
+P3 rotation of the group                           750       714      +65.9
+Synchronized reset to about 8,000 trc flops        300       714      +82.6
+================================================== ========= ======== ==============
+
+The P1 and P3 estimates assumed an unsized netlist and are 30 to 100 ps
+above what the layout reached, so the measured slack decides. The AXI ready
+inputs leave 1136 - 500 - 38 - 25 - 17 ps, or 529.5 ps after the 5% derate,
+for their buffer, the fanout to about 600 enables and the select, against
+the 250 ps estimate of section 12.3. The macros' read data keeps about
+600 ps for the wire after the 240 ps clock-to-data delay.
+
+17.3 Ends that fail on the release 2.0 layout
+---------------------------------------------
+
+The release 2.0 final database was timed at SS at 909 and 1136 ps in func
+and capture modes with ``scripts/setup_classes.tcl``, which sorts every end
+under a slack bound by the class of its path (run 029). 22 ends fail, all of
+them in the encoders' E1 stage, and the two modes give the same ends. The
+classes of the issue and the others found are listed below with their worst
+slack, and the fix of each.
+
+================= ====== ========= ======================================= =========================
+Class             Ends   Worst     Worst path                              Fix
+                  < 0    (ps)
+================= ====== ========= ======================================= =========================
+E1 delta subtract 9      -26.3     ``u_encoder_0.base[0]`` to              Synthesis at 909 ps,
+                                   ``u_encoder_0.delta_e2[54]``            setup repair with margin
+E1 dictionary     13     -21.5     ``u_trace_in.sample_data_q[91]`` to     Synthesis at 909 ps,
+match, update                      ``u_encoder_1.pointer[1]``              setup repair with margin
+P1 group length,  0      +0.5      ``u_encoder_0.code_length[2]`` to       Setup repair with margin
+write offset                       ``u_packer.append_position[10]``
+P5 write position 0      +9.1      ``u_packer.write_position[2]`` to       Setup repair with margin
+loop                               ``u_packer.backlog_high``
+E2 code select    0      +15.9     ``u_encoder_1.delta_e2[31]`` to         None needed
+                                   ``u_encoder_1.payload_e3[0]``
+Timestamps        0      +39.0     ``u_capture_ring_0.fill_q[2]`` to       None needed
+                                   ``u_trace_in.history_time[14]``
+P3 rotation       0      +65.9     ``u_packer.offset_p3[1]`` to            None needed
+                                   ``u_packer.rotated_p4[250]``
+P2 compaction     0      +77.1     ``u_packer.length01_p2[0]`` to          None needed
+                                   ``u_packer.group_p3[131]``
+Reset tree        0      +82.6     ``u_reset_sync_trc.reset_q`` to         None needed
+                                   ``u_spill_fifo.empty_q``
+P4 merge          0      +97.7     ``u_packer.offset_p4[9]`` to            None needed
+                                   ``u_packer.window[3][54]``
+AXI ready fanout  0      +185.0    ``axi_wready`` to                       None needed
+                                   ``u_axi_writer.wdata_q[176]``
+Macro read paths  0      +615.2    capture ring 3 ``rdata_out[60]`` to     None needed
+                                   ``u_capture_ring_3.data_present[60]``
+Other             0      +9.4      ``u_encoder_0.code_length[2]`` to       Setup repair with margin
+                                   ``u_segment.append_page[5]`` (the P1
+                                   sum's segment end)
+================= ====== ========= ======================================= =========================
+
+Both failing classes end in E1. The dictionary paths start in the T2
+sample register and the worst delta paths in the encoder's base register,
+and their reports show the causes. The E1 subtract was mapped at 1000 ps as a chain of FAx1
+and AO32 cells in RVT (about 600 ps from ``base`` to ``delta_e2``), and the
+dictionary compare starts from an SDFHx1 whose QN drives seven loads with
+112 ps of slew, 234 ps before the first XNOR2. In both reports the capture
+clock arrives 30 ps before the launch clock. In release 2.0 no stage after
+the tree repaired setup, because at 1000 ps no end was under the zero
+margin (run 022), so these paths kept the cells of synthesis. The path from
+``write_position`` to ``backlog_high``, which section 12.3 counts as the P1
+loop, is the write position loop of P5.
+
+The fixes go to those causes, and none changes the RTL. Synthesis at the
+grade's constraints maps both E1 stages for 909 ps. The setup repair at SS
+after the tree and after global routing is given a margin of 50 ps, so that
+it sizes the drivers and swaps the flavours of every path under 50 ps at
+the grade instead of leaving the cells of synthesis. The estimate was +50 ps
+at the final layout for both E1 classes, from the +116.1 ps (delta) and
++125.5 ps (dictionary) that the first placement at the grade gave with ideal
+clocks (run 030), less about 60 ps of tree skew and routing. The dictionary
+loop and the write offset loop stay one-cycle loops, and no multicycle or
+false path is added.
+
+17.4 Port budgets
+-----------------
+
+The time left inside the block at the faster grade is given below, worked as
+in section 12.4. The ring and scan ports keep their figures.
+
+=============================== ======== ============= ============ ============ ============
+Ports                           Clock    Input max     Output max   Left at 1.0  Left at 1.1
+                                         (ns)          (ns)         (ns)         (ns)
+=============================== ======== ============= ============ ============ ============
+trc_*                           clk_trc  0.450                      0.455        0.369
+axi_* inputs                    clk_noc  0.500                      0.638        0.529
+axi_* outputs                   clk_noc                0.560        0.520        0.411
+=============================== ======== ============= ============ ============ ============
+
+17.5 Flow
+---------
+
+The flow of release 2.0 is kept with the changes below. Every session holds
+one corner and reads the Liberty set that sign-off times that corner with.
+
+- Synthesis and every layout stage read the constraints with ``GRADE`` at
+  1100.
+- The repair after the tree and after global routing runs at SS with a
+  setup margin of 50 ps (``SETUP_SLACK_MARGIN``), in the one-corner SS
+  sessions of those stages. Hold at FF keeps its own stage and margins
+  (section 12.5).
+- Each macro clock gate is placed in a clock slot of its own pin channel,
+  which a hard blockage keeps free through placement (section 17.6).
+- The scan chain reorder after the tree follows a chain through a buffer
+  that the placement's repair put on a flop's output.
+
+17.6 Floorplan
+--------------
+
+The die, the core, the pin sides, the macros' places and orientation, the
+bands and the grid are those of release 2.0, and the 480 spare cells are
+placed again by the same script in the same 32 groups and names. The one
+change is in the pin channels. Each channel keeps four rows (1.08 µm)
+beside its macro at the macro's clock pins, which lie 1.8 µm below the top
+edge of a register file and 0.3 µm below that of the index table. Between
+two macros the slot's rows are 2.86 µm long inside the 1.08 µm row
+keep-outs, and the tap step ends each of them with a tap cell at both ends,
+as it ends every row. A hard blockage covers the slot through placement,
+up to those tap cells, so that no cell takes its sites
+(``flow/clock_slots.tcl``), and hard blockages cover the rest of the channel
+as before. The clock tree stage removes the slot's blockage, places each
+macro's clock gate on the free site of its slot nearest the pin and fixes
+it there. An ICGx4 takes 1.13 µm. In release 2.0 the north macros' gates
+stood at the open end of the channel, 33.7 to 37.1 µm from their pins,
+because the channel held no rows beside the macro.
+
+The M5 straps of the core grid stand 5.4 µm apart, so they cross a 2.86 µm
+slot only for some channel positions. The grid script gives each slot that
+no strap pair crosses a pair of its own, centred on its rows, so that the
+gates' rails reach the grid. At the release 2.0 macro places these are the
+slots of capture ring 2 and of the second FIFO column, north and south,
+which share one pair. The slots whose rows run on west of the channel (capture ring 0,
+the first FIFO column and the index table) are fed along their rows.
+
+17.7 Clocks at the faster grade
+-------------------------------
+
+The tree, its cells and its insertion budget (section 8.6) are unchanged,
+since the insertion delay does not depend on the period. The skew limit of
+80 ps includes the macros' clock pins, as in section 8.6. With the gates
+beside the pins the wire of about 34 µm moves from the gate's output to its
+clock input, which changes a north macro's clock arrival by a few ps, and
+the gates' enable and test enable nets now run the length of the channel.
+Their clock gating checks are timed by sign-off in every mode and corner.
+
+Each OCC passes whole pulses of its fast clock, so its shortest pulse at the
+faster grade is half a period, 454.5 ps on clk_trc and 568 ps on clk_noc.
+The capture window of section 8.3 is counted in fast cycles, so it is
+shorter at the faster grade, as given below in ns.
+
+====================================================== ======= ======== ======= =======
+Step                                                   Clock   Cycles   1.0     1.1
+====================================================== ======= ======== ======= =======
+Trigger into the fast domain                           clk_trc 3        3.00    2.73
+Gate enable register of OCC A                          clk_trc 1        1.00    0.91
+Two pulses of OCC A                                    clk_trc 2        2.00    1.82
+Done flag of OCC A                                     clk_trc 1        1.00    0.91
+Done flag into clk_noc                                 clk_noc 3        3.75    3.41
+Gate enable register of OCC B                          clk_noc 1        1.25    1.14
+Two pulses of OCC B                                    clk_noc 2        2.50    2.27
+Clock-to-Q of the trigger flop, insertion delay                         0.50    0.50
+Total from E0                                                           15.00   13.68
+====================================================== ======= ======== ======= =======
+
+``scan_en`` stays low for the same three ``scan_clk`` cycles, and E1 and E2
+still fall after OCC B's last pulse. OCC A's first pulse comes three
+clk_trc periods after E0, 2.73 ns at the faster grade against 3 ns at the
+base grade, and the ring registers that E0 clocked settle within about
+0.2 ns. The OCC simulations on RTL and on the final netlist and the capture
+determinism simulation run at each grade's periods.
+
+17.8 Power
+----------
+
+The goal at the faster grade is a power_mw of at most 57.0 mW on the
+workload at the grade's clocks. Release 2.0 drew 49.39 mW at 1.0 GHz, of
+which 18 mW is the macros' allowance. The other 31.39 mW scale with the
+clocks to 34.5 mW, which gives 52.5 mW, and 4.5 mW is left for the sizing
+that the faster grade needs. The repair margin of section 17.5 costs power
+in the larger and faster cells that it chooses, and is measured against a
+layout built without it.

@@ -1,23 +1,7 @@
 # ----------------------------------------------------------------------------
 # implementation.toml
-# Modes, clocks, ports, macros and scan of both releases
+# Clocks, ports, macros and scan of both speed grades
 # ----------------------------------------------------------------------------
-
-# ============================================================================
-# Modes
-# ============================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
 
 # ============================================================================
 # Clocks and ports beyond the specification's modes
@@ -25,19 +9,9 @@ sdc  = ["constraints/capture.sdc"]
 
 # Every clock is defined in every mode, since the OCCs keep registers on
 # their fast clock and on scan_clk whatever the mode. Where the specification
-# names no mode for a clock, it keeps the specification's own figures.
-
-[[timing.clock]]
-name           = ["clk_trc"]
-modes          = ["shift"]
-period_ns      = 1.000
-uncertainty_ns = [0.008, 0.030]
-
-[[timing.clock]]
-name           = ["clk_noc"]
-modes          = ["shift"]
-period_ns      = 1.250
-uncertainty_ns = [0.008, 0.038]
+# names no mode for a clock, it keeps the specification's own figures. The
+# fast clocks in shift mode follow the grade and stand in each grade's
+# configuration.
 
 [[timing.clock]]
 name           = ["clk_ring"]

@@ -1,20 +1,15 @@
 # ----------------------------------------------------------------------------
 # scafell_tce.toml
-# Sign-off configuration of release 2.0
+# Sign-off configuration at the 1.0 GHz grade
 # ----------------------------------------------------------------------------
 
 include = ["signoff/scafell_tce.limits.toml", "signoff/logic.toml", "signoff/implementation.toml"]
 
-# Release 2.0 is rebuilt from its commit in a folder of its own, and rtl/ and
-# tb/ hold the function of a later release. The design description that make
-# writes beside the release names the RTL and testbench of that folder.
-design  = "$release/design.release.json"
-
-# The release folder and the build folder of the layout under judgement:
-# -D release=FOLDER -D build=FOLDER for others.
+# The layout is built at the 1.1 GHz grade and judged here at the base
+# grade's clocks, so one mask set serves both. -D build=FOLDER for another
+# build folder.
 [vars]
-release = "build/releases/2.0"
-build   = "$release/build/scafell_tce"
+build = "build/scafell_tce"
 
 [files]
 synth = "$build/synth/scafell_tce.v"
@@ -22,11 +17,38 @@ def   = "$build/layout/results/asap7/scafell_tce/base/6_final.def"
 gds   = "$build/layout/results/asap7/scafell_tce/base/6_final.gds"
 
 # ============================================================================
-# Goals of release 2.0
+# Modes
 # ============================================================================
 
-# Workload power at most 8% below that of release 1.1, 86.41 mW at TT in
-# sign-off run 019.
-[[goal]]
-figure = "power_mw"
-max    = 79.5
+# GRADE picks the periods in the constraints (common.sdc).
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { GRADE = "1000" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { GRADE = "1000" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { GRADE = "1000" }
+
+# ============================================================================
+# Fast clocks in shift mode
+# ============================================================================
+
+# They keep running the OCCs' own registers in shift, at the grade's periods.
+[[timing.clock]]
+name           = ["clk_trc"]
+modes          = ["shift"]
+period_ns      = 1.000
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["clk_noc"]
+modes          = ["shift"]
+period_ns      = 1.250
+uncertainty_ns = [0.008, 0.038]

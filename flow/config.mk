@@ -79,6 +79,7 @@ export DIE_AREA            = $(DIE_OUTLINE)
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macro_place.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_TAPCELL_TCL    = $(PROJECT_ROOT)/flow/clock_slots.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
 export MACRO_ROWS_HALO_X   = 1.08
@@ -106,6 +107,17 @@ export CTS_BUF_LIST        = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL         = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL        = $(PROJECT_ROOT)/flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# ============================================================================
+# Setup repair
+# ============================================================================
+
+# The repairs after the tree and after global routing run at SS with a
+# setup margin in ps, so that every path under it is sized and its flavour
+# swapped instead of keeping the cells of synthesis. At the 1.1 GHz grade
+# the margin took the flow's worst setup slack from +28.4 to +147.1 ps for
+# 0.08 mW of workload power (run 031).
+export SETUP_SLACK_MARGIN  = 50
 
 # ============================================================================
 # Hold

@@ -139,9 +139,46 @@ proc cut_rows_at {block x0 y0 x1 y1} {
     }
 }
 
+# Clock slots
+# Each channel keeps four rows at the macro's clock pins for the gates that
+# drive them. The tap hook covers them with a hard blockage through
+# placement, and the clock tree stage removes it for the gates. Without the
+# slots a north macro's gate stood at the open end of its channel, about
+# 34 um from the pins.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set slot_rows  4
+
+proc clock_slot {inst row_height slot_rows} {
+    set box   [$inst getBBox]
+    set south [[[$inst getBlock] getCoreArea] yMin]
+    set pins  {}
+    foreach iterm [$inst getITerms] {
+        if {[string match *clk [[$iterm getMTerm] getName]]} {
+            lappend pins [[$iterm getBBox] yCenter]
+        }
+    }
+    if {![llength $pins]} {
+        utl::error FLW 902 "[$inst getName] has no clock pin"
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$pins] + [tcl::mathfunc::max {*}$pins]) / 2}]
+    set low  [expr {$south + (($centre - $south) / $row_height - $slot_rows / 2) * $row_height}]
+    while {$low < [$box yMin]} { incr low $row_height }
+    while {$low + $slot_rows * $row_height > [$box yMax]} { incr low -$row_height }
+    list $low [expr {$low + $slot_rows * $row_height}]
+}
+
 foreach inst [concat $capture_rings $fifo_banks $index_tables] {
     set box  [$inst getBBox]
     set west [expr {[$box xMin] - round($channel * $unit)}]
-    cut_rows_at $block $west [$box yMin] [$box xMin] [$box yMax]
-    odb::dbBlockage_create $block $west [$box yMin] [$box xMin] [$box yMax]
+    lassign [clock_slot $inst $row_height $slot_rows] slot_low slot_high
+    if {$slot_low > [$box yMin]} {
+        cut_rows_at $block $west [$box yMin] [$box xMin] $slot_low
+        odb::dbBlockage_create $block $west [$box yMin] [$box xMin] $slot_low
+    }
+    if {$slot_high < [$box yMax]} {
+        cut_rows_at $block $west $slot_high [$box xMin] [$box yMax]
+        odb::dbBlockage_create $block $west $slot_high [$box xMin] [$box yMax]
+    }
+    utl::info FLW 903 [format "clock slot of %s at y %.3f to %.3f um" [$inst getName] \
+        [expr {$slot_low / double($unit)}] [expr {$slot_high / double($unit)}]]
 }

@@ -25,7 +25,48 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Straps
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+set strap_width   0.120
+set strap_spacing 0.072
+set strap_pitch   5.40
+set strap_offset  0.300
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+
+# Clock slots
+# A pin channel's clock slot between two macros holds rows of 2.86 um, which
+# the M5 straps 5.4 um apart cross only now and then. A slot that no pair of
+# them crosses gets one pair of its own, centred on its rows, so that the
+# rails of the macro's clock gates reach the grid. A slot whose rows run on
+# west of its channel is fed along those rows.
+set block  [ord::get_db_block]
+set unit   [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($unit)}]
+set pair   [expr {2 * $strap_width + $strap_spacing}]
+set slot_straps 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box  [$inst getBBox]
+    set west [expr {[$box xMin] / double($unit) - 5.04}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set low  [expr {[$row_box xMin] / double($unit)}]
+        set high [expr {[$row_box xMax] / double($unit)}]
+        if {$low < $west - 1e-3 || $high > [$box xMin] / double($unit)} continue
+        if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} continue
+        set first [expr {int(ceil(($low - $core_x - $strap_offset) / $strap_pitch))}]
+        set crossed [expr {$core_x + $strap_offset + $first * $strap_pitch + $pair <= $high}]
+        set offset [format %.3f [expr {($low + $high - $pair) / 2 - $core_x}]]
+        if {!$crossed && ![info exists slot_offsets($offset)]} {
+            set slot_offsets($offset) 1
+            add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+                -pitch $strap_pitch -offset $offset -number_of_straps 1
+            incr slot_straps
+            utl::info FLW 907 [format "M5 strap pair at x %.3f um for the clock slots of %s" \
+                [expr {$core_x + $offset}] [$inst getName]]
+        }
+        break
+    }
+}
+utl::info FLW 908 "$slot_straps clock slots given a strap pair of their own"
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 
 # At a 21.6 um pitch the four capture ring macros, 7.5 mW each at the

@@ -97,19 +97,39 @@ foreach inst [$block getInsts] {
 
 # Every driver is placed in the rows of its own macro's pin channel, on the
 # free site nearest the pin, and is fixed there. The channel is 5.04 um wide
-# (macro_place.tcl) and holds no rows beside the macro, so its rows are those
-# at its open end, within the 1.08 um row keep-out above or below the macro
-# (MACRO_ROWS_HALO_Y) and west of the keep-out at its west edge. Where no
-# site there is free, the nearest one that holds only movable cells is
-# taken, and the legalizer moves those.
+# and keeps rows beside the macro only in its clock slot at the clock pins
+# (macro_place.tcl), which the search below finds first. Where no site there
+# is free, a near one that holds only movable cells is taken, and the
+# legalizer moves those.
 set channel [expr {round(5.04 * $unit)}]
 set halo    [expr {round(1.08 * $unit)}]
 
+set driver_names {}
+foreach entry $drivers {
+    dict set driver_names [[lindex $entry 0] getName] 1
+}
 set taken {}
 foreach inst [$block getInsts] {
     if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    if {[dict exists $driver_names [$inst getName]]} continue
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst isFixed]]
+}
+
+# A site over movable cells counts 2 um further than a free one, so that a
+# slot site beats the open end of the channel even where tie cells or the
+# gate itself stood in the slot.
+set movable_cost [expr {round(2.0 * $unit)}]
+
+# The hard blockage over each channel's clock slot (macro_place.tcl) is
+# removed, so that the gates can take the slot's rows.
+foreach blockage [$block getBlockages] {
+    set property [odb::dbStringProperty_find $blockage clock_slot]
+    if {$property eq "NULL"} continue
+    set area [$blockage getBBox]
+    utl::info FLW 946 [format "clock slot of %s opened at y %.3f to %.3f um" [$property getValue] \
+        [expr {[$area yMin] / double($unit)}] [expr {[$area yMax] / double($unit)}]]
+    odb::dbBlockage_destroy $blockage
 }
 
 set hard_blockages {}
@@ -159,9 +179,9 @@ foreach entry $drivers {
             }
             if {$rank == 2} continue
             set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
-            if {$best eq "" || [lindex $best 0] > $rank
-                || ([lindex $best 0] == $rank && [lindex $best 1] > $distance)} {
-                set best [list $rank $distance $x $y [$row getOrient]]
+            set cost [expr {$distance + $rank * $movable_cost}]
+            if {$best eq "" || [lindex $best 5] > $cost} {
+                set best [list $rank $distance $x $y [$row getOrient] $cost]
             }
         }
     }
@@ -169,7 +189,7 @@ foreach entry $drivers {
         utl::error FLW 942 "no site for [$driver getName] in the pin channel of [$macro getName]"
     }
 
-    lassign $best rank distance x y orient
+    lassign $best rank distance x y orient cost
     $driver setOrient $orient
     $driver setLocation $x $y
     $driver setPlacementStatus FIRM

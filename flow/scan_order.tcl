@@ -5,10 +5,19 @@
 
 set block [ord::get_db_block]
 
-# The scan flop whose SI pin a chain net drives, or an empty string
+# The scan flop whose SI pin a chain net drives, or an empty string. A
+# buffer that the placement's repair put on a flop's output may stand
+# between the two, so the search goes on through buffers.
 proc next_flop {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set flop [next_flop [[$inst findITerm Y] getNet]]
+            if {$flop ne ""} { return $flop }
+        }
     }
     return ""
 }
@@ -68,6 +77,7 @@ foreach bterm [$block getBTerms] {
     set moved 0
     foreach flop $order old $flops {
         if {$flop ne $old} { incr moved }
+        # Each SI joins its driver's own QN net, ahead of any such buffer
         set iterm [$flop findITerm SI]
         $iterm disconnect
         $iterm connect $driver

@@ -157,21 +157,54 @@ check macro_edges {
     result macro_edges $ok [expr {[llength $wrong] ? [join $wrong ", "] : "$north flush north, $south flush south"}]
 }
 
+# Hard blockages cover each channel over the macro's full height. One of
+# them is the clock slot's, at most four rows at the macro's clock pins,
+# which stops short of the tap cells that end those rows. No other cell
+# stands in the channel at placement.
 check pin_channels {
     set wrong {}
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set edge_room  [expr {round(1.3 * $unit)}]
     foreach inst $macros {
-        set box   [$inst getBBox]
-        set west  [expr {[$box xMin] - round(5.0 * $unit)}]
-        set found 0
+        set box  [$inst getBBox]
+        set west [expr {[$box xMin] - round(5.0 * $unit)}]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[string match *clk [[$iterm getMTerm] getName]]} { lappend pins [[$iterm getBBox] yCenter] }
+        }
+        set spans {}
+        set slots {}
         foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} continue
             set area [$blockage getBBox]
-            if {![$blockage isSoft] && [$area xMin] <= $west && [$area xMax] >= [$box xMin] &&
-                [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
-                set found 1
+            if {[$area xMin] > $west + $edge_room || [$area xMax] < [$box xMin] - $edge_room ||
+                [$area yMax] <= [$box yMin] || [$area yMin] >= [$box yMax]} continue
+            lappend spans [list [$area yMin] [$area yMax]]
+            set property [odb::dbStringProperty_find $blockage clock_slot]
+            if {$property ne "NULL" && [$property getValue] eq [$inst getName]} {
+                lappend slots [list [$area yMin] [$area yMax]]
             }
         }
-        if {!$found} { lappend wrong "[$inst getName] has no 5 um keep-out" }
+        set reach [$box yMin]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span low high
+            if {$low > $reach} break
+            set reach [expr {max($reach, $high)}]
+        }
+        if {$reach < [$box yMax]} { lappend wrong "[$inst getName] has no 5 um keep-out over its full height" }
+        if {[llength $slots] != 1} {
+            lappend wrong "[$inst getName] has [llength $slots] clock slots"
+        } else {
+            lassign [lindex $slots 0] slot_low slot_high
+            if {$slot_high - $slot_low > 4 * $row_height} {
+                lappend wrong "[$inst getName] has a clock slot of [um [expr {$slot_high - $slot_low}]] um"
+            }
+            foreach pin $pins {
+                if {$pin < $slot_low || $pin > $slot_high} { lappend wrong "[$inst getName] has a clock pin outside its slot" }
+            }
+        }
         foreach cell $cells {
+            if {[$cell isFixed]} continue
             set place [$cell getBBox]
             if {[$place xMax] > $west && [$place xMin] < [$box xMin] &&
                 [$place yMax] > [$box yMin] && [$place yMin] < [$box yMax]} {
@@ -180,7 +213,7 @@ check pin_channels {
             }
         }
     }
-    result pin_channels [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "5 um west of every macro free"}]
+    result pin_channels [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "5 um west of every macro free, one clock slot each"}]
 }
 
 # ============================================================================

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# clock_slots.tcl
+# Hard blockages over the pin channels' clock slots
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+
+# The macro placement leaves four rows in each pin channel beside the
+# macro's clock pins. Each slot is covered by a hard blockage until the
+# clock tree stage places the macro's clock gates there (post_cts.tcl), so
+# that the placer puts no cell into it. The blockage stops short of the tap
+# cells that end the rows, because a fixed cell under a hard blockage fails
+# the placement check.
+set channel [expr {round(5.04 * $unit)}]
+
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+        dict lappend fixed_cells [[$inst getBBox] yMin] [$inst getBBox]
+    }
+}
+
+set slots 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box  [$inst getBBox]
+    set west [expr {[$box xMin] - $channel}]
+
+    set slot_west ""
+    set slot_east ""
+    set slot_low  ""
+    set slot_high ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= $west || [$row_box xMin] >= [$box xMin]} continue
+        if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} continue
+        set low  [expr {max([$row_box xMin], $west)}]
+        set high [$row_box xMax]
+        set cells [expr {[dict exists $fixed_cells [$row_box yMin]] ? [dict get $fixed_cells [$row_box yMin]] : {}}]
+        foreach cell $cells {
+            if {[$cell xMax] <= $low || [$cell xMin] >= $high} continue
+            if {[$cell xMin] <= $low} {
+                set low [$cell xMax]
+            } elseif {[$cell xMax] >= $high} {
+                set high [$cell xMin]
+            }
+        }
+        set slot_west [expr {$slot_west eq "" ? $low : max($slot_west, $low)}]
+        set slot_east [expr {$slot_east eq "" ? $high : min($slot_east, $high)}]
+        set slot_low  [expr {$slot_low eq "" ? [$row_box yMin] : min($slot_low, [$row_box yMin])}]
+        set slot_high [expr {$slot_high eq "" ? [$row_box yMax] : max($slot_high, [$row_box yMax])}]
+    }
+    if {$slot_west eq "" || $slot_east <= $slot_west} {
+        utl::error FLW 904 "no clock slot rows in the pin channel of [$inst getName]"
+    }
+
+    set slot [odb::dbBlockage_create $block $slot_west $slot_low $slot_east $slot_high]
+    odb::dbStringProperty_create $slot clock_slot [$inst getName]
+    incr slots
+    utl::info FLW 905 [format "clock slot of %s blocked at x %.3f to %.3f, y %.3f to %.3f um" [$inst getName] \
+        [expr {$slot_west / double($unit)}] [expr {$slot_east / double($unit)}] \
+        [expr {$slot_low / double($unit)}] [expr {$slot_high / double($unit)}]]
+}
+utl::info FLW 906 "$slots clock slots blocked"

@@ -17,6 +17,11 @@ include flow/signoff_libraries.mk
 
 FLOW_HOME         ?= /opt/orfs/flow
 export FLOW_HOME
+
+# Speed grade of the layout, which the constraints read: 1100 builds for the
+# 1.1 GHz part, whose layout also serves the 1.0 GHz part.
+GRADE             ?= 1100
+export GRADE
 BUILD             ?= build/scafell_tce
 STAMPS            := $(BUILD)/stamps
 LAYOUT            := $(BUILD)/layout
@@ -45,7 +50,7 @@ LAYOUT_SETTINGS_KEY := $(shell sed -n '/^\# Layout flow$$/,/^\# Stages$$/p' Make
 
 SYNTH_INPUTS      := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS  := flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
-                     flow/pdn.tcl flow/scan_swap.tcl flow/clock_paths.tcl
+                     flow/pdn.tcl flow/clock_slots.tcl flow/scan_swap.tcl flow/clock_paths.tcl
 PLACE_INPUTS      := flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_place.tcl tools/scan_enable_tree.tcl \
                      tools/layout.mk
 CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/layout.mk
@@ -56,7 +61,7 @@ ECO_INPUTS        := flow/eco.tcl flow/extract.tcl flow/write_mode_sdc.tcl tools
 # Hold slack in ps that the ECO keeps at FF on the extracted layout
 ECO_HOLD_MARGIN   ?= 5
 
-SYNTH_KEY         := $(call chain_of,$(call rule_of,synth),$(SYNTH_INPUTS))
+SYNTH_KEY         := $(call chain_of,$(call rule_of,synth) $(GRADE),$(SYNTH_INPUTS))
 FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY) $(LAYOUT_SETTINGS_KEY) $(call rule_of,floorplan),$(FLOORPLAN_INPUTS))
 PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY) $(call rule_of,place),$(PLACE_INPUTS))
 CTS_KEY           := $(call chain_of,$(PLACE_KEY) $(call rule_of,cts),$(CTS_INPUTS))
@@ -112,7 +117,7 @@ $(STAMPS)/synth.%:
 	touch $@
 
 $(STAMPS)/floorplan.%: $(STAMPS)/synth.$(SYNTH_KEY) $(REGFILE_LEF)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/hold.* $(STAMPS)/route.* $(STAMPS)/gds.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/hold.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/gds.*
 	rm -rf $(LAYOUT)
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/scafell_tce.v $(RESULTS)/1_2_yosys.v
@@ -186,17 +191,6 @@ $(STAMPS)/gds.%: $(STAMPS)/eco.$(ECO_KEY)
 	$(call check_dropped_groups,$(LAYOUT_LOGS)/6_*.log)
 	touch $@
 
-# The next functional ECO of this layout, from the patches in eco/
-include mk/eco1.mk
-
-# Release 2.1, the metal-only ECO of the release 2.0 layout, which make
-# builds once and stamps
-ECO2              ?= $(BUILD)/eco2
-ECO2_BASE         ?= $(BASE_BUILD)
-include mk/eco2.mk
-
-eco2: $(BASE_STAMP)
-
 # ============================================================================
 # Checks
 # ============================================================================
@@ -204,9 +198,10 @@ eco2: $(BASE_STAMP)
 check-floorplan: place
 	DATABASE=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk $(LAYOUT_TCL) scripts/check_floorplan.tcl
 
-# Constraints and taps of the placed design in every mode and corner.
-early: place
-	signoff run signoff/scafell_tce_eco2.toml -D build=$(BUILD) --early $(RESULTS)/3_place.def
+# Constraints and taps of the placed design in every mode and corner, at the
+# 1.1 GHz grade that the layout is built for
+early: place $(BUILD)/design.1100.json
+	signoff run signoff/scafell_tce_1100.toml -D build=$(BUILD) --early $(RESULTS)/3_place.def
 
 # The placed netlist against the RTL. The layout's scan outputs and tap
 # cells are taken off a scratch copy first.
@@ -222,116 +217,40 @@ equivalence: place
 	echo "$$EQUIVALENCE_JOB" > $(EQUIVALENCE)/job.yaml
 	cd $(EQUIVALENCE) && $(PROVE_EQUIVALENT)
 
-# Sign-off of both releases: release 2.0 on its rebuilt layout with its own
-# RTL and testbench, and its metal-only ECO, release 2.1, with the RTL of
-# this checkout. The layer comparison of the two GDS files and the project's
-# own checks follow, the clock trees on both layouts and the rest on release
-# 2.1. Each part runs after a failure of another, and the target fails at the
-# end. The layout that make gds builds from this checkout is no release, so
-# it is not judged here. The layers given are those that the ECO may change
-# (block specification, section 16).
-ECO2_LAYERS       := M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
-OWN_CHECK_ARGS     = CHECK_RESULTS=$(ECO2_RESULTS) SCAN_CHAINS=$(ECO2)/scan_chains.txt \
-                     OWN_CHECK_LOGS=build/checks/own_eco2
+# The design description of each grade, with the grade's clocks for the
+# bench
+$(BUILD)/design.%.json: design.json scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json $* $@
 
-signoff: release-base eco2 $(REGFILE_LEF)
+# Sign-off of the release 3.0 layout at both speed grades: the sign-off
+# command with each grade's limits, constraints and bench clocks, the clock
+# trees in every mode and corner at each grade, the cell mix, and every own
+# check at each grade's clocks. Each part runs after a failure of another,
+# and the target fails at the end.
+SIGNOFF_GRADES    := 1100 1000
+signoff_config     = signoff/scafell_tce$(if $(filter 1100,$(1)),_1100).toml
+
+signoff: gds $(BUILD)/design.1100.json $(BUILD)/design.1000.json
 	@failed=""; \
-	echo "signoff: release 2.0"; \
-	signoff run signoff/scafell_tce.toml -D release=$(BASE_FOLDER) -D build=$(BASE_BUILD) -j $(THREADS) \
-	    || failed="$$failed sign-off-2.0"; \
-	$(MAKE) --no-print-directory clock-tree-all DB=$(BASE_RESULTS)/6_final.def SPEF=$(BASE_RESULTS)/6_final.spef \
-	    CLOCK_TREE_LOGS=build/checks/clock_tree_2.0 || failed="$$failed clock-tree-all-2.0"; \
-	echo "signoff: release 2.1 (metal-only ECO)"; \
-	signoff run signoff/scafell_tce_eco2.toml -D build=$(BUILD) -D base=$(ECO2_BASE) -j $(THREADS) \
-	    || failed="$$failed sign-off-2.1"; \
-	$(PYTHON_EXE) scripts/gds_layers.py $(BASE_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds \
-	    --allow $(ECO2_LAYERS) --threads $(THREADS) || failed="$$failed gds-layers"; \
-	$(MAKE) --no-print-directory clock-tree-all DB=$(ECO2_RESULTS)/6_final.def SPEF=$(ECO2_RESULTS)/6_final.spef \
-	    CLOCK_TREE_LOGS=build/checks/clock_tree_eco2 || failed="$$failed clock-tree-all-2.1"; \
-	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(ECO2_RESULTS)/6_final.def || failed="$$failed cell-mix-2.1"; \
-	$(MAKE) --no-print-directory own-checks $(OWN_CHECK_ARGS) || failed="$$failed own-checks-2.1"; \
+	for grade in $(SIGNOFF_GRADES); do \
+	    case $$grade in 1100) config=$(call signoff_config,1100) ;; *) config=$(call signoff_config,1000) ;; esac; \
+	    echo "signoff: $$config (grade $$grade)"; \
+	    signoff run $$config -D build=$(BUILD) -j $(THREADS) || failed="$$failed sign-off-$$grade"; \
+	    $(MAKE) --no-print-directory clock-tree-all GRADE=$$grade DB=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
+	        CLOCK_TREE_LOGS=build/checks/clock_tree_$$grade || failed="$$failed clock-tree-all-$$grade"; \
+	    $(MAKE) --no-print-directory own-checks GRADE=$$grade CHECK_RESULTS=$(RESULTS) SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	        OWN_CHECK_LOGS=build/checks/own_$$grade || failed="$$failed own-checks-$$grade"; \
+	done; \
+	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/6_final.def || failed="$$failed cell-mix"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and every own check passed on both releases"
+	echo "signoff: sign-off and every own check passed at both grades"
 
 # ============================================================================
 # Hand-off views
 # ============================================================================
 
-# Every file that chip integration takes, in one folder: the layout, the
-# abstract, the netlist, parasitics and a Liberty view of func mode at each
-# corner, and the constraints of each mode at each corner written from the
-# routed database. Every session that times the block holds one corner. With
-# both loaded, the cells are linked to the slow files, so the fast files' own
-# timing groups are passed by and the fast view gets the slow clock-to-output
-# delays. Logs, the timer's libraries and the readback stay beside the folder.
-# The timer reads the Liberty files that sign-off reads, so the views agree
-# with the signed-off timing. ECO=N takes the layout of ECO N instead of the
-# release layout and writes its views beside it.
-VIEWS_ECO_FOLDER   = $(if $(filter 2,$(ECO)),$(ECO2),$(BUILD)/eco$(ECO))
-VIEWS_RESULTS     ?= $(if $(ECO),$(VIEWS_ECO_FOLDER)/layout/results/asap7/scafell_tce/base,$(RESULTS))
-VIEWS             ?= $(if $(ECO),$(VIEWS_ECO_FOLDER)/views,$(BUILD)/views)
-VIEWS_WORK        ?= $(VIEWS).work
-VIEWS_DEPENDS     ?= $(if $(ECO),eco$(ECO),gds)
-VIEW_MODES        := func shift capture
-VIEW_CORNERS      := slow fast
-VIEWS_LOGS         = $(VIEWS_WORK)/views.log \
-                     $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/sdc.$(mode).$(corner).log)) \
-                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/liberty.$(corner).log)
-READBACK_LOGS      = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/readback/timing.$(mode).$(corner).log)) \
-                     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/readback/liberty.$(corner).log) \
-                     $(VIEWS_WORK)/readback/abstract.log $(VIEWS_WORK)/readback/gds.log
-
-views: $(VIEWS_DEPENDS)
-	rm -rf $(VIEWS) $(VIEWS_WORK)
-	mkdir -p $(VIEWS) $(VIEWS_WORK)/liberty
-	@echo "views: timer libraries"
-	@for corner in $(VIEW_CORNERS); do \
-	    case $$corner in slow) libs="$(SIGNOFF_SLOW_LIBS)" ;; fast) libs="$(SIGNOFF_FAST_LIBS)" ;; esac; \
-	    for lib in $$libs; do \
-	        case $$(basename $$lib) in \
-	        asap7sc7p5t_SEQ_*) \
-	            copy=$(VIEWS_WORK)/liberty/$$(basename $$lib); \
-	            sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $$lib > $$copy; \
-	            cmp -s $$lib $$copy && { echo "views: no clock gate arc changed in $$lib" >&2; exit 1; }; \
-	            echo $$copy ;; \
-	        *) echo $$lib ;; \
-	        esac; \
-	    done > $(VIEWS_WORK)/$$corner.libs; \
-	done
-	@echo "views: abstract, netlist and parasitics"
-	@DATABASE=$(VIEWS_RESULTS)/6_final.odb VIEWS=$(VIEWS) RCX_RULES="$(call flow_setting,RCX_RULES)" \
-	    $(LAYOUT_TCL) flow/write_views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
-	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/scafell_tce.gds
-	@for corner in $(VIEW_CORNERS); do \
-	    for mode in $(VIEW_MODES); do \
-	        echo "views: constraints of $$mode mode at the $$corner corner"; \
-	        log=$(VIEWS_WORK)/sdc.$$mode.$$corner.log; \
-	        DATABASE=$(VIEWS_RESULTS)/6_final.odb MODE=$$mode CORNER=$$corner \
-	            LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" SPEF=$(VIEWS)/scafell_tce.$$corner.spef \
-	            OUTPUT=$(VIEWS)/scafell_tce.$$mode.$$corner.sdc \
-	            $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    done; \
-	done
-	@for corner in $(VIEW_CORNERS); do \
-	    echo "views: Liberty view of func mode at the $$corner corner"; \
-	    DATABASE=$(VIEWS_RESULTS)/6_final.odb CORNER=$$corner LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" \
-	        SDC=constraints/func.sdc SPEF=$(VIEWS)/scafell_tce.$$corner.spef \
-	        LIBERTY=$(VIEWS)/scafell_tce.$$corner.lib TIMING_VIEW=1 \
-	        $(LAYOUT_TCL) flow/write_timing_view.tcl > $(VIEWS_WORK)/liberty.$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_WORK)/liberty.$$corner.log; exit 1; }; \
-	done
-	$(call check_dropped_groups,$(VIEWS_LOGS))
-	$(MAKE) --no-print-directory views-readback
-
-# Every view read back in fresh sessions, each with the Liberty files and the
-# constraints of one corner. It fails on a file that does not read, a
-# constraint that matches nothing or an unconstrained endpoint.
-views-readback:
-	SLOW_LIBS="$$(cat $(VIEWS_WORK)/slow.libs)" FAST_LIBS="$$(cat $(VIEWS_WORK)/fast.libs)" \
-	    TECH_LEF="$(call flow_setting,TECH_LEF)" PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS) \
-	    scripts/views_readback.sh $(VIEWS) $(VIEWS_WORK)/readback
-	$(call check_dropped_groups,$(READBACK_LOGS))
+include mk/views.mk
 
 # ============================================================================
 # Pictures
@@ -367,13 +286,13 @@ pictures: gds
 # Workload power of a final layout by group and by unit, read with the
 # activity, parasitics, port loads and macro views of sign-off's power check
 # on the same layout: POWER_SIGNOFF is the folder of a sign-off run with that
-# check. The groups must add up to its power_mw.
-POWER_SIGNOFF     ?= build/signoff/scafell_tce
+# check, at the grade of GRADE. The groups must add up to its power_mw.
+POWER_SIGNOFF     ?= build/signoff/scafell_tce$(if $(filter 1100,$(GRADE)),_1100)
 POWER_LAYOUT      ?= $(RESULTS)/6_final.def
 POWER_SPEF        ?= $(POWER_SIGNOFF)/parasitics/TT.spef
 POWER_ACTIVITY    ?= $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_OUT         ?= $(BUILD)/power
-POWER_CLOCKS      := $(shell python3 -c 'import json; print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open("design.json"))["clocks"]))' 2>/dev/null)
+POWER_CLOCKS      := $(shell python3 scripts/grade_design.py design.json $(GRADE) /dev/stdout 2>/dev/null | python3 -c 'import json, sys; print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(sys.stdin)["clocks"]))' 2>/dev/null)
 POWER_MACRO_MW    := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/scafell_tce.limits.toml)
 
 .PHONY: power-breakdown
@@ -398,11 +317,11 @@ power-breakdown:
 bench:
 	scripts/run_bench.sh all
 
-# The sign-off command's own view of the design and the bench, in the
-# configuration of release 2.1, whose RTL and testbench this checkout holds.
-bench-signoff:
-	signoff run signoff/scafell_tce_eco2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out build/signoff/bench
+# The sign-off command's own view of the design and the bench, at the 1.1 GHz
+# grade's clocks
+bench-signoff: $(BUILD)/design.1100.json
+	signoff run signoff/scafell_tce_1100.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	    -j $(THREADS) --out build/signoff/bench
 
 occ-sim:
 	scripts/occ_sim.sh rtl

@@ -7,7 +7,7 @@ RELEASES            ?= build/releases
 RELEASE_FOLDER      ?= $(RELEASES)/$(RELEASE)
 RELEASE_LIST        ?= runs/releases.sha256
 
-.PHONY: release release-check release-base
+.PHONY: release release-check
 
 # =============================================================================
 # Releases
@@ -92,24 +92,13 @@ release-check:
 	echo "release $(RELEASE): every file matches $(RELEASE_LIST)"
 
 # =============================================================================
-# Base of the metal-only ECO
+# Base of a metal-only ECO
 # =============================================================================
 
-# Release 2.1 changes the routed release 2.0 layout, which keeps a sign-off
-# of its own, so make builds release 2.0 once and stamps it. A folder that
-# exists without the stamp is only compared with the list, because make
-# release refuses an existing folder.
-BASE_RELEASE        := 2.0
-BASE_FOLDER         := $(RELEASES)/$(BASE_RELEASE)
-BASE_STAMP          := $(BASE_FOLDER)/release.ok
-BASE_BUILD          := $(BASE_FOLDER)/build/scafell_tce
-BASE_RESULTS        := $(BASE_BUILD)/layout/results/asap7/scafell_tce/base
-BASE_DESIGN         := $(BASE_FOLDER)/design.release.json
-
-release-base: $(BASE_STAMP) $(BASE_DESIGN)
-
-.PRECIOUS: $(RELEASES)/%/release.ok $(RELEASES)/%/design.release.json
-
+# Release 2.1 changes the routed release 2.0 layout, so make builds release
+# 2.0 once and stamps it. A folder that exists without the stamp is only
+# compared with the list, because make release refuses an existing folder.
+.PRECIOUS: $(RELEASES)/%/release.ok
 $(RELEASES)/%/release.ok:
 	@if [ -e $(RELEASES)/$* ]; then \
 	    $(MAKE) --no-print-directory release-check RELEASE=$* RELEASE_FOLDER=$(RELEASES)/$*; \
@@ -117,23 +106,3 @@ $(RELEASES)/%/release.ok:
 	    $(MAKE) --no-print-directory release RELEASE=$* RELEASE_FOLDER=$(RELEASES)/$*; \
 	fi
 	touch $@
-
-# The release's design description with every file named from the project's
-# root, for sign-off of the release from this checkout. Sign-off still reads
-# the checkout's constraints, macro models and shared configuration, so each
-# of them must equal the release's own copy.
-BASE_SHARED         := signoff/scafell_tce.limits.toml signoff/logic.toml signoff/implementation.toml \
-                       $(wildcard constraints/*.sdc) $(wildcard rtl/macros/*.v)
-
-$(RELEASES)/%/design.release.json: $(RELEASES)/%/release.ok
-	@for file in $(BASE_SHARED); do \
-	    cmp -s $$file $(RELEASES)/$*/$$file \
-	        || { echo "release $*: $$file differs from the release's copy, which its sign-off must read"; exit 1; }; \
-	done
-	python3 -c 'import json, sys; folder = sys.argv[1]; design = json.load(open(folder + "/design.json")); \
-	    prefixed = lambda names: [folder + "/" + name for name in names]; bench = design["bench"]; \
-	    design["files"], design["inc"] = prefixed(design["files"]), prefixed(design["inc"]); \
-	    bench["files"], bench["inc"], bench["data"] = prefixed(bench["files"]), prefixed(bench["inc"]), prefixed(bench["data"]); \
-	    design["model"], design["spec"] = folder + "/" + design["model"], folder + "/" + design["spec"]; \
-	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(RELEASES)/$* $@.tmp
-	mv $@.tmp $@

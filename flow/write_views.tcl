@@ -51,61 +51,91 @@ puts -nonewline $readme {scafell_tce hand-off views
 
 Scafell-TCE is a four-channel trace compression and DRAM spill engine in
 ASAP7. These are the views of its routed layout that chip integration takes.
-Times are in ps and capacitances in fF, as in the kit's Liberty files.
+One layout serves both speed grades of the block. Times are in ps and
+capacitances in fF, as in the kit's Liberty files.
 
-1 Files
+1 Speed Grades
+--------------
+
+The grades are named for the frequency of clk_trc in MHz and run the
+clocks at the periods given in Table 1. The layout is built and timed for
+grade 1100 and serves grade 1000 as well.
+
+Table 1: clock periods (ps) of each grade
+
+===== ======= ======= ======== ========
+Grade clk_trc clk_noc clk_ring scan_clk
+===== ======= ======= ======== ========
+1100  909     1136    10000    10000
+1000  1000    1250    10000    10000
+===== ======= ======= ======== ========
+
+2 Files
 -------
 
 Every file is written from the routed database, and the layout is copied
-from it. The files are listed in Table 1.
+from it. The files are listed in Table 2.
 
-Table 1: views
+Table 2: views
 
-============================ ======== ========= ==========================
-File                         Corner   Mode      Contents
-============================ ======== ========= ==========================
-scafell_tce.gds              all      all       layout, top cell
-                                                scafell_tce
-scafell_tce.lef              all      all       abstract
-scafell_tce.v                all      all       netlist without fill,
-                                                decap and tap cells
-scafell_tce.slow.spef        SS       all       parasitics
-scafell_tce.fast.spef        FF       all       parasitics
-scafell_tce.slow.lib         SS       func      timing view
-scafell_tce.fast.lib         FF       func      timing view
-scafell_tce.func.slow.sdc    SS       func      constraints
-scafell_tce.func.fast.sdc    FF       func      constraints
-scafell_tce.shift.slow.sdc   SS       shift     constraints
-scafell_tce.shift.fast.sdc   FF       shift     constraints
-scafell_tce.capture.slow.sdc SS       capture   constraints
-scafell_tce.capture.fast.sdc FF       capture   constraints
-============================ ======== ========= ==========================
+================================= ===== ====== ======= =====================
+File                              Grade Corner Mode    Contents
+================================= ===== ====== ======= =====================
+README.txt                        both  all    all     these notes
+scafell_tce.gds                   both  all    all     layout, top cell
+                                                       scafell_tce
+scafell_tce.lef                   both  all    all     abstract
+scafell_tce.v                     both  all    all     netlist without fill,
+                                                       decap and tap cells
+scafell_tce.slow.spef             both  SS     all     parasitics
+scafell_tce.fast.spef             both  FF     all     parasitics
+scafell_tce.slow.lib              1100  SS     func    timing view
+scafell_tce.fast.lib              1100  FF     func    timing view
+scafell_tce.1100.func.slow.sdc    1100  SS     func    constraints
+scafell_tce.1100.func.fast.sdc    1100  FF     func    constraints
+scafell_tce.1100.shift.slow.sdc   1100  SS     shift   constraints
+scafell_tce.1100.shift.fast.sdc   1100  FF     shift   constraints
+scafell_tce.1100.capture.slow.sdc 1100  SS     capture constraints
+scafell_tce.1100.capture.fast.sdc 1100  FF     capture constraints
+scafell_tce.1000.func.slow.sdc    1000  SS     func    constraints
+scafell_tce.1000.func.fast.sdc    1000  FF     func    constraints
+scafell_tce.1000.shift.slow.sdc   1000  SS     shift   constraints
+scafell_tce.1000.shift.fast.sdc   1000  FF     shift   constraints
+scafell_tce.1000.capture.slow.sdc 1000  SS     capture constraints
+scafell_tce.1000.capture.fast.sdc 1000  FF     capture constraints
+================================= ===== ====== ======= =====================
 
 The kit has one set of extraction rules, so both SPEF files hold the same
 extraction. The two SRAM macros (fakeregfile_128x64 and fakeram_256x64) have
 a typical view only, so the constraints derate their delays by 10% at both
 corners, and every figure that rests on them is an estimate.
 
-2 Constraints
+3 Constraints
 -------------
 
-Each SDC file holds the whole mode at one corner and sources no other file.
-It is written in a session that holds that corner alone, and must be read
-with the Liberty files and the SPEF of the same corner. Port budgets are
-given against a reference register near the mean clock arrival of the
-port's domain at that corner (-reference_pin), so they follow the block's
-own insertion delay in the integrating timer, and the reference register
-may differ between the two files of a mode. Every clock is propagated. The
-inputs are driven by BUFx4_ASAP7_75t_L, named without its library.
+Each SDC file holds the whole mode at one corner and grade and sources no
+other file. It is written in a session that holds that corner alone, and
+must be read with the Liberty files and the SPEF of the same corner. The
+files of the two grades differ in the fast clocks' periods and in the
+bounds taken from them, which are the crossing bounds between clock
+domains, the reset bounds and the bound on scan_out. Port budgets are the
+same at both grades. They are given against a reference register near the
+mean clock arrival of the port's domain at that corner (-reference_pin), so
+they follow the block's own insertion delay in the integrating timer, and
+the reference register may differ between the two corners of a mode. Every
+clock is propagated. The inputs are driven by BUFx4_ASAP7_75t_L, named
+without its library.
 
-3 Timing views
+4 Timing Views
 --------------
 
-Both Liberty views time func mode, with scan_mode and scan_en low. They are
-written without driving cells, because the model would count the driver into
-every arc and the integrating block adds its own. Path exceptions given
-with -through or -to are left out of the model, so an arc that such an
-exception covers may be pessimistic.
+Both Liberty views time func mode, with scan_mode and scan_en low, under
+the constraints of grade 1100. A model holds delays and checks at the pins,
+which do not depend on the clock periods, so the same views serve grade
+1000. They are written without driving cells, because the model would count
+the driver into every arc and the integrating block adds its own. Path
+exceptions given with -through or -to are left out of the model, so an arc
+that such an exception covers may be pessimistic.
 
 Shift and capture are driven by the tester from the pins, with scan_clk,
 scan_en and scan_mode at the block's pins and scan_clk at 100 MHz. The chip
@@ -113,17 +143,19 @@ level times these modes with their SDC files on the netlist and SPEF, not from
 a Liberty view, because their case values move whole clock trees onto
 scan_clk or the OCC pulses, which a model written for func mode cannot show.
 
-4 Readback
+5 Readback
 ----------
 
-The views are read back in fresh sessions before they are handed off. For
-every mode and corner, OpenSTA reads the netlist, the kit's and the macros'
-Liberty files of that corner, its SPEF and its SDC file, and any warning,
-unmatched object or unconstrained endpoint fails. The Liberty views, the
-abstract and the layout are read back too. OpenSTA passes no rising edge
-through an ASAP7 clock gate that case analysis holds open, because the
-condition on its falling arc disables the default arc. The readback
-therefore uses copies of the kit's sequential libraries without that
-condition, and an integrator timing these views in OpenSTA needs the same.
+The views are read back in fresh sessions before they are handed off, and
+the folder must hold exactly the files of Table 2. For every grade, mode
+and corner, OpenSTA reads the netlist, the kit's and the macros' Liberty
+files of that corner, its SPEF and its SDC file. Any warning, unmatched
+object or unconstrained endpoint fails, and so does a clock whose period is
+not that of the file's grade in Table 1. The Liberty views, the abstract
+and the layout are read back too. OpenSTA passes no rising edge through an
+ASAP7 clock gate that case analysis holds open, because the condition on
+its falling arc disables the default arc. The readback therefore uses
+copies of the kit's sequential libraries without that condition, and an
+integrator timing these views in OpenSTA needs the same.
 }
 close $readme

@@ -40,6 +40,19 @@ if {$check eq "timing"} {
     read_spef [need SPEF]
     read_sdc [need SDC]
 
+    # Clock periods of the file's grade
+    foreach {name period} [need PERIODS] {
+        set clock [get_clocks -quiet $name]
+        if {$clock eq ""} {
+            fail "no clock $name"
+        }
+        set written [get_property $clock period]
+        if {abs($written - $period) > 0.001} {
+            fail "$name has a period of [format %g $written] ps, not the grade's $period ps"
+        }
+        puts "views_readback: period $name [format %g $written] ps"
+    }
+
     set ports [open [need PORTS] w]
     foreach port [lsort [lmap port [get_ports *] { get_full_name $port }]] {
         puts $ports $port

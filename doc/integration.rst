@@ -404,32 +404,39 @@ constraint that matches nothing or an unconstrained endpoint. Unless another
 layout is named, the figures given here are those of the views made from
 the layout of run 016. The files are listed below.
 
-================================ ======== ========= =====================================
-File                             Corner   Mode      Contents
-================================ ======== ========= =====================================
-``scafell_tce.gds``              all      all       Layout, top cell ``scafell_tce``
-``scafell_tce.lef``              all      all       Abstract (section 6.1)
-``scafell_tce.v``                all      all       Netlist, without fill, decap and
-                                                    tap cells
-``scafell_tce.slow.spef``        SS       all       Parasitics
-``scafell_tce.fast.spef``        FF       all       Parasitics
-``scafell_tce.slow.lib``         SS       func      Timing view
-``scafell_tce.fast.lib``         FF       func      Timing view
-``scafell_tce.func.slow.sdc``    SS       func      Constraints
-``scafell_tce.func.fast.sdc``    FF       func      Constraints
-``scafell_tce.shift.slow.sdc``   SS       shift     Constraints
-``scafell_tce.shift.fast.sdc``   FF       shift     Constraints
-``scafell_tce.capture.slow.sdc`` SS       capture   Constraints
-``scafell_tce.capture.fast.sdc`` FF       capture   Constraints
-================================ ======== ========= =====================================
+==================================== ======== ========= ==========================================
+File                                 Corner   Mode      Contents
+==================================== ======== ========= ==========================================
+``scafell_tce.gds``                  all      all       Layout, top cell ``scafell_tce``
+``scafell_tce.lef``                  all      all       Abstract (section 6.1)
+``scafell_tce.v``                    all      all       Netlist, without fill, decap and tap cells
+``scafell_tce.slow.spef``            SS       all       Parasitics
+``scafell_tce.fast.spef``            FF       all       Parasitics
+``scafell_tce.slow.lib``             SS       func      Timing view
+``scafell_tce.fast.lib``             FF       func      Timing view
+``scafell_tce.G.func.slow.sdc``      SS       func      Constraints of grade G
+``scafell_tce.G.func.fast.sdc``      FF       func      Constraints of grade G
+``scafell_tce.G.shift.slow.sdc``     SS       shift     Constraints of grade G
+``scafell_tce.G.shift.fast.sdc``     FF       shift     Constraints of grade G
+``scafell_tce.G.capture.slow.sdc``   SS       capture   Constraints of grade G
+``scafell_tce.G.capture.fast.sdc``   FF       capture   Constraints of grade G
+``README.txt``                       all      all       List of the files
+==================================== ======== ========= ==========================================
 
-From release 2.0 on, each mode has one SDC file for each corner, written in
-a session that holds the Liberty files and the parasitics of that corner
-alone. Releases 1.0 and 1.1 gave one file for each mode
-(``scafell_tce.func.sdc``, ``scafell_tce.shift.sdc`` and
+From release 3.0 on, the constraints come for each speed grade, G being
+1100 for the 1.1 GHz grade (clk_trc 909 ps, clk_noc 1136 ps) and 1000 for
+the 1.0 GHz grade (1000 and 1250 ps), which gives 12 SDC files. The two
+files of a mode and corner differ only in the clock periods and the
+crossing, reset and scan_out bounds that follow them. The Liberty views are
+written at the 1.1 GHz grade's constraints, and a slow view written at the
+base grade's was the same file (in ``make views`` on the first layout at
+the grade, run 030). From release 2.0 on, each mode has one SDC file for
+each corner, written in a session that holds the Liberty files and the
+parasitics of that corner alone. Releases 1.0 and 1.1 gave one file for
+each mode (``scafell_tce.func.sdc``, ``scafell_tce.shift.sdc`` and
 ``scafell_tce.capture.sdc``), written in a session that held both corners
-and read at both. The die must now time each corner with the files of that
-corner. The other files keep the names of release 1.1.
+and read at both. The readback also holds each SDC file's clock periods to
+its grade's limits.
 
 Note the following about the views.
 

@@ -1435,8 +1435,10 @@ copy of the RTL, the testbench and the model.
 13.1 Steps
 ----------
 
-The ECO runs as the stages below (``mk/eco1.mk``), each redone when the
-content of its inputs changes.
+The ECO runs as the stages below (``mk/eco1.mk`` of the release 1.1
+commit, 5d1dd2d), each redone when the content of its inputs changes. Later
+checkouts no longer hold these stages, and ``make release RELEASE=1.1`` runs
+them in that commit.
 
 =========== ==================================================================
 Stage       Work
@@ -1889,9 +1891,11 @@ a layout of the later RTL, which is no release.
 16.1 Stages
 -----------
 
-The ECO runs as the stages below (``mk/eco2_patch.mk`` and ``mk/eco2.mk``),
-each redone when the content of its inputs changes. The first needs the
-release 2.0 build, which make does once and stamps.
+The ECO runs as the stages below (``mk/eco2_patch.mk`` and ``mk/eco2.mk``
+of the release 2.1 commit, d4db252), each redone when the content of its
+inputs changes. The first needs the release 2.0 build, which make does once
+and stamps. Later checkouts no longer hold these stages, and ``make release
+RELEASE=2.1`` runs them in that commit.
 
 =========== ==================================================================
 Stage       Work
@@ -2127,6 +2131,21 @@ clocks (run 030), less about 60 ps of tree skew and routing. The dictionary
 loop and the write offset loop stay one-cycle loops, and no multicycle or
 false path is added.
 
+The outcome is given below, as sign-off's worst setup slack at SS at the
+faster grade. Synthesis at the grade alone closed every class (run 030),
+but left the slack to where placement happened to put the E1 cells: with
+the clock slots alone it fell to +32.9 ps (run 031). The repair margin
+keeps it at about +130 ps for 0.08 mW.
+
+=============================================== ============ =========
+Layout                                          Setup, SS    Run
+=============================================== ============ =========
+Release 2.0, timed at the grade (flow SPEF)     -26.3 ps     029
+Synthesis at 909 ps, no margin, no slots        +79.2 ps     030
+As above, with clock slots                      +32.9 ps     031
+Clock slots and a 50 ps repair margin (3.0)     +127.8 ps    032
+=============================================== ============ =========
+
 17.4 Port budgets
 -----------------
 
@@ -2232,5 +2251,6 @@ workload at the grade's clocks. Release 2.0 drew 49.39 mW at 1.0 GHz, of
 which 18 mW is the macros' allowance. The other 31.39 mW scale with the
 clocks to 34.5 mW, which gives 52.5 mW, and 4.5 mW is left for the sizing
 that the faster grade needs. The repair margin of section 17.5 costs power
-in the larger and faster cells that it chooses, and is measured against a
-layout built without it.
+in the larger and faster cells that it chooses. Measured against a layout
+built without it, the cost is 0.08 mW (51.517 against 51.600 mW, run 031).
+Release 3.0 reads 51.64 mW at the grade (run 032), 5.4 mW under the goal.

@@ -10,6 +10,7 @@
 include tools/tools.mk
 include tools/layout.mk
 include tools/occ.mk
+include tools/bench.mk
 include tools/checks.mk
 include mk/checks.mk
 include mk/release.mk

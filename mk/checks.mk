@@ -7,12 +7,17 @@ CHECK_FLOW_CONFIG  ?= flow/config.mk
 CHECK_RESULTS      ?= build/scafell_tce/layout/results/asap7/scafell_tce/base
 CHECK_TCL          ?= openroad -exit -no_init -threads 2
 
+# The speed grade picks the fast clock periods of the constraints and of every
+# simulation below. The Makefile sets and exports GRADE.
+check_grade         = case "$(GRADE)" in 1000|1100) ;; \
+                        *) echo "$(1): GRADE must be 1000 or 1100, not '$(GRADE)'" >&2; exit 1 ;; esac
+
 # A setting of the layout flow, as its own make resolves it for the design
 flow_setting        = $(shell make -s --no-print-directory -f $(FLOW_HOME)/Makefile \
                         DESIGN_CONFIG=$(abspath $(CHECK_FLOW_CONFIG)) PROJECT_ROOT=$(CURDIR) \
                         WORK_HOME=$(CURDIR)/build/checks/settings print-$(1) | sed 's/^[^:]*: *//')
 
-.PHONY: clock-tree clock-tree-all cell-mix scan-shift occ-netlist capture-determinism own-checks
+.PHONY: clock-tree clock-tree-all cell-mix scan-shift occ-netlist occ-faults capture-determinism own-checks
 
 # =============================================================================
 # Clock trees
@@ -25,7 +30,8 @@ SDC                ?= constraints/$(MODE).sdc
 SPEF               ?=
 
 clock-tree:
-	@case "$(CORNER)" in slow|fast) ;; *) echo "clock-tree: CORNER must be slow or fast" >&2; exit 1 ;; esac; \
+	@$(call check_grade,clock-tree); \
+	case "$(CORNER)" in slow|fast) ;; *) echo "clock-tree: CORNER must be slow or fast" >&2; exit 1 ;; esac; \
 	libs="$(call flow_setting,$(if $(filter fast,$(CORNER)),FAST_LIB_FILES,SLOW_LIB_FILES))"; \
 	lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)"; \
 	platform="$(call flow_setting,PLATFORM_DIR)"; \
@@ -35,11 +41,13 @@ clock-tree:
 	DB="$(DB)" CORNER="$(CORNER)" MODE="$(MODE)" SDC="$(SDC)" SPEF="$(SPEF)" LIBS="$$libs" LEFS="$$lefs" \
 	  PLATFORM_DIR="$$platform" RC_TCL="$$rc" $(CHECK_TCL) scripts/clock_tree_report.tcl
 
-# Every corner and mode, each from the constraints of its mode
-CLOCK_TREE_LOGS    ?= build/checks/clock_tree
+# Every corner and mode, each from the constraints of its mode at the grade
+CLOCK_TREE_LOGS    ?= build/checks/clock_tree_$(GRADE)
 
 clock-tree-all:
-	@mkdir -p $(CLOCK_TREE_LOGS); \
+	@$(call check_grade,clock-tree-all); \
+	echo "clock-tree-all: grade $(GRADE), logs in $(CLOCK_TREE_LOGS)"; \
+	mkdir -p $(CLOCK_TREE_LOGS); \
 	failed=""; \
 	for corner in slow fast; do \
 	  for mode in func shift capture; do \
@@ -88,6 +96,38 @@ occ-netlist:
 	@FLOW_HOME=$(FLOW_HOME) scripts/occ_netlist_sim.sh $(OCC_NETLIST) $(OCC_CHAINS) icarus \
 	  +captures=$(OCC_NETLIST_CAPTURES) $(OCC_PLUSARGS)
 
+# Planted faults at the grade. Each run must fail with its own message, and
+# the target passes only then. The RTL run holds clk_trc high for 0.452 ns in
+# one capture window, which is short of half the period of either grade by
+# more than the monitor's 2 ps tolerance. The netlist run drives the pins at
+# the other grade's periods while its checks keep this grade's.
+OCC_FAULT_LOGS     ?= build/checks/occ_faults_$(GRADE)
+OCC_OTHER_GRADE     = $(if $(filter 1100,$(GRADE)),1000,1100)
+
+occ-faults:
+	@$(call check_grade,occ-faults); \
+	mkdir -p $(OCC_FAULT_LOGS); \
+	failed=""; \
+	expect() { \
+	  name=$$1; pattern=$$2; shift 2; \
+	  log=$(OCC_FAULT_LOGS)/$$name.log; \
+	  if "$$@" > $$log 2>&1; then \
+	    result="FAIL (passed)"; failed="$$failed $$name"; \
+	  elif grep -q "$$pattern" $$log; then \
+	    result="caught"; \
+	  else \
+	    result="FAIL (no '$$pattern')"; failed="$$failed $$name"; \
+	  fi; \
+	  printf 'occ-faults: %-15s %s  %s\n' $$name "$$result" "$$(grep -m 1 "$$pattern" $$log)"; \
+	}; \
+	expect runt-rtl 'ERROR occ_trc high phase of 0.452 ns' \
+	  env FLOW_HOME=$(FLOW_HOME) scripts/occ_sim.sh rtl icarus +runt_trc_ns=0.452; \
+	expect driven-netlist 'ERROR occ_trc capture pulses' \
+	  env FLOW_HOME=$(FLOW_HOME) DRIVE_GRADE=$(OCC_OTHER_GRADE) scripts/occ_netlist_sim.sh $(OCC_NETLIST) $(OCC_CHAINS) \
+	  icarus +captures=1; \
+	if [ -n "$$failed" ]; then echo "occ-faults: FAIL in$$failed"; exit 1; fi; \
+	echo "occ-faults: PASS, every planted fault was caught"
+
 # =============================================================================
 # Capture determinism
 # =============================================================================
@@ -111,11 +151,13 @@ capture-determinism:
 # Every run goes ahead after a failure, each with its own log, and the target
 # fails at the end if any run failed. SIMULATOR_CHECKS comes from tools/.
 # OWN_RTL_SOURCE is rtl, or a file list of another copy of the RTL.
-OWN_CHECK_LOGS     ?= build/checks/own
+OWN_CHECK_LOGS     ?= build/checks/own_$(GRADE)
 OWN_RTL_SOURCE     ?= rtl
 
 own-checks:
-	@mkdir -p $(OWN_CHECK_LOGS); \
+	@$(call check_grade,own-checks); \
+	echo "own-checks: grade $(GRADE), logs in $(OWN_CHECK_LOGS)"; \
+	mkdir -p $(OWN_CHECK_LOGS); \
 	failed=""; \
 	run() { \
 	  name=$$1; shift; \
@@ -147,11 +189,12 @@ own-checks:
 # =============================================================================
 
 # Every bench run at each pair of clk_trc and clk_noc periods and each seed,
-# at most four simulations at a time. The target fails if any run fails or
-# gives no verdict.
+# at most four simulations at a time. The grid holds the pairs of both
+# speed grades (1.0/1.25 and 0.909/1.136), which the script adds to any
+# other grid. The target fails if any run fails or gives no verdict.
 BENCH_PERIODS_BUILD ?= build/bench_periods
-BENCH_PERIODS_TRC   ?= 0.9 1.0 1.1
-BENCH_PERIODS_NOC   ?= 1.0 1.25 2.5
+BENCH_PERIODS_TRC   ?= 0.9 0.909 1.0 1.1
+BENCH_PERIODS_NOC   ?= 1.0 1.136 1.25 2.5
 BENCH_PERIODS_SEEDS ?= 1 2 3
 
 .PHONY: bench-periods

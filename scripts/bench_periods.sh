@@ -9,8 +9,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 build=${PERIODS_BUILD:-$root/build/bench_periods}
-trc_periods=${TRC_PERIODS:-0.9 1.0 1.1}
-noc_periods=${NOC_PERIODS:-1.0 1.25 2.5}
+trc_periods=${TRC_PERIODS:-0.9 0.909 1.0 1.1}
+noc_periods=${NOC_PERIODS:-1.0 1.136 1.25 2.5}
 seeds=${SEEDS:-1 2 3}
 parallel=${JOBS:-4}
 only=${RUNS:-}
@@ -19,6 +19,27 @@ logs=$build/logs
 mkdir -p "$build"
 rm -rf "$logs"
 mkdir -p "$logs"
+started=$(date +%s)
+
+# -----------------------------------------------------------------------------
+# Period pairs
+# -----------------------------------------------------------------------------
+
+# The grid of clk_trc against clk_noc periods, in ns, and then the pair of
+# each speed grade that the grid leaves out
+pairs=()
+for trc in $trc_periods; do
+  for noc in $noc_periods; do
+    pairs+=("$trc/$noc")
+  done
+done
+for pair in 1.0/1.25 0.909/1.136; do
+  echo " ${pairs[*]} " | grep -qF " $pair " || pairs+=("$pair")
+done
+for pair in "${pairs[@]}"; do
+  echo "$pair" | grep -Eq '^[0-9]+(\.[0-9]+)?/[0-9]+(\.[0-9]+)?$' \
+    || { echo "bench_periods: period pair $pair is not two numbers in ns" >&2; exit 1; }
+done
 
 # -----------------------------------------------------------------------------
 # Build
@@ -44,15 +65,15 @@ for run in "${runs[@]}"; do
   if [ -n "$only" ] && ! echo " $only " | grep -q " $name "; then
     continue
   fi
-  for trc in $trc_periods; do
-    for noc in $noc_periods; do
-      for seed in $seeds; do
-        printf '%s\t%s\t%s\t%s\t%s\n' "$name" "$trc" "$noc" "$seed" "$run" >> "$jobs_file"
-      done
+  for pair in "${pairs[@]}"; do
+    for seed in $seeds; do
+      printf '%s\t%s\t%s\t%s\t%s\n' "$name" "${pair%/*}" "${pair#*/}" "$seed" "$run" >> "$jobs_file"
     done
   done
 done
 [ -s "$jobs_file" ] || { echo "bench_periods: no run selected" >&2; exit 1; }
+echo "bench_periods: $(cut -f 1 "$jobs_file" | sort -u | wc -l) runs at ${#pairs[@]} period pairs" \
+  "(${pairs[*]}) and seeds $seeds, $(wc -l < "$jobs_file") simulations"
 
 one_run() {
   local name=$1 trc=$2 noc=$3 seed=$4 run=$5
@@ -86,11 +107,12 @@ wait
 
 # One row per run, one column per pair of periods (clk_trc/clk_noc, in ns),
 # each cell the seeds that passed out of those tried
-python3 - "$results" "$jobs_file" "$trc_periods" "$noc_periods" "$logs" <<'EOF'
+echo "bench_periods: build and simulations took $(( $(date +%s) - started )) s"
+python3 - "$results" "$jobs_file" "${pairs[*]}" "$logs" <<'EOF'
 import sys
 
-results_file, jobs_file, trc_text, noc_text, logs = sys.argv[1:]
-pairs = [(t, n) for t in trc_text.split() for n in noc_text.split()]
+results_file, jobs_file, pair_text, logs = sys.argv[1:]
+pairs = [tuple(pair.split("/")) for pair in pair_text.split()]
 names = []
 planned = {}
 for line in open(jobs_file):
@@ -103,8 +125,9 @@ for line in open(results_file):
     planned[(name, trc, noc, seed)] = result
 
 width = max(len(n) for n in names) + 2
+column = max(len(t) + len(n) + 1 for t, n in pairs) + 2
 print("bench_periods: seeds passed per run and period pair (clk_trc/clk_noc ns)")
-print(" " * width + "".join(f"{t + '/' + n:>11}" for t, n in pairs))
+print(" " * width + "".join(f"{t + '/' + n:>{column}}" for t, n in pairs))
 for name in names:
     cells = []
     for trc, noc in pairs:
@@ -112,7 +135,7 @@ for name in names:
         passed = sum(planned[k] == "pass" for k in keys)
         mark = "" if passed == len(keys) else " *"
         cells.append(f"{passed}/{len(keys)}{mark}")
-    print(f"{name:<{width}}" + "".join(f"{c:>11}" for c in cells))
+    print(f"{name:<{width}}" + "".join(f"{c:>{column}}" for c in cells))
 
 failures = sorted(k for k, v in planned.items() if v != "pass")
 for name, trc, noc, seed in failures:

@@ -15,6 +15,24 @@ fail() {
   exit 1
 }
 
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# Fast clock periods in ns. GRADE comes from make, and a direct call without
+# it runs the base grade.
+grade_periods() {
+  case $1 in
+    1000) echo "1.0 1.25" ;;
+    1100) echo "0.909 1.136" ;;
+    *)    fail "no speed grade '$1', GRADE must be 1000 or 1100" ;;
+  esac
+}
+grade=${GRADE:-1000}
+periods=$(grade_periods "$grade") || exit 1
+read -r trc_period noc_period <<< "$periods"
+echo "capture_sim: grade $grade, clk_trc $trc_period ns, clk_noc $noc_period ns" >&2
+
 # Paths in a list are taken from the folder given, unless absolute
 read_list() {
   local list=$1 base=$2 line
@@ -39,14 +57,14 @@ read_list() {
 case $source_kind in
   rtl)
     kind=rtl
-    build=$root/build/checks/capture/rtl
+    build=$root/build/checks/capture/$grade/rtl
     mapfile -t design < <(read_list "$root/tb/rtl.f" "$root")
     design+=("$root"/rtl/macros/*.v)
     ;;
   *.f)
     kind=rtl
     list=$(readlink -f "$source_kind")
-    build=$root/build/checks/capture/list_$(basename "$list" .f)
+    build=$root/build/checks/capture/$grade/list_$(basename "$list" .f)
     mapfile -t design < <(read_list "$list" "$(dirname "$list")")
     ;;
   *)
@@ -57,7 +75,7 @@ case $source_kind in
     shift
     chain_file=$(readlink -f "$chain_arg" || true)
     [ -n "$chain_file" ] && [ -f "$chain_file" ] || fail "no chain file at $chain_arg"
-    build=$root/build/checks/capture/netlist_$(basename "$netlist" .v)
+    build=$root/build/checks/capture/$grade/netlist_$(basename "$netlist" .v)
     design=("$netlist" "$root"/rtl/macros/*.v)
     ;;
 esac
@@ -115,7 +133,7 @@ models+=("$kit_cells/empty.v")
 # Chain order and TEST_CONTROL places
 # -----------------------------------------------------------------------------
 
-run_args=()
+run_args=("+trc_period_ns=$trc_period" "+noc_period_ns=$noc_period")
 if [ "$kind" = netlist ]; then
   top=capture_netlist_tb
   testbench=$root/tests/capture/capture_netlist_tb.sv

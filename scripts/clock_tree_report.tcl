@@ -151,6 +151,14 @@ namespace eval clock_tree_report {
 
     read_sdc $sdc
 
+    # The periods show which speed grade the constraints were read at
+    set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "unset"}]
+    set periods {}
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        lappend periods [format "%s %g" $clock [get_property [get_clocks $clock] period]]
+    }
+    puts "clock_tree_report: GRADE $grade, clock periods (ps): [join $periods {, }]"
+
     if {[dict exists $free_ports $mode]} {
         foreach port [dict get $free_ports $mode] {
             if {[get_ports -quiet $port] ne ""} {

@@ -24,6 +24,32 @@ case $simulator in
   *) fail "unknown simulator $simulator" ;;
 esac
 
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# Fast clock periods in ns. GRADE comes from make, and a direct call without
+# it runs the base grade. DRIVE_GRADE drives the pins at another grade's
+# periods while the checks keep GRADE's, as a planted fault.
+grade_periods() {
+  case $1 in
+    1000) echo "1.0 1.25" ;;
+    1100) echo "0.909 1.136" ;;
+    *)    fail "no speed grade '$1', GRADE must be 1000 or 1100" ;;
+  esac
+}
+grade=${GRADE:-1000}
+periods=$(grade_periods "$grade") || exit 1
+read -r trc_period noc_period <<< "$periods"
+period_args=("+trc_period_ns=$trc_period" "+noc_period_ns=$noc_period")
+echo "occ_netlist_sim: grade $grade, clk_trc $trc_period ns, clk_noc $noc_period ns" >&2
+if [ -n "${DRIVE_GRADE:-}" ]; then
+  periods=$(grade_periods "$DRIVE_GRADE") || exit 1
+  read -r trc_drive noc_drive <<< "$periods"
+  period_args+=("+drive_trc_period_ns=$trc_drive" "+drive_noc_period_ns=$noc_drive")
+  echo "occ_netlist_sim: planted fault, pins driven at grade $DRIVE_GRADE ($trc_drive ns, $noc_drive ns)" >&2
+fi
+
 netlist=$(readlink -f "$netlist_arg" || true)
 chain_file=$(readlink -f "$chain_arg" || true)
 [ -n "$netlist" ] && [ -f "$netlist" ] || fail "no netlist at $netlist_arg"
@@ -43,7 +69,7 @@ cell_files=(
   asap7sc7p5t_SEQ_RVT_TT_220101.v
 )
 
-build=$root/build/occ/netlist_$(basename "$netlist" .v)
+build=$root/build/occ/$grade/netlist_$(basename "$netlist" .v)${DRIVE_GRADE:+_driven_$DRIVE_GRADE}
 mkdir -p "$build/cells"
 
 # -----------------------------------------------------------------------------
@@ -78,7 +104,7 @@ printf '%s\n' "$root/tests/occ/occ_clock_monitor.sv" "$root/tests/occ/occ_netlis
 
 # Another simulator takes the sources and the chain length from one list
 if [ "$simulator" = files ]; then
-  printf '%s\n' "+ring_chain_length=$ring_length" | cat "$file_list" - > "$build/occ_netlist_args.f"
+  printf '%s\n' "+ring_chain_length=$ring_length" "${period_args[@]}" | cat "$file_list" - > "$build/occ_netlist_args.f"
   echo "$build/occ_netlist_args.f"
   exit 0
 fi
@@ -92,7 +118,7 @@ iverilog -g2012 -o "$build/occ_netlist.vvp" -s occ_netlist_tb -c "$file_list" > 
 
 log=$build/icarus.log
 status=0
-vvp -n "$build/occ_netlist.vvp" "+ring_chain_length=$ring_length" "${plusargs[@]}" > "$log" 2>&1 || status=$?
+vvp -n "$build/occ_netlist.vvp" "+ring_chain_length=$ring_length" "${period_args[@]}" "${plusargs[@]}" > "$log" 2>&1 || status=$?
 cat "$log"
 
 # -----------------------------------------------------------------------------

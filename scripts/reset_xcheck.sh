@@ -22,6 +22,24 @@ fail() {
   exit 1
 }
 
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# Fast clock periods in ns. GRADE comes from make, and a direct call without
+# it runs the base grade.
+grade_periods() {
+  case $1 in
+    1000) echo "1.0 1.25" ;;
+    1100) echo "0.909 1.136" ;;
+    *)    fail "no speed grade '$1', GRADE must be 1000 or 1100" ;;
+  esac
+}
+grade=${GRADE:-1000}
+periods=$(grade_periods "$grade") || exit 1
+read -r trc_period noc_period <<< "$periods"
+echo "reset_xcheck: grade $grade, clk_trc $trc_period ns, clk_noc $noc_period ns" >&2
+
 # Paths in a list are taken from the folder given, unless absolute
 read_list() {
   local list=$1 base=$2 line
@@ -45,19 +63,19 @@ read_list() {
 
 case $source_kind in
   rtl)
-    build=$root/build/checks/reset_xcheck/rtl
+    build=$root/build/checks/reset_xcheck/$grade/rtl
     mapfile -t design < <(read_list "$root/tb/rtl.f" "$root")
     design+=("$root"/rtl/macros/*.v)
     ;;
   *.f)
     list=$(readlink -f "$source_kind")
-    build=$root/build/checks/reset_xcheck/list_$(basename "$list" .f)
+    build=$root/build/checks/reset_xcheck/$grade/list_$(basename "$list" .f)
     mapfile -t design < <(read_list "$list" "$(dirname "$list")")
     ;;
   *)
     netlist=$(readlink -f "$source_kind")
     [ -f "$netlist" ] || fail "no netlist at $source_kind"
-    build=$root/build/checks/reset_xcheck/netlist_$(basename "$netlist" .v)
+    build=$root/build/checks/reset_xcheck/$grade/netlist_$(basename "$netlist" .v)
     design=("$netlist" "$root"/rtl/macros/*.v)
     ;;
 esac
@@ -96,5 +114,8 @@ models+=("$kit_cells/empty.v")
 # -----------------------------------------------------------------------------
 
 file_list=$build/reset_xcheck.f
-printf '%s\n' "$root/scripts/reset_xcheck.sv" "${design[@]}" "${models[@]}" | awk '!seen[$0]++' > "$file_list"
+{
+  printf '%s\n' "$root/scripts/reset_xcheck.sv" "${design[@]}" "${models[@]}" | awk '!seen[$0]++'
+  printf '%s\n' "+trc_period_ns=$trc_period" "+noc_period_ns=$noc_period"
+} > "$file_list"
 echo "$file_list"

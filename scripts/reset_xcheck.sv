@@ -6,8 +6,6 @@
 
 module reset_xcheck;
 
-  localparam real TRC_PERIOD_NS  = 1.0;
-  localparam real NOC_PERIOD_NS  = 1.25;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 10.0;
 
@@ -22,6 +20,28 @@ module reset_xcheck;
   int check_cycles = 300;
 
   // ---------------------------------------------------------------------------
+  // Periods of the speed grade
+  // ---------------------------------------------------------------------------
+
+  real trc_period_ns = 0.0;
+  real noc_period_ns = 0.0;
+  bit  periods_set   = 1'b0;
+
+  // The high phase is the half period rounded to whole picoseconds
+  function automatic real high_ns(input real period_ns);
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("trc_period_ns=%f", trc_period_ns) || !$value$plusargs("noc_period_ns=%f", noc_period_ns)
+        || trc_period_ns <= 0.0 || noc_period_ns <= 0.0)
+      $fatal(1, "reset_xcheck: +trc_period_ns and +noc_period_ns must give the grade's fast periods");
+    $display("reset_xcheck: clk_trc %0.3f ns, clk_noc %0.3f ns, clk_ring %0.3f ns, scan_clk %0.3f ns", trc_period_ns,
+             noc_period_ns, RING_PERIOD_NS, SCAN_PERIOD_NS);
+    periods_set = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
 
@@ -32,20 +52,22 @@ module reset_xcheck;
   reg scan_clk = 1'b0;
 
   initial begin
+    wait (periods_set);
     #0.3;
     forever begin
       clk_trc = 1'b1;
-      #(TRC_PERIOD_NS / 2.0) clk_trc = 1'b0;
-      #(TRC_PERIOD_NS / 2.0);
+      #(high_ns(trc_period_ns)) clk_trc = 1'b0;
+      #(trc_period_ns - high_ns(trc_period_ns));
     end
   end
 
   initial begin
+    wait (periods_set);
     #0.45;
     forever begin
       clk_noc = 1'b1;
-      #(NOC_PERIOD_NS / 2.0) clk_noc = 1'b0;
-      #(NOC_PERIOD_NS / 2.0);
+      #(high_ns(noc_period_ns)) clk_noc = 1'b0;
+      #(noc_period_ns - high_ns(noc_period_ns));
     end
   end
 

@@ -24,6 +24,15 @@ case $simulator in
   *) fail "unknown simulator $simulator" ;;
 esac
 
+# The shift runs on scan_clk alone with the fast clocks held low, so the speed
+# grade only has to be one that the constraints know.
+grade=${GRADE:-1000}
+case $grade in
+  1000|1100) ;;
+  *) fail "no speed grade '$grade', GRADE must be 1000 or 1100" ;;
+esac
+echo "scan_shift: grade $grade, scan_clk 10 ns, clk_trc, clk_noc and clk_ring held low" >&2
+
 netlist=$(readlink -f "$netlist_arg" || true)
 chain_file=$(readlink -f "$chain_arg" || true)
 [ -n "$netlist" ] && [ -f "$netlist" ] || fail "no netlist at $netlist_arg"
@@ -38,7 +47,7 @@ cell_files=(
   asap7sc7p5t_SEQ_RVT_TT_220101.v
 )
 
-build=$root/build/checks/scan_shift/$(basename "$netlist" .v)
+build=$root/build/checks/scan_shift/$grade/$(basename "$netlist" .v)
 mkdir -p "$build/cells"
 
 # -----------------------------------------------------------------------------

@@ -8,8 +8,6 @@ module capture_netlist_tb;
 
   localparam int  CHAINS         = 16;
   localparam int  MAX_LENGTH     = 2048;
-  localparam real TRC_PERIOD_NS  = 1.0;
-  localparam real NOC_PERIOD_NS  = 1.25;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam real SCAN_START_NS  = 7.0;
@@ -32,6 +30,28 @@ module capture_netlist_tb;
   int control_position  [2];
   int control_parity    [2];
   string output_prefix  = "capture";
+
+  // ---------------------------------------------------------------------------
+  // Periods of the speed grade
+  // ---------------------------------------------------------------------------
+
+  real trc_period_ns = 0.0;
+  real noc_period_ns = 0.0;
+  bit  periods_set   = 1'b0;
+
+  // The high phase is the half period rounded to whole picoseconds
+  function automatic real high_ns(input real period_ns);
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("trc_period_ns=%f", trc_period_ns) || !$value$plusargs("noc_period_ns=%f", noc_period_ns)
+        || trc_period_ns <= 0.0 || noc_period_ns <= 0.0)
+      $fatal(1, "capture_netlist: +trc_period_ns and +noc_period_ns must give the grade's fast periods");
+    $display("capture_netlist: clk_trc %0.3f ns, clk_noc %0.3f ns, clk_ring %0.3f ns, scan_clk %0.3f ns", trc_period_ns,
+             noc_period_ns, RING_PERIOD_NS, SCAN_PERIOD_NS);
+    periods_set = 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -61,19 +81,21 @@ module capture_netlist_tb;
 
   initial begin
     real rise;
+    wait (periods_set);
     forever begin
-      rise = next_rise(TRC_PERIOD_NS, trc_offset_ns);
+      rise = next_rise(trc_period_ns, trc_offset_ns);
       #(rise - $realtime) clk_trc = 1'b1;
-      #(TRC_PERIOD_NS / 2.0) clk_trc = 1'b0;
+      #(high_ns(trc_period_ns)) clk_trc = 1'b0;
     end
   end
 
   initial begin
     real rise;
+    wait (periods_set);
     forever begin
-      rise = next_rise(NOC_PERIOD_NS, noc_offset_ns);
+      rise = next_rise(noc_period_ns, noc_offset_ns);
       #(rise - $realtime) clk_noc = 1'b1;
-      #(NOC_PERIOD_NS / 2.0) clk_noc = 1'b0;
+      #(high_ns(noc_period_ns)) clk_noc = 1'b0;
     end
   end
 
@@ -99,8 +121,8 @@ module capture_netlist_tb;
   // phase count, so that the eight starts cover one scan_clk period and eight
   // distinct phases of each fast clock. The small extra keeps fast edges off scan_clk edges.
   task automatic set_phase(input int phase);
-    trc_offset_ns = phase * (SCAN_PERIOD_NS + TRC_PERIOD_NS) / phases + 0.043;
-    noc_offset_ns = phase * (SCAN_PERIOD_NS + NOC_PERIOD_NS) / phases + 0.071;
+    trc_offset_ns = phase * (SCAN_PERIOD_NS + trc_period_ns) / phases + 0.043;
+    noc_offset_ns = phase * (SCAN_PERIOD_NS + noc_period_ns) / phases + 0.071;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -317,7 +339,7 @@ module capture_netlist_tb;
     repeat (WINDOW_CYCLES) @(negedge scan_clk);
     window  = 1'b0;
     scan_en = 1'b1;
-    $display("capture_netlist: load %0d, TEST_CONTROL %b, phase %0d (clk_trc %0.3f ns, clk_noc %0.3f ns): occ_trc %0d pulses, occ_noc %0d, ring tree %0d edges",
+    $display("capture_netlist: load %0d, TEST_CONTROL %b, phase %0d (clock offsets %0.3f ns and %0.3f ns): occ_trc %0d pulses, occ_noc %0d, ring tree %0d edges",
              load, setting[1:0], phase, trc_offset_ns, noc_offset_ns, trc_pulses, noc_pulses, ring_edges);
     check(trc_pulses == setting[0] + 1, $sformatf("load %0d phase %0d: occ_trc pulse count %0d", load, phase,
                                                    trc_pulses));

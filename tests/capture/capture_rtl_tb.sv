@@ -7,8 +7,6 @@
 module capture_rtl_tb;
 
   localparam int  PHASES         = 8;
-  localparam real TRC_PERIOD_NS  = 1.0;
-  localparam real NOC_PERIOD_NS  = 1.25;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam real SCAN_START_NS  = 7.0;
@@ -21,6 +19,28 @@ module capture_rtl_tb;
   int    seed          = 1;
   int    run_ns        = 3000;
   string output_prefix = "capture";
+
+  // ---------------------------------------------------------------------------
+  // Periods of the speed grade
+  // ---------------------------------------------------------------------------
+
+  real trc_period_ns = 0.0;
+  real noc_period_ns = 0.0;
+  bit  periods_set   = 1'b0;
+
+  // The high phase is the half period rounded to whole picoseconds
+  function automatic real high_ns(input real period_ns);
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("trc_period_ns=%f", trc_period_ns) || !$value$plusargs("noc_period_ns=%f", noc_period_ns)
+        || trc_period_ns <= 0.0 || noc_period_ns <= 0.0)
+      $fatal(1, "capture_rtl: +trc_period_ns and +noc_period_ns must give the grade's fast periods");
+    $display("capture_rtl: clk_trc %0.3f ns, clk_noc %0.3f ns, clk_ring %0.3f ns, scan_clk %0.3f ns", trc_period_ns,
+             noc_period_ns, RING_PERIOD_NS, SCAN_PERIOD_NS);
+    periods_set = 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -52,10 +72,11 @@ module capture_rtl_tb;
       real rise;
       clk_trc[phase]       = 1'b0;
       trc_offset_ns[phase] = 0.3;
+      wait (periods_set);
       forever begin
-        rise = next_rise(TRC_PERIOD_NS, trc_offset_ns[phase]);
+        rise = next_rise(trc_period_ns, trc_offset_ns[phase]);
         #(rise - $realtime) clk_trc[phase] = 1'b1;
-        #(TRC_PERIOD_NS / 2.0) clk_trc[phase] = 1'b0;
+        #(high_ns(trc_period_ns)) clk_trc[phase] = 1'b0;
       end
     end
 
@@ -63,10 +84,11 @@ module capture_rtl_tb;
       real rise;
       clk_noc[phase]       = 1'b0;
       noc_offset_ns[phase] = 0.45;
+      wait (periods_set);
       forever begin
-        rise = next_rise(NOC_PERIOD_NS, noc_offset_ns[phase]);
+        rise = next_rise(noc_period_ns, noc_offset_ns[phase]);
         #(rise - $realtime) clk_noc[phase] = 1'b1;
-        #(NOC_PERIOD_NS / 2.0) clk_noc[phase] = 1'b0;
+        #(high_ns(noc_period_ns)) clk_noc[phase] = 1'b0;
       end
     end
   end
@@ -93,8 +115,8 @@ module capture_rtl_tb;
   // fall on eight distinct phases of each fast clock
   task automatic set_phases;
     for (int phase = 0; phase < PHASES; phase++) begin
-      trc_offset_ns[phase] = phase * (SCAN_PERIOD_NS + TRC_PERIOD_NS) / PHASES + 0.043;
-      noc_offset_ns[phase] = phase * (SCAN_PERIOD_NS + NOC_PERIOD_NS) / PHASES + 0.071;
+      trc_offset_ns[phase] = phase * (SCAN_PERIOD_NS + trc_period_ns) / PHASES + 0.043;
+      noc_offset_ns[phase] = phase * (SCAN_PERIOD_NS + noc_period_ns) / PHASES + 0.071;
     end
   endtask
 
@@ -427,7 +449,7 @@ module capture_rtl_tb;
     $display("capture_rtl: TEST_CONTROL %b, test mode at %0.3f ns after %0d W beats, access %0d cycles before E0",
              setting[1:0], $realtime, beats, lead_cycles);
     for (int phase = 0; phase < PHASES; phase++) begin
-      $display("capture_rtl: phase %0d (clk_trc %0.3f ns, clk_noc %0.3f ns): trc %0d pulses, noc %0d, ring %0d edges, %0d array words differ",
+      $display("capture_rtl: phase %0d (clock offsets %0.3f ns and %0.3f ns): trc %0d pulses, noc %0d, ring %0d edges, %0d array words differ",
                phase, trc_offset_ns[phase], noc_offset_ns[phase], trc_pulses[phase], noc_pulses[phase],
                ring_edges[phase], array_differences[phase]);
       check(trc_pulses[phase] == setting[0] + 1, $sformatf("phase %0d: trc pulse count", phase));

@@ -5,8 +5,7 @@
 `timescale 1ns/1ps
 
 module occ_clock_monitor #(
-  parameter      NAME           = "occ",
-  parameter real FAST_PERIOD_NS = 1.0
+  parameter NAME = "occ"
 ) (
   input clk_out,
   input fast_clk,
@@ -17,7 +16,13 @@ module occ_clock_monitor #(
 );
 
   localparam real TOLERANCE_NS = 0.002;
-  localparam real HALF_NS      = FAST_PERIOD_NS / 2.0;
+
+  // The testbench sets the fast period of the grade before checking starts
+  real fast_period_ns = 0.0;
+
+  function automatic real half_ns();
+    half_ns = fast_period_ns / 2.0;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Results read by the testbench
@@ -61,7 +66,7 @@ module occ_clock_monitor #(
 
     if (checking && have_fall) begin
       min_low = smaller(min_low, low);
-      if (low < HALF_NS - TOLERANCE_NS) begin
+      if (low < half_ns() - TOLERANCE_NS) begin
         phase_errors++;
         $display("ERROR %0s low phase of %0.3f ns ends at %0.3f ns", NAME, low, now);
       end
@@ -76,8 +81,8 @@ module occ_clock_monitor #(
           min_low_into_capture = smaller(min_low_into_capture, low);
         if (have_rise)
           min_high_at_switch = smaller(min_high_at_switch, previous_high);
-      end else if ((now - last_rise > FAST_PERIOD_NS + TOLERANCE_NS) ||
-                   (now - last_rise < FAST_PERIOD_NS - TOLERANCE_NS)) begin
+      end else if ((now - last_rise > fast_period_ns + TOLERANCE_NS) ||
+                   (now - last_rise < fast_period_ns - TOLERANCE_NS)) begin
         window_rate_errors++;
         $display("ERROR %0s capture pulses %0.3f ns apart at %0.3f ns", NAME, now - last_rise, now);
       end
@@ -116,11 +121,11 @@ module occ_clock_monitor #(
 
     if (checking && have_rise) begin
       min_high = smaller(min_high, high);
-      if (high < HALF_NS - TOLERANCE_NS) begin
+      if (high < half_ns() - TOLERANCE_NS) begin
         phase_errors++;
         $display("ERROR %0s high phase of %0.3f ns ends at %0.3f ns", NAME, high, now);
       end
-      if (last_pulse_captured && ((high > HALF_NS + TOLERANCE_NS) || (high < HALF_NS - TOLERANCE_NS))) begin
+      if (last_pulse_captured && ((high > half_ns() + TOLERANCE_NS) || (high < half_ns() - TOLERANCE_NS))) begin
         window_rate_errors++;
         $display("ERROR %0s capture pulse high for %0.3f ns at %0.3f ns", NAME, high, now);
       end

@@ -6,14 +6,46 @@
 
 module occ_netlist_tb;
 
-  localparam real TRC_PERIOD_NS  = 1.0;
-  localparam real NOC_PERIOD_NS  = 1.25;
   localparam real RING_PERIOD_NS = 10.0;
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam real RESET_NS       = 40.0;
 
   localparam int  WINDOW_CYCLES  = 3;
   localparam int  RING_CHAIN     = 15;
+
+  // ---------------------------------------------------------------------------
+  // Periods of the speed grade
+  // ---------------------------------------------------------------------------
+
+  real trc_period_ns       = 0.0;
+  real noc_period_ns       = 0.0;
+  real trc_drive_period_ns = 0.0;
+  real noc_drive_period_ns = 0.0;
+  bit  periods_set         = 1'b0;
+
+  // The high phase is the half period rounded to whole picoseconds and the
+  // low phase takes the rest, so the period stays exact at 0.909 ns.
+  function automatic real high_ns(input real period_ns);
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // The pins are driven at the grade's periods. Other driven periods are a
+  // planted fault, which the checks at the grade's periods must catch.
+  initial begin
+    if (!$value$plusargs("trc_period_ns=%f", trc_period_ns) || !$value$plusargs("noc_period_ns=%f", noc_period_ns)
+        || trc_period_ns <= 0.0 || noc_period_ns <= 0.0)
+      $fatal(1, "occ_netlist_tb: +trc_period_ns and +noc_period_ns must give the grade's fast periods");
+    trc_drive_period_ns = trc_period_ns;
+    noc_drive_period_ns = noc_period_ns;
+    void'($value$plusargs("drive_trc_period_ns=%f", trc_drive_period_ns));
+    void'($value$plusargs("drive_noc_period_ns=%f", noc_drive_period_ns));
+    $display("occ_netlist_tb: clk_trc %0.3f ns, clk_noc %0.3f ns, clk_ring %0.3f ns, scan_clk %0.3f ns",
+             trc_period_ns, noc_period_ns, RING_PERIOD_NS, SCAN_PERIOD_NS);
+    if (trc_drive_period_ns != trc_period_ns || noc_drive_period_ns != noc_period_ns)
+      $display("occ_netlist_tb: planted fault, pins driven at clk_trc %0.3f ns and clk_noc %0.3f ns",
+               trc_drive_period_ns, noc_drive_period_ns);
+    periods_set = 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -28,11 +60,12 @@ module occ_netlist_tb;
   real noc_stretch_ns = 0.0;
 
   initial begin
+    wait (periods_set);
     #0.3;
     forever begin
       clk_trc = 1'b1;
-      #(TRC_PERIOD_NS / 2.0) clk_trc = 1'b0;
-      #(TRC_PERIOD_NS / 2.0);
+      #(high_ns(trc_drive_period_ns)) clk_trc = 1'b0;
+      #(trc_drive_period_ns - high_ns(trc_drive_period_ns));
       if (trc_stretch_ns > 0.0) begin
         #(trc_stretch_ns);
         trc_stretch_ns = 0.0;
@@ -41,11 +74,12 @@ module occ_netlist_tb;
   end
 
   initial begin
+    wait (periods_set);
     #0.45;
     forever begin
       clk_noc = 1'b1;
-      #(NOC_PERIOD_NS / 2.0) clk_noc = 1'b0;
-      #(NOC_PERIOD_NS / 2.0);
+      #(high_ns(noc_drive_period_ns)) clk_noc = 1'b0;
+      #(noc_drive_period_ns - high_ns(noc_drive_period_ns));
       if (noc_stretch_ns > 0.0) begin
         #(noc_stretch_ns);
         noc_stretch_ns = 0.0;
@@ -152,8 +186,7 @@ module occ_netlist_tb;
   reg checking       = 1'b0;
 
   occ_clock_monitor #(
-    .NAME           ("occ_trc"),
-    .FAST_PERIOD_NS (TRC_PERIOD_NS)
+    .NAME           ("occ_trc")
   ) u_monitor_trc (
     .clk_out        (occ_clk_trc),
     .fast_clk       (clk_trc),
@@ -164,8 +197,7 @@ module occ_netlist_tb;
   );
 
   occ_clock_monitor #(
-    .NAME           ("occ_noc"),
-    .FAST_PERIOD_NS (NOC_PERIOD_NS)
+    .NAME           ("occ_noc")
   ) u_monitor_noc (
     .clk_out        (occ_clk_noc),
     .fast_clk       (clk_noc),
@@ -331,9 +363,9 @@ module occ_netlist_tb;
           $sformatf("capture %0d occ_noc starts after the last occ_trc pulse", capture_index));
 
     // Two synchronizer stages and the enable register come before the first pulse
-    check(u_monitor_trc.first_window_rise - trigger_time > 3.0 * TRC_PERIOD_NS,
+    check(u_monitor_trc.first_window_rise - trigger_time > 3.0 * trc_period_ns,
           $sformatf("capture %0d occ_trc waits for its synchronizer", capture_index));
-    check(u_monitor_noc.first_window_rise - u_monitor_trc.last_rise > 3.0 * NOC_PERIOD_NS,
+    check(u_monitor_noc.first_window_rise - u_monitor_trc.last_rise > 3.0 * noc_period_ns,
           $sformatf("capture %0d occ_noc waits for the done flag of occ_trc", capture_index));
 
     scan_en        = 1'b1;
@@ -379,6 +411,9 @@ module occ_netlist_tb;
              captures_per_setting, window_cycles);
 
     // Reset in functional mode
+    wait (periods_set);
+    u_monitor_trc.fast_period_ns = trc_period_ns;
+    u_monitor_noc.fast_period_ns = noc_period_ns;
     #(RESET_NS);
     rst_trc_n  = 1'b1;
     rst_noc_n  = 1'b1;
@@ -397,7 +432,11 @@ module occ_netlist_tb;
       scan_en   = 1'b1;
       for (int phase = 0; phase < captures_per_setting; phase++)
         capture(setting[1:0], 0.373, 0.291);
-      shift_cycles(3);
+
+      // A whole turn of the ring chain after the last capture, because a part
+      // turn leaves the ring node in a rotated state that can send a frame of
+      // its own once functional mode returns.
+      shift_cycles(ring_chain_length);
 
       // Leaving scan mode is a static mode change and may cut the next fast phase, so it is not judged.
       checking  = 1'b0;

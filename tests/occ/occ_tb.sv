@@ -6,9 +6,36 @@
 
 module occ_tb;
 
-  localparam real TRC_PERIOD_NS  = 1.0;
-  localparam real NOC_PERIOD_NS  = 1.25;
   localparam real SCAN_PERIOD_NS = 10.0;
+
+  // ---------------------------------------------------------------------------
+  // Periods of the speed grade
+  // ---------------------------------------------------------------------------
+
+  real trc_period_ns = 0.0;
+  real noc_period_ns = 0.0;
+  real runt_trc_ns   = 0.0;
+  bit  periods_set   = 1'b0;
+
+  // The high phase is the half period rounded to whole picoseconds and the
+  // low phase takes the rest, so the period stays exact at 0.909 ns.
+  function automatic real high_ns(input real period_ns);
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+  endfunction
+
+  // A runt length plants a fault. Every clk_trc high phase in the window of
+  // the first capture then lasts that long, and the run must fail.
+  initial begin
+    if (!$value$plusargs("trc_period_ns=%f", trc_period_ns) || !$value$plusargs("noc_period_ns=%f", noc_period_ns)
+        || trc_period_ns <= 0.0 || noc_period_ns <= 0.0)
+      $fatal(1, "occ_tb: +trc_period_ns and +noc_period_ns must give the grade's fast periods");
+    void'($value$plusargs("runt_trc_ns=%f", runt_trc_ns));
+    $display("occ_tb: clk_trc %0.3f ns, clk_noc %0.3f ns, scan_clk %0.3f ns", trc_period_ns, noc_period_ns,
+             SCAN_PERIOD_NS);
+    if (runt_trc_ns > 0.0)
+      $display("occ_tb: planted fault, clk_trc high for %0.3f ns in the window of capture 0", runt_trc_ns);
+    periods_set = 1'b1;
+  end
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -19,12 +46,16 @@ module occ_tb;
   reg  scan_clk = 1'b0;
   real trc_stretch_ns = 0.0;
   real noc_stretch_ns = 0.0;
+  bit  trc_runt       = 1'b0;
 
   // A stretch lengthens one low phase, which moves the fast clock against scan_clk between captures.
   initial begin
+    real high;
+    wait (periods_set);
     forever begin
-      #(TRC_PERIOD_NS / 2.0) clk_trc = 1'b1;
-      #(TRC_PERIOD_NS / 2.0) clk_trc = 1'b0;
+      high = trc_runt ? runt_trc_ns : high_ns(trc_period_ns);
+      #(trc_period_ns - high) clk_trc = 1'b1;
+      #(high) clk_trc = 1'b0;
       if (trc_stretch_ns > 0.0) begin
         #(trc_stretch_ns);
         trc_stretch_ns = 0.0;
@@ -33,9 +64,10 @@ module occ_tb;
   end
 
   initial begin
+    wait (periods_set);
     forever begin
-      #(NOC_PERIOD_NS / 2.0) clk_noc = 1'b1;
-      #(NOC_PERIOD_NS / 2.0) clk_noc = 1'b0;
+      #(noc_period_ns - high_ns(noc_period_ns)) clk_noc = 1'b1;
+      #(high_ns(noc_period_ns)) clk_noc = 1'b0;
       if (noc_stretch_ns > 0.0) begin
         #(noc_stretch_ns);
         noc_stretch_ns = 0.0;
@@ -95,8 +127,7 @@ module occ_tb;
   reg checking       = 1'b0;
 
   occ_clock_monitor #(
-    .NAME           ("occ_trc"),
-    .FAST_PERIOD_NS (TRC_PERIOD_NS)
+    .NAME           ("occ_trc")
   ) u_monitor_trc (
     .clk_out        (occ_clk_trc),
     .fast_clk       (clk_trc),
@@ -107,8 +138,7 @@ module occ_tb;
   );
 
   occ_clock_monitor #(
-    .NAME           ("occ_noc"),
-    .FAST_PERIOD_NS (NOC_PERIOD_NS)
+    .NAME           ("occ_noc")
   ) u_monitor_noc (
     .clk_out        (occ_clk_noc),
     .fast_clk       (clk_noc),
@@ -205,10 +235,12 @@ module occ_tb;
     scan_rises     = 0;
     scan_en        = 1'b0;
     capture_window = 1'b1;
+    trc_runt       = runt_trc_ns > 0.0 && capture_index == 0;
     @(posedge scan_clk);
     check(done_trc === 1'b0 && done_noc === 1'b0, $sformatf("capture %0d done flags clear at the trigger",
                                                              capture_index));
     repeat (window_cycles) @(negedge scan_clk);
+    trc_runt = 1'b0;
 
     expect_trc = (expect_trc_override >= 0) ? expect_trc_override : count_trc + 1;
     expect_noc = (expect_noc_override >= 0) ? expect_noc_override : count_noc + 1;
@@ -233,9 +265,9 @@ module occ_tb;
           $sformatf("capture %0d occ_noc starts after occ_trc is done", capture_index));
 
     // Two synchronizer stages and the enable register come before the first pulse
-    check(u_monitor_trc.first_window_rise - trigger_time > 3.0 * TRC_PERIOD_NS,
+    check(u_monitor_trc.first_window_rise - trigger_time > 3.0 * trc_period_ns,
           $sformatf("capture %0d occ_trc waits for its synchronizer", capture_index));
-    check(u_monitor_noc.first_window_rise - done_trc_time > 3.0 * NOC_PERIOD_NS,
+    check(u_monitor_noc.first_window_rise - done_trc_time > 3.0 * noc_period_ns,
           $sformatf("capture %0d occ_noc waits for its synchronizer", capture_index));
 
     scan_en        = 1'b1;
@@ -259,6 +291,9 @@ module occ_tb;
     void'($value$plusargs("window_cycles=%d", window_override));
 
     // functional mode
+    wait (periods_set);
+    u_monitor_trc.fast_period_ns = trc_period_ns;
+    u_monitor_noc.fast_period_ns = noc_period_ns;
     #1;
     checking = 1'b1;
     @(negedge scan_clk);

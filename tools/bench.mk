@@ -4,7 +4,14 @@
 # ----------------------------------------------------------------------------
 
 THREADS           ?= 4
-BENCH_SIM_DIR     ?= build/tb/sim
+BENCH_SIM_DIR     ?= build/tb/sim_$(BENCH_GRADE)
+
+# Fast clock periods of the speed grade, the base grade where GRADE is unset.
+# A run that sets its own periods keeps them, since they come first.
+BENCH_GRADE        = $(or $(GRADE),1000)
+bench_periods_1000 = +period_ns=1.0 +noc_period_ns=1.25
+bench_periods_1100 = +period_ns=0.909 +noc_period_ns=1.136
+BENCH_PERIOD_ARGS  = $(or $(bench_periods_$(BENCH_GRADE)),$(error GRADE must be 1000 or 1100, not '$(BENCH_GRADE)'))
 BENCH_SIM          = poppy sim -f $(BENCH_SIM_DIR)/bench.f --top scafell_tce_tb \
                      --timescale 1ns/1ps --threads $(THREADS) --seed 1
 
@@ -15,13 +22,14 @@ BENCH_SIM          = poppy sim -f $(BENCH_SIM_DIR)/bench.f --top scafell_tce_tb 
 # The same runs and files as scripts/run_bench.sh, one log each.
 .PHONY: bench-sim
 bench-sim:
+	@echo "bench-sim: grade $(BENCH_GRADE), $(BENCH_PERIOD_ARGS)"
 	@mkdir -p $(BENCH_SIM_DIR)
 	@scripts/run_bench.sh files > $(BENCH_SIM_DIR)/bench.f
 	@scripts/run_bench.sh runs > $(BENCH_SIM_DIR)/runs.txt
 	@passed=0; failed=0; \
 	while read -r run; do \
 	  name=$${run%% *}; name=$${name#+test=}; log=$(BENCH_SIM_DIR)/$$name.log; \
-	  $(BENCH_SIM) $$run +period_ns=1.0 > $$log 2>&1 < /dev/null; \
+	  $(BENCH_SIM) $$run $(BENCH_PERIOD_ARGS) > $$log 2>&1 < /dev/null; \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); printf '%-18s pass\n' $$name; \
 	  else \

@@ -8,7 +8,8 @@ RESET_XCHECK_CYCLES ?= 300
 
 .PHONY: reset-xcheck scan-shift-poppy capture-determinism-poppy capture-determinism-netlist-poppy
 
-# The source list comes from scripts/reset_xcheck.sh: rtl, a netlist or a file list.
+# The source list comes from scripts/reset_xcheck.sh: rtl, a netlist or a file
+# list. It ends with the clock periods of the speed grade that GRADE names.
 reset-xcheck:
 	@list=$$(FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh $(RESET_XCHECK_SOURCE)) || exit 1; \
 	log=$${list%/*}/poppy.log; \
@@ -36,8 +37,9 @@ scan-shift-poppy:
 # =============================================================================
 
 # CAPTURE_SOURCE, CAPTURE_CHAINS and CAPTURE_MASK are set in mk/checks.mk. The
-# script gives the source list and one line a run, four runs at a time with
-# one thread each, and judges the logs, unloads and dumps of every run.
+# script gives the source list with the grade's periods and one line a run,
+# four runs at a time with one thread each, and judges the logs, unloads and
+# dumps of every run.
 CAPTURE_PATTERNS   ?= 4
 
 define capture_poppy

@@ -8,7 +8,8 @@ OCC_SEED     ?= 1
 
 .PHONY: occ-sim-poppy
 
-# The source list comes from scripts/occ_sim.sh, which also serves Icarus and Verilator.
+# The source list comes from scripts/occ_sim.sh, which also serves Icarus and
+# Verilator, with the periods of the speed grade that GRADE names.
 occ-sim-poppy:
 	@list=$$(scripts/occ_sim.sh $(OCC_SOURCE) files) || exit 1; \
 	log=$${list%/*}/poppy.log; \
@@ -30,7 +31,8 @@ occ-sim-poppy:
 OCC_SIMULATOR_CAPTURES ?= 8
 
 # OCC_NETLIST and OCC_CHAINS are set in mk/checks.mk. The script gives the
-# source list with the ring chain length, and also runs Icarus.
+# source list with the ring chain length and the grade's periods, and also
+# runs Icarus.
 occ-netlist-poppy:
 	@list=$$(FLOW_HOME=$(FLOW_HOME) scripts/occ_netlist_sim.sh $(OCC_NETLIST) $(OCC_CHAINS) files) || exit 1; \
 	log=$${list%/*}/poppy.log; \

@@ -285,12 +285,14 @@ axi_write_gbytes_per_s (GB/s)   23.765    23.0
 
 The function of the block must not depend on the ratio of its asynchronous
 clocks. ``scripts/bench_periods.sh`` (``make bench-periods``) runs every run
-with clk_trc at 0.9, 1.0 and 1.1 ns against clk_noc at 1.0, 1.25 and 2.5 ns,
-with seeds 1, 2 and 3, four simulations at a time, in ``build/bench_periods``.
+with clk_trc at 0.9, 0.909, 1.0 and 1.1 ns against clk_noc at 1.0, 1.136,
+1.25 and 2.5 ns (the 3 x 3 grid of release 1.0 to 2.1, with both grades'
+pairs added from release 3.0 on, section 9), with seeds 1, 2 and 3, four
+simulations at a time, in ``build/bench_periods``.
 A run listed with its own periods takes those of the sweep. The script prints
 the seeds passed for each run and pair, and fails when a run fails or ends
 without a verdict. ``BENCH_RTL`` names another copy of ``rtl/`` for it and
-for ``scripts/run_bench.sh``. The 324 runs take about a minute.
+for ``scripts/run_bench.sh``. The 576 runs take about two minutes.
 
 The sweep gave the results below, in seeds passed out of 3, with the
 testbench of release 1.0 given only the ``+noc_period_ns`` plusarg, and then
@@ -842,3 +844,41 @@ nearest case, a pin high at the first edge that the port takes, is checked
 instead. Reads whose window holds a pin sample or a clear are left open, and
 their counts are listed in section 8.1. The unit testbench is not part of
 ``make check``.
+
+9 Release 3.0
+=============
+
+Release 3.0 keeps the function and the testbench of release 2.1, which is
+locked for it. The own checks of section 2 take the periods of the grade
+that ``GRADE`` names (1.0 / 1.25 ns or 0.909 / 1.136 ns) and judge pulse
+widths, rates and the capture window's order against those periods. Each
+log prints its periods. ``make occ-faults`` plants a clk_trc pulse of
+0.452 ns into the RTL run and drives the netlist run at the other grade's
+periods, and passes only when each fails with its message.
+
+The period sweep on the 4 x 4 grid gave 559 of 576 runs passed. Every
+failure is at clk_trc 0.909 ns, and every other pair passed all three
+seeds. The failing cells are given below, in seeds passed out of 3.
+
+================ ========= =========== ========== =========
+Run              0.909/1.0 0.909/1.136 0.909/1.25 0.909/2.5
+================ ========= =========== ========== =========
+capture_history  0         0           3          0
+register_ring    3         0           0          1
+================ ========= =========== ========== =========
+
+The testbench makes each clock from two delays of half a period at a 1 ps
+step, so 0.909 ns runs as 0.910 ns, while its aiming computes phases from
+the period it was given. The runs that aim a trigger pulse at an arm's
+cycle from the latency of a calibrating frame look 200 ring cycles ahead
+for one that meets the calibrated phases, and at 0.909 ns they note that
+none does (``no ring cycle sends the frame at the calibrated clock
+phases``), and the pulse then falls a cycle from its aim. A scratch copy
+of the testbench with an exact 0.909 ns clock also failed, so the aiming at
+this clock relation is the cause, not the rounding alone. Both runs pass
+with 0.908 and 0.910 ns given as the period, and register_ring with
+0.90909 / 1.13636 ns (run 032). The runs are
+locked, so these cells stay failed and are listed as open. Sign-off's bench
+runs register_ring at 0.909 / 1.136 ns at the 1.1 GHz grade and fails it
+the same way (run 032), while capture_history keeps its own 0.9 / 2.5 ns
+there.

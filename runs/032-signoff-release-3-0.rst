@@ -53,14 +53,13 @@ from every start.
 The run sends an arm in a ring cycle that meets clk_trc and clk_noc at the
 phases of an earlier calibrating frame, and aims a trc_trigger pulse at the
 cycle in which the arm acts, from the latency it measured there. Its search
-looks 200 ring cycles ahead. At 0.909 ns the clk_trc phase moves by only
-1 ps a ring cycle (10 ns is 11.001 periods), so once it has drifted from
-the calibrated phase no cycle in reach meets it again. The bench notes this
-at 22 of its frames, and the pulse fell one cycle from the arm in one of
-them. The same binary gave these results for the run, seed 1:
+looks 200 ring cycles ahead. At ``+period_ns=0.909`` the bench notes at 22
+of its frames that no ring cycle in reach meets the calibrated phases, and
+in one of them the pulse fell one cycle from the arm. The same binary gave
+the results below for the run, seed 1, with the periods given as plusargs.
 
 =================== =================== ==========
-clk_trc (ns)        clk_noc (ns)        Result
+``+period_ns``      ``+noc_period_ns``  Result
 =================== =================== ==========
 0.909               1.136               FAIL
 0.90909             1.13636             PASS
@@ -68,13 +67,17 @@ clk_trc (ns)        clk_noc (ns)        Result
 0.909               1.250               FAIL
 =================== =================== ==========
 
-At exactly 1.1 GHz and 880 MHz the clk_trc phase repeats every ring cycle
-and the clk_noc phase every five, and the run passes. The design's flag and
-its cycle rule are those that the unit bench of the flag checks cycle by
-cycle (``make flag-unit``). The testbench is locked for this release, so the
-run stands as it is and is listed in ``signoff/pending`` with the three
-checks that stop on it. Sign-off at the 1.1 GHz grade is therefore open,
-not passed.
+The bench makes each clock from two delays of half a period at its 1 ps
+step, so 0.909 ns runs as 0.910 ns (1,000 rising edges take 910.000 ns),
+while its aiming computes phases from the period it was given. A scratch
+copy of the bench outside the project with an exact 0.909 ns clock failed
+too, so the cause lies in how the bench aims its frames at this clock
+relation, and not in the rounding alone. The design's flag and its cycle
+rule are those that the unit bench of the flag checks cycle by cycle
+(``make flag-unit``). The testbench is locked for this release, so the run
+stands as it is and is listed in ``signoff/pending`` with the three checks
+that stop on it. Sign-off at the 1.1 GHz grade is therefore open, not
+passed.
 
 4 Timing
 ========

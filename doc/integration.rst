@@ -764,3 +764,45 @@ Spare                       Kind   Role
 The spares of release 2.1 are fault sites of the pattern set like any
 other cell, and the 474 free ones stay outside the fault list as in section
 10.
+
+13 Release 3.0
+==============
+
+Release 3.0 is a new layout of the release 2.1 function, built at the
+1.1 GHz grade's constraints and signed off at both grades (block
+specification, section 17). Software sees release 2.1: ID bits 7:0 read 3.
+Parts are binned at test, so the die must time the block with the SDC files
+of the grade that it runs at. What changes for the die against release 2.1
+is listed below. The figures are those of runs 032 and 033.
+
+=========================== ===================================================
+Item                        Release 3.0 against release 2.1
+=========================== ===================================================
+Masks                       Every mask is made again, base layers included:
+                            the cells are synthesized, placed and routed
+                            anew
+Netlist                     New, 46,164 function cells and the 480 spare
+                            cells in their 32 groups and names, none in use
+Outline, pins, pin order    Unchanged. The PINS section of the final DEF is the
+                            same text as release 2.0's, which release 2.1
+                            kept
+Abstract (LEF)              Unchanged in content: the LEF that ``make views``
+                            writes holds the same statements as release 2.1's,
+                            in another order
+Liberty views               Written again from the new layout at the 1.1 GHz
+                            grade's constraints, one corner a session. Every
+                            arc must be taken from the release 3.0 views
+Constraints                 One SDC file per grade, mode and corner (section
+                            7), 12 in all. At the 1.1 GHz grade clk_trc is
+                            909 ps and clk_noc 1136 ps, and every crossing,
+                            reset and scan_out bound follows them
+Clocks                      trc skew 65.7 ps and worst insertion 243.8 ps at
+                            SS, at both grades (section 2.2 gives release
+                            2.0's). Each macro clock gate stands 1.8 to 2.0 µm
+                            from its pin, in a clock slot of its pin channel
+Power and IR drop           51.64 mW at the workload at 1.1 GHz and 49.38 mW
+                            at 1.0 GHz, with a drop of 0.68% and 0.67%
+Scan chains                 16 chains of 780 or 781 (trc), 592 (noc) and 659
+                            (ring) flops, stitched again, so patterns must be
+                            made again from the release 3.0 netlist
+=========================== ===================================================

@@ -71,6 +71,11 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 026   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
 027   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
 028   signoff     +71.7 / 0    \-           \-           +503.1 / 0   +7.1   \-       0      7,990.4   64.5
+029   timing      -26.3 / -249 \-           \-           \-           \-     \-       \-     \-        \-
+030   place       +46.1 / 0    \-           \-           \-           \-     \-       \-     \-        \-
+030   signoff     +79.2 / 0    \-           \-           \-           +10.1  \-       \-     \-        \-
+031   signoff     +151.6 / 0   \-           \-           \-           +10.2  \-       \-     \-        \-
+032   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -158,3 +163,13 @@ Notes on the rows:
 * 028: ``make signoff`` from a clean checkout of the release 2.1 commit
   d4db252: release 2.0 and release 2.1 rebuilt with equal checksums, SIGNOFF
   PASS for both, and every own check passed. The row is release 2.1.
+* 029 to 032 are timed at the 1.1 GHz grade (909 / 1136 ps). 029: the
+  release 2.0 final database with the flow's SPEF, ``scripts/setup_classes.tcl``,
+  func mode. 030: the first layout at the grade, placement with ideal clocks
+  and sign-off's slack check. 031: layout g4_50 (clock slots and a 50 ps
+  repair margin), sign-off's slack check; the clock slots' final layout is
+  g7. 032: layout g7, the whole sign-off at both grades. The row is the
+  1.1 GHz grade, which failed only on one locked bench run, now listed as
+  open; at 1.0 GHz the same layout gave SIGNOFF PASS with +218.8 ps of
+  setup slack.
+

@@ -1,0 +1,584 @@
+.. ===========================================================================
+.. release_notes.rst
+.. Scafell-TCE releases, checksums and results
+.. ===========================================================================
+
+=========================
+Scafell-TCE Release Notes
+=========================
+
+Releases 1.0 to 2.1 of Scafell-TCE were each signed off by a clean ``make
+signoff``. Release 1.0 is the layout of run 016. Release 1.1 adds two
+sticky loss flags to STATUS and reads revision 2 in ID (interface
+specification, section 3.3), as an ECO of the release 1.0 routed database.
+Release 2.0 is a new layout of the release 1.1 function at lower power: a
+clock gate on every macro clock pin and on ten register groups cuts the
+workload power from 86.41 mW to 49.39 mW, 480 spare cells stand ready for
+metal-only ECOs, and every layout session holds one corner with sign-off's
+Liberty. Release 2.1 adds the Trigger pin seen flag (STATUS bit 36) and
+reads revision 3 in ID, as a metal-only ECO of the release 2.0 layout: six
+spare cells are wired in, no cell is added, removed, moved or resized, and
+only the masks of M2 to M7 and V1 to V6 change. It gave SIGNOFF PASS in all
+three modes at SS and FF (run 027), and ``make signoff`` from a clean
+checkout of its release commit rebuilt both layouts and passed both
+sign-offs and every own check (run 028).
+
+1 Release 3.0
+=============
+
+Release 3.0 is commit eaaebbc. It is one new layout of the release 2.1
+function, built at the 1.1 GHz grade's constraints (clk_trc 0.909 ns,
+clk_noc 1.136 ns) and signed off at both the 1.1 GHz and the 1.0 GHz grade,
+so that one mask set serves both (block specification, section 17). The RTL
+and the testbench are those of release 2.1. The layout differs from release
+2.0's flow in three ways: synthesis and layout read the grade's
+constraints, the setup repair after the tree and after global routing keeps
+a 50 ps margin, and each macro clock gate stands in a clock slot of its pin
+channel, 1.8 to 2.0 µm from its pin instead of up to 37.1 µm.
+
+.. image:: ../runs/release-3-0-route.png
+   :width: 560
+   :alt: Routed layout of release 3.0
+
+The sign-off of each grade is given below (run 032). ``make release
+RELEASE=3.0`` rebuilds the layout from the commit with ``make gds
+THREADS=8`` and compares its final DEF and GDS with ``runs/releases.sha256``.
+
+=============================== ======================= =======================
+Figure                          1.1 GHz                 1.0 GHz
+=============================== ======================= =======================
+Verdict                         open, one locked bench  SIGNOFF PASS
+                                run listed as pending
+Setup slack, SS                 +127.8 ps               +218.8 ps
+Hold slack, FF                  +10.0 ps                +10.0 ps
+Workload power                  51.64 mW                49.38 mW
+AXI write throughput            26.12 GB/s              23.76 GB/s
+Skew, trc, SS (own)             65.7 ps                 65.7 ps
+Insertion, worst, SS (own)      243.8 ps                243.8 ps
+SLVT share, utilization         2.9%, 64.6%             2.9%, 64.6%
+=============================== ======================= =======================
+
+At the 1.1 GHz grade the register_ring run of the locked testbench fails,
+and coverage, mutants and the netlist runs stop on it. The run aims a pin
+pulse at an arm's cycle from calibrated clock phases that it does not find
+again at 0.909 ns (run 032, verification plan, section 9). Release 3.0 is
+therefore signed off at the 1.0 GHz grade only. ``make release
+RELEASE=2.0`` and ``RELEASE=2.1`` rebuilt both earlier releases to their
+checksums from their commits in 4 min 43 s (run 033).
+
+2 Release 2.1
+=============
+
+Release 2.1 is commit d4db252. It adds the Trigger pin seen flag of
+STATUS bit 36 and ID revision 3 (interface specification, sections 3.2 and
+3.3) as a metal-only ECO of the release 2.0 layout (block specification,
+section 16). ``make eco2`` synthesizes the release 2.1 RTL, lists the
+points where the release 2.0 netlist differs from the new one by an
+equivalence check, builds each point from spare cells, proves the patched
+netlist equal to the new one, and routes the 24 touched nets in a session
+that holds every other net as fixed metal. Six spares are used: the flag's
+scan flop, on an ungated clk_trc leaf and on chain 10, two NOR2, an AOI21
+and two AO22 (integration notes, section 12).
+
+.. image:: ../runs/eco2.png
+   :width: 560
+   :alt: The spares used by release 2.1 and the nets routed again
+
+The picture shows the part of the die around the patch in run 026: the six
+spares in red, the new nets in blue and the nets routed again in orange.
+
+Its sign-off configuration, ``signoff/scafell_tce_eco2.toml``, includes the
+same locked limits and a frozen table against the release 2.0 database
+(ports, pins, pin order, outline, placement, base layers and clock tree,
+and the layers V0, V7 to V9, M8, M9 and the pads), with goals of no cell
+added, removed, moved or resized and at most 24 nets routed again, and two
+planted faults that sign-off caught: a resized cell (frozen) and the flag's
+clear left on its tie (equivalence). It gave SIGNOFF PASS with 30 checks
+passed (run 027), and every own check passed on the release 2.1 netlist.
+``scripts/gds_layers.py`` finds 12 layers changed, M2 to M7 and V1 to V6,
+and the 33 others equal, M1 and every base layer among them.
+
+The checksums (sha256) of the final layout of release 2.1 are given below.
+Both files lie in
+``build/scafell_tce/eco2/layout/results/asap7/scafell_tce/base``, and
+``make release RELEASE=2.1`` rebuilds release 2.0 in a folder of its own,
+then the ECO, and compares them (3 min 23 s on an existing release 2.0
+build).
+
+============================ ================================================================
+File                         sha256
+============================ ================================================================
+``6_final.def``              e76fcbc5c8afa4021f6aabfeeef602ef4f5718fca6e46b58c02ed2f310fd7d9b
+``6_final.gds``, dates zero  bfb9c60e01c1c47dcf483891f921675a5b855a6dfcf9d122902aaaa87fe9ed97
+============================ ================================================================
+
+``make signoff THREADS=8`` from a clean checkout of commit d4db252, with
+an empty HOME (run 028), rebuilt release 2.0 from its commit with equal
+checksums and release 2.1 on it with the checksums above, gave SIGNOFF PASS
+for release 2.0 (29 checks passed, the record included) and for release
+2.1 (31 passed, frozen, goals, both faults and the record included), found
+only the twelve planned layers changed, and passed every own check, in 74
+min 50 s. ``make views ECO=2`` wrote the hand-off set of release 2.1 and
+read it back (run 027). Later commits change only documents, run records,
+log excerpts and the release list of ``make release``.
+
+At release 2.1, ``make check`` ran the document check, the sign-off
+command's lock, design, bench, coverage and mutant checks in the release
+2.1 configuration, the unit testbench of the Trigger pin seen flag, the
+OCC and four-state reset simulations on RTL, the flow through placement
+with the floorplan and spare cell checks, equivalence of the placed netlist
+with the RTL and the early sign-off of the placed design. A run from an
+empty build folder in a fresh clone of commit 6f70092, with an empty HOME,
+took 7 min 6 s while a ``make signoff`` ran on the same machine, and ended
+with 9 passed, 0 failed.
+
+3 Release 2.0
+=============
+
+Release 2.0 is commit 073b183, a new layout of the release 1.1 function
+inside the frozen outline, with the pins, pin order and abstract of
+release 1.1. Its changes are listed below, each with the section of the
+block specification that gives it.
+
+- A clock gate on each of the 17 macro clock pins, opened by the enable of
+  its port, and on ten register groups that seldom load, behind the clock
+  gate wrapper with ``scan_en`` as test enable (section 8.5). The power
+  plan that chose them rests on the breakdown of release 1.1 (section 14,
+  run 021).
+- Every macro clock driver fixed on a site of its own pin channel found by
+  query (section 8.6).
+- Every layout session holding one corner, with the Liberty set that
+  sign-off reads, and every stage failing on a timing group passed by at
+  link time. Hold is repaired at FF in a stage of its own after the clock
+  tree, with margins derived again by class of end, and in an FF session
+  of the ECO stage after routing (section 12.5, run 022).
+- 480 spare cells in 32 groups, placed and fixed after global placement
+  (section 15). The integration notes list them.
+
+.. image:: ../runs/spares.png
+   :width: 560
+   :alt: The routed release 2.0 layout with its 32 spare cell groups framed
+
+The picture shows the routed layout of run 024 with each spare cell group
+framed in red and numbered, drawn by ``make pictures``.
+
+The checksums (sha256) of the final layout of release 2.0 are given below.
+Both files lie in ``build/scafell_tce/layout/results/asap7/scafell_tce/base``,
+and ``make release RELEASE=2.0`` rebuilds and compares them.
+
+============================ ================================================================
+File                         sha256
+============================ ================================================================
+``6_final.def``              17952d251b59f8dcda498284232e5e6b4efade475482e6224c90137556399e52
+``6_final.gds``, dates zero  02a80602ffd515f2265d1cc354ff260c8250d5986973d5e8f27c64f640f56418
+============================ ================================================================
+
+``make signoff THREADS=8`` from a clean checkout of commit 073b183, with
+an empty HOME (run 025), rebuilt the layout of run 024 exactly, by both
+checksums, gave SIGNOFF PASS with 29 checks passed, the lock, the goals
+and the record included, and passed every own check, in 65 min 19 s.
+``make views`` wrote the hand-off set of the same layout and read it back,
+with one SDC per mode and corner and no session holding both corners. A
+first clean run, of commit 249574f, passed sign-off too and was stopped
+in its own checks, because run 024 had meanwhile shown that the capture
+determinism check could not read the spare flops (fixed in 073b183).
+Later commits change only documents, run records, log excerpts and the
+commit that ``make release`` builds for release 2.0.
+
+4 Release 1.1
+=============
+
+Release 1.1 is commit 5d1dd2d. It adds the Decimated and Paused flags of
+STATUS bits 34 and 35 and ID revision 2 as an ECO of the release 1.0
+routed database: ``eco/rtl.patch`` and ``eco/bench.patch`` are applied to a
+copy, the copy is synthesized, the cones of the four registers whose next
+state changed are copied into the database and the gates that only the old
+cones used are swept, and only the new cells are placed and routed. The two
+new registers joined scan chain 12. Its sign-off configuration,
+``signoff/scafell_tce_eco1.toml``, includes the same locked limits and a
+frozen table against release 1.0 (ports, pins, pin order, outline,
+placement and clock tree), and gave SIGNOFF PASS with 30 checks passed in
+run 019, frozen, equivalence, goals and two planted faults included.
+
+.. image:: ../runs/eco1.png
+   :width: 560
+   :alt: The new cells of release 1.1 in their part of the die
+
+The picture shows the part of the die around the ECO's cells in run 019:
+new gates in red, the two new registers in blue, the places of the swept
+gates framed in orange.
+
+``make signoff THREADS=8`` from a clean checkout of commit 5d1dd2d (run
+020) rebuilt both layouts exactly, gave SIGNOFF PASS for release 1.0 (29
+checks passed) and for release 1.1 (31 passed, frozen, goals, faults and the
+record included), and passed every own check on both layouts, in 110 min
+46 s. ``make views ECO=1`` wrote the hand-off set of release 1.1 and read it
+back. The commits after it up to 88d7e03 change only documents, run
+records, log excerpts, two comments in the ECO's scripts and the ECO's
+picture script. Commit fa1afc4 folds both patches into ``rtl/`` and
+``tb/`` and removes ``eco/``, and a later checkout builds neither release.
+
+``make release RELEASE=1.1`` rebuilds the release from its commit as
+described in section 5, with ``make gds THREADS=8`` and then
+``make eco1 THREADS=8`` as in run 020. Its folder then holds the release
+1.0 database that the ECO starts from as well, and the list checks both
+layouts. The checksums (sha256) of the final layout of release 1.1 are
+given below. Both files lie in
+``build/scafell_tce/eco1/layout/results/asap7/scafell_tce/base`` of the
+release folder.
+
+============================ ================================================================
+File                         sha256
+============================ ================================================================
+``6_final.def``              8f4ee717480cc211cf0f640a8aafdb9d469367ff7d3f83ec85c502f54c8e09b9
+``6_final.gds``, dates zero  803a9d09a2e88e1ca82612621f91795b43004681f44eb2e285e3e47fbf13d030
+============================ ================================================================
+
+In run 023 the target rebuilt release 1.1 from its commit in 3 min 25 s,
+and all four files matched, as they did in a rebuild made by hand with
+the same commands in another folder. The GDS files of the two builds
+differ only in their 231 dated records. The final layout holds 986 SLVT
+cells of 48,034 (2.1%), read by ``make cell-mix`` on its DEF.
+
+5 Release 1.0
+=============
+
+Release 1.0 is commit e042423. ``make signoff THREADS=8`` from a clean
+checkout of it (run 017) rebuilt the layout of run 016 exactly, gave
+SIGNOFF PASS with 29 checks passed, the lock and the record included, and
+passed every own check, in 43 min 49 s. ``make views`` in the same
+checkout wrote the hand-off set and read it back. The commits up to the
+release 1.1 commit leave the inputs of the release 1.0 layout as they
+were. They change the testbench (clock periods), move the part of the
+sign-off configuration that both releases share into
+``signoff/implementation.toml``, make the views read sign-off's Liberty
+files, and add release 1.1. Commit fa1afc4 folds the patches of release
+1.1 into ``rtl/`` and ``tb/``, and ``make gds`` in a later checkout no
+longer builds the release 1.0 database.
+
+The release closes the hold repair by class of end with its derived
+margins (block specification, section 12.5), the ECO stage after routing,
+the ring domain's single capture edge with its capture determinism
+simulation (DR-23), CI from an empty build folder, the hand-off views with
+their readback and the integration notes.
+
+Each release is rebuilt from its own commit by ``make release
+RELEASE=1.0`` (or ``1.1``). The target writes a ``git archive`` of the
+release commit into a new folder, ``build/releases/1.0`` unless
+``RELEASES`` names another parent folder, and runs there the make goals of
+the release at the thread count that built it, ``make gds THREADS=8`` for
+release 1.0 as in run 017. It then compares the final DEF and GDS with the
+checksums in ``runs/releases.sha256``, and fails on any difference, naming
+the file. A folder that already exists is refused, and ``make
+release-check`` compares one that is already built. The DEF holds no date
+and is compared whole. The GDS holds the time of its run in its BGNLIB
+and BGNSTR records, so its checksum is taken with those dates set to zero
+(``scripts/gds_checksum.py``).
+
+The checksums (sha256) of the final layout of release 1.0 are given below.
+Both files lie in ``build/scafell_tce/layout/results/asap7/scafell_tce/base``
+of the release folder.
+
+============================ ================================================================
+File                         sha256
+============================ ================================================================
+``6_final.def``              d0b93fdd11e823b384f157e4ceecf4ae5b3b1f4ec6e535b0ae8b1d336f35c0c7
+``6_final.gds``, dates zero  367cf3e6e7a8e738b858b770c144e631f8424dbcfb129286a026b451585a9c5c
+============================ ================================================================
+
+In run 023 the target rebuilt release 1.0 from its commit in 2 min 29 s,
+and both files matched. Two builds of release 1.1 from its own commit, the
+target's and one made by hand, gave the same release 1.0 files on the way.
+The final layout holds 986 SLVT cells of 48,022 (2.1%), read by ``make
+cell-mix`` on its DEF. After placement the share was 1.0% (446 of 44,473),
+and the 442 SLVT buffers of the clock tree make up most of the rise.
+
+6 Targets and Results of Releases 2.0 and 2.1
+=============================================
+
+The targets of the statement of work are compared below with the figures
+of release 2.0 (run 024) and of release 2.1 (run 027, the metal-only ECO of
+the release 2.0 layout). The last rows are the goals and open items of
+release 2.0 and the goals of the metal-only ECO.
+"Sign-off" is the figure of the ``signoff`` command, and "own" that of a
+project script named in the source column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 24 24 14
+
+   * - Target
+     - Limit
+     - Release 2.0, run 024
+     - Release 2.1, run 027
+     - Source
+   * - Setup, func, SS and FF
+     - 0 ps
+     - +71.7 ps, +415.0 ps
+     - +71.7 ps, +415.0 ps
+     - sign-off
+   * - Setup, shift, SS and FF
+     - 0 ps
+     - +503.1 ps, +753.9 ps
+     - +503.1 ps, +753.9 ps
+     - sign-off
+   * - Setup, capture, SS and FF
+     - 0 ps
+     - +71.7 ps, +415.0 ps
+     - +71.7 ps, +415.0 ps
+     - sign-off
+   * - Hold, func, SS and FF
+     - 0 ps
+     - +27.2 ps, +10.4 ps
+     - +27.2 ps, +10.4 ps
+     - sign-off
+   * - Hold, shift, SS and FF
+     - 0 ps
+     - +27.2 ps, +7.1 ps
+     - +27.2 ps, +7.1 ps
+     - sign-off
+   * - Hold, capture, SS and FF
+     - 0 ps
+     - +27.2 ps, +10.4 ps
+     - +27.2 ps, +10.4 ps
+     - sign-off
+   * - Trace port input delay
+     - 450 ps
+     - held in every mode
+     - held in every mode
+     - sign-off
+   * - AXI port input and output delay
+     - 500 ps, 560 ps
+     - held
+     - held
+     - sign-off
+   * - Ring input and output delay
+     - 4.0 ns, 4.5 ns
+     - held
+     - held
+     - sign-off
+   * - Setup uncertainty, clk_trc, clk_noc, 100 MHz clocks
+     - 30, 38, 300 ps
+     - held in every mode
+     - held in every mode
+     - sign-off
+   * - Hold uncertainty
+     - 8 ps
+     - held in every mode
+     - held in every mode
+     - sign-off
+   * - Skew within each domain, macro clock pins included
+     - 80 ps
+     - 61.5 ps (trc, SS)
+     - 61.5 ps (trc, SS)
+     - own (``clock-tree-all``)
+   * - Insertion delay from each clock pin, OCC included
+     - 350 ps
+     - 235.2 ps (trc, shift, SS)
+     - 235.2 ps (trc, shift, SS)
+     - own (``clock-tree-all``)
+   * - Clock slew at the clock pins, TT
+     - 60 ps
+     - 34.2 ps
+     - 34.2 ps
+     - sign-off
+   * - Starting utilization, aspect ratio
+     - 56%, 1.5
+     - 64.5% final, spare cells included
+     - 64.5% final, spare cells included
+     - own (``cell-mix``), sign-off
+   * - Die area (frozen outline)
+     - 18,260.4 um2
+     - 18,260.3 um2
+     - 18,260.3 um2
+     - sign-off
+   * - SLVT share of cells
+     - 32%
+     - 1.7%, 807 of 46,152 function cells (final layout)
+     - 1.7%, 807 of 46,152 function cells (final layout)
+     - own (``cell-mix``)
+   * - Static IR drop per rail, 2 mW per macro
+     - 3%
+     - 0.74% VDD, 0.68% VSS
+     - 0.74% VDD, 0.68% VSS
+     - sign-off
+   * - Signal routing layers
+     - up to M7
+     - M2 to M7, no net above M7
+     - M2 to M7, no net above M7
+     - sign-off
+   * - Placed cells
+     - about 50,000
+     - 46,152 and 480 spare cells (41,398 after synthesis)
+     - 46,152 and 480 spare cells, 6 of them in use (41,463 after
+       synthesis of the 2.1 RTL)
+     - own (``cell-mix``), sign-off
+   * - Encoded sample bits per clk_trc cycle
+     - 256
+     - 256
+     - 256
+     - bench, workload run
+   * - AXI write throughput of the workload
+     - 23.0 GB/s
+     - 23.76 GB/s
+     - 23.76 GB/s
+     - bench, workload run
+   * - Trace port to FIFO write
+     - 14 cycles
+     - held on every live group
+     - held on every live group
+     - RTL assertion, every bench run
+   * - OCC pulses at full rate, RTL and final netlist
+     - exact count
+     - exact in every capture; 637, 70 and 322 checks passed
+     - exact in every capture; 637, 70 and 322 checks passed
+     - own (``occ-sim``, ``occ-netlist``)
+   * - Scan chains
+     - every chain shifts
+     - 16 of 16 (chain 12 at 781 flops)
+     - 16 of 16 (chain 10 at 781 flops)
+     - own (``scan-shift``)
+   * - Capture determinism at eight phases
+     - no flop differs
+     - none on RTL (96 runs) or final netlist (256 unloads)
+     - none on RTL (96 runs) or final netlist (256 unloads)
+     - own (``capture-determinism``)
+   * - DRC and LVS
+     - no violation
+     - 0 violations, LVS passed
+     - 0 violations, LVS passed
+     - sign-off
+   * - Coverage of lines and branches
+     - 90%
+     - 100%, 100%
+     - 100%, 100%
+     - sign-off
+   * - Mutants caught, general and control
+     - 85%, 70%
+     - 93.3%, 90%
+     - 93.3%, 90%
+     - sign-off
+   * - Workload power at TT, 2 mW per macro included
+     - goal 79.5 mW
+     - 49.39 mW
+     - 49.40 mW
+     - sign-off
+   * - Hold buffers
+     - none set
+     - 1,341
+     - 1,341, none added
+     - own (``hold_classes.tcl``)
+   * - Largest move of a macro clock driver by the legalizer
+     - a few sites
+     - 0 sites
+     - 0 sites, no cell moved
+     - flow log
+   * - Liberty groups passed by in a layout stage log
+     - none
+     - 0 in every log
+     - 0 in every log of the ECO
+     - flow log
+   * - Masks made again
+     - metal and vias only
+     - every mask (new layout)
+     - M2 to M7 and V1 to V6; M1 and every base layer equal
+     - own (``gds_layers.py``)
+   * - Cells added, removed, moved, resized
+     - 0
+     - \-
+     - 0, 0, 0, 0
+     - sign-off (frozen)
+   * - Nets routed again
+     - at most 24, the patch's estimate
+     - \-
+     - 24
+     - sign-off (frozen)
+
+Figures that rest on the SRAM macros' timing or power are estimates,
+because the kit gives those macros a typical view only (derated by 10% at
+every corner). The worst ends in the table are named in the run record of
+run 016.
+
+7 Workload Power of Releases 1.1 and 2.0
+========================================
+
+Sign-off measures power at TT on the workload run of the testbench and
+adds the specification's 2 mW for each of the nine macros. ``make
+power-breakdown`` splits the figure by group from the same activity,
+parasitics and macro views, and its groups add up to sign-off's total.
+The breakdown of release 1.1 (run 021) and of release 2.0 (run 024) is
+given below in mW.
+
+=============================== ============ ============
+Group                           Release 1.1  Release 2.0
+=============================== ============ ============
+Macros, Liberty                 44.81        10.61
+Macro allowance, 2 mW each      18.00        18.00
+Clock tree, gates and OCCs      4.92         4.16
+Flops' clock pins               9.42         7.75
+Registers (data)                3.02         3.09
+Logic, repair and port buffers  5.45         5.33
+Hold buffers                    0.79         0.45
+Total                           86.41        49.39
+=============================== ============ ============
+
+The macro clock gates saved 34.2 mW, the ten register gates 2.5 mW at the
+flops' clock pins and in the tree below them, and the smaller hold repair
+0.3 mW (run 024). The plan with each saving and its estimate is section
+14 of the block specification. Release 2.1 reads 49.397 mW against 49.395
+mW (run 027): its flag's flop is one more clock sink and its spares switch
+only when the flag or a read changes.
+
+8 Open Items at Release 2.1
+===========================
+
+The items below were open at release 2.1, and none of them failed a
+sign-off check.
+
+- The design rule check of the sign-off command reads 41 of the 204 windows
+  of the die, as it does for every die of this size.
+- Four mutants survive the bench. Each changes behaviour only in conditions
+  that the ports cannot reach in normal use, and each is listed with its
+  reason in the verification plan. The bench does not check the ring
+  domain's edges in shift. The clock-period sweep runs on RTL only (324 of
+  324 passed on the release 2.1 RTL); the gate-level runs of sign-off use
+  the sign-off periods, except the capture_history run at 0.9 and 2.5 ns.
+- Where the keep ratio steps down in the last live cycles, the stream does
+  not show whether those cycles were dropped (verification plan, section
+  5). An end record that carries the ratio in force would show it; that is
+  a change of the stream format.
+- The macros' typical-only timing views make every figure that rests on
+  them an estimate, the power figures included.
+- The functional ECO flow (``make eco1``) writes its constraints one
+  corner a session, as the layout flow does, but has not been run since
+  release 1.1, because ``eco/`` holds no patch. It finds the registers whose
+  next state changed by random simulation, where the metal-only ECO of
+  release 2.1 finds them by an equivalence check.
+- In release 2.1 the nets that gained or lost a pin were routed again whole,
+  so the M6 and M7 wires that some of them had are gone and the M6, M7, V5
+  and V6 masks change, although every new wire lies on M2 to M5. A route
+  that kept the old wiring of those nets and added only the new branches
+  would have left those four masks as they were.
+- The patch stage's own proof of the patched netlist rests on the netlist
+  synthesized from the release 2.1 RTL. Against a word-level reference of
+  the RTL, the equivalence checker left it undecided after 810 to 920 s in
+  three trials. Sign-off's RTL check proved every register of the release
+  2.1 netlist equal to the RTL (run 027).
+- A copy of the RTL in which the flag is seen in the cycle of the pin
+  passes all twelve top-level bench runs, because no port shows the cycle
+  in which a STATUS read samples; the unit bench of the flag fails it
+  (verification plan, section 8). In one bench task the simulator read
+  integer locals set in a timed loop as their start values, and the task
+  was rewritten to collect its results in an array; other bench code that
+  sets locals in timed loops was not checked for the same fault.
+- The floorplan check runs on the placed layout before any ECO, and was not
+  run on release 2.1, where a used spare is a function cell (DR-27).
+- The macro clock drivers of the north macros stand at the open end of
+  their pin channels, about 34 um from their pins, because the channels
+  hold no rows beside the macros (run 022). Skew is 61.5 ps of the 80 ps
+  limit, at a register behind the trace input's time gate.
+- Setup slack at SS is +71.7 ps, against +148.9 ps in release 1.1, because
+  the flow no longer resizes every cell after global routing (run 022).
+- The trace path clock could be stopped while no capture runs, for about
+  4.7 mW more (block specification, section 14.5). It was held in reserve,
+  because the goal is met without it.

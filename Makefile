@@ -318,11 +318,14 @@ power-breakdown:
 bench:
 	scripts/run_bench.sh all
 
-# The sign-off command's own view of the design and the bench, at the 1.1 GHz
-# grade's clocks
+# The sign-off command's own view of the design and the bench at both grades'
+# clocks. Coverage and mutants stop at the bench run that is open at the
+# 1.1 GHz grade (signoff/pending), so they are judged at the base grade.
 bench-signoff: $(BUILD)/design.1100.json
+	signoff run signoff/scafell_tce.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	    -j $(THREADS) --out build/signoff/bench_1000
 	signoff run signoff/scafell_tce_1100.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
-	    -j $(THREADS) --out build/signoff/bench
+	    -j $(THREADS) --out build/signoff/bench_1100
 
 occ-sim:
 	scripts/occ_sim.sh rtl

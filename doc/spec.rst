@@ -2194,7 +2194,8 @@ up to those tap cells, so that no cell takes its sites
 (``flow/clock_slots.tcl``), and hard blockages cover the rest of the channel
 as before. The clock tree stage removes the slot's blockage, places each
 macro's clock gate on the free site of its slot nearest the pin and fixes
-it there. An ICGx4 takes 1.13 µm. In release 2.0 the north macros' gates
+it there. An ICGx4 takes 1.13 µm. In release 3.0 all 17 gates stand 1.8
+to 2.0 µm from their pins (run 031). In release 2.0 the north macros' gates
 stood at the open end of the channel, 33.7 to 37.1 µm from their pins,
 because the channel held no rows beside the macro.
 
@@ -2216,6 +2217,11 @@ beside the pins the wire of about 34 µm moves from the gate's output to its
 clock input, which changes a north macro's clock arrival by a few ps, and
 the gates' enable and test enable nets now run the length of the channel.
 Their clock gating checks are timed by sign-off in every mode and corner.
+In release 3.0 the own clock tree report reads a trc skew of 65.7 ps and a
+worst insertion delay of 243.8 ps (shift mode) at SS, against 61.5 ps and
+235.2 ps in release 2.1, and the same figures at both grades, since the
+tree does not depend on the period (run 033). The noc skew is 16.8 ps and
+the ring skew 4.4 ps.
 
 Each OCC passes whole pulses of its fast clock, so its shortest pulse at the
 faster grade is half a period, 454.5 ps on clk_trc and 568 ps on clk_noc.

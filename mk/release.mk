@@ -15,7 +15,7 @@ RELEASE_LIST        ?= runs/releases.sha256
 
 # Each release is rebuilt with the make goals and the thread count of its own
 # clean run, and its checksums are known at that thread count only.
-RELEASE_NAMES       := 1.0 1.1 2.0 2.1
+RELEASE_NAMES       := 1.0 1.1 2.0 2.1 3.0
 
 RELEASE_COMMIT_1.0  := e042423
 RELEASE_GOALS_1.0   := gds
@@ -35,6 +35,12 @@ RELEASE_COMMIT_2.1  := d4db252
 RELEASE_GOALS_2.1   := eco2
 RELEASE_THREADS_2.1 := 8
 RELEASE_BASE_2.1    := 2.0
+
+# Release 3.0 is a new layout of the release 2.1 function at the 1.1 GHz
+# grade's constraints.
+RELEASE_COMMIT_3.0  := eaaebbc
+RELEASE_GOALS_3.0   := gds
+RELEASE_THREADS_3.0 := 8
 
 # =============================================================================
 # Rebuild

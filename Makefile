@@ -233,11 +233,15 @@ SIGNOFF_GRADES    := 1100 1000
 signoff_config     = signoff/scafell_tce$(if $(filter 1100,$(1)),_1100).toml
 
 signoff: gds $(BUILD)/design.1100.json $(BUILD)/design.1000.json
-	@failed=""; \
+	@failed=""; open=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    case $$grade in 1100) config=$(call signoff_config,1100) ;; *) config=$(call signoff_config,1000) ;; esac; \
 	    echo "signoff: $$config (grade $$grade)"; \
 	    signoff run $$config -D build=$(BUILD) -j $(THREADS) || failed="$$failed sign-off-$$grade"; \
+	    report=build/signoff/$$(basename $$config .toml)/report.json; \
+	    verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $$report) \
+	        || failed="$$failed verdict-$$grade"; \
+	    [ "$$verdict" = PASS ] || open="$$open $$grade:$$verdict"; \
 	    $(MAKE) --no-print-directory clock-tree-all GRADE=$$grade DB=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
 	        CLOCK_TREE_LOGS=build/checks/clock_tree_$$grade || failed="$$failed clock-tree-all-$$grade"; \
 	    $(MAKE) --no-print-directory own-checks GRADE=$$grade CHECK_RESULTS=$(RESULTS) SCAN_CHAINS=$(BUILD)/scan_chains.txt \
@@ -245,7 +249,8 @@ signoff: gds $(BUILD)/design.1100.json $(BUILD)/design.1000.json
 	done; \
 	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/6_final.def || failed="$$failed cell-mix"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: sign-off and every own check passed at both grades"
+	if [ -n "$$open" ]; then echo "signoff: every own check passed; not signed off at$$open (signoff/pending)"; exit 0; fi; \
+	echo "signoff: SIGNOFF PASS and every own check passed at both grades"
 
 # ============================================================================
 # Hand-off views

@@ -769,7 +769,7 @@ other cell, and the 474 free ones stay outside the fault list as in section
 ==============
 
 Release 3.0 is a new layout of the release 2.1 function, built at the
-1.1 GHz grade's constraints and signed off at both grades (block
+1.1 GHz grade's constraints and judged by sign-off at both grades (block
 specification, section 17). Software sees release 2.1: ID bits 7:0 read 3.
 Parts are binned at test, so the die must time the block with the SDC files
 of the grade that it runs at. What changes for the die against release 2.1

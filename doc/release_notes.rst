@@ -28,7 +28,7 @@ sign-offs and every own check (run 028).
 
 Release 3.0 is commit eaaebbc. It is one new layout of the release 2.1
 function, built at the 1.1 GHz grade's constraints (clk_trc 0.909 ns,
-clk_noc 1.136 ns) and signed off at both the 1.1 GHz and the 1.0 GHz grade,
+clk_noc 1.136 ns) and judged by sign-off at both the 1.1 GHz and the 1.0 GHz grade,
 so that one mask set serves both (block specification, section 17). The RTL
 and the testbench are those of release 2.1. The layout differs from release
 2.0's flow in three ways: synthesis and layout read the grade's
@@ -62,9 +62,14 @@ At the 1.1 GHz grade the register_ring run of the locked testbench fails,
 and coverage, mutants and the netlist runs stop on it. The run aims a pin
 pulse at an arm's cycle from calibrated clock phases that it does not find
 again at 0.909 ns (run 032, verification plan, section 9). Release 3.0 is
-therefore signed off at the 1.0 GHz grade only. ``make release
+therefore signed off at the 1.0 GHz grade only. ``make signoff`` from a
+clean checkout of the release commit (run 033, 118 min 18 s) rebuilt the
+layout with the same final DEF (sha256 49a22331102a9ca9...) and GDS (dates
+zero, b264156b9e93c091...), gave SIGNOFF OPEN at 1.1 GHz and SIGNOFF PASS at
+1.0 GHz, and passed every own check at both grades. ``make release
 RELEASE=2.0`` and ``RELEASE=2.1`` rebuilt both earlier releases to their
-checksums from their commits in 4 min 43 s (run 033).
+checksums from their commits in 4 min 43 s, and ``RELEASE=3.0`` release 3.0
+in 2 min 9 s (run 033).
 
 2 Release 2.1
 =============

@@ -76,6 +76,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 030   signoff     +79.2 / 0    \-           \-           \-           +10.1  \-       \-     \-        \-
 031   signoff     +151.6 / 0   \-           \-           \-           +10.2  \-       \-     \-        \-
 032   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
+033   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -172,4 +173,7 @@ Notes on the rows:
   1.1 GHz grade, which failed only on one locked bench run, now listed as
   open; at 1.0 GHz the same layout gave SIGNOFF PASS with +218.8 ps of
   setup slack.
-
+* 033: ``make signoff`` from a clean checkout of the release 3.0 commit
+  eaaebbc, the same layout as 032, every own check passed at both grades.
+  The row is the 1.1 GHz grade, SIGNOFF OPEN; the 1.0 GHz grade gave
+  SIGNOFF PASS.

@@ -22,7 +22,9 @@ grade's clocks and the cell mix. The final DEF and GDS equal those of run
 4 min 43 s, and ``make release RELEASE=3.0 RELEASES=build/relcheck`` rebuilt
 release 3.0 in 2 min 9 s. Every DEF and GDS matched ``runs/releases.sha256``.
 ``.ci/run`` from a fresh clone of commit 5ce2955 with an empty HOME passed
-9 of 9 steps in 4 min 40 s.
+9 of 9 steps in 4 min 40 s, and from a fresh clone of commit 414f01b, whose
+bench step also judges coverage and mutants at the base grade, 9 of 9 in
+9 min 32 s.
 
 2 Results
 =========

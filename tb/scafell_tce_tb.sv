@@ -37,44 +37,67 @@ module scafell_tce_tb;
     bus.trc_rise_edges  = 0;
     bus.noc_rise_edges  = 0;
     bus.ring_rise_edges = 0;
+    bus.rise_gap_min    = '{default: 0};
+    bus.rise_gap_max    = '{default: 0};
   end
 
-  // First edges are offset so that no two clocks rise together
+  // Whole ps of a time in ns
+  function automatic longint ps_of(real time_ns);
+    return longint'(time_ns * 1000.0);
+  endfunction
+
+  // A period of an odd number of ps is low one step longer than high, so
+  // that every period is exact.
+  function automatic real high_ns(longint period_ps);
+    return real'(period_ps / 2) / 1000.0;
+  endfunction
+
+  function automatic real low_ns(longint period_ps);
+    return real'(period_ps - period_ps / 2) / 1000.0;
+  endfunction
+
+  // First edges are offset so that no two clocks rise together at the base
+  // grade's periods. clk_noc starts 0.226 ns before clk_trc, so that the two
+  // rise at least 2 ps apart at every pair of the period sweep but those
+  // with clk_trc at 0.909 ns, whose periods have no common factor.
   initial begin
     void'($value$plusargs("period_ns=%f", trc_period_ns));
-    bus.trc_period_ns = trc_period_ns;
+    bus.trc_period_ps = ps_of(trc_period_ns);
+    bus.trc_period_ns = real'(bus.trc_period_ps) / 1000.0;
     #0.5;
     forever begin
       bus.trc_rise_ns = $realtime;
       bus.clk_trc = 1'b1;
-      #(trc_period_ns / 2.0);
+      #(high_ns(bus.trc_period_ps));
       bus.clk_trc = 1'b0;
-      #(trc_period_ns / 2.0);
+      #(low_ns(bus.trc_period_ps));
     end
   end
 
   initial begin
     void'($value$plusargs("noc_period_ns=%f", noc_period_ns));
-    bus.noc_period_ns = noc_period_ns;
-    u_axi.state.noc_period_ns = noc_period_ns;
-    #0.3;
+    bus.noc_period_ps = ps_of(noc_period_ns);
+    bus.noc_period_ns = real'(bus.noc_period_ps) / 1000.0;
+    u_axi.state.noc_period_ns = bus.noc_period_ns;
+    #0.274;
     forever begin
       bus.noc_rise_ns = $realtime;
       bus.clk_noc = 1'b1;
-      #(noc_period_ns / 2.0);
+      #(high_ns(bus.noc_period_ps));
       bus.clk_noc = 1'b0;
-      #(noc_period_ns / 2.0);
+      #(low_ns(bus.noc_period_ps));
     end
   end
 
   initial begin
+    bus.ring_period_ps = ps_of(RING_PERIOD_NS);
     bus.ring_period_ns = RING_PERIOD_NS;
     #0.7;
     forever begin
       bus.clk_ring = 1'b1;
-      #(RING_PERIOD_NS / 2.0);
+      #(high_ns(bus.ring_period_ps));
       bus.clk_ring = 1'b0;
-      #(RING_PERIOD_NS / 2.0);
+      #(low_ns(bus.ring_period_ps));
     end
   end
 
@@ -82,23 +105,56 @@ module scafell_tce_tb;
   // most of each ring cycle, where scan_mode can switch the ring's clock mux
   // without a runt pulse.
   initial begin
+    bus.scan_period_ps = ps_of(RING_PERIOD_NS);
     #0.6;
     forever begin
       bus.scan_clk = bus.scan_clock_on;
-      #5.0;
+      #(high_ns(bus.scan_period_ps));
       bus.scan_clk = 1'b0;
-      #5.0;
+      #(low_ns(bus.scan_period_ps));
     end
   end
 
-  always @(posedge bus.clk_trc)
+  // Edge counts, and the time between rising edges of each clock
+  longint last_rise_ps [4] = '{default: -1};
+
+  function automatic void note_rise(int clock, longint now_ps);
+    longint gap;
+    if (last_rise_ps[clock] >= 0) begin
+      gap = now_ps - last_rise_ps[clock];
+      if (bus.rise_gap_min[clock] == 0 || gap < bus.rise_gap_min[clock])
+        bus.rise_gap_min[clock] = gap;
+      if (gap > bus.rise_gap_max[clock])
+        bus.rise_gap_max[clock] = gap;
+    end
+    last_rise_ps[clock] = now_ps;
+  endfunction
+
+  always @(posedge bus.clk_trc) begin
+    bus.trc_rise_ps    = ps_of($realtime);
     bus.trc_rise_edges = bus.rst_trc_n ? bus.trc_rise_edges + (bus.trc_frozen ? 0 : 1) : 0;
+    note_rise(0, bus.trc_rise_ps);
+  end
 
-  always @(posedge bus.clk_noc)
+  always @(posedge bus.clk_noc) begin
+    bus.noc_rise_ps    = ps_of($realtime);
     bus.noc_rise_edges = bus.rst_noc_n ? bus.noc_rise_edges + 1 : 0;
+    note_rise(1, bus.noc_rise_ps);
+  end
 
-  always @(posedge bus.clk_ring)
+  always @(posedge bus.clk_ring) begin
+    bus.ring_rise_ps    = ps_of($realtime);
     bus.ring_rise_edges = bus.rst_ring_n ? bus.ring_rise_edges + 1 : 0;
+    note_rise(2, bus.ring_rise_ps);
+  end
+
+  // scan_clk is stopped between uses, so only rises with the clock on
+  // throughout the period between them count.
+  always @(posedge bus.scan_clk)
+    note_rise(3, ps_of($realtime));
+
+  always @(negedge bus.scan_clock_on)
+    last_rise_ps[3] = -1;
 
   // Timestamp of the sample held in the port register
   longint trc_now;

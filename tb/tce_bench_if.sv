@@ -35,4 +35,18 @@ interface tce_bench_if;
   real    trc_rise_ns;
   real    noc_rise_ns;
 
+  // The same in whole ps, each last rise set together with its edge count
+  longint trc_period_ps;
+  longint noc_period_ps;
+  longint ring_period_ps;
+  longint scan_period_ps;
+  longint trc_rise_ps;
+  longint noc_rise_ps;
+  longint ring_rise_ps;
+
+  // Shortest and longest time between consecutive rising edges, in ps, of
+  // clk_trc, clk_noc, clk_ring and scan_clk
+  longint rise_gap_min [4];
+  longint rise_gap_max [4];
+
 endinterface

@@ -442,7 +442,7 @@ package tce_bench_pkg;
     bit [87:0]     replies      [int];
     bit            lost         [int];
     longint        access_trc   [int];
-    real           access_ns    [int];
+    longint        access_ps    [int];
     int            access_epoch [int];
     longint        start_edge   [int];
     string         errors[$];

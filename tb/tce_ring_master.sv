@@ -84,7 +84,7 @@ module tce_ring_master (
         in_data  <= current.frame[8*byte_index +: 8];
         if (byte_index == 10) begin
           state.access_trc[current.tag]   = trc_now;
-          state.access_ns[current.tag]    = $realtime;
+          state.access_ps[current.tag]    = longint'($realtime * 1000.0);
           state.access_epoch[current.tag] = state.trc_epoch;
           sending = 1'b0;
         end

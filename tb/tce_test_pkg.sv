@@ -16,6 +16,21 @@ package tce_test_pkg;
   localparam int        INDEX_READ_LEAD = 15;
   localparam int        INDEX_SWEEP     = 4;
 
+  // Aiming at clk_trc cycles
+  localparam longint    AIM_GUARD_PS    = 2;
+  localparam int        AIM_SEARCH      = 1000;
+  localparam int        RING_SPAN       = 2;
+  localparam int        ARM_SPAN        = 160;
+
+  // Order of the rising edges around a ring access, and the closest that
+  // two edges of different clocks come in it
+  typedef struct {
+    string  order;
+    longint margin_ps;
+    int     cycles;
+    bit     with_noc;
+  } edge_window_t;
+
   class tce_test;
 
     virtual tce_bench_if vif;
@@ -35,19 +50,16 @@ package tce_test_pkg;
     bit                  config_decimation;
     bit                  config_pin;
     longint              config_stop;
-    real                 arm_trc_phase;
-    real                 arm_noc_phase;
-    real                 calibrated_trc_phase;
-    real                 calibrated_noc_phase;
     bit [63:0]           known_entry [int];
-    longint              arm_latency;
+    longint              armed_offset;
+    edge_window_t        arm_window;
+    int                  last_arm_tag;
     bit                  verbose;
     bit [63:0]           status_reads [$];
     int                  pin_followed;
     bit                  accepted_arm [int];
-    longint              command_latency;
-    real                 command_trc_phase;
-    real                 command_noc_phase;
+    longint              command_offset;
+    edge_window_t        command_window;
 
     function new(virtual tce_bench_if vif, tce_axi_state axi, tce_ring_state ring,
                  tce_trace_state trace, string test_name);
@@ -61,6 +73,11 @@ package tce_test_pkg;
       depth          = 8;
       capture_number = 0;
       pin_followed   = 0;
+      armed_offset   = 0;
+      command_offset = 0;
+      last_arm_tag   = -1;
+      arm_window     = '{"", 0, 0, 1'b0};
+      command_window = '{"", 0, 0, 1'b0};
       verbose        = $test$plusargs("verbose");
       case (test_name)
         "workload":         watchdog_ns = 150000.0;
@@ -85,6 +102,114 @@ package tce_test_pkg;
     endfunction
 
     // ========================================================================
+    // Aiming at clk_trc cycles
+    // ========================================================================
+
+    function longint modulo(longint value, longint period);
+      longint remainder;
+      remainder = value % period;
+      return (remainder < 0) ? remainder + period : remainder;
+    endfunction
+
+    function longint nearer(longint margin, longint phase, longint period);
+      longint distance;
+      distance = (phase < period - phase) ? phase : period - phase;
+      return (distance < margin) ? distance : margin;
+    endfunction
+
+    function longint now_ps();
+      return longint'($realtime * 1000.0);
+    endfunction
+
+    // First rising edge of clk_ring after a time, in ps
+    function longint ring_rise_after(longint time_ps);
+      return time_ps + vif.ring_period_ps - modulo(time_ps - vif.ring_rise_ps, vif.ring_period_ps);
+    endfunction
+
+    // The trc cycle (trc_now) in force at an earlier time. Called between
+    // rising edges of clk_trc, and never across rst_trc_n.
+    function longint trc_cycle_at(longint time_ps);
+      return trc_now() - (vif.trc_rise_ps - time_ps + vif.trc_period_ps - 1) / vif.trc_period_ps;
+    endfunction
+
+    // Edge order of a frame whose byte 10 is taken at a ring edge. Each
+    // clk_trc rising edge from the last one at or before that ring edge is
+    // placed among the clk_ring edges up to RING_SPAN ring cycles after it,
+    // which the request toggle leaves at and crosses in, and, with with_noc,
+    // among the clk_noc edges through the given cycles. Two frames with the
+    // same order pass every synchronizer on the path in the same cycles.
+    function edge_window_t window_at(longint ring_ps, int cycles, bit with_noc);
+      edge_window_t window;
+      longint       first_trc;
+      longint       noc_before;
+      longint       from_ring;
+      longint       from_noc;
+
+      window     = '{"", vif.ring_period_ps, cycles, with_noc};
+      first_trc  = ring_ps - modulo(ring_ps - vif.trc_rise_ps, vif.trc_period_ps);
+      noc_before = first_trc - modulo(first_trc - vif.noc_rise_ps, vif.noc_period_ps);
+      for (int i = 0; first_trc + i * vif.trc_period_ps <= ring_ps + RING_SPAN * vif.ring_period_ps; i++) begin
+        from_ring = first_trc + i * vif.trc_period_ps - ring_ps;
+        window.order = {window.order, $sformatf(" %0d",
+                        (from_ring - modulo(from_ring, vif.ring_period_ps)) / vif.ring_period_ps)};
+        window.margin_ps = nearer(window.margin_ps, modulo(from_ring, vif.ring_period_ps), vif.ring_period_ps);
+      end
+      window.order = {window.order, " |"};
+      for (int i = 0; with_noc && i <= cycles + 1; i++) begin
+        from_noc = first_trc + i * vif.trc_period_ps - noc_before;
+        window.order = {window.order, $sformatf(" %0d", from_noc / vif.noc_period_ps)};
+        window.margin_ps = nearer(window.margin_ps, modulo(from_noc, vif.noc_period_ps), vif.noc_period_ps);
+      end
+      return window;
+    endfunction
+
+    // Waits for the ring cycle, within AIM_SEARCH, from which a frame posted
+    // next is taken with the edge order of the reference, or with any order
+    // when any_order is set. Either way no two edges of its span may come
+    // closer than AIM_GUARD_PS. The ring master must be idle.
+    task align_to_window(edge_window_t reference, bit any_order, string what);
+      edge_window_t window;
+      longint       ring_ps;
+      if (!any_order && reference.order == "") begin
+        fail($sformatf("cannot aim %s: no calibrating frame gave an edge order", what));
+        return;
+      end
+      @(negedge vif.clk_ring);
+      for (int k = 0; k < AIM_SEARCH; k++) begin
+        // Posted now, the frame starts at the next falling edge of clk_ring and
+        // its byte 10 is driven ten ring cycles later.
+        ring_ps = ring_rise_after(now_ps() + longint'(k + 11) * vif.ring_period_ps);
+        window  = window_at(ring_ps, reference.cycles, reference.with_noc);
+        if (window.margin_ps >= AIM_GUARD_PS && (any_order || window.order == reference.order)) begin
+          repeat (k) @(negedge vif.clk_ring);
+          #1.0;
+          return;
+        end
+      end
+      fail($sformatf("cannot aim %s: no ring cycle within %0d gives the edge order of its calibrating frame with edges %0d ps apart",
+                     what, AIM_SEARCH, AIM_GUARD_PS));
+    endtask
+
+    // The trc cycle at the ring edge that takes byte 10 of a frame, from
+    // which its aim counts, once that edge has passed. A frame that went
+    // out in another edge order than the one chosen for it fails.
+    task frame_base(int tag, edge_window_t reference, bit any_order, string what,
+                    output longint base, output longint ring_ps);
+      edge_window_t window;
+      while (!ring.access_trc.exists(tag))
+        @(negedge vif.clk_trc);
+      ring_ps = ring_rise_after(ring.access_ps[tag]);
+      while (vif.trc_rise_ps <= ring_ps)
+        @(negedge vif.clk_trc);
+      base   = trc_cycle_at(ring_ps);
+      window = window_at(ring_ps, reference.cycles, reference.with_noc);
+      if (window.margin_ps < AIM_GUARD_PS)
+        fail($sformatf("cannot aim %s: sent with edges %0d ps apart", what, window.margin_ps));
+      else if (!any_order && window.order != reference.order)
+        fail($sformatf("cannot aim %s: sent in another edge order than its calibrating frame", what));
+    endtask
+
+    // ========================================================================
     // Results
     // ========================================================================
 
@@ -98,9 +223,34 @@ package tce_test_pkg;
       $display("  %0.3f ns: %s", $realtime, text);
     endfunction
 
+    // Every clock pin must rise exactly one period after its last rise.
+    // scan_clk is counted only while it runs.
+    function void report_clocks();
+      string  names [4];
+      longint periods [4];
+      string  text;
+      names   = '{"clk_trc", "clk_noc", "clk_ring", "scan_clk"};
+      periods = '{vif.trc_period_ps, vif.noc_period_ps, vif.ring_period_ps, vif.scan_period_ps};
+      text    = "";
+      foreach (names[i]) begin
+        if (vif.rise_gap_max[i] == 0)
+          text = {text, $sformatf(" %s held low,", names[i])};
+        else if (vif.rise_gap_min[i] == vif.rise_gap_max[i])
+          text = {text, $sformatf(" %s %0d ps,", names[i], vif.rise_gap_min[i])};
+        else
+          text = {text, $sformatf(" %s %0d to %0d ps,", names[i], vif.rise_gap_min[i], vif.rise_gap_max[i])};
+        if ((vif.rise_gap_max[i] != 0 || i < 3) &&
+            (vif.rise_gap_min[i] != periods[i] || vif.rise_gap_max[i] != periods[i]))
+          fail($sformatf("%s rose %0d to %0d ps after its last rise, its period is %0d ps", names[i],
+                         vif.rise_gap_min[i], vif.rise_gap_max[i], periods[i]));
+      end
+      $display("  Periods between rising edges:%s", text.substr(0, text.len() - 2));
+    endfunction
+
     task finish_run();
       repeat (4) @(negedge vif.clk_ring);
       forward_errors();
+      report_clocks();
       $display("  Trigger pin seen predicted on %0d STATUS reads, left open on %0d",
                trace.pin_flag.predicted, trace.pin_flag.open);
       if (trace.pin_flag.predicted == 0)
@@ -150,6 +300,7 @@ package tce_test_pkg;
                            axi.burst_number, axi.outstanding, axi.beats.size(), trc_now()));
         if ($realtime > watchdog_ns) begin
           fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+          report_clocks();
           $display("BENCH FAIL %0d failures", failures);
           $finish;
         end
@@ -425,11 +576,10 @@ package tce_test_pkg;
       axi.window_bytes = 4096 * capture.pages;
       tag = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND, COMMAND_ARM));
       accepted_arm[tag] = 1'b1;
+      last_arm_tag      = tag;
       while (!ring.access_trc.exists(tag))
         @(negedge vif.clk_trc);
       capture.armed_after = ring.access_trc[tag];
-      arm_trc_phase = clock_phase(ring.access_ns[tag], vif.trc_rise_ns, vif.trc_period_ns);
-      arm_noc_phase = clock_phase(ring.access_ns[tag], vif.noc_rise_ns, vif.noc_period_ns);
     endtask
 
     task collect_ok(int tag, string what);
@@ -1152,61 +1302,24 @@ package tce_test_pkg;
     // capture_history
     // ========================================================================
 
-    // The arm reaches ARMED through synchronizers between the ring, trc and
-    // noc clocks, so its latency in clk_trc cycles depends on where the edges
-    // of the three clocks fall. Unless clk_trc and clk_noc divide the ring
-    // period, that changes from frame to frame by several cycles. The arm is
-    // therefore sent in a ring cycle in which its last byte meets clk_trc and
-    // clk_noc at the phases of the calibrating frame, found within 200 ring
-    // cycles.
-    task align_to_phases(real trc_phase, real noc_phase);
-      real access_ns;
-      real trc_error;
-      real noc_error;
-      real error;
-      real best_error;
-      int  best_wait;
-
-      @(negedge vif.clk_ring);
-      best_error = 1.0e9;
-      best_wait  = 0;
-      for (int k = 0; k < 200; k++) begin
-        // Posted now, the frame starts at the next falling edge of clk_ring and
-        // its byte 10 goes out ten ring cycles later.
-        access_ns = $realtime + real'(k + 11) * vif.ring_period_ns;
-        trc_error = clock_phase(access_ns, vif.trc_rise_ns, vif.trc_period_ns) - trc_phase;
-        noc_error = clock_phase(access_ns, vif.noc_rise_ns, vif.noc_period_ns) - noc_phase;
-        trc_error = (trc_error < 0.0) ? -trc_error : trc_error;
-        noc_error = (noc_error < 0.0) ? -noc_error : noc_error;
-        trc_error = (trc_error < vif.trc_period_ns - trc_error) ? trc_error : vif.trc_period_ns - trc_error;
-        noc_error = (noc_error < vif.noc_period_ns - noc_error) ? noc_error : vif.noc_period_ns - noc_error;
-        error = trc_error + noc_error;
-        if (error < best_error - 0.0005) begin
-          best_error = error;
-          best_wait  = k;
-        end
-        if (best_error < 0.001)
-          break;
-      end
-      if (best_error >= 0.001)
-        note($sformatf("no ring cycle sends the frame at the calibrated clock phases, the nearest is %0.3f ns off",
-                       best_error));
-      repeat (best_wait) @(negedge vif.clk_ring);
-      #1.0;
-    endtask
-
-    // Trigger pulse a number of cycles after the engine becomes ARMED. The
-    // latency from the arm frame to ARMED is measured on a capture in the same
-    // state, after another complete capture, because the paired clear takes
-    // longer then than right after a reset.
+    // The arm reaches ARMED through the ring to trc handshake and the paired
+    // clear between trc and noc, so its latency in clk_trc cycles depends on
+    // the order of the clock edges on that path. An aimed arm is therefore
+    // sent with the edge order of the calibrating arm, and its latency is
+    // counted from the ring edge that takes byte 10.
     task history_capture(string label, int cycles);
       tce_capture capture;
       bit [63:0]  status;
+      longint     base;
+      longint     ring_ps;
+      longint     armed_at;
       int         tag;
       capture = new_capture(label);
-      align_to_phases(calibrated_trc_phase, calibrated_noc_phase);
+      align_to_window(arm_window, 1'b0, {"the arm of ", label});
       post_arm(capture, tag);
-      capture.trigger_time = capture.armed_after + arm_latency + cycles;
+      frame_base(tag, arm_window, 1'b0, {"the arm of ", label}, base, ring_ps);
+      armed_at = base + armed_offset;
+      capture.trigger_time = armed_at + cycles;
       capture.history_expected = (cycles < HISTORY_ENTRIES) ? cycles : HISTORY_ENTRIES;
       trace.trigger_at = capture.trigger_time;
       collect_ok(tag, "arm");
@@ -1214,24 +1327,42 @@ package tce_test_pkg;
       repeat (20) @(negedge vif.clk_ring);
       read_status(status);
       if (state_of(status) == STATE_ARMED) begin
-        fail($sformatf("%s: still ARMED after the trigger at %0d; arm to ARMED took longer than %0d cycles",
-                       capture.name(), capture.trigger_time, arm_latency));
+        fail($sformatf("%s: still ARMED after the trigger at %0d, aimed at ARMED from cycle %0d",
+                       capture.name(), capture.trigger_time, armed_at));
         command(COMMAND_STOP);
         return;
       end
       finish_capture(capture);
+
+      // ARMED shows at the ports through the history count below 128
+      if (cycles < HISTORY_ENTRIES && capture.seen_history >= 0 &&
+          capture.seen_trigger_time - capture.seen_history != armed_at)
+        fail($sformatf("%s: ARMED from cycle %0d, aimed at cycle %0d with the edge order of the calibrating arm",
+                       capture.name(), capture.seen_trigger_time - capture.seen_history, armed_at));
     endtask
 
+    // The calibrating arm goes out with every edge of its span at least
+    // AIM_GUARD_PS from an edge of another clock, so that its edge order is
+    // one that a later frame can be given.
     task calibrate_arm();
-      tce_capture capture;
+      tce_capture   capture;
+      edge_window_t guard;
+      longint       ring_ps;
+      guard = '{"", 0, ARM_SPAN, 1'b1};
       capture = new_capture("trigger held through the arm");
       capture.history_expected = 0;
+      align_to_window(guard, 1'b1, "the calibrating arm");
       start_held_capture(capture);
       finish_capture(capture);
-      arm_latency = capture.seen_trigger_time - capture.seen_history - capture.armed_after;
-      calibrated_trc_phase = arm_trc_phase;
-      calibrated_noc_phase = arm_noc_phase;
-      note($sformatf("arm frame to ARMED: %0d cycles", arm_latency));
+      @(negedge vif.clk_trc);
+      ring_ps      = ring_rise_after(ring.access_ps[last_arm_tag]);
+      armed_offset = capture.seen_trigger_time - capture.seen_history - trc_cycle_at(ring_ps);
+      arm_window   = window_at(ring_ps, int'(armed_offset) + 1, 1'b1);
+      note($sformatf("arm frame to ARMED: %0d cycles after the ring edge that takes byte 10, nearest edges %0d ps apart",
+                     armed_offset, arm_window.margin_ps));
+      if (armed_offset + 1 > ARM_SPAN || arm_window.margin_ps < AIM_GUARD_PS)
+        fail($sformatf("the calibrating arm reached ARMED %0d cycles after byte 10 with edges %0d ps apart, outside its guarded span of %0d cycles",
+                       armed_offset, arm_window.margin_ps, ARM_SPAN));
     endtask
 
     // An arm and a stop in ARMED, which writes nothing
@@ -1960,47 +2091,51 @@ package tce_test_pkg;
     // acts. The command triggers on the sample then in the port register, so
     // TRIGGER_TIME names that cycle. A pulse in that cycle or later must be
     // kept, and one in an earlier cycle cleared. The first command measures
-    // the latency from byte 10, and the others are sent at its clock phases.
+    // the latency from the ring edge that takes byte 10, and the others are
+    // sent with its edge order, so each must act in the cycle aimed at.
     task clear_meets_pin();
-      tce_capture capture;
-      bit [63:0]  status;
-      longint     at;
-      longint     offset;
-      int         tag;
-      int         targets [3];
-      bit         seen [int];
+      tce_capture   capture;
+      edge_window_t guard;
+      bit [63:0]    status;
+      longint       at;
+      longint       base;
+      longint       ring_ps;
+      longint       offset;
+      int           tag;
+      int           targets [3];
+      bit           seen [int];
 
       targets = '{-1, 0, 1};
-      command_latency = 0;
+      guard   = '{"", 0, 0, 1'b0};
       configure(BASE_C, 8, 1'b0, 1'b0, 8);
       set_traffic_phase("idle");
       for (int trial = 0; trial < 9 && !(seen.exists(-1) && seen.exists(0) && seen.exists(1)); trial++) begin
         capture = new_capture($sformatf("trigger command with the clear bit, trial %0d", trial));
         arm_and_wait(capture);
         wait_cycles(20);
-        if (trial > 0)
-          align_to_phases(command_trc_phase, command_noc_phase);
+        align_to_window(trial == 0 ? guard : command_window, trial == 0, "the trigger command");
         tag = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND,
                                    COMMAND_TRIGGER | COMMAND_CLEAR));
-        while (!ring.access_trc.exists(tag))
-          @(negedge vif.clk_trc);
-        if (trial == 0) begin
-          command_trc_phase = clock_phase(ring.access_ns[tag], vif.trc_rise_ns, vif.trc_period_ns);
-          command_noc_phase = clock_phase(ring.access_ns[tag], vif.noc_rise_ns, vif.noc_period_ns);
+        frame_base(tag, trial == 0 ? guard : command_window, trial == 0, "the trigger command", base, ring_ps);
+        if (trial == 0)
           at = trc_now() + 2;
-        end else
-          at = ring.access_trc[tag] + command_latency + targets[(trial - 1) % 3];
+        else
+          at = base + command_offset + targets[(trial - 1) % 3];
         if (at < trc_now() + 2) begin
           fail($sformatf("the clear command acts %0d cycles after byte 10, too soon to aim the pin at",
-                         command_latency));
+                         command_offset));
           at = trc_now() + 2;
         end
         trace.trigger_at = at;
         collect_ok(tag, "trigger command with the clear bit");
         finish_capture(capture);
         if (capture.seen_trigger_time >= 0) begin
-          if (trial == 0)
-            command_latency = capture.seen_trigger_time - ring.access_trc[tag];
+          if (trial == 0) begin
+            command_offset = capture.seen_trigger_time - base;
+            command_window = window_at(ring_ps, 0, 1'b0);
+          end else if (capture.seen_trigger_time != base + command_offset)
+            fail($sformatf("%s: the command acts in cycle %0d, aimed at cycle %0d with the edge order of the first",
+                           capture.name(), capture.seen_trigger_time, base + command_offset));
           offset = at - capture.seen_trigger_time;
           read_status(status);
           check_pin_flag(status, offset >= 0, $sformatf("after the clear command with the pin %s",
@@ -2008,27 +2143,31 @@ package tce_test_pkg;
           seen[int'(offset)] = 1'b1;
         end
       end
-      note($sformatf("the trigger command acts %0d cycles after byte 10", command_latency));
-      if (!seen.exists(-1) || !seen.exists(0))
-        fail("no pin pulse fell in the cycle of the clear command and in the one before it");
+      note($sformatf("the trigger command acts %0d cycles after the ring edge that takes byte 10, nearest edges %0d ps apart",
+                     command_offset, command_window.margin_ps));
+      if (!seen.exists(-1) || !seen.exists(0) || !seen.exists(1))
+        fail("no pin pulse fell in the cycle of the clear command, the one before it and the one after it");
     endtask
 
     // An accepted arm with a pin pulse in the cycle before it, its own cycle
     // and the one after. The arm is the same COMMAND write as the trigger
-    // command above, sent at the same clock phases, so it acts after the same
-    // latency.
+    // command above and crosses from ring to trc alone, so sent with its
+    // edge order it acts after the same latency.
     task arm_meets_pin();
       tce_capture capture;
       bit [63:0]  status;
       longint     at;
+      longint     base;
+      longint     ring_ps;
       int         tag;
 
       configure(BASE_C, 8, 1'b0, 1'b0, 8);
       for (int offset = -1; offset <= 1; offset++) begin
         capture = new_capture($sformatf("arm with the pin %s", cycle_text(offset)));
-        align_to_phases(command_trc_phase, command_noc_phase);
+        align_to_window(command_window, 1'b0, capture.name());
         post_arm(capture, tag);
-        at = capture.armed_after + command_latency + offset;
+        frame_base(tag, command_window, 1'b0, capture.name(), base, ring_ps);
+        at = base + command_offset + offset;
         if (at < trc_now() + 2)
           fail("the arm acts too soon after byte 10 to aim the pin at");
         trace.trigger_at = at;
@@ -2042,13 +2181,16 @@ package tce_test_pkg;
     endtask
 
     // A STATUS read with a pin pulse in each cycle around the point where it
-    // samples trc, all sent at the same clock phases. The read returns 1 for
-    // pulses before that point and 0 from it on, and the next read returns 1.
+    // samples trc, all sent with the edge order of the trigger command. The
+    // read returns 1 for pulses before that point and 0 from it on, and the
+    // next read returns 1.
     task read_meets_pin();
       bit [63:0] status;
       bit [87:0] reply;
       bit        lost;
       longint    at;
+      longint    base;
+      longint    ring_ps;
       int        tag;
       int        first_old;
       int        last_new;
@@ -2056,13 +2198,12 @@ package tce_test_pkg;
 
       first_old = -1;
       last_new  = -1;
-      for (int offset = 12; offset <= 28; offset++) begin
+      for (int offset = 7; offset <= 23; offset++) begin
         clear_flags();
-        align_to_phases(command_trc_phase, command_noc_phase);
+        align_to_window(command_window, 1'b0, "a STATUS read");
         tag = ring.post(make_frame(4'd0, OP_READ, 1'b0, 1'b0, REG_STATUS, '0));
-        while (!ring.access_trc.exists(tag))
-          @(negedge vif.clk_trc);
-        at = ring.access_trc[tag] + offset;
+        frame_base(tag, command_window, 1'b0, "a STATUS read", base, ring_ps);
+        at = base + offset;
         if (at < trc_now() + 2)
           fail($sformatf("a pin pulse %0d cycles after byte 10 comes too late to aim", offset));
         trace.trigger_at = at;
@@ -2079,7 +2220,8 @@ package tce_test_pkg;
           last_new = offset;
         else if (first_old < 0)
           first_old = offset;
-      note($sformatf("a STATUS read shows a pin pulse up to %0d cycles after byte 10", last_new));
+      note($sformatf("a STATUS read shows a pin pulse up to %0d cycles after the ring edge that takes byte 10",
+                     last_new));
       if (first_old < 0 || last_new < 0 || last_new > first_old)
         fail($sformatf("STATUS reads show the pin pulse up to %0d cycles after byte 10 and miss it from %0d: one change from 1 to 0 expected",
                        last_new, first_old));

@@ -139,8 +139,8 @@ review.
        random valid bits, after a stop in ARMED and after rst_trc_n, and by
        command. clk_trc runs at 0.9 ns and clk_noc at 2.5 ns, where noc
        ready reaches trc up to three cycles after the clear in CLEARING.
-       Each arm is sent at the clock phases of the arm that measured the
-       latency to ARMED.
+       Each arm is sent with the clock edge order of the arm that measured
+       the latency to ARMED (section 10.1).
      - DR-3, DR-4
      - Every arm reaches ARMED. The history count is min(fill, 128), and
        each history cycle and channel decodes to the sample driven.
@@ -340,10 +340,12 @@ one cycle after ARMED sent its last byte at 5,965.7 ns and reached ARMED
 (``u_trace_in.state`` 2) at 6,002.6 ns, 41 cycles later, so the history
 held 3 cycles where 1 was expected. At ``clk_noc`` 2.5 ns the latency varied
 by up to five cycles, and a trigger planned for the first ARMED cycle fell
-in CLEARING and was ignored. Each arm whose history is checked is now sent
+in CLEARING and was ignored. Each arm whose history is checked was then sent
 in the ring cycle, within 200, in which its last byte meets ``clk_trc`` and
 ``clk_noc`` at the phases of the calibrating arm. That takes at most 9 ring
 cycles at 0.9 ns and 11 at 1.1 ns, and the history count stays exact.
+Release 3.1 replaces the phases with the order of the clock edges (section
+10.1).
 
 workload. The sustained stream of 189.8 bits a ``clk_trc`` cycle takes 93% of
 the port at the sign-off periods. At 0.9/1.25 ns it needs 26.4 GB/s of the
@@ -408,8 +410,8 @@ here.
 The clock periods were tried only at the nine pairs of section 4.1, on RTL
 in Verilator. The gate-level runs of sign-off and the four-state simulator
 run them at the sign-off periods alone, except for the capture_history run.
-The exact history counts of that run need periods that meet the ring period
-again within 200 ring cycles, as every pair of the sweep does. Where a ratio
+The exact history counts of that run need a ring cycle, within 1,000, that
+gives the clock edge order of the calibrating arm (section 10.1). Where a ratio
 steps down in the last live cycles, the stream does not show whether those
 cycles were dropped, so the checker cannot tell them from lost cycles.
 
@@ -695,14 +697,15 @@ register_ring   A clear that meets a set, in three or more captures with the
                 must be 0 for the pulse before and 1 for the others. The
                 captures go on until the pulse has met the cycle before the
                 command, its own cycle and the one after, at most nine, and
-                the first two must have been met.
-register_ring   An accepted arm that meets a set. The arm is sent at the clock
-                phases of the trigger command above and aimed with its
+                all three must have been met. From release 3.1 each command
+                must act in the cycle aimed at (section 10.2).
+register_ring   An accepted arm that meets a set. The arm is sent with the clock
+                edge order of the trigger command above and aimed with its
                 latency, since both are COMMAND writes. The flag must read 0
                 in ARMED for a pulse in the cycle before the arm and 1 for a
                 pulse in its cycle and in the one after.
-register_ring   STATUS reads with a pin pulse 12 to 28 cycles after byte 10,
-                all sent at the same clock phases. The first read must show
+register_ring   STATUS reads with a pin pulse 7 to 23 cycles after the ring
+                edge that takes byte 10, all sent with the same edge order. The first read must show
                 the pulse up to one offset and miss it from the next on, and
                 the read after it must always return 1.
 reset_each      rst_trc_n alone in mid-traffic clears the flag. rst_noc_n
@@ -735,8 +738,10 @@ ENDING    ``axi_wready`` released one burst at a time until a read shows
           of section 8.4, which leaves over 120 words of padding.
 ========= ====================================================================
 
-At the sign-off periods the trigger command acted 20 cycles after byte 10,
-and a STATUS read showed pulses up to 18 cycles after byte 10.
+At the sign-off periods the trigger command acted 20 cycles after byte 10 was
+driven, and a STATUS read showed pulses up to 18 cycles after it. Counted from
+the ring edge that takes byte 10, as from release 3.1, these are 15 and 13
+cycles.
 
 8.3 Cycles That Meet
 --------------------
@@ -837,7 +842,7 @@ The clear_wins copy fails register_ring with the line below::
 The gate-level runs of sign-off were not run with this testbench, because
 the release 2.1 netlist was not built. On the release 2.0 netlist every run
 fails at its first ID read. At the top level, the arm is aimed at the pin
-with the latency of a trigger command sent at the same clock phases; only
+with the latency of a trigger command sent with the same clock edge order; only
 the unit testbench sees the cycle of the arm itself. rst_trc_n cannot meet a
 set, because the port register and the flag are in reset together, so the
 nearest case, a pin high at the first edge that the port takes, is checked
@@ -877,8 +882,329 @@ phases``), and the pulse then falls a cycle from its aim. A scratch copy
 of the testbench with an exact 0.909 ns clock also failed, so the aiming at
 this clock relation is the cause, not the rounding alone. Both runs pass
 with 0.908 and 0.910 ns given as the period, and register_ring with
-0.90909 / 1.13636 ns (run 032). The runs are
-locked, so these cells stay failed and are listed as open. Sign-off's bench
+0.90909 / 1.13636 ns (run 032). The runs were
+locked for release 3.0, so these cells stayed failed and were listed as open.
+Release 3.1 passes them (section 10.4). Sign-off's bench
 runs register_ring at 0.909 / 1.136 ns at the 1.1 GHz grade and fails it
 the same way (run 032), while capture_history keeps its own 0.9 / 2.5 ns
 there.
+
+10 Release 3.1
+==============
+
+Release 3.1 keeps the function and RTL of release 3.0 and changes only the
+testbench. Its clocks run at exactly the periods given, and every run that
+aims a ``trc_trigger`` pulse at the clk_trc cycle of a ring access aims by
+the order of the clock edges around the access instead of by calibrated clock
+phases. With that, register_ring passes at the 1.1 GHz grade and the period
+sweep passes every run.
+
+10.1 Clocks and Aiming
+----------------------
+
+Each clock is made from a high and a low time in whole ps, the high time
+being half the period rounded down, so every period is exact at the 1 ps step
+of the testbench (0.909 ns runs as 454 ps high and 455 ps low). Every log
+prints the time between consecutive rising edges of clk_trc, clk_noc,
+clk_ring and scan_clk, and the run fails when one differs from the period
+given. scan_clk is measured only while it runs, in test_modes. The first
+rising edges fall at 0.274 ns (clk_noc), 0.5 ns (clk_trc), 0.6 ns (scan_clk)
+and 0.7 ns (clk_ring). clk_noc started at 0.3 ns before, where its rising
+edges met those of clk_trc exactly with clk_trc at 0.9 or 1.1 ns against
+every clk_noc period, and at 1.0/1.136 ns. From 0.274 ns the two stay at
+least 2 ps apart at every pair of the sweep except those with clk_trc at
+0.909 ns, whose periods have no common factor, and clk_noc stays 0.1 ns
+clear of the scan_clk edges that test_modes takes.
+
+A ring access starts when the node takes byte 10 of its frame at a clk_ring
+edge R (interface specification, section 2.3). A COMMAND write or a STATUS
+read reaches trc through the ring to trc toggle handshake, and an accepted
+arm reaches ARMED through the paired clear, whose requests and flags cross
+between trc and noc through two-stage synchronizers (block specification,
+sections 7.4 and 10.1). In a simulation without delays a two-stage
+synchronizer takes a change into its first stage at the first destination
+edge after the source edge and passes it on at the next. Its latency
+therefore depends only on the order of the source and destination edges,
+and every later step in one domain takes a fixed number of cycles. Two accesses whose clock edges
+fall in the same order over the path act the same number of clk_trc cycles
+after R.
+
+The order of a frame is recorded as follows. Each clk_trc rising edge from
+the last one at or before R is placed among the clk_ring edges up to 2 ring
+cycles after R, which covers the toggle leaving at R or at the next ring edge
+and its synchronizer. For an arm, each clk_trc edge through one cycle after
+ARMED is also placed among the clk_noc edges. The closest that two edges of
+different clocks come within this span is the frame's margin. Edges between
+clk_ring and clk_noc are not part of the order, because no path of these
+accesses crosses between those two domains. The arm reads the noc side's
+ready flag, which has been static for microseconds when an aimed arm is sent.
+
+The method then runs in three steps.
+
+1. A calibrating frame is sent in a ring cycle whose margin is at least
+   2 ps, with the clk_noc part taken over 160 clk_trc cycles for an arm. Its
+   cycle is read from the ports. The trigger command with the clear bit
+   triggers on the sample of its own cycle (TRIGGER_TIME), and an arm with
+   the pin held triggers on the first ARMED sample (the history record's
+   time). The offset from R is kept with the frame's order.
+2. Each aimed frame is sent in the first ring cycle, within 1,000 (10 µs),
+   whose order equals the calibrating frame's with a margin of at least 2 ps.
+   The order is computed again from the time at which byte 10 was actually
+   driven, and the pulse is placed at the trc cycle of R plus the offset.
+3. The aimed cycle is checked where the ports show it. A trigger command must
+   act in the cycle aimed at (TRIGGER_TIME), and ARMED, which the history
+   count shows for triggers fewer than 128 cycles after it, must begin in the
+   cycle aimed at.
+
+A run that cannot aim fails with ``BENCH FAIL`` and ``cannot aim``, naming the
+frame and the reason: no calibrating frame, no ring cycle within 1,000 with
+the calibrating order, or a frame sent with edges closer than 2 ps or in
+another order. A calibrating arm that reaches ARMED more than 160 cycles
+after R, or whose margin is under 2 ps, fails too.
+
+The guard of 2 ps is two time steps. Any two edges of different clocks that
+are 1 ps apart are already ordered in a simulation without delays, so equal
+orders with a margin of at least 2 ps give equal latencies with a step to
+spare. A frame found in this way keeps every edge of its span at least 2 ps
+from an edge of another clock, and at least the printed margin in the
+calibrating frame. The windows are found because the clock relation repeats
+or drifts slowly from one ring cycle to the next. At 0.9, 1.0 and 1.1 ns the
+clk_trc edges return to the same place against clk_ring every 9, 1 and 11
+ring cycles, and at 0.909 ns they move by 1 ps each ring cycle, so every
+clk_trc phase recurs within 909 ring cycles, inside the 1,000 searched. An
+order against clk_noc holds over a range of phases, and every aimed arm of
+the sweep found its order within the search.
+
+The latencies and margins below were printed in the period sweep of section
+10.4, over seeds 1 to 3 (the command and read offsets are counted from R).
+
+=========== ======= ========== ============ ============ ==========
+Pair (ns)   Command Command    STATUS read  Arm to       Arm margin
+            offset  margin     shows pin    ARMED        (ps)
+                    (ps)       up to        (cycles)
+=========== ======= ========== ============ ============ ==========
+0.9/1.0     16      300        14           29, 34       26
+0.9/1.136   16      100        14           30, 31, 35   2
+0.9/1.25    16      200        14           30 to 32, 36 24
+0.9/2.5     16      100        14           41, 49       26
+0.909/1.0   16      211        14           28, 29, 33   2
+0.909/1.136 16      199        14           30, 34       2
+0.909/1.25  16      176        14           30, 31, 37   2
+0.909/2.5   16      28         14           41, 49       20
+1.0/1.0     15      200        13           27, 31       200
+1.0/1.136   15      200        13           28, 33       10
+1.0/1.25    15      200        13           29, 32       24
+1.0/2.5     15      200        13           37, 42       200
+1.1/1.0     14      200        12           25, 29       26
+1.1/1.136   14      400        12           26, 30       2
+1.1/1.25    14      200        12           27, 28, 31   24
+1.1/2.5     14      200        12           36, 43       26
+=========== ======= ========== ============ ============ ==========
+
+The arm's latency takes two values at most pairs. The longer one belongs to
+the calibration that follows a complete capture, and the shorter one to
+those after start-up, after a stop in ARMED and after rst_trc_n. At some
+pairs a third value comes from another edge order. The arm margin column
+gives the smallest over the seeds.
+
+10.2 Changes to the Testbench
+-----------------------------
+
+The changes of ``git diff eaaebbc -- tb/`` (release 3.0 to release 3.1) are
+listed below, one line for each check or stimulus that changed. Every check
+of release 3.0 is kept, with the same or a stricter condition.
+
+============================ ======================================== ==========================================
+Check or stimulus            Change                                   Reason
+============================ ======================================== ==========================================
+Clock generation             Whole-ps high and low times              0.909 ns ran as 0.910 ns from two rounded
+                                                                      half periods
+Clock periods                New: each log prints the time between    The period must be shown to be the one
+                             rising edges of every clock, and a run   given
+                             fails on any other
+clk_noc first edge           0.3 ns to 0.274 ns                       clk_noc met clk_trc edges exactly at nine
+                                                                      pairs, which no edge order can keep apart
+Ring access time             Kept in ps (``access_ps``)               The order is computed in whole ps
+capture_history, arm         Sent with the calibrating arm's edge     No ring cycle within 200 met the phases at
+                             order within 1,000 ring cycles, not at   0.909 ns, and the arm then reached ARMED a
+                             its phases within 200                    cycle from its aim
+capture_history, latency     Counted from R, not from the cycle in    That cycle lies half a ring cycle before
+                             which byte 10 is driven                  R, at a varying phase
+capture_history, ARMED       New: ARMED must begin in the cycle aimed The aim is checked at the ports
+                             at, for every trigger fewer than 128
+                             cycles after it
+capture_history, count       Unchanged: min(fill, 128) at 0, 1, 40,   None
+                             127, 128 and 300 cycles, after a re-arm
+                             and after rst_trc_n
+Calibrating frames           New: sent with a margin of 2 ps, and     An order with coinciding edges cannot be
+                             fail when none is found                  given to another frame
+Aimed frames                 New: fail with ``cannot aim`` when no    A frame that cannot be aimed must not pass
+                             ring cycle gives the order, or when one
+                             went out in another order
+register_ring, clear         Sent with the first command's edge       As for the arm of capture_history
+                             order, offset counted from R
+register_ring, clear cycle   New: every command must act in the cycle The aim is checked at the ports
+                             aimed at (TRIGGER_TIME)
+register_ring, clear pulses  The pin in the cycle before, in and      Every aim now meets its cycle, so all
+                             after the command must all have been     three are reached in four captures
+                             met, not the first two
+register_ring, arm           Sent with the trigger command's edge     As above. The check of the flag (0, 1, 1)
+                             order                                    is unchanged
+register_ring, read          Pulses 7 to 23 cycles after R, not 12 to About the same range, counted from R. The
+                             28 after byte 10 is driven, with one     single change from 1 to 0 is unchanged
+                             edge order for all reads
+============================ ======================================== ==========================================
+
+Statements of sections 3, 4.2, 5, 8.2, 8.5 and 9 that named the calibrated
+phases were corrected to the edge order.
+
+The new checks were each seen to fail on a scratch copy of the testbench
+under ``build/scratch``, at 0.909 / 1.136 ns, with the lines listed below.
+
+========================== ============================================================
+Copy                       First line of its own check
+========================== ============================================================
+Rounded half periods       ``clk_trc rose 910 to 910 ps after its last rise, its period
+                           is 909 ps``
+Search of one ring cycle   ``cannot aim the arm of trigger 0 cycles after arm: no ring
+                           cycle within 1 gives the edge order of its calibrating frame
+                           with edges 2 ps apart``, and for a frame posted anyway
+                           ``cannot aim the arm of trigger 40 cycles after arm: sent in
+                           another edge order than its calibrating frame``
+Command offset one late    ``capture 9 (trigger command with the clear bit, trial 1):
+                           the command acts in cycle 87803, aimed at cycle 87804 with
+                           the edge order of the first``
+========================== ============================================================
+
+The check of ARMED against its aim fails on the history_short copy of
+section 10.3 (``ARMED from cycle 7293, aimed at cycle 7292 with the edge
+order of the calibrating arm``), since that copy shortens the count that
+shows ARMED.
+
+10.3 Planted Faults
+-------------------
+
+``make bench-faults`` (``mk/bench_faults.mk``, outside CI) applies each patch
+in ``tests/faults`` to its own copy of ``rtl/`` under ``build/bench_faults``,
+builds the top-level testbench on the copy in Verilator and runs the twelve
+runs at both grades, 1.0 / 1.25 ns and 0.909 / 1.136 ns (capture_history
+keeps its own 0.9 / 2.5 ns, as in sign-off). It prints the first
+``BENCH FAIL`` line of every failing run and passes only when every copy has
+a run that fails at both grades. A copy that does not patch or build counts
+as missed. The copies are listed below.
+
+============== ============================================= ======
+Patch          Change                                        Runs
+                                                             failed
+============== ============================================= ======
+flag_early     Trigger pin seen set from the pin itself, so  1 and 1
+               it reads 1 in the pin's own cycle
+flag_late      Trigger pin seen set from a second register   1 and 1
+               behind the port register, one cycle late
+history_short  The fill count skips the first ARMED sample,  1 and 1
+               so the history count is one sample short
+============== ============================================= ======
+
+The runs failed (at 1.0 / 1.25 ns and at 0.909 / 1.136 ns) gave the first
+lines below, the same at both grades apart from the time. flag_early and
+flag_late fail register_ring, with a second failure in the arm case, and
+history_short fails capture_history at each trigger 1 to 128 cycles after
+ARMED.
+
+============== ==================================================================
+Patch          First line (grade 1000)
+============== ==================================================================
+flag_early     ``BENCH FAIL 84265.700 ns: STATUS 0000000000060060 after the clear
+               command with the pin in its cycle: Trigger pin seen 0, expected 1
+               (interface specification 3.3)``, then ``STATUS 0000000000020062
+               in ARMED after an accepted arm with the pin in its cycle: Trigger
+               pin seen 0, expected 1``
+flag_late      ``BENCH FAIL 82225.700 ns: STATUS 0000001000060060 after the clear
+               command with the pin in the cycle before it: Trigger pin seen 1,
+               expected 0 (interface specification 3.3)``, then ``STATUS
+               0000001000020062 in ARMED after an accepted arm with the pin in
+               the cycle before it: Trigger pin seen 1, expected 0``
+history_short  ``BENCH FAIL 7884.024 ns: capture 3 (trigger 1 cycles after arm),
+               word 20 bit 136 (beat at 6734.000 ns): history count 0, expected
+               min(fill, 128) = 1 (block specification 6.3)``
+============== ==================================================================
+
+The early copy of section 8.4 changed only what a STATUS read returns in the
+pin's own cycle. The interface specification leaves that cycle open at the
+ports (section 4), so no top-level check can catch it, and the unit
+testbench of section 8.3 still does. The flag_early copy above sets the flag
+itself a cycle early, which the clear and arm cases now catch because each
+pulse meets the cycle it is aimed at.
+
+10.4 Period Sweep
+-----------------
+
+``JOBS=6 scripts/bench_periods.sh`` ran the twelve runs at the 16 pairs of
+section 4.1 with seeds 1 to 3 on the release 3.0 RTL in Verilator, and took
+130 s for the build and the 576 simulations. The sweep was not run again
+with the release 3.0 testbench, whose result is taken from section 9. The
+cells that failed then are compared below, in seeds passed out of 3, and
+every other cell passed all three seeds in both.
+
+================ ========= ========= =========== ========== =========
+Run              Testbench 0.909/1.0 0.909/1.136 0.909/1.25 0.909/2.5
+================ ========= ========= =========== ========== =========
+capture_history  3.0       0         0           3          0
+capture_history  3.1       3         3           3          3
+register_ring    3.0       3         0           0          1
+register_ring    3.1       3         3           3          3
+================ ========= ========= =========== ========== =========
+
+The release 3.0 testbench passed 559 of 576 runs, and the release 3.1
+testbench passes 576 of 576.
+
+A first sweep with clk_noc starting at 0.126 ns failed test_modes at every
+pair with clk_noc at 1.0 ns (564 of 576), because no scan_clk edge then lay
+0.1 ns from every clk_noc edge and the run waited until its watchdog. The
+start of 0.274 ns keeps that distance, and the sweep above was made with it.
+
+10.5 Results
+------------
+
+The release 3.1 testbench on the release 3.0 RTL gave the results below. The
+sign-off runs were ``signoff run signoff/scafell_tce_1100.toml -D build=B
+--only lock,design,bench,coverage,mutants -j 6 --out
+build/signoff/bench_1100``, with ``B/design.1100.json`` written by
+``scripts/grade_design.py``, and the same with ``signoff/scafell_tce.toml``
+into ``build/signoff/bench_1000``. The four-state runs were ``make bench-sim
+GRADE=1000`` and ``GRADE=1100`` with ``THREADS=3`` (``tools/bench.mk``), seed
+1. In every grade, capture_history runs at its own 0.9 / 2.5 ns. The
+period sweep holds both grades' pairs and is the same figure in both
+columns.
+
+======================================= ===================== =====================
+Check                                   Grade 1000            Grade 1100
+                                        (1.0 / 1.25 ns)       (0.909 / 1.136 ns)
+======================================= ===================== =====================
+Testbench runs, Verilator (sign-off)    12 of 12, 8.2 s       12 of 12, 9.7 s
+Testbench runs, four-state simulator    12 of 12, 16 s all    12 of 12, 17 s all
+Lines covered                           997 of 997 (100%)     997 of 997 (100%)
+Branches covered                        477 of 477 (100%)     477 of 477 (100%)
+Mutants caught, all modules             28 of 30 (93.3%)      28 of 30 (93.3%)
+Mutants caught, control logic           18 of 20 (90%)        18 of 20 (90%)
+Workload AXI write throughput           23.76 GB/s            26.156 GB/s
+Workload encoded bits per cycle         256                   256
+Planted faults (section 10.3)           3 of 3 fail           3 of 3 fail
+Period sweep (section 10.4)             576 of 576            576 of 576
+======================================= ===================== =====================
+
+Sign-off reported the lock check not applicable, because the worktree in
+which it ran had no lock folder beside it, so the limits were not compared
+with the locked copy. The goals of 90% of lines and branches and of 85% and
+70% of mutants hold at both grades. The four survivors are those of section
+5, and three further mutants were proved equivalent. The workload's 23.76
+GB/s at the base grade was 23.765 GB/s in run 016, and moved with the new
+start of clk_noc.
+
+The gate-level runs of sign-off were not run with this testbench, so the
+netlist rows of ``signoff/pending`` for register_ring at the 1.1 GHz grade
+stay open. The rows for its RTL run, coverage and mutants were removed,
+because those checks now pass. The aim of an arm in register_ring is not
+visible at the ports, and rests on the trigger command's order and offset,
+whose cycle is checked. A STATUS read's sampling cycle is not visible
+either, and its check stays the single change of section 8.2.

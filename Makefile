@@ -14,6 +14,7 @@ include tools/bench.mk
 include tools/checks.mk
 include mk/checks.mk
 include mk/release.mk
+include mk/mutant_tests.mk
 include flow/signoff_libraries.mk
 
 FLOW_HOME         ?= /opt/orfs/flow

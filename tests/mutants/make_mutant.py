@@ -51,6 +51,13 @@ MUTANTS = {
          "      noc_answer_data <= noc_status;\n"
          "  end"),
     ],
+    # Not a mutant of the draw: a copy that answers with the value held since
+    # reset, on which the NOC_STATUS sample proof must fail.
+    "noc_status_stale": [
+        ("tce_reg_ring.v",
+         "      noc_answer_data <= noc_status;",
+         "      noc_answer_data <= noc_answer_data;"),
+    ],
 }
 
 

@@ -51,6 +51,13 @@ MUTANTS = {
          "      noc_answer_data <= noc_status;\n"
          "  end"),
     ],
+    # Not a mutant of the draw: a copy that clears the write pointer in the
+    # first cycle of rst_trc_n, on which the pointer rule proof must fail.
+    "fifo_reset_now": [
+        ("tce_spill_fifo.v",
+         "assign write_reset_clear = trc_reset & trc_reset_age_q[7];",
+         "assign write_reset_clear = trc_reset;"),
+    ],
     # Not a mutant of the draw: a copy that answers with the value held since
     # reset, on which the NOC_STATUS sample proof must fail.
     "noc_status_stale": [

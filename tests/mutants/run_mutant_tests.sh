@@ -26,7 +26,7 @@ report() {
 # Mutated copies of rtl/
 # -----------------------------------------------------------------------------
 
-mutants=(fifo_reset_age trc_answer_bit60 history_time_bit45 noc_free noc_status_early noc_status_stale)
+mutants=(fifo_reset_age trc_answer_bit60 history_time_bit45 noc_free noc_status_early noc_status_stale fifo_reset_now)
 for name in "${mutants[@]}"; do
   python3 tests/mutants/make_mutant.py "$name" rtl "$build/$name/rtl" > /dev/null \
     || { echo "mutant-tests: $name could not be applied" >&2; exit 1; }
@@ -40,7 +40,7 @@ kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 bench_sources=(tb/tce_bench_if.sv model/tce_model_pkg.sv tb/tce_bench_pkg.sv tb/tce_test_pkg.sv
                tb/tce_axi_slave.sv tb/tce_ring_master.sv tb/scafell_tce_tb.sv)
 
-# One compile thread, because the NOC_STATUS proofs run beside the benches
+# One compile thread, because the proofs run beside the benches
 build_bench() {
   local top=$1 rtl_dir=$2 out=$3
   local rtl
@@ -102,7 +102,13 @@ fifo_clear_record() {
                 | sed -n 's/^< CLEAR \([0-9.]*\).*/\1/p' | head -n 1)
   first_mutant=$(diff <(grep '^CLEAR.*noc clearing 0' "$dir/rtl.log") <(grep '^CLEAR.*noc clearing 0' "$dir/mutant.log") \
                    | sed -n 's/^> CLEAR \([0-9.]*\).*/\1/p' | head -n 1)
-  report "OPEN fifo_reset_age: reset_min_length passes on both, ${ports} port output changes equal; the clear after the stalled burst ends at ${first_rtl:-?} ns on rtl/ and ${first_mutant:-?} ns on the mutant, a latency the specification leaves free"
+  if [[ $(cat "$build/fifo_pointer_proof/rtl.line") != "PROOF PASS"* ||
+        $(cat "$build/fifo_pointer_proof/mutant.line") != "PROOF PASS"* ||
+        $(cat "$build/fifo_pointer_proof/early.line") != "PROOF FAIL fifo_reset_now: counterexample"* ]]; then
+    report "FAIL fifo_reset_age: pointer rule proof: $(cat "$build"/fifo_pointer_proof/{rtl,mutant,early}.line | tr '\n' ' ')"
+    return
+  fi
+  report "OPEN fifo_reset_age: pointer rule proved on rtl/ and the mutant (abc pdr, unbounded), fails on the early clear; reset_min_length passes on both, ${ports} port output changes equal; the clear after the stalled burst ends at ${first_rtl:-?} ns on rtl/ and ${first_mutant:-?} ns on the mutant, a latency the specification leaves free"
 }
 
 # Every bench run of sign-off on rtl/, with the largest index offset written.
@@ -148,8 +154,8 @@ noc_status_result() {
 
 start=$SECONDS
 
-# The three NOC_STATUS proofs take a thread of their own beside the benches
-mkdir -p "$build/noc_status_proof"
+# The proofs take a thread of their own beside the benches
+mkdir -p "$build/noc_status_proof" "$build/fifo_pointer_proof"
 (
   tests/mutants/prove_noc_status.sh rtl "$build/noc_status_proof/rtl" rtl \
     > "$build/noc_status_proof/rtl.line" 2>&1
@@ -157,11 +163,16 @@ mkdir -p "$build/noc_status_proof"
     > "$build/noc_status_proof/mutant.line" 2>&1
   tests/mutants/prove_noc_status.sh "$build/noc_status_stale/rtl" "$build/noc_status_proof/stale" noc_status_stale \
     > "$build/noc_status_proof/stale.line" 2>&1
+  tests/mutants/prove_fifo_pointer.sh rtl "$build/fifo_pointer_proof/rtl" rtl \
+    > "$build/fifo_pointer_proof/rtl.line" 2>&1
+  tests/mutants/prove_fifo_pointer.sh "$build/fifo_reset_age/rtl" "$build/fifo_pointer_proof/mutant" fifo_reset_age \
+    > "$build/fifo_pointer_proof/mutant.line" 2>&1
+  tests/mutants/prove_fifo_pointer.sh "$build/fifo_reset_now/rtl" "$build/fifo_pointer_proof/early" fifo_reset_now \
+    > "$build/fifo_pointer_proof/early.line" 2>&1
 ) &
-noc_status_proofs=$!
+proofs=$!
 
 history_test
-fifo_clear_record
 
 line=$(tests/mutants/prove_reg_ring.sh "$build/noc_free/rtl" "$build/noc_free/proof")
 case $line in
@@ -169,8 +180,9 @@ case $line in
   *) report "FAIL ${line#PROOF FAIL }" ;;
 esac
 
-wait "$noc_status_proofs"
+wait "$proofs"
 noc_status_result
+fifo_clear_record
 
 index_offset_survey
 

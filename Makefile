@@ -15,6 +15,7 @@ include tools/checks.mk
 include mk/checks.mk
 include mk/release.mk
 include mk/bench_faults.mk
+include mk/mutant_tests.mk
 include flow/signoff_libraries.mk
 
 FLOW_HOME         ?= /opt/orfs/flow

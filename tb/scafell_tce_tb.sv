@@ -62,6 +62,7 @@ module scafell_tce_tb;
   // with clk_trc at 0.909 ns, whose periods have no common factor.
   initial begin
     void'($value$plusargs("period_ns=%f", trc_period_ns));
+    bus.trc_given_ns  = trc_period_ns;
     bus.trc_period_ps = ps_of(trc_period_ns);
     bus.trc_period_ns = real'(bus.trc_period_ps) / 1000.0;
     #0.5;
@@ -76,6 +77,7 @@ module scafell_tce_tb;
 
   initial begin
     void'($value$plusargs("noc_period_ns=%f", noc_period_ns));
+    bus.noc_given_ns  = noc_period_ns;
     bus.noc_period_ps = ps_of(noc_period_ns);
     bus.noc_period_ns = real'(bus.noc_period_ps) / 1000.0;
     u_axi.state.noc_period_ns = bus.noc_period_ns;
@@ -305,10 +307,12 @@ module scafell_tce_tb;
       end
       trc_valid   <= sample.valid;
       trc_data    <= sample.data;
-      trc_trigger <= trace.trigger_hold || (time_value == trace.trigger_at);
+      trc_trigger <= trace.trigger_hold || (time_value == trace.trigger_at) ||
+                     trace.pulse_at.exists(time_value);
       if (bus.rst_trc_n)
         trace.store.sample[time_value] = sample;
-      if (bus.rst_trc_n && time_value >= 1 && (trace.trigger_hold || time_value == trace.trigger_at))
+      if (bus.rst_trc_n && time_value >= 1 &&
+          (trace.trigger_hold || time_value == trace.trigger_at || trace.pulse_at.exists(time_value)))
         trace.pin_flag.pin(time_value);
     end
   end

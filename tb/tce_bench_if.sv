@@ -32,6 +32,8 @@ interface tce_bench_if;
   real    trc_period_ns;
   real    noc_period_ns;
   real    ring_period_ns;
+  real    trc_given_ns;
+  real    noc_given_ns;
   real    trc_rise_ns;
   real    noc_rise_ns;
 

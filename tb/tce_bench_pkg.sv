@@ -316,6 +316,7 @@ package tce_bench_pkg;
     tce_pin_flag     pin_flag;
     bit              trigger_hold;
     longint          trigger_at;
+    bit              pulse_at [longint];
     bit              literal_at [longint];
 
     function new(tce_random random);

@@ -228,6 +228,7 @@ package tce_test_pkg;
     function void report_clocks();
       string  names [4];
       longint periods [4];
+      real    given [2];
       string  text;
       names   = '{"clk_trc", "clk_noc", "clk_ring", "scan_clk"};
       periods = '{vif.trc_period_ps, vif.noc_period_ps, vif.ring_period_ps, vif.scan_period_ps};
@@ -245,6 +246,13 @@ package tce_test_pkg;
                          vif.rise_gap_min[i], vif.rise_gap_max[i], periods[i]));
       end
       $display("  Periods between rising edges:%s", text.substr(0, text.len() - 2));
+
+      // Periods given finer than the 1 ps step
+      given = '{vif.trc_given_ns, vif.noc_given_ns};
+      foreach (given[i])
+        if (given[i] * 1000.0 > real'(periods[i]) + 0.001 || given[i] * 1000.0 < real'(periods[i]) - 0.001)
+          fail($sformatf("%s period given as %0.6f ns, which is not a whole number of ps, runs at %0d ps",
+                         names[i], given[i], periods[i]));
     endfunction
 
     task finish_run();
@@ -1321,9 +1329,17 @@ package tce_test_pkg;
       armed_at = base + armed_offset;
       capture.trigger_time = armed_at + cycles;
       capture.history_expected = (cycles < HISTORY_ENTRIES) ? cycles : HISTORY_ENTRIES;
+      if (armed_at - 1 < trc_now() + 2)
+        fail($sformatf("cannot aim the arm of %s: ARMED is aimed at cycle %0d, too soon after cycle %0d to drive the pin before it",
+                       label, armed_at, trc_now()));
+
+      // The pulse in the last CLEARING cycle must be ignored. An ARMED that
+      // begins early triggers on it, which TRIGGER_TIME shows at any count.
+      trace.pulse_at[armed_at - 1] = 1'b1;
       trace.trigger_at = capture.trigger_time;
       collect_ok(tag, "arm");
       wait_until_time(capture.trigger_time + 1);
+      trace.pulse_at.delete();
       repeat (20) @(negedge vif.clk_ring);
       read_status(status);
       if (state_of(status) == STATE_ARMED) begin
@@ -1361,8 +1377,13 @@ package tce_test_pkg;
       note($sformatf("arm frame to ARMED: %0d cycles after the ring edge that takes byte 10, nearest edges %0d ps apart",
                      armed_offset, arm_window.margin_ps));
       if (armed_offset + 1 > ARM_SPAN || arm_window.margin_ps < AIM_GUARD_PS)
-        fail($sformatf("the calibrating arm reached ARMED %0d cycles after byte 10 with edges %0d ps apart, outside its guarded span of %0d cycles",
+        fail($sformatf("the calibrating arm reached ARMED %0d cycles after the ring edge that takes byte 10 with edges %0d ps apart, outside its guarded span of %0d cycles",
                        armed_offset, arm_window.margin_ps, ARM_SPAN));
+
+      // A capture that did not trigger on its first ARMED sample gives no latency
+      if (armed_offset < 1 || capture.seen_history != 0)
+        fail($sformatf("cannot aim from the calibrating arm: history count %0d and ARMED %0d cycles after the ring edge that takes byte 10, expected a count of 0 and at least 1 cycle",
+                       capture.seen_history, armed_offset));
     endtask
 
     // An arm and a stop in ARMED, which writes nothing
@@ -1417,6 +1438,18 @@ package tce_test_pkg;
       wait_cycles(60);
       command(COMMAND_TRIGGER);
       finish_capture(capture);
+
+      // Unaimed arms at a spread of ring cycles, each after a stop in ARMED
+      // so that CLEARING finds the FIFO empty. They come last, so that no
+      // aimed arm follows a different sequence than its calibration, and
+      // they let the paired clear meet more edge orders than the aims give.
+      for (int spread = 0; spread < 11; spread++) begin
+        armed_and_stopped();
+        capture = new_capture($sformatf("unaimed arm %0d", spread));
+        repeat (1 + spread) @(negedge vif.clk_ring);
+        start_held_capture(capture);
+        finish_capture(capture);
+      end
     endtask
 
     // ========================================================================
@@ -2122,7 +2155,7 @@ package tce_test_pkg;
         else
           at = base + command_offset + targets[(trial - 1) % 3];
         if (at < trc_now() + 2) begin
-          fail($sformatf("the clear command acts %0d cycles after byte 10, too soon to aim the pin at",
+          fail($sformatf("the clear command acts %0d cycles after the ring edge that takes byte 10, too soon to aim the pin at",
                          command_offset));
           at = trc_now() + 2;
         end
@@ -2169,7 +2202,7 @@ package tce_test_pkg;
         frame_base(tag, command_window, 1'b0, capture.name(), base, ring_ps);
         at = base + command_offset + offset;
         if (at < trc_now() + 2)
-          fail("the arm acts too soon after byte 10 to aim the pin at");
+          fail("the arm acts too soon after the ring edge that takes byte 10 to aim the pin at");
         trace.trigger_at = at;
         collect_ok(tag, "arm");
         wait_state(STATE_ARMED, 20000.0, status);
@@ -2205,14 +2238,14 @@ package tce_test_pkg;
         frame_base(tag, command_window, 1'b0, "a STATUS read", base, ring_ps);
         at = base + offset;
         if (at < trc_now() + 2)
-          fail($sformatf("a pin pulse %0d cycles after byte 10 comes too late to aim", offset));
+          fail($sformatf("a pin pulse %0d cycles after the ring edge that takes byte 10 comes too late to aim", offset));
         trace.trigger_at = at;
         collect(tag, reply, lost);
         if (lost || frame_error(reply))
-          fail($sformatf("STATUS read with a pin pulse %0d cycles after byte 10 failed", offset));
+          fail($sformatf("STATUS read with a pin pulse %0d cycles after the ring edge that takes byte 10 failed", offset));
         else
           result[offset] = int'(frame_data(reply)[36]);
-        expect_pin_flag(1'b1, $sformatf("on the read after one with a pin pulse %0d cycles after byte 10",
+        expect_pin_flag(1'b1, $sformatf("on the read after one with a pin pulse %0d cycles after the ring edge that takes byte 10",
                                         offset), status);
       end
       foreach (result[offset])
@@ -2223,7 +2256,7 @@ package tce_test_pkg;
       note($sformatf("a STATUS read shows a pin pulse up to %0d cycles after the ring edge that takes byte 10",
                      last_new));
       if (first_old < 0 || last_new < 0 || last_new > first_old)
-        fail($sformatf("STATUS reads show the pin pulse up to %0d cycles after byte 10 and miss it from %0d: one change from 1 to 0 expected",
+        fail($sformatf("STATUS reads show the pin pulse up to %0d cycles after the ring edge that takes byte 10 and miss it from %0d: one change from 1 to 0 expected",
                        last_new, first_old));
     endtask
 

@@ -71,9 +71,12 @@ The checks below run in every run.
   capture window each ``clk_ring`` edge is one cycle of the node.
 - Status: STATUS, TRIGGER_TIME, NOC_STATUS and RESET_STATUS against the
   bench's own counts after each capture or reset.
+- Clocks: the time between consecutive rising edges of clk_trc, clk_noc,
+  clk_ring and scan_clk (while it runs) equals the period given, and a
+  period given finer than the 1 ps step fails (section 10.1).
 
 A run passes when its last line is ``BENCH PASS``. A watchdog ends a run
-that hangs.
+that hangs, and makes the clock check before it does.
 
 3 Runs
 ======
@@ -388,12 +391,25 @@ further step down keeps.
 
 The CLEARING settle count is now checked by the capture_history run at
 0.9/2.5 ns, where noc ready reaches trc up to three cycles after the clear.
-The mutant that takes the first settle cycle as a noc reset returns the
-engine to IDLE in every run at 0.9/2.5 ns and in 8 of the 12 at 1.1/2.5 ns,
-and in no run at the other pairs. At 0.9/2.5 ns with seed 1,
-``u_spill_fifo.served_sync`` rose at 1,454.0 ns and ``ready_sync`` only at
-1,456.7 ns, three ``clk_trc`` cycles later, after the mutant had raised
-``settle_fail`` at 1,455.8 ns.
+With the release 3.0 testbench, the mutant that takes the first settle cycle
+as a noc reset returned the engine to IDLE in every run at 0.9/2.5 ns and in
+8 of the 12 at 1.1/2.5 ns, and in no run at the other pairs. At 0.9/2.5 ns
+with seed 1, ``u_spill_fifo.served_sync`` rose at 1,454.0 ns and
+``ready_sync`` only at 1,456.7 ns, three ``clk_trc`` cycles later, after the
+mutant had raised ``settle_fail`` at 1,455.8 ns.
+
+In release 3.1 the calibrating arm of capture_history is sent with a margin
+of 2 ps, and every aimed arm copies its edge order (section 10.1). At
+1.1/2.5 ns that order lets noc ready reach trc before the settle phase, so
+the aimed arms no longer meet the hazard there. The run therefore ends with
+eleven unaimed arms, each sent after a stop in ARMED, so that CLEARING finds
+the FIFO empty, and one ring cycle later than the one before. With them,
+capture_history fails the mutant at 1.1/2.5 ns with seeds 1 to 3 (``STATUS
+state is 0 after 20000 ns, waiting for 2`` at 54,505.7 ns), and at
+0.9/2.5 ns from the first calibrating arm. It still passes at 1.0/1.25 ns,
+1.1/1.25 ns and 0.909/1.136 ns. The mutant is kept as the planted fault
+settle_first of section 10.3, which fails when a later change of clock
+starts or aiming stops exciting it.
 
 5 Not Checked
 =============
@@ -407,7 +423,7 @@ raises ``scan_en`` with ``scan_mode`` high, because a shift would load the
 chains of a netlist, so the shift edges of the ring tree are not checked
 here.
 
-The clock periods were tried only at the nine pairs of section 4.1, on RTL
+The clock periods were tried only at the 16 pairs of section 4.1, on RTL
 in Verilator. The gate-level runs of sign-off and the four-state simulator
 run them at the sign-off periods alone, except for the capture_history run.
 The exact history counts of that run need a ring cycle, within 1,000, that
@@ -907,7 +923,9 @@ being half the period rounded down, so every period is exact at the 1 ps step
 of the testbench (0.909 ns runs as 454 ps high and 455 ps low). Every log
 prints the time between consecutive rising edges of clk_trc, clk_noc,
 clk_ring and scan_clk, and the run fails when one differs from the period
-given. scan_clk is measured only while it runs, in test_modes. The first
+given. Periods are taken in whole ps, and a clk_trc or clk_noc period given
+with finer digits (0.90909 ns) fails the run, because the clock would run at
+the rounded period. scan_clk is measured only while it runs, in test_modes. The first
 rising edges fall at 0.274 ns (clk_noc), 0.5 ns (clk_trc), 0.6 ns (scan_clk)
 and 0.7 ns (clk_ring). clk_noc started at 0.3 ns before, where its rising
 edges met those of clk_trc exactly with clk_trc at 0.9 or 1.1 ns against
@@ -954,13 +972,21 @@ The method then runs in three steps.
 3. The aimed cycle is checked where the ports show it. A trigger command must
    act in the cycle aimed at (TRIGGER_TIME), and ARMED, which the history
    count shows for triggers fewer than 128 cycles after it, must begin in the
-   cycle aimed at.
+   cycle aimed at. Each aimed arm also gets a pin pulse in the cycle before
+   its aimed ARMED, the last cycle of CLEARING, where the pin is ignored
+   (block specification, section 6.2). An ARMED that begins early triggers
+   on that pulse, and TRIGGER_TIME then differs from the aim, for the
+   triggers 128 and 300 cycles after ARMED as well.
 
 A run that cannot aim fails with ``BENCH FAIL`` and ``cannot aim``, naming the
 frame and the reason: no calibrating frame, no ring cycle within 1,000 with
 the calibrating order, or a frame sent with edges closer than 2 ps or in
 another order. A calibrating arm that reaches ARMED more than 160 cycles
-after R, or whose margin is under 2 ps, fails too.
+after R, or whose margin is under 2 ps, fails too, as does one whose capture
+gives a history count other than 0 or ARMED less than one cycle after R,
+because such a capture did not trigger on its first ARMED sample. An aimed
+arm fails when its pulse before ARMED is due less than two cycles ahead of
+the cycle in which its aim is known.
 
 The guard of 2 ps is two time steps. Any two edges of different clocks that
 are 1 ps apart are already ordered in a simulation without delays, so equal
@@ -977,6 +1003,13 @@ the sweep found its order within the search.
 
 The latencies and margins below were printed in the period sweep of section
 10.4, over seeds 1 to 3 (the command and read offsets are counted from R).
+The clock starts are fixed and the seed drives only the data, so the seeds
+do not vary the edge orders that the aiming meets. The latencies and
+offsets were the same for the three seeds at every pair. The command margin
+differed at two pairs (0.9/2.5 and 1.1/1.0 ns), where the data moved the
+calibrating command by about 30 ring cycles. Each pair therefore tests the
+aiming, and the paired clear behind it, at one clock relation, and the
+unaimed arms of capture_history (section 4.2) add a few more.
 
 =========== ======= ========== ============ ============ ==========
 Pair (ns)   Command Command    STATUS read  Arm to       Arm margin
@@ -1036,8 +1069,26 @@ capture_history, ARMED       New: ARMED must begin in the cycle aimed The aim is
 capture_history, count       Unchanged: min(fill, 128) at 0, 1, 40,   None
                              127, 128 and 300 cycles, after a re-arm
                              and after rst_trc_n
+capture_history, CLEARING    New: a pin pulse in the cycle before     An early ARMED passed the count check at
+                             each aimed ARMED, which must be ignored  128 and 300 cycles
+Unaimed arms                 New: eleven held captures at the end of  The aimed arms meet one edge order, which
+                             capture_history, each after a stop in    misses the settle hazard at 1.1/2.5 ns
+                             ARMED and one ring cycle later than the  (section 4.2)
+                             one before
+capture_history, aim guard   New: fail with ``cannot aim`` when the   As for the aims of register_ring
+                             pulse before ARMED is due less than two
+                             cycles ahead
+Calibrating arm              New: fail with ``cannot aim`` on a       A capture that did not trigger on its
+                             history count other than 0 or ARMED      first ARMED sample gives no latency
+                             less than one cycle after R
+Clock periods, given         New: a period given finer than 1 ps      The clock runs at the rounded period,
+                             fails                                    which the edge check cannot tell apart
+Offsets in messages          Said to count from the ring edge that    They count from R, no longer from the
+                             takes byte 10                            edge that drives byte 10
 Calibrating frames           New: sent with a margin of 2 ps, and     An order with coinciding edges cannot be
-                             fail when none is found                  given to another frame
+                             fail when none is found. Every aimed     given to another frame
+                             frame copies the order, so a run meets
+                             one clock relation at each aim
 Aimed frames                 New: fail with ``cannot aim`` when no    A frame that cannot be aimed must not pass
                              ring cycle gives the order, or when one
                              went out in another order
@@ -1079,7 +1130,35 @@ Command offset one late    ``capture 9 (trigger command with the clear bit, tria
 The check of ARMED against its aim fails on the history_short copy of
 section 10.3 (``ARMED from cycle 7293, aimed at cycle 7292 with the edge
 order of the calibrating arm``), since that copy shortens the count that
-shows ARMED.
+shows ARMED. It restates the count check for triggers under 128 cycles and
+cannot fail alone, because for a pin trigger TRIGGER_TIME is the aim and
+the count must already equal the cycles after ARMED.
+
+The checks added after the review of the release 3.1 testbench were seen to
+fail in the runs listed below, each of capture_history unless named, with
+seed 1 unless named. The early_armed copy of the testbench, under
+``build/scratch``, aims ARMED one cycle late for the triggers of 128 and
+300 cycles, which stands for an ARMED that begins one cycle early. The same
+copy without the pulse before ARMED passes. settle_first is the RTL copy of
+section 10.3.
+
+============================ ============================================================
+Copy and periods (ns)        First line of its own check
+============================ ============================================================
+early_armed, 0.9/2.5         ``capture 6 (trigger 128 cycles after arm), word 0 bit 0
+                             (beat at 12084.000 ns): first restart at time 13292, trigger
+                             sample at 13421``, and the same for capture 7
+workload, 0.90909/1.13636    ``clk_trc period given as 0.909090 ns, which is not a whole
+                             number of ps, runs at 909 ps``, and the same for clk_noc
+settle_first, 0.9/2.5        ``cannot aim from the calibrating arm: history count -1 and
+                             ARMED -1854 cycles after the ring edge that takes byte 10,
+                             expected a count of 0 and at least 1 cycle``, then ``cannot
+                             aim the arm of trigger 0 cycles after arm: ARMED is aimed at
+                             cycle 23455, too soon after cycle 48788 to drive the pin
+                             before it``
+settle_first, 1.1/2.5        ``STATUS state is 0 after 20000 ns, waiting for 2`` at
+                             54,505.7 ns, in the unaimed arms, with seeds 1 to 3
+============================ ============================================================
 
 10.3 Planted Faults
 -------------------
@@ -1103,13 +1182,18 @@ flag_late      Trigger pin seen set from a second register   1 and 1
                behind the port register, one cycle late
 history_short  The fill count skips the first ARMED sample,  1 and 1
                so the history count is one sample short
+settle_first   CLEARING takes its first settle cycle with    1 and 1
+               noc ready low as a noc reset, where it must
+               wait four (section 4.2)
 ============== ============================================= ======
 
 The runs failed (at 1.0 / 1.25 ns and at 0.909 / 1.136 ns) gave the first
 lines below, the same at both grades apart from the time. flag_early and
 flag_late fail register_ring, with a second failure in the arm case, and
 history_short fails capture_history at each trigger 1 to 128 cycles after
-ARMED.
+ARMED. settle_first fails capture_history alone, at its own 0.9 / 2.5 ns,
+from the first calibrating arm on, and the other eleven runs pass it at
+both grades. The run ``make bench-faults BENCH_FAULT_JOBS=6`` took 121 s.
 
 ============== ==================================================================
 Patch          First line (grade 1000)
@@ -1127,6 +1211,8 @@ flag_late      ``BENCH FAIL 82225.700 ns: STATUS 0000001000060060 after the clea
 history_short  ``BENCH FAIL 7884.024 ns: capture 3 (trigger 1 cycles after arm),
                word 20 bit 136 (beat at 6734.000 ns): history count 0, expected
                min(fill, 128) = 1 (block specification 6.3)``
+settle_first   ``BENCH FAIL 22055.700 ns: STATUS 0000001000000060: no trigger with
+               the pin held through the arm``
 ============== ==================================================================
 
 The early copy of section 8.4 changed only what a STATUS read returns in the
@@ -1156,7 +1242,10 @@ register_ring    3.1       3         3           3          3
 ================ ========= ========= =========== ========== =========
 
 The release 3.0 testbench passed 559 of 576 runs, and the release 3.1
-testbench passes 576 of 576.
+testbench passes 576 of 576. The sweep was run again, with the same command,
+after the checks and stimulus added to section 10.2 after review, and again
+passed 576 of 576 in 130 s. Its latencies, offsets and margins match the
+table of section 10.1.
 
 A first sweep with clk_noc starting at 0.126 ns failed test_modes at every
 pair with clk_noc at 1.0 ns (564 of 576), because no scan_clk edge then lay
@@ -1189,7 +1278,7 @@ Mutants caught, all modules             28 of 30 (93.3%)      28 of 30 (93.3%)
 Mutants caught, control logic           18 of 20 (90%)        18 of 20 (90%)
 Workload AXI write throughput           23.76 GB/s            26.156 GB/s
 Workload encoded bits per cycle         256                   256
-Planted faults (section 10.3)           3 of 3 fail           3 of 3 fail
+Planted faults (section 10.3)           4 of 4 fail           4 of 4 fail
 Period sweep (section 10.4)             576 of 576            576 of 576
 ======================================= ===================== =====================
 

@@ -143,7 +143,9 @@ review.
        command. clk_trc runs at 0.9 ns and clk_noc at 2.5 ns, where noc
        ready reaches trc up to three cycles after the clear in CLEARING.
        Each arm is sent with the clock edge order of the arm that measured
-       the latency to ARMED (section 10.1).
+       the latency to ARMED (section 10.1), with a pin pulse in the last
+       CLEARING cycle. Eleven unaimed arms at a spread of ring cycles
+       follow (section 4.2).
      - DR-3, DR-4
      - Every arm reaches ARMED. The history count is min(fill, 128), and
        each history cycle and channel decodes to the sample driven.

@@ -38,3 +38,32 @@ bench-sim:
 	done < $(BENCH_SIM_DIR)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ============================================================================
+# Locals set in timed loops
+# ============================================================================
+
+# Every timed loop of the testbench that sets a local, probed in Verilator with
+# and without its variable-lifetime pass and in poppy, at the grade's periods.
+# LOCALS_TB checks another testbench folder, such as the planted copy.
+LOCALS_OUT        ?= build/locals
+LOCALS_TB         ?= tb
+LOCALS_RUNS       ?=
+
+.PHONY: locals-check locals-planted locals-repro
+locals-check:
+	TB=$(abspath $(LOCALS_TB)) OUT=$(abspath $(LOCALS_OUT))/check_$(BENCH_GRADE) RUNS="$(LOCALS_RUNS)" \
+	    PERIODS="$(BENCH_PERIOD_ARGS)" tools/check_locals.sh
+
+# The check must fail on a copy of tb/ with read_meets_pin in its faulty form.
+locals-planted:
+	python3 tests/locals/plant.py tb $(LOCALS_OUT)/tb_planted
+	@if $(MAKE) --no-print-directory locals-check LOCALS_TB=$(LOCALS_OUT)/tb_planted LOCALS_RUNS=register_ring \
+	    LOCALS_OUT=$(LOCALS_OUT)/planted > $(LOCALS_OUT)/planted.log 2>&1; then \
+	    echo "locals-planted: the check passed the planted copy"; exit 1; \
+	else \
+	    grep -a 'CHECK FAIL' $(LOCALS_OUT)/planted.log | head -5; echo "locals-planted: the check failed the planted copy, as it must"; \
+	fi
+
+locals-repro:
+	OUT=$(LOCALS_OUT)/repro tools/locals_repro.sh

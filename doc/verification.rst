@@ -1302,3 +1302,358 @@ after review, and ``signoff/pending`` holds no rows. The aim of an arm in regist
 visible at the ports, and rests on the trigger command's order and offset,
 whose cycle is checked. A STATUS read's sampling cycle is not visible
 either, and its check stays the single change of section 8.2.
+
+10.6 Surviving Mutants
+----------------------
+
+The mutant run of sign-off at the 1.0 GHz grade draws 30 mutants over all
+modules and 20 in control logic, with the default seed. On the release 3.0
+RTL and testbench it left four survivors, listed below with the mutant of
+section 5 that the draw no longer holds. The run was::
+
+   signoff run signoff/scafell_tce.toml -D build=build --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/mut_1000
+
+Each mutant is applied by ``tests/mutants/make_mutant.py`` to its own copy of
+``rtl/`` under ``build/mutants``, and the copy must differ from ``rtl/`` at
+exactly the named line. ``rtl/`` itself is never changed. ``make
+mutant-tests`` builds the copies, runs the tests, records and proofs below,
+and prints one line for each mutant. It passes only when every test passes
+on ``rtl/`` and fails on its mutant, and every proof is proved. A mutant
+that is still open makes it fail.
+
+The outcome for each mutant is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 24 22
+
+   * - Mutant
+     - How it is reached, or why it is not
+     - Test or proof
+     - Result
+   * - 97 (control), ``tce_trace_in.v`` line 343: bit 45 of
+       ``history_time + 1`` stuck at 0
+     - Reached with a preload. The timestamp counter
+       (``u_trace_in.timestamp_q``) and the testbench's count of clk_trc
+       edges are both raised by 2\ :sup:`45` at one falling edge after
+       reset, so every expected time stays in step. The stop_padding run
+       then ends captures whose history crosses into a new segment, and
+       the restart record there carries the history time.
+     - ``tests/mutants/history_time_tb.sv``, the top-level testbench with
+       the preload, run with ``+test=stop_padding +period_ns=1.0``. The
+       preload is a hierarchical reference into the design, so this bench
+       stays outside sign-off.
+     - Killed. Passes on ``rtl/``. Fails on the mutant with ``history
+       restart at time 7084, next history cycle is 35184372095916``
+       (``make mutant-tests``).
+   * - 103 (control), ``tce_reg_ring.v`` line 184: ``~noc_in_reset``
+       stuck at 1 in ``noc_free``
+     - Not reachable. While the noc side is in reset the handshake takes
+       no request, so the access waits on an answer that cannot come and
+       the frame fails exactly as with the error set at its start.
+     - Miter of ``tce_reg_ring`` against the mutant copy, every output
+       compared in every step (``tests/mutants/reg_ring_miter.sv``). All
+       inputs are free, the three clocks and resets among them, and both
+       copies start from zeros. ABC's signal correspondence (``scorr``)
+       merges the equal registers (4,288 to 1,994), then PDR runs
+       unbounded.
+     - Proved. PDR found an inductive invariant of 1,064 clauses at frame
+       24 in about 13 s (``make mutant-tests``). The outputs of the ring
+       are the only path from this unit into the rest of the design, so
+       the top-level ports are equal too.
+   * - NOC_STATUS sampled one clk_noc cycle earlier (``noc_pending_q``
+       inverted), applied by hand
+     - Reachable, but within the specification. The copy loads
+       ``noc_answer_data`` on every clk_noc edge while no request is
+       pending, so a read returns NOC_STATUS from the edge before the
+       request is seen. The miter of 103 gives a counterexample at frame
+       101, so the copy is not equal at the outputs. The interface
+       specification, section 2.3, fixes no cycle for the sample, only
+       that it falls inside the access.
+     - Property proof on ``tce_reg_ring``, run on ``rtl/`` and on the copy
+       (``tests/mutants/prove_noc_status.sh``). A monitor
+       (``noc_status_sample.vh``) takes a free 64-bit constant K and
+       asserts that an answer equal to K follows a clk_noc edge inside the
+       access (after the request edge, before the answer edge) at which
+       ``noc_status`` was K. That holds for every K exactly when the answer
+       equals some sample from its access. The ring only moves
+       NOC_STATUS between registers and never decides on its value, so a
+       fault on 64 bits maps to one on a single bit (equal to K or not),
+       and the proof ties bits 63 to 1 to 0
+       (``tests/mutants/noc_status_top.sv``). The input rules are listed
+       below the table.
+     - Proved for both, so the copy meets the specification. PDR (abc
+       ``pdr`` through SymbiYosys, unbounded) found an invariant at frame
+       69 to 81 in about 10 s for each, in four runs
+       (``make mutant-tests``). The same
+       proof fails with a counterexample at step 212 on a copy that
+       answers the value held since reset.
+   * - 4 (all), ``tce_spill_fifo.v`` line 114:
+       ``u_spill_fifo.trc_reset_age_q[4]`` stuck at 0
+     - Reached, with no difference at the ports. The write pointer loses
+       its clear by a reset held for eight cycles and keeps its value until
+       the paired clear. When the noc side is still finishing a stalled
+       burst as rst_trc_n ends, the clear therefore ends later. The block
+       specification, sections 7.4 and 9.2, fixes no time for the end of
+       the clear, so no test of the specification can reject it.
+     - ``tests/mutants/fifo_clear_tb.sv``, the top-level testbench with a
+       log of every output change at the ports and of the clear, run with
+       ``+test=reset_min_length +period_ns=1.0`` on ``rtl/`` and on the
+       copy. The figures are given below the table. A proof on
+       ``tce_spill_fifo`` (``tests/mutants/prove_fifo_pointer.sh``) checks
+       the pointer rule of the block specification, section 7.4: the
+       write pointer changes other than by an increment only while the
+       noc side is clearing, so the noc side never sees it jump.
+     - Open. Both runs pass and all 19,499 output changes at the ports
+       are the same. The pointer rule is proved on ``rtl/`` and on the
+       copy (abc ``pdr``, unbounded, a few seconds each) and fails with
+       a counterexample on a copy that clears the pointer in the first
+       cycle of rst_trc_n. Listed as a miss.
+   * - 12 (all), ``tce_handshake.v`` line 109:
+       ``u_reg_ring.u_trc_handshake.target_response_data_q[60]`` stuck
+       at 0
+     - Not reached. Bit 60 of a trc answer is 0 in STATUS and
+       TRIGGER_TIME, and in an INDEX entry it is bit 12 of the offset. The
+       restart request leaves ``tce_segment`` one cycle after the group
+       that crosses the segment start is appended, and the next kept group
+       at T2 takes it. By reading of the RTL, only the crossing group and
+       the four groups in E1 to P1 can land ahead of the record, at most
+       329 bits each (a record and four literals), and one 64-bit pause
+       record. A second pause before a kept group would need the FIFO fill
+       to rise from under 96 to 112 words, which takes far more bits than
+       can be appended, so the offset stays under 1,710 bits.
+     - ``tests/mutants/index_offset_tb.sv``, the top-level testbench with
+       the largest offset of every index entry written, run with each of
+       the twelve bench runs of sign-off on ``rtl/``. The bound is not
+       proved.
+     - Open. The largest offset was 1,315 bits (decimation run) over 529
+       entries. Listed as a miss.
+
+The proof for the NOC_STATUS mutant takes every input of ``tce_reg_ring``
+as free, the three clocks in any order of edges, and starts from zeros. It
+holds the inputs to the rules below, which come from the interface
+specification, section 1.4, and the block specification, sections 7.1 and
+9.2.
+
+=============================== ==============================================
+Input                           Rule
+=============================== ==============================================
+``scan_enable``                 Low (functional use)
+trc, noc and ring resets        Change only at a rising edge of their own
+                                clock
+clk_noc against clk_ring        At least six clk_noc edges between two
+                                clk_ring edges (eight at 800 and 100 MHz)
+trc and noc resets              Held over three clk_ring edges after their
+                                own first edge in reset
+ring reset                      Held over two clk_ring edges
+=============================== ==============================================
+
+Without the rate and length rules the proof finds real counterexamples,
+in which a noc reset shorter than a clk_ring cycle lets the noc side answer
+a request that the ring has already failed, and that answer closes the next
+access. The minimum lengths of section 9.2 rule these out.
+
+The pointer rule proof for mutant 4 holds the inputs of ``tce_spill_fifo``
+to similar rules. ``scan_enable`` is low, and each reset changes only at an
+edge of its own clock and is held for fifteen of those edges. At most two
+clk_trc edges fall between two clk_noc edges, and never two clk_noc edges
+without a clk_trc edge between them. The proof also needs each reset to
+stay released for eight edges of its own clock before it is asserted
+again, which no specification states. Without that rule the proof fails on
+``rtl/`` and not on the copy. rst_trc_n asserted again within eight clk_trc
+cycles finds ``trc_reset_age_q[7]`` still set from the previous reset, so
+the pointer is cleared in the first cycle of the new reset, before the noc
+side has seen it. By reading of the RTL, the jump is still harmless,
+because the reset state crosses in the same synchronizer as the pointer,
+one clk_trc cycle ahead of it, and the noc side starts its clear before it
+uses the new pointer. This case was not simulated. The
+block specification, section 9.2, should give a minimum high time of the
+reset pins.
+
+The clear of mutant 4 was logged as follows in the stalled case of
+reset_min_length. rst_trc_n was low from 72,095.2 ns to 72,135.2 ns (40 ns,
+the minimum length) while ``axi_wready`` was held before beat 8 of a burst.
+The table gives the times in ns.
+
+=================================== ============ ============
+Event                               ``rtl/``     Mutant
+=================================== ============ ============
+trc write pointer set to 0          72,106.5     73,737.5
+Last beat of the stalled burst      73,734.05    73,734.05
+noc read pointer set to 0           73,735.3     73,735.3
+noc clearing flag falls             73,736.55    73,740.3
+trc side sees the noc side ready    73,739.5     73,743.5
+=================================== ============ ============
+
+The clear thus ends three clk_noc cycles later, and the trc side sees the
+noc side ready four clk_trc cycles later. An arm, or a STATUS or NOC_STATUS
+read, that samples inside those 4 ns would be refused or see Clearing on the
+copy and not on ``rtl/``, and the specification allows both. Every other
+clear of the run, including the 40 resets in a burst and the three
+together, ends at the same time on both.
+
+The sign-off figures at the 1.0 GHz grade are given below. The testbench
+already has the twelve runs that sign-off allows, and every new bench here
+needs a reference into the design, which sign-off's runs may not hold, so no
+run of sign-off changed. The figures after this work are therefore those of
+the same run, which was not repeated. Mutants 22, 24 and 30 of the draw were
+replaced as proved equivalent by sign-off itself.
+
+=============================== =========== =========== ======
+Sample                          Before      After       Bar
+=============================== =========== =========== ======
+All modules                     28 of 30    28 of 30    26
+Control logic                   18 of 20    18 of 20    14
+=============================== =========== =========== ======
+
+``make mutant-tests`` printed the lines below and took 5 min 36 s with three
+threads (five builds of the testbench with one compile thread each, 16
+bench runs and seven proofs).
+
+::
+
+   PASS history_time_bit45: stop_padding at timestamp 2^45 passes on rtl/ and fails on the mutant
+   PASS noc_free: register ring equal at its outputs (signal correspondence, then PDR; invariant at
+        frame 24)
+   PASS noc_status_early: NOC_STATUS answers hold a sample from their access on rtl/ and on the
+        mutant (abc pdr, unbounded), and the stale copy fails
+   OPEN fifo_reset_age: pointer rule proved on rtl/ and the mutant (abc pdr, unbounded), fails on
+        the early clear; reset_min_length passes on both, 19499 port output changes equal; the
+        clear after the stalled burst ends at 73736.550 ns on rtl/ and 73740.300 ns on the mutant,
+        a latency the specification leaves free
+   OPEN trc_answer_bit60: largest index offset 1315 bits in 529 entries of the sign-off bench
+        runs on rtl/, bit 12 needs 4096
+   mutant-tests: 3 of 5 passed in 333 s
+
+The target takes longer than CI's time allows, and it fails while two
+mutants are open, so it stays outside CI. Each new check was seen to fail on
+a bad input. The NOC_STATUS proof fails on the stale copy and the pointer
+proof on the early clear copy in every run. The
+port comparison of the clear record found a difference at 2,680.7 ns, and
+the bench failed with 25 failures, when the same bench was run on the stale
+copy.
+
+10.6.1 Not Checked
+------------------
+
+Mutants 4 and 12 have neither a test nor a proof and are listed as misses.
+For mutant 4, only the stalled case of reset_min_length was simulated, with
+one stall of 400 clk_noc cycles. No run placed an arm or a read inside the
+4 ns in which the two copies differ. The pointer proof covers the jump rule
+only. A second assertion, that both pointers are 0 when the noc side ends
+its clear, failed on both copies with the read requests left free and was
+not pursued, so it is not claimed that the noc side sees the same pointer
+after the clear. The reset gap of eight cycles that the pointer proof
+assumes is a rule of the proof, not of the specifications. For mutant 12, the bound on the offset
+of a segment's first record rests on reading the RTL and on the twelve
+runs. It is not proved, because a proof needs the trace input, the
+decimator and the FIFO fill together. The NOC_STATUS proof ties 63 of the
+64 status bits to 0 on the grounds given in the table, and takes its clock
+rate and reset rules from the specifications rather than from a simulation.
+The proofs of 103 and of NOC_STATUS start from zeros, as sign-off takes its
+own.
+
+10.7 Locals in Timed Loops
+--------------------------
+
+Verilator 5.046, with the options of ``scripts/run_bench.sh``, can read a
+local variable of a class task as the value it held before a loop. The local
+must be set in the body of a ``for``, ``while``, ``repeat``, ``foreach`` or
+``forever`` loop, and a call of a class task that waits must follow the set in
+the same body. A read after the loop then returns the start value. Integer,
+vector, real and string locals, and locals set through an output argument,
+are all affected. The verilated code drops the assignment in the loop and
+replaces the read with the start value as a constant. The variable-lifetime
+optimization makes this change, and a build with ``-fno-life`` reads the
+values set. The window ends at the first call of a function with a side
+effect, such as ``$display``, so a later read can be correct. The four-state
+simulator reads the values set in every form tried.
+
+The forms below read the values set in Verilator as well: a timing control
+(``@``, ``#`` or ``wait``) between the set and the call, a call followed by
+the set, a ``do``-``while`` loop, an associative array or queue, a read in the
+loop itself, and a task of a module. ``tests/locals/locals_in_timed_loops.sv``
+holds each form beside the faulty ones, and ``make locals-repro`` runs it. It
+gave 7 reads of start values in the default Verilator build, and none with
+``-fno-life`` or in the four-state simulator.
+
+The task of release 2.1 was ``read_meets_pin`` of the register_ring run
+(section 8.2). Its loop set ``first_old`` and ``last_new`` before the call of
+``expect_pin_flag``, so the note after the loop printed ``a STATUS read shows a
+pin pulse up to -1 cycles``. The check after the note read the right values
+and passed, because the note's call ends the window. The task keeps each
+read in the array ``result`` and sets the two locals after the loop.
+
+``make locals-check`` checks every such loop of ``tb/`` at the periods of
+``GRADE``. ``tests/locals/locals_scan.py`` lists every loop of a task whose
+body holds a timing control or calls a task that waits, and keeps those that
+set a local. It then writes three copies of the testbench with ``$display``
+probes added, as listed below.
+
+=========== ===================================================================
+Copy        Probes
+=========== ===================================================================
+after       After each loop, every local that is in scope there
+top         At the start of each pass, every local and the loop variable
+set         At the loop's entry and after every statement that sets a local,
+            with the same reads as the two copies above
+=========== ===================================================================
+
+Each copy is built in Verilator as the bench script builds it and again with
+``-fno-life``, and is run in the four-state simulator. All twelve runs are
+made in every build with seed 1. The after and top probes of each Verilator
+build must match those of the ``-fno-life`` build line for line. In the set
+copy, every read must equal the value at the loop's entry or the last value
+set since. The two simulators order events of one time step differently, so
+their random streams part and their probe values are not compared with each
+other. The unprobed testbench is also built both ways in Verilator, and its
+logs are compared. A difference in a local that the testbench does not read
+at that point is reported as latent and does not fail the check.
+
+The check was run on the release 3.1 testbench at both grades. It found 36
+timed loops in 22 tasks of ``tce_test_pkg`` that set 121 locals. The other
+files have no task with such a loop, their processes set module variables,
+and the model has no task.
+
+===================================== ============== ==============
+Figure                                Grade 1000     Grade 1100
+===================================== ============== ==============
+Runs passed in each of the 11 builds  12 of 12       12 of 12
+Probe lines                           213,805        207,633
+Reads not the value set               0              0
+Latent sites                          2              2
+Verdict                               CHECK PASS     CHECK PASS
+Time, two threads                     7 min 7 s      7 min 21 s
+===================================== ============== ==============
+
+Every task was reached. Two tasks still hold the faulty form, and no read
+of the testbench meets it. At the base grade, after the loop of ``read_meets_pin``, the default
+Verilator build reads ``tag``, ``base``, ``ring_ps``, ``at`` and ``reply`` as
+0 where the loop set 367, 104228, 104280700, 104251 and ``200600800a0``.
+After the loop of ``reset_meets_pin`` it reads ``status`` as 0 where the loop
+set ``1000000040``. Neither task reads these locals after its loop, and every
+other probe matched. The unprobed logs of both Verilator builds were the same
+in all twelve runs, so no task of ``tb/`` needed a change. A read added after
+either loop would get the start value in Verilator.
+
+``make locals-planted`` sets ``read_meets_pin`` back to its release 2.1
+form in a copy of ``tb/`` and runs the check on it in register_ring. It
+passes only when the check fails. The after probe then read ``first_old``
+and ``last_new`` as -1 in the default build where the loop set 14 and 13,
+and the set copy showed both as not the values set, while the four-state
+simulator read the values set.
+
+The items below were not checked:
+
+- Seeds other than 1, and the period sweep.
+- The Verilator build that sign-off makes of the testbench, whose options
+  were not examined, and the gate-level runs.
+- The unit testbench of section 8.3. The scan lists four timed loops in its
+  module tasks, a form that reads the values set, but they were not probed.
+- Loops of module processes, which set module variables and not locals.
+- Locals declared inside a loop body, which no read after the loop can reach.
+  The set copy reads them only in their own pass.
+- Reads after a loop that come later than its probe. The probe is the first
+  read after the loop, where the window of the fault starts.
+- Handles are probed by their ``number`` field where the class has one, and
+  by whether they are null otherwise.

@@ -29,7 +29,13 @@ with every budget recomputed at 909 and 1136 ps. The macro area, the outline at 
 edge, the code and group sizes, the burst and page arithmetic and the FIFO
 thresholds were checked and held. Static IR drop was not reviewed, because
 the plan gave no strap pitch, and is estimated in the block specification,
-section 12.2.
+section 12.2. DR-41 to DR-47 come from a review of the release 3.1
+testbench, given the interface specification, the verification plan and the
+difference of ``tb/`` against release 3.0, that looked for a check removed,
+narrowed or made unreachable. It read those and the RTL of the crossings,
+and ran the testbench in Verilator on copies of it and of the RTL. It found
+no check of release 3.0 removed or weakened, and every way in which a run
+can fail to aim ends in a failure of the run.
 
 The findings are listed below.
 
@@ -495,3 +501,72 @@ The findings are listed below.
      - Minor
      - Each statement corrected (sections 17.2, 17.3, 17.6 and 17.7).
      - None needed.
+   * - DR-41
+     - The CLEARING settle mutant of verification plan section 4.2
+       (``settle_count == 2'd0``) failed capture_history at 1.1 / 2.5 ns
+       with the release 3.0 testbench and passed it with the release 3.1
+       testbench, seeds 1 to 3. The calibrating arm is sent in a guarded
+       ring cycle and every later arm copies its edge order, so at that
+       pair the settle hazard was no longer met.
+     - Minor
+     - Eleven unaimed held captures, each one ring cycle later than the
+       one before, end capture_history. The mutant is a planted fault
+       (``settle_first``), and section 4.2 gives the release 3.1 figures.
+     - ``make bench-faults`` (settle_first fails capture_history at both
+       grades), and capture_history at 1.1 / 2.5 ns fails the copy with
+       seeds 1 to 3 (verification plan, sections 4.2 and 10.3).
+   * - DR-42
+     - ARMED was not checked at the ports for the triggers 128 and 300
+       cycles after it. A copy of the testbench that aims five cycles late
+       for those two, which is what an ARMED five cycles early looks like,
+       passed. The new ARMED check only restated the count check.
+     - Minor
+     - A pin pulse in the last CLEARING cycle before each aimed ARMED,
+       where the pin is ignored (block specification, section 6.2). An
+       early ARMED triggers on it, which TRIGGER_TIME shows. Section 10.2
+       says that the ARMED check restates the count check.
+     - capture_history fails the scratch copy ``early_armed`` at captures
+       6 and 7 (verification plan, section 10.2).
+   * - DR-43
+     - A clock period given finer than 1 ps was rounded and passed, so
+       0.90909 / 1.13636 ns ran at 909 / 1136 ps although the plan said a
+       run fails on any other period than the one given.
+     - Minor
+     - A run fails when clk_trc or clk_noc is given with digits below
+       1 ps.
+     - workload at 0.90909 / 1.13636 ns fails with its message
+       (verification plan, section 10.2).
+   * - DR-44
+     - Seven failure messages said "after byte 10" for offsets that are
+       counted from the ring edge that takes byte 10, 4.5 to 5.6 clk_trc
+       cycles later than the time that the same words meant in release
+       3.0.
+     - Minor
+     - Every message names the ring edge that takes byte 10.
+     - None needed.
+   * - DR-45
+     - Section 5 of the verification plan still named nine period pairs,
+       and section 2 did not list the clock period check that every run
+       now makes.
+     - Minor
+     - Both sections corrected.
+     - None needed.
+   * - DR-46
+     - The seeds of the period sweep do not change the order of the clock
+       edges, so each pair tests the aiming at one clock relation, while
+       section 10.1 gave its latencies "over seeds 1 to 3".
+     - Minor
+     - Section 10.1 says so. The command margins differ between seeds at
+       two pairs, where the data moved the calibrating command.
+     - Period sweep of section 10.4, 576 of 576.
+   * - DR-47
+     - The calibrating arm had no lower bound: a calibration that did not
+       trigger gave a negative offset and an empty window, which was
+       accepted, and only later checks failed the run. history_capture
+       lacked the guard against a pulse aimed too soon.
+     - Minor
+     - The calibrating arm fails with ``cannot aim`` unless its history
+       count is 0 and ARMED is at least one cycle after the ring edge, and
+       history_capture fails a pulse aimed less than two cycles ahead.
+     - The settle_first copy at 0.9 / 2.5 ns fires both (verification
+       plan, section 10.2).

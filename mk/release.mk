@@ -15,7 +15,7 @@ RELEASE_LIST        ?= runs/releases.sha256
 
 # Each release is rebuilt with the make goals and the thread count of its own
 # clean run, and its checksums are known at that thread count only.
-RELEASE_NAMES       := 1.0 1.1 2.0 2.1 3.0
+RELEASE_NAMES       := 1.0 1.1 2.0 2.1 3.0 3.1
 
 RELEASE_COMMIT_1.0  := e042423
 RELEASE_GOALS_1.0   := gds
@@ -41,6 +41,12 @@ RELEASE_BASE_2.1    := 2.0
 RELEASE_COMMIT_3.0  := eaaebbc
 RELEASE_GOALS_3.0   := gds
 RELEASE_THREADS_3.0 := 8
+
+# Release 3.1 is the release 3.0 layout with the release 3.1 testbench, so
+# its layout is built from the same design files.
+RELEASE_COMMIT_3.1  := 2c53da5
+RELEASE_GOALS_3.1   := gds
+RELEASE_THREADS_3.1 := 8
 
 # =============================================================================
 # Rebuild

@@ -806,3 +806,16 @@ Scan chains                 16 chains of 780 or 781 (trc), 592 (noc) and 659
                             (ring) flops, stitched again, so patterns must be
                             made again from the release 3.0 netlist
 =========================== ===================================================
+
+14 Release 3.1
+==============
+
+Release 3.1 is the release 3.0 layout with a changed testbench. Nothing
+changes for the die against release 3.0. The RTL, the constraints, the
+flow and its settings are those of release 3.0, and ``make gds`` builds the
+same final DEF and GDS (``runs/releases.sha256``). The netlist, the
+abstract, the Liberty views, the SDC files, the scan chains and the pattern
+set of release 3.0 stay valid, and software still reads 3 in ID bits 7:0.
+The 1.1 GHz grade, which release 3.0 left open on one testbench run, is
+signed off with this release on the same layout, so parts of both grades
+can be taken from it.

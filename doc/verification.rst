@@ -1286,9 +1286,10 @@ Planted faults (section 10.3)           4 of 4 fail           4 of 4 fail
 Period sweep (section 10.4)             576 of 576            576 of 576
 ======================================= ===================== =====================
 
-Sign-off reported the lock check not applicable, because the worktree in
-which it ran had no lock folder beside it, so the limits were not compared
-with the locked copy. The goals of 90% of lines and branches and of 85% and
+In these runs sign-off reported the lock check not applicable, because the
+checkout in which they ran had no locked limits beside it. The whole
+sign-off of run 035 compared them and passed the lock check at both grades.
+The goals of 90% of lines and branches and of 85% and
 70% of mutants hold at both grades. The four survivors are those of section
 5, and three further mutants were proved equivalent. The workload's 23.76
 GB/s at the base grade was 23.765 GB/s in run 016, and moved with the new
@@ -1297,8 +1298,13 @@ start of clk_noc. The unaimed arms lengthen capture_history from about 30 to
 1.1 GHz grade to the sign-off runs, still under the 40 s that the sign-off
 command allows all runs together. The mutant runs took 214 s at each grade.
 
-The gate-level runs of sign-off were not repeated with the changes made
-after review, and ``signoff/pending`` holds no rows. The aim of an arm in register_ring is not
+The whole sign-off of the release commit (run 035) made every run again,
+with the same bench, coverage and mutant figures, and passed the gate-level
+runs on the synthesized and the final netlist at each grade's clocks (24 of
+24 at the 1.1 GHz grade, 24 of 24 at the base grade), so ``signoff/pending``
+holds no rows. On the release commit, ``make bench-faults`` again failed
+every planted fault at both grades, and the period sweep passed 576 of 576.
+The aim of an arm in register_ring is not
 visible at the ports, and rests on the trigger command's order and offset,
 whose cycle is checked. A STATUS read's sampling cycle is not visible
 either, and its check stays the single change of section 8.2.
@@ -1524,6 +1530,13 @@ bench runs and seven proofs).
    OPEN trc_answer_bit60: largest index offset 1315 bits in 529 entries of the sign-off bench
         runs on rtl/, bit 12 needs 4096
    mutant-tests: 3 of 5 passed in 333 s
+
+The figures above were made with the release 3.0 testbench. On the release
+3.1 commit the target gave the same five outcomes in 371 s, 3 of 5 passed,
+with 540 index entries (largest offset again 1,315 bits) and the stalled
+clear ending at 73,736.524 ns on ``rtl/`` and 73,740.274 ns on the mutant,
+because the release 3.1 testbench starts clk_noc earlier and runs more
+captures.
 
 The target takes longer than CI's time allows, and it fails while two
 mutants are open, so it stays outside CI. Each new check was seen to fail on

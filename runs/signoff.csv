@@ -14,7 +14,7 @@ scafell_tce,setup_slack_ns,0.218823
 scafell_tce,synth_cells,41366
 scafell_tce,timed_endpoints,75940
 scafell_tce,wire_length_um,315756
-scafell_tce_1100,bench_axi_write_gbytes_per_s,26.122
+scafell_tce_1100,bench_axi_write_gbytes_per_s,26.156
 scafell_tce_1100,bench_encoded_bits_per_cycle,256
 scafell_tce_1100,cell_area_um2,8001.26
 scafell_tce_1100,core_area_um2,17070
@@ -24,7 +24,7 @@ scafell_tce_1100,exceptions,33
 scafell_tce_1100,hold_slack_ns,0.009995
 scafell_tce_1100,max_delays_ns,17.454
 scafell_tce_1100,period_ns,0.909
-scafell_tce_1100,power_mw,51.6367
+scafell_tce_1100,power_mw,51.6719
 scafell_tce_1100,setup_slack_ns,0.127823
 scafell_tce_1100,synth_cells,41366
 scafell_tce_1100,timed_endpoints,75940

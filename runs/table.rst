@@ -77,6 +77,8 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 031   signoff     +151.6 / 0   \-           \-           \-           +10.2  \-       \-     \-        \-
 032   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
 033   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
+034   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
+035   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -177,3 +179,10 @@ Notes on the rows:
   eaaebbc, the same layout as 032, every own check passed at both grades.
   The row is the 1.1 GHz grade, SIGNOFF OPEN; the 1.0 GHz grade gave
   SIGNOFF PASS.
+* 034: the release 3.0 layout rebuilt on commit 74a0616, the whole sign-off
+  at 1.1 GHz with the release 3.0 testbench, open on register_ring as in
+  run 032, and the testbench's aiming mended (the period sweep 576 of 576).
+* 035: ``make signoff`` with ``--record`` from a clean checkout of the
+  release 3.1 commit 2c53da5, the same layout as 032, SIGNOFF PASS at both
+  grades and every own check passed. The row is the 1.1 GHz grade; the
+  1.0 GHz grade gave +218.8 ps of setup slack.

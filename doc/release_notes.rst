@@ -21,9 +21,85 @@ spare cells are wired in, no cell is added, removed, moved or resized, and
 only the masks of M2 to M7 and V1 to V6 change. It gave SIGNOFF PASS in all
 three modes at SS and FF (run 027), and ``make signoff`` from a clean
 checkout of its release commit rebuilt both layouts and passed both
-sign-offs and every own check (run 028).
+sign-offs and every own check (run 028). Release 3.0 is a new layout of
+the release 2.1 function for the 1.1 GHz grade, signed off at 1.0 GHz and
+open at 1.1 GHz on one testbench run (run 033). Release 3.1 keeps that
+layout and mends the testbench, and is signed off at both grades (run 035).
 
-1 Release 3.0
+1 Release 3.1
+=============
+
+Release 3.1 is commit 2c53da5. It is the release 3.0 layout with a changed
+testbench, and ``make gds`` builds the same final DEF and GDS as release
+3.0. The RTL, the constraints, the flow and its settings are unchanged, so
+nothing changes for the die (integration notes, section 14). With this
+release both grades are signed off on one layout.
+
+The changes are in the testbench and its records (verification plan,
+section 10):
+
+- Every clock of the testbench runs at exactly the period that it is given,
+  to the 1 ps step, and each log prints and checks the period between
+  rising edges of every clock. 0.909 ns ran as 0.910 ns before.
+- A ``trc_trigger`` pulse aimed at the cycle of an arm, a clear or a read is
+  aimed by the order of the clock edges around the ring access, which holds
+  at every clock relation, and no longer by calibrated clock phases, which
+  could not be met again at 0.909 / 1.136 ns. A run that cannot aim fails
+  with its reason, and each aim is checked where the ports show it.
+- ``make bench-faults`` plants four faults in copies of the RTL (the
+  Trigger pin seen flag one cycle early and one late, the history count
+  one sample short, and the CLEARING settle fault), and each fails the
+  top-level testbench at both grades.
+- ``make mutant-tests`` kills or proves the surviving mutants where it can,
+  and ``make locals-check`` checks every loop of the testbench that sets
+  locals for the simulator fault of release 2.1.
+- The changed testbench was reviewed against the interface specification
+  and the verification plan, and the seven findings were fixed (design
+  review, DR-41 to DR-47).
+
+The results of the release 3.1 testbench on the release 3.0 RTL are given
+below (verification plan, section 10.5, and run 035).
+
+=============================== ======================= =======================
+Figure                          1.1 GHz                 1.0 GHz
+=============================== ======================= =======================
+Verdict (run 035)               SIGNOFF PASS                 SIGNOFF PASS
+Testbench runs (sign-off)       18 of 18 items          18 of 18 items
+Lines and branches covered      997 of 997, 477 of 477  997 of 997, 477 of 477
+Mutants caught, all, control    28 of 30, 18 of 20      28 of 30, 18 of 20
+Period sweep, 16 pairs, 3 seeds 576 of 576              576 of 576
+Planted faults failing          4 of 4                  4 of 4
+AXI write throughput            26.156 GB/s             23.76 GB/s
+=============================== ======================= =======================
+
+``make signoff`` from a clean checkout of the release commit (run 035,
+150 min 58 s) rebuilt the layout with the final DEF and GDS of release 3.0, gave
+SIGNOFF PASS at both grades, and passed every own check at both grades. ``make release
+RELEASE=3.0`` and ``RELEASE=3.1`` rebuilt both releases to their checksums
+(run 035). The aiming fault, its cause and the sweep before and after are
+recorded in run 034.
+
+The items below stay open at release 3.1.
+
+- Two mutants survive with neither a test nor a proof (verification plan,
+  section 10.6). The reset age of the FIFO write pointer stuck at 0 changes
+  only when a stalled clear ends, by 3 clk_noc cycles, which the
+  specification leaves free. Bit 12 of an index offset needs an offset of
+  4,096 bits, and the largest in any run was 1,315 bits, but the bound is
+  not proved.
+- No specification gives a minimum time that a reset pin must stay high
+  before it is asserted again. The proof of the FIFO pointer rule needs
+  eight cycles, and a shorter gap was not simulated (verification plan,
+  section 10.6).
+- A copy of the RTL in which only a STATUS read shows the pin in its own
+  cycle passes every top-level run, because the interface specification
+  leaves the sampling cycle of a read open at the ports. The unit testbench
+  of the flag fails it (verification plan, sections 8.4 and 10.3).
+- Where the keep ratio steps down in the last live cycles, the stream does
+  not show whether those cycles were dropped. This is a property of the
+  stream format (verification plan, section 5).
+
+2 Release 3.0
 =============
 
 Release 3.0 is commit eaaebbc. It is one new layout of the release 2.1
@@ -71,7 +147,7 @@ RELEASE=2.0`` and ``RELEASE=2.1`` rebuilt both earlier releases to their
 checksums from their commits in 4 min 43 s, and ``RELEASE=3.0`` release 3.0
 in 2 min 9 s (run 033).
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 is commit d4db252. It adds the Trigger pin seen flag of
@@ -137,7 +213,7 @@ empty build folder in a fresh clone of commit 6f70092, with an empty HOME,
 took 7 min 6 s while a ``make signoff`` ran on the same machine, and ended
 with 9 passed, 0 failed.
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 is commit 073b183, a new layout of the release 1.1 function
@@ -190,7 +266,7 @@ determinism check could not read the spare flops (fixed in 073b183).
 Later commits change only documents, run records, log excerpts and the
 commit that ``make release`` builds for release 2.0.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit 5d1dd2d. It adds the Decimated and Paused flags of
@@ -224,7 +300,7 @@ picture script. Commit fa1afc4 folds both patches into ``rtl/`` and
 ``tb/`` and removes ``eco/``, and a later checkout builds neither release.
 
 ``make release RELEASE=1.1`` rebuilds the release from its commit as
-described in section 5, with ``make gds THREADS=8`` and then
+described in section 6, with ``make gds THREADS=8`` and then
 ``make eco1 THREADS=8`` as in run 020. Its folder then holds the release
 1.0 database that the ECO starts from as well, and the list checks both
 layouts. The checksums (sha256) of the final layout of release 1.1 are
@@ -245,7 +321,7 @@ the same commands in another folder. The GDS files of the two builds
 differ only in their 231 dated records. The final layout holds 986 SLVT
 cells of 48,034 (2.1%), read by ``make cell-mix`` on its DEF.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit e042423. ``make signoff THREADS=8`` from a clean
@@ -298,7 +374,7 @@ The final layout holds 986 SLVT cells of 48,022 (2.1%), read by ``make
 cell-mix`` on its DEF. After placement the share was 1.0% (446 of 44,473),
 and the 442 SLVT buffers of the clock tree make up most of the rise.
 
-6 Targets and Results of Releases 2.0 and 2.1
+7 Targets and Results of Releases 2.0 and 2.1
 =============================================
 
 The targets of the statement of work are compared below with the figures
@@ -504,7 +580,7 @@ because the kit gives those macros a typical view only (derated by 10% at
 every corner). The worst ends in the table are named in the run record of
 run 016.
 
-7 Workload Power of Releases 1.1 and 2.0
+8 Workload Power of Releases 1.1 and 2.0
 ========================================
 
 Sign-off measures power at TT on the workload run of the testbench and
@@ -534,7 +610,7 @@ flops' clock pins and in the tree below them, and the smaller hold repair
 mW (run 027): its flag's flop is one more clock sink and its spares switch
 only when the flag or a read changes.
 
-8 Open Items at Release 2.1
+9 Open Items at Release 2.1
 ===========================
 
 The items below were open at release 2.1, and none of them failed a

@@ -21,3 +21,4 @@ tce_sync.v
 tce_ram_128x64_2p.v
 checked_spill_fifo.v
 fifo_pointer_rule.vh
+fifo_input_rules.vh

@@ -58,6 +58,43 @@ MUTANTS = {
          "assign write_reset_clear = trc_reset & trc_reset_age_q[7];",
          "assign write_reset_clear = trc_reset;"),
     ],
+    # Not a mutant of the draw: a copy that places no restart record at the
+    # first live group, so that the first segment's entry waits for a later
+    # record, on which the index offset proof must fail.
+    "first_restart_lost": [
+        ("tce_trace_in.v",
+         "  assign live_restart = live_keep & (t2_first_live | restart_due);",
+         "  assign live_restart = live_keep & restart_due;"),
+    ],
+    # Not a mutant of the draw: a copy that gives a literal 67 bits, on which
+    # the code length proof must fail.
+    "literal_67": [
+        ("tce_encoder.v",
+         "      KIND_LITERAL: length_next = 7'd66;",
+         "      KIND_LITERAL: length_next = 7'd67;"),
+    ],
+    # Not a mutant of the draw: a copy that pauses at a fill of 120 words,
+    # which leaves too little room for the words on their way, on which the
+    # overflow proof must fail.
+    "pause_at_120": [
+        ("tce_decimator.v",
+         "  assign fill_at_112   = fifo_fill >= 8'd112;",
+         "  assign fill_at_112   = fifo_fill >= 8'd120;"),
+    ],
+    # Not a mutant of the draw: a copy that writes each entry to the page of
+    # the last read, on which the index table proof must fail.
+    "index_write_misrouted": [
+        ("tce_index_table.v",
+         "    .address      (index_write_enable ? index_write_page : read_address),",
+         "    .address      (read_address),"),
+    ],
+    # Not a mutant of the draw: a copy whose noc side stays ready while it
+    # clears, on which the fill rule proof must fail.
+    "ready_through_clear": [
+        ("tce_spill_fifo.v",
+         "      ready_q <= noc_config_loaded & ~clearing_q;",
+         "      ready_q <= noc_config_loaded;"),
+    ],
     # Not a mutant of the draw: a copy that answers with the value held since
     # reset, on which the NOC_STATUS sample proof must fail.
     "noc_status_stale": [

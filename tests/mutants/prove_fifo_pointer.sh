@@ -13,7 +13,7 @@ limit_s=${PROOF_LIMIT_S:-600}
 
 rm -rf "$work"
 mkdir -p "$work"
-cp "$rtl_dir"/{tce_sync.v,tce_ram_128x64_2p.v} "$root"/tests/mutants/{fifo_pointer_rule.vh,fifo_pointer_rule.sby} "$work"
+cp "$rtl_dir"/{tce_sync.v,tce_ram_128x64_2p.v} "$root"/tests/mutants/{fifo_input_rules.vh,fifo_pointer_rule.vh,fifo_pointer_rule.sby} "$work"
 
 # The monitor reads the FIFO's own nets, so it goes inside a copy of the module
 python3 - "$rtl_dir/tce_spill_fifo.v" "$work/checked_spill_fifo.v" <<'PY'

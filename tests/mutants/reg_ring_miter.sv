@@ -21,6 +21,19 @@ module reg_ring_miter (
 
   wire [103:0] reference_out;
   wire [103:0] changed_out;
+  wire [63:0]  status_in;
+  wire [63:0]  index_read_data_in;
+
+  // With BIT60_ZERO, bit 60 of STATUS and of the index table's read data is
+  // held at 0 for both copies. STATUS has it tied to 0 in tce_trace_in, and
+  // the index offset proof shows that no index entry is written with it set.
+`ifdef BIT60_ZERO
+  assign status_in          = {status[63:61], 1'b0, status[59:0]};
+  assign index_read_data_in = {index_read_data[63:61], 1'b0, index_read_data[59:0]};
+`else
+  assign status_in          = status;
+  assign index_read_data_in = index_read_data;
+`endif
 
   tce_reg_ring u_reference (
     .scan_enable                 (scan_enable),
@@ -41,12 +54,12 @@ module reg_ring_miter (
     .command_trigger             (reference_out[55]),
     .command_stop                (reference_out[56]),
     .command_clear_status        (reference_out[57]),
-    .status                      (status),
+    .status                      (status_in),
     .trigger_time                (trigger_time),
     .index_read_request          (reference_out[58]),
     .index_read_address          (reference_out[66:59]),
     .index_read_done             (index_read_done),
-    .index_read_data             (index_read_data),
+    .index_read_data             (index_read_data_in),
     .noc_clk                     (noc_clk),
     .noc_reset                   (noc_reset),
     .noc_buffer_base             (reference_out[94:67]),
@@ -74,12 +87,12 @@ module reg_ring_miter (
     .command_trigger             (changed_out[55]),
     .command_stop                (changed_out[56]),
     .command_clear_status        (changed_out[57]),
-    .status                      (status),
+    .status                      (status_in),
     .trigger_time                (trigger_time),
     .index_read_request          (changed_out[58]),
     .index_read_address          (changed_out[66:59]),
     .index_read_done             (index_read_done),
-    .index_read_data             (index_read_data),
+    .index_read_data             (index_read_data_in),
     .noc_clk                     (noc_clk),
     .noc_reset                   (noc_reset),
     .noc_buffer_base             (changed_out[94:67]),

@@ -5,7 +5,7 @@
 # Both copies start from zeros, as after power-up in the simulator, and every
 # input (the three clocks and resets among them) is free.
 read_verilog -formal tce_sync.v tce_handshake.v clock_gate_model.v
-read_verilog -formal tce_reg_ring.v changed_reg_ring.v
+read_verilog -formal tce_reg_ring.v changed_handshake.v changed_reg_ring.v
 read_verilog -formal -sv reg_ring_miter.sv
 prep -top reg_ring_miter
 setundef -undriven -zero -init

@@ -26,7 +26,8 @@ report() {
 # Mutated copies of rtl/
 # -----------------------------------------------------------------------------
 
-mutants=(fifo_reset_age trc_answer_bit60 history_time_bit45 noc_free noc_status_early noc_status_stale fifo_reset_now)
+mutants=(fifo_reset_age trc_answer_bit60 history_time_bit45 noc_free noc_status_early noc_status_stale fifo_reset_now
+         first_restart_lost pause_at_120 ready_through_clear literal_67 index_write_misrouted)
 for name in "${mutants[@]}"; do
   python3 tests/mutants/make_mutant.py "$name" rtl "$build/$name/rtl" > /dev/null \
     || { echo "mutant-tests: $name could not be applied" >&2; exit 1; }
@@ -112,11 +113,15 @@ fifo_clear_record() {
 }
 
 # Every bench run of sign-off on rtl/, with the largest index offset written.
-# The mutant stays open, since no run reaches bit 12 of an offset.
+# It sets largest and entries for the result line of the proofs below, and
+# reports a failure of its own.
+survey_ok=no
 index_offset_survey() {
-  local dir=$build/index_offset_bench largest=0 entries=0 verdict line offset count run
+  local dir=$build/index_offset_bench verdict line offset count run
+  largest=0
+  entries=0
   build_bench index_offset_tb rtl "$dir/rtl" \
-    || { report "FAIL trc_answer_bit60: index offset bench did not build"; return; }
+    || { report "FAIL trc_answer_bit60: index offset bench did not build"; return 1; }
   while read -r run; do
     [ -n "$run" ] || continue
     line=${run//\"/}
@@ -127,12 +132,59 @@ index_offset_survey() {
     offset=$(sed -n 's/^INDEX entries \([0-9]*\) largest offset \([0-9]*\) bits/\2/p' "$dir/run.log")
     if [ "$verdict" != PASS ] || [ -z "$offset" ]; then
       report "FAIL trc_answer_bit60: index offset run '$line' gave '${verdict:-no verdict}'"
-      return
+      return 1
     fi
     entries=$((entries + count))
     [ "$offset" -gt "$largest" ] && largest=$offset
   done < <(python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]')
-  report "OPEN trc_answer_bit60: largest index offset ${largest} bits in ${entries} entries of the sign-off bench runs on rtl/, bit 12 needs 4096"
+  survey_ok=yes
+}
+
+# Mutant 12 is equal at the ports for every index entry written since
+# power-up, by six proofs (verification plan, section 10.6):
+#   offset    no index entry is written with bit 12 of its offset set, under
+#             the fill rule
+#   overflow  the packer closes no word into a full FIFO (the write rule),
+#             under the fill rule and the code length bound
+#   fill      the FIFO and its writer meet the fill rule, under the write rule
+#   length    every code length of an encoder is at most 66 bits
+#   table     a read of a written index page returns bit 60 at 0
+#   ring      the register ring of the mutant equals that of rtl/ when bit 60
+#             of STATUS and of the index read data is 0
+# Each proof must also fail on its planted copy, and the mutant must leave the
+# modules of the first five as they are in rtl/.
+index_offset_result() {
+  local dir=$build/index_offset_proof file lines name expected
+  [ "$survey_ok" = yes ] || return
+  for file in tce_trace_in.v tce_decimator.v tce_packer.v tce_segment.v tce_capture_ring.v tce_spill_fifo.v \
+              tce_axi_writer.v tce_sync.v tce_encoder.v tce_index_table.v tce_ram_256x64_sp.v \
+              tce_ram_128x64_2p.v macros/fakeram_256x64.v; do
+    cmp -s "rtl/$file" "$build/trc_answer_bit60/rtl/$file" \
+      || { report "FAIL trc_answer_bit60: the mutant changes $file, which the proofs read from rtl/"; return; }
+  done
+  lines=$(cat "$dir"/*.line 2>/dev/null | tr '\n' ' ')
+  for name in offset length table ring; do
+    [[ $(cat "$dir/${name}_rtl.line" 2>/dev/null) == "PROOF PASS"* ]] \
+      || { report "FAIL trc_answer_bit60: $lines"; return; }
+  done
+  for expected in "offset_planted:first_restart_lost" "overflow_planted:pause_at_120" \
+                  "fill_planted:ready_through_clear" "length_planted:literal_67" \
+                  "table_planted:index_write_misrouted" "ring_planted:trc_answer_bit60"; do
+    [[ $(cat "$dir/${expected%%:*}.line" 2>/dev/null) == "PROOF FAIL ${expected#*:}: counterexample"* ]] \
+      || { report "FAIL trc_answer_bit60: $lines"; return; }
+  done
+  # The fill and write rules, which the offset proof rests on, may be left
+  # undecided by the prover; the mutant then stays open
+  for name in overflow fill; do
+    case $(cat "$dir/${name}_rtl.line" 2>/dev/null) in
+      "PROOF PASS"*) ;;
+      *"undecided"*)
+        report "OPEN trc_answer_bit60: offset, code length, index table and register ring proved, each failing on its planted copy; the offset proof rests on the fill rule and the fill rule on the write rule, and the prover left $(grep -l undecided "$dir"/{overflow,fill}_rtl.line | xargs -n 1 basename | sed 's/_rtl.line//' | tr '\n' ' ')undecided within its limit; largest offset in the sign-off bench runs ${largest} bits in ${entries} entries"
+        return ;;
+      *) report "FAIL trc_answer_bit60: $lines"; return ;;
+    esac
+  done
+  report "PASS trc_answer_bit60: equal at the ports for every index entry written since power-up, by six unbounded proofs (offset, overflow, fill rule, code length, index table, register ring), each failing on its planted copy; largest offset in the sign-off bench runs ${largest} bits in ${entries} entries"
 }
 
 # The property must hold on rtl/ and on the mutant, and fail on the stale copy
@@ -172,7 +224,43 @@ mkdir -p "$build/noc_status_proof" "$build/fifo_pointer_proof"
 ) &
 proofs=$!
 
+# The proofs of mutant 12 take four more threads: the three long ones, and
+# the three short ones in turn
+offset=$build/index_offset_proof
+rm -rf "$offset"
+mkdir -p "$offset"
+(
+  tests/mutants/prove_index_offset.sh rtl "$offset/offset" rtl > "$offset/offset_rtl.line" 2>&1
+  tests/mutants/prove_index_offset.sh "$build/first_restart_lost/rtl" "$offset/offset_planted" first_restart_lost \
+    > "$offset/offset_planted.line" 2>&1
+) &
+offset_proofs=$!
+(
+  tests/mutants/prove_fifo_overflow.sh rtl "$offset/overflow" rtl > "$offset/overflow_rtl.line" 2>&1
+  tests/mutants/prove_fifo_overflow.sh "$build/pause_at_120/rtl" "$offset/overflow_planted" pause_at_120 bmc \
+    > "$offset/overflow_planted.line" 2>&1
+) &
+overflow_proofs=$!
+(
+  tests/mutants/prove_fifo_fill.sh rtl "$offset/fill" rtl > "$offset/fill_rtl.line" 2>&1
+  tests/mutants/prove_fifo_fill.sh "$build/ready_through_clear/rtl" "$offset/fill_planted" ready_through_clear \
+    > "$offset/fill_planted.line" 2>&1
+) &
+fill_proofs=$!
+(
+  tests/mutants/prove_encoder_length.sh rtl "$offset/length" rtl > "$offset/length_rtl.line" 2>&1
+  tests/mutants/prove_encoder_length.sh "$build/literal_67/rtl" "$offset/length_planted" literal_67 \
+    > "$offset/length_planted.line" 2>&1
+  tests/mutants/prove_index_table.sh rtl "$offset/table" rtl > "$offset/table_rtl.line" 2>&1
+  tests/mutants/prove_index_table.sh "$build/index_write_misrouted/rtl" "$offset/table_planted" index_write_misrouted \
+    > "$offset/table_planted.line" 2>&1
+  tests/mutants/prove_reg_ring.sh "$build/trc_answer_bit60/rtl" "$offset/ring" bit60_zero > "$offset/ring_rtl.line" 2>&1
+  tests/mutants/prove_reg_ring.sh "$build/trc_answer_bit60/rtl" "$offset/ring_planted" > "$offset/ring_planted.line" 2>&1
+) &
+short_proofs=$!
+
 history_test
+index_offset_survey
 
 line=$(tests/mutants/prove_reg_ring.sh "$build/noc_free/rtl" "$build/noc_free/proof")
 case $line in
@@ -184,7 +272,8 @@ wait "$proofs"
 noc_status_result
 fifo_clear_record
 
-index_offset_survey
+wait "$offset_proofs" "$overflow_proofs" "$fill_proofs" "$short_proofs"
+index_offset_result
 
 printf '%s\n' "${results[@]}"
 echo "mutant-tests: $(( ${#results[@]} - failed )) of ${#results[@]} passed in $((SECONDS - start)) s"

@@ -11,7 +11,8 @@
 // reset, and the reset is free after that.
 //
 // Without OVERFLOW, the index offset proof: any 7-bit code length, the
-// capture rings' outputs free, and the property that every index entry
+// capture rings' outputs and the packer's backlog and end flags free, and
+// the property that every index entry
 // written to the index table has bit 60, bit 12 of its offset, at 0. The
 // entry register sits behind a clock gate enabled by the entry write; the
 // proof reads that gate as a plain clock, which loads the register in every
@@ -51,7 +52,11 @@ module trc_side_top (
   input          free_drain_idle,
 
   input  [263:0] channel_code,
-  input  [27:0]  channel_code_length
+  input  [27:0]  channel_code_length,
+
+  input          free_backlog_high,
+  input          free_backlog_low,
+  input          free_end_done
 );
 
   wire [63:0]  status;
@@ -59,6 +64,9 @@ module trc_side_top (
   wire         clear_request;
   wire         backlog_high;
   wire         backlog_low;
+  wire         packer_backlog_high;
+  wire         packer_backlog_low;
+  wire         packer_end_done;
   wire         segment_restart_request;
   wire         end_done;
   wire [15:0]  segment_count;
@@ -143,7 +151,18 @@ module trc_side_top (
     assume (channel_code_length[20:14] <= 7'd66);
     assume (channel_code_length[27:21] <= 7'd66);
   end
+
+  assign backlog_high = packer_backlog_high;
+  assign backlog_low  = packer_backlog_low;
+  assign end_done     = packer_end_done;
 `else
+  // The offset proof takes the packer's backlog flags and end flag as free:
+  // the bound holds whatever they do, and the packer's write side then drops
+  // out of the model
+  assign backlog_high = free_backlog_high;
+  assign backlog_low  = free_backlog_low;
+  assign end_done     = free_end_done;
+
   assign ring_fill_count = free_ring_fill_count;
   assign history_present = free_history_present;
   assign history_data    = free_history_data;
@@ -248,9 +267,9 @@ module trc_side_top (
     .fifo_write_data     (fifo_write_data),
     .fifo_write_mask     (fifo_write_mask),
     .fifo_write_close    (fifo_write_close),
-    .backlog_high        (backlog_high),
-    .backlog_low         (backlog_low),
-    .end_done            (end_done),
+    .backlog_high        (packer_backlog_high),
+    .backlog_low         (packer_backlog_low),
+    .end_done            (packer_end_done),
     .segment_open        (segment_open),
     .index_record        (index_record),
     .index_record_next   (index_record_next),

@@ -1418,22 +1418,30 @@ The outcome for each mutant is given below.
    * - 12 (all), ``tce_handshake.v`` line 109:
        ``u_reg_ring.u_trc_handshake.target_response_data_q[60]`` stuck
        at 0
-     - Not reached. Bit 60 of a trc answer is 0 in STATUS and
-       TRIGGER_TIME, and in an INDEX entry it is bit 12 of the offset. The
-       restart request leaves ``tce_segment`` one cycle after the group
-       that crosses the segment start is appended, and the next kept group
-       at T2 takes it. By reading of the RTL, only the crossing group and
-       the four groups in E1 to P1 can land ahead of the record, at most
-       329 bits each (a record and four literals), and one 64-bit pause
-       record. A second pause before a kept group would need the FIFO fill
-       to rise from under 96 to 112 words, which takes far more bits than
-       can be appended, so the offset stays under 1,710 bits.
-     - ``tests/mutants/index_offset_tb.sv``, the top-level testbench with
-       the largest offset of every index entry written, run with each of
-       the twelve bench runs of sign-off on ``rtl/``. The bound is not
-       proved.
-     - Open. The largest offset was 1,315 bits (decimation run) over 529
-       entries. Listed as a miss.
+     - Not reached in any run. Bit 60 of a trc answer is 0 in STATUS and
+       TRIGGER_TIME, and in an INDEX entry it is bit 12 of the offset of
+       the segment's first restart or history record. By reading of the
+       RTL the offset stays under 4,096 bits, because the restart request
+       of a new segment is taken by the next kept group, and only the
+       groups already on their way and one pause record can land ahead of
+       it (section 10.6.2).
+     - Six proofs (section 10.6.2): no index entry is written with bit 12
+       of its offset set; the packer never closes a word into a full
+       FIFO; the FIFO and its writer give the trc side a fill that follows
+       a stated rule; every code length is at most 66 bits; a read of a
+       written index page returns bit 60 at 0; and the register ring of
+       the mutant is equal to that of ``rtl/`` when bit 60 of STATUS and
+       of the index data is 0. ``tests/mutants/index_offset_tb.sv`` still
+       logs the largest offset of every entry in the twelve bench runs of
+       sign-off.
+     - Open. The offset, code length, index table and register ring proofs
+       hold, and each fails on its planted copy (run 036). The fill and
+       overflow proofs, on which the offset proof rests, were left
+       undecided, in run 036 and in development runs of up to two hours.
+       No index entry is therefore written with bit 12 of its offset set
+       while the FIFO fill follows the fill rule, which is not proved. The
+       largest offset in the twelve bench runs of sign-off was 1,315 bits.
+       Listed as a miss.
 
 The proof for the NOC_STATUS mutant takes every input of ``tce_reg_ring``
 as free, the three clocks in any order of edges, and starts from zeros. It
@@ -1538,8 +1546,29 @@ clear ending at 73,736.524 ns on ``rtl/`` and 73,740.274 ns on the mutant,
 because the release 3.1 testbench starts clk_noc earlier and runs more
 captures.
 
-The target takes longer than CI's time allows, and it fails while two
-mutants are open, so it stays outside CI. Each new check was seen to fail on
+After release 3.1 the proofs of mutant 12 were added (section 10.6.2).
+On commit 603426c the target printed the lines below and took 42 min 56 s
+(run 036), most of it in the two proofs left undecided at 1,800 s each.
+
+::
+
+   PASS history_time_bit45: stop_padding at timestamp 2^45 passes on rtl/ and fails on the mutant
+   PASS noc_free: register ring equal at its outputs (signal correspondence, then PDR; invariant at
+        frame 24)
+   PASS noc_status_early: NOC_STATUS answers hold a sample from their access on rtl/ and on the
+        mutant (abc pdr, unbounded), and the stale copy fails
+   OPEN fifo_reset_age: pointer rule proved on rtl/ and the mutant (abc pdr, unbounded), fails on
+        the early clear; reset_min_length passes on both, 19499 port output changes equal; the
+        clear after the stalled burst ends at 73736.524 ns on rtl/ and 73740.274 ns on the mutant,
+        a latency the specification leaves free
+   OPEN trc_answer_bit60: offset, code length, index table and register ring proved, each failing
+        on its planted copy; the offset proof rests on the fill rule and the fill rule on the write
+        rule, and the prover left overflow fill undecided within its limit; largest offset in the
+        sign-off bench runs 1315 bits in 540 entries
+   mutant-tests: 3 of 5 passed in 2573 s
+
+The target takes longer than CI's time allows, and it fails while a mutant
+is open, so it stays outside CI. Each new check was seen to fail on
 a bad input. The NOC_STATUS proof fails on the stale copy and the pointer
 proof on the early clear copy in every run. The
 port comparison of the clear record found a difference at 2,680.7 ns, and
@@ -1549,22 +1578,155 @@ copy.
 10.6.1 Not Checked
 ------------------
 
-Mutants 4 and 12 have neither a test nor a proof and are listed as misses.
-For mutant 4, only the stalled case of reset_min_length was simulated, with
-one stall of 400 clk_noc cycles. No run placed an arm or a read inside the
-4 ns in which the two copies differ. The pointer proof covers the jump rule
-only. A second assertion, that both pointers are 0 when the noc side ends
-its clear, failed on both copies with the read requests left free and was
-not pursued, so it is not claimed that the noc side sees the same pointer
-after the clear. The reset gap of eight cycles that the pointer proof
-assumes is a rule of the proof, not of the specifications. For mutant 12, the bound on the offset
-of a segment's first record rests on reading the RTL and on the twelve
-runs. It is not proved, because a proof needs the trace input, the
-decimator and the FIFO fill together. The NOC_STATUS proof ties 63 of the
-64 status bits to 0 on the grounds given in the table, and takes its clock
-rate and reset rules from the specifications rather than from a simulation.
-The proofs of 103 and of NOC_STATUS start from zeros, as sign-off takes its
-own.
+Mutant 4 has neither a test nor a proof and is listed as a miss. Only the
+stalled case of reset_min_length was simulated, with one stall of 400
+clk_noc cycles. No run placed an arm or a read inside the 4 ns in which the
+two copies differ. The pointer proof covers the jump rule only. A second
+assertion, that both pointers are 0 when the noc side ends its clear, failed
+on both copies with the read requests left free and was not pursued, so it
+is not claimed that the noc side sees the same pointer after the clear. The
+reset gap of eight cycles that the pointer proof assumes is a rule of the
+proof, not of the specifications.
+
+Mutant 12 stays open, because two of its six proofs were left undecided
+(section 10.6.2). The offset proof takes the fill rule as given. The fill
+rule rests on the fill proof, and the write rule, which the fill proof
+takes as given, on the overflow proof. Neither was decided within 1,800 s
+in run 036, nor within runs of 1 h 5 min to 2 h 0 min while they were
+written, one of them with the reset gap rule (run 036, section 3). No
+strengthening invariants were written for them. The table proof leaves out
+pages not written since power-up, whose contents no specification defines,
+and a read of such a page can differ between the mutant and ``rtl/``. The
+offset, overflow, code length and table proofs read the clock gates as
+plain clocks (``tests/mutants/clock_gate_pass.v``) on the grounds given in
+that file.
+
+The NOC_STATUS proof ties 63 of the 64 status bits to 0 on the grounds given
+in the table, and takes its clock rate and reset rules from the
+specifications rather than from a simulation. The proofs of 103, of
+NOC_STATUS, of the register ring for mutant 12 and of the fill rule start
+from zeros, as sign-off takes its own. The offset, overflow, code length and
+index table proofs start in reset with every other register free.
+
+10.6.2 Proofs of Mutant 12
+--------------------------
+
+Mutant 12 changes only bit 60 of the register that holds a trc answer in
+``tce_handshake``. The answer comes from ``trc_answer_data`` in
+``tce_reg_ring``, which is loaded with STATUS, with TRIGGER_TIME (16 zero
+bits above 48) or with the index table's read data. STATUS bits 63 to 37
+are tied to 0 in ``tce_trace_in``. Bit 60 of an index entry is bit 12 of
+its offset (block specification, section 5.2). The mutant therefore
+differs from ``rtl/`` at the ports only if an INDEX read returns bit 60 at
+1, that is, if an entry is written with an offset of 4,096 bits or more, or
+if a page is read that has not been written since power-up, whose contents
+no specification defines.
+
+Why the offset stays small, by reading of the RTL. The restart request of a new segment leaves
+``tce_segment`` one cycle after the group that crosses the segment start is
+appended, and the next kept group at T2 takes it as a restart record (or a
+history group as a history or restart record, or the end record). Ahead of
+that record, only the rest of the crossing group, the four groups in E1 to
+P1 and pause records can be appended. A second pause record needs the fill
+to fall under 96 words and reach 112 again before a group is kept, which
+takes at most three cycles at a keep ratio of a quarter, and the fill rises
+by at most one word a cycle. A clear of the FIFO reads as a fill of 128,
+but then noc_ready falls within three cycles and the capture is aborted.
+
+The six proofs and the planted copy on which each must fail are listed
+below. Each runs unbounded with abc ``pdr`` through SymbiYosys, except the
+register ring miter, which runs ABC's ``scorr`` and ``dprove``, and the
+overflow proof's planted copy, which runs abc ``bmc3`` to 160 steps, since
+any overflow needs about 112 words closed one a cycle first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - Proof
+     - What is proved, and under which rules
+     - Planted copy that must fail
+     - Result (run 036)
+   * - offset
+     - ``tce_trace_in``, ``tce_decimator``, ``tce_packer`` and
+       ``tce_segment`` as wired in ``scafell_tce``
+       (``tests/mutants/trc_side_top.sv``), every other input free, any
+       7-bit code length, the capture rings' outputs and the packer's
+       backlog and end flags free: no index entry is written with bit 60
+       set. The FIFO fill and noc_ready follow the fill rule in its weaker
+       form (below).
+     - ``first_restart_lost``: no restart record at the first live group
+     - Proved, invariant at frame 31. The planted copy fails at step 76.
+   * - overflow
+     - The same modules with capture ring 0 (the other rings' flags free
+       and taken with ring 0's as in ``scafell_tce``) and every code length
+       at most 66 bits: the packer closes a word only while the fill is
+       under 128, or while it holds the 128 of a clear (the write rule),
+       under the fill rule.
+     - ``pause_at_120``: the pause at a fill of 120 words
+     - Undecided within 1,800 s. The planted copy fails at frame 142 of abc ``bmc3``.
+   * - fill
+     - ``tce_spill_fifo`` and ``tce_axi_writer`` as wired in
+       ``scafell_tce`` (``tests/mutants/fifo_fill_top.sv``), every input
+       free, both clocks and resets under the rules of the pointer proof
+       without the reset gap: the fill seen from clk_trc follows the fill
+       rule, under the write rule.
+     - ``ready_through_clear``: noc_ready held through a clear
+     - Undecided within 1,800 s. The planted copy fails at step 45.
+   * - length
+     - One ``tce_encoder`` at the design's dictionary depth, every input
+       free: from the second cycle on, the code length is at most 66 bits.
+     - ``literal_67``: a literal of 67 bits
+     - Proved. The planted copy fails at step 1.
+   * - table
+     - ``tce_index_table`` with its RAM wrapper and the macro model, every
+       input free, every write with bit 60 at 0: a read of a page written
+       since the start returns bit 60 at 0 when the ring takes it.
+     - ``index_write_misrouted``: each entry written to the page of the
+       last read
+     - Proved. The planted copy fails at step 4.
+   * - ring
+     - Miter of ``tce_reg_ring`` against the mutant's, every output
+       compared in every step, every input free with the three clocks in
+       any order, both copies from zeros, bit 60 of STATUS and of the index
+       read data held at 0 (``reg_ring_miter.sv`` with ``BIT60_ZERO``).
+     - The same miter with bit 60 free
+     - Proved: signal correspondence merges every register, and ``dprove`` finds the miter equivalent. Without the tie the miter fails at frame 108.
+
+The rules of ``tests/mutants/fill_rule.v`` are given below. A cycle is a
+clk_trc cycle.
+
+=============== ==============================================================
+Rule            Statement
+=============== ==============================================================
+Fill rule       The fill is 0 after a cycle of reset. It rises by at most
+                the word that the packer closed in the cycle before, and by
+                none while it holds the 128 of a jump, except that it may
+                jump to 128. After such a jump, noc_ready is low in that
+                cycle or one of the next three. When the fill leaves the
+                128 of a jump, it is at most the word closed in the cycle
+                before, since a clear ends with both pointers at 0.
+Weaker form     The fill rises by at most one word a cycle, except for a
+                jump to 128 that noc_ready answers as above. The fill rule
+                implies it.
+Write rule      The packer closes a word only while the fill is under 128,
+                or while the fill holds the 128 of a jump, when the FIFO
+                ignores the write (block specification, section 6.5: the
+                FIFO never overflows).
+=============== ==============================================================
+
+The fill and write rules rest on each other. The fill proof assumes the
+write rule, and the overflow proof assumes the fill rule. This is sound
+because neither can fail first. The fill rule at a cycle depends only on
+the FIFO's state, which the writes of earlier cycles set, so it holds at a
+cycle if the write rule held at every earlier cycle. The write rule at a
+cycle holds if the fill rule held up to that cycle. Each assumption only
+limits the free inputs of its cycle (the writes, or the fill and
+noc_ready), and can always be met, by no write or by a fill that holds and
+noc_ready low, so a proof that assumes it in every cycle proves the same as
+one that assumes it up to the cycle checked. In the first cycle in which one
+rule failed, the other would have held in every earlier cycle, and the proof
+of the first would then hold, so neither fails.
 
 10.7 Locals in Timed Loops
 --------------------------

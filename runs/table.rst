@@ -79,6 +79,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 033   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
 034   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
 035   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
+036   proofs      \-           \-           \-           \-           \-     \-       \-     \-        \-
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -186,3 +187,6 @@ Notes on the rows:
   release 3.1 commit 2c53da5, the same layout as 032, SIGNOFF PASS at both
   grades and every own check passed. The row is the 1.1 GHz grade; the
   1.0 GHz grade gave +218.8 ps of setup slack.
+* 036: ``make mutant-tests`` on commit 603426c with the proofs for mutant
+  12 (the RTL of release 3.1). No layout was built, so the row has no
+  figures; mutant 12 stays open on two undecided proofs.

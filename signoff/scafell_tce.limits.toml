@@ -87,8 +87,9 @@ min    = 23.0
 # Outline
 # ============================================================================
 
-# The die fixed at RTL freeze: 164.420 x 111.059 um, from 56% starting
-# utilization in a rectangle 1.5 times as wide as tall. It does not grow.
+# The compact die: at most 85% of the 18,260.3 um2 die of releases 1.0 to
+# 3.1 (164.420 x 111.059 um, 56% starting utilization, 1.5 times as wide as
+# tall), in a rectangle of the same shape. It does not grow.
 [[goal]]
 figure = "die_area_um2"
-max    = 18260.4
+max    = 15521.2

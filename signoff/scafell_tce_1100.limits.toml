@@ -93,7 +93,8 @@ min    = 25.3
 # Outline
 # ============================================================================
 
-# The same die as the 1.0 GHz part: 164.420 x 111.059 um. It does not grow.
+# The same compact die as the 1.0 GHz part: at most 85% of the 18,260.3 um2
+# die of releases 1.0 to 3.1. It does not grow.
 [[goal]]
 figure = "die_area_um2"
-max    = 18260.4
+max    = 15521.2

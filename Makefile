@@ -199,7 +199,8 @@ $(STAMPS)/gds.%: $(STAMPS)/eco.$(ECO_KEY)
 # ============================================================================
 
 check-floorplan: place
-	DATABASE=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk $(LAYOUT_TCL) scripts/check_floorplan.tcl
+	DATABASE=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk LIMITS=signoff/scafell_tce_1100.limits.toml \
+	    $(LAYOUT_TCL) scripts/check_floorplan.tcl
 
 # Constraints and taps of the placed design in every mode and corner, at the
 # 1.1 GHz grade that the layout is built for

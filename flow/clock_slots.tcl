@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
                 set low [$cell xMax]
             } elseif {[$cell xMax] >= $high} {
                 set high [$cell xMin]
+            } elseif {[$cell xMin] - $low >= $high - [$cell xMax]} {
+                # A tap inside the slot's span: the slot keeps the wider side.
+                set high [$cell xMin]
+            } else {
+                set low [$cell xMax]
             }
         }
         set slot_west [expr {$slot_west eq "" ? $low : max($slot_west, $low)}]

@@ -70,20 +70,29 @@ foreach inst [$block getInsts] {
 # Outline and utilization
 # ============================================================================
 
+# The die limit is the specification's, read from the limits file.
 check outline {
-    set width  [um [expr {[$core xMax] - [$core xMin]}]]
-    set height [um [expr {[$core yMax] - [$core yMin]}]]
-    set aspect [expr {$width / $height}]
-    if {[dict exists $settings CORE_UTILIZATION]} {
-        set ok [expr {[setting CORE_UTILIZATION] == 56 && [near $aspect 1.5 0.02]}]
-        set how "from CORE_UTILIZATION [setting CORE_UTILIZATION]"
-    } else {
-        set ok [near $aspect 1.5 0.02]
-        set how "frozen"
+    set die_limit ""
+    set in_goal 0
+    set file [open $::env(LIMITS)]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*\[} $line]} { set in_goal 0 }
+        if {[regexp {^\s*figure\s*=\s*"die_area_um2"} $line]} { set in_goal 1 }
+        if {$in_goal && [regexp {^\s*max\s*=\s*([0-9.]+)} $line -> value]} { set die_limit $value }
     }
-    result outline $ok [format "core %.2f x %.2f um, aspect %.3f, %s" $width $height $aspect $how]
+    close $file
+    if {$die_limit eq ""} { error "no die_area_um2 limit in $::env(LIMITS)" }
+    set width  [um [$die dx]]
+    set height [um [$die dy]]
+    set area   [expr {$width * $height}]
+    set aspect [expr {$width / $height}]
+    set ok [expr {$area <= $die_limit && [near $aspect 1.5 0.02]}]
+    result outline $ok [format "die %.3f x %.3f um, %.1f um2 (at most %s), aspect %.3f" \
+        $width $height $area $die_limit $aspect]
 }
 
+# The compact die is planned at about 81% after routing (block specification,
+# section 18.1), so placement may fill no more than 83% of the core.
 check utilization {
     set area 0.0
     foreach inst [concat $cells $macros] {
@@ -92,7 +101,7 @@ check utilization {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set share [expr {100.0 * $area / $core_area}]
-    result utilization [expr {$share <= 70.0}] [format "%.1f%% of the core after placement, at most 70%%" $share]
+    result utilization [expr {$share <= 83.0}] [format "%.1f%% of the core after placement, at most 83%%" $share]
 }
 
 check slvt_share {

@@ -65,13 +65,14 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
 # Floorplan
 # ============================================================================
 
-# The outline is frozen at that of run 008, which the flow had sized from the
-# synthesized netlist at 56% utilization, 1.5 times as wide as tall. The core
-# is 160.056 x 106.650 um (17,070 um2, 395 rows) and the die 164.420 x
-# 111.059 um (18,260 um2). Cells, taps and macros filled 67.0% of that core
-# after routing in run 008, and 65.0% in run 016.
-CORE_OUTLINE               = 2.160 2.160 162.216 108.810
-DIE_OUTLINE                = 0 0 164.420 111.059
+# The compact die of release 4.0 is 77.5% of the die of releases 1.0 to 3.1
+# (164.420 x 111.059 um), 1.5 times as wide as tall: 145.690 x 97.130 um
+# (14,150.9 um2). The core keeps the margins of the old outline and is
+# 141.318 x 92.610 um (2,617 sites, 343 rows). It is the smallest of the
+# outline trials of run 037 that closes: at 75% global routing overflows and
+# hold repair finds no room in the rows.
+CORE_OUTLINE               = 2.160 2.160 143.478 94.770
+DIE_OUTLINE                = 0 0 145.690 97.130
 
 export CORE_AREA           = $(CORE_OUTLINE)
 export DIE_AREA            = $(DIE_OUTLINE)
@@ -89,7 +90,9 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY       = 0.66
+# The cells need a density of 0.936 in this core, and 0.95 leaves the
+# placer a little room to spread them (run 037).
+export PLACE_DENSITY       = 0.95
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/report_place.tcl
 
 # The spare cell hook stitches the scan chains before it adds the spares, so

@@ -2447,10 +2447,10 @@ wider side, east of the taps (commit 8498285). Its 2.052 µm still hold the
 1.13 µm ICGx4, and cells may use the 1.69 µm west of the taps.
 
 The M5 straps of the core stand 5.4 µm apart and cross a 2.646 µm slot only at
-some channel positions. At 80% three slots get a strap pair of their own
-(capture rings 1 and 3, and FIFO lanes 2 and 3 together), against two in
-release 3.0 (capture ring 2, and FIFO lanes 2 and 3) and two at 85% (capture
-rings 1 and 3). The tree stage places each gate on the free site nearest its
+some channel positions. At 80% the grid adds three strap pairs for the slots
+(one each for capture rings 1 and 3, and one that FIFO lanes 2 and 3 share),
+against two in release 3.0 (capture ring 2, and FIFO lanes 2 and 3) and two
+at 85% (capture rings 1 and 3). The tree stage places each gate on the free site nearest its
 pin. All 17 gates stand 1.37 to 1.60 µm from their pins at 80%, against
 1.40 to 1.60 µm in release 3.0 by the same measure.
 

@@ -31,24 +31,47 @@ foreach inst [$block getInsts] {
     set slot_east ""
     set slot_low  ""
     set slot_high ""
+    set cut_west  ""
+    set cut_east  ""
     foreach row [$block getRows] {
         set row_box [$row getBBox]
         if {[$row_box xMax] <= $west || [$row_box xMin] >= [$box xMin]} continue
         if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} continue
         set low  [expr {max([$row_box xMin], $west)}]
         set high [$row_box xMax]
-        set cells [expr {[dict exists $fixed_cells [$row_box yMin]] ? [dict get $fixed_cells [$row_box yMin]] : {}}]
-        foreach cell $cells {
-            if {[$cell xMax] <= $low || [$cell xMin] >= $high} continue
-            if {[$cell xMin] <= $low} {
-                set low [$cell xMax]
-            } elseif {[$cell xMax] >= $high} {
-                set high [$cell xMin]
-            } elseif {[$cell xMin] - $low >= $high - [$cell xMax]} {
-                # A tap inside the slot's span: the slot keeps the wider side.
-                set high [$cell xMin]
+        set cells {}
+        if {[dict exists $fixed_cells [$row_box yMin]]} {
+            foreach cell [dict get $fixed_cells [$row_box yMin]] {
+                lappend cells [list [$cell xMin] [$cell xMax]]
+            }
+        }
+        set inside {}
+        foreach cell [lsort -integer -index 0 $cells] {
+            lassign $cell cell_west cell_east
+            if {$cell_east <= $low || $cell_west >= $high} continue
+            if {$cell_west <= $low} {
+                set low $cell_east
+            } elseif {$cell_east >= $high} {
+                set high $cell_west
             } else {
-                set low [$cell xMax]
+                lappend inside $cell
+            }
+        }
+
+        # A tap inside the span: the slot keeps the wider side for the gates,
+        # and the other side is blocked on its own, so that the channel stays
+        # free of cells.
+        foreach cell $inside {
+            lassign $cell cell_west cell_east
+            if {$cell_east <= $low || $cell_west >= $high} continue
+            if {$cell_west - $low >= $high - $cell_east} {
+                set cut_west [expr {$cut_west eq "" ? $cell_east : max($cut_west, $cell_east)}]
+                set cut_east [expr {$cut_east eq "" ? $high : min($cut_east, $high)}]
+                set high $cell_west
+            } else {
+                set cut_west [expr {$cut_west eq "" ? $low : max($cut_west, $low)}]
+                set cut_east [expr {$cut_east eq "" ? $cell_west : min($cut_east, $cell_west)}]
+                set low $cell_east
             }
         }
         set slot_west [expr {$slot_west eq "" ? $low : max($slot_west, $low)}]
@@ -63,6 +86,11 @@ foreach inst [$block getInsts] {
     set slot [odb::dbBlockage_create $block $slot_west $slot_low $slot_east $slot_high]
     odb::dbStringProperty_create $slot clock_slot [$inst getName]
     incr slots
+    if {$cut_west ne "" && $cut_east > $cut_west} {
+        odb::dbBlockage_create $block $cut_west $slot_low $cut_east $slot_high
+        utl::info FLW 909 [format "channel of %s beside the taps in its slot blocked at x %.3f to %.3f um" \
+            [$inst getName] [expr {$cut_west / double($unit)}] [expr {$cut_east / double($unit)}]]
+    }
     utl::info FLW 905 [format "clock slot of %s blocked at x %.3f to %.3f, y %.3f to %.3f um" [$inst getName] \
         [expr {$slot_west / double($unit)}] [expr {$slot_east / double($unit)}] \
         [expr {$slot_low / double($unit)}] [expr {$slot_high / double($unit)}]]

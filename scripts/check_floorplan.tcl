@@ -168,12 +168,15 @@ check macro_edges {
 
 # Hard blockages cover each channel over the macro's full height. One of
 # them is the clock slot's, at most four rows at the macro's clock pins,
-# which stops short of the tap cells that end those rows. No other cell
-# stands in the channel at placement.
+# which stops short of the tap cells that end those rows. Where a tap stands
+# inside the slot's rows, the slot keeps the wider side of it, which may end
+# one tap short of the row keep-out, and a blockage of its own covers the
+# other side. No other cell stands in the channel at placement.
 check pin_channels {
     set wrong {}
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set edge_room  [expr {round(1.3 * $unit)}]
+    set slot_room  [expr {round(2.2 * $unit)}]
     foreach inst $macros {
         set box  [$inst getBBox]
         set west [expr {[$box xMin] - round(5.0 * $unit)}]
@@ -186,13 +189,17 @@ check pin_channels {
         foreach blockage [$block getBlockages] {
             if {[$blockage isSoft]} continue
             set area [$blockage getBBox]
-            if {[$area xMin] > $west + $edge_room || [$area xMax] < [$box xMin] - $edge_room ||
+            if {[$area xMax] <= $west || [$area xMin] >= [$box xMin] ||
                 [$area yMax] <= [$box yMin] || [$area yMin] >= [$box yMax]} continue
-            lappend spans [list [$area yMin] [$area yMax]]
             set property [odb::dbStringProperty_find $blockage clock_slot]
             if {$property ne "NULL" && [$property getValue] eq [$inst getName]} {
+                if {[$area xMax] < [$box xMin] - $slot_room} {
+                    lappend wrong "[$inst getName] has a clock slot that stops short of its pins"
+                }
                 lappend slots [list [$area yMin] [$area yMax]]
             }
+            if {[$area xMin] > $west + $edge_room && [$area xMax] < [$box xMin] - $edge_room} continue
+            lappend spans [list [$area yMin] [$area yMax]]
         }
         set reach [$box yMin]
         foreach span [lsort -integer -index 0 $spans] {

@@ -1222,7 +1222,7 @@ Term                                              Drop (mV)   Basis
 ================================================= =========== ==============
 M8, between M9 crossings                          2.3         0.21 Ω/µm
 Vias M7 to M9 at a crossing                       1.9         12 cuts or more
-M7 straps, fed every 21.6 µm                      3.9         0.74 Ω/µm
+M7 straps, 10.8 µm apart                          3.9         0.74 Ω/µm
 Vias M6 to M7                                     1.0         4 cuts or more
 M6 straps, fed every 10.8 µm                      0.9         1.32 Ω/µm
 Vias M5 to M6                                     1.1         1 cut

@@ -2269,16 +2269,21 @@ because the die area of this block is pure cost. The die may take at most
 15,521.2 µm², 85% of the 18,260.3 µm² of releases 1.0 to 3.1, and stays a
 rectangle 1.5 times as wide as tall. The pin edges and their order, the nine
 macros and their orientation, the signal layers M2 to M7 and both speed
-grades of section 17 are kept. The die is planned at 80% of the old area,
-with the 85% die as the fallback.
+grades of section 17 are kept. Release 4.0 takes 77.5% of the old area, the
+smallest outline that closed in the trials below, and the 80% and 85% dies
+remain as larger fallbacks.
 
 The outlines below were tried on the synthesized netlist of the 1.1 GHz grade.
 Each trial is ``make route`` in a build folder of its own at ``GRADE=1100``
 (clk_trc 0.909 ns, clk_noc 1.136 ns), with the default placement seed of the
 flow and with ``CORE_OUTLINE``, ``DIE_OUTLINE`` and ``PLACE_DENSITY`` given on
-the command line. Trial t80 was then taken through the ECO stage to GDS with
-``make gds``. Release 3.0 (run 032, R3.0 in the tables) is the reference,
-since releases 3.0 and 3.1 share one layout. The outlines are listed below.
+the command line. Trials t80 and t77 were then taken through the ECO stage to
+GDS with ``make gds``. The release 4.0 layout (R4.0 in the tables) is
+``make gds THREADS=8`` with the outline and density of t77 set in
+``flow/config.mk``. It differs from t77 in the thread count and in the
+blockage beside the taps of the index table's clock slot (section 18.3).
+Release 3.0 (run 032, R3.0 in the tables) is the reference, since releases
+3.0 and 3.1 share one layout. The outlines are listed below.
 
 ======= =================== ========== ===== =================== ===== ======= =======
 Layout  Die (µm)            Die area   Share Core (µm)           Rows  Place   Threads
@@ -2288,14 +2293,16 @@ R3.0    164.420 x 111.059   18,260.3   100%  160.056 x 106.650   395   0.66    8
 t85     152.580 x 101.720   15,520.4   85%   148.176 x 97.200    360   0.88    4
 t80     148.020 x 98.680    14,606.6   80%   143.640 x 94.230    349   0.95    4
 t80b    148.020 x 98.680    14,606.6   80%   143.640 x 94.230    349   0.91    4
+t77     145.690 x 97.130    14,150.9   77.5% 141.318 x 92.610    343   0.95    4
+R4.0    145.690 x 97.130    14,150.9   77.5% 141.318 x 92.610    343   0.95    8
 t75     143.320 x 95.550    13,694.2   75%   138.942 x 90.990    337   0.99    3
 ======= =================== ========== ===== =================== ===== ======= =======
 
 Each die is its share of the old area at an aspect of 1.5, with both sides
 rounded down to 10 nm. The core starts 2.16 µm inside the die at the west and
 south edges, as in section 11.1, and ends on whole rows of 0.27 µm and whole
-sites of 0.054 µm. The 80% core holds 349 rows of 2,660 sites. Release 4.0
-takes the 80% outline at a placement density of 0.95 (trial t80).
+sites of 0.054 µm. The 77.5% core holds 343 rows of 2,617 sites. Release 4.0
+takes the 77.5% outline at a placement density of 0.95.
 
 18.1 Area budget
 ----------------
@@ -2303,52 +2310,57 @@ takes the 80% outline at a placement density of 0.95 (trial t80).
 The frozen netlist needs the same cells in each outline, and the macros and
 their keep-outs do not scale, so the die shrinks only by the rows that are
 left free. The area of each class is given below in µm², from the final
-database of release 3.0, the database of trial t85 after detailed routing
-and the final database of trial t80.
+database of release 3.0, the database of trial t85 after detailed routing,
+the final database of trial t80 and the final database of release 4.0.
 
-============================================ ========== ========== ==========
-Item                                         R3.0       85% (t85)  80% (t80)
-============================================ ========== ========== ==========
-Flops                                        4,378.1    4,376.8    4,378.5
-Logic gates of synthesis, tie cells          3,037.1    2,928.7    3,050.4
-Repair and port buffers, remapped gates      266.5      387.0      242.7
-Hold buffers                                 99.4       99.5       75.9
-Hold buffers, count                          1,227      1,137      936
-Clock tree buffers, clock gates, OCCs        160.4      158.8      159.3
-Spare cells, 480 in 32 groups                59.7       59.7       59.7
-Taps and row ends                            76.7       70.1       66.5
-Cells                                        8,077.9    8,080.6    8,033.0
-Macros                                       2,949.4    2,949.4    2,949.4
-Row keep-outs of 1.08 µm beside the macros   291.9      291.9      291.9
-Pin channels of 5.04 µm, less the slot rows  1,532.4    1,532.4    1,532.4
-Core                                         17,070.0   14,402.7   13,535.2
-Rows                                         12,296.3   9,629.0    8,761.5
-Rows left free after routing                 4,218.4    1,548.4    728.5
-Utilization after routing                    64.6%      76.6%      81.1%
-Rows filled after routing                    65.7%      83.9%      91.7%
-Utilization after placement                  63.2%      74.8%      79.6%
-Rows filled after placement                  63.8%      81.3%      89.2%
-============================================ ========== ========== ==========
+============================================ ========== ========== ========== ============
+Item                                         R3.0       85% (t85)  80% (t80)  77.5% (R4.0)
+============================================ ========== ========== ========== ============
+Flops                                        4,378.1    4,376.8    4,378.5    4,376.1
+Logic gates of synthesis, tie cells          3,037.1    2,928.7    3,050.4    3,065.4
+Repair and port buffers, remapped gates      266.5      387.0      242.7      226.9
+Hold buffers                                 99.4       99.5       75.9       92.1
+Hold buffers, count                          1,227      1,137      936        1,148
+Clock tree buffers, clock gates, OCCs        160.4      158.8      159.3      154.5
+Spare cells, 480 in 32 groups                59.7       59.7       59.7       59.7
+Taps and row ends                            76.7       70.1       66.5       65.7
+Cells                                        8,077.9    8,080.6    8,033.0    8,040.4
+Macros                                       2,949.4    2,949.4    2,949.4    2,949.4
+Row keep-outs of 1.08 µm beside the macros   291.9      291.9      291.9      291.9
+Pin channels of 5.04 µm, less the slot rows  1,532.4    1,532.4    1,532.4    1,532.4
+Core                                         17,070.0   14,402.7   13,535.2   13,087.5
+Rows                                         12,296.3   9,629.0    8,761.5    8,313.7
+Rows left free after routing                 4,218.4    1,548.4    728.5      273.3
+Utilization after routing                    64.6%      76.6%      81.1%      84.0%
+Rows filled after routing                    65.7%      83.9%      91.7%      96.7%
+Utilization after placement                  63.2%      74.8%      79.6%      82.3%
+Rows filled after placement                  63.8%      81.3%      89.2%      94.0%
+============================================ ========== ========== ========== ============
 
 Utilization counts cells, taps and macros against the core, as the flow
-does. The cells of the three layouts differ by less than 50 µm², and the
-rows shrink by the whole 3,534.8 µm² that the 80% core loses. In t85 the
+does. The cells of the four layouts differ by less than 50 µm², and the rows
+shrink by 3,982.6 µm², the whole of what the 77.5% core loses. In t85 the
 repairs rebuilt more of the logic (1,416 remapped gates against 386 in
 release 3.0), which moves about 110 µm² from the second row of the table to
-the third. Trial t85 lacks the few hold buffers of the ECO stage, which it did
-not run (79 in release 3.0 and 38 in t80).
+the third. Trial t85 lacks the few hold buffers of the ECO stage, which it
+did not run (79 in release 3.0, 38 in t80 and 41 in release 4.0).
 
 Between placement and routing, the clock tree, the hold buffers and the
-repairs added 236 µm² in release 3.0, 255 µm² in t85 and 214 µm² in t80,
-1.6 to 1.8 points of utilization in the compact cores. The 80% outline is
-therefore planned at 79.6% after placement and about 81% after routing, with
-728.5 µm² of its rows (8.3%) left for fill, legalization and later ECO cells.
-At 75% the rows were 98.3% full after placement and the hold repair found no
-room (section 18.6). Placement must therefore fill at most 81% of the core,
-and the floorplan check of the placed design fails above that. At 81% the
-rows of the 80% outline are 91.5% full after placement, which leaves the
-netlist about 195 µm² to grow over trial t80, and the later stages would
-fill them to at most 94.4%.
+repairs added 236 µm² in release 3.0, 255 µm² in t85, 214 µm² in t80 and
+224 µm² in release 4.0, 1.6 to 1.8 points of utilization in the compact
+cores. The 77.5% outline is therefore planned at 82.3% after placement
+(82.4% by the count of the detailed placer) and 84.0% after routing. Its rows
+are then 96.7% full, and 273.3 µm² of them (3.3%) are left for fill,
+legalization and later ECO cells, against 728.5 µm² at 80%.
+
+The floorplan check of the placed design (``scripts/check_floorplan.tcl``)
+fails when placement fills more than 83% of the core. Release 4.0 stays 0.7
+points under that limit, so the netlist can grow by about 97 µm² at
+placement before the check fails. At the limit the rows would be 95.2% full
+after placement, and the 224 µm² that the later stages add would leave about
+176 µm² of them free. Above the limit lies the 75% trial, which filled 84.5%
+of its core after placement and 98.3% of its rows. Its tree stage took the
+last free sites, and the hold repair at FF then found no room (section 18.6).
 
 18.2 Macro arrangement
 ----------------------
@@ -2370,208 +2382,270 @@ wide and scale with the real width, the north row is flush with the north edge
 of the core, and each lower-left corner is snapped as in section 11.4. The
 positions are listed below in die coordinates from the floorplan databases.
 
-=========================== ================= ================= ================= =================
-Macro                       R3.0 x, y (µm)    85% x, y (µm)     80% x, y (µm)     Moved at 80% (µm)
-=========================== ================= ================= ================= =================
-Capture ring c (0 to 3)     23.328 + 13.392 c 22.032 + 13.392 c 21.600 + 13.392 c -1.728, -12.384
-                            75.168            65.760            62.784
-Index table                 89.856, 2.160     82.944, 2.160     80.352, 2.160     -9.504, 0
-FIFO lanes 0, 1 (column 1)  123.552           114.912           111.888           -11.664
-                            75.168, 2.160     65.760, 2.160     62.784, 2.160     -12.384, 0
-FIFO lanes 2, 3 (column 2)  136.944           128.304           125.280           -11.664
-                            75.168, 2.160     65.760, 2.160     62.784, 2.160     -12.384, 0
-=========================== ================= ================= ================= =================
+=========================== ================= ================= ================= ================= ===================
+Macro                       R3.0 x, y (µm)    85% x, y (µm)     80% x, y (µm)     77.5% x, y (µm)   Moved at 77.5% (µm)
+=========================== ================= ================= ================= ================= ===================
+Capture ring c (0 to 3)     23.328 + 13.392 c 22.032 + 13.392 c 21.600 + 13.392 c 21.600 + 13.392 c -1.728, -14.016
+                            75.168            65.760            62.784            61.152
+Index table                 89.856, 2.160     82.944, 2.160     80.352, 2.160     78.624, 2.160     -11.232, 0
+FIFO lanes 0, 1 (column 1)  123.552           114.912           111.888           110.160           -13.392
+                            75.168, 2.160     65.760, 2.160     62.784, 2.160     61.152, 2.160     -14.016, 0
+FIFO lanes 2, 3 (column 2)  136.944           128.304           125.280           123.552           -13.392
+                            75.168, 2.160     65.760, 2.160     62.784, 2.160     61.152, 2.160     -14.016, 0
+=========================== ================= ================= ================= ================= ===================
 
 The ring pitch of 13.392 µm (an 8.36 µm macro and its 5.04 µm channel) and the
-two FIFO columns keep their widths. The 16.4 µm that the core loses in width
-therefore comes out of the bands beside them. The packer band loses 9.9 µm,
-the AXI band 4.7 µm and the trace band 1.7 µm. The north row moves down with
-the north edge of the core by 12.384 µm, and the south macros stay flush with
-the south edge. The space below the ring row falls from 73.0 to 60.6 µm, the
-gap between the two macros of a FIFO column from 39.4 to 27.0 µm, and the
-space between the ring row and the index table from 31.0 to 18.6 µm. The bands
+two FIFO columns keep their widths. The 18.7 µm that the core loses in width
+therefore comes out of the bands beside them. The packer band loses 11.7 µm,
+the AXI band 5.3 µm and the trace band 1.7 µm. The north row moves down with
+the north edge of the core by 14.016 µm, and the south macros stay flush with
+the south edge. The space below the ring row falls from 73.0 to 59.0 µm, the
+gap between the two macros of a FIFO column from 39.4 to 25.4 µm, and the
+space between the ring row and the index table from 31.0 to 17.0 µm. The bands
 are compared below, each with its cells against its rows after routing. Bands
 1 and 5 are measured from the die edge.
 
-==== ================================== ====== ====== ====== ================ ==================
-Band Contents                           Width  Width  Width  x at 80% (µm)    Rows filled,
-                                        R3.0   85%    80%                     R3.0, 85%, 80%
-                                        (µm)   (µm)   (µm)
-==== ================================== ====== ====== ====== ================ ==================
-1    Trace input                        18.29  16.99  16.56  0 to 16.56       69.9, 87.3, 94.4%
-2    Capture rings, encoders            53.58  53.58  53.58  16.56 to 70.14   65.8, 84.8, 93.0%
-3    Packer, decimator, segment, index  46.65  39.30  36.71  70.14 to 106.85  64.6, 82.1, 90.0%
-4    Spill FIFO, two columns            26.79  26.79  26.79  106.85 to 133.64 65.9, 87.4, 92.5%
-5    AXI writer, ring node              19.12  15.92  14.38  133.64 to 148.02 63.6, 79.8, 87.8%
-==== ================================== ====== ====== ====== ================ ==================
+==== ================================== ====== ====== ====== ====== ================ =======================
+Band Contents                           Width  Width  Width  Width  x at 77.5% (µm)  Rows filled, R3.0,
+                                        R3.0   85%    80%    77.5%                   85%, 80%, 77.5%
+                                        (µm)   (µm)   (µm)   (µm)
+==== ================================== ====== ====== ====== ====== ================ =======================
+1    Trace input                        18.29  16.99  16.56  16.56  0 to 16.56       69.9, 87.3, 94.4, 99.7%
+2    Capture rings, encoders            53.58  53.58  53.58  53.58  16.56 to 70.14   65.8, 84.8, 93.0, 97.5%
+3    Packer, decimator, segment, index  46.65  39.30  36.71  34.98  70.14 to 105.12  64.6, 82.1, 90.0, 94.6%
+4    Spill FIFO, two columns            26.79  26.79  26.79  26.79  105.12 to 131.91 65.9, 87.4, 92.5, 95.8%
+5    AXI writer, ring node              19.12  15.92  14.38  13.78  131.91 to 145.69 63.6, 79.8, 87.8, 95.5%
+==== ================================== ====== ====== ====== ====== ================ =======================
 
 The placer fills the narrower packer band by spreading the packer further
-west under the ring row. Band 2 holds 2,984 µm² of cells at 80% against
-2,551 µm² in release 3.0, and band 3 holds 2,195 µm² against 2,555 µm².
-The bands end between 88% and 94% full.
+west under the ring row. Band 2 holds 3,046 µm² of cells in release 4.0
+against 2,551 µm² in release 3.0, and band 3 holds 2,099 µm² against
+2,555 µm². The bands end between 94.6% and 99.7% full. The trace band keeps
+only 4 µm² of free rows, so ECO cells for the trace input registers will
+stand in band 2.
 
 18.3 Clock slots
 ----------------
 
 Each pin channel keeps its four rows at the clock pins of its macro (section
-17.6). At 80% they lie at y 93.960 to 95.040 µm for the north row, at 33.210
-to 34.290 µm for FIFO lanes 1 and 3 and at 42.930 to 44.010 µm for the index
-table. The span that the blockage of each slot covers is listed below from the
-floorplan logs of the trials. The distance to the pin is taken from the output
-pin of the clock gate to the clock pin of the macro, between pin centres, on
-the final databases of release 3.0 and trial t80.
+17.6). At 77.5% they lie at y 92.340 to 93.420 µm for the north row, at
+33.210 to 34.290 µm for FIFO lanes 1 and 3 and at 42.930 to 44.010 µm for the
+index table (messages FLW-0903 of the floorplan log). The span that the
+blockage of each slot covers is listed below from the messages FLW-0905 of
+release 4.0 and of the trials.
 
-=============== ================== ====== ====== ====== ============ =========== ===========
-Macro           Blocked x at 80%   Width  Width  Width  Own M5 pair  Gate to pin Gate to pin
-                (µm)               R3.0   85%    80%    at 80%       R3.0 (µm)   80% (µm)
-                                   (µm)   (µm)   (µm)   (x, µm)
-=============== ================== ====== ====== ====== ============ =========== ===========
-Capture ring 0  16.560 to 20.412   3.852  3.852  3.852  none         1.41, 1.43  1.37, 1.47
-Capture ring 1  31.158 to 33.804   2.646  2.646  2.646  32.325       1.41, 1.43  1.37, 1.47
-Capture ring 2  44.550 to 47.196   2.646  2.646  2.646  none         1.41, 1.43  1.37, 1.47
-Capture ring 3  57.942 to 60.588   2.646  2.646  2.646  59.109       1.41, 1.43  1.37, 1.47
-Index table     77.112 to 79.164   3.852  3.852  2.052  none         1.40        1.40
-FIFO lane 0     106.848 to 110.700 3.852  3.852  3.852  none         1.41, 1.43  1.37, 1.47
-FIFO lane 1     106.848 to 110.700 3.852  3.852  3.852  none         1.47, 1.60  1.47, 1.60
-FIFO lane 2     121.446 to 124.092 2.646  2.646  2.646  122.613      1.41, 1.43  1.37, 1.47
-FIFO lane 3     121.446 to 124.092 2.646  2.646  2.646  122.613      1.47, 1.60  1.47, 1.60
-=============== ================== ====== ====== ====== ============ =========== ===========
+=============== ================== ====== ====== ====== ====== ============
+Macro           Blocked x at 77.5% Width  Width  Width  Width  Own M5 pair
+                (µm)               R3.0   85%    80%    77.5%  at 77.5%
+                                   (µm)   (µm)   (µm)   (µm)   (x, µm)
+=============== ================== ====== ====== ====== ====== ============
+Capture ring 0  16.560 to 20.412   3.852  3.852  3.852  3.852  none
+Capture ring 1  31.158 to 33.804   2.646  2.646  2.646  2.646  32.325
+Capture ring 2  44.550 to 47.196   2.646  2.646  2.646  2.646  none
+Capture ring 3  57.942 to 60.588   2.646  2.646  2.646  2.646  59.109
+Index table     73.584 to 77.004   3.852  3.852  2.052  3.420  none
+FIFO lane 0     105.120 to 108.972 3.852  3.852  3.852  3.852  none
+FIFO lane 1     105.120 to 108.972 3.852  3.852  3.852  3.852  none
+FIFO lane 2     119.718 to 122.364 2.646  2.646  2.646  2.646  none
+FIFO lane 3     119.718 to 122.364 2.646  2.646  2.646  2.646  none
+=============== ================== ====== ====== ====== ====== ============
 
 Between two macros the rows of a slot are 2.86 µm long inside the row
 keep-outs, and the tap cells at both ends leave 2.646 µm. Where the rows run
 on west of the channel (capture ring 0, the first FIFO column and the index
-table), the slot starts at the west edge of the channel and keeps 3.852 µm. In
-the 80% outline the tap cells of three of the index table's four slot rows
-fall inside the channel, at x 77.004 to 77.112 µm. The slot then keeps the
-wider side, east of the taps (commit 8498285). Its 2.052 µm still hold the
-1.13 µm ICGx4, and cells may use the 1.69 µm west of the taps.
+table), the slot starts at the west edge of the channel and keeps 3.852 µm.
+
+In the 80% and 77.5% outlines the tap cells of three of the index table's
+four slot rows fall inside the channel, at x 77.004 to 77.112 µm, and the
+slot keeps the wider side of them for the gate. At 80% that is the 2.052 µm
+east of the taps. At 77.5% the channel starts 1.728 µm further west, so the
+slot keeps the 3.420 µm west of the taps. The 0.324 µm east of them, up to
+the tap that ends each row, then gets a hard blockage of its own (x 77.112
+to 77.436 µm, message FLW-0909), which stays in place to the end of the
+flow. Without it, four cells of trial t77 stood there, inside the channel,
+which the floorplan check of the placed design rejects.
 
 The M5 straps of the core stand 5.4 µm apart and cross a 2.646 µm slot only at
-some channel positions. At 80% the grid adds three strap pairs for the slots
-(one each for capture rings 1 and 3, and one that FIFO lanes 2 and 3 share),
-against two in release 3.0 (capture ring 2, and FIFO lanes 2 and 3) and two
-at 85% (capture rings 1 and 3). The tree stage places each gate on the free site nearest its
-pin. All 17 gates stand 1.37 to 1.60 µm from their pins at 80%, against
-1.40 to 1.60 µm in release 3.0 by the same measure.
+some channel positions. At 77.5% the grid adds two strap pairs for the slots
+(messages FLW-0907), one each for capture rings 1 and 3. It added three at 80%
+(capture rings 1 and 3, and one that FIFO lanes 2 and 3 share), two in release
+3.0 (capture ring 2, and FIFO lanes 2 and 3) and two at 85% (capture rings 1
+and 3).
+
+The tree stage places each gate on the free site of its slot nearest the pin.
+Two measures of that distance are in use, both along x plus y. The flow's own
+(message FLW-0943 of the tree stage) runs from the centre of the gate to the
+west edge of the clock pin at its mid-height and is printed to 0.1 µm. The
+figures of section 17.6 use it. The other runs from the centre of the gate's
+output pin to the centre of the macro's clock pin, measured on the final
+databases. Both are given below in µm for the 17 gates, read clock first.
+
+==================== ============ ============ ============ ============
+Macro                Pin centres  Pin centres  Flow         Flow
+                     R3.0         R4.0         R3.0         R4.0
+==================== ============ ============ ============ ============
+Capture rings 0 to 3 1.41, 1.43   1.39, 1.46   1.8, 1.8     1.8, 1.9
+Index table          1.40         1.83         1.8          2.2
+FIFO lanes 0 and 2   1.41, 1.43   1.39, 1.46   1.8, 1.8     1.8, 1.9
+FIFO lanes 1 and 3   1.47, 1.60   1.47, 1.60   1.9, 2.0     1.9, 2.0
+==================== ============ ============ ============ ============
+
+All 17 gates of release 4.0 stand 1.39 to 1.83 µm from their pins between pin
+centres and 1.8 to 2.2 µm by the flow's measure, against 1.40 to 1.60 µm and
+1.8 to 2.0 µm in release 3.0 and 1.37 to 1.60 µm between pin centres at 80%.
+Only the index table's gate stands further away, at x 75.870 to 77.004 µm
+against the taps, because its slot now lies west of them. Once the tree stage
+has opened the slots, the later repairs may use the sites that the gates
+leave free. In release 4.0, 15 cells besides the gate stand wholly or partly
+in the index table's slot, against two in release 3.0.
 
 The clock tree report (``scripts/clock_tree_report.tcl``, run at SS with
 ``GRADE=1100`` on each final database and its extracted parasitics) gives the
 figures below in ps. The trc skew includes the 13 macro clock pins of that
-tree. The release 3.0 figures equal those of run 033. The figures of release
-4.0 will come from its run record.
+tree. The release 3.0 figures equal those of run 033.
 
-=========================== ============== ===============
-Figure                      R3.0 (final)   t80 (final)
-=========================== ============== ===============
-trc skew                    65.7           48.3
-trc insertion, func mode    229.2          233.1
-trc insertion, shift mode   243.8          237.7
-noc skew                    16.8           15.3
-ring skew                   4.4            6.7
-=========================== ============== ===============
+=========================== ============== =============== ===============
+Figure                      R3.0 (final)   t80 (final)     R4.0 (final)
+=========================== ============== =============== ===============
+trc skew                    65.7           48.3            58.1
+trc insertion, func mode    229.2          233.1           222.3
+trc insertion, shift mode   243.8          237.7           237.3
+noc skew                    16.8           15.3            16.9
+ring skew                   4.4            6.7             5.3
+=========================== ============== =============== ===============
+
+Release 4.0 keeps 21.9 ps of the 80 ps skew limit and 112.7 ps of the 350 ps
+insertion limit. The report covers the slow corner in func and shift mode
+only, and the release 4.0 run record gives every corner and mode.
 
 18.4 Supply grid
 ----------------
 
 The grid keeps the layers, widths, pitches and offsets of section 12.1, and
 only the number of straps follows the outline. The straps of each net are
-counted below from the floorplan databases.
+counted below from the floorplan databases. Where the two nets differ, VDD is
+given first.
 
-============================= ========== ====== ====== ======
-Straps of each net            Pitch (µm) R3.0   85%    80%
-============================= ========== ====== ====== ======
-M5 in the core                5.4        30     28     27
-M5 pairs of the clock slots              2      2      3
-M5 over the macros            2.16       40     40     40
-M6                            5.4        20     18     18
-M7                            10.8       15     14     14
-M8                            10.8       10     9      9
-M9, the supply pins           10.8       15     14     13
-============================= ========== ====== ====== ======
+============================= ========== ====== ====== ====== ======
+Straps of each net            Pitch (µm) R3.0   85%    80%    77.5%
+============================= ========== ====== ====== ====== ======
+M5 in the core                5.4        30     28     27     27
+M5 pairs of the clock slots              2      2      3      2
+M5 over the macros            2.16       40     40     40     40
+M6                            5.4        20     18     18     17, 18
+M7                            10.8       15     14     14     13
+M8                            10.8       10     9      9      8, 9
+M9, the supply pins           10.8       15     14     13     13
+============================= ========== ====== ====== ====== ======
+
+At 77.5% the east edge of the core falls 8.6 µm beyond the last M7 pair
+(x 133.76 and 134.85 µm), where the 80% core had one more pair at its edge.
+The north edge falls below y 95.76 µm, where the 80% core had its last VDD
+strap of M8.
 
 The estimate of section 12.2 works each term over a register file, the
 densest load at 10.2 µA/µm², through the straps that feed it. The macros,
 their currents and the pitches stay as they were, and each term with them,
-so the estimate stays at 11.6 mV (1.7%) a rail. The logic around the macros
-grows denser. The same 57 mA of the cells flows through 8,761.5 µm² of rows
+so the estimate stays at 11.6 mV (1.7%) a rail. Its terms were worked for the
+first grid, in which M6 ran at 4.32 µm and M8 and M9 at 21.6 µm. The present
+mesh feeds each M7 strap twice as often and each M8 strap from twice as many
+M9 crossings, which shrinks the two largest terms, while the wider M6 pitch
+adds a little to the M6 term. The terms were not worked again for this plan.
+
+The logic around the macros grows denser. The same 57 mA of the cells flows through 8,313.7 µm² of rows
 instead of 12,296.3 µm², which raises the density of the logic from 4.6 to
-6.5 µA/µm², still below that of a register file. The macros of different rows
+6.9 µA/µm², still below that of a register file. The macros of different rows
 come closer, but the nearest two (the ring row and the index table) still
-stand 18.6 µm apart, more than the 10.8 µm pitch of M7 to M9, so no cell of
+stand 17.0 µm apart, more than the 10.8 µm pitch of M7 to M9, so no cell of
 the mesh feeds two macros.
 
 Sign-off read a static drop of 0.68% on release 3.0 at 1.1 GHz (run 032), at
-a workload power of 51.64 mW. With the same netlist and about 5% less wire,
-the compact die is expected to draw the same power or a little less.
-Scaling the whole of that drop by the rise in logic density overstates it,
-because the macro currents do not rise, and gives the estimates below. The
-final figure will come from the release 4.0 run record.
+a workload power of 51.64 mW. The sign-off runs on the trial layouts of
+section 18.6 read 51.50 mW for t80 and 51.43 mW for t77, so the compact die
+draws the same power or a little less. Scaling the whole drop of release 3.0
+by the rise in logic density was meant as an upper bound, since the macro
+currents do not rise. The scaled figures are compared below with the drop
+that those runs read on the worse rail. The figure of the release 4.0 layout
+is in the release 4.0 run record.
 
-======================================== ============ ============= =============
-Figure                                   R3.0         85%           80%
-======================================== ============ ============= =============
-Logic current density (µA/µm²)           4.6          5.9           6.5
-Estimate of section 12.2, each rail      11.6 mV      11.6 mV       11.6 mV
-Static drop at 1.1 GHz                   0.68%        0.87% or less 0.95% or less
-Limit                                    3%           3%            3%
-======================================== ============ ============= =============
+======================================== ============ ============= ============= =============
+Figure                                   R3.0         85%           80%           77.5%
+======================================== ============ ============= ============= =============
+Logic current density (µA/µm²)           4.6          5.9           6.5           6.9
+Estimate of section 12.2, each rail      11.6 mV      11.6 mV       11.6 mV       11.6 mV
+Static drop at 1.1 GHz, scaled           0.68%        0.87%         0.95%         1.01%
+Static drop at 1.1 GHz, sign-off run     0.68%        not run       0.685% (t80)  1.136% (t77)
+Limit                                    3%           3%            3%            3%
+======================================== ============ ============= ============= =============
+
+At 80% the sign-off run read less than the scaled figure. At 77.5% it read
+1.136% on VSS and 1.129% on VDD, more than the scaled 1.01%, so the scaling
+does not bound the drop of the smaller die. The worst points moved from the
+macro of FIFO lane 2 (t80, 4.79 mV) to clock buffers of the AXI band at
+x 133.5 µm, at y 2.4 µm on VDD (7.90 mV) and y 65.9 µm on VSS (7.95 mV). They
+stand beside the last M7 pair of the core. Whether the missing east pair
+causes the rise was not analysed. The drop stays under 40% of the limit.
 
 18.5 Routing demand
 -------------------
 
 The global route stage counts demand and capacity in tracks across the edges
 of its 0.57 µm gcells, after it has kept back 25% of each layer (15% of M6).
-Its report after the congestion rounds is given below for release 3.0 and the
-80% outline, with the usage of the other outlines.
+Its report after the congestion rounds is given below for release 3.0 and
+release 4.0, with the usage of the trials.
 
-===== ========== ========== ====== ========== ========== ====== ====== ======
-Layer Capacity   Demand     Usage  Capacity   Demand     Usage  Usage  Usage
-      R3.0       R3.0       R3.0   80%        80%        80%    85%    75%
-===== ========== ========== ====== ========== ========== ====== ====== ======
-M2    331,263    53,459     16.1%  231,256    44,666     19.3%  17.5%  24.1%
-M3    529,860    142,277    26.9%  403,968    126,752    31.4%  28.9%  38.0%
-M4    396,578    127,283    32.1%  300,757    121,166    40.3%  37.1%  45.8%
-M5    437,495    86,083     19.7%  347,272    79,041     22.8%  21.1%  27.6%
-M6    327,395    94,264     28.8%  260,413    92,564     35.5%  32.9%  43.6%
-M7    292,545    59,906     20.5%  233,218    55,090     23.6%  21.9%  28.9%
-Total 2,315,136  563,272    24.3%  1,776,884  519,279    29.2%  26.9%  35.2%
-===== ========== ========== ====== ========== ========== ====== ====== ======
+===== ========== ========== ====== ========== ========== ====== ====== ====== ====== ======
+Layer Capacity   Demand     Usage  Capacity   Demand     Usage  Usage  Usage  Usage  Usage
+      R3.0       R3.0       R3.0   R4.0       R4.0       R4.0   t77    t80    t85    t75
+===== ========== ========== ====== ========== ========== ====== ====== ====== ====== ======
+M2    331,263    53,459     16.1%  218,893    41,344     18.9%  20.8%  19.3%  17.5%  24.1%
+M3    529,860    142,277    26.9%  387,003    123,357    31.9%  32.6%  31.4%  28.9%  38.0%
+M4    396,578    127,283    32.1%  289,273    115,886    40.1%  42.6%  40.3%  37.1%  45.8%
+M5    437,495    86,083     19.7%  336,265    76,205     22.7%  23.9%  22.8%  21.1%  27.6%
+M6    327,395    94,264     28.8%  253,084    89,285     35.3%  38.7%  35.5%  32.9%  43.6%
+M7    292,545    59,906     20.5%  228,125    53,351     23.4%  24.5%  23.6%  21.9%  28.9%
+Total 2,315,136  563,272    24.3%  1,712,643  499,428    29.2%  30.9%  29.2%  26.9%  35.2%
+===== ========== ========== ====== ========== ========== ====== ====== ====== ====== ======
 
-The 80% outline loses 23% of the capacity and only 8% of the demand, and
-each layer is used about a fifth more. M4 stays the busiest layer. The
-regions are compared below from ``scripts/route_demand.py``, run on the
+Release 4.0 loses 26% of the capacity and 11% of the demand, and each layer
+is used about a fifth more. M4 stays the busiest layer. Trial t77, in the
+same outline, needed 6% more demand than release 4.0 (528,716 tracks) and
+more than t80 in the larger outline, so the placement of one run moves the
+demand more than the step from 80% to 77.5% does.
+
+The regions are compared below from ``scripts/route_demand.py``, run on the
 placed DEF and the route guides of each layout with the capacities of the
 table above. It counts the route guides that the stage writes, edge by edge,
 against the free tracks of each gcell (those under no strap and, on M2 to M4,
 under no macro), with each layer scaled to the capacity that the stage
-reports. The bands run from die edge to die
-edge as in section 18.2, the ring row includes its macros and channels, and
-the pin channels are the nine 5.04 µm strips. The hottest window is the
-fullest 2.28 µm square of the region on any layer.
+reports. The bands run from die edge to die edge as in section 18.2, the ring
+row includes its macros and channels, and the pin channels are the nine
+5.04 µm strips. The hottest window is the fullest 2.28 µm square of the
+region on any layer.
 
 ======================= ====== ====== ====== ====== ====== ====== ==============
 Region and layout       M2     M3     M4     M5     M6     M7     Hottest window
 ======================= ====== ====== ====== ====== ====== ====== ==============
 Trace input band, R3.0  13.7%  23.6%  25.6%  14.4%  16.3%  10.5%  54% (M3)
-Trace input band, 80%   20.6%  28.5%  39.6%  18.4%  29.4%  15.8%  85% (M4)
+Trace input band, R4.0  16.2%  29.2%  36.1%  20.1%  25.8%  13.2%  68% (M5)
 Capture ring row, R3.0  1.9%   9.3%   12.8%  6.9%   22.3%  11.1%  88% (M6)
-Capture ring row, 80%   2.0%   12.4%  13.6%  8.2%   27.1%  15.2%  80% (M7)
+Capture ring row, R4.0  2.0%   12.7%  13.3%  8.4%   26.7%  14.8%  87% (M6)
 Encoders, R3.0          17.9%  28.8%  35.2%  21.1%  29.0%  21.9%  83% (M5)
-Encoders, 80%           24.1%  35.0%  48.4%  26.5%  42.0%  28.7%  97% (M5)
+Encoders, R4.0          23.4%  36.6%  49.3%  28.5%  41.8%  28.4%  99% (M4)
 Packer band, R3.0       19.7%  28.8%  35.9%  18.4%  28.9%  18.0%  77% (M4)
-Packer band, 80%        23.5%  34.5%  44.7%  22.9%  35.0%  23.3%  98% (M6)
+Packer band, R4.0       24.1%  34.5%  45.7%  21.5%  37.6%  20.0%  95% (M6)
 Spill FIFO band, R3.0   16.8%  25.2%  33.0%  18.5%  45.6%  22.5%  102% (M6)
-Spill FIFO band, 80%    18.0%  26.9%  34.9%  19.5%  47.0%  25.1%  106% (M6)
+Spill FIFO band, R4.0   17.1%  26.9%  34.8%  19.7%  44.0%  24.6%  102% (M6)
 AXI writer band, R3.0   13.6%  29.6%  23.6%  26.7%  13.5%  29.8%  74% (M3)
-AXI writer band, 80%    15.9%  34.4%  28.2%  34.3%  16.3%  34.7%  86% (M7)
+AXI writer band, R4.0   16.2%  34.2%  28.6%  34.3%  15.6%  35.6%  87% (M7)
 Pin channels, R3.0      3.2%   10.6%  14.0%  10.5%  21.5%  12.4%  68% (M7)
-Pin channels, 80%       4.7%   15.6%  16.6%  14.2%  25.5%  18.9%  77% (M5)
+Pin channels, R4.0      4.9%   16.3%  16.1%  14.0%  24.6%  17.5%  69% (M3)
 ======================= ====== ====== ====== ====== ====== ====== ==============
 
-The encoders and the packer carry the most horizontal wire, and at 80% their
-bands use 48% and 45% of M4. The packer's region is listed below for every
-layout, since its 256-bit shifters and offset sums fan out across the whole
-stream word.
+The encoders and the packer carry the most horizontal wire, and in release
+4.0 their bands use 49% and 46% of M4. The packer's region is listed below for
+every layout, since its 256-bit shifters and offset sums fan out across the
+whole stream word.
 
 ====== ====== ====== ====== ====== ====== ====== ==============
 Layout M2     M3     M4     M5     M6     M7     Hottest window
@@ -2580,33 +2654,37 @@ R3.0   19.7%  28.8%  35.9%  18.4%  28.9%  18.0%  77% (M4)
 t85    21.5%  31.5%  41.2%  20.3%  34.0%  19.4%  94% (M6)
 t80    23.5%  34.5%  44.7%  22.9%  35.0%  23.3%  98% (M6)
 t80b   24.5%  35.3%  45.6%  23.5%  37.1%  21.1%  91% (M4)
+t77    26.5%  35.9%  46.9%  24.5%  42.6%  24.3%  95% (M6)
+R4.0   24.1%  34.5%  45.7%  21.5%  37.6%  20.0%  95% (M6)
 t75    42.1%  47.4%  62.1%  33.4%  64.1%  32.9%  133% (M2)
 ====== ====== ====== ====== ====== ====== ====== ==============
 
-The FIFO band uses the most M6 in each outline (47% at 80%), because the FIFO
-read data crosses the gap and the macros on M5 to M7 (section 11.4). The
-tightest window of 2.3 µm that the stage reports lies at the west edge of a
-FIFO macro of the second column, where its pins meet the channel, in release
-3.0 (106%, lane 3), at 85% (102%, lane 3) and at 80% (104%, lane 2). Each edge
-over the reserve still had free tracks, and detailed routing closed them all
-without a violation.
+The FIFO band uses the most M6 in each outline (44% in release 4.0 and 49% in
+t77), because the FIFO read data crosses the gap and the macros on M5 to M7
+(section 11.4). The tightest window of 2.3 µm that the stage reports lies on
+a FIFO macro of the second column, within 2 µm of its west edge, where its
+pins meet the channel. It reads 106% in release 3.0 (lane 3), 102% at 85%
+(lane 3), 104% at 80% (lane 2), 104% in t77 (lane 3) and 100% in release 4.0
+(lane 2). Each edge over the reserve still had free tracks, and detailed
+routing closed them all without a violation.
 
 The pins keep their edges, layers and order (section 11.5) on edges about
-11% shorter. Their pitch and use of the tracks are given below.
+12% shorter. Their pitch and use of the tracks are given below.
 
 ===== ===== ================ ===================== =====================
-Edge  Pins  Layers           R3.0                  80%
+Edge  Pins  Layers           R3.0                  77.5%
 ===== ===== ================ ===================== =====================
 West  261   M4               0.384 to 0.432 µm,    0.336 to 0.384 µm,
-                             12% of 2,222 tracks   13% of 1,963 tracks
+                             12% of 2,222 tracks   14% of 1,929 tracks
 East  365   M4, M6 alternate 0.244 to 0.340 µm,    0.204 to 0.308 µm,
-                             8% of M4, 11% of M6   9% of M4, 12% of M6
+                             8% of M4, 11% of M6   9% of M4, 13% of M6
 South 59    M5               1.488 to 1.776 µm,    1.344 to 1.680 µm,
-                             2% of 3,334 tracks    2% of 2,992 tracks
+                             2% of 3,334 tracks    2% of 2,944 tracks
 ===== ===== ================ ===================== =====================
 
-The trace band takes the most from the shorter west edge. Its M4 use rises
-from 26% to 40% and its hottest window from 54% to 85%.
+The pitches are the same as at 80%. The trace band takes the most from the
+shorter west edge. Its M4 use rises from 26% to 36% in release 4.0 (41% in
+t77) and its hottest window from 54% to 68% (86% in t77).
 
 18.6 What fails first
 ---------------------
@@ -2617,36 +2695,51 @@ and from the last row of the repair at the global route stage (global route
 parasitics). Hold buffers are those of the tree, hold and global route
 stages. Overflow is counted against the reserve of section 18.5, and the
 tightest window and the share of the die above 100% are those that the
-global route stage reports, against what detailed routing can fill.
+global route stage reports, against what detailed routing can fill. The
+slacks after the ECO stage are the worst of the three modes on the extracted
+layout, setup at SS and hold at FF. The last four rows come from sign-off at
+the 1.1 GHz grade, described after the table.
 
-======================================== =========== =========== =========== =========== ===========
-Figure                                   R3.0        t85         t80         t80b        t75
-======================================== =========== =========== =========== =========== ===========
-Die area (µm²)                           18,260.3    15,520.4    14,606.6    14,606.6    13,694.2
-Place density, least feasible            0.632       0.807       0.887       0.888       0.977
-Place density, target                    0.66        0.88        0.95        0.91        0.99
-Utilization after placement              63.2%       74.8%       79.6%       79.6%       84.5%
-Rows filled after placement              63.8%       81.3%       89.2%       89.3%       98.3%
-Setup slack at placement (ps)            +95.7       +65.8       +96.3       +76.5       +61.2
-trc skew at the tree stage (ps)          21.1        20.5        14.3        20.0        35.7
-Largest trc slew at a register (ps)      44.9        46.2        45.1        45.4        90.0
-Hold buffers                             1,148       1,137       898         1,544       383
-Worst hold at FF after the hold stage    met         met         met         met         -55.7 ps
-Overflow of the first routes (tracks)    3,732       4,028       4,233       4,977       11,604
-Overflow edges after the rounds          M6 1        none        M2 1, M4 1, none        M2 3, M4 8,
-                                                                 M6 2                    M6 20
-Tightest window                          106%        102%        104%        102%        111%
-Share of the die above 100%              0.1%        0.0%        0.2%        0.0%        2.4%
-Setup slack at global routing (ps)       +103.4      +130.4      +85.9       +73.3       +56.0
-Slew, load, fanout limits left unmended  none        none        none        none        42
-Wire length, global route (µm)           413,034     392,171     396,626     398,821     439,397
-Wire length, detailed route (µm)         315,680     295,571     298,711     299,751     349,126
-Violations in the first routing pass     4,736       5,059       5,815       5,355       8,222
-Violations after detailed routing        0           0           0           0           0
-Utilization after routing                64.6%       76.6%       81.1%       81.5%       85.6%
-Setup, hold after the ECO stage (ps)     +108.7,     not run     +89.5,      not run     not run
-                                         +11.1                   +10.7
-======================================== =========== =========== =========== =========== ===========
+======================================== =========== =========== =========== =========== =========== =========== ===========
+Figure                                   R3.0        t85         t80         t80b        t77         R4.0        t75
+======================================== =========== =========== =========== =========== =========== =========== ===========
+Die area (µm²)                           18,260.3    15,520.4    14,606.6    14,606.6    14,150.9    14,150.9    13,694.2
+Place density, least feasible            0.632       0.807       0.887       0.888       0.936       0.936       0.977
+Place density, target                    0.66        0.88        0.95        0.91        0.95        0.95        0.99
+Utilization after placement              63.2%       74.8%       79.6%       79.6%       82.3%       82.3%       84.5%
+Rows filled after placement              63.8%       81.3%       89.2%       89.3%       94.0%       94.0%       98.3%
+Setup slack at placement (ps)            +95.7       +65.8       +96.3       +76.5       +87.5       +81.2       +61.2
+trc skew at the tree stage (ps)          21.1        20.5        14.3        20.0        16.0        22.9        35.7
+Largest trc slew at a register (ps)      44.9        46.2        45.1        45.4        45.7        46.7        90.0
+Hold buffers                             1,148       1,137       898         1,544       1,003       1,107       383
+Worst hold at FF after the hold stage    met         met         met         met         met         met         -55.7 ps
+Overflow of the first routes (tracks)    3,732       4,028       4,233       4,977       5,015       4,172       11,604
+Overflow edges after the rounds          M6 1        none        M2 1, M4 1, none        none        none        M2 3, M4 8,
+                                                                 M6 2                                            M6 20
+Tightest window                          106%        102%        104%        102%        104%        100%        111%
+Share of the die above 100%              0.1%        0.0%        0.2%        0.0%        0.1%        0.0%        2.4%
+Setup slack at global routing (ps)       +103.4      +130.4      +85.9       +73.3       +89.6       +93.4       +56.0
+Slew, load, fanout limits left unmended  none        none        none        none        none        none        42
+Wire length, global route (µm)           413,034     392,171     396,626     398,821     404,243     383,206     439,397
+Wire length, detailed route (µm)         315,680     295,571     298,711     299,751     304,451     286,376     349,126
+Violations in the first routing pass     4,736       5,059       5,815       5,355       5,713       5,568       8,222
+Violations after detailed routing        0           0           0           0           0           0           0
+Utilization after routing                64.6%       76.6%       81.1%       81.5%       84.0%       84.0%       85.6%
+Setup, hold after the ECO stage (ps)     +108.7,     not run     +89.5,      not run     +94.7,      +94.3,      not run
+                                         +11.1                   +10.6                   +10.7       +11.0
+Sign-off setup slack at SS (ps)          +127.8      not run     +103.7      not run     +106.3      not run     not run
+Sign-off hold slack at FF (ps)           +10.0       not run     +9.3        not run     +10.4       not run     not run
+Sign-off power on the workload (mW)      51.64       not run     51.50       not run     51.43       not run     not run
+Sign-off static IR drop, worse rail      0.68%       not run     0.685%      not run     1.136%      not run     not run
+======================================== =========== =========== =========== =========== =========== =========== ===========
+
+The sign-off figures of release 3.0 are those of run 032. Those of t80 and
+t77 come from ``signoff run signoff/scafell_tce_1100.toml`` on each trial's
+final database (``-D build=`` naming the trial's folder), limited by
+``--only`` to the layout, timing, power and IR checks, at clk_trc 0.909 ns and
+clk_noc 1.136 ns and with the default seed for the DRC windows. Both runs
+passed every check that they ran. Setup and hold are the worst over the three
+modes, and power is that of the workload at TT.
 
 As the die shrinks, the free rows run out before anything else fails. The
 figures below name what fails, in order.
@@ -2655,37 +2748,54 @@ figures below name what fails, in order.
    255 µm² of free rows after placement. At 75% only 136.8 µm² was left,
    and the hold stage at FF found 541 ends under its margin in func mode and
    847 in shift mode, placed 61 buffers and then found no free site. The
-   worst hold slack stayed at -55.7 ps. At 80% the rows were 89.2% full and
-   hold closed with 898 buffers.
+   worst hold slack stayed at -55.7 ps. At 77.5% the rows were 94.0% full
+   after placement, with 497.5 µm² free, and hold closed with 1,107 buffers
+   in release 4.0, which left 276 µm² free after global routing.
 2. Placement density. The least feasible density rises from 0.887 at 80% to
-   0.977 at 75%, which leaves 1.3 points under the target of 0.99 against
-   6.3 points at 80%.
+   0.936 at 77.5% and 0.977 at 75%. The target of 0.95 at 77.5% leaves 1.4
+   points, about the 1.3 points under the target of 0.99 at 75%, so this
+   margin alone does not tell the two outlines apart.
 3. Electrical repair. At 75% 42 limits of slew, load or fanout were left
    unmended, because no row had room for the buffers that would mend them.
+   None was left at 77.5%.
 4. The clock tree. At 75% the largest clock slew at a register doubles to
-   90 ps and the trc skew at the tree stage reaches 35.7 ps, against about
-   45 ps and 14 to 21 ps in the larger outlines.
-5. Global routing. The overflow of the first routes grows slowly to 4,233
-   tracks at 80% and then almost triples at 75%, where 31 edges stay over
-   the reserve, 2.4% of the die is above 100% and the packer band uses 62%
-   of M4 and 64% of M6.
-6. Wire length. It falls 4% from release 3.0 to 80%, because the die is
-   smaller, and rises 11% at 75% (global route) as the wires detour.
-7. Setup. The slack at global routing falls from +103.4 ps in release 3.0 to
-   +85.9 ps at 80% and +56.0 ps at 75%. It stays positive in all trials, and
-   setup does not limit the die.
+   90 ps and the trc skew at the tree stage reaches 35.7 ps, against 45 to
+   47 ps and 14 to 23 ps in the larger outlines.
+5. Global routing. The overflow of the first routes grows from 3,732 tracks
+   in release 3.0 to between 4,172 and 5,015 tracks at 77.5%, and then more
+   than doubles at 75%, where 31 edges stay over the reserve, 2.4% of the
+   die is above 100% and the packer band uses 62% of M4 and 64% of M6. At
+   77.5% no edge stays over the reserve after the congestion rounds.
+6. Wire length. At global routing it falls from release 3.0 by 4% at 80%,
+   by 2% in t77 and by 7% in release 4.0, and rises 11% from 80% to 75% as
+   the wires detour. The two layouts of the 77.5% outline differ by 5%, more
+   than the outline moves it.
+7. Setup. The slack at global routing is +103.4 ps in release 3.0, +85.9 to
+   +93.4 ps at 80% and 77.5%, and +56.0 ps at 75%. It stays positive in all
+   trials, and setup does not limit the die.
 
 Trial t80b differs from t80 only in its placement density of 0.91. It needed
 1,544 hold buffers against 898 and ended 12.6 ps worse at global routing.
 The hold count therefore moves with the placement at least as much as with
-the outline. The 80% outline at a density of 0.95 is taken for release 4.0.
-It leaves four edges over the reserve, each with free tracks, routes without
-a violation, and keeps +85.9 ps of setup slack at global routing and
-+89.5 ps on the extracted layout after the ECO stage. The 85% outline (t85)
-stays the fallback, with 1,548.4 µm² of free rows and +130.4 ps at global
-routing. No outline between 75% and 80% was tried.
+the outline. The two layouts of the 77.5% outline, which differ in their
+thread count, needed 1,003 and 1,107 hold buffers.
 
-Not run for this plan: sign-off of any trial, the ECO stage and GDS of t85,
-t80b and t75, other placement seeds, and the power, static IR drop and
-sign-off timing of the compact die, which come from the release 4.0 run
-record.
+The 77.5% outline at a density of 0.95 is taken for release 4.0, because it
+is the smallest trial that closes. Trial t77 ends the congestion rounds with
+no edge over the reserve, routes without a violation and keeps +89.6 ps of
+setup slack at global routing and +94.7 ps after the ECO stage. Its sign-off
+run at 1.1 GHz passed with +106.3 ps of setup slack, +10.4 ps of hold slack,
+51.43 mW and a static drop of 1.14%. Its rows are 96.7% full after routing,
+which leaves about 270 µm² for later ECO cells. The 80% and 85% outlines stay
+as larger fallbacks, with 728.5 µm² and 1,548.4 µm² of free rows. No outline
+between 75% and 77.5% was tried.
+
+The following were not run for this plan:
+
+- sign-off of the release 4.0 layout, whose figures are in the release 4.0
+  run record,
+- sign-off, the ECO stage and GDS of t85, t80b and t75,
+- the checks of function, equivalence and structure in the sign-off runs of
+  t80 and t77, and the DRC windows that their default seed did not draw
+  (the deck ran on 36 of the 150 windows of each die),
+- other placement seeds, and the 1.0 GHz grade in the compact die.

@@ -91,8 +91,9 @@ check outline {
         $width $height $area $die_limit $aspect]
 }
 
-# The compact die is planned at about 81% after routing (block specification,
-# section 18.1), so placement may fill no more than 83% of the core.
+# The compact die is planned at 82.3% after placement and 84.0% after routing
+# (block specification, section 18.1). At 84.5% after placement the hold
+# repair found no room in the rows, so placement may fill at most 83%.
 check utilization {
     set area 0.0
     foreach inst [concat $cells $macros] {

@@ -15,7 +15,7 @@ RELEASE_LIST        ?= runs/releases.sha256
 
 # Each release is rebuilt with the make goals and the thread count of its own
 # clean run, and its checksums are known at that thread count only.
-RELEASE_NAMES       := 1.0 1.1 2.0 2.1 3.0 3.1
+RELEASE_NAMES       := 1.0 1.1 2.0 2.1 3.0 3.1 4.0
 
 RELEASE_COMMIT_1.0  := e042423
 RELEASE_GOALS_1.0   := gds
@@ -47,6 +47,11 @@ RELEASE_THREADS_3.0 := 8
 RELEASE_COMMIT_3.1  := 2c53da5
 RELEASE_GOALS_3.1   := gds
 RELEASE_THREADS_3.1 := 8
+
+# Release 4.0 is a new layout of the release 3.1 function in the compact die.
+RELEASE_COMMIT_4.0  := 2d2efaa
+RELEASE_GOALS_4.0   := gds
+RELEASE_THREADS_4.0 := 8
 
 # =============================================================================
 # Rebuild

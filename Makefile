@@ -31,7 +31,7 @@ LAYOUT            := $(BUILD)/layout
 RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
 LAYOUT_LOGS       := $(LAYOUT)/logs/asap7/scafell_tce/base
 
-.PHONY: all synth floorplan place cts hold route eco gds signoff check-floorplan early equivalence clean \
+.PHONY: all synth floorplan place cts hold route eco gds signoff check-floorplan early equivalence clean empty-sites \
         bench bench-signoff flag-unit occ-sim ci-steps pictures views views-readback check docs
 all: place
 
@@ -253,6 +253,7 @@ signoff: gds $(BUILD)/design.1100.json $(BUILD)/design.1000.json
 	        OWN_CHECK_LOGS=build/checks/own_$$grade || failed="$$failed own-checks-$$grade"; \
 	done; \
 	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/6_final.def || failed="$$failed cell-mix"; \
+	$(MAKE) --no-print-directory empty-sites CHECK_RESULTS=$(RESULTS) || failed="$$failed empty-sites"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "signoff: every own check passed; not signed off at$$open (signoff/pending)"; exit 1; fi; \
 	echo "signoff: SIGNOFF PASS and every own check passed at both grades"

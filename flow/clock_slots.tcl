@@ -87,7 +87,8 @@ foreach inst [$block getInsts] {
     odb::dbStringProperty_create $slot clock_slot [$inst getName]
     incr slots
     if {$cut_west ne "" && $cut_east > $cut_west} {
-        odb::dbBlockage_create $block $cut_west $slot_low $cut_east $slot_high
+        set side [odb::dbBlockage_create $block $cut_west $slot_low $cut_east $slot_high]
+        odb::dbStringProperty_create $side clock_slot_side [$inst getName]
         utl::info FLW 909 [format "channel of %s beside the taps in its slot blocked at x %.3f to %.3f um" \
             [$inst getName] [expr {$cut_west / double($unit)}] [expr {$cut_east / double($unit)}]]
     }

@@ -65,14 +65,15 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/set_rc.tcl
 # Floorplan
 # ============================================================================
 
-# The compact die of release 4.0 is 77.5% of the die of releases 1.0 to 3.1
-# (164.420 x 111.059 um), 1.5 times as wide as tall: 145.690 x 97.130 um
-# (14,150.9 um2). The core keeps the margins of the old outline and is
-# 141.318 x 92.610 um (2,617 sites, 343 rows). It is the smallest of the
-# outline trials of run 037 that closes: at 75% global routing overflows and
-# hold repair finds no room in the rows.
-CORE_OUTLINE               = 2.160 2.160 143.478 94.770
-DIE_OUTLINE                = 0 0 145.690 97.130
+# The compact die of release 4.0 is 80% of the die of releases 1.0 to 3.1
+# (164.420 x 111.059 um), 1.5 times as wide as tall: 148.020 x 98.680 um
+# (14,606.6 um2). The core keeps the margins of the old outline and is
+# 143.640 x 94.230 um (2,660 sites, 349 rows). The 77.5% outline also
+# closed, but left the trace band too little room for hold buffers and the
+# core too little for ECO cells, and at 75% global routing overflows and
+# hold repair finds no room (run 037).
+CORE_OUTLINE               = 2.160 2.160 145.800 96.390
+DIE_OUTLINE                = 0 0 148.020 98.680
 
 export CORE_AREA           = $(CORE_OUTLINE)
 export DIE_AREA            = $(DIE_OUTLINE)
@@ -90,9 +91,10 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # Placement
 # ============================================================================
 
-# The cells need a density of 0.936 in this core, and 0.95 leaves the
-# placer a little room to spread them (run 037).
-export PLACE_DENSITY       = 0.95
+# At 0.95 the placer packed the packer's group rotation (P3) so tightly that
+# four gcell edges over it stayed short of tracks after global routing. At
+# 0.91, a little above the 0.89 that the cells need, none does (run 037).
+export PLACE_DENSITY       = 0.91
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/report_place.tcl
 
 # The spare cell hook stitches the scan chains before it adds the spares, so

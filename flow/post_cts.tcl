@@ -121,10 +121,14 @@ foreach inst [$block getInsts] {
 # gate itself stood in the slot.
 set movable_cost [expr {round(2.0 * $unit)}]
 
-# The hard blockage over each channel's clock slot (macro_place.tcl) is
-# removed, so that the gates can take the slot's rows.
+# The hard blockage over each channel's clock slot (clock_slots.tcl) is
+# removed, so that the gates can take the slot's rows. So is the one beside
+# a tap inside the slot, or its sites would stay empty through fill.
 foreach blockage [$block getBlockages] {
     set property [odb::dbStringProperty_find $blockage clock_slot]
+    if {$property eq "NULL"} {
+        set property [odb::dbStringProperty_find $blockage clock_slot_side]
+    }
     if {$property eq "NULL"} continue
     set area [$blockage getBBox]
     utl::info FLW 946 [format "clock slot of %s opened at y %.3f to %.3f um" [$property getValue] \

@@ -71,6 +71,15 @@ cell-mix:
 	DB="$(PLACED_DB)" LEFS="$$lefs" $(CHECK_TCL) scripts/cell_mix_report.tcl
 
 # =============================================================================
+# Empty row sites
+# =============================================================================
+
+# Every site of every row is covered by a cell, fill included, in the final
+# layout. A blockage left over rows keeps fill out of them.
+empty-sites:
+	DATABASE=$(CHECK_RESULTS)/6_final.odb $(LAYOUT_TCL) scripts/empty_sites.tcl
+
+# =============================================================================
 # Scan shift
 # =============================================================================
 

@@ -91,9 +91,9 @@ check outline {
         $width $height $area $die_limit $aspect]
 }
 
-# The compact die is planned at 82.3% after placement and 84.0% after routing
-# (block specification, section 18.1). At 84.5% after placement the hold
-# repair found no room in the rows, so placement may fill at most 83%.
+# The compact die is planned at 79.6% after placement and about 81% after
+# routing (block specification, section 18.1). At 84.5% after placement the
+# hold repair found no room in the rows, so placement may fill at most 83%.
 check utilization {
     set area 0.0
     foreach inst [concat $cells $macros] {

@@ -105,6 +105,35 @@ check utilization {
     result utilization [expr {$share <= 83.0}] [format "%.1f%% of the core after placement, at most 83%%" $share]
 }
 
+# The trace input registers sit in the band west of the first pin channel,
+# and most hold buffers of the trace ports go there after placement. At 77.5%
+# of the old die the band was 94.6% full after placement and the hold repair
+# left 4.9 um2 of it free (design review, DR-48), so it may be at most 92%
+# full.
+check trace_band {
+    set east ""
+    foreach inst $macros {
+        set x [expr {[[$inst getBBox] xMin] - round(5.04 * $unit)}]
+        if {$east eq "" || $x < $east} { set east $x }
+    }
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $east} continue
+        set rows [expr {$rows + (min([$box xMax], $east) - [$box xMin]) * double([$box dy])}]
+    }
+    set filled 0.0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set width [expr {min([$box xMax], $east) - [$box xMin]}]
+        if {$width > 0} { set filled [expr {$filled + $width * double([$box dy])}] }
+    }
+    if {$rows <= 0} { error "no rows west of the first pin channel" }
+    set share [expr {100.0 * $filled / $rows}]
+    result trace_band [expr {$share <= 92.0}] [format "rows west of x %.2f um %.1f%% full after placement, at most 92%%" \
+        [um $east] $share]
+}
+
 check slvt_share {
     set slvt 0
     set counted 0

@@ -80,10 +80,11 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 034   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
 035   signoff     +127.8 / 0   \-           \-           +264.8 / 0   +10.0  \-       0      8,001.3   64.6
 036   proofs      \-           \-           \-           \-           \-     \-       \-     \-        \-
-037   place       +87.5 / 0    +235.6 / 0   +4701.0 / 0  +9548.8 / 0  \-     \-       \-     7,752.9   82.4
-037   signoff     +106.3 / 0   \-           \-           +302.8 / 0   +10.4  0        0      7,976.4   84.0
-038   place       +81.2 / 0    +222.8 / 0   +4803.4 / 0  +9550.6 / 0  \-     \-       \-     7,750.5   82.4
-038   timing      +107.9 / 0   \-           \-           \-           \-     \-       \-     \-        \-
+037   place       +76.5 / 0    +233.8 / 0   +4742.3 / 0  +9552.1 / 0  \-     \-       \-     7,755.8   79.7
+037   route       \-           \-           \-           \-           \-     0        0      \-        81.5
+037   signoff     +112.6 / 0   \-           \-           +417.2 / 0   +9.8   0        0      7,974.7   84.0
+038   place       +61.7 / 0    +182.2 / 0   +4677.7 / 0  +9551.8 / 0  \-     \-       \-     7,751.5   79.7
+038   timing      +95.9 / 0    \-           \-           \-           \-     0        0      \-        \-
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -195,17 +196,23 @@ Notes on the rows:
   12 (the RTL of release 3.1). No layout was built, so the row has no
   figures; mutant 12 stays open on two undecided proofs.
 * 037: the outline trials of the compact die at 1.1 GHz, on the flow of
-  commit 8498285. The rows give trial t77 (145.690 x 97.130 µm, 77.5% of the
-  old die, placement density 0.95), the outline that release 4.0 takes. The
-  place row is the flow's placement report. The signoff row is sign-off's
-  layout and timing checks alone (``--only``, 16 passed, SIGNOFF PARTIAL),
-  with sign-off's worst setup slack over all clocks in func and in shift
-  mode, and its cell area and utilization. Overflow is that of the global
-  route after its rounds and after the repairs, both none.
-* 038: the first placement of the release 4.0 build (commit 883d6e3, the
-  t77 outline with slot fix 2). The place row is the flow's placement
-  report. The timing row is ``scripts/setup_classes.tcl`` on the final
-  database with the flow's SPEF and propagated clocks, func mode at SS,
-  the worst over all ends. On the placed database the same script reads
-  +87.3 ps at another end, and +168.5 ps at the end where the flow's timer
-  reads +81.2 ps, because the flow's timer gives its full adders more delay.
+  commit 8498285. The place and route rows give trial t80b (148.020 x
+  98.680 µm, 80% of the old die, placement density 0.91), whose outline and
+  density release 4.0 takes. The place row is the flow's placement report,
+  and the route row the global route after its rounds and after the repairs
+  (no edge over in either), the detailed router's count and the design area
+  after routing. The signoff row is the whole sign-off of the 77.5% layout
+  (145.690 x 97.130 µm, density 0.95) that release 4.0 took first, rebuilt
+  at commit 2d2efaa by a clean ``make signoff``, which gave SIGNOFF PASS
+  with 28 checks passed. It gives sign-off's worst setup slack over all clocks in func and
+  in shift mode, and its cell area and utilization. That outline was then
+  dropped for want of room for hold buffers in the trace band and for ECO
+  cells.
+* 038: the first placement of the release 4.0 build (commit d981d74, the
+  t80b outline and density). The place row is the flow's placement report.
+  The timing row is ``scripts/setup_classes.tcl`` on the final database
+  with the flow's SPEF and propagated clocks, func mode at SS, the worst
+  over all ends, with the overflow and DRC count of that layout. On the
+  placed database the same script reads +80.4 ps at another end, and
+  +149.2 ps at the end where the flow's timer reads +61.7 ps, because the
+  flow's timer gives its full adders more delay.

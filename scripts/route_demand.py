@@ -85,6 +85,46 @@ def read_def(path, sizes):
     return units, die, macros, straps
 
 
+# Cell area of each gcell, of all cells and of one unit's, from the placed
+# components. Fill, decap and tap cells are left out. A cell's area is split
+# over the gcells that it overlaps, because a flop is wider than a gcell.
+def read_cell_area(path, sizes, owner, units, cell, shape):
+    total = np.zeros(shape)
+    owned = np.zeros(shape)
+    section = None
+    point = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "COMPONENTS":
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1:
+                section = None
+            elif section == "COMPONENTS" and words[0] == "-" and words[2] in sizes:
+                if words[2].startswith(("FILLER", "DECAP", "TAPCELL")):
+                    continue
+                match = point.search(line)
+                if not match:
+                    continue
+                width, height = sizes[words[2]]
+                x1, y1 = int(match.group(1)), int(match.group(2))
+                x2, y2 = x1 + round(width * units), y1 + round(height * units)
+                mine = words[1].replace("\\", "").startswith(owner + ".")
+                for row in range(y1 // cell, min((y2 - 1) // cell, shape[0] - 1) + 1):
+                    dy = min(y2, (row + 1) * cell) - max(y1, row * cell)
+                    for column in range(x1 // cell, min((x2 - 1) // cell, shape[1] - 1) + 1):
+                        dx = min(x2, (column + 1) * cell) - max(x1, column * cell)
+                        area = dx * dy / units ** 2
+                        total[row, column] += area
+                        if mine:
+                            owned[row, column] += area
+    if not owned.any():
+        fail(f"{path}: no placed cell of {owner}")
+    return total, owned
+
+
 def read_guides(path):
     guides = []
     with open(path) as handle:
@@ -207,6 +247,11 @@ def main():
     parser.add_argument("--capacity", default="",
                         help="derated capacity of each layer from the global route report, "
                              "as M2=N,M3=N,...; each layer's map is scaled to it")
+    parser.add_argument("--cell-lef", nargs="+", default=[],
+                        help="LEF files of the standard cells, for the region of --owner")
+    parser.add_argument("--owner", default="u_packer",
+                        help="instance whose cells make up a region of their own: the gcells "
+                             "in which its cells hold more than half of the cell area")
     options = parser.parse_args()
 
     units, die, macros, straps = read_def(options.def_file, read_sizes(options.lef))
@@ -234,11 +279,6 @@ def main():
     y = (np.arange(rows) + 0.5) * cell
     grid_x, grid_y = np.meshgrid(x, y)
 
-    print("Layer  Demand   Capacity Usage")
-    for layer, (demand, capacity) in maps.items():
-        print(f"{layer:6} {demand.sum():8.0f} {capacity.sum():8.0f} {100 * demand.sum() / capacity.sum():5.1f}%")
-    print()
-
     size = WINDOW_CELLS
     tile_rows, tile_columns = rows // size, columns // size
     tile_x = (np.arange(tile_columns) + 0.5) * size * cell
@@ -249,13 +289,29 @@ def main():
         cut = values[:tile_rows * size, :tile_columns * size]
         return cut.reshape(tile_rows, size, tile_columns, size).sum(axis=(1, 3))
 
+    areas = [(name, inside(boxes, grid_x, grid_y), inside(boxes, tile_grid_x, tile_grid_y))
+             for name, boxes in regions(units, die, macros)]
+
+    # The unit's own region follows its cells wherever the placer spread
+    # them, so it is not bound to a band. A gcell or a window belongs to it
+    # when the unit's cells take more than half of the cell area there.
+    if options.cell_lef:
+        total, owned = read_cell_area(options.def_file, read_sizes(options.cell_lef), options.owner,
+                                      units, cell, (rows, columns))
+        mask = (total > 0) & (owned > 0.5 * total)
+        tile_mask = tiles(owned) > 0.5 * tiles(total)
+        areas.append((f"{options.owner} cells", mask, tile_mask))
+
+    print("Layer  Demand   Capacity Usage")
+    for layer, (demand, capacity) in maps.items():
+        print(f"{layer:6} {demand.sum():8.0f} {capacity.sum():8.0f} {100 * demand.sum() / capacity.sum():5.1f}%")
+    print()
+
     header = "Region           " + " ".join(f"{layer:>6}" for layer in LAYERS) + "  Hottest window"
     print(header)
-    for name, boxes in regions(units, die, macros):
-        mask = inside(boxes, grid_x, grid_y)
-        tile_mask = inside(boxes, tile_grid_x, tile_grid_y)
+    for name, mask, tile_mask in areas:
         shares = []
-        hottest = (0.0, "")
+        hottest = (0.0, "", 0, 0)
         for layer, (demand, capacity) in maps.items():
             shares.append(100 * demand[mask].sum() / max(capacity[mask].sum(), 1))
             # A window that a macro half covers keeps a few tracks for pin
@@ -264,11 +320,13 @@ def main():
             nominal = np.median(tile_capacity[tile_capacity > 0])
             usable = tile_mask & (tile_capacity >= 0.5 * nominal)
             if usable.any():
-                usage = tile_demand[usable] / tile_capacity[usable]
-                if usage.max() > hottest[0]:
-                    hottest = (usage.max(), layer)
+                usage = np.where(usable, tile_demand / np.maximum(tile_capacity, 1e-9), 0)
+                row, column = np.unravel_index(np.argmax(usage), usage.shape)
+                if usage[row, column] > hottest[0]:
+                    hottest = (usage[row, column], layer, column * size * cell / units, row * size * cell / units)
         columns_text = " ".join(f"{share:5.1f}%" for share in shares)
-        print(f"{name:16} {columns_text}  {100 * hottest[0]:5.0f}% {hottest[1]}")
+        print(f"{name:16} {columns_text}  {100 * hottest[0]:5.0f}% {hottest[1]} "
+              f"at x {hottest[2]:.1f}, y {hottest[3]:.1f}")
 
 
 if __name__ == "__main__":

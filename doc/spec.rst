@@ -1208,39 +1208,67 @@ the M7 tracks.
 12.2 IR drop estimate
 ---------------------
 
-The power is estimated at about 0.8 µW per cell at 1 GHz at the typical
-corner (0.70 V), where clocking of the flops dominates. That is 40 mW for
-50,000 cells. The nine macros add 2 mW each, so the total is **58 mW**
-(83 mA). The densest current is over a regfile (2.86 mA on 281 µm², or
-10.2 µA/µm²), and logic averages 4.6 µA/µm². The estimate assumes that the
-supply enters at the M9 pins over their full length. Each term below is the
-worst drop in its own layer over a macro. Summing them overstates the drop,
-because their worst points do not coincide.
+The estimate works each term of the grid over a spill FIFO macro, the
+densest load in sign-off's workload. In sign-off of the 77.5% layout at the 1.1 GHz
+grade (R77 of section 18.7, 51.34 mW), each FIFO macro draws 4.5 mW, 2.5 mW
+from its Liberty view and the 2 mW that the specification adds for each
+macro. That is 6.43 mA over 280.9 µm², or 22.9 µA/µm². A capture ring macro
+draws 2.24 mW and the index table 2.14 mW. The cells draw 22.3 mW (31.8 mA),
+or 3.6 µA/µm² over the 8,761.5 µm² of rows of the release 4.0 core.
 
-================================================= =========== ==============
+The supply is taken to enter at the M9 pins over their full length. Each
+crossing of two strap layers feeds the area of one pitch of each, so a
+crossing of M8 and M9 carries 2.67 mA, one of M6 and M7 1.34 mA and one of
+M5 and M6 over the macro 0.27 mA. A strap that is loaded along its length
+and fed at both ends drops I·R·L/8 at its middle. A strap that is loaded only where the
+layer below crosses it is worked with those point loads, at the offsets of
+``flow/pdn.tcl``. The sheet resistances are 0.463 Ω/sq on M5, 0.380 Ω/sq
+on M6 and 0.401 Ω/sq on M7 and M8, and a cut takes 11.8 Ω on V4 and V5,
+8.2 Ω on V6 and V7 and 6.3 Ω on V8. The cut counts are those of the grid's
+via arrays. Each term below is the worst drop in its own layer, on the worse
+rail. Summing them overstates the drop, because their worst points do not
+coincide.
+
+================================================= =========== ====================
 Term                                              Drop (mV)   Basis
-================================================= =========== ==============
-M8, between M9 crossings                          2.3         0.21 Ω/µm
-Vias M7 to M9 at a crossing                       1.9         12 cuts or more
-M7 straps, 10.8 µm apart                          3.9         0.74 Ω/µm
-Vias M6 to M7                                     1.0         4 cuts or more
-M6 straps, fed every 10.8 µm                      0.9         1.32 Ω/µm
-Vias M5 to M6                                     1.1         1 cut
-M5 straps, fed every 4.32 µm                      0.2         3.86 Ω/µm
-Vias to the macro pins, or rails and stacks       0.3
-Total, each rail                                  **11.6**
+================================================= =========== ====================
+M8, from an M9 crossing to the M7 strap           1.7         0.25 Ω/µm, M7 4.1 µm
+                                                              from M9
+Vias M7 to M8 and M8 to M9                        0.2         147 and 196 cuts
+M7 straps, fed every 10.8 µm                      3.0         0.74 Ω/µm, two M6
+                                                              loads a span
+Vias M6 to M7                                     0.4         28 cuts
+M6 straps, fed every 10.8 µm                      2.4         1.32 Ω/µm
+Vias M5 to M6                                     1.6         2 cuts
+M5 straps over the macro, fed every 5.4 µm        0.7         3.86 Ω/µm
+Vias M4 to M5 at the macro's supply bars          0.2         2 cuts, 38 µA
+Total over a FIFO macro, each rail                **10.2**
+Rails fed from one side, 2.93 µm (section 18.4)   1.4         27.9 Ω/µm, t80's
+                                                              currents
 Limit, 3% of 0.70 V                               21.0
-================================================= =========== ==============
+================================================= =========== ====================
 
-The estimate is about 1.7% per rail. Sign-off measures the drop at the
-workload's power, and at that power the 2 mW per macro basis is too low:
-each capture-ring macro draws about 7.5 mW (5.5 mW from its Liberty view and
-the specification's 2 mW), 43 mA on the north row together. With M7 to M9 at
-a pitch of 21.6 µm, sign-off read 3.8% at that row (run 008), mostly on the
-M7 straps that carried the row's current to an M8 strap below the macro
-tops. At the 10.8 µm pitch above it reads 1.73% (12.1 mV) on VDD and 1.56%
-(11.0 mV) on VSS at 86.5 mW (run 016), both worst at a macro clock buffer
-near (17.7, 107.2) µm, west of the capture ring row.
+The estimate is 1.5% a rail over a FIFO macro, and the M7 and M6 straps and
+the two cuts between M5 and M6 take most of it. In the rows, the M1 and M2
+rails between two M5 pairs 5.4 µm apart and the stacks from M2 to M5 add
+about 0.2 mV each at the cells' average of 3.6 µA/µm². A row whose rails
+reach a strap pair at one end only has no such bound, because all of its
+current flows along the rail to that one pair. The rows east of the second
+FIFO column are such rows (section 18.4). With the cell currents of trial
+t80 in the same outline, their 2.93 µm of rail adds 1.4 mV, most of it from
+two clock buffers near the row end. Sign-off's drop of release 4.0 is in
+run 039.
+
+The first estimate of this section took 0.8 µW per cell at 1 GHz and 2 mW a
+macro (58 mW in all) and worked the terms over a register file at
+10.2 µA/µm² through the first grid, in which M6 ran at 4.32 µm and M7 to M9
+at 21.6 µm. It gave 11.6 mV, but at the workload each capture ring macro
+then drew about 7.5 mW, and sign-off read 3.8% at that row (run 008), mostly
+on the M7 straps that carried the row's current to an M8 strap below the
+macro tops. With M7 to M9 at 10.8 µm it read 1.73% (12.1 mV) on VDD and
+1.56% (11.0 mV) on VSS at 86.5 mW (run 016), both worst at a macro clock
+buffer near (17.7, 107.2) µm, west of the capture ring row. Release 3.0 reads
+0.68% at 1.1 GHz (run 032).
 
 12.3 Timing budget at SS
 ------------------------
@@ -2269,21 +2297,30 @@ because the die area of this block is pure cost. The die may take at most
 15,521.2 µm², 85% of the 18,260.3 µm² of releases 1.0 to 3.1, and stays a
 rectangle 1.5 times as wide as tall. The pin edges and their order, the nine
 macros and their orientation, the signal layers M2 to M7 and both speed
-grades of section 17 are kept. Release 4.0 takes 77.5% of the old area, the
-smallest outline that closed in the trials below, and the 80% and 85% dies
-remain as larger fallbacks.
+grades of section 17 are kept. Release 4.0 takes 80% of the old area,
+148.020 x 98.680 µm (14,606.6 µm²), at a placement density of 0.91.
+
+The 77.5% outline was the smallest that closed, and its layout passed
+sign-off at 1.1 GHz, but it was dropped for three reasons. Its trace band
+kept less than 5 µm² of free rows after the hold stage, its rows had room
+in place for only 59 new registers (section 18.1), and its
+final layout left 24 row sites empty beside the index table's clock slot
+(section 18.3). The 85% outline remains as a larger fallback.
 
 The outlines below were tried on the synthesized netlist of the 1.1 GHz grade.
 Each trial is ``make route`` in a build folder of its own at ``GRADE=1100``
 (clk_trc 0.909 ns, clk_noc 1.136 ns), with the default placement seed of the
 flow and with ``CORE_OUTLINE``, ``DIE_OUTLINE`` and ``PLACE_DENSITY`` given on
 the command line. Trials t80 and t77 were then taken through the ECO stage to
-GDS with ``make gds``. The release 4.0 layout (R4.0 in the tables) is
-``make gds THREADS=8`` with the outline and density of t77 set in
-``flow/config.mk``. It differs from t77 in the thread count and in the
-blockage beside the taps of the index table's clock slot (section 18.3).
-Release 3.0 (run 032, R3.0 in the tables) is the reference, since releases
-3.0 and 3.1 share one layout. The outlines are listed below.
+GDS with ``make gds``. Two layouts were built with ``make gds THREADS=8``
+from the outline and density set in ``flow/config.mk``. The release 4.0
+layout (R4.0 in the tables) has the outline and density of t80b (commit
+d981d74). It differs from t80b in the thread count and in the blockage beside
+the taps of the index table's clock slot, which the tree stage now removes
+(section 18.3). The dropped layout (R77) has the outline and density of t77
+(commit 883d6e3). Release 3.0 (run 032, R3.0 in the tables) is the
+reference, since releases 3.0 and 3.1 share one layout. The outlines are
+listed below.
 
 ======= =================== ========== ===== =================== ===== ======= =======
 Layout  Die (µm)            Die area   Share Core (µm)           Rows  Place   Threads
@@ -2293,16 +2330,16 @@ R3.0    164.420 x 111.059   18,260.3   100%  160.056 x 106.650   395   0.66    8
 t85     152.580 x 101.720   15,520.4   85%   148.176 x 97.200    360   0.88    4
 t80     148.020 x 98.680    14,606.6   80%   143.640 x 94.230    349   0.95    4
 t80b    148.020 x 98.680    14,606.6   80%   143.640 x 94.230    349   0.91    4
+R4.0    148.020 x 98.680    14,606.6   80%   143.640 x 94.230    349   0.91    8
 t77     145.690 x 97.130    14,150.9   77.5% 141.318 x 92.610    343   0.95    4
-R4.0    145.690 x 97.130    14,150.9   77.5% 141.318 x 92.610    343   0.95    8
+R77     145.690 x 97.130    14,150.9   77.5% 141.318 x 92.610    343   0.95    8
 t75     143.320 x 95.550    13,694.2   75%   138.942 x 90.990    337   0.99    3
 ======= =================== ========== ===== =================== ===== ======= =======
 
 Each die is its share of the old area at an aspect of 1.5, with both sides
 rounded down to 10 nm. The core starts 2.16 µm inside the die at the west and
 south edges, as in section 11.1, and ends on whole rows of 0.27 µm and whole
-sites of 0.054 µm. The 77.5% core holds 343 rows of 2,617 sites. Release 4.0
-takes the 77.5% outline at a placement density of 0.95.
+sites of 0.054 µm. The 80% core holds 349 rows of 2,660 sites.
 
 18.1 Area budget
 ----------------
@@ -2310,57 +2347,119 @@ takes the 77.5% outline at a placement density of 0.95.
 The frozen netlist needs the same cells in each outline, and the macros and
 their keep-outs do not scale, so the die shrinks only by the rows that are
 left free. The area of each class is given below in µm², from the final
-database of release 3.0, the database of trial t85 after detailed routing,
-the final database of trial t80 and the final database of release 4.0.
+database of release 3.0, the database of trial t85 after detailed routing and
+the final databases of R4.0 and R77.
 
 ============================================ ========== ========== ========== ============
-Item                                         R3.0       85% (t85)  80% (t80)  77.5% (R4.0)
+Item                                         R3.0       85% (t85)  80% (R4.0) 77.5% (R77)
 ============================================ ========== ========== ========== ============
-Flops                                        4,378.1    4,376.8    4,378.5    4,376.1
-Logic gates of synthesis, tie cells          3,037.1    2,928.7    3,050.4    3,065.4
-Repair and port buffers, remapped gates      266.5      387.0      242.7      226.9
-Hold buffers                                 99.4       99.5       75.9       92.1
-Hold buffers, count                          1,227      1,137      936        1,148
-Clock tree buffers, clock gates, OCCs        160.4      158.8      159.3      154.5
+Flops                                        4,378.1    4,376.8    4,373.9    4,376.1
+Logic gates of synthesis, tie cells          3,037.1    2,928.7    3,067.9    3,065.4
+Repair and port buffers, remapped gates      266.5      387.0      227.6      226.9
+Hold buffers                                 99.4       99.5       77.1       92.1
+Hold buffers, count                          1,227      1,137      951        1,148
+Clock tree buffers, clock gates, OCCs        160.4      158.8      155.6      154.5
 Spare cells, 480 in 32 groups                59.7       59.7       59.7       59.7
 Taps and row ends                            76.7       70.1       66.5       65.7
-Cells                                        8,077.9    8,080.6    8,033.0    8,040.4
+Cells                                        8,077.9    8,080.6    8,028.3    8,040.4
 Macros                                       2,949.4    2,949.4    2,949.4    2,949.4
 Row keep-outs of 1.08 µm beside the macros   291.9      291.9      291.9      291.9
 Pin channels of 5.04 µm, less the slot rows  1,532.4    1,532.4    1,532.4    1,532.4
 Core                                         17,070.0   14,402.7   13,535.2   13,087.5
 Rows                                         12,296.3   9,629.0    8,761.5    8,313.7
-Rows left free after routing                 4,218.4    1,548.4    728.5      273.3
+Rows left free after routing                 4,218.4    1,548.4    733.2      273.3
 Utilization after routing                    64.6%      76.6%      81.1%      84.0%
-Rows filled after routing                    65.7%      83.9%      91.7%      96.7%
+Rows filled after routing                    65.7%      83.9%      91.6%      96.7%
 Utilization after placement                  63.2%      74.8%      79.6%      82.3%
 Rows filled after placement                  63.8%      81.3%      89.2%      94.0%
 ============================================ ========== ========== ========== ============
 
 Utilization counts cells, taps and macros against the core, as the flow
-does. The cells of the four layouts differ by less than 50 µm², and the rows
-shrink by 3,982.6 µm², the whole of what the 77.5% core loses. In t85 the
+does. The cells of the four layouts differ by about 50 µm², and the rows of
+R4.0 shrink by 3,534.8 µm², the whole of what the 80% core loses. In t85 the
 repairs rebuilt more of the logic (1,416 remapped gates against 386 in
 release 3.0), which moves about 110 µm² from the second row of the table to
 the third. Trial t85 lacks the few hold buffers of the ECO stage, which it
-did not run (79 in release 3.0, 38 in t80 and 41 in release 4.0).
+did not run (79 in release 3.0, 33 in R4.0 and 41 in R77).
 
 Between placement and routing, the clock tree, the hold buffers and the
-repairs added 236 µm² in release 3.0, 255 µm² in t85, 214 µm² in t80 and
-224 µm² in release 4.0, 1.6 to 1.8 points of utilization in the compact
-cores. The 77.5% outline is therefore planned at 82.3% after placement
-(82.4% by the count of the detailed placer) and 84.0% after routing. Its rows
-are then 96.7% full, and 273.3 µm² of them (3.3%) are left for fill,
-legalization and later ECO cells, against 728.5 µm² at 80%.
+repairs added 236 µm² in release 3.0, 255 µm² in t85, 210 µm² in R4.0 and
+224 µm² in R77, 1.5 to 1.8 points of utilization in the compact cores. The
+80% outline is therefore planned at 79.6% after placement (79.7% by the
+count of the detailed placer) and 81.1% after routing. Its rows are then
+91.6% full, and 733.2 µm² of them (8.4%) are left for fill, legalization and
+later ECO cells, against 273.3 µm² at 77.5%. The floorplan check of the
+placed design (``scripts/check_floorplan.tcl``) fails when placement fills
+more than 83% of the core, and R4.0 stays 3.4 points under that limit.
 
-The floorplan check of the placed design (``scripts/check_floorplan.tcl``)
-fails when placement fills more than 83% of the core. Release 4.0 stays 0.7
-points under that limit, so the netlist can grow by about 97 µm² at
-placement before the check fails. At the limit the rows would be 95.2% full
-after placement, and the 224 µm² that the later stages add would leave about
-176 µm² of them free. Above the limit lies the 75% trial, which filled 84.5%
-of its core after placement and 98.3% of its rows. Its tree stage took the
-last free sites, and the hold repair at FF then found no room (section 18.6).
+The hold buffers do not spread over the core. Most of those of the trace
+ports go to the trace band, the rows west of the first pin channel
+(x 0 to 16.56 µm at 80% and 77.5%), beside the port registers and the
+encoder cells that the placer also puts there. The band is therefore
+budgeted on its own. It is given below for each layout from ``3_place.def``
+and from ``4_cts.def``, which holds the hold stage, with each cell counted in
+the band of its centre.
+
+======= ========== ========= ========= ================ ========= ===========
+Layout  Band rows  Filled    Free      Hold buffers in  All hold  Free after
+        (µm²)      after     after     the band, count  buffers   the hold
+                   placement placement and area (µm²)             stage (µm²)
+                             (µm²)
+======= ========== ========= ========= ================ ========= ===========
+R3.0    1,718.9    64.0%     618.9     865, 71.0        1,148     522.0
+t85     1,440.5    80.3%     283.9     760, 69.8        1,136     184.5
+t80     1,355.7    88.9%     150.4     679, 56.1        897       74.4
+t80b    1,355.7    89.7%     139.8     894, 72.0        1,544     40.8
+R4.0    1,355.7    90.2%     132.4     628, 52.5        916       48.0
+t77     1,332.4    94.9%     68.5      635, 55.0        1,002     2.6
+R77     1,332.4    94.6%     71.6      796, 65.2        1,107     4.9
+t75     1,269.8    98.8%     14.7      236, 23.4        381       none
+======= ========== ========= ========= ================ ========= ===========
+
+The band needs 52.5 to 72.0 µm² of hold buffers in every outline down to
+77.5%, while its free rows after placement fall from 283.9 µm² at 85% to
+about 70 µm² at 77.5%. Both 77.5% layouts left less than 5 µm² of the band
+free after the hold stage, and a run that needed the 72.0 µm² of t80b would
+not have fit. The band also loses its port registers as it fills. After
+placement 31 of the 261 trace port registers of R77 stand east of
+x 16.56 µm, against 24 in R4.0, 19 in t80 and 9 in release 3.0.
+
+The floorplan check therefore holds the band to at most 92% full after
+placement (check ``trace_band``, which clips each cell at the channel's west
+edge). At 80% that leaves 108 µm² of the band, the largest need seen
+(72.0 µm² in t80b) and half as much again. R4.0 reads 90.1% by the check and
+keeps 48.0 µm² of the band after the hold stage. The placement of R77 reads
+94.6% and fails.
+
+Free rows also take later ECO cells, but only in runs long enough for a
+whole cell. A functional ECO by the method of section 13 keeps every release
+cell in place and gives each new cell two sites of padding on each side. The
+runs were
+counted on ``6_final.def`` of each layout, where fill and decap cells that
+touch form one run, and a run of length L holds L / (w + 0.216 µm) padded
+cells of width w, rounded down (L / w for an unpadded buffer). The cells that
+fit in place are listed below, by band for R4.0 and in total for the other
+final layouts.
+
+========================= ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Cells that fit in place   Band 1 Band 2 Band 3 Band 4 Band 5 R4.0   R77    t77    t80    R3.0
+========================= ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+SDFHx1 with padding       23     56     108    19     41     247    59     58     562    3,078
+NAND2x1 with padding      145    659    768    142    291    2,005  507    531    2,798  19,502
+BUFx2 without padding     415    2,251  2,323  471    916    6,376  1,846  1,921  7,277  48,444
+========================= ====== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+The 733.2 µm² of free rows of R4.0 lie in 9,664 runs with a median of
+0.162 µm (three sites), and 17.6% of that area lies in runs that take a
+padded SDFHx1, against 11.8% at 77.5% and 40.0% in t80. At the lower density
+the same free area is spread over more and shorter runs, so R4.0 holds fewer
+registers than t80. The change of release 1.1 placed two registers beside
+``u_trace_in.command_ignored`` (run 019). In R4.0 the nearest room for a
+padded register lies 5.0 µm from that flag, against 23.1 µm at 77.5%,
+5.8 µm in t80 and 1.5 µm in release 3.0. Beside ``u_axi_writer.wvalid_q``
+it lies 11.3 µm away (41.9, 9.6 and 0.3 µm). No row is reserved for ECO
+cells. The metal-only path through the spare cells does not depend on this
+room.
 
 18.2 Macro arrangement
 ----------------------
@@ -2383,71 +2482,70 @@ of the core, and each lower-left corner is snapped as in section 11.4. The
 positions are listed below in die coordinates from the floorplan databases.
 
 =========================== ================= ================= ================= ================= ===================
-Macro                       R3.0 x, y (µm)    85% x, y (µm)     80% x, y (µm)     77.5% x, y (µm)   Moved at 77.5% (µm)
+Macro                       R3.0 x, y (µm)    85% x, y (µm)     80% x, y (µm)     77.5% x, y (µm)   Moved at 80% (µm)
 =========================== ================= ================= ================= ================= ===================
-Capture ring c (0 to 3)     23.328 + 13.392 c 22.032 + 13.392 c 21.600 + 13.392 c 21.600 + 13.392 c -1.728, -14.016
+Capture ring c (0 to 3)     23.328 + 13.392 c 22.032 + 13.392 c 21.600 + 13.392 c 21.600 + 13.392 c -1.728, -12.384
                             75.168            65.760            62.784            61.152
-Index table                 89.856, 2.160     82.944, 2.160     80.352, 2.160     78.624, 2.160     -11.232, 0
-FIFO lanes 0, 1 (column 1)  123.552           114.912           111.888           110.160           -13.392
-                            75.168, 2.160     65.760, 2.160     62.784, 2.160     61.152, 2.160     -14.016, 0
-FIFO lanes 2, 3 (column 2)  136.944           128.304           125.280           123.552           -13.392
-                            75.168, 2.160     65.760, 2.160     62.784, 2.160     61.152, 2.160     -14.016, 0
+Index table                 89.856, 2.160     82.944, 2.160     80.352, 2.160     78.624, 2.160     -9.504, 0
+FIFO lanes 0, 1 (column 1)  123.552           114.912           111.888           110.160           -11.664
+                            75.168, 2.160     65.760, 2.160     62.784, 2.160     61.152, 2.160     -12.384, 0
+FIFO lanes 2, 3 (column 2)  136.944           128.304           125.280           123.552           -11.664
+                            75.168, 2.160     65.760, 2.160     62.784, 2.160     61.152, 2.160     -12.384, 0
 =========================== ================= ================= ================= ================= ===================
 
 The ring pitch of 13.392 µm (an 8.36 µm macro and its 5.04 µm channel) and the
-two FIFO columns keep their widths. The 18.7 µm that the core loses in width
-therefore comes out of the bands beside them. The packer band loses 11.7 µm,
-the AXI band 5.3 µm and the trace band 1.7 µm. The north row moves down with
-the north edge of the core by 14.016 µm, and the south macros stay flush with
-the south edge. The space below the ring row falls from 73.0 to 59.0 µm, the
-gap between the two macros of a FIFO column from 39.4 to 25.4 µm, and the
-space between the ring row and the index table from 31.0 to 17.0 µm. The bands
-are compared below, each with its cells against its rows after routing. Bands
-1 and 5 are measured from the die edge.
+two FIFO columns keep their widths. The 16.4 µm that the core loses in width
+therefore comes out of the bands beside them. The packer band loses 9.9 µm,
+the AXI band 4.7 µm and the trace band 1.7 µm. The north row moves down with
+the north edge of the core by 12.384 µm, and the south macros stay flush with
+the south edge. The space below the ring row falls from 73.0 to 60.6 µm, the
+gap between the two macros of a FIFO column from 39.4 to 27.0 µm, and the
+space between the ring row and the index table from 31.0 to 18.6 µm. The
+bands are compared below, each with its cells against its rows after
+routing. Bands 1 and 5 are measured from the die edge.
 
 ==== ================================== ====== ====== ====== ====== ================ =======================
-Band Contents                           Width  Width  Width  Width  x at 77.5% (µm)  Rows filled, R3.0,
-                                        R3.0   85%    80%    77.5%                   85%, 80%, 77.5%
+Band Contents                           Width  Width  Width  Width  x at 80% (µm)    Rows filled, R3.0,
+                                        R3.0   85%    80%    77.5%                   t85, R4.0, R77
                                         (µm)   (µm)   (µm)   (µm)
 ==== ================================== ====== ====== ====== ====== ================ =======================
-1    Trace input                        18.29  16.99  16.56  16.56  0 to 16.56       69.9, 87.3, 94.4, 99.7%
-2    Capture rings, encoders            53.58  53.58  53.58  53.58  16.56 to 70.14   65.8, 84.8, 93.0, 97.5%
-3    Packer, decimator, segment, index  46.65  39.30  36.71  34.98  70.14 to 105.12  64.6, 82.1, 90.0, 94.6%
-4    Spill FIFO, two columns            26.79  26.79  26.79  26.79  105.12 to 131.91 65.9, 87.4, 92.5, 95.8%
-5    AXI writer, ring node              19.12  15.92  14.38  13.78  131.91 to 145.69 63.6, 79.8, 87.8, 95.5%
+1    Trace input                        18.29  16.99  16.56  16.56  0 to 16.56       69.9, 87.3, 96.6, 99.7%
+2    Capture rings, encoders            53.58  53.58  53.58  53.58  16.56 to 70.14   65.8, 84.8, 91.8, 97.5%
+3    Packer, decimator, segment, index  46.65  39.30  36.71  34.98  70.14 to 106.85  64.6, 82.1, 89.4, 94.6%
+4    Spill FIFO, two columns            26.79  26.79  26.79  26.79  106.85 to 133.64 65.9, 87.4, 91.4, 95.8%
+5    AXI writer, ring node              19.12  15.92  14.38  13.78  133.64 to 148.02 63.6, 79.8, 90.1, 95.5%
 ==== ================================== ====== ====== ====== ====== ================ =======================
 
 The placer fills the narrower packer band by spreading the packer further
-west under the ring row. Band 2 holds 3,046 µm² of cells in release 4.0
-against 2,551 µm² in release 3.0, and band 3 holds 2,099 µm² against
-2,555 µm². The bands end between 94.6% and 99.7% full. The trace band keeps
-only 4 µm² of free rows, so ECO cells for the trace input registers will
-stand in band 2.
+west under the ring row (section 18.5). Band 2 holds 2,946 µm² of cells in
+R4.0 against 2,551 µm² in release 3.0, and band 3 holds 2,180 µm² against
+2,555 µm². The bands of R4.0 end between 89.4% and 96.6% full, and the trace
+band is the fullest.
 
 18.3 Clock slots
 ----------------
 
 Each pin channel keeps its four rows at the clock pins of its macro (section
-17.6). At 77.5% they lie at y 92.340 to 93.420 µm for the north row, at
+17.6). At 80% they lie at y 93.960 to 95.040 µm for the north row, at
 33.210 to 34.290 µm for FIFO lanes 1 and 3 and at 42.930 to 44.010 µm for the
-index table (messages FLW-0903 of the floorplan log). The span that the
-blockage of each slot covers is listed below from the messages FLW-0905 of
-release 4.0 and of the trials.
+index table (messages FLW-0903 of the floorplan log of R4.0). The span that
+the blockage of each slot covers is listed below from the messages FLW-0905
+of R4.0, R77 and the trials.
 
 =============== ================== ====== ====== ====== ====== ============
-Macro           Blocked x at 77.5% Width  Width  Width  Width  Own M5 pair
-                (µm)               R3.0   85%    80%    77.5%  at 77.5%
+Macro           Blocked x at 80%   Width  Width  Width  Width  Own M5 pair
+                (µm)               R3.0   85%    80%    77.5%  at 80%
                                    (µm)   (µm)   (µm)   (µm)   (x, µm)
 =============== ================== ====== ====== ====== ====== ============
 Capture ring 0  16.560 to 20.412   3.852  3.852  3.852  3.852  none
 Capture ring 1  31.158 to 33.804   2.646  2.646  2.646  2.646  32.325
 Capture ring 2  44.550 to 47.196   2.646  2.646  2.646  2.646  none
 Capture ring 3  57.942 to 60.588   2.646  2.646  2.646  2.646  59.109
-Index table     73.584 to 77.004   3.852  3.852  2.052  3.420  none
-FIFO lane 0     105.120 to 108.972 3.852  3.852  3.852  3.852  none
-FIFO lane 1     105.120 to 108.972 3.852  3.852  3.852  3.852  none
-FIFO lane 2     119.718 to 122.364 2.646  2.646  2.646  2.646  none
-FIFO lane 3     119.718 to 122.364 2.646  2.646  2.646  2.646  none
+Index table     77.112 to 79.164   3.852  3.852  2.052  3.420  none
+FIFO lane 0     106.848 to 110.700 3.852  3.852  3.852  3.852  none
+FIFO lane 1     106.848 to 110.700 3.852  3.852  3.852  3.852  none
+FIFO lane 2     121.446 to 124.092 2.646  2.646  2.646  2.646  122.613
+FIFO lane 3     121.446 to 124.092 2.646  2.646  2.646  2.646  122.613
 =============== ================== ====== ====== ====== ====== ============
 
 Between two macros the rows of a slot are 2.86 µm long inside the row
@@ -2458,19 +2556,29 @@ table), the slot starts at the west edge of the channel and keeps 3.852 µm.
 In the 80% and 77.5% outlines the tap cells of three of the index table's
 four slot rows fall inside the channel, at x 77.004 to 77.112 µm, and the
 slot keeps the wider side of them for the gate. At 80% that is the 2.052 µm
-east of the taps. At 77.5% the channel starts 1.728 µm further west, so the
-slot keeps the 3.420 µm west of the taps. The 0.324 µm east of them, up to
-the tap that ends each row, then gets a hard blockage of its own (x 77.112
-to 77.436 µm, message FLW-0909), which stays in place to the end of the
-flow. Without it, four cells of trial t77 stood there, inside the channel,
-which the floorplan check of the placed design rejects.
+east of the taps. The 1.692 µm west of them, from the west edge of the
+channel at x 75.312 µm, gets a hard blockage of its own (message FLW-0909),
+so that no cell stands in the channel at placement. At 77.5% the channel
+starts 1.728 µm further west, so the slot keeps the 3.420 µm west of the taps,
+and the blockage covers the 0.324 µm east of them (x 77.112 to 77.436 µm).
 
-The M5 straps of the core stand 5.4 µm apart and cross a 2.646 µm slot only at
-some channel positions. At 77.5% the grid adds two strap pairs for the slots
-(messages FLW-0907), one each for capture rings 1 and 3. It added three at 80%
-(capture rings 1 and 3, and one that FIFO lanes 2 and 3 share), two in release
-3.0 (capture ring 2, and FIFO lanes 2 and 3) and two at 85% (capture rings 1
-and 3).
+That side blockage carries the property ``clock_slot_side``, and the tree
+stage removes it together with the slot (``flow/post_cts.tcl``), which the
+log of R4.0 shows as two messages FLW-0946 for the index table. The fill
+stage then covers its sites. In R77, built before that change, the side
+blockage stayed to the end of the flow, and its final layout left 24 sites empty in four gaps of six
+sites at x 77.112 µm, y 42.93 to 43.74 µm. The empty sites check
+(``scripts/empty_sites.tcl``, run by ``make empty-sites`` and by
+``make signoff``) counts every row site that no cell covers in the final
+database. It fails the final layout of R77 on those 24 sites and passes
+release 3.0 and R4.0.
+
+At 80% the grid adds three strap pairs for the slots (messages FLW-0907),
+for capture rings 1 and 3 and one that FIFO lanes 2 and 3 share, because the
+M5 straps of the core stand 5.4 µm apart and cross a 2.646 µm slot only at
+some channel positions. It added two at 77.5% (capture rings 1 and 3), two in
+release 3.0 (capture ring 2, and FIFO lanes 2 and 3) and two at 85% (capture
+rings 1 and 3).
 
 The tree stage places each gate on the free site of its slot nearest the pin.
 Two measures of that distance are in use, both along x plus y. The flow's own
@@ -2484,39 +2592,45 @@ databases. Both are given below in µm for the 17 gates, read clock first.
 Macro                Pin centres  Pin centres  Flow         Flow
                      R3.0         R4.0         R3.0         R4.0
 ==================== ============ ============ ============ ============
-Capture rings 0 to 3 1.41, 1.43   1.39, 1.46   1.8, 1.8     1.8, 1.9
-Index table          1.40         1.83         1.8          2.2
-FIFO lanes 0 and 2   1.41, 1.43   1.39, 1.46   1.8, 1.8     1.8, 1.9
+Capture rings 0 to 3 1.41, 1.43   1.37, 1.47   1.8, 1.8     1.8, 1.9
+Index table          1.40         1.40         1.8          1.8
+FIFO lanes 0 and 2   1.41, 1.43   1.37, 1.47   1.8, 1.8     1.8, 1.9
 FIFO lanes 1 and 3   1.47, 1.60   1.47, 1.60   1.9, 2.0     1.9, 2.0
 ==================== ============ ============ ============ ============
 
-All 17 gates of release 4.0 stand 1.39 to 1.83 µm from their pins between pin
-centres and 1.8 to 2.2 µm by the flow's measure, against 1.40 to 1.60 µm and
-1.8 to 2.0 µm in release 3.0 and 1.37 to 1.60 µm between pin centres at 80%.
-Only the index table's gate stands further away, at x 75.870 to 77.004 µm
-against the taps, because its slot now lies west of them. Once the tree stage
-has opened the slots, the later repairs may use the sites that the gates
-leave free. In release 4.0, 15 cells besides the gate stand wholly or partly
-in the index table's slot, against two in release 3.0.
+All 17 gates of R4.0 stand 1.37 to 1.60 µm from their pins between pin
+centres and 1.8 to 2.0 µm by the flow's measure, as in release 3.0. In R77
+the index table's gate stood west of the taps, 1.83 µm (2.2 µm) from its pin.
+In R4.0 it stands east of them, with its lower-left corner at (78.030,
+43.740) µm.
+
+Once the tree stage has opened the slots, the later repairs may use the
+sites that the gates leave free. In R4.0 four cells besides the gate stand
+wholly or partly in the index table's channel: two INVx1 in the slot beside
+the gate, and an OR4x1 and an SDFHx2 that reach 0.072 µm over the channel's
+west edge. R77 had 15 such cells and release 3.0 two. The floorplan check
+looks at the channels of the placed design, before the slots open, and
+routing to the index table's pins closed without a violation in each of
+these layouts.
 
 The clock tree report (``scripts/clock_tree_report.tcl``, run at SS with
 ``GRADE=1100`` on each final database and its extracted parasitics) gives the
 figures below in ps. The trc skew includes the 13 macro clock pins of that
 tree. The release 3.0 figures equal those of run 033.
 
-=========================== ============== =============== ===============
-Figure                      R3.0 (final)   t80 (final)     R4.0 (final)
-=========================== ============== =============== ===============
-trc skew                    65.7           48.3            58.1
-trc insertion, func mode    229.2          233.1           222.3
-trc insertion, shift mode   243.8          237.7           237.3
-noc skew                    16.8           15.3            16.9
-ring skew                   4.4            6.7             5.3
-=========================== ============== =============== ===============
+=========================== ============== ============== ============== ==============
+Figure                      R3.0 (final)   t80 (final)    R77 (final)    R4.0 (final)
+=========================== ============== ============== ============== ==============
+trc skew                    65.7           48.3           58.1           56.6
+trc insertion, func mode    229.2          233.1          222.3          226.9
+trc insertion, shift mode   243.8          237.7          237.3          240.8
+noc skew                    16.8           15.3           16.9           14.4
+ring skew                   4.4            6.7            5.3            6.7
+=========================== ============== ============== ============== ==============
 
-Release 4.0 keeps 21.9 ps of the 80 ps skew limit and 112.7 ps of the 350 ps
+R4.0 keeps 23.4 ps of the 80 ps skew limit and 109.2 ps of the 350 ps
 insertion limit. The report covers the slow corner in func and shift mode
-only, and the release 4.0 run record gives every corner and mode.
+only, and run 039 gives every corner and mode.
 
 18.4 Supply grid
 ----------------
@@ -2526,65 +2640,57 @@ only the number of straps follows the outline. The straps of each net are
 counted below from the floorplan databases. Where the two nets differ, VDD is
 given first.
 
-============================= ========== ====== ====== ====== ======
-Straps of each net            Pitch (µm) R3.0   85%    80%    77.5%
-============================= ========== ====== ====== ====== ======
-M5 in the core                5.4        30     28     27     27
-M5 pairs of the clock slots              2      2      3      2
-M5 over the macros            2.16       40     40     40     40
-M6                            5.4        20     18     18     17, 18
-M7                            10.8       15     14     14     13
-M8                            10.8       10     9      9      8, 9
-M9, the supply pins           10.8       15     14     13     13
-============================= ========== ====== ====== ====== ======
+============================= ========== ====== ====== ========== ======
+Straps of each net            Pitch (µm) R3.0   85%    80% (R4.0) 77.5%
+============================= ========== ====== ====== ========== ======
+M5 in the core                5.4        30     28     27         27
+M5 pairs of the clock slots              2      2      3          2
+M5 over the macros            2.16       40     40     40         40
+M6                            5.4        20     18     18         17, 18
+M7                            10.8       15     14     14         13
+M8                            10.8       10     9      9          8, 9
+M9, the supply pins           10.8       15     14     13         13
+============================= ========== ====== ====== ========== ======
 
-At 77.5% the east edge of the core falls 8.6 µm beyond the last M7 pair
-(x 133.76 and 134.85 µm), where the 80% core had one more pair at its edge.
-The north edge falls below y 95.76 µm, where the 80% core had its last VDD
-strap of M8.
+At 80% the last M7 pair of the core stands at its east edge, at x 144.56 and
+145.65 µm, and the last VDD strap of M8 runs at y 95.76 µm. The 77.5% core
+lacked both and ended 8.6 µm east of its last M7 pair.
 
-The estimate of section 12.2 works each term over a register file, the
-densest load at 10.2 µA/µm², through the straps that feed it. The macros,
-their currents and the pitches stay as they were, and each term with them,
-so the estimate stays at 11.6 mV (1.7%) a rail. Its terms were worked for the
-first grid, in which M6 ran at 4.32 µm and M8 and M9 at 21.6 µm. The present
-mesh feeds each M7 strap twice as often and each M8 strap from twice as many
-M9 crossings, which shrinks the two largest terms, while the wider M6 pitch
-adds a little to the M6 term. The terms were not worked again for this plan.
+The rows east of the second FIFO column start 1.08 µm east of its macros, at
+x 134.72 µm in R4.0. The nearest M5 pair on their west (x 132.06 and
+132.25 µm) stands over those macros, where the core has no rows, so the
+rails of these rows are fed from the east alone, from the pair at x 137.46
+(VSS) and 137.65 µm (VDD), up to 2.93 µm away. At 77.5% the same rows
+started at x 132.99 µm and ran 4.66 µm to that pair. Clock leaf buffers of
+the AXI band stand at these row ends, and the worst points of both 77.5%
+layouts lay there (t77 7.95 mV on VSS, R77 7.47 mV on VSS), while t80 was
+worst over the macro of FIFO lane 2 (4.79 mV). The one-sided rail term of
+section 12.2 is compared below with the drop that sign-off read on the
+worse rail. The worked terms take the cell currents of each layout's own
+sign-off run.
 
-The logic around the macros grows denser. The same 57 mA of the cells flows through 8,313.7 µm² of rows
-instead of 12,296.3 µm², which raises the density of the logic from 4.6 to
-6.9 µA/µm², still below that of a register file. The macros of different rows
+=========================================== ============ ============ ============ ============ ============
+Figure                                      R3.0         t80          R4.0         t77          R77
+=========================================== ============ ============ ============ ============ ============
+Rows east of FIFO column 2 start at (x, µm) 146.38       134.72       134.72       132.99       132.99
+One-sided rail to the M5 pair (µm)          2.07         2.93         2.93         4.66         4.66
+One-sided rail term, worked (mV)            not worked   1.4          run 039      4.6          4.3
+Static drop at 1.1 GHz, sign-off            0.68%        0.69%        run 039      1.14%        1.07%
+Limit                                       3%           3%           3%           3%           3%
+=========================================== ============ ============ ============ ============ ============
+
+The one-sided rail accounts for the step from 0.69% at 80% to 1.07% and
+1.14% at 77.5%. In R77 the 32 µA leaf buffer at x 133.54 µm gives most of
+the 4.3 mV, and the measured voltages along that rail fall by 3.5 mV from
+the row end to the strap. The sign-off figures are those of run 032 for
+release 3.0, of the layout and timing runs of section 18.7 for t80 and t77,
+and of the ``make signoff`` run of R77 described there. The estimate over a
+FIFO macro (section 12.2, 10.2 mV or 1.5% a rail) bounds every measured drop.
+No strap pair was added for the one-sided rows, because the worked term at
+80% stays under a tenth of the 21.0 mV limit. The macros of different rows
 come closer, but the nearest two (the ring row and the index table) still
-stand 17.0 µm apart, more than the 10.8 µm pitch of M7 to M9, so no cell of
+stand 18.6 µm apart, more than the 10.8 µm pitch of M7 to M9, so no cell of
 the mesh feeds two macros.
-
-Sign-off read a static drop of 0.68% on release 3.0 at 1.1 GHz (run 032), at
-a workload power of 51.64 mW. The sign-off runs on the trial layouts of
-section 18.6 read 51.50 mW for t80 and 51.43 mW for t77, so the compact die
-draws the same power or a little less. Scaling the whole drop of release 3.0
-by the rise in logic density was meant as an upper bound, since the macro
-currents do not rise. The scaled figures are compared below with the drop
-that those runs read on the worse rail. The figure of the release 4.0 layout
-is in the release 4.0 run record.
-
-======================================== ============ ============= ============= =============
-Figure                                   R3.0         85%           80%           77.5%
-======================================== ============ ============= ============= =============
-Logic current density (µA/µm²)           4.6          5.9           6.5           6.9
-Estimate of section 12.2, each rail      11.6 mV      11.6 mV       11.6 mV       11.6 mV
-Static drop at 1.1 GHz, scaled           0.68%        0.87%         0.95%         1.01%
-Static drop at 1.1 GHz, sign-off run     0.68%        not run       0.685% (t80)  1.136% (t77)
-Limit                                    3%           3%            3%            3%
-======================================== ============ ============= ============= =============
-
-At 80% the sign-off run read less than the scaled figure. At 77.5% it read
-1.136% on VSS and 1.129% on VDD, more than the scaled 1.01%, so the scaling
-does not bound the drop of the smaller die. The worst points moved from the
-macro of FIFO lane 2 (t80, 4.79 mV) to clock buffers of the AXI band at
-x 133.5 µm, at y 2.4 µm on VDD (7.90 mV) and y 65.9 µm on VSS (7.95 mV). They
-stand beside the last M7 pair of the core. Whether the missing east pair
-causes the rise was not analysed. The drop stays under 40% of the limit.
 
 18.5 Routing demand
 -------------------
@@ -2592,26 +2698,25 @@ causes the rise was not analysed. The drop stays under 40% of the limit.
 The global route stage counts demand and capacity in tracks across the edges
 of its 0.57 µm gcells, after it has kept back 25% of each layer (15% of M6).
 Its report after the congestion rounds is given below for release 3.0 and
-release 4.0, with the usage of the trials.
+R4.0, with the usage of R77 and the trials.
 
-===== ========== ========== ====== ========== ========== ====== ====== ====== ====== ======
-Layer Capacity   Demand     Usage  Capacity   Demand     Usage  Usage  Usage  Usage  Usage
-      R3.0       R3.0       R3.0   R4.0       R4.0       R4.0   t77    t80    t85    t75
-===== ========== ========== ====== ========== ========== ====== ====== ====== ====== ======
-M2    331,263    53,459     16.1%  218,893    41,344     18.9%  20.8%  19.3%  17.5%  24.1%
-M3    529,860    142,277    26.9%  387,003    123,357    31.9%  32.6%  31.4%  28.9%  38.0%
-M4    396,578    127,283    32.1%  289,273    115,886    40.1%  42.6%  40.3%  37.1%  45.8%
-M5    437,495    86,083     19.7%  336,265    76,205     22.7%  23.9%  22.8%  21.1%  27.6%
-M6    327,395    94,264     28.8%  253,084    89,285     35.3%  38.7%  35.5%  32.9%  43.6%
-M7    292,545    59,906     20.5%  228,125    53,351     23.4%  24.5%  23.6%  21.9%  28.9%
-Total 2,315,136  563,272    24.3%  1,712,643  499,428    29.2%  30.9%  29.2%  26.9%  35.2%
-===== ========== ========== ====== ========== ========== ====== ====== ====== ====== ======
+===== ========== ======== ====== ========== ======== ====== ====== ====== ====== ====== ====== ======
+Layer Capacity   Demand   Usage  Capacity   Demand   Usage  Usage  Usage  Usage  Usage  Usage  Usage
+      R3.0       R3.0     R3.0   R4.0       R4.0     R4.0   R77    t77    t80    t80b   t85    t75
+===== ========== ======== ====== ========== ======== ====== ====== ====== ====== ====== ====== ======
+M2    331,263    53,459   16.1%  230,967    44,541   19.3%  18.9%  20.8%  19.3%  19.7%  17.5%  24.1%
+M3    529,860    142,277  26.9%  403,968    127,307  31.5%  31.9%  32.6%  31.4%  31.7%  28.9%  38.0%
+M4    396,578    127,283  32.1%  300,757    120,194  40.0%  40.1%  42.6%  40.3%  40.6%  37.1%  45.8%
+M5    437,495    86,083   19.7%  347,272    79,131   22.8%  22.7%  23.9%  22.8%  23.0%  21.1%  27.6%
+M6    327,395    94,264   28.8%  260,413    90,687   34.8%  35.3%  38.7%  35.5%  37.1%  32.9%  43.6%
+M7    292,545    59,906   20.5%  233,218    52,764   22.6%  23.4%  24.5%  23.6%  23.0%  21.9%  28.9%
+Total 2,315,136  563,272  24.3%  1,776,595  514,624  29.0%  29.2%  30.9%  29.2%  29.6%  26.9%  35.2%
+===== ========== ======== ====== ========== ======== ====== ====== ====== ====== ====== ====== ======
 
-Release 4.0 loses 26% of the capacity and 11% of the demand, and each layer
-is used about a fifth more. M4 stays the busiest layer. Trial t77, in the
-same outline, needed 6% more demand than release 4.0 (528,716 tracks) and
-more than t80 in the larger outline, so the placement of one run moves the
-demand more than the step from 80% to 77.5% does.
+R4.0 loses 23% of the capacity and 9% of the demand, and each layer is used
+about a fifth more. M4 stays the busiest layer. Trial t77 needed 6% more
+demand than R77 in the same outline (528,716 tracks), so the placement of one
+run moves the demand about as much as the step between two outlines does.
 
 The regions are compared below from ``scripts/route_demand.py``, run on the
 placed DEF and the route guides of each layout with the capacities of the
@@ -2620,182 +2725,270 @@ against the free tracks of each gcell (those under no strap and, on M2 to M4,
 under no macro), with each layer scaled to the capacity that the stage
 reports. The bands run from die edge to die edge as in section 18.2, the ring
 row includes its macros and channels, and the pin channels are the nine
-5.04 µm strips. The hottest window is the fullest 2.28 µm square of the
-region on any layer.
+5.04 µm strips. The packer's cells are the gcells in which cells of
+``u_packer`` take more than half of the cell area (options ``--cell-lef``
+and ``--owner``), wherever the placer put them. The hottest window is the
+fullest 2.28 µm square of the region on any layer, and a window belongs to
+the packer's cells when the packer holds more than half of its cell area.
 
 ======================= ====== ====== ====== ====== ====== ====== ==============
 Region and layout       M2     M3     M4     M5     M6     M7     Hottest window
 ======================= ====== ====== ====== ====== ====== ====== ==============
 Trace input band, R3.0  13.7%  23.6%  25.6%  14.4%  16.3%  10.5%  54% (M3)
-Trace input band, R4.0  16.2%  29.2%  36.1%  20.1%  25.8%  13.2%  68% (M5)
+Trace input band, R4.0  17.9%  28.6%  35.3%  16.9%  25.4%  12.4%  68% (M6)
 Capture ring row, R3.0  1.9%   9.3%   12.8%  6.9%   22.3%  11.1%  88% (M6)
-Capture ring row, R4.0  2.0%   12.7%  13.3%  8.4%   26.7%  14.8%  87% (M6)
+Capture ring row, R4.0  2.5%   12.1%  14.4%  8.9%   25.3%  13.1%  72% (M6)
 Encoders, R3.0          17.9%  28.8%  35.2%  21.1%  29.0%  21.9%  83% (M5)
-Encoders, R4.0          23.4%  36.6%  49.3%  28.5%  41.8%  28.4%  99% (M4)
+Encoders, R4.0          23.6%  35.1%  47.0%  26.0%  39.7%  27.5%  96% (M4)
 Packer band, R3.0       19.7%  28.8%  35.9%  18.4%  28.9%  18.0%  77% (M4)
-Packer band, R4.0       24.1%  34.5%  45.7%  21.5%  37.6%  20.0%  95% (M6)
+Packer band, R4.0       24.1%  33.7%  45.1%  22.1%  37.1%  20.9%  96% (M4)
+Packer's cells, R3.0    17.8%  30.1%  43.6%  23.3%  35.6%  24.3%  81% (M7)
+Packer's cells, R4.0    21.7%  35.8%  55.2%  28.9%  50.6%  31.5%  96% (M2)
 Spill FIFO band, R3.0   16.8%  25.2%  33.0%  18.5%  45.6%  22.5%  102% (M6)
-Spill FIFO band, R4.0   17.1%  26.9%  34.8%  19.7%  44.0%  24.6%  102% (M6)
+Spill FIFO band, R4.0   17.7%  29.3%  35.2%  18.7%  43.3%  22.5%  103% (M6)
 AXI writer band, R3.0   13.6%  29.6%  23.6%  26.7%  13.5%  29.8%  74% (M3)
-AXI writer band, R4.0   16.2%  34.2%  28.6%  34.3%  15.6%  35.6%  87% (M7)
+AXI writer band, R4.0   16.4%  34.3%  27.7%  33.8%  14.5%  33.2%  87% (M7)
 Pin channels, R3.0      3.2%   10.6%  14.0%  10.5%  21.5%  12.4%  68% (M7)
-Pin channels, R4.0      4.9%   16.3%  16.1%  14.0%  24.6%  17.5%  69% (M3)
+Pin channels, R4.0      4.2%   17.4%  16.3%  15.1%  23.3%  17.7%  80% (M5)
 ======================= ====== ====== ====== ====== ====== ====== ==============
 
-The encoders and the packer carry the most horizontal wire, and in release
-4.0 their bands use 49% and 46% of M4. The packer's region is listed below for
-every layout, since its 256-bit shifters and offset sums fan out across the
-whole stream word.
+The encoders and the packer carry the most horizontal wire. In R4.0 the
+encoder and packer bands use 47% and 45% of M4. The packer's own cells use
+55% of M4 and 51% of M6, 10 and 14 points more than band 3, which also holds
+the index table, its channel and the smaller units. The packer's 256-bit shifters and
+offset sums fan out across the whole stream word, and as the die shrinks the
+placer spreads its cells west of band 3, under the ring row. Its own cells
+are therefore listed below for every layout, with the share of the packer's
+cell area that lies west of band 3 and the place of the hottest window (its
+lower-left corner).
 
-====== ====== ====== ====== ====== ====== ====== ==============
-Layout M2     M3     M4     M5     M6     M7     Hottest window
-====== ====== ====== ====== ====== ====== ====== ==============
-R3.0   19.7%  28.8%  35.9%  18.4%  28.9%  18.0%  77% (M4)
-t85    21.5%  31.5%  41.2%  20.3%  34.0%  19.4%  94% (M6)
-t80    23.5%  34.5%  44.7%  22.9%  35.0%  23.3%  98% (M6)
-t80b   24.5%  35.3%  45.6%  23.5%  37.1%  21.1%  91% (M4)
-t77    26.5%  35.9%  46.9%  24.5%  42.6%  24.3%  95% (M6)
-R4.0   24.1%  34.5%  45.7%  21.5%  37.6%  20.0%  95% (M6)
-t75    42.1%  47.4%  62.1%  33.4%  64.1%  32.9%  133% (M2)
-====== ====== ====== ====== ====== ====== ====== ==============
+====== ====== ====== ====== ====== ====== ====== ============== ============ ========
+Layout M2     M3     M4     M5     M6     M7     Hottest window At (x, y µm) West of
+                                                                             band 3
+====== ====== ====== ====== ====== ====== ====== ============== ============ ========
+R3.0   17.8%  30.1%  43.6%  23.3%  35.6%  24.3%  81% (M7)       139.1, 57.0  14%
+t85    20.0%  33.9%  52.7%  27.3%  46.2%  28.1%  94% (M6)       98.0, 43.3   21%
+t80    21.2%  35.9%  54.6%  29.7%  47.1%  31.9%  98% (M6)       70.7, 57.0   24%
+t80b   22.1%  36.7%  56.3%  30.8%  50.4%  31.3%  95% (M6)       66.1, 57.0   27%
+R4.0   21.7%  35.8%  55.2%  28.9%  50.6%  31.5%  96% (M2)       93.5, 43.3   27%
+t77    23.5%  36.8%  58.6%  31.3%  53.3%  33.8%  98% (M4)       68.4, 54.7   25%
+R77    20.5%  35.8%  55.1%  30.7%  48.4%  29.5%  99% (M4)       63.8, 54.7   29%
+t75    41.1%  49.5%  70.6%  41.8%  65.6%  44.4%  104% (M4)      95.8, 45.6   26%
+====== ====== ====== ====== ====== ====== ====== ============== ============ ========
 
-The FIFO band uses the most M6 in each outline (44% in release 4.0 and 49% in
-t77), because the FIFO read data crosses the gap and the macros on M5 to M7
+In the 77.5% layouts and in t80b the packer's hottest window lies in band 2,
+below the ring row at x 63.8 to 70.7 µm, y 54.7 to 59.3 µm, where its cells
+take 98% of the area in R77. In release 3.0 it lies among the packer's write
+registers in the FIFO gap, and in R4.0 on M2 over the north edge of the index
+table. That zone below the ring row is also where the encoders' region is
+hottest in R4.0 (96% on M4 at x 68.4, y 54.7 µm), and where trial t75 had the
+tightest window of the die (section 18.7).
+
+The FIFO band uses the most M6 in each outline (43% in R4.0 and 49% in t77),
+because the FIFO read data crosses the gap and the macros on M5 to M7
 (section 11.4). The tightest window of 2.3 µm that the stage reports lies on
-a FIFO macro of the second column, within 2 µm of its west edge, where its
-pins meet the channel. It reads 106% in release 3.0 (lane 3), 102% at 85%
-(lane 3), 104% at 80% (lane 2), 104% in t77 (lane 3) and 100% in release 4.0
-(lane 2). Each edge over the reserve still had free tracks, and detailed
+a FIFO macro of the second column in most layouts, near its west edge, where
+its pins meet the channel. It reads 106% in release 3.0 (lane 3), 102% at 85%
+(lane 3), 104% in t80 (lane 2), 104% in t77 (lane 3) and 100% in R77 (lane 2).
+In R4.0 it reads 105% at x 128.8 to 131.1 µm, y 66.1 to 68.4 µm, 3.5 µm
+inside the west edge of lane 2, and in t80b 102% at the pin edge of capture
+ring 3. Each edge over the reserve still had free tracks, and detailed
 routing closed them all without a violation.
 
 The pins keep their edges, layers and order (section 11.5) on edges about
-12% shorter. Their pitch and use of the tracks are given below.
+11% shorter. Their pitch and use of the tracks are given below.
 
 ===== ===== ================ ===================== =====================
-Edge  Pins  Layers           R3.0                  77.5%
+Edge  Pins  Layers           R3.0                  80% (R4.0)
 ===== ===== ================ ===================== =====================
 West  261   M4               0.384 to 0.432 µm,    0.336 to 0.384 µm,
-                             12% of 2,222 tracks   14% of 1,929 tracks
+                             12% of 2,222 tracks   13% of 1,963 tracks
 East  365   M4, M6 alternate 0.244 to 0.340 µm,    0.204 to 0.308 µm,
-                             8% of M4, 11% of M6   9% of M4, 13% of M6
+                             8% of M4, 11% of M6   9% of M4, 12% of M6
 South 59    M5               1.488 to 1.776 µm,    1.344 to 1.680 µm,
-                             2% of 3,334 tracks    2% of 2,944 tracks
+                             2% of 3,334 tracks    2% of 2,992 tracks
 ===== ===== ================ ===================== =====================
 
-The pitches are the same as at 80%. The trace band takes the most from the
-shorter west edge. Its M4 use rises from 26% to 36% in release 4.0 (41% in
-t77) and its hottest window from 54% to 68% (86% in t77).
+The pitches are the same at 77.5%. The trace band takes the most from the
+shorter west edge. Its M4 use rises from 26% to 35% in R4.0 (36% in R77 and
+41% in t77) and its hottest window from 54% to 68%.
 
-18.6 What fails first
+18.6 Spare groups
+-----------------
+
+R4.0 keeps the 480 spare cells of release 3.0 in 32 groups of the mix of
+section 15.1, spread by the same script. Each group takes its region's name
+from the unit around it and its number from its place west to east (section
+15.5), so the names follow the placement and are not carried over from
+release 3.0. An ECO script must read the names from the layout that it
+patches. Of the 32 names of R4.0, 17 differ from release 3.0 (15 in R77),
+as listed below from ``3_spare_cells.rst`` of the two builds.
+
+===== ============================ ============================
+Group Release 3.0                  R4.0
+===== ============================ ============================
+02    ``spare_encoder1_02``        ``spare_encoder2_02``
+05    ``spare_encoder0_05``        ``spare_encoder1_05``
+06    ``spare_encoder3_06``        ``spare_encoder2_06``
+07    ``spare_encoder2_07``        ``spare_encoder1_07``
+08    ``spare_encoder2_08``        ``spare_encoder1_08``
+10    ``spare_encoder2_10``        ``spare_encoder3_10``
+11    ``spare_packer_11``          ``spare_capturering0_11``
+12    ``spare_capturering3_12``    ``spare_packer_12``
+17    ``spare_capturering1_17``    ``spare_packer_17``
+18    ``spare_capturering2_18``    ``spare_capturering3_18``
+19    ``spare_packer_19``          ``spare_capturering3_19``
+23    ``spare_regring_23``         ``spare_packer_23``
+24    ``spare_packer_24``          ``spare_regring_24``
+28    ``spare_axiwriter_28``       ``spare_spillfifo_28``
+29    ``spare_spillfifo_29``       ``spare_regring_29``
+30    ``spare_regring_30``         ``spare_spillfifo_30``
+31    ``spare_regring_31``         ``spare_axiwriter_31``
+===== ============================ ============================
+
+The regions keep their shares. R4.0 has 10 packer groups and 12 encoder
+groups, as release 3.0 has, three groups of the register ring (four in
+release 3.0), three of the capture rings, two of the spill FIFO (one), and
+one each of the trace input and the AXI writer.
+
+18.7 What fails first
 ---------------------
 
 The trials are compared below. Setup slack is the worst at SS at the 1.1 GHz
 grade over all groups, from the placement report of the flow (ideal clocks)
 and from the last row of the repair at the global route stage (global route
 parasitics). Hold buffers are those of the tree, hold and global route
-stages. Overflow is counted against the reserve of section 18.5, and the
-tightest window and the share of the die above 100% are those that the
-global route stage reports, against what detailed routing can fill. The
-slacks after the ECO stage are the worst of the three modes on the extracted
-layout, setup at SS and hold at FF. The last four rows come from sign-off at
-the 1.1 GHz grade, described after the table.
+stages. The trace band figures are those of section 18.1. Overflow is
+counted against the reserve of section 18.5, and the tightest window and the
+share of the die above 100% are those that the global route stage reports,
+against what detailed routing can fill. The slacks after the ECO stage are
+the worst of the three modes on the extracted layout, setup at SS and hold at
+FF. Padded registers are the SDFHx1 that fit in place in the final layout
+(section 18.1). The last four rows come from sign-off at the 1.1 GHz grade,
+described after the table.
 
-======================================== =========== =========== =========== =========== =========== =========== ===========
-Figure                                   R3.0        t85         t80         t80b        t77         R4.0        t75
-======================================== =========== =========== =========== =========== =========== =========== ===========
-Die area (µm²)                           18,260.3    15,520.4    14,606.6    14,606.6    14,150.9    14,150.9    13,694.2
-Place density, least feasible            0.632       0.807       0.887       0.888       0.936       0.936       0.977
-Place density, target                    0.66        0.88        0.95        0.91        0.95        0.95        0.99
-Utilization after placement              63.2%       74.8%       79.6%       79.6%       82.3%       82.3%       84.5%
-Rows filled after placement              63.8%       81.3%       89.2%       89.3%       94.0%       94.0%       98.3%
-Setup slack at placement (ps)            +95.7       +65.8       +96.3       +76.5       +87.5       +81.2       +61.2
-trc skew at the tree stage (ps)          21.1        20.5        14.3        20.0        16.0        22.9        35.7
-Largest trc slew at a register (ps)      44.9        46.2        45.1        45.4        45.7        46.7        90.0
-Hold buffers                             1,148       1,137       898         1,544       1,003       1,107       383
-Worst hold at FF after the hold stage    met         met         met         met         met         met         -55.7 ps
-Overflow of the first routes (tracks)    3,732       4,028       4,233       4,977       5,015       4,172       11,604
-Overflow edges after the rounds          M6 1        none        M2 1, M4 1, none        none        none        M2 3, M4 8,
-                                                                 M6 2                                            M6 20
-Tightest window                          106%        102%        104%        102%        104%        100%        111%
-Share of the die above 100%              0.1%        0.0%        0.2%        0.0%        0.1%        0.0%        2.4%
-Setup slack at global routing (ps)       +103.4      +130.4      +85.9       +73.3       +89.6       +93.4       +56.0
-Slew, load, fanout limits left unmended  none        none        none        none        none        none        42
-Wire length, global route (µm)           413,034     392,171     396,626     398,821     404,243     383,206     439,397
-Wire length, detailed route (µm)         315,680     295,571     298,711     299,751     304,451     286,376     349,126
-Violations in the first routing pass     4,736       5,059       5,815       5,355       5,713       5,568       8,222
-Violations after detailed routing        0           0           0           0           0           0           0
-Utilization after routing                64.6%       76.6%       81.1%       81.5%       84.0%       84.0%       85.6%
-Setup, hold after the ECO stage (ps)     +108.7,     not run     +89.5,      not run     +94.7,      +94.3,      not run
-                                         +11.1                   +10.6                   +10.7       +11.0
-Sign-off setup slack at SS (ps)          +127.8      not run     +103.7      not run     +106.3      not run     not run
-Sign-off hold slack at FF (ps)           +10.0       not run     +9.3        not run     +10.4       not run     not run
-Sign-off power on the workload (mW)      51.64       not run     51.50       not run     51.43       not run     not run
-Sign-off static IR drop, worse rail      0.68%       not run     0.685%      not run     1.136%      not run     not run
-======================================== =========== =========== =========== =========== =========== =========== ===========
+======================================== =========== =========== =========== =========== =========== =========== =========== ===========
+Figure                                   R3.0        t85         t80         t80b        R4.0        t77         R77         t75
+======================================== =========== =========== =========== =========== =========== =========== =========== ===========
+Die area (µm²)                           18,260.3    15,520.4    14,606.6    14,606.6    14,606.6    14,150.9    14,150.9    13,694.2
+Place density, least feasible            0.632       0.807       0.887       0.888       0.888       0.936       0.936       0.977
+Place density, target                    0.66        0.88        0.95        0.91        0.91        0.95        0.95        0.99
+Utilization after placement              63.2%       74.8%       79.6%       79.6%       79.6%       82.3%       82.3%       84.5%
+Rows filled after placement              63.8%       81.3%       89.2%       89.3%       89.2%       94.0%       94.0%       98.3%
+Trace band filled after placement        64.0%       80.3%       88.9%       89.7%       90.2%       94.9%       94.6%       98.8%
+Setup slack at placement (ps)            +95.7       +65.8       +96.3       +76.5       +61.7       +87.5       +81.2       +61.2
+trc skew at the tree stage (ps)          21.1        20.5        14.3        20.0        22.8        16.0        22.9        35.7
+Largest trc slew at a register (ps)      44.9        46.2        45.1        45.4        45.4        45.7        46.7        90.0
+Hold buffers                             1,148       1,137       898         1,544       918         1,003       1,107       383
+Worst hold at FF after the hold stage    met         met         met         met         met         met         met         -55.7 ps
+Trace band free after the hold stage     522.0       184.5       74.4        40.8        48.0        2.6         4.9         none
+(µm²)
+Overflow of the first routes (tracks)    3,732       4,028       4,233       4,977       4,316       5,015       4,172       11,604
+Overflow edges after the rounds          M6 1        none        M2 1, M4 1, none        none        none        none        M2 3, M4 8,
+                                                                 M6 2                                                        M6 20
+Tightest window                          106%        102%        104%        102%        105%        104%        100%        111%
+Share of the die above 100%              0.1%        0.0%        0.2%        0.0%        0.1%        0.1%        0.0%        2.4%
+Setup slack at global routing (ps)       +103.4      +130.4      +85.9       +73.3       +85.6       +89.6       +93.4       +56.0
+Slew, load, fanout limits left unmended  none        none        none        none        none        none        none        42
+Wire length, global route (µm)           413,034     392,171     396,626     398,821     386,939     404,243     383,206     439,397
+Wire length, detailed route (µm)         315,680     295,571     298,711     299,751     290,624     304,451     286,376     349,126
+Violations in the first routing pass     4,736       5,059       5,815       5,355       5,326       5,713       5,568       8,222
+Violations after detailed routing        0           0           0           0           0           0           0           0
+Utilization after routing                64.6%       76.6%       81.1%       81.5%       81.1%       84.0%       84.0%       85.6%
+Setup, hold after the ECO stage (ps)     +108.7,     not run     +89.5,      not run     +90.8,      +94.7,      +94.3,      not run
+                                         +11.1                   +10.6                   +8.8        +10.7       +11.0
+Padded registers that fit in place       3,078       not run     562         not run     247         58          59          not run
+Sign-off setup slack at SS (ps)          +127.8      not run     +103.7      not run     run 039     +106.3      +112.6      not run
+Sign-off hold slack at FF (ps)           +10.0       not run     +9.3        not run     run 039     +10.4       +9.8        not run
+Sign-off power on the workload (mW)      51.64       not run     51.50       not run     run 039     51.43       51.34       not run
+Sign-off static IR drop, worse rail      0.68%       not run     0.685%      not run     run 039     1.136%      1.067%      not run
+======================================== =========== =========== =========== =========== =========== =========== =========== ===========
 
 The sign-off figures of release 3.0 are those of run 032. Those of t80 and
 t77 come from ``signoff run signoff/scafell_tce_1100.toml`` on each trial's
 final database (``-D build=`` naming the trial's folder), limited by
 ``--only`` to the layout, timing, power and IR checks, at clk_trc 0.909 ns and
 clk_noc 1.136 ns and with the default seed for the DRC windows. Both runs
-passed every check that they ran. Setup and hold are the worst over the three
-modes, and power is that of the workload at TT.
+passed every check that they ran. Those of R77 come from ``make signoff
+THREADS=8`` in a clean checkout with the 77.5% outline, whose sign-off at the
+1.1 GHz grade read SIGNOFF PASS with 28 checks passed. The run was stopped
+in its own checks at that grade when the outline was dropped, so its own
+checks and the 1.0 GHz grade did not finish. Setup and hold are the worst
+over the three modes, and power is that of the workload at TT. The sign-off
+figures of R4.0 come from run 039, a clean ``make signoff`` of the 80%
+outline.
 
-As the die shrinks, the free rows run out before anything else fails. The
-figures below name what fails, in order.
+As the die shrinks, the free rows run out before anything else fails, first
+in the trace band and in runs long enough for new registers, and only later
+over the whole core. The figures below name what fails, in order.
 
-1. Room for the hold buffers. The tree, hold and repair stages need 214 to
-   255 µm² of free rows after placement. At 75% only 136.8 µm² was left,
-   and the hold stage at FF found 541 ends under its margin in func mode and
-   847 in shift mode, placed 61 buffers and then found no free site. The
-   worst hold slack stayed at -55.7 ps. At 77.5% the rows were 94.0% full
-   after placement, with 497.5 µm² free, and hold closed with 1,107 buffers
-   in release 4.0, which left 276 µm² free after global routing.
-2. Placement density. The least feasible density rises from 0.887 at 80% to
-   0.936 at 77.5% and 0.977 at 75%. The target of 0.95 at 77.5% leaves 1.4
-   points, about the 1.3 points under the target of 0.99 at 75%, so this
-   margin alone does not tell the two outlines apart.
-3. Electrical repair. At 75% 42 limits of slew, load or fanout were left
+1. Room for hold buffers in the trace band. The band needs 52.5 to
+   72.0 µm² of hold buffers (section 18.1). At 77.5% it was about 95% full
+   after placement and kept 2.6 µm² (t77) and 4.9 µm² (R77) after the hold
+   stage, and a run that needed the 72.0 µm² of t80b would not have fit.
+   At 80% it kept 40.8 to 74.4 µm².
+2. Room for ECO registers. At 77.5% the free rows held 58 (t77) and 59
+   (R77) padded registers in place, and in R77 the nearest room to the trace
+   input's flags lay 23.1 µm away. R4.0 holds 247, and that room lies
+   5.0 µm away.
+3. Room for hold buffers over the core. The tree, hold and repair stages
+   need 210 to 255 µm² of free rows after placement. At 75% only 136.8 µm²
+   was left, and the hold stage at FF found 541 ends under its margin in func
+   mode and 847 in shift mode, placed 61 buffers and then found no free site.
+   The worst hold slack stayed at -55.7 ps.
+4. Placement density. The least feasible density rises from 0.888 at 80% to
+   0.936 at 77.5% and 0.977 at 75%.
+5. Electrical repair. At 75% 42 limits of slew, load or fanout were left
    unmended, because no row had room for the buffers that would mend them.
-   None was left at 77.5%.
-4. The clock tree. At 75% the largest clock slew at a register doubles to
+   None was left at 77.5% or 80%.
+6. The clock tree. At 75% the largest clock slew at a register doubles to
    90 ps and the trc skew at the tree stage reaches 35.7 ps, against 45 to
    47 ps and 14 to 23 ps in the larger outlines.
-5. Global routing. The overflow of the first routes grows from 3,732 tracks
-   in release 3.0 to between 4,172 and 5,015 tracks at 77.5%, and then more
-   than doubles at 75%, where 31 edges stay over the reserve, 2.4% of the
-   die is above 100% and the packer band uses 62% of M4 and 64% of M6. At
-   77.5% no edge stays over the reserve after the congestion rounds.
-6. Wire length. At global routing it falls from release 3.0 by 4% at 80%,
-   by 2% in t77 and by 7% in release 4.0, and rises 11% from 80% to 75% as
-   the wires detour. The two layouts of the 77.5% outline differ by 5%, more
-   than the outline moves it.
-7. Setup. The slack at global routing is +103.4 ps in release 3.0, +85.9 to
+7. Global routing. The overflow of the first routes grows from 3,732 tracks
+   in release 3.0 to between 4,172 and 5,015 tracks at 80% and 77.5%, and
+   then more than doubles at 75%. There 31 edges stay over the reserve, 2.4%
+   of the die is above 100%, and the packer's own cells use 71% of M4 and
+   66% of M6. At 80% with a density of 0.91, and at 77.5%, no edge stays
+   over the reserve after the congestion rounds.
+8. Wire length. At global routing it falls from release 3.0 by 3 to 6% at
+   80% and by 2 to 7% at 77.5%, and rises 11% from t80 to t75 as the wires
+   detour. Two layouts of one outline differ by up to 5.5%, more than the
+   outline moves it.
+9. Setup. The slack at global routing is +103.4 ps in release 3.0, +73.3 to
    +93.4 ps at 80% and 77.5%, and +56.0 ps at 75%. It stays positive in all
    trials, and setup does not limit the die.
 
-Trial t80b differs from t80 only in its placement density of 0.91. It needed
-1,544 hold buffers against 898 and ended 12.6 ps worse at global routing.
-The hold count therefore moves with the placement at least as much as with
-the outline. The two layouts of the 77.5% outline, which differ in their
-thread count, needed 1,003 and 1,107 hold buffers.
+At 80% the density decides the routing. At 0.95 (t80) global routing ended
+its rounds with four edges one track over the reserve, all on nets of the
+input of the packer's group rotation (run 037, section 4). At 0.91 (t80b and
+R4.0) none was left. Trial t80b needed 1,544 hold buffers against 898 for
+t80 and ended 12.6 ps worse at global routing, while R4.0 at the same
+density and outline needed 918 and ended 0.3 ps short of t80. The hold count
+therefore moves with the placement of each run at least as much as with the
+outline or the density.
 
-The 77.5% outline at a density of 0.95 is taken for release 4.0, because it
-is the smallest trial that closes. Trial t77 ends the congestion rounds with
-no edge over the reserve, routes without a violation and keeps +89.6 ps of
-setup slack at global routing and +94.7 ps after the ECO stage. Its sign-off
-run at 1.1 GHz passed with +106.3 ps of setup slack, +10.4 ps of hold slack,
-51.43 mW and a static drop of 1.14%. Its rows are 96.7% full after routing,
-which leaves about 270 µm² for later ECO cells. The 80% and 85% outlines stay
-as larger fallbacks, with 728.5 µm² and 1,548.4 µm² of free rows. No outline
-between 75% and 77.5% was tried.
+The 80% outline at a density of 0.91 is taken for release 4.0, because it is
+the smallest trial that leaves the trace band room for its hold buffers and
+the rows room for ECO registers. R4.0 ends the congestion rounds with no edge
+over the reserve, routes without a violation and keeps +85.6 ps of setup
+slack at global routing and +90.8 ps after the ECO stage. After the ECO stage
+shift mode keeps 8.8 ps of hold slack at FF, under the stage's 11 ps margin,
+where R77 reached 11.0 ps. Sign-off's hold check in run 039 judges it. The
+77.5% outline is the smallest that closed, and R77 passed sign-off at
+1.1 GHz with +112.6 ps of setup slack, +9.8 ps of hold slack, 51.34 mW and a
+static drop of 1.07%. It was dropped for its trace band, its room for ECO
+registers and its empty sites (section 18.3). No outline between 75% and 80%
+other than 77.5% was tried.
 
 The following were not run for this plan:
 
-- sign-off of the release 4.0 layout, whose figures are in the release 4.0
-  run record,
-- sign-off, the ECO stage and GDS of t85, t80b and t75,
+- sign-off of R4.0, whose figures come from run 039,
+- sign-off, the ECO stage and GDS of t85, t80b and t75, and so the count of
+  padded registers on them,
 - the checks of function, equivalence and structure in the sign-off runs of
   t80 and t77, and the DRC windows that their default seed did not draw
   (the deck ran on 36 of the 150 windows of each die),
-- other placement seeds, and the 1.0 GHz grade in the compact die.
+- the own checks and the 1.0 GHz grade of the sign-off run of R77,
+- an ECO replayed on R4.0, beyond the count of room in its rows,
+- other placement seeds and thread counts at 80%, and the 1.0 GHz grade in
+  the compact die.

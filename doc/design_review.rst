@@ -35,7 +35,13 @@ difference of ``tb/`` against release 3.0, that looked for a check removed,
 narrowed or made unreachable. It read those and the RTL of the crossings,
 and ran the testbench in Verilator on copies of it and of the RTL. It found
 no check of release 3.0 removed or weakened, and every way in which a run
-can fail to aim ends in a failure of the run.
+can fail to aim ends in a failure of the run. DR-48 to DR-53 come from a
+review of the compact die plan of release 4.0 (block specification, section
+18), at its 77.5% outline, by reading the requirements, the plan and the
+release 3.0 reports and databases, with the databases and logs of the
+outline trials. It found the outline and area arithmetic, the pin edges,
+the hold margins and the places of the macro clock gates sound, and the die
+was then planned at 80%.
 
 The findings are listed below.
 
@@ -570,3 +576,90 @@ The findings are listed below.
        history_capture fails a pulse aimed less than two cycles ahead.
      - The settle_first copy at 0.9 / 2.5 ns fires both (verification
        plan, section 10.2).
+   * - DR-48
+     - The plan judged the room for hold buffers over the whole core, but
+       most hold buffers of the trace ports go to the trace band west of
+       the first pin channel. At 77.5% that band was 94.6% full after
+       placement, the hold stage put 65.2 µm² of buffers into it and left
+       4.9 µm² free, and a run that needed the 72.0 µm² of trial t80b
+       would not have fit. 31 of the 261 trace port registers stood east
+       of the band.
+     - Serious
+     - The die is 80% of the old die (148.020 x 98.680 µm) at a placement
+       density of 0.91, and the band is budgeted on its own. The floorplan
+       check holds it to 92% after placement, which leaves 108 µm² at 80%,
+       the largest band need seen and half as much again. Release 4.0
+       reads 90.1% and keeps 48.0 µm² after the hold stage (block
+       specification, section 18.1).
+     - Floorplan check ``trace_band`` (``make check-floorplan``, a CI
+       step), which passes release 4.0 at 90.1% and fails the 77.5%
+       placement at 94.6%. Sign-off hold at FF in run 039.
+   * - DR-49
+     - The 273 µm² of free rows at 77.5% lay in 5,348 runs with a median
+       of two sites, so only 59 SDFHx1 fit in place with the two sites of
+       padding on each side that the ECO method of the block
+       specification, section 13, gives. The
+       registers of the release 1.1 change would have found room
+       23.1 µm from ``u_trace_in.command_ignored`` (1.5 µm in release
+       3.0).
+     - Serious
+     - The 80% outline. Its final layout holds 247 padded SDFHx1, and the
+       nearest room lies 5.0 µm from that flag. The specification gives
+       the room by band in cells, not in µm². No rows are reserved for
+       ECO cells, because 247 registers is far more than the two of the
+       release 1.1 change.
+     - Count of the runs of free sites on each final layout (block
+       specification, section 18.1). No ECO was replayed on release 4.0.
+   * - DR-50
+     - The packer's congestion was measured over band 3 only, but 29% of
+       the packer's cell area had spread west of band 3 at 77.5%. Over its
+       own cells it used 55% of M4 and 48% of M6, with its hottest window
+       at 99% on M4 below the ring row, where the plan gave 45.7%, 37.6%
+       and 95% on M6. At 75% its cells used 71% of M4, not 62%.
+     - Minor
+     - ``scripts/route_demand.py`` measures a region of the gcells in
+       which one unit's cells hold most of the cell area, and section 18.5
+       gives the packer over its own cells for every layout, with the place
+       of its hottest window.
+     - ``scripts/route_demand.py`` on release 3.0, the trials, the 77.5%
+       layout and release 4.0 (section 18.5). It fails on a DEF with no
+       cell of the unit.
+   * - DR-51
+     - The IR estimate of section 12.2 had not been worked for the present
+       grid, and its basis was not sign-off's workload, where a FIFO macro
+       draws 22.9 µA/µm² (against 10.2) and the cells 31.8 mA (against
+       57). The drop of 1.14% at 77.5% passed the plan's scaled bound of
+       1.01%. It came from the rows east of the second FIFO column, whose
+       rails are fed from one side only, 4.66 µm to the nearest strap pair.
+     - Minor
+     - Section 12.2 worked again over a FIFO macro, 10.2 mV a rail, with a
+       term for rails fed from one side. At 80% those rails run 2.93 µm,
+       which adds 1.4 mV. No strap pair was added for them, because that
+       term stays under a tenth of the limit (section 18.4).
+     - Sign-off ``ir`` in run 039.
+   * - DR-52
+     - The blockage beside the taps in the index table's clock slot stayed
+       to the end of the flow, and the 77.5% final layout left 24 row
+       sites empty in four gaps at x 77.112 µm, y 42.93 to 43.74 µm. After
+       the tree stage, 15 cells besides the gate stood in that channel
+       (two in release 3.0).
+     - Minor
+     - The side blockage carries the property ``clock_slot_side`` and the
+       tree stage removes it with the slot, so fill covers its sites. The
+       cells in the opened slot are accepted, since the repairs may use
+       the sites that the gate leaves (section 17.6). Release 4.0 has four,
+       and routing to the RAM's pins closed without a violation.
+     - ``make empty-sites``, also run by ``make signoff``, fails the 77.5%
+       final layout on 24 sites and passes release 3.0 and release 4.0.
+       Sign-off routing and DRC in run 039.
+   * - DR-53
+     - Each spare group takes its name from the unit around it, so 15 of
+       the 32 group names of the 77.5% layout differed from release 3.0
+       (``spare_packer_11`` became ``spare_capturering0_11``). An ECO
+       script or note that named a release 3.0 group would not find it.
+     - Minor
+     - The names keep following the placement (section 15.5), and section
+       18.6 lists the 17 groups of release 4.0 whose names differ from
+       release 3.0, old and new.
+     - Comparison of the spare reports of release 3.0 and release 4.0
+       (section 18.6). No check compares the names.

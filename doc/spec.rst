@@ -2715,8 +2715,9 @@ Total 2,315,136  563,272  24.3%  1,776,595  514,624  29.0%  29.2%  30.9%  29.2% 
 
 R4.0 loses 23% of the capacity and 9% of the demand, and each layer is used
 about a fifth more. M4 stays the busiest layer. Trial t77 needed 6% more
-demand than R77 in the same outline (528,716 tracks), so the placement of one
-run moves the demand about as much as the step between two outlines does.
+demand than R77 in the same outline (528,716 tracks), and R4.0 3% more than
+R77, so the placement of one run moves the demand more than the step from
+80% to 77.5% does.
 
 The regions are compared below from ``scripts/route_demand.py``, run on the
 placed DEF and the route guides of each layout with the capacities of the

@@ -91,9 +91,9 @@ check outline {
         $width $height $area $die_limit $aspect]
 }
 
-# The compact die is planned at 82.3% after placement and 84.0% after routing
-# (block specification, section 18.1). At 84.5% after placement the hold
-# repair found no room in the rows, so placement may fill at most 83%.
+# The compact die is planned at 79.6% after placement and about 81% after
+# routing (block specification, section 18.1). At 84.5% after placement the
+# hold repair found no room in the rows, so placement may fill at most 83%.
 check utilization {
     set area 0.0
     foreach inst [concat $cells $macros] {
@@ -103,6 +103,35 @@ check utilization {
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set share [expr {100.0 * $area / $core_area}]
     result utilization [expr {$share <= 83.0}] [format "%.1f%% of the core after placement, at most 83%%" $share]
+}
+
+# The trace input registers sit in the band west of the first pin channel,
+# and most hold buffers of the trace ports go there after placement. At 77.5%
+# of the old die the band was 94.6% full after placement and the hold repair
+# left 4.9 um2 of it free (design review, DR-48), so it may be at most 92%
+# full.
+check trace_band {
+    set east ""
+    foreach inst $macros {
+        set x [expr {[[$inst getBBox] xMin] - round(5.04 * $unit)}]
+        if {$east eq "" || $x < $east} { set east $x }
+    }
+    set rows 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $east} continue
+        set rows [expr {$rows + (min([$box xMax], $east) - [$box xMin]) * double([$box dy])}]
+    }
+    set filled 0.0
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set width [expr {min([$box xMax], $east) - [$box xMin]}]
+        if {$width > 0} { set filled [expr {$filled + $width * double([$box dy])}] }
+    }
+    if {$rows <= 0} { error "no rows west of the first pin channel" }
+    set share [expr {100.0 * $filled / $rows}]
+    result trace_band [expr {$share <= 92.0}] [format "rows west of x %.2f um %.1f%% full after placement, at most 92%%" \
+        [um $east] $share]
 }
 
 check slvt_share {

@@ -17,29 +17,45 @@ defined in the interface specification, and the function in the block
 specification.
 
 Figures measured on a layout carry the number of the run that measured them.
-Every other number is a requirement or a constraint of the block.
+Every other number is a requirement or a constraint of the block. The notes
+describe release 4.0, the compact die, unless a section names another
+release. Section 15 lists what changes for the die against release 3.1.
 
 1 Block
 =======
 
-The block is one flat layout in ASAP7 with nine SRAM macros. Its outline is
-given below.
+The block is one flat layout in ASAP7 with nine SRAM macros. The outline of
+release 4.0 is given below with that of release 3.1 beside it, which
+releases 1.0 to 3.0 share.
 
-=============================== ==========================================
-Item                            Value
-=============================== ==========================================
-Die                             164.420 x 111.059 µm (18,260 µm²)
-Core                            160.056 x 106.650 µm, lower left at
-                                (2.160, 2.160) µm
-Macros                          four capture rings along the north edge,
-                                the index table on the south edge near
-                                x 98 µm, the spill FIFO as two columns of two
-                                macros from x 123.6 µm
-Placed cells                    48,022 (run 016)
-Signal routing                  M2 to M7
-Supply grid                     M1 and M2 rails, M5 to M9 straps, supply
-                                pins on M9
-=============================== ==========================================
+=============================== ============================ ============================
+Item                            Release 4.0                  Release 3.1
+=============================== ============================ ============================
+Die                             148.020 x 98.680 µm          164.420 x 111.059 µm
+                                (14,606.6 µm²)               (18,260.3 µm²)
+Core                            143.640 x 94.230 µm, lower   160.056 x 106.650 µm, lower
+                                left at (2.160, 2.160) µm    left at (2.160, 2.160) µm
+Capture ring macros             along the north edge at      along the north edge at
+                                y 62.784 µm, from x 21.600   y 75.168 µm, from x 23.328
+                                µm, 13.392 µm apart          µm, 13.392 µm apart
+Index table macro               on the south edge at         on the south edge at
+                                x 80.352 µm                  x 89.856 µm
+Spill FIFO macros               two columns of two, at       two columns of two, at
+                                x 111.888 and 125.280 µm     x 123.552 and 136.944 µm
+Placed cells                    45,720 and 480 spare cells   46,164 and 480 spare cells
+                                (run 039)                    (run 035)
+Utilization after routing       81.1% (run 039)              64.6% (run 035)
+Signal routing                  M2 to M7                     M2 to M7
+Supply grid                     M1 and M2 rails, M5 to M9    the same
+                                straps, supply pins on M9
+=============================== ============================ ============================
+
+The macro positions are the lower-left corners in die coordinates (block
+specification, section 18.2). Release 4.0 is 16.400 µm narrower and
+12.379 µm shorter than the earlier die, so it fits inside the release 3.1
+outline with room on every side. The pins keep their edges, layers and
+order, but every pin moves (section 4.1), so the die's wiring to the block
+must be drawn again even where the block takes the old place.
 
 2 Clocks
 ========
@@ -72,25 +88,27 @@ high. The three functional clocks need no phase relation.
 
 Insertion delay is at most 350 ps from each clock pin to the registers at
 SS, OCC included, and skew at most 80 ps within each domain, macro clock
-pins included. The routed trees of release 2.0 (run 024) measured the
-figures below at SS, in ps, with the figures of run 016 (releases 1.0 and
-1.1) beside them.
+pins included. The routed trees of release 4.0 (run 039) and of releases
+3.0 and 3.1 (run 033) measured the figures below in ps. Insertion is the
+worst over the three modes, which is shift mode in each domain, and skew
+is the worst over the modes.
 
-======== ================ ================ =========== ===========
-Domain   Insertion, func  Insertion, shift Skew        Skew, run
-                                                       016
-======== ================ ================ =========== ===========
-trc      228.5            235.2            61.5        32.8
-noc      159.2            227.8            11.5        19.6
-ring     142.4            219.8            3.1         5.0
-======== ================ ================ =========== ===========
+======= ======= ================= ================= =================
+Release Corner  trc ins. / skew   noc ins. / skew   ring ins. / skew
+======= ======= ================= ================= =================
+4.0     SS      240.8 / 56.6      223.4 / 14.4      210.1 / 6.7
+4.0     FF      150.4 / 43.9      139.5 / 15.5      127.6 / 6.2
+3.1     SS      243.8 / 65.7      222.1 / 16.8      213.4 / 4.4
+3.1     FF      154.6 / 50.6      141.4 / 18.1      129.2 / 4.9
+======= ======= ================= ================= =================
 
-At FF the worst insertion delay was 150.3 ps (trc, shift) in run 024 and
-152.0 ps in run 016. In release 2.0 each macro clock pin is driven by its
-own clock gate, whose clock pin is a sink of the register tree, and the
-latest trc sink sits behind the trace input's time gate.
-In capture mode the trc and noc trees read as in func mode and the ring tree
-as in shift mode.
+The report gives the same figures at both grades, because the grades share
+one layout and the tree does not depend on the period. Each macro clock pin
+is driven by its own clock gate, whose clock pin is a sink of the register
+tree, and the gate stands in a clock slot of the macro's pin channel, 1.8 to
+2.0 µm from the pin by the tree stage's measure (run 039). In capture mode
+the trc and noc trees read as in func mode and the ring tree as in shift
+mode.
 
 3 Resets
 ========
@@ -154,25 +172,34 @@ A capture is set up and read as follows.
 ------------------------
 
 The pins are placed by interface on three edges, as listed below, and the
-north edge has none. The positions are those of the abstract of run 016.
-A signal pin on M4 or M5 is 0.024 µm wide and reaches 0.084 µm into the
-block, and one on M6 is 0.032 µm wide and 0.070 µm deep.
+north edge has none. The positions are those of the release 4.0 abstract
+(``scafell_tce.lef`` of ``make views``, run 039), given as the centre of
+each pin on the die edge, with those of release 3.1 beside them. A signal pin
+on M4 or M5 is 0.024 µm wide and reaches 0.084 µm into the block, and one on
+M6 is 0.032 µm wide and 0.070 µm deep, in both releases.
 
-===== ========================================= ===== ============ ======================================
-Edge  Ports                                     Pins  Layer        Position
-===== ========================================= ===== ============ ======================================
-West  ``trc_valid``, ``trc_data``,              261   M4           y 2.36 to 108.59 µm, about 0.41 µm
-      ``trc_trigger``                                              apart. Channel 0 at the north, each
-                                                                   channel's valid bit ahead of its
-                                                                   data, ``trc_trigger`` last
-East  ``axi_*``                                 365   M4 and M6    y 2.32 to 108.68 µm, the layers in
-                                                      in turn      turn about 0.29 µm apart. AW, then
-                                                                   W, then B from north to south
-South clocks, resets, ring and test             59    M5           ``clk_trc`` at x 62.94 µm,
-                                                                   ``clk_noc`` at x 152.08 µm, the
-                                                                   others about 1.53 µm apart between
-                                                                   them
-===== ========================================= ===== ============ ======================================
+===== ======================= ==== ========== ======================== ========================
+Edge  Ports                   Pins Layer      Release 4.0              Release 3.1
+===== ======================= ==== ========== ======================== ========================
+West  ``trc_valid``,          261  M4         y 96.204 to 2.364 µm,    y 108.588 to 2.364 µm,
+      ``trc_data``,                           0.336 to 0.384 µm apart  0.384 to 0.432 µm apart
+      ``trc_trigger``
+East  ``axi_*``               365  M4 and M6  y 96.252 to 2.268 µm,    y 108.684 to 2.316 µm,
+                                   in turn    0.204 to 0.308 µm apart  0.244 to 0.340 µm apart
+South clocks, resets, ring    59   M5         x 56.700 to 136.716 µm,  x 62.940 to 152.076 µm,
+      and test                                1.344 to 1.680 µm apart  1.488 to 1.776 µm apart
+===== ======================= ==== ========== ======================== ========================
+
+The pin table, "Scafell-TCE Pin Positions" (``doc/pins.rst``), gives the
+layer and position of every pin in both releases. It is written from the
+release 4.0 LEF and the release 3.1 final DEF by ``scripts/pin_table.py``,
+which fails if a pin changes its edge, its layer or its order along the
+edge. On the west edge channel 0 lies at the north, each channel's valid
+bit ahead of its data, and ``trc_trigger`` last. On the east edge AW, W and
+B follow from north to south. The pins are spread evenly between the ends of
+each span by ``flow/pins.tcl``, which places ``clk_trc`` and ``clk_noc`` at
+x 60 and x 148 µm of a 158 µm core scaled to the real core width. The ends
+of the west and east spans follow the core's north and south edges.
 
 On the south edge, from west to east, come ``clk_trc``, ``rst_trc_n``,
 ``scan_clk``, ``scan_mode``, ``scan_en``, the pairs ``scan_in[c]`` and
@@ -258,7 +285,8 @@ capture 1             0           1 or 2 pulses of clk_trc     1 or 2 pulses of 
 The block has 16 mux-D scan chains, each within one domain, so no lockup
 latch is needed. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. The
 scan cells have only an inverting output, so a chain of odd length inverts
-its data. The lengths of run 016 are given below.
+its data. The lengths are given below. They are the same in releases 3.0,
+3.1 and 4.0 (run 039).
 
 ======== ======= =================
 Chains   Domain  Flops per chain
@@ -268,7 +296,7 @@ Chains   Domain  Flops per chain
 15       ring    659
 ======== ======= =================
 
-A load takes 781 ``scan_clk`` cycles (7.81 µs) at these lengths (run 016).
+A load takes 781 ``scan_clk`` cycles (7.81 µs) at these lengths.
 The OCC flops stay off the chains.
 
 5.3 Capture procedure
@@ -342,8 +370,9 @@ whole outline on every metal layer from M1 to M9, and on the threshold
 voltage layers of the cells. The block routes signals over its whole core and
 carries its supply mesh on M7 to M9, so the die may route no wire and place
 no via over the block. Wires reach the signal pins at the edges on the pins'
-own layers. The abstract of run 016 has 687 pins: 685 signal pins and the two
-supplies.
+own layers. The abstract of release 4.0 has 687 pins: 685 signal pins and
+the two supplies, as in every earlier release. Its blockages cover the
+whole 148.020 x 98.680 µm outline.
 
 6.2 Power grid
 --------------
@@ -365,34 +394,38 @@ M8     horizontal  1.600      10.8       Mesh
 M9     vertical    1.600      10.8       Mesh and supply pins
 ====== =========== ========== ========== ==============================================
 
-Each supply has 15 M9 pin shapes of 1.6 µm that run the height of the core,
-from y 2.151 to 108.819 µm (run 016). The die's grid must connect to every
-one of them.
+In release 4.0 each supply has 13 M9 pin shapes of 1.6 µm that run the
+height of the core, from y 2.151 µm to 96.560 µm (VDD) or 96.399 µm (VSS),
+against 15 shapes from y 2.151 to 108.819 µm in releases 1.0 to 3.1. Their x
+positions are listed in the pin table, and the die's grid must connect to
+every one of them.
 
 6.3 Power and IR drop
 ---------------------
 
 The static IR drop within the block is limited to 3% of the 0.70 V supply
 (21 mV) on each rail, with 2 mW assumed for each of the nine SRAM macros on
-top of what their Liberty views give. The results of release 2.0 (run 024)
-and of run 016 (releases 1.0 and 1.1) are given below.
+top of what their Liberty views give. Sign-off measures both at TT on the
+workload run of the testbench, at the clock periods of each grade. The
+results of release 4.0 (run 039) and of release 3.1 (run 035) are given
+below.
 
-=============================== ================ ================ ===========
-Figure                          Run 024          Run 016          Limit
-=============================== ================ ================ ===========
-Power at the throughput         49.4 mW          86.5 mW
+=============================== ============ ============ ============ ============ =====
+Figure                          4.0, 1.1 GHz 4.0, 1.0 GHz 3.1, 1.1 GHz 3.1, 1.0 GHz Limit
+=============================== ============ ============ ============ ============ =====
+Power at the throughput         51.30 mW     49.04 mW     51.67 mW     49.38 mW
 workload, estimate
-IR drop on VDD, estimate        0.74% (5.2 mV)   1.73% (12.1 mV)  3%
-IR drop on VSS, estimate        0.68% (4.8 mV)   1.56% (11.0 mV)  3%
-=============================== ================ ================ ===========
+IR drop on VDD, estimate        0.686%       0.669%       not recorded not recorded 3%
+IR drop on VSS, estimate        0.684%       0.667%       not recorded not recorded 3%
+IR drop, worse rail             0.69%        0.67%        0.68%        0.67%        3%
+=============================== ============ ============ ============ ============ =====
 
-In run 024 the worst drop on both rails lay at a leaf buffer of the trc
-tree near (108.4, 43.5) µm, in the packer. In run 016 it lay at a macro
-clock buffer near (17.7, 107.2) µm, west of the capture ring macros, where
-the legalizer had gathered six of them. With the macro clocks gated, the
-capture ring macros draw about 0.23 mW each at the workload, against about
-5.5 mW in release 1.1. The die's grid adds its own drop ahead of the M9
-pins, so the die's budget must leave the block its 3%.
+Run 035 recorded the worse rail only. In release 4.0 the worst drop on both
+rails lies at the macro of FIFO lane 2, near (129.5, 79.5) µm, at both
+grades. The die's grid adds its own drop ahead of the M9 pins, so the
+die's budget must leave the block its 3%. Release 2.0 (run 024) read 49.4 mW
+and 0.74%, and releases 1.0 and 1.1 (run 016) 86.5 mW and 1.73%, before the
+macro clocks were gated.
 
 7 Hand-off Views
 ================
@@ -400,9 +433,9 @@ pins, so the die's budget must leave the block its 3%.
 ``make views`` writes the views below from the routed database of one run
 into one folder, and then reads every file back in fresh sessions, each of
 which holds one corner. The readback fails on a file that does not read, a
-constraint that matches nothing or an unconstrained endpoint. Unless another
-layout is named, the figures given here are those of the views made from
-the layout of run 016. The files are listed below.
+constraint that matches nothing or an unconstrained endpoint. The views of
+release 4.0 were written from its routed layout and read back with the
+clock periods of both grades (run 039). The files are listed below.
 
 ==================================== ======== ========= ==========================================
 File                                 Corner   Mode      Contents
@@ -448,11 +481,13 @@ Note the following about the views.
 - Each SDC file holds its whole mode at one corner and sources no other
   file. The port budgets are written against a reference register (section
   4.2) that is chosen at the file's own corner, so the two files of a mode
-  can name different registers. In ``make views`` on the release 2.0
-  layout, for example, the AXI ports of func mode count from
-  ``u_axi_writer.wdata_q[139]`` at SS and from ``u_axi_writer.wdata_q[237]``
-  at FF. Every clock is propagated, and the inputs are driven by
-  ``BUFx4_ASAP7_75t_L`` without a library name.
+  can name different registers. In ``make views`` on the release 4.0 layout,
+  for example, the AXI ports of func mode count from
+  ``u_spill_fifo.read_data_q[80]`` at SS and from
+  ``u_reg_ring.u_noc_handshake.target_response_data_q[6]`` at FF, and the
+  trace ports from ``u_encoder_1.g_entry[9].entry[7]`` at SS and from
+  ``u_index_table.index_read_data[25]`` at FF. Every clock is propagated,
+  and the inputs are driven by ``BUFx4_ASAP7_75t_L`` without a library name.
 - The timing views hold func mode with ``scan_mode`` and ``scan_en`` low.
   They carry no driving cell, because the model would count the driver into
   every arc and the die adds its own. The model leaves out exceptions with
@@ -577,9 +612,9 @@ Item                Effect
 =================== ===========================================================
 Netlist             480 instances named ``spare_*``, and two tie nets a group,
                     ``spare_*_low`` and ``spare_*_high``. The cell mix report
-                    of release 2.0 (run 024) counts 46,152 function cells
+                    of release 4.0 (run 039) counts 45,720 function cells
                     and 480 spare cells
-Area and power      59.7 µm² inside the frozen outline. About 0.03 µW of
+Area and power      59.7 µm² inside the outline. About 0.03 µW of
                     leakage at TT and no switching
 Timing views        No spare reaches a port or a clock, so the views hold no
                     arc of a spare
@@ -599,52 +634,85 @@ Later ECOs          An ECO that uses spares changes metal and vias only. The
 
 The groups are listed below. The placement stage writes this table into its
 reports (``3_spare_cells.rst``, from ``flow/spare_cells.tcl``) whenever the
-layout is built, and the table given here is that of the release 2.0
-layout (run 024). The position is the lower-left corner of
-the group's two rows in die coordinates, and a group is about 3.8 µm wide.
-The region is the unit around the group, and the cells served are those of
-the part of the core for which the group was placed.
+layout is built. The table given here is that of the release 4.0 layout
+(run 039), with the region of each group in release 3.1 added from the same
+report of that layout. The position is the lower-left corner of the group's
+two rows in die coordinates, and a group is about 3.8 µm wide. The region is
+the unit around the group, and the cells served are those of the part of
+the core for which the group was placed.
 
-===== ============ ========== ========== ============
-Group Region       x (µm)     y (µm)     Cells served
-===== ============ ========== ========== ============
-00    encoder0     8.154      54.810     1188
-01    encoder0     8.586      95.580     1192
-02    encoder1     9.828      32.670     1174
-03    encoder2     10.530     12.690     1074
-04    encoder0     12.690     73.710     1303
-05    encoder0     23.004     54.540     1218
-06    encoder1     28.188     32.400     1275
-07    encoder2     28.566     12.150     1432
-08    encoder1     42.174     50.760     1453
-09    encoder3     47.250     12.690     1131
-10    encoder2     47.520     32.130     1451
-11    packer       53.298     63.720     1445
-12    capturering3 58.860     73.440     1328
-13    packer       64.422     50.760     1663
-14    encoder3     65.826     31.860     1482
-15    encoder3     66.042     11.880     1126
-16    packer       83.430     72.630     1945
-17    capturering3 83.538     96.390     1395
-18    segment      80.730     25.650     1200
-19    packer       86.130     52.650     1309
-20    packer       98.766     72.630     1450
-21    packer       99.036     95.850     1379
-22    packer       109.134    52.650     1468
-23    tracein      112.752    24.300     1463
-24    packer       113.292    88.560     1587
-25    packer       122.742    66.690     1498
-26    packer       129.870    51.840     1478
-27    regring      145.530    36.990     1495
-28    regring      148.554    51.570     1396
-29    axiwriter    152.010    69.390     1439
-30    regring      151.308    15.120     1394
-31    spillfifo    152.550    92.340     1445
-===== ============ ========== ========== ============
+===== ============ ======= ====== ============ ============
+Group Region, 4.0  x (µm)  y (µm) Cells served Region, 3.1
+===== ============ ======= ====== ============ ============
+00    encoder0     7.344   86.400 1212         same
+01    encoder0     8.208   67.500 1248         same
+02    encoder2     8.532   10.530 1097         encoder1
+03    encoder1     8.586   27.270 1105         same
+04    encoder0     11.718  53.730 1224         same
+05    encoder1     11.772  41.040 1087         encoder0
+06    encoder2     23.814  10.260 1397         encoder3
+07    encoder1     23.976  27.000 1267         encoder2
+08    encoder1     33.588  41.850 1476         encoder2
+09    encoder3     40.446  26.730 1384         same
+10    encoder3     40.662  10.260 1162         encoder2
+11    capturering0 43.632  58.590 1278         packer
+12    packer       44.334  51.840 1565         capturering3
+13    packer       54.162  42.120 1632         same
+14    encoder3     56.754  10.530 1217         same
+15    packer       57.024  26.730 1276         same
+16    tracein      68.796  19.170 1387         same
+17    packer       72.684  46.440 1485         capturering1
+18    capturering3 74.196  63.180 1807         capturering2
+19    capturering3 75.762  85.050 1485         packer
+20    packer       87.642  63.990 1400         same
+21    packer       88.344  85.050 1376         same
+22    packer       96.282  46.440 1406         same
+23    packer       99.630  82.350 1517         regring
+24    regring      99.900  18.900 1305         packer
+25    packer       104.274 60.480 1427         same
+26    packer       114.588 46.980 1583         same
+27    regring      124.794 36.990 1453         same
+28    spillfifo    133.758 60.480 1440         axiwriter
+29    regring      134.190 47.250 1427         spillfifo
+30    spillfifo    138.294 82.350 1458         regring
+31    axiwriter    140.022 21.600 1425         regring
+===== ============ ======= ====== ============ ============
+
+Release 4.0 keeps the 480 spares, the mix of each group and the group
+numbers. The region in a spare's name follows the unit that now surrounds
+its group (block specification, sections 15.5 and 18.6), and the units lie
+elsewhere in the smaller core, so 17 of the 32 group names differ from
+release 3.1. The group numbers follow the placement too, from west to east,
+so an ECO script must take the spare names from the layout that it patches.
+The changed prefixes are listed below.
+
+============ ============================ ============================
+Group        Release 3.1                  Release 4.0
+============ ============================ ============================
+02           ``spare_encoder1_02_*``      ``spare_encoder2_02_*``
+05           ``spare_encoder0_05_*``      ``spare_encoder1_05_*``
+06           ``spare_encoder3_06_*``      ``spare_encoder2_06_*``
+07           ``spare_encoder2_07_*``      ``spare_encoder1_07_*``
+08           ``spare_encoder2_08_*``      ``spare_encoder1_08_*``
+10           ``spare_encoder2_10_*``      ``spare_encoder3_10_*``
+11           ``spare_packer_11_*``        ``spare_capturering0_11_*``
+12           ``spare_capturering3_12_*``  ``spare_packer_12_*``
+17           ``spare_capturering1_17_*``  ``spare_packer_17_*``
+18           ``spare_capturering2_18_*``  ``spare_capturering3_18_*``
+19           ``spare_packer_19_*``        ``spare_capturering3_19_*``
+23           ``spare_regring_23_*``       ``spare_packer_23_*``
+24           ``spare_packer_24_*``        ``spare_regring_24_*``
+28           ``spare_axiwriter_28_*``     ``spare_spillfifo_28_*``
+29           ``spare_spillfifo_29_*``     ``spare_regring_29_*``
+30           ``spare_regring_30_*``       ``spare_spillfifo_30_*``
+31           ``spare_regring_31_*``       ``spare_axiwriter_31_*``
+============ ============================ ============================
 
 The cells of group 13, for example, are named ``spare_packer_13_nand2_1``,
 ``spare_packer_13_nand2_2`` and so on, and its tie nets are
-``spare_packer_13_low`` and ``spare_packer_13_high``.
+``spare_packer_13_low`` and ``spare_packer_13_high``. The groups of
+releases 2.0 and 2.1 are those of the placement report of run 024, and the
+spares that release 2.1 uses are named in section 12.
 
 11 Release 2.0
 ==============
@@ -782,7 +850,10 @@ Masks                       Every mask is made again, base layers included:
                             the cells are synthesized, placed and routed
                             anew
 Netlist                     New, 46,164 function cells and the 480 spare
-                            cells in their 32 groups and names, none in use
+                            cells in their 32 groups, none in use. The
+                            region in the names of 11 groups differs from
+                            release 2.1, because it follows the unit around
+                            each group (section 10)
 Outline, pins, pin order    Unchanged. The PINS section of the final DEF is the
                             same text as release 2.0's, which release 2.1
                             kept
@@ -819,3 +890,71 @@ set of release 3.0 stay valid, and software still reads 3 in ID bits 7:0.
 The 1.1 GHz grade, which release 3.0 left open on one testbench run, is
 signed off with this release on the same layout, so parts of both grades
 can be taken from it.
+
+15 Release 4.0
+==============
+
+Release 4.0 places the release 3.1 RTL, unchanged, in a die of 80% of the
+earlier area (block specification, section 18). Software sees release 3.1,
+and ID bits 7:0 read 3. The block is a new layout at the 1.1 GHz grade's
+constraints and passed sign-off at both grades, so the die must time it with
+the SDC files of the grade that it runs at, as for release 3.0. Its clean
+``make signoff`` failed in the project's cell mix check on the final
+utilization of 81.1%, so release 4.0 is not signed off (run 039, release
+notes, section 1). What
+changes for the die against release 3.1 is listed below.
+
+=========================== ===================================================
+Item                        Release 4.0 against release 3.1
+=========================== ===================================================
+Outline                     Die 148.020 x 98.680 µm (14,606.6 µm²) instead of
+                            164.420 x 111.059 µm (18,260.3 µm²), core
+                            143.640 x 94.230 µm with the same lower-left
+                            corner. The block fits inside the release 3.1
+                            outline, 16.400 µm narrower and 12.379 µm
+                            shorter
+Pins, pin order             The same 685 signal pins on the same edges and
+                            layers, in the same order. Every pin moves, and
+                            the spans shrink with the core (section 4.1 and
+                            the pin table)
+Abstract (LEF)              New size and pin positions, 13 M9 shapes on
+                            each supply instead of 15, and the blockages over
+                            the new outline (sections 6.1 and 6.2)
+Masks                       Every mask is made again, base layers included:
+                            the cells are placed and routed anew
+Netlist                     New, 45,720 function cells against 46,164, and
+                            the 480 spare cells, none in use. Synthesis gives
+                            41,366 cells, as for release 3.1, and the tree,
+                            repair and hold buffers differ. Sign-off's
+                            equivalence check proved the final netlist equal
+                            to the synthesized one, and its RTL check every
+                            register equal to the RTL, at both grades (run
+                            039), with ``scan_en`` low
+Liberty views               Written again from the new layout at the 1.1 GHz
+                            grade's constraints, one corner a session. The SS
+                            view gives an area of 10,864.2 µm². Every arc
+                            must be taken from the release 4.0 views
+Constraints                 Twelve SDC files, one per grade, mode and corner,
+                            with the clocks, budgets and exceptions of release
+                            3.1. The reference registers of the port budgets
+                            are chosen again at each corner (section 7)
+Clocks                      Insertion and skew as in section 2.2. Each macro
+                            clock gate stands 1.8 to 2.0 µm from its pin by
+                            the tree stage's measure, as in release 3.1
+Power and IR drop           51.30 mW at 1.1 GHz and 49.04 mW at 1.0 GHz
+                            instead of 51.67 mW and 49.38 mW, with a drop of
+                            0.69% and 0.67% on the worse rail (section 6.3)
+Scan chains                 16 chains of 780 or 781 (trc), 592 (noc) and 659
+                            (ring) flops, stitched again by location, so
+                            patterns must be made again from the release 4.0
+                            netlist
+Spare cells                 480 in the same 32 groups and mix. The names of
+                            17 groups change with their region (section 10)
+=========================== ===================================================
+
+The die can keep the place and keep-out of the release 3.1 block and take
+the smaller block into it, but the pins do not stay where they were. A
+trace pin at the north end of the west edge moves 12.384 µm south, and
+``clk_noc`` moves 15.360 µm west (pin table). The die's wires to the block,
+its supply connections to the M9 shapes and its timing against the block's
+views must all be made again from the release 4.0 files.

@@ -25,8 +25,160 @@ sign-offs and every own check (run 028). Release 3.0 is a new layout of
 the release 2.1 function for the 1.1 GHz grade, signed off at 1.0 GHz and
 open at 1.1 GHz on one testbench run (run 033). Release 3.1 keeps that
 layout and mends the testbench, and is signed off at both grades (run 035).
+Release 4.0 places the release 3.1 function in a die of 80% of the earlier
+area. It passed sign-off at both grades in a clean ``make signoff`` of its
+release commit, but that run failed in the cell mix check, so release 4.0
+is not signed off (run 039).
 
-1 Release 3.1
+1 Release 4.0
+=============
+
+Release 4.0 is commit d981d74. It is a new layout of the release 3.1 RTL
+and testbench, both unchanged, in a die of 148.020 x 98.680 µm
+(14,606.6 µm²) instead of 164.420 x 111.059 µm (18,260.3 µm²). The die
+area is pure cost for this block, and its limit for this release is
+15,521.2 µm², 85% of the earlier die. The layout is built at the 1.1 GHz
+grade's constraints and judged by sign-off at both grades, as for release
+3.0. It is not signed off, because the cell mix check of ``make signoff``
+fails its utilization, as described below. The plan of the compact die is
+section 18 of the block specification, and the outline trials are recorded
+in run 037.
+
+.. image:: ../runs/release-4-0-route.png
+   :width: 560
+   :alt: Routed layout of release 4.0
+
+The changes against release 3.1 are listed below.
+
+- The outline is 80% of the earlier die at a placement density of 0.91
+  (``flow/config.mk``). The macros keep their order and orientation, and
+  the pins their edges, layers and order, but every macro and pin moves
+  (integration notes, sections 1, 4.1 and 15).
+- The 77.5% outline also closed and passed sign-off at 1.1 GHz, but was
+  dropped. Its trace band had under 5 µm² left after the hold stage, its
+  rows had room in place for only 59 new registers, and its final layout
+  left 24 row sites empty beside the index table's clock slot (run 037,
+  design review, DR-48 to DR-53).
+- The floorplan check holds the trace band, the rows west of the first pin
+  channel, to at most 92% full after placement (90.1% here). The blockage
+  beside the taps in the index table's clock slot is removed with the slot
+  at the tree stage, and ``make signoff`` counts the row sites that no cell
+  covers in the final layout (``make empty-sites``).
+- The 480 spare cells keep their 32 groups and mix, and 17 group names
+  change with the region around them (integration notes, section 10).
+
+The checksums (sha256) of the final layout of release 4.0 are given below.
+Both files lie in ``build/scafell_tce/layout/results/asap7/scafell_tce/base``,
+and ``make release RELEASE=4.0`` rebuilds and compares them.
+
+============================ ================================================================
+File                         sha256
+============================ ================================================================
+``6_final.def``              1e06b386b6c3dd169ee60034b54afd6e103eb097f6f8483ac3bc58b84fdb636b
+``6_final.gds``, dates zero  4c937563a9e1d62e7cb5c1771a0c34015685527b514db88bf8d527b777eb34fd
+============================ ================================================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+the release commit (run 039, 126 min 44 s) rebuilt the layout with the
+checksums above and gave SIGNOFF PASS at both grades, 28 checks passed at
+each. The clock tree report of every mode and corner, the OCC, reset, scan
+shift and capture determinism runs at both grades' clocks and the empty
+site count passed. The cell mix check failed, and with it the target:
+
+.. code-block:: text
+
+   utilization                   81.1%  target 56%, allowed 55% to 66%
+   SLVT share                     3.2%  at most 32%
+   cell_mix_report: FAIL: utilization 81.1% outside 55% to 66%
+   signoff: FAIL in cell-mix
+   make signoff exit 2 after 7604 s
+
+The check holds the final utilization to the window of the original die,
+set for the starting utilization of 56%, and was not changed for the
+compact die. The floorplan check holds the compact die's placement to at
+most 83%, and the 81.1% is the planned figure of the block specification,
+section 18.1. Release 4.0 therefore stays unsigned until the cell mix check
+carries a written limit for the compact die and a clean ``make signoff``
+passes. ``make release RELEASE=4.0`` rebuilt release 4.0 from its commit in
+158 s, and ``RELEASE=3.1`` release 3.1 in 115 s, both to their checksums.
+``make views`` wrote the hand-off set of the release 4.0 layout and read it
+back (run 039).
+
+The results of release 4.0 are compared below with release 3.1 (run 035).
+Setup is the worst at SS and hold the worst at FF over the three modes.
+
+=============================== ============ ============ ============ ============
+Figure                          4.0, 1.1 GHz 4.0, 1.0 GHz 3.1, 1.1 GHz 3.1, 1.0 GHz
+=============================== ============ ============ ============ ============
+Sign-off verdict                SIGNOFF PASS SIGNOFF PASS SIGNOFF PASS SIGNOFF PASS
+``make signoff``                failed       failed       passed       passed
+Checks passed                   28           28           28           28
+Setup slack, SS                 +101.3 ps    +192.3 ps    +127.8 ps    +218.8 ps
+Hold slack, FF                  +8.7 ps      +8.7 ps      +10.0 ps     +10.0 ps
+Workload power                  51.30 mW     49.04 mW     51.67 mW     49.38 mW
+Static IR drop, worse rail      0.69%        0.67%        0.68%        0.67%
+AXI write throughput            26.156 GB/s  23.76 GB/s   26.156 GB/s  23.76 GB/s
+Skew, trc, SS (own)             56.6 ps      56.6 ps      65.7 ps      65.7 ps
+Insertion, worst, SS (own)      240.8 ps     240.8 ps     243.8 ps     243.8 ps
+Die area                        14,606.6 µm² 14,606.6 µm² 18,260.3 µm² 18,260.3 µm²
+Utilization, final              81.1%        81.1%        64.6%        64.6%
+SLVT share                      3.2%         3.2%         2.9%         2.9%
+Wire length                     290,729 µm   290,729 µm   315,756 µm   315,756 µm
+Function cells, spare cells     45,720, 480  45,720, 480  46,164, 480  46,164, 480
+Cells after synthesis           41,366       41,366       41,366       41,366
+=============================== ============ ============ ============ ============
+
+Power at 1.1 GHz falls by 0.37 mW from the release 3.0 layout, which release
+3.1 shares. ``make power-breakdown GRADE=1100`` splits both layouts' power
+by group, from the activity, parasitics and macro views of a sign-off run
+on each, in mW at TT below. The release 4.0 figures rest on run 039.
+
+=============================== ============ ============ ========
+Group                           Release 3.0  Release 4.0  Change
+=============================== ============ ============ ========
+Capture ring macros, Liberty    0.949        0.949        0
+Spill FIFO macros, Liberty      9.993        9.978        -0.015
+Index macro, Liberty            0.144        0.144        0
+Macro allowance, 2 mW each      18.000       18.000       0
+Clock tree buffers              4.343        4.106        -0.237
+Clock gates                     0.205        0.200        -0.005
+OCC and clock muxes             0.044        0.042        -0.002
+Flops' clock pins               8.572        8.538        -0.034
+Registers (data)                3.377        3.270        -0.107
+Logic gates                     4.075        4.212        +0.137
+Repair buffers                  1.406        1.349        -0.057
+Port buffers                    0.209        0.218        +0.009
+Hold buffers                    0.356        0.295        -0.061
+Spare cells                     0.000        0.000        0
+Total                           51.672       51.302       -0.370
+=============================== ============ ============ ========
+
+The clock tree of release 4.0 has 448 buffers against 469 and draws
+0.24 mW less, the register data 0.11 mW less, and the 951 hold buffers,
+against 1,227, 0.06 mW less. The logic gates draw 0.14 mW more, of which
+the four encoders take 0.10 mW and the trace input 0.07 mW, while the
+packer's logic draws 0.02 mW less. The power at 1.0 GHz was not split by
+group.
+
+The items below are open at release 4.0. Those of release 3.1 still hold.
+
+- Release 4.0 is not signed off. The cell mix check of ``make signoff``
+  fails its final utilization of 81.1% against the 55% to 66% of the
+  original die (run 039).
+- Hold slack at FF in shift mode is 8.7 ps, against 10.0 ps in release
+  3.1. The ECO stage ended at 8.8 ps, under its own margin of 11 ps, and
+  sign-off passes it at both grades (block specification, section 18.7).
+- The free rows hold 247 scan flops with the padding of a functional ECO,
+  against 3,078 in release 3.1, and no ECO was replayed on the compact die
+  (block specification, section 18.1).
+- The names of 17 spare groups differ from release 3.1, and no check
+  compares them (integration notes, section 10).
+- The design rule check of sign-off read 36 of the 150 windows of the die
+  with its default seed.
+- The compact die was laid out with one placement seed and one thread
+  count, and its power was split by group at 1.1 GHz only.
+
+2 Release 3.1
 =============
 
 Release 3.1 is commit 2c53da5. It is the release 3.0 layout with a changed
@@ -99,7 +251,7 @@ The items below stay open at release 3.1.
   not show whether those cycles were dropped. This is a property of the
   stream format (verification plan, section 5).
 
-2 Release 3.0
+3 Release 3.0
 =============
 
 Release 3.0 is commit eaaebbc. It is one new layout of the release 2.1
@@ -147,7 +299,7 @@ RELEASE=2.0`` and ``RELEASE=2.1`` rebuilt both earlier releases to their
 checksums from their commits in 4 min 43 s, and ``RELEASE=3.0`` release 3.0
 in 2 min 9 s (run 033).
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 is commit d4db252. It adds the Trigger pin seen flag of
@@ -213,7 +365,7 @@ empty build folder in a fresh clone of commit 6f70092, with an empty HOME,
 took 7 min 6 s while a ``make signoff`` ran on the same machine, and ended
 with 9 passed, 0 failed.
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is commit 073b183, a new layout of the release 1.1 function
@@ -266,7 +418,7 @@ determinism check could not read the spare flops (fixed in 073b183).
 Later commits change only documents, run records, log excerpts and the
 commit that ``make release`` builds for release 2.0.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 is commit 5d1dd2d. It adds the Decimated and Paused flags of
@@ -300,7 +452,7 @@ picture script. Commit fa1afc4 folds both patches into ``rtl/`` and
 ``tb/`` and removes ``eco/``, and a later checkout builds neither release.
 
 ``make release RELEASE=1.1`` rebuilds the release from its commit as
-described in section 6, with ``make gds THREADS=8`` and then
+described in section 7, with ``make gds THREADS=8`` and then
 ``make eco1 THREADS=8`` as in run 020. Its folder then holds the release
 1.0 database that the ECO starts from as well, and the list checks both
 layouts. The checksums (sha256) of the final layout of release 1.1 are
@@ -321,7 +473,7 @@ the same commands in another folder. The GDS files of the two builds
 differ only in their 231 dated records. The final layout holds 986 SLVT
 cells of 48,034 (2.1%), read by ``make cell-mix`` on its DEF.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit e042423. ``make signoff THREADS=8`` from a clean
@@ -374,7 +526,7 @@ The final layout holds 986 SLVT cells of 48,022 (2.1%), read by ``make
 cell-mix`` on its DEF. After placement the share was 1.0% (446 of 44,473),
 and the 442 SLVT buffers of the clock tree make up most of the rise.
 
-7 Targets and Results of Releases 2.0 and 2.1
+8 Targets and Results of Releases 2.0 and 2.1
 =============================================
 
 The targets of the statement of work are compared below with the figures
@@ -580,7 +732,7 @@ because the kit gives those macros a typical view only (derated by 10% at
 every corner). The worst ends in the table are named in the run record of
 run 016.
 
-8 Workload Power of Releases 1.1 and 2.0
+9 Workload Power of Releases 1.1 and 2.0
 ========================================
 
 Sign-off measures power at TT on the workload run of the testbench and
@@ -610,8 +762,8 @@ flops' clock pins and in the tree below them, and the smaller hold repair
 mW (run 027): its flag's flop is one more clock sink and its spares switch
 only when the flag or a read changes.
 
-9 Open Items at Release 2.1
-===========================
+10 Open Items at Release 2.1
+============================
 
 The items below were open at release 2.1, and none of them failed a
 sign-off check.

@@ -85,6 +85,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 037   signoff     +112.6 / 0   \-           \-           +417.2 / 0   +9.8   0        0      7,974.7   84.0
 038   place       +61.7 / 0    +182.2 / 0   +4677.7 / 0  +9551.8 / 0  \-     \-       \-     7,751.5   79.7
 038   timing      +95.9 / 0    \-           \-           \-           \-     0        0      \-        \-
+039   signoff     +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -216,3 +217,13 @@ Notes on the rows:
   placed database the same script reads +80.4 ps at another end, and
   +149.2 ps at the end where the flow's timer reads +61.7 ps, because the
   flow's timer gives its full adders more delay.
+* 039: ``make signoff`` with ``--record`` from a clean checkout of the
+  release 4.0 commit d981d74 (148.020 x 98.680 µm, 80% of the old die,
+  placement density 0.91), with the final DEF and GDS of the release
+  checksums. SIGNOFF PASS at both grades, and every own check passed but
+  the cell mix, which failed the final utilization of 81.1% against its
+  window of 55% to 66%, so ``make signoff`` failed and release 4.0 is not
+  signed off. The row is the 1.1 GHz grade, with sign-off's worst setup
+  slack over all clocks in func and in shift mode, its worst hold at FF
+  (shift mode) and its cell area and utilization. The 1.0 GHz grade gave
+  +192.3 ps of setup slack and the same hold.

@@ -483,10 +483,10 @@ Note the following about the views.
   4.2) that is chosen at the file's own corner, so the two files of a mode
   can name different registers. In ``make views`` on the release 4.0 layout,
   for example, the AXI ports of func mode count from
-  ``u_spill_fifo.read_data_q[80]`` at SS and from
-  ``u_reg_ring.u_noc_handshake.target_response_data_q[6]`` at FF, and the
-  trace ports from ``u_encoder_1.g_entry[9].entry[7]`` at SS and from
-  ``u_index_table.index_read_data[25]`` at FF. Every clock is propagated,
+  ``u_spill_fifo.read_data_q[99]`` at SS and from
+  ``u_axi_writer.wdata_q[159]`` at FF, and the trace ports from
+  ``u_encoder_0.g_entry[10].entry[58]`` at SS and from
+  ``u_encoder_3.g_entry[8].entry[35]`` at FF. Every clock is propagated,
   and the inputs are driven by ``BUFx4_ASAP7_75t_L`` without a library name.
 - The timing views hold func mode with ``scan_mode`` and ``scan_en`` low.
   They carry no driving cell, because the model would count the driver into
@@ -932,7 +932,7 @@ Netlist                     New, 45,720 function cells against 46,164, and
                             039), with ``scan_en`` low
 Liberty views               Written again from the new layout at the 1.1 GHz
                             grade's constraints, one corner a session. The SS
-                            view gives an area of 10,864.2 µm². Every arc
+                            view gives an area of 10,851.2 µm². Every arc
                             must be taken from the release 4.0 views
 Constraints                 Twelve SDC files, one per grade, mode and corner,
                             with the clocks, budgets and exceptions of release

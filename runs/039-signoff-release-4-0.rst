@@ -197,8 +197,10 @@ Capture determinism, netlist    16 (Icarus), 256 (simulator)
 
 ``make power-breakdown GRADE=1100`` splits the workload power at TT by
 group. The release 3.0 figures come from the same script on the release 3.0
-layout, with the activity of a sign-off run of that layout at 1.1 GHz,
-which read the 51.67 mW of run 035. The figures are given below in mW.
+layout, with the activity of a sign-off run of that layout at 1.1 GHz
+outside the numbered runs. Its power check passed with the 51.67 mW of run
+035, and its verdict was SIGNOFF FAIL on the gate-level runs, which do not
+enter the power. The figures are given below in mW.
 
 =============================== ============ ============ ========
 Group                           Release 3.0  Release 4.0  Change

@@ -6,12 +6,13 @@
 # Limits
 # -----------------------------------------------------------------------------
 
-# The outline is sized at 56% from the synthesized netlist. Row and site
-# rounding may take about a point off, and taps, the scan flop swap and the
-# placement repair add up to about ten before the clock tree.
-set utilization_target  56.0
-set utilization_minimum 55.0
-set utilization_maximum 66.0
+# The compact die is planned at about 81% after routing (block
+# specification, section 18.1). The 85% outline of the trials ended at 76.6%
+# and the 77.5% one at 84.0%, where the trace band had no room left for hold
+# buffers, so the final layout must lie between 76% and 84%.
+set utilization_target  81.0
+set utilization_minimum 76.0
+set utilization_maximum 84.0
 
 # Share of standard cells on SLVT masters. Fill, decap and tap cells are not
 # counted, and neither are macros or spare cells.

@@ -93,13 +93,12 @@ site count passed. The cell mix check failed, and with it the target:
    signoff: FAIL in cell-mix
    make signoff exit 2 after 7604 s
 
-The check holds the final utilization to the window of the original die,
-set for the starting utilization of 56%, and was not changed for the
-compact die. The floorplan check holds the compact die's placement to at
-most 83%, and the 81.1% is the planned figure of the block specification,
-section 18.1. Release 4.0 therefore stays unsigned until the cell mix check
-carries a written limit for the compact die and a clean ``make signoff``
-passes. ``make release RELEASE=4.0`` rebuilt release 4.0 from its commit in
+At the release commit the check holds the final utilization to the window
+of the original die, set for its starting utilization of 56%, while the
+81.1% is the planned figure of the compact die (block specification,
+section 18.1). Commit cb25afa, after the release commit, holds the compact
+die to 76% to 84% around the planned 81%. No clean ``make signoff`` has run
+with that check, so release 4.0 is not signed off. ``make release RELEASE=4.0`` rebuilt release 4.0 from its commit in
 158 s, and ``RELEASE=3.1`` release 3.1 in 115 s, both to their checksums.
 ``make views`` wrote the hand-off set of the release 4.0 layout and read it
 back (run 039).

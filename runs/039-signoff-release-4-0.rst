@@ -108,15 +108,19 @@ the target are given below, with the failing cell mix check.
    signoff: FAIL in cell-mix
    make signoff exit 2 after 7604 s
 
-The cell mix check (``scripts/cell_mix_report.tcl``) holds the final
-utilization between 55% and 66%, around the 56% starting utilization of the
-original die. The window was not changed for the compact die, whose planned
-utilization after routing is 81.1% (block specification, section 18.1),
-the figure that sign-off reads too. The floorplan check, which was changed
-for the compact die, holds placement to at most 83%. The SLVT share of the
-same check passed at 3.2%. This record makes no fix. The check needs a
-written limit for the compact die, and ``make signoff`` must then pass from
-a clean checkout before release 4.0 is signed off.
+At the release commit the cell mix check (``scripts/cell_mix_report.tcl``)
+holds the final utilization between 55% and 66%, around the 56% starting
+utilization of the original die. It had not been changed for the compact
+die, whose planned utilization after routing is 81.1% (block
+specification, section 18.1), the figure that sign-off reads too. The
+floorplan check, which was changed for the compact die, holds placement to
+at most 83%. The SLVT share of the same check passed at 3.2%.
+
+The fix came after this run. Commit cb25afa holds the final utilization of
+the compact die between 76% and 84%, around the planned 81%. The 81.1% of
+this layout lies inside that window, but the check was not run with it
+here, and release 4.0 is signed off only when a clean ``make signoff`` of a
+commit with it passes.
 
 The record check was not compared, because ``--record`` writes the figures
 instead (``15 figures were written to runs/signoff.csv, not compared``).

@@ -49,7 +49,7 @@ RELEASE_GOALS_3.1   := gds
 RELEASE_THREADS_3.1 := 8
 
 # Release 4.0 is a new layout of the release 3.1 function in the compact die.
-RELEASE_COMMIT_4.0  := d981d74
+RELEASE_COMMIT_4.0  := cb25afa
 RELEASE_GOALS_4.0   := gds
 RELEASE_THREADS_4.0 := 8
 

@@ -1256,8 +1256,8 @@ reach a strap pair at one end only has no such bound, because all of its
 current flows along the rail to that one pair. The rows east of the second
 FIFO column are such rows (section 18.4). With the cell currents of trial
 t80 in the same outline, their 2.93 µm of rail adds 1.4 mV, most of it from
-two clock buffers near the row end. Sign-off's drop of release 4.0 is in
-run 039.
+two clock buffers near the row end. Sign-off read 0.69% on the worse rail
+of release 4.0 at 1.1 GHz (run 039).
 
 The first estimate of this section took 0.8 µW per cell at 1 GHz and 2 mW a
 macro (58 mW in all) and worked the terms over a register file at
@@ -2674,8 +2674,8 @@ Figure                                      R3.0         t80          R4.0      
 =========================================== ============ ============ ============ ============ ============
 Rows east of FIFO column 2 start at (x, µm) 146.38       134.72       134.72       132.99       132.99
 One-sided rail to the M5 pair (µm)          2.07         2.93         2.93         4.66         4.66
-One-sided rail term, worked (mV)            not worked   1.4          run 039      4.6          4.3
-Static drop at 1.1 GHz, sign-off            0.68%        0.69%        run 039      1.14%        1.07%
+One-sided rail term, worked (mV)            not worked   1.4          not worked   4.6          4.3
+Static drop at 1.1 GHz, sign-off            0.68%        0.69%        0.69%        1.14%        1.07%
 Limit                                       3%           3%           3%           3%           3%
 =========================================== ============ ============ ============ ============ ============
 
@@ -2899,10 +2899,10 @@ Utilization after routing                64.6%       76.6%       81.1%       81.
 Setup, hold after the ECO stage (ps)     +108.7,     not run     +89.5,      not run     +90.8,      +94.7,      +94.3,      not run
                                          +11.1                   +10.6                   +8.8        +10.7       +11.0
 Padded registers that fit in place       3,078       not run     562         not run     247         58          59          not run
-Sign-off setup slack at SS (ps)          +127.8      not run     +103.7      not run     run 039     +106.3      +112.6      not run
-Sign-off hold slack at FF (ps)           +10.0       not run     +9.3        not run     run 039     +10.4       +9.8        not run
-Sign-off power on the workload (mW)      51.64       not run     51.50       not run     run 039     51.43       51.34       not run
-Sign-off static IR drop, worse rail      0.68%       not run     0.685%      not run     run 039     1.136%      1.067%      not run
+Sign-off setup slack at SS (ps)          +127.8      not run     +103.7      not run     +101.3      +106.3      +112.6      not run
+Sign-off hold slack at FF (ps)           +10.0       not run     +9.3        not run     +8.7        +10.4       +9.8        not run
+Sign-off power on the workload (mW)      51.64       not run     51.50       not run     51.30       51.43       51.34       not run
+Sign-off static IR drop, worse rail      0.68%       not run     0.685%      not run     0.686%      1.136%      1.067%      not run
 ======================================== =========== =========== =========== =========== =========== =========== =========== ===========
 
 The sign-off figures of release 3.0 are those of run 032. Those of t80 and

@@ -897,12 +897,9 @@ can be taken from it.
 Release 4.0 places the release 3.1 RTL, unchanged, in a die of 80% of the
 earlier area (block specification, section 18). Software sees release 3.1,
 and ID bits 7:0 read 3. The block is a new layout at the 1.1 GHz grade's
-constraints and passed sign-off at both grades, so the die must time it with
-the SDC files of the grade that it runs at, as for release 3.0. Its clean
-``make signoff`` failed in the project's cell mix check on the final
-utilization of 81.1%, so release 4.0 is not signed off (run 039, release
-notes, section 1). What
-changes for the die against release 3.1 is listed below.
+constraints and is signed off at both grades (run 040), so the die must
+time it with the SDC files of the grade that it runs at, as for release
+3.0. What changes for the die against release 3.1 is listed below.
 
 =========================== ===================================================
 Item                        Release 4.0 against release 3.1

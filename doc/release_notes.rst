@@ -26,21 +26,20 @@ the release 2.1 function for the 1.1 GHz grade, signed off at 1.0 GHz and
 open at 1.1 GHz on one testbench run (run 033). Release 3.1 keeps that
 layout and mends the testbench, and is signed off at both grades (run 035).
 Release 4.0 places the release 3.1 function in a die of 80% of the earlier
-area. It passed sign-off at both grades in a clean ``make signoff`` of its
-release commit, but that run failed in the cell mix check, so release 4.0
-is not signed off (run 039).
+area, and is signed off at both grades by a clean ``make signoff`` of its
+release commit (run 040).
 
 1 Release 4.0
 =============
 
-Release 4.0 is commit d981d74. It is a new layout of the release 3.1 RTL
+Release 4.0 is commit cb25afa, whose layout files are those of commit
+d981d74. It is a new layout of the release 3.1 RTL
 and testbench, both unchanged, in a die of 148.020 x 98.680 µm
 (14,606.6 µm²) instead of 164.420 x 111.059 µm (18,260.3 µm²). The die
 area is pure cost for this block, and its limit for this release is
 15,521.2 µm², 85% of the earlier die. The layout is built at the 1.1 GHz
 grade's constraints and judged by sign-off at both grades, as for release
-3.0. It is not signed off, because the cell mix check of ``make signoff``
-fails its utilization, as described below. The plan of the compact die is
+3.0. The plan of the compact die is
 section 18 of the block specification, and the outline trials are recorded
 in run 037.
 
@@ -79,7 +78,12 @@ File                         sha256
 ============================ ================================================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
-the release commit (run 039, 126 min 44 s) rebuilt the layout with the
+the release commit cb25afa (run 040) passed in 140 min 19 s. It rebuilt the layout
+with the checksums above, gave SIGNOFF PASS at both grades with the figures
+of run 039, and passed every own check, the cell mix and the empty site
+count included.
+
+The first clean run, of commit d981d74 (run 039, 126 min 44 s), rebuilt the layout with the
 checksums above and gave SIGNOFF PASS at both grades, 28 checks passed at
 each. The clock tree report of every mode and corner, the OCC, reset, scan
 shift and capture determinism runs at both grades' clocks and the empty
@@ -98,8 +102,8 @@ of the original die, set for its starting utilization of 56%, while the
 81.1% is the planned figure of the compact die (block specification,
 section 18.1). Commit cb25afa, after the release commit, holds the compact
 die to 76% to 84% around the planned 81%. No clean ``make signoff`` has run
-with that check, so release 4.0 is not signed off. ``make release RELEASE=4.0`` rebuilt release 4.0 from its commit in
-158 s, and ``RELEASE=3.1`` release 3.1 in 115 s, both to their checksums.
+with that check until run 040. ``make release RELEASE=4.0`` rebuilt release 4.0 from commit cb25afa in
+137 s, and ``RELEASE=3.1`` release 3.1 in 115 s, both to their checksums.
 ``make views`` wrote the hand-off set of the release 4.0 layout and read it
 back (run 039).
 
@@ -110,7 +114,7 @@ Setup is the worst at SS and hold the worst at FF over the three modes.
 Figure                          4.0, 1.1 GHz 4.0, 1.0 GHz 3.1, 1.1 GHz 3.1, 1.0 GHz
 =============================== ============ ============ ============ ============
 Sign-off verdict                SIGNOFF PASS SIGNOFF PASS SIGNOFF PASS SIGNOFF PASS
-``make signoff``                failed       failed       passed       passed
+``make signoff``                passed       passed       passed       passed
 Checks passed                   28           28           28           28
 Setup slack, SS                 +101.3 ps    +192.3 ps    +127.8 ps    +218.8 ps
 Hold slack, FF                  +8.7 ps      +8.7 ps      +10.0 ps     +10.0 ps
@@ -161,9 +165,6 @@ group.
 
 The items below are open at release 4.0. Those of release 3.1 still hold.
 
-- Release 4.0 is not signed off. The cell mix check of ``make signoff``
-  fails its final utilization of 81.1% against the 55% to 66% of the
-  original die (run 039).
 - Hold slack at FF in shift mode is 8.7 ps, against 10.0 ps in release
   3.1. The ECO stage ended at 8.8 ps, under its own margin of 11 ps, and
   sign-off passes it at both grades (block specification, section 18.7).

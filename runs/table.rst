@@ -86,6 +86,7 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 038   place       +61.7 / 0    +182.2 / 0   +4677.7 / 0  +9551.8 / 0  \-     \-       \-     7,751.5   79.7
 038   timing      +95.9 / 0    \-           \-           \-           \-     0        0      \-        \-
 039   signoff     +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
+040   signoff     +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -227,3 +228,8 @@ Notes on the rows:
   slack over all clocks in func and in shift mode, its worst hold at FF
   (shift mode) and its cell area and utilization. The 1.0 GHz grade gave
   +192.3 ps of setup slack and the same hold.
+* 040: ``make signoff`` with ``--record`` from a clean checkout of the
+  release 4.0 commit cb25afa, which differs from 039 only in the cell mix
+  window (76% to 84%) and in documents. Same final DEF as 039, SIGNOFF
+  PASS at both grades and every own check passed, the cell mix included,
+  in 140 min 19 s. The row is the 1.1 GHz grade.

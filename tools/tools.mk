@@ -4,13 +4,15 @@
 # ----------------------------------------------------------------------------
 
 THREADS           ?= 4
+PART              ?= scafell_tce
 
 # ============================================================================
 # Synthesis
 # ============================================================================
 
 # Arguments: netlist, SDC, folder of the stages for equivalence, RTL files.
-SYNTHESIZE         = THREADS=$(THREADS) gatesyn tools/synth.tcl
+# The script takes its top module from TOP.
+SYNTHESIZE         = THREADS=$(THREADS) TOP=$(PART) gatesyn tools/synth.tcl
 
 # ============================================================================
 # Layout
@@ -33,7 +35,7 @@ LAYOUT_TCL         = $(LAYOUT_EXE) -exit -no_init -threads $(THREADS)
 SLOW_LIBS          = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
                      $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
-REFERENCE          = gatesyn ref --top scafell_tce --threads $(THREADS) --remove-port scan_out \
+REFERENCE          = gatesyn ref --top $(PART) --threads $(THREADS) --remove-port scan_out \
                      $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o
 
 comma             := ,
@@ -47,8 +49,8 @@ define EQUIVALENCE_JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
   - ['inputs/netlist.v', 'inputs/reference.v.boxes']
-verilog_design1_top: 'scafell_tce'
-verilog_design2_top: 'scafell_tce'
+verilog_design1_top: '$(PART)'
+verilog_design2_top: '$(PART)'
 liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))]
 mode: replace
 golden_x: free

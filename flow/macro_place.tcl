@@ -22,7 +22,9 @@ set channel 5.04
 # Macros by query
 # ============================================================================
 
-set capture_rings {}
+# The base part has one capture bank a channel and the deep-history part
+# two. Bank names hold the channel's ring, capture_ring_N.
+set capture_banks {}
 set fifo_banks    {}
 set index_tables  {}
 foreach inst [$block getInsts] {
@@ -31,16 +33,16 @@ foreach inst [$block getInsts] {
         lappend index_tables $inst
     } elseif {$master eq "fakeregfile_128x64"} {
         if {[string match *capture* [$inst getName]]} {
-            lappend capture_rings $inst
+            lappend capture_banks $inst
         } else {
             lappend fifo_banks $inst
         }
     }
 }
 
-if {[llength $capture_rings] != 4 || [llength $fifo_banks] != 4 || [llength $index_tables] != 1} {
-    utl::error FLW 901 "expected 4 capture rings, 4 FIFO banks and 1 index table, found\
-        [llength $capture_rings], [llength $fifo_banks] and [llength $index_tables]"
+if {[llength $capture_banks] ni {4 8} || [llength $fifo_banks] != 4 || [llength $index_tables] != 1} {
+    utl::error FLW 901 "expected 4 or 8 capture banks, 4 FIFO banks and 1 index table, found\
+        [llength $capture_banks], [llength $fifo_banks] and [llength $index_tables]"
 }
 
 proc by_name {insts} {
@@ -73,11 +75,44 @@ proc height_of {inst} {
 # Capture rings
 # ============================================================================
 
-# A row flush with the north edge from x 16, channel 0 west.
-set x [expr {$core_west + 16.0 * $scale + $channel}]
-foreach inst [by_name $capture_rings] {
-    place_unrotated $inst $x [expr {$core_north - [height_of $inst]}]
-    set x [expr {$x + [width_of $inst] + $channel}]
+# Banks by channel, each channel's banks in name order.
+set channels {}
+foreach inst [by_name $capture_banks] {
+    if {![regexp {capture_ring_([0-9]+)} [$inst getName] -> number]} {
+        utl::error FLW 914 "[$inst getName] names no capture ring"
+    }
+    dict lappend channels $number $inst
+}
+if {[lsort -integer [dict keys $channels]] ne {0 1 2 3}} {
+    utl::error FLW 915 "capture banks of channels [lsort -integer [dict keys $channels]], not 0 to 3"
+}
+
+# Arrangement A is one row flush with the north edge from x 16, channel 0
+# west, as in the base part. Arrangement B puts channels 0 and 1 in that row
+# and channels 2 and 3 in a row flush with the south edge below them, with
+# the encoders between the rows. Each channel's banks stand side by side.
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "A"}]
+switch $arrangement {
+    A       { set rows {north {0 1 2 3}} }
+    B       { set rows {north {0 1} south {2 3}} }
+    default { utl::error FLW 916 "MACRO_ARRANGEMENT must be A or B, not $arrangement" }
+}
+utl::info FLW 917 "capture banks in arrangement $arrangement, [llength $capture_banks] banks"
+
+set row_east 0.0
+dict for {edge numbers} $rows {
+    set x [expr {$core_west + 16.0 * $scale + $channel}]
+    foreach number $numbers {
+        foreach inst [dict get $channels $number] {
+            if {$edge eq "north"} {
+                place_unrotated $inst $x [expr {$core_north - [height_of $inst]}]
+            } else {
+                place_unrotated $inst $x $core_south
+            }
+            set x [expr {$x + [width_of $inst] + $channel}]
+        }
+    }
+    if {$edge eq "north"} { set row_east $x }
 }
 
 # ============================================================================
@@ -93,8 +128,10 @@ place_unrotated $inst [expr {$core_west + 95.0 * $scale - [width_of $inst] / 2}]
 # ============================================================================
 
 # Two columns from x 115, each with one bank flush north and one flush south,
-# banks 0 and 1 in the west column.
-set x [expr {$core_west + 115.0 * $scale + $channel}]
+# banks 0 and 1 in the west column. A north capture row that reaches further
+# east pushes the columns east of it, with the west column's channel after
+# the row's last bank.
+set x [expr {max($core_west + 115.0 * $scale + $channel, $row_east)}]
 set banks [by_name $fifo_banks]
 foreach {north south} $banks {
     place_unrotated $north $x [expr {$core_north - [height_of $north]}]
@@ -167,7 +204,7 @@ proc clock_slot {inst row_height slot_rows} {
     list $low [expr {$low + $slot_rows * $row_height}]
 }
 
-foreach inst [concat $capture_rings $fifo_banks $index_tables] {
+foreach inst [concat $capture_banks $fifo_banks $index_tables] {
     set box  [$inst getBBox]
     set west [expr {[$box xMin] - round($channel * $unit)}]
     lassign [clock_slot $inst $row_height $slot_rows] slot_low slot_high

@@ -75,10 +75,12 @@ place_row $east {M4 M6} $die_width $core_north $die_width $core_south
 # South: clocks, resets, ring and test
 # ============================================================================
 
-# clk_trc sits by OCC A at x 60 and clk_noc by OCC B at x 148. Between them
-# come the trc reset and test controls, the trc chains' pins, the noc chains'
-# pins, the ring with its chain, and the noc reset.
-set trc_clock_x [expr {$core_west + 60.0 * $scale}]
+# clk_trc sits by OCC A at x 60, or where TRC_CLOCK_PIN_X puts it, and
+# clk_noc by OCC B at x 148. Between them come the trc reset and test
+# controls, the trc chains' pins, the noc chains' pins, the ring with its
+# chain, and the noc reset.
+set trc_band_x  [expr {[info exists ::env(TRC_CLOCK_PIN_X)] ? $::env(TRC_CLOCK_PIN_X) : 60.0}]
+set trc_clock_x [expr {$core_west + $trc_band_x * $scale}]
 set noc_clock_x [expr {$core_west + 148.0 * $scale}]
 
 place_pin -pin_name clk_trc -layer M5 -location [list $trc_clock_x 0] -force_to_die_boundary

@@ -16,12 +16,13 @@ set core  [$block getCoreArea]
 # The placer pulls each OCC towards scan_clk and the ring mux, far from its
 # own clock pin. Every cell of the OCC goes to the rows just inside the pin,
 # so that the tree starts where the clock enters. The legalizer spreads them.
+# The deep-history part holds the OCCs below u_core.
 foreach {port occ} {clk_trc u_occ_trc clk_noc u_occ_noc} {
     lassign [[$block findBTerm $port] getFirstPinLocation] found pin_x pin_y
     set y [expr {[$core yMin] + round(0.54 * $unit)}]
     set moved 0
     foreach inst [$block getInsts] {
-        if {![string match "$occ.*" [$inst getName]]} continue
+        if {![string match "$occ.*" [$inst getName]] && ![string match "u_core.$occ.*" [$inst getName]]} continue
         set width [[$inst getMaster] getWidth]
         $inst setLocation [expr {$pin_x - $width / 2}] $y
         incr moved

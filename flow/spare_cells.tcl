@@ -199,9 +199,12 @@ proc spare_cells::free_row {y x_low x_high} {
 
 # A group takes the name of the unit that owns most of the 40 named cells
 # nearest to it, the instance name of the unit without u_ and underscores
-# (packer, encoder2, axiwriter, regring).
+# (packer, encoder2, axiwriter, regring). In the deep-history part every
+# unit lies below u_core, which is left out of the name.
 foreach inst [$block getInsts] {
-    if {![regexp {^u_([a-z0-9_]+?)\.} [$inst getName] -> unit_name]} continue
+    set name [$inst getName]
+    regsub {^u_core\.} $name {} name
+    if {![regexp {^u_([a-z0-9_]+?)\.} $name -> unit_name]} continue
     set box [$inst getBBox]
     lappend spare_cells::named [list [$box xCenter] [$box yCenter] [string map {_ {}} $unit_name]]
 }

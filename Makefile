@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
 # Makefile
-# Build of scafell_tce from RTL to layout
+# Build of both parts from RTL to layout
 # ----------------------------------------------------------------------------
 #
-# Each stage keeps its database under build/scafell_tce and is redone only
-# when the content of its inputs changes: a stage's stamp carries a hash of
-# its inputs and of the stage before it.
+# Each stage keeps its database under build/PART and is redone only when the
+# content of its inputs changes: a stage's stamp carries a hash of its inputs
+# and of the stage before it.
 
 include tools/tools.mk
 include tools/layout.mk
@@ -21,26 +21,45 @@ include flow/signoff_libraries.mk
 FLOW_HOME         ?= /opt/orfs/flow
 export FLOW_HOME
 
+# ============================================================================
+# Parts
+# ============================================================================
+
+# scafell_tce keeps 128 samples of history a channel and scafell_tce_h256
+# 256. Each part has its own design description, flow settings, sign-off
+# configurations and build folder.
+PARTS             := scafell_tce scafell_tce_h256
+PART              ?= scafell_tce
+export PART
+$(if $(filter $(PART),$(PARTS)),,$(error PART must be one of $(PARTS), not '$(PART)'))
+
+PART_SUFFIX       := $(patsubst scafell_tce%,%,$(PART))
+DESIGN_FILE       := design$(PART_SUFFIX).json
+FLOW_CONFIG       := flow/config$(PART_SUFFIX).mk
+CHECK_FLOW_CONFIG := $(FLOW_CONFIG)
+
 # Speed grade of the layout, which the constraints read: 1100 builds for the
 # 1.1 GHz part, whose layout also serves the 1.0 GHz part.
 GRADE             ?= 1100
 export GRADE
-BUILD             ?= build/scafell_tce
+BUILD             ?= build/$(PART)
 STAMPS            := $(BUILD)/stamps
 LAYOUT            := $(BUILD)/layout
-RESULTS           := $(LAYOUT)/results/asap7/scafell_tce/base
-LAYOUT_LOGS       := $(LAYOUT)/logs/asap7/scafell_tce/base
+RESULTS           := $(LAYOUT)/results/asap7/$(PART)/base
+LAYOUT_LOGS       := $(LAYOUT)/logs/asap7/$(PART)/base
+SYNTH_NETLIST     := $(BUILD)/synth/$(PART).v
 
-.PHONY: all synth floorplan place cts hold route eco gds signoff check-floorplan early equivalence clean empty-sites \
-        bench bench-signoff flag-unit occ-sim ci-steps pictures views views-readback check docs
+.PHONY: all synth floorplan place cts hold grt route eco gds signoff signoff-part check-floorplan early equivalence clean \
+        empty-sites bench bench-signoff flag-unit occ-sim ci-steps pictures views views-readback check docs
 all: place
 
 # ============================================================================
 # Inputs and hashes
 # ============================================================================
 
-# RTL from design.json, without the macros' behavioural models.
-RTL_FILES         ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/macros/")))' 2>/dev/null)
+# RTL from the part's design description, without the macros' behavioural
+# models.
+RTL_FILES         ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN_FILE)"))["files"] if not f.startswith("rtl/macros/")))' 2>/dev/null)
 
 hash_of            = $(shell (echo $(1); cat $(1)) 2>/dev/null | sha256sum | cut -c1-16)
 chain_of           = $(shell echo $(1) $(call hash_of,$(2)) | sha256sum | cut -c1-16)
@@ -52,12 +71,13 @@ rule_of            = $(shell sed -n '/^$$(STAMPS)\/$(1)\.%:/,/^$$/p' Makefile | 
 LAYOUT_SETTINGS_KEY := $(shell sed -n '/^\# Layout flow$$/,/^\# Stages$$/p' Makefile | sha256sum | cut -c1-16)
 
 SYNTH_INPUTS      := $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl tools/tools.mk
-FLOORPLAN_INPUTS  := flow/config.mk flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
+FLOORPLAN_INPUTS  := $(sort flow/config.mk $(FLOW_CONFIG)) flow/set_rc.tcl flow/pins.tcl flow/macro_place.tcl \
                      flow/pdn.tcl flow/clock_slots.tcl flow/scan_swap.tcl flow/clock_paths.tcl
 PLACE_INPUTS      := flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_place.tcl tools/scan_enable_tree.tcl \
                      tools/layout.mk
 CTS_INPUTS        := flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl tools/layout.mk
 HOLD_INPUTS       := flow/cts_hold.tcl tools/layout.mk
+GRT_INPUTS        := flow/pre_global_route.tcl
 ROUTE_INPUTS      := flow/pre_global_route.tcl
 ECO_INPUTS        := flow/eco.tcl flow/extract.tcl flow/write_mode_sdc.tcl tools/layout.mk
 
@@ -65,10 +85,11 @@ ECO_INPUTS        := flow/eco.tcl flow/extract.tcl flow/write_mode_sdc.tcl tools
 ECO_HOLD_MARGIN   ?= 5
 
 SYNTH_KEY         := $(call chain_of,$(call rule_of,synth) $(GRADE),$(SYNTH_INPUTS))
-FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY) $(LAYOUT_SETTINGS_KEY) $(call rule_of,floorplan),$(FLOORPLAN_INPUTS))
+FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY) $(LAYOUT_SETTINGS_KEY) $(call rule_of,floorplan) $(MACRO_ARRANGEMENT),$(FLOORPLAN_INPUTS))
 PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY) $(call rule_of,place),$(PLACE_INPUTS))
 CTS_KEY           := $(call chain_of,$(PLACE_KEY) $(call rule_of,cts),$(CTS_INPUTS))
 HOLD_KEY          := $(call chain_of,$(CTS_KEY) $(call rule_of,hold),$(HOLD_INPUTS))
+GRT_KEY           := $(call chain_of,$(HOLD_KEY) $(call rule_of,grt),$(GRT_INPUTS))
 ROUTE_KEY         := $(call chain_of,$(HOLD_KEY) $(call rule_of,route),$(ROUTE_INPUTS))
 ECO_KEY           := $(call chain_of,$(ROUTE_KEY) $(call rule_of,eco) $(ECO_HOLD_MARGIN),$(ECO_INPUTS))
 GDS_KEY           := $(call chain_of,$(ECO_KEY) $(call rule_of,gds),)
@@ -81,9 +102,9 @@ GDS_KEY           := $(call chain_of,$(ECO_KEY) $(call rule_of,gds),)
 # DFFHQx4 has no scan twin; scan flops and clock gates stay usable.
 DONT_USE          := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-LAYOUT_RUN         = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+LAYOUT_RUN         = $(LAYOUT_MAKE) DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
                      PROJECT_ROOT=$(CURDIR) WORK_HOME=$(CURDIR)/$(LAYOUT) \
-                     SYNTH_NETLIST=$(CURDIR)/$(BUILD)/synth/scafell_tce.v \
+                     SYNTH_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) \
                      DONT_USE_CELLS="$(DONT_USE)" SCAN_CHAINS=$(CURDIR)/$(BUILD)/scan_chains.txt \
                      REGFILE_LEF=$(CURDIR)/$(REGFILE_LEF) \
                      $(LAYOUT_SETTINGS)
@@ -106,6 +127,7 @@ floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 cts: $(STAMPS)/cts.$(CTS_KEY)
 hold: $(STAMPS)/hold.$(HOLD_KEY)
+grt: $(STAMPS)/grt.$(GRT_KEY)
 route: $(STAMPS)/route.$(ROUTE_KEY)
 eco: $(STAMPS)/eco.$(ECO_KEY)
 gds: $(STAMPS)/gds.$(GDS_KEY)
@@ -115,7 +137,7 @@ $(STAMPS)/synth.%:
 	rm -f $(STAMPS)/synth.*
 	mkdir -p $(BUILD)/synth $(STAMPS)
 	rm -rf $(BUILD)/synth/stages
-	$(SYNTHESIZE) $(BUILD)/synth/scafell_tce.v constraints/func.sdc $(BUILD)/synth/stages $(RTL_FILES) \
+	$(SYNTHESIZE) $(SYNTH_NETLIST) constraints/func.sdc $(BUILD)/synth/stages $(RTL_FILES) \
 	    > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	touch $@
 
@@ -123,7 +145,7 @@ $(STAMPS)/floorplan.%: $(STAMPS)/synth.$(SYNTH_KEY) $(REGFILE_LEF)
 	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/hold.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/gds.*
 	rm -rf $(LAYOUT)
 	mkdir -p $(RESULTS)
-	cp $(BUILD)/synth/scafell_tce.v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_RUN) do-1_synth do-floorplan
 	$(call check_dropped_groups,$(LAYOUT_LOGS)/1_*.log $(LAYOUT_LOGS)/2_*.log)
@@ -151,6 +173,14 @@ $(STAMPS)/hold.%: $(STAMPS)/cts.$(CTS_KEY)
 	$(call check_dropped_groups,$(LAYOUT_LOGS)/4_2_hold.log)
 	cp $(RESULTS)/4_2_hold.odb $(RESULTS)/4_cts.odb
 	DATABASE=$(RESULTS)/4_cts.odb DEF=$(RESULTS)/4_cts.def $(LAYOUT_TCL) flow/write_def.tcl
+	touch $@
+
+# Global routing alone, for trials judged at that stage. The route stage runs
+# it again.
+$(STAMPS)/grt.%: $(STAMPS)/hold.$(HOLD_KEY)
+	rm -f $(STAMPS)/grt.*
+	$(LAYOUT_RUN) do-5_1_grt
+	$(call check_dropped_groups,$(LAYOUT_LOGS)/5_1_grt.log)
 	touch $@
 
 $(STAMPS)/route.%: $(STAMPS)/hold.$(HOLD_KEY)
@@ -199,13 +229,14 @@ $(STAMPS)/gds.%: $(STAMPS)/eco.$(ECO_KEY)
 # ============================================================================
 
 check-floorplan: place
-	DATABASE=$(RESULTS)/3_place.odb FLOW_CONFIG=flow/config.mk LIMITS=signoff/scafell_tce_1100.limits.toml \
+	DATABASE=$(RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) LIMITS=signoff/$(PART)_1100.limits.toml \
 	    $(LAYOUT_TCL) scripts/check_floorplan.tcl
 
 # Constraints and taps of the placed design in every mode and corner, at the
 # 1.1 GHz grade that the layout is built for
-early: place $(BUILD)/design.1100.json
-	signoff run signoff/scafell_tce_1100.toml -D build=$(BUILD) --early $(RESULTS)/3_place.def
+early: place $(BUILD)/$(DESIGN_STEM).1100.json
+	signoff run signoff/$(PART)_1100.toml -D build=$(BUILD) --early $(RESULTS)/3_place.def \
+	    --out build/signoff/$(PART)/early
 
 # The placed netlist against the RTL. The layout's scan outputs and tap
 # cells are taken off a scratch copy first.
@@ -222,22 +253,30 @@ equivalence: place
 	cd $(EQUIVALENCE) && $(PROVE_EQUIVALENT)
 
 # The design description of each grade, with the grade's clocks for the
-# bench
-$(BUILD)/design.%.json: design.json scripts/grade_design.py
-	mkdir -p $(@D)
-	python3 scripts/grade_design.py design.json $* $@
+# bench: design.1100.json from design.json, design_h256.1100.json from
+# design_h256.json.
+DESIGN_STEM       := $(basename $(DESIGN_FILE))
 
-# Sign-off of the release 3.0 layout at both speed grades: the sign-off
-# command with each grade's limits, constraints and bench clocks, the clock
-# trees in every mode and corner at each grade, the cell mix, and every own
-# check at each grade's clocks. Each part runs after a failure of another,
-# and the target fails at the end, also where a grade is only open.
+$(BUILD)/$(DESIGN_STEM).%.json: $(DESIGN_FILE) scripts/grade_design.py
+	mkdir -p $(@D)
+	python3 scripts/grade_design.py $(DESIGN_FILE) $* $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Sign-off of one part at both speed grades: the sign-off command with each
+# grade's limits, constraints and bench clocks, the clock trees in every
+# mode and corner at each grade, the cell mix, the empty sites, and every
+# own check at each grade's clocks. Each step runs after a failure of
+# another, and the target fails at the end, also where a grade is only open.
 # SIGNOFF_FLAGS=--record writes each grade's figures to runs/signoff.csv.
 SIGNOFF_GRADES    := 1100 1000
 SIGNOFF_FLAGS     ?=
-signoff_config     = signoff/scafell_tce$(if $(filter 1100,$(1)),_1100).toml
+signoff_config     = signoff/$(PART)$(if $(filter 1100,$(1)),_1100).toml
+PART_CHECKS       := build/checks/$(PART)
 
-signoff: gds $(BUILD)/design.1100.json $(BUILD)/design.1000.json
+signoff-part: gds $(BUILD)/$(DESIGN_STEM).1100.json
 	@failed=""; open=""; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    case $$grade in 1100) config=$(call signoff_config,1100) ;; *) config=$(call signoff_config,1000) ;; esac; \
@@ -248,15 +287,47 @@ signoff: gds $(BUILD)/design.1100.json $(BUILD)/design.1000.json
 	        || failed="$$failed verdict-$$grade"; \
 	    [ "$$verdict" = PASS ] || open="$$open $$grade:$$verdict"; \
 	    $(MAKE) --no-print-directory clock-tree-all GRADE=$$grade DB=$(RESULTS)/6_final.def SPEF=$(RESULTS)/6_final.spef \
-	        CLOCK_TREE_LOGS=build/checks/clock_tree_$$grade || failed="$$failed clock-tree-all-$$grade"; \
+	        CLOCK_TREE_LOGS=$(PART_CHECKS)/clock_tree_$$grade || failed="$$failed clock-tree-all-$$grade"; \
 	    $(MAKE) --no-print-directory own-checks GRADE=$$grade CHECK_RESULTS=$(RESULTS) SCAN_CHAINS=$(BUILD)/scan_chains.txt \
-	        OWN_CHECK_LOGS=build/checks/own_$$grade || failed="$$failed own-checks-$$grade"; \
+	        OWN_CHECK_LOGS=$(PART_CHECKS)/own_$$grade || failed="$$failed own-checks-$$grade"; \
 	done; \
 	$(MAKE) --no-print-directory cell-mix PLACED_DB=$(RESULTS)/6_final.def || failed="$$failed cell-mix"; \
 	$(MAKE) --no-print-directory empty-sites CHECK_RESULTS=$(RESULTS) || failed="$$failed empty-sites"; \
+	if [ -n "$$failed" ]; then echo "signoff: $(PART) FAIL in$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: $(PART) every own check passed; not signed off at$$open (signoff/pending)"; exit 1; fi; \
+	echo "signoff: $(PART) SIGNOFF PASS and every own check passed at both grades"
+
+# Both parts, each in its own build folder. A whole sign-off can take 36 GB,
+# so SIGNOFF_PARTS_IN_TURN=1 runs the parts one after the other, each with
+# every thread. Side by side they share THREADS, and each part's lines carry
+# its name. A failed part never stops the other, and the target fails at the
+# end if either failed.
+SIGNOFF_PARTS_IN_TURN ?=
+SIGNOFF_PART_THREADS   = $(if $(SIGNOFF_PARTS_IN_TURN),$(THREADS),$(shell echo $$(( ($(THREADS) + 1) / 2 ))))
+SIGNOFF_LOGS          := build/signoff/parts
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); \
+	rm -f $(SIGNOFF_LOGS)/*.status; \
+	start=$$(date +%s); \
+	for part in $(PARTS); do \
+	    run="$(MAKE) --no-print-directory signoff-part PART=$$part BUILD=build/$$part THREADS=$(SIGNOFF_PART_THREADS)"; \
+	    if [ -n "$(SIGNOFF_PARTS_IN_TURN)" ]; then \
+	        { $$run; echo $$? > $(SIGNOFF_LOGS)/$$part.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$part.log; \
+	    else \
+	        { { $$run; echo $$? > $(SIGNOFF_LOGS)/$$part.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$part.log \
+	            | sed -u "s/^/$$part: /"; } & \
+	    fi; \
+	done; \
+	wait; \
+	failed=""; \
+	for part in $(PARTS); do \
+	    [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \
+	    tail -n 1 $(SIGNOFF_LOGS)/$$part.log; \
+	done; \
+	echo "signoff: both parts took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	if [ -n "$$open" ]; then echo "signoff: every own check passed; not signed off at$$open (signoff/pending)"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed at both grades"
+	echo "signoff: SIGNOFF PASS and every own check passed for both parts at both grades"
 
 # ============================================================================
 # Hand-off views

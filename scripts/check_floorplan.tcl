@@ -40,20 +40,46 @@ set die   [$block getDieArea]
 
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
-# Settings of the layout flow, as NAME = VALUE lines.
-set settings {}
-set file [open $::env(FLOW_CONFIG)]
-while {[gets $file line] >= 0} {
-    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+# Settings of the layout flow, as NAME = VALUE lines. An included file is
+# read where it is included, so that later lines override it.
+proc read_settings {path} {
+    upvar #0 settings settings
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+            read_settings [string map [list {$(PROJECT_ROOT)} [pwd]] $included]
+        } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $file
 }
-close $file
+set settings {}
+read_settings $::env(FLOW_CONFIG)
 
 proc setting {name} {
     upvar #0 settings settings
     if {![dict exists $settings $name]} { error "$name is not set in $::env(FLOW_CONFIG)" }
     dict get $settings $name
+}
+
+# Targets of each part, by the top module that the database holds. The
+# base part's come from the compact die of release 4.0 (block specification,
+# section 18.1). The deep-history part keeps them until its first full
+# layout gives its own.
+set part_targets {
+    scafell_tce      {capture_banks 4 utilization_max 83.0 trace_band_max 92.0}
+    scafell_tce_h256 {capture_banks 8 utilization_max 83.0 trace_band_max 92.0}
+}
+set part [$block getName]
+if {![dict exists $part_targets $part]} {
+    puts "FAIL [format %-24s part] no targets for the top module $part"
+    puts "0 passed, 1 failed"
+    exit 1
+}
+proc target {name} {
+    upvar #0 part_targets part_targets part part
+    dict get $part_targets $part $name
 }
 
 set macros {}
@@ -95,6 +121,7 @@ check outline {
 # routing (block specification, section 18.1). At 84.5% after placement the
 # hold repair found no room in the rows, so placement may fill at most 83%.
 check utilization {
+    set limit [target utilization_max]
     set area 0.0
     foreach inst [concat $cells $macros] {
         set master [$inst getMaster]
@@ -102,7 +129,8 @@ check utilization {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set share [expr {100.0 * $area / $core_area}]
-    result utilization [expr {$share <= 83.0}] [format "%.1f%% of the core after placement, at most 83%%" $share]
+    result utilization [expr {$share <= $limit}] [format "%.1f%% of the core after placement, at most %.0f%%" \
+        $share $limit]
 }
 
 # The trace input registers sit in the band west of the first pin channel,
@@ -111,6 +139,7 @@ check utilization {
 # left 4.9 um2 of it free (design review, DR-48), so it may be at most 92%
 # full.
 check trace_band {
+    set limit [target trace_band_max]
     set east ""
     foreach inst $macros {
         set x [expr {[[$inst getBBox] xMin] - round(5.04 * $unit)}]
@@ -130,8 +159,8 @@ check trace_band {
     }
     if {$rows <= 0} { error "no rows west of the first pin channel" }
     set share [expr {100.0 * $filled / $rows}]
-    result trace_band [expr {$share <= 92.0}] [format "rows west of x %.2f um %.1f%% full after placement, at most 92%%" \
-        [um $east] $share]
+    result trace_band [expr {$share <= $limit}] [format "rows west of x %.2f um %.1f%% full after placement, at most %.0f%%" \
+        [um $east] $share $limit]
 }
 
 check slvt_share {
@@ -151,11 +180,20 @@ check slvt_share {
 # Macros
 # ============================================================================
 
+# Capture banks carry capture in their names and the FIFO banks do not.
 check macro_count {
-    set names [lmap inst $macros { [$inst getMaster] getName }]
-    set rings [llength [lsearch -all $names fakeregfile_128x64]]
-    set index [llength [lsearch -all $names fakeram_256x64]]
-    result macro_count [expr {$rings == 8 && $index == 1}] "$rings fakeregfile_128x64, $index fakeram_256x64"
+    set capture 0
+    set fifo    0
+    set index   0
+    foreach inst $macros {
+        switch [[$inst getMaster] getName] {
+            fakeregfile_128x64 { if {[string match *capture* [$inst getName]]} { incr capture } else { incr fifo } }
+            fakeram_256x64     { incr index }
+        }
+    }
+    set ok [expr {$capture == [target capture_banks] && $fifo == 4 && $index == 1 && [llength $macros] == $capture + 5}]
+    result macro_count $ok "$capture capture banks (of [target capture_banks]), $fifo FIFO banks, $index index table,\
+        [llength $macros] macros"
 }
 
 check macro_orientation {
@@ -168,32 +206,69 @@ check macro_orientation {
     result macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : "all R0 and fixed"}]
 }
 
+# Every macro is flush with the north or the south edge of the core. The
+# FIFO keeps one bank of each column on each edge and the index table is
+# south. A channel's capture banks share one edge and stand side by side,
+# one pin channel apart.
 check macro_edges {
     set wrong {}
     set north 0
     set south 0
+    set edges {}
     foreach inst $macros {
         set box [$inst getBBox]
+        set name [$inst getName]
         if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
             [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-            lappend wrong "[$inst getName] outside the core"
+            lappend wrong "$name outside the core"
+            continue
         } elseif {[near [um [$box yMax]] [um [$core yMax]] 0.05]} {
             incr north
+            set edge north
         } elseif {[near [um [$box yMin]] [um [$core yMin]] 0.05]} {
             incr south
+            set edge south
         } else {
-            lappend wrong "[$inst getName] on neither edge"
+            lappend wrong "$name on neither edge"
+            continue
+        }
+        if {[string match *capture* $name]} {
+            if {![regexp {capture_ring_([0-9]+)} $name -> channel]} {
+                lappend wrong "$name names no capture ring"
+            } else {
+                dict lappend edges capture$channel [list $edge [$box xMin] [$box xMax]]
+            }
+        } elseif {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+            if {$edge ne "south"} { lappend wrong "$name not on the south edge" }
+        } else {
+            dict incr edges fifo_$edge
         }
         foreach other $macros {
             set area [$other getBBox]
             if {$other ne $inst && [$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] &&
                 [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
-                lappend wrong "[$inst getName] overlaps [$other getName]"
+                lappend wrong "$name overlaps [$other getName]"
             }
         }
     }
-    set ok [expr {![llength $wrong] && $north == 6 && $south == 3}]
-    result macro_edges $ok [expr {[llength $wrong] ? [join $wrong ", "] : "$north flush north, $south flush south"}]
+    foreach edge {north south} {
+        if {![dict exists $edges fifo_$edge] || [dict get $edges fifo_$edge] != 2} {
+            lappend wrong "not two FIFO banks on the $edge edge"
+        }
+    }
+    dict for {key banks} $edges {
+        if {![string match capture* $key]} continue
+        set banks [lsort -real -index 1 $banks]
+        if {[llength [lsort -unique [lmap bank $banks { lindex $bank 0 }]]] != 1} {
+            lappend wrong "the banks of $key on both edges"
+        }
+        for {set index 1} {$index < [llength $banks]} {incr index} {
+            set gap [expr {[um [lindex $banks $index 1]] - [um [lindex $banks [expr {$index - 1}] 2]]}]
+            if {$gap > 5.5} { lappend wrong [format "the banks of %s %.2f um apart" $key $gap] }
+        }
+    }
+    result macro_edges [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong ", "] : \
+        "$north flush north, $south flush south, each channel's banks side by side"}]
 }
 
 # Hard blockages cover each channel over the macro's full height. One of

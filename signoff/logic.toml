@@ -1,7 +1,10 @@
 # ----------------------------------------------------------------------------
 # logic.toml
-# Crossing and netlist structure entries of scafell_tce
+# Crossing and netlist structure entries of both parts
 # ----------------------------------------------------------------------------
+
+# Instance names start with a leading * because the deep-history part holds
+# the whole base design below u_core.
 
 # ============================================================================
 # Netlist structure
@@ -35,13 +38,13 @@ reason = "the last flop of each chain drives its scan_out pin, which is read onl
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_spill_fifo.write_gray_q", "u_spill_fifo.read_gray_q"]
+from   = ["*u_spill_fifo.write_gray_q", "*u_spill_fifo.read_gray_q"]
 reason = "Gray-coded FIFO pointers, one tce_sync stage per bit in the other domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_trace_in.clear_request_q", "u_spill_fifo.clearing_q",
-          "u_spill_fifo.served_q", "u_spill_fifo.ready_q"]
+from   = ["*u_trace_in.clear_request_q", "*u_spill_fifo.clearing_q",
+          "*u_spill_fifo.served_q", "*u_spill_fifo.ready_q"]
 reason = "single-bit levels: the paired clear's request, clearing and served flags, and the noc side's ready flag"
 
 # ============================================================================
@@ -50,7 +53,7 @@ reason = "single-bit levels: the paired clear's request, clearing and served fla
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reset_sync_*.reset_q"]
+from   = ["*u_reset_sync_*.reset_q"]
 reason = "each domain's reset state into tce_sync in the other two domains, held for at least the minimum reset length"
 
 # ============================================================================
@@ -59,14 +62,14 @@ reason = "each domain's reset state into tce_sync in the other two domains, held
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_ring.u_*_handshake.request_toggle_q",
-          "u_reg_ring.u_*_handshake.answer_toggle_q"]
+from   = ["*u_reg_ring.u_*_handshake.request_toggle_q",
+          "*u_reg_ring.u_*_handshake.answer_toggle_q"]
 reason = "request and answer toggles between the ring and the trc and noc copies"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_ring.u_*_handshake.request_data_q",
-          "u_reg_ring.u_*_handshake.target_response_data_q"]
+from   = ["*u_reg_ring.u_*_handshake.request_data_q",
+          "*u_reg_ring.u_*_handshake.target_response_data_q"]
 reason = "request and answer data, loaded with the toggle, held until the other side has answered and copied only on the synchronized toggle"
 
 # ============================================================================
@@ -75,7 +78,7 @@ reason = "request and answer data, loaded with the toggle, held until the other 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_occ_trc.capture_request", "u_occ_trc.done_q"]
+from   = ["*u_occ_trc.capture_request", "*u_occ_trc.done_q"]
 reason = "capture trigger from scan_clk into OCC A, and OCC A's done flag into OCC B on clk_noc, both held until scan_en rises"
 
 # The ring node runs on scan_clk in capture, so a pattern that shifts a whole
@@ -83,7 +86,7 @@ reason = "capture trigger from scan_clk into OCC A, and OCC A's done flag into O
 # leave that node idle.
 [[crossing]]
 scheme = "static"
-from   = ["u_reg_ring.test_control_q"]
-to     = ["u_occ_*.pulses_left"]
+from   = ["*u_reg_ring.test_control_q"]
+to     = ["*u_occ_*.pulses_left"]
 modes  = ["capture"]
 reason = "TEST_CONTROL is loaded by the ring chain in shift and holds still through capture, so each OCC reads its pulse count without a synchronizer"

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module scafell_tce #(
-  parameter DICT_DEPTH = 12
+  parameter DICT_DEPTH    = 12,
+  parameter HISTORY_DEPTH = 128
 ) (
   input  [3:0]   trc_valid,
   input  [255:0] trc_data,
@@ -46,6 +47,8 @@ module scafell_tce #(
   input          rst_noc_n,
   input          rst_ring_n
 );
+
+  localparam FILL_BITS = $clog2(HISTORY_DEPTH) + 1;
 
   // ===========================================================================
   // Clocks and resets
@@ -138,59 +141,61 @@ module scafell_tce #(
   // Trace input
   // ===========================================================================
 
-  wire [33:0]  capture_config;
-  wire [7:0]   buffer_page_count_minus_one;
-  wire         config_loaded;
-  wire         command_arm;
-  wire         command_trigger;
-  wire         command_stop;
-  wire         command_clear_status;
-  wire [63:0]  status;
-  wire [47:0]  trigger_time;
-  wire [7:0]   fifo_fill;
-  wire         fifo_empty;
-  wire         noc_ready;
-  wire         clear_request;
-  wire         clear_done;
-  wire         backlog_high;
-  wire         backlog_low;
-  wire         segment_restart_request;
-  wire         end_done;
-  wire [15:0]  segment_count;
-  wire         capture_start;
-  wire         capture_abort;
-  wire         packer_start;
-  wire [7:0]   page_count_minus_one;
-  wire         decimator_start;
-  wire         decimator_enable;
-  wire         decimation_enable;
-  wire [1:0]   keep_ratio;
-  wire         paused;
-  wire         ratio_change;
-  wire         ring_clear;
-  wire         ring_write_enable;
-  wire [255:0] ring_write_data;
-  wire [3:0]   ring_write_valid;
-  wire         drain_start;
-  wire         drain_advance;
-  wire [7:0]   ring_fill_count;
-  wire [3:0]   history_present;
-  wire [255:0] history_data;
-  wire [3:0]   history_valid;
-  wire [3:0]   drain_idle;
-  wire         group_valid;
-  wire [3:0]   sample_valid;
-  wire [255:0] sample_data;
-  wire         group_restart;
-  wire [47:0]  group_time;
-  wire         record_valid;
-  wire [2:0]   record_kind;
-  wire [47:0]  record_time;
-  wire [1:0]   record_ratio;
-  wire [7:0]   record_count;
-  wire [47:0]  timestamp;
+  wire [33:0]          capture_config;
+  wire [7:0]           buffer_page_count_minus_one;
+  wire                 config_loaded;
+  wire                 command_arm;
+  wire                 command_trigger;
+  wire                 command_stop;
+  wire                 command_clear_status;
+  wire [63:0]          status;
+  wire [47:0]          trigger_time;
+  wire [7:0]           fifo_fill;
+  wire                 fifo_empty;
+  wire                 noc_ready;
+  wire                 clear_request;
+  wire                 clear_done;
+  wire                 backlog_high;
+  wire                 backlog_low;
+  wire                 segment_restart_request;
+  wire                 end_done;
+  wire [15:0]          segment_count;
+  wire                 capture_start;
+  wire                 capture_abort;
+  wire                 packer_start;
+  wire [7:0]           page_count_minus_one;
+  wire                 decimator_start;
+  wire                 decimator_enable;
+  wire                 decimation_enable;
+  wire [1:0]           keep_ratio;
+  wire                 paused;
+  wire                 ratio_change;
+  wire                 ring_clear;
+  wire                 ring_write_enable;
+  wire [255:0]         ring_write_data;
+  wire [3:0]           ring_write_valid;
+  wire                 drain_start;
+  wire                 drain_advance;
+  wire [FILL_BITS-1:0] ring_fill_count;
+  wire [3:0]           history_present;
+  wire [255:0]         history_data;
+  wire [3:0]           history_valid;
+  wire [3:0]           drain_idle;
+  wire                 group_valid;
+  wire [3:0]           sample_valid;
+  wire [255:0]         sample_data;
+  wire                 group_restart;
+  wire [47:0]          group_time;
+  wire                 record_valid;
+  wire [2:0]           record_kind;
+  wire [47:0]          record_time;
+  wire [1:0]           record_ratio;
+  wire [FILL_BITS-1:0] record_count;
+  wire [47:0]          timestamp;
 
-  tce_trace_in u_trace_in (
+  tce_trace_in #(
+    .HISTORY_DEPTH (HISTORY_DEPTH)
+  ) u_trace_in (
     .clk                         (trc_clock),
     .reset                       (trc_reset),
     .scan_enable                 (scan_en),
@@ -253,9 +258,11 @@ module scafell_tce #(
   // ===========================================================================
 
   // The four rings are written and drained together, so ring 0 gives the fill
-  wire [23:0] unused_ring_fill_count;
+  wire [3*FILL_BITS-1:0] unused_ring_fill_count;
 
-  tce_capture_ring u_capture_ring_0 (
+  tce_capture_ring #(
+    .DEPTH (HISTORY_DEPTH)
+  ) u_capture_ring_0 (
     .clk             (trc_clock),
     .reset           (trc_reset),
     .scan_enable     (scan_en),
@@ -272,7 +279,9 @@ module scafell_tce #(
     .drain_idle      (drain_idle[0])
   );
 
-  tce_capture_ring u_capture_ring_1 (
+  tce_capture_ring #(
+    .DEPTH (HISTORY_DEPTH)
+  ) u_capture_ring_1 (
     .clk             (trc_clock),
     .reset           (trc_reset),
     .scan_enable     (scan_en),
@@ -282,14 +291,16 @@ module scafell_tce #(
     .write_valid     (ring_write_valid[1]),
     .drain_start     (drain_start),
     .drain_advance   (drain_advance),
-    .fill_count      (unused_ring_fill_count[7:0]),
+    .fill_count      (unused_ring_fill_count[FILL_BITS-1:0]),
     .history_present (history_present[1]),
     .history_data    (history_data[127:64]),
     .history_valid   (history_valid[1]),
     .drain_idle      (drain_idle[1])
   );
 
-  tce_capture_ring u_capture_ring_2 (
+  tce_capture_ring #(
+    .DEPTH (HISTORY_DEPTH)
+  ) u_capture_ring_2 (
     .clk             (trc_clock),
     .reset           (trc_reset),
     .scan_enable     (scan_en),
@@ -299,14 +310,16 @@ module scafell_tce #(
     .write_valid     (ring_write_valid[2]),
     .drain_start     (drain_start),
     .drain_advance   (drain_advance),
-    .fill_count      (unused_ring_fill_count[15:8]),
+    .fill_count      (unused_ring_fill_count[2*FILL_BITS-1:FILL_BITS]),
     .history_present (history_present[2]),
     .history_data    (history_data[191:128]),
     .history_valid   (history_valid[2]),
     .drain_idle      (drain_idle[2])
   );
 
-  tce_capture_ring u_capture_ring_3 (
+  tce_capture_ring #(
+    .DEPTH (HISTORY_DEPTH)
+  ) u_capture_ring_3 (
     .clk             (trc_clock),
     .reset           (trc_reset),
     .scan_enable     (scan_en),
@@ -316,7 +329,7 @@ module scafell_tce #(
     .write_valid     (ring_write_valid[3]),
     .drain_start     (drain_start),
     .drain_advance   (drain_advance),
-    .fill_count      (unused_ring_fill_count[23:16]),
+    .fill_count      (unused_ring_fill_count[3*FILL_BITS-1:2*FILL_BITS]),
     .history_present (history_present[3]),
     .history_data    (history_data[255:192]),
     .history_valid   (history_valid[3]),
@@ -432,7 +445,8 @@ module scafell_tce #(
   assign packer_start = capture_start | capture_abort;
 
   tce_packer #(
-    .DICT_DEPTH (DICT_DEPTH)
+    .DICT_DEPTH    (DICT_DEPTH),
+    .HISTORY_DEPTH (HISTORY_DEPTH)
   ) u_packer (
     .clk                 (trc_clock),
     .reset               (trc_reset),
@@ -575,7 +589,8 @@ module scafell_tce #(
   // ===========================================================================
 
   tce_reg_ring #(
-    .DICT_DEPTH (DICT_DEPTH)
+    .DICT_DEPTH    (DICT_DEPTH),
+    .HISTORY_DEPTH (HISTORY_DEPTH)
   ) u_reg_ring (
     .scan_enable                 (scan_en),
     .ring_clk                    (ring_clock),

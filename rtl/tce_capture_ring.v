@@ -2,7 +2,9 @@
 // tce_capture_ring.v    Pre-trigger history of one trace channel
 // =============================================================================
 
-module tce_capture_ring (
+module tce_capture_ring #(
+  parameter DEPTH = 128
+) (
   input         clk,
   input         reset,
   input         scan_enable,
@@ -12,32 +14,47 @@ module tce_capture_ring (
   input         write_valid,
   input         drain_start,
   input         drain_advance,
-  output [7:0]  fill_count,
+  output [$clog2(DEPTH):0] fill_count,
   output        history_present,
   output [63:0] history_data,
   output        history_valid,
   output        drain_idle
 );
 
+  localparam ADDRESS_BITS = $clog2(DEPTH);
+  localparam COUNT_BITS   = ADDRESS_BITS + 1;
+
+  // ---------------------------------------------------------------------------
+  // Depth check
+  // ---------------------------------------------------------------------------
+
+  // Only 128 and 256 are built. Any other depth instantiates a module that
+  // does not exist, so elaboration stops with the reason in its message.
+  generate
+    if (DEPTH != 128 && DEPTH != 256) begin : g_depth_check
+      tce_capture_ring_depth_must_be_128_or_256 u_depth_check ();
+    end
+  endgenerate
+
   // ---------------------------------------------------------------------------
   // Write pointer and fill count
   // ---------------------------------------------------------------------------
 
-  reg [6:0] write_pointer;
-  reg [7:0] fill_q;
+  reg [ADDRESS_BITS-1:0] write_pointer;
+  reg [COUNT_BITS-1:0]   fill_q;
 
   always @(posedge clk) begin
     if (reset || clear)
-      write_pointer <= 7'd0;
+      write_pointer <= {ADDRESS_BITS{1'b0}};
     else if (write_enable)
-      write_pointer <= write_pointer + 7'd1;
+      write_pointer <= write_pointer + 1'b1;
   end
 
   always @(posedge clk) begin
     if (reset || clear)
-      fill_q <= 8'd0;
-    else if (write_enable && !fill_q[7])
-      fill_q <= fill_q + 8'd1;
+      fill_q <= {COUNT_BITS{1'b0}};
+    else if (write_enable && !fill_q[ADDRESS_BITS])
+      fill_q <= fill_q + 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -61,7 +78,7 @@ module tce_capture_ring (
   // ---------------------------------------------------------------------------
 
   // Entries beyond the fill count are never read, so the bits need no reset
-  reg [127:0] valid_bits;
+  reg [DEPTH-1:0] valid_bits;
 
   always @(posedge store_clock) begin
     if (write_enable)
@@ -72,23 +89,24 @@ module tce_capture_ring (
   // Drain pointer
   // ---------------------------------------------------------------------------
 
-  reg  [6:0] read_pointer;
-  reg  [7:0] read_remaining;
-  wire       read_now;
+  reg  [ADDRESS_BITS-1:0] read_pointer;
+  reg  [COUNT_BITS-1:0]   read_remaining;
+  wire                    read_now;
 
-  assign read_now = drain_advance && (read_remaining != 8'd0);
+  assign read_now = drain_advance && (read_remaining != {COUNT_BITS{1'b0}});
 
-  // A full ring starts at the write pointer, because fill_q[6:0] is then 0
+  // A full ring starts at the write pointer, because the low bits of fill_q
+  // are then 0
   always @(posedge clk) begin
     if (reset || clear) begin
-      read_pointer   <= 7'd0;
-      read_remaining <= 8'd0;
+      read_pointer   <= {ADDRESS_BITS{1'b0}};
+      read_remaining <= {COUNT_BITS{1'b0}};
     end else if (drain_start) begin
-      read_pointer   <= write_pointer - fill_q[6:0];
+      read_pointer   <= write_pointer - fill_q[ADDRESS_BITS-1:0];
       read_remaining <= fill_q;
     end else if (read_now) begin
-      read_pointer   <= read_pointer + 7'd1;
-      read_remaining <= read_remaining - 8'd1;
+      read_pointer   <= read_pointer + 1'b1;
+      read_remaining <= read_remaining - 1'b1;
     end
   end
 
@@ -96,20 +114,60 @@ module tce_capture_ring (
   // Sample store
   // ---------------------------------------------------------------------------
 
+  // Bank 0 (u_ram) holds ring addresses 0 to 127, bank 1 holds 128 to 255
+  wire        write_high;
+  wire        read_high;
   wire [63:0] macro_read_data;
+  wire [63:0] store_read_data;
 
   tce_ram_128x64_2p u_ram (
     .scan_enable   (scan_enable),
     .write_clk     (clk),
-    .write_enable  (write_enable),
-    .write_address (write_pointer),
+    .write_enable  (write_enable & ~write_high),
+    .write_address (write_pointer[6:0]),
     .write_data    (write_data),
     .write_mask    ({64{1'b1}}),
     .read_clk      (clk),
-    .read_enable   (read_now),
-    .read_address  (read_pointer),
+    .read_enable   (read_now & ~read_high),
+    .read_address  (read_pointer[6:0]),
     .read_data     (macro_read_data)
   );
+
+  generate
+    if (DEPTH == 256) begin : g_bank_1
+      reg         read_bank;
+      wire [63:0] bank_1_read_data;
+
+      assign write_high = write_pointer[ADDRESS_BITS-1];
+      assign read_high  = read_pointer[ADDRESS_BITS-1];
+
+      tce_ram_128x64_2p u_ram (
+        .scan_enable   (scan_enable),
+        .write_clk     (clk),
+        .write_enable  (write_enable & write_high),
+        .write_address (write_pointer[6:0]),
+        .write_data    (write_data),
+        .write_mask    ({64{1'b1}}),
+        .read_clk      (clk),
+        .read_enable   (read_now & read_high),
+        .read_address  (read_pointer[6:0]),
+        .read_data     (bank_1_read_data)
+      );
+
+      // The bank changes only with a read, so the mux keeps the output of
+      // the bank that was read last, as the read register expects.
+      always @(posedge clk) begin
+        if (read_now)
+          read_bank <= read_high;
+      end
+
+      assign store_read_data = read_bank ? bank_1_read_data : macro_read_data;
+    end else begin : g_bank_0_only
+      assign write_high      = 1'b0;
+      assign read_high       = 1'b0;
+      assign store_read_data = macro_read_data;
+    end
+  endgenerate
 
   // ---------------------------------------------------------------------------
   // Read pipeline
@@ -140,13 +198,13 @@ module tce_capture_ring (
   // The macro output holds between reads, so whatever opens the gate, the
   // register loads the data of the last read.
   always @(posedge store_clock) begin
-    data_present <= macro_read_data;
+    data_present <= store_read_data;
   end
 
   assign fill_count      = fill_q;
   assign history_present = present_q;
   assign history_data    = data_present;
   assign history_valid   = valid_present;
-  assign drain_idle      = (read_remaining == 8'd0) && !read_issued && !present_q;
+  assign drain_idle      = (read_remaining == {COUNT_BITS{1'b0}}) && !read_issued && !present_q;
 
 endmodule

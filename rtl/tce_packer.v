@@ -3,7 +3,8 @@
 // =============================================================================
 
 module tce_packer #(
-  parameter DICT_DEPTH = 8
+  parameter DICT_DEPTH    = 8,
+  parameter HISTORY_DEPTH = 128
 ) (
   input              clk,
   input              reset,
@@ -14,7 +15,7 @@ module tce_packer #(
   input      [2:0]   record_kind,
   input      [47:0]  record_time,
   input      [1:0]   record_ratio,
-  input      [7:0]   record_count,
+  input      [$clog2(HISTORY_DEPTH):0] record_count,
   input      [47:0]  timestamp,
 
   input      [263:0] channel_code,
@@ -41,7 +42,11 @@ module tce_packer #(
   output             append_segment_end
 );
 
-  localparam HIT_WIDTH = (DICT_DEPTH > 8) ? 4 : (DICT_DEPTH > 4) ? 3 : 2;
+  localparam HIT_WIDTH  = (DICT_DEPTH > 8) ? 4 : (DICT_DEPTH > 4) ? 3 : 2;
+  localparam COUNT_BITS = $clog2(HISTORY_DEPTH) + 1;
+
+  // The count field of a record ends at bit 62, and bit 63 is always 0
+  localparam COUNT_PAD  = 10 - COUNT_BITS;
 
   localparam [2:0] RECORD_RESTART = 3'd0;
   localparam [2:0] RECORD_HISTORY = 3'd1;
@@ -59,24 +64,24 @@ module tce_packer #(
   // Record fields, E1 to P1
   // ---------------------------------------------------------------------------
 
-  reg        group_valid_e2;
-  reg        group_valid_e3;
-  reg        group_valid_p1;
-  reg        record_valid_e2;
-  reg        record_valid_e3;
-  reg        record_valid_p1;
-  reg [2:0]  record_kind_e2;
-  reg [2:0]  record_kind_e3;
-  reg [2:0]  record_kind_p1;
-  reg [47:0] record_time_e2;
-  reg [47:0] record_time_e3;
-  reg [47:0] record_time_p1;
-  reg [1:0]  record_ratio_e2;
-  reg [1:0]  record_ratio_e3;
-  reg [1:0]  record_ratio_p1;
-  reg [7:0]  record_count_e2;
-  reg [7:0]  record_count_e3;
-  reg [7:0]  record_count_p1;
+  reg                  group_valid_e2;
+  reg                  group_valid_e3;
+  reg                  group_valid_p1;
+  reg                  record_valid_e2;
+  reg                  record_valid_e3;
+  reg                  record_valid_p1;
+  reg [2:0]            record_kind_e2;
+  reg [2:0]            record_kind_e3;
+  reg [2:0]            record_kind_p1;
+  reg [47:0]           record_time_e2;
+  reg [47:0]           record_time_e3;
+  reg [47:0]           record_time_p1;
+  reg [1:0]            record_ratio_e2;
+  reg [1:0]            record_ratio_e3;
+  reg [1:0]            record_ratio_p1;
+  reg [COUNT_BITS-1:0] record_count_e2;
+  reg [COUNT_BITS-1:0] record_count_e3;
+  reg [COUNT_BITS-1:0] record_count_p1;
 
   always @(posedge clk) begin
     if (clear) begin
@@ -225,22 +230,22 @@ module tce_packer #(
   // P1 to P2 registers
   // ---------------------------------------------------------------------------
 
-  reg         append_p2;
-  reg         ending_p2;
-  reg         live_p2;
-  reg         record_p2;
-  reg         body_end_p2;
-  reg         crossing_p2;
-  reg [2:0]   record_kind_p2;
-  reg [47:0]  record_time_p2;
-  reg [1:0]   record_ratio_p2;
-  reg [7:0]   record_count_p2;
-  reg [131:0] pair_low_p2;
-  reg [131:0] pair_high_p2;
-  reg [7:0]   length01_p2;
-  reg [10:0]  offset_p2;
-  reg [10:0]  end_p2;
-  reg [1:0]   span_p2;
+  reg                  append_p2;
+  reg                  ending_p2;
+  reg                  live_p2;
+  reg                  record_p2;
+  reg                  body_end_p2;
+  reg                  crossing_p2;
+  reg [2:0]            record_kind_p2;
+  reg [47:0]           record_time_p2;
+  reg [1:0]            record_ratio_p2;
+  reg [COUNT_BITS-1:0] record_count_p2;
+  reg [131:0]          pair_low_p2;
+  reg [131:0]          pair_high_p2;
+  reg [7:0]            length01_p2;
+  reg [10:0]           offset_p2;
+  reg [10:0]           end_p2;
+  reg [1:0]            span_p2;
 
   always @(posedge clk) begin
     if (clear) begin
@@ -282,9 +287,9 @@ module tce_packer #(
   wire [328:0] group;
 
   assign codes       = {132'd0, pair_low_p2} | ({132'd0, pair_high_p2} << length01_p2);
-  assign record_word = {2'b00, record_count_p2, record_ratio_p2, record_time_p2, record_kind_p2, 1'b1};
-  assign end_word    = {2'b00, record_count_p2, record_ratio_p2, record_time_p2, RECORD_END, 1'b1};
-  assign restart_word = {2'b00, record_count_p2, record_ratio_p2, record_time_p2, RECORD_RESTART, 1'b1};
+  assign record_word = {{COUNT_PAD{1'b0}}, record_count_p2, record_ratio_p2, record_time_p2, record_kind_p2, 1'b1};
+  assign end_word    = {{COUNT_PAD{1'b0}}, record_count_p2, record_ratio_p2, record_time_p2, RECORD_END, 1'b1};
+  assign restart_word = {{COUNT_PAD{1'b0}}, record_count_p2, record_ratio_p2, record_time_p2, RECORD_RESTART, 1'b1};
 
   // Bits past the group's length are never written, so a record alone
   // leaves whatever the code registers hold behind it

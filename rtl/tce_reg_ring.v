@@ -3,7 +3,8 @@
 // =============================================================================
 
 module tce_reg_ring #(
-  parameter DICT_DEPTH = 8
+  parameter DICT_DEPTH    = 8,
+  parameter HISTORY_DEPTH = 128
 ) (
   input         scan_enable,
 
@@ -67,7 +68,9 @@ module tce_reg_ring #(
   localparam [2:0]  TRC_TRIGGER_TIME   = 3'd4;
   localparam [2:0]  TRC_INDEX          = 3'd5;
 
-  localparam [63:0] ID_VALUE = {32'h5443_4531, 16'd0, DICT_DEPTH[7:0], 8'd3};
+  // History depth in samples is 128 shifted left by the code
+  localparam [1:0]  HISTORY_CODE = (HISTORY_DEPTH == 256) ? 2'd1 : 2'd0;
+  localparam [63:0] ID_VALUE     = {32'h5443_4531, 14'd0, HISTORY_CODE, DICT_DEPTH[7:0], 8'd3};
 
   // ===========================================================================
   // Ring input and frame assembly

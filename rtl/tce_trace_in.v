@@ -2,7 +2,9 @@
 // tce_trace_in.v    Trace port, capture control and keep decision
 // =============================================================================
 
-module tce_trace_in (
+module tce_trace_in #(
+  parameter HISTORY_DEPTH = 128
+) (
   input          clk,
   input          reset,
   input          scan_enable,
@@ -48,7 +50,7 @@ module tce_trace_in (
   output [3:0]   ring_write_valid,
   output         drain_start,
   output         drain_advance,
-  input  [7:0]   ring_fill_count,
+  input  [$clog2(HISTORY_DEPTH):0] ring_fill_count,
   input          history_present,
   input  [255:0] history_data,
   input  [3:0]   history_valid,
@@ -63,9 +65,11 @@ module tce_trace_in (
   output [2:0]   record_kind,
   output [47:0]  record_time,
   output [1:0]   record_ratio,
-  output [7:0]   record_count,
+  output [$clog2(HISTORY_DEPTH):0] record_count,
   output [47:0]  timestamp
 );
+
+  localparam COUNT_BITS = $clog2(HISTORY_DEPTH) + 1;
 
   localparam [2:0] STATE_IDLE      = 3'd0;
   localparam [2:0] STATE_CLEARING  = 3'd1;
@@ -338,7 +342,7 @@ module tce_trace_in (
 
   always @(posedge time_clock) begin
     if (stop_take)
-      history_time <= trigger_time_q - {40'd0, ring_fill_count};
+      history_time <= trigger_time_q - {{(48 - COUNT_BITS){1'b0}}, ring_fill_count};
     else if (history_group)
       history_time <= history_time + 48'd1;
   end
@@ -440,7 +444,7 @@ module tce_trace_in (
   assign history_record  = history_group & history_pending;
   assign history_restart = history_group & ~history_pending & restart_due;
   assign history_alone   = in_drain & ~history_present & history_pending
-                         & (ring_fill_count == 8'd0);
+                         & (ring_fill_count == {COUNT_BITS{1'b0}});
   assign end_take        = in_drain & ~history_pending & drain_idle;
 
   always @(posedge clk) begin
@@ -502,20 +506,20 @@ module tce_trace_in (
   // T2 bundle
   // ===========================================================================
 
-  reg          group_valid_q;
-  reg  [3:0]   sample_valid_q;
-  reg  [255:0] sample_data_q;
-  reg          group_restart_q;
-  reg  [47:0]  group_time_q;
-  reg          record_valid_q;
-  reg  [2:0]   record_kind_q;
-  reg  [47:0]  record_time_q;
-  reg  [1:0]   record_ratio_q;
-  reg  [7:0]   record_count_q;
-  wire         group_next;
-  wire         record_next;
-  wire         restart_next;
-  reg  [2:0]   kind_next;
+  reg                   group_valid_q;
+  reg  [3:0]            sample_valid_q;
+  reg  [255:0]          sample_data_q;
+  reg                   group_restart_q;
+  reg  [47:0]           group_time_q;
+  reg                   record_valid_q;
+  reg  [2:0]            record_kind_q;
+  reg  [47:0]           record_time_q;
+  reg  [1:0]            record_ratio_q;
+  reg  [COUNT_BITS-1:0] record_count_q;
+  wire                  group_next;
+  wire                  record_next;
+  wire                  restart_next;
+  reg  [2:0]            kind_next;
 
   assign group_next   = live_keep | history_group;
   assign restart_next = live_restart | history_record | history_restart;
@@ -554,19 +558,26 @@ module tce_trace_in (
     record_kind_q  <= kind_next;
     record_time_q  <= end_take ? stop_time : (in_drain ? history_time : t2_time);
     record_ratio_q <= in_drain ? 2'd0 : keep_ratio;
-    record_count_q <= (history_record || history_alone) ? ring_fill_count : 8'd0;
+    record_count_q <= (history_record || history_alone) ? ring_fill_count : {COUNT_BITS{1'b0}};
   end
 
   // ===========================================================================
   // Outputs
   // ===========================================================================
 
-  assign status = {27'd0,
+  // Bit 8 of the fill count goes above the flags, so that bits 17:10 stay
+  // where software of the base part reads them
+  wire fill_count_high;
+
+  assign fill_count_high = (HISTORY_DEPTH > 128) & ring_fill_count[COUNT_BITS-1];
+
+  assign status = {26'd0,
+                   fill_count_high,
                    trigger_pin_seen,
                    pause_written,
                    decimated,
                    segment_count,
-                   ring_fill_count,
+                   ring_fill_count[7:0],
                    paused,
                    keep_ratio,
                    noc_ready,

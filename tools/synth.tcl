@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # synth.tcl
-# Synthesis of scafell_tce to ASAP7 cells
+# Synthesis of either part to ASAP7 cells
 # ----------------------------------------------------------------------------
 
 lassign $argv netlist sdc stages
@@ -40,7 +40,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top scafell_tce {*}$sources
+# TOP names the part, scafell_tce or scafell_tce_h256
+set top scafell_tce
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+    set top $::env(TOP)
+}
+
+read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -effort medium -stages $stages

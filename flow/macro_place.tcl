@@ -75,13 +75,20 @@ proc height_of {inst} {
 # Capture rings
 # ============================================================================
 
-# Banks by channel, each channel's banks in name order.
+# Banks by channel. The second bank of a channel, which holds ring
+# addresses 128 to 255, sits in generate block g_bank_1 and stands east of
+# the first.
 set channels {}
 foreach inst [by_name $capture_banks] {
     if {![regexp {capture_ring_([0-9]+)} [$inst getName] -> number]} {
         utl::error FLW 914 "[$inst getName] names no capture ring"
     }
-    dict lappend channels $number $inst
+    set bank 0
+    regexp {g_bank_([0-9]+)} [$inst getName] -> bank
+    dict lappend channels $number [list $bank $inst]
+}
+dict for {number banks} $channels {
+    dict set channels $number [lmap bank [lsort -integer -index 0 $banks] { lindex $bank 1 }]
 }
 if {[lsort -integer [dict keys $channels]] ne {0 1 2 3}} {
     utl::error FLW 915 "capture banks of channels [lsort -integer [dict keys $channels]], not 0 to 3"

@@ -22,6 +22,19 @@ proc next_flop {net} {
     return ""
 }
 
+# Whether a net reaches another through buffers alone, as the last flop's
+# output reaches the scan_out port buffer where the repair has buffered it.
+proc reaches {net target} {
+    if {$net eq $target} { return 1 }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            if {[reaches [[$inst findITerm Y] getNet] $target]} { return 1 }
+        }
+    }
+    return 0
+}
+
 # The net that a port's untouchable buffer drives or is driven by
 proc port_buffer_net {bterm pin} {
     foreach iterm [[$bterm getNet] getITerms] {
@@ -55,7 +68,7 @@ foreach bterm [$block getBTerms] {
         lappend flops $flop
         set net [[$flop findITerm QN] getNet]
     }
-    if {$net ne $tail} {
+    if {![reaches $net $tail]} {
         utl::error FLW 952 "scan chain $number ends on [$net getName], not at scan_out\[$number\]"
     }
 

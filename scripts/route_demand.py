@@ -80,8 +80,8 @@ def read_def(path, sizes):
                     y2 = y1 if match.group(6) == "*" else int(match.group(6))
                     straps.append((match.group(1), int(match.group(2)),
                                    min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
-    if units is None or die is None or len(macros) != 9:
-        fail(f"{path}: expected units, a die area and nine macros, found {len(macros)} macros")
+    if units is None or die is None or len(macros) not in (9, 13):
+        fail(f"{path}: expected units, a die area and nine or 13 macros, found {len(macros)} macros")
     return units, die, macros, straps
 
 
@@ -111,7 +111,8 @@ def read_cell_area(path, sizes, owner, units, cell, shape):
                 width, height = sizes[words[2]]
                 x1, y1 = int(match.group(1)), int(match.group(2))
                 x2, y2 = x1 + round(width * units), y1 + round(height * units)
-                mine = words[1].replace("\\", "").startswith(owner + ".")
+                name = words[1].replace("\\", "")
+                mine = name.startswith(owner + ".") or name.startswith("u_core." + owner + ".")
                 for row in range(y1 // cell, min((y2 - 1) // cell, shape[0] - 1) + 1):
                     dy = min(y2, (row + 1) * cell) - max(y1, row * cell)
                     for column in range(x1 // cell, min((x2 - 1) // cell, shape[1] - 1) + 1):
@@ -204,23 +205,36 @@ def edge_maps(layer, units, die, macros, straps, guides, cell):
 # ============================================================================
 
 # The bands run from die edge to die edge, so that the wires to the pins
-# count with the band that they serve.
+# count with the band that they serve. The capture banks stand in one row
+# along the north edge, or in a north and a south row (deep-history part,
+# arrangement B). Each row reaches the die edge beside it, and the encoders
+# are the rest of the rows' width. A row that runs east past the FIFO's
+# channel leaves the packer band empty.
 def regions(units, die, macros):
     channel = round(CHANNEL_UM * units)
     rings = [m for m in macros if "capture_ring" in m[0]]
     fifo = [m for m in macros if "spill_fifo" in m[0]]
-    if len(rings) != 4 or len(fifo) != 4:
-        fail("expected four capture ring and four spill FIFO macros")
+    if len(rings) not in (4, 8) or len(fifo) != 4:
+        fail("expected four or eight capture ring and four spill FIFO macros")
+    middle = (die[1] + die[3]) / 2
+    north = [m for m in rings if m[2] > middle]
+    south = [m for m in rings if m not in north]
     ring_west = min(m[1] for m in rings) - channel
     ring_east = max(m[3] for m in rings)
-    ring_south = min(m[2] for m in rings)
     fifo_west = min(m[1] for m in fifo) - channel
     fifo_east = max(m[3] for m in fifo)
+    rows = []
+    if north:
+        rows.append((ring_west, min(m[2] for m in north), max(m[3] for m in north), die[3]))
+    if south:
+        rows.append((ring_west, die[1], max(m[3] for m in south), max(m[4] for m in south)))
+    low = max([r[3] for r in rows if r[1] == die[1]], default=die[1])
+    high = min([r[1] for r in rows if r[3] == die[3]], default=die[3])
     areas = [
         ("Trace input band", [(0, 0, ring_west, die[3])]),
-        ("Capture ring row", [(ring_west, ring_south, ring_east, die[3])]),
-        ("Encoders", [(ring_west, 0, ring_east, ring_south)]),
-        ("Packer band", [(ring_east, 0, fifo_west, die[3])]),
+        ("Capture ring row", rows),
+        ("Encoders", [(ring_west, low, ring_east, high)]),
+        ("Packer band", [(ring_east, 0, fifo_west, die[3])] if fifo_west > ring_east else []),
         ("Spill FIFO band", [(fifo_west, 0, fifo_east, die[3])]),
         ("AXI writer band", [(fifo_east, 0, die[2], die[3])]),
         ("Pin channels", [(m[1] - channel, m[2], m[1], m[4]) for m in macros]),
@@ -233,6 +247,52 @@ def inside(boxes, x, y):
     for x1, y1, x2, y2 in boxes:
         mask |= (x >= x1) & (x < x2) & (y >= y1) & (y < y2)
     return mask
+
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# Each window is a square of PIXELS, coloured by the usage of its fullest
+# layer: blue under half, through green and yellow to red at 100% and over.
+# Windows that a macro half covers are left grey, as in the report.
+PIXELS = 8
+
+
+def colour(usage):
+    stops = [(0.0, (20, 30, 120)), (0.5, (30, 160, 60)), (0.8, (230, 210, 40)), (1.0, (220, 30, 30))]
+    usage = min(max(usage, 0.0), 1.0)
+    for (low, first), (high, second) in zip(stops, stops[1:]):
+        if usage <= high:
+            share = (usage - low) / (high - low)
+            return tuple(round(a + (b - a) * share) for a, b in zip(first, second))
+    return stops[-1][1]
+
+
+def write_map(path, maps, tiles, window, macros):
+    worst = None
+    covered = None
+    for demand, capacity in maps.values():
+        tile_demand, tile_capacity = tiles(demand), tiles(capacity)
+        nominal = np.median(tile_capacity[tile_capacity > 0])
+        usage = np.where(tile_capacity >= 0.5 * nominal, tile_demand / np.maximum(tile_capacity, 1e-9), 0)
+        worst = usage if worst is None else np.maximum(worst, usage)
+        low = tile_capacity < 0.5 * nominal
+        covered = low if covered is None else covered & low
+    rows, columns = worst.shape
+    image = np.zeros((rows * PIXELS, columns * PIXELS, 3), np.uint8)
+    for row in range(rows):
+        for column in range(columns):
+            shade = (110, 110, 110) if covered[row, column] else colour(worst[row, column])
+            image[row * PIXELS:(row + 1) * PIXELS, column * PIXELS:(column + 1) * PIXELS] = shade
+    for _, x1, y1, x2, y2 in macros:
+        left, right = int(x1 / window * PIXELS), int(x2 / window * PIXELS)
+        bottom, top = int(y1 / window * PIXELS), int(y2 / window * PIXELS)
+        image[bottom:top, [left, min(right, image.shape[1] - 1)]] = 255
+        image[[bottom, min(top, image.shape[0] - 1)], left:right] = 255
+    with open(path, "wb") as handle:
+        handle.write(b"P6 %d %d 255\n" % (image.shape[1], image.shape[0]))
+        handle.write(image[::-1].tobytes())
 
 
 # ============================================================================
@@ -252,6 +312,8 @@ def main():
     parser.add_argument("--owner", default="u_packer",
                         help="instance whose cells make up a region of their own: the gcells "
                              "in which its cells hold more than half of the cell area")
+    parser.add_argument("--map", default="",
+                        help="PPM picture of the fullest layer of each window, with the macros in grey")
     options = parser.parse_args()
 
     units, die, macros, straps = read_def(options.def_file, read_sizes(options.lef))
@@ -301,6 +363,9 @@ def main():
         mask = (total > 0) & (owned > 0.5 * total)
         tile_mask = tiles(owned) > 0.5 * tiles(total)
         areas.append((f"{options.owner} cells", mask, tile_mask))
+
+    if options.map:
+        write_map(options.map, maps, tiles, size * cell, macros)
 
     print("Layer  Demand   Capacity Usage")
     for layer, (demand, capacity) in maps.items():

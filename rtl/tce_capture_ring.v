@@ -5,20 +5,20 @@
 module tce_capture_ring #(
   parameter DEPTH = 128
 ) (
-  input         clk,
-  input         reset,
-  input         scan_enable,
-  input         clear,
-  input         write_enable,
-  input  [63:0] write_data,
-  input         write_valid,
-  input         drain_start,
-  input         drain_advance,
+  input                    clk,
+  input                    reset,
+  input                    scan_enable,
+  input                    clear,
+  input                    write_enable,
+  input  [63:0]            write_data,
+  input                    write_valid,
+  input                    drain_start,
+  input                    drain_advance,
   output [$clog2(DEPTH):0] fill_count,
-  output        history_present,
-  output [63:0] history_data,
-  output        history_valid,
-  output        drain_idle
+  output                   history_present,
+  output [63:0]            history_data,
+  output                   history_valid,
+  output                   drain_idle
 );
 
   localparam ADDRESS_BITS = $clog2(DEPTH);
@@ -173,8 +173,9 @@ module tce_capture_ring #(
   // Read pipeline
   // ---------------------------------------------------------------------------
 
-  // The macro has a typical-only timing view, so its read data goes straight
-  // into a register and the valid bit is delayed to meet it.
+  // The macro has a typical-only timing view, so its read data goes into a
+  // register with no logic ahead of it but the bank mux at depth 256, and the
+  // valid bit is delayed to meet it.
   reg        present_q;
   reg        valid_issued;
   reg        valid_present;

@@ -4,7 +4,7 @@
 
 FLOW_HOME          ?= /opt/orfs/flow
 CHECK_FLOW_CONFIG  ?= flow/config.mk
-CHECK_RESULTS      ?= build/scafell_tce/layout/results/asap7/scafell_tce/base
+CHECK_RESULTS      ?= build/$(PART)/layout/results/asap7/$(PART)/base
 CHECK_TCL          ?= openroad -exit -no_init -threads 2
 
 # The speed grade picks the fast clock periods of the constraints and of every
@@ -85,7 +85,7 @@ empty-sites:
 
 FINAL_NETLIST      ?= $(CHECK_RESULTS)/6_final.v
 SCAN_NETLIST       ?= $(FINAL_NETLIST)
-SCAN_CHAINS        ?= build/scafell_tce/scan_chains.txt
+SCAN_CHAINS        ?= build/$(PART)/scan_chains.txt
 
 scan-shift:
 	@FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_NETLIST) $(SCAN_CHAINS) icarus

@@ -15,6 +15,8 @@ fail() {
   exit 1
 }
 
+source "$root/scripts/part_sources.sh"
+
 # -----------------------------------------------------------------------------
 # Speed grade
 # -----------------------------------------------------------------------------
@@ -57,14 +59,14 @@ read_list() {
 case $source_kind in
   rtl)
     kind=rtl
-    build=$root/build/checks/capture/$grade/rtl
-    mapfile -t design < <(read_list "$root/tb/rtl.f" "$root")
+    build=$root/build/checks/capture/$part/$grade/rtl
+    mapfile -t design < <(part_rtl | sed "s|^|$root/|")
     design+=("$root"/rtl/macros/*.v)
     ;;
   *.f)
     kind=rtl
     list=$(readlink -f "$source_kind")
-    build=$root/build/checks/capture/$grade/list_$(basename "$list" .f)
+    build=$root/build/checks/capture/$part/$grade/list_$(basename "$list" .f)
     mapfile -t design < <(read_list "$list" "$(dirname "$list")")
     ;;
   *)
@@ -75,7 +77,7 @@ case $source_kind in
     shift
     chain_file=$(readlink -f "$chain_arg" || true)
     [ -n "$chain_file" ] && [ -f "$chain_file" ] || fail "no chain file at $chain_arg"
-    build=$root/build/checks/capture/$grade/netlist_$(basename "$netlist" .v)
+    build=$root/build/checks/capture/$part/$grade/netlist_$(basename "$netlist" .v)
     design=("$netlist" "$root"/rtl/macros/*.v)
     ;;
 esac
@@ -99,7 +101,7 @@ for file in "${design[@]}"; do
     *) [ -f "$file" ] || fail "missing source $file" ;;
   esac
 done
-grep -qs '^\s*module\s\+scafell_tce\b' "${design[@]}" 2>/dev/null || fail "no module scafell_tce in $source_kind"
+grep -qs "^\s*module\s\+$part\b" "${design[@]}" 2>/dev/null || fail "no module $part in $source_kind"
 mkdir -p "$build/cells"
 
 # -----------------------------------------------------------------------------
@@ -136,14 +138,14 @@ models+=("$kit_cells/empty.v")
 run_args=("+trc_period_ns=$trc_period" "+noc_period_ns=$noc_period")
 if [ "$kind" = netlist ]; then
   top=capture_netlist_tb
-  testbench=$root/tests/capture/capture_netlist_tb.sv
+  testbench=$(part_testbench "$root/tests/capture/capture_netlist_tb.sv" "$build/testbench" netlist) || exit 1
   python3 "$root/scripts/capture_compare.py" chains "$netlist" "$chain_file" "$build/chains.map" \
     || fail "chain order of $netlist does not match $chain_file"
   for chain in $(awk '!/^#/ { print $1 }' "$build/chains.map" | sort -un); do
     run_args+=("+length_$chain=$(awk -v chain="$chain" '$1 == chain' "$build/chains.map" | wc -l)")
   done
   for bit in 0 1; do
-    place=$(awk -v name="u_reg_ring.test_control_q[$bit]" 'index($5, name) == 1 { print $1, $2, $3 }' "$build/chains.map")
+    place=$(awk -v name="${core_prefix}u_reg_ring.test_control_q[$bit]" 'index($5, name) == 1 { print $1, $2, $3 }' "$build/chains.map")
     [ "$(echo "$place" | wc -w)" -eq 3 ] || fail "TEST_CONTROL bit $bit is not on a chain once"
     read -r chain position parity <<< "$place"
     run_args+=("+test_control_chain_$bit=$chain" "+test_control_position_$bit=$position"
@@ -151,7 +153,7 @@ if [ "$kind" = netlist ]; then
   done
 else
   top=capture_rtl_tb
-  testbench=$root/tests/capture/capture_rtl_tb.sv
+  testbench=$(part_testbench "$root/tests/capture/capture_rtl_tb.sv" "$build/testbench" rtl) || exit 1
 fi
 
 file_list=$build/capture.f

@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist_arg=${1:?usage: occ_netlist_sim.sh NETLIST [CHAIN_FILE] [icarus|files] [+plusarg ...]}
-chain_arg=${2:-$root/build/scafell_tce/scan_chains.txt}
+chain_arg=${2:-$root/build/${PART:-scafell_tce}/scan_chains.txt}
 simulator=${3:-icarus}
 shift $(( $# < 3 ? $# : 3 ))
 plusargs=("$@")
@@ -18,6 +18,8 @@ fail() {
   echo "occ_netlist_sim: $*" >&2
   exit 1
 }
+
+source "$root/scripts/part_sources.sh"
 
 case $simulator in
   icarus|files) ;;
@@ -56,7 +58,7 @@ chain_file=$(readlink -f "$chain_arg" || true)
 [ -n "$chain_file" ] && [ -f "$chain_file" ] || fail "no chain file at $chain_arg"
 
 # The testbench reaches the OCC output gates by their instance names
-for occ in u_occ_trc u_occ_noc; do
+for occ in ${core_prefix}u_occ_trc ${core_prefix}u_occ_noc; do
   grep -q "\\\\$occ\\.u_clock_or " "$netlist" || fail "no instance $occ.u_clock_or in $netlist"
 done
 
@@ -69,7 +71,7 @@ cell_files=(
   asap7sc7p5t_SEQ_RVT_TT_220101.v
 )
 
-build=$root/build/occ/$grade/netlist_$(basename "$netlist" .v)${DRIVE_GRADE:+_driven_$DRIVE_GRADE}
+build=$root/build/occ/$part/$grade/netlist_$(basename "$netlist" .v)${DRIVE_GRADE:+_driven_$DRIVE_GRADE}
 mkdir -p "$build/cells"
 
 # -----------------------------------------------------------------------------
@@ -99,7 +101,8 @@ done
 models+=("$kit_cells/empty.v")
 
 file_list=$build/occ_netlist.f
-printf '%s\n' "$root/tests/occ/occ_clock_monitor.sv" "$root/tests/occ/occ_netlist_tb.sv" "$netlist" \
+testbench=$(part_testbench "$root/tests/occ/occ_netlist_tb.sv" "$build/testbench" netlist) || exit 1
+printf '%s\n' "$root/tests/occ/occ_clock_monitor.sv" "$testbench" "$netlist" \
   "$root"/rtl/macros/*.v "${models[@]}" > "$file_list"
 
 # Another simulator takes the sources and the chain length from one list

@@ -16,6 +16,8 @@ fail() {
   exit 1
 }
 
+source "$root/scripts/part_sources.sh"
+
 # -----------------------------------------------------------------------------
 # Speed grade
 # -----------------------------------------------------------------------------
@@ -49,13 +51,13 @@ cell_files=(
 # -----------------------------------------------------------------------------
 
 if [ "$source_kind" = rtl ]; then
-  build=$root/build/occ/$grade/rtl
+  build=$root/build/occ/$part/$grade/rtl
   design=("$root/rtl/tce_occ.v" "$root/rtl/tce_sync.v" "$root/rtl/tce_clock_gate.v")
 else
   # The testbench instantiates tce_occ, so the netlist must keep that module.
   netlist=$(readlink -f "$source_kind")
   [ -f "$netlist" ] || fail "no netlist at $source_kind"
-  build=$root/build/occ/$grade/netlist_$(basename "$netlist" .v)
+  build=$root/build/occ/$part/$grade/netlist_$(basename "$netlist" .v)
   design=("$netlist")
 fi
 mkdir -p "$build"

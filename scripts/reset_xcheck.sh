@@ -22,6 +22,8 @@ fail() {
   exit 1
 }
 
+source "$root/scripts/part_sources.sh"
+
 # -----------------------------------------------------------------------------
 # Speed grade
 # -----------------------------------------------------------------------------
@@ -63,19 +65,19 @@ read_list() {
 
 case $source_kind in
   rtl)
-    build=$root/build/checks/reset_xcheck/$grade/rtl
-    mapfile -t design < <(read_list "$root/tb/rtl.f" "$root")
+    build=$root/build/checks/reset_xcheck/$part/$grade/rtl
+    mapfile -t design < <(part_rtl | sed "s|^|$root/|")
     design+=("$root"/rtl/macros/*.v)
     ;;
   *.f)
     list=$(readlink -f "$source_kind")
-    build=$root/build/checks/reset_xcheck/$grade/list_$(basename "$list" .f)
+    build=$root/build/checks/reset_xcheck/$part/$grade/list_$(basename "$list" .f)
     mapfile -t design < <(read_list "$list" "$(dirname "$list")")
     ;;
   *)
     netlist=$(readlink -f "$source_kind")
     [ -f "$netlist" ] || fail "no netlist at $source_kind"
-    build=$root/build/checks/reset_xcheck/$grade/netlist_$(basename "$netlist" .v)
+    build=$root/build/checks/reset_xcheck/$part/$grade/netlist_$(basename "$netlist" .v)
     design=("$netlist" "$root"/rtl/macros/*.v)
     ;;
 esac
@@ -86,8 +88,9 @@ for file in "${design[@]}"; do
     *) [ -f "$file" ] || fail "missing source $file" ;;
   esac
 done
-grep -qs '^\s*module\s\+scafell_tce\b' "${design[@]}" 2>/dev/null \
-  || fail "no module scafell_tce in the sources of $source_kind"
+grep -qs "^\s*module\s\+$part\b" "${design[@]}" 2>/dev/null \
+  || fail "no module $part in the sources of $source_kind"
+testbench=$(part_testbench "$root/scripts/reset_xcheck.sv" "$build/testbench" rtl) || exit 1
 
 # -----------------------------------------------------------------------------
 # Cell models
@@ -115,7 +118,7 @@ models+=("$kit_cells/empty.v")
 
 file_list=$build/reset_xcheck.f
 {
-  printf '%s\n' "$root/scripts/reset_xcheck.sv" "${design[@]}" "${models[@]}" | awk '!seen[$0]++'
+  printf '%s\n' "$testbench" "${design[@]}" "${models[@]}" | awk '!seen[$0]++'
   printf '%s\n' "+trc_period_ns=$trc_period" "+noc_period_ns=$noc_period"
 } > "$file_list"
 echo "$file_list"

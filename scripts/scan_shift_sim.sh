@@ -7,7 +7,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist_arg=${1:?usage: scan_shift_sim.sh NETLIST [CHAIN_FILE] [icarus|files] [+plusarg ...]}
-chain_arg=${2:-$root/build/scafell_tce/scan_chains.txt}
+chain_arg=${2:-$root/build/${PART:-scafell_tce}/scan_chains.txt}
 simulator=${3:-icarus}
 shift $(( $# < 3 ? $# : 3 ))
 plusargs=("$@")
@@ -18,6 +18,8 @@ fail() {
   echo "scan_shift: $*" >&2
   exit 1
 }
+
+source "$root/scripts/part_sources.sh"
 
 case $simulator in
   icarus|files) ;;
@@ -47,7 +49,7 @@ cell_files=(
   asap7sc7p5t_SEQ_RVT_TT_220101.v
 )
 
-build=$root/build/checks/scan_shift/$grade/$(basename "$netlist" .v)
+build=$root/build/checks/scan_shift/$part/$grade/$(basename "$netlist" .v)
 mkdir -p "$build/cells"
 
 # -----------------------------------------------------------------------------
@@ -99,7 +101,8 @@ models+=("$kit_cells/empty.v")
 # -----------------------------------------------------------------------------
 
 file_list=$build/scan_shift.f
-printf '%s\n' "$root/tests/scan/scan_shift_tb.sv" "$netlist" "$root"/rtl/macros/*.v "${models[@]}" > "$file_list"
+testbench=$(part_testbench "$root/tests/scan/scan_shift_tb.sv" "$build/testbench" netlist) || exit 1
+printf '%s\n' "$testbench" "$netlist" "$root"/rtl/macros/*.v "${models[@]}" > "$file_list"
 
 # Another simulator takes the sources and the chain lengths from one list
 if [ "$simulator" = files ]; then

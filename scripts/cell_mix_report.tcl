@@ -6,13 +6,17 @@
 # Limits
 # -----------------------------------------------------------------------------
 
-# The compact die is planned at about 81% after routing (block
-# specification, section 18.1). The 85% outline of the trials ended at 76.6%
-# and the 77.5% one at 84.0%, where the trace band had no room left for hold
-# buffers, so the final layout must lie between 76% and 84%.
-set utilization_target  81.0
-set utilization_minimum 76.0
-set utilization_maximum 84.0
+# Final utilization of each part, by its top module: target, least and
+# most. The compact die of the base part is planned at about 81% after
+# routing (block specification, section 18.1). The 85% outline of its trials
+# ended at 76.6% and the 77.5% one at 84.0%, where the trace band had no room
+# left for hold buffers, so its final layout must lie between 76% and 84%.
+# The deep-history die ended at 79.7% and 79.5% in its first full layouts
+# (macro arrangements A and B), and keeps that window around 80%.
+set utilization_windows {
+    scafell_tce      {81.0 76.0 84.0}
+    scafell_tce_h256 {80.0 76.0 84.0}
+}
 
 # Share of standard cells on SLVT masters. Fill, decap and tap cells are not
 # counted, and neither are macros or spare cells.
@@ -42,6 +46,10 @@ if {[string match *.odb $database]} {
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} { fail "no block in $database" }
+if {![dict exists $utilization_windows [$block getName]]} {
+    fail "no utilization window for the top module [$block getName]"
+}
+lassign [dict get $utilization_windows [$block getName]] utilization_target utilization_minimum utilization_maximum
 
 # A component whose master is missing is dropped by the DEF reader with only a warning
 if {![string match *.odb $database]} {

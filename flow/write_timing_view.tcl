@@ -14,4 +14,5 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-write_timing_model -library_name scafell_tce_$::env(CORNER) -cell_name scafell_tce $::env(LIBERTY)
+set top [[ord::get_db_block] getName]
+write_timing_model -library_name ${top}_$::env(CORNER) -cell_name $top $::env(LIBERTY)

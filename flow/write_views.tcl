@@ -6,6 +6,7 @@
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set views $::env(VIEWS)
+set top   [$block getName]
 
 # ============================================================================
 # Abstract
@@ -13,7 +14,7 @@ set views $::env(VIEWS)
 
 # Signals are routed over the whole core, so every layer in use is blocked
 # outside the pins.
-write_abstract_lef -bloat_occupied_layers $views/scafell_tce.lef
+write_abstract_lef -bloat_occupied_layers $views/$top.lef
 
 # ============================================================================
 # Netlist
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
         lappend physical $master
     }
 }
-write_verilog -remove_cells [lsort -unique $physical] $views/scafell_tce.v
+write_verilog -remove_cells [lsort -unique $physical] $views/$top.v
 
 # ============================================================================
 # Parasitics
@@ -38,7 +39,7 @@ write_verilog -remove_cells [lsort -unique $physical] $views/scafell_tce.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner {slow fast} {
-    write_spef $views/scafell_tce.$corner.spef
+    write_spef $views/$top.$corner.spef
 }
 
 # ============================================================================
@@ -46,8 +47,8 @@ foreach corner {slow fast} {
 # ============================================================================
 
 set readme [open $views/README.txt w]
-puts -nonewline $readme {scafell_tce hand-off views
-==========================
+puts -nonewline $readme [string map [list TOP $top RULE [string repeat = [string length "$top hand-off views"]]] {TOP hand-off views
+RULE
 
 Scafell-TCE is a four-channel trace compression and DRAM spill engine in
 ASAP7. These are the views of its routed layout that chip integration takes.
@@ -78,33 +79,38 @@ from it. The files are listed in Table 2.
 
 Table 2: views
 
-================================= ===== ====== ======= =====================
-File                              Grade Corner Mode    Contents
-================================= ===== ====== ======= =====================
-README.txt                        both  all    all     these notes
-scafell_tce.gds                   both  all    all     layout, top cell
-                                                       scafell_tce
-scafell_tce.lef                   both  all    all     abstract
-scafell_tce.v                     both  all    all     netlist without fill,
-                                                       decap and tap cells
-scafell_tce.slow.spef             both  SS     all     parasitics
-scafell_tce.fast.spef             both  FF     all     parasitics
-scafell_tce.slow.lib              1100  SS     func    timing view
-scafell_tce.fast.lib              1100  FF     func    timing view
-scafell_tce.1100.func.slow.sdc    1100  SS     func    constraints
-scafell_tce.1100.func.fast.sdc    1100  FF     func    constraints
-scafell_tce.1100.shift.slow.sdc   1100  SS     shift   constraints
-scafell_tce.1100.shift.fast.sdc   1100  FF     shift   constraints
-scafell_tce.1100.capture.slow.sdc 1100  SS     capture constraints
-scafell_tce.1100.capture.fast.sdc 1100  FF     capture constraints
-scafell_tce.1000.func.slow.sdc    1000  SS     func    constraints
-scafell_tce.1000.func.fast.sdc    1000  FF     func    constraints
-scafell_tce.1000.shift.slow.sdc   1000  SS     shift   constraints
-scafell_tce.1000.shift.fast.sdc   1000  FF     shift   constraints
-scafell_tce.1000.capture.slow.sdc 1000  SS     capture constraints
-scafell_tce.1000.capture.fast.sdc 1000  FF     capture constraints
-================================= ===== ====== ======= =====================
+}]
 
+# Table 2, with the first column as wide as the longest file name
+set files {
+    README.txt                    both all  all     "these notes"
+    TOP.gds                       both all  all     "layout, top cell TOP"
+    TOP.lef                       both all  all     abstract
+    TOP.v                         both all  all     "netlist without fill, decap and tap cells"
+    TOP.slow.spef                 both SS   all     parasitics
+    TOP.fast.spef                 both FF   all     parasitics
+    TOP.slow.lib                  1100 SS   func    "timing view"
+    TOP.fast.lib                  1100 FF   func    "timing view"
+}
+foreach grade {1100 1000} {
+    foreach mode {func shift capture} {
+        foreach corner {slow fast} {
+            lappend files TOP.$grade.$mode.$corner.sdc $grade [expr {$corner eq "slow" ? "SS" : "FF"}] $mode constraints
+        }
+    }
+}
+set files [string map [list TOP $top] $files]
+set width [tcl::mathfunc::max {*}[lmap {file grade corner mode contents} $files { string length $file }]]
+set rule  "[string repeat = $width] ===== ====== ======= [string repeat = 41]"
+puts $readme $rule
+puts $readme [format "%-${width}s %-5s %-6s %-7s %s" File Grade Corner Mode Contents]
+puts $readme $rule
+foreach {file grade corner mode contents} $files {
+    puts $readme [format "%-${width}s %-5s %-6s %-7s %s" $file $grade $corner $mode $contents]
+}
+puts $readme $rule
+
+puts -nonewline $readme {
 The kit has one set of extraction rules, so both SPEF files hold the same
 extraction. The two SRAM macros (fakeregfile_128x64 and fakeram_256x64) have
 a typical view only, so the constraints derate their delays by 10% at both

@@ -54,7 +54,7 @@ views: $(VIEWS_DEPENDS)
 	@DATABASE=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) RCX_RULES="$(call flow_setting,RCX_RULES)" \
 	    $(LAYOUT_TCL) flow/write_views.tcl > $(VIEWS_WORK)/views.log 2>&1 \
 	    || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
-	cp $(RESULTS)/6_final.gds $(VIEWS)/scafell_tce.gds
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(PART).gds
 
 	@for grade in $(VIEW_GRADES); do \
 	    for corner in $(VIEW_CORNERS); do \
@@ -62,8 +62,8 @@ views: $(VIEWS_DEPENDS)
 	            echo "views: constraints of $$mode mode at the $$corner corner, grade $$grade"; \
 	            log=$(VIEWS_WORK)/sdc.$$grade.$$mode.$$corner.log; \
 	            DATABASE=$(RESULTS)/6_final.odb GRADE=$$grade MODE=$$mode CORNER=$$corner \
-	                LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" SPEF=$(VIEWS)/scafell_tce.$$corner.spef \
-	                OUTPUT=$(VIEWS)/scafell_tce.$$grade.$$mode.$$corner.sdc \
+	                LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" SPEF=$(VIEWS)/$(PART).$$corner.spef \
+	                OUTPUT=$(VIEWS)/$(PART).$$grade.$$mode.$$corner.sdc \
 	                $(LAYOUT_TCL) flow/write_mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	        done; \
 	    done; \
@@ -72,8 +72,8 @@ views: $(VIEWS_DEPENDS)
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "views: Liberty view of func mode at the $$corner corner, grade $(VIEW_LIBERTY_GRADE)"; \
 	    DATABASE=$(RESULTS)/6_final.odb GRADE=$(VIEW_LIBERTY_GRADE) CORNER=$$corner \
-	        LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" SDC=constraints/func.sdc SPEF=$(VIEWS)/scafell_tce.$$corner.spef \
-	        LIBERTY=$(VIEWS)/scafell_tce.$$corner.lib TIMING_VIEW=1 \
+	        LIBS="$$(cat $(VIEWS_WORK)/$$corner.libs)" SDC=constraints/func.sdc SPEF=$(VIEWS)/$(PART).$$corner.spef \
+	        LIBERTY=$(VIEWS)/$(PART).$$corner.lib TIMING_VIEW=1 \
 	        $(LAYOUT_TCL) flow/write_timing_view.tcl > $(VIEWS_WORK)/liberty.$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_WORK)/liberty.$$corner.log; exit 1; }; \
 	done

@@ -13,7 +13,7 @@ fi
 views=$1
 work=$2
 threads=${THREADS:-1}
-top=scafell_tce
+top=${PART:-scafell_tce}
 modes="func shift capture"
 corners="slow fast"
 
@@ -133,12 +133,12 @@ done
 
 # Each clock that a grade's sign-off limits name must keep the limits' period
 # in every SDC file of that grade, shift mode included. The base grade's
-# limits file carries no grade in its name.
+# limits file carries no grade in its name. Each part has its own files.
 declare -A grade_periods
 for grade in $grades; do
     case $grade in
-        1000) limits=signoff/scafell_tce.limits.toml ;;
-        *)    limits=signoff/scafell_tce_$grade.limits.toml ;;
+        1000) limits=signoff/$top.limits.toml ;;
+        *)    limits=signoff/${top}_$grade.limits.toml ;;
     esac
     periods=$("$PYTHON_EXE" - "$limits" <<'PYTHON'
 import sys

@@ -25,7 +25,7 @@ proc read_names {path} {
 }
 
 set check [need CHECK]
-set top   scafell_tce
+set top   [expr {[info exists ::env(PART)] ? $::env(PART) : "scafell_tce"}]
 
 # ============================================================================
 # Timing: netlist, parasitics and constraints of one mode and corner

@@ -297,37 +297,45 @@ signoff-part: gds $(BUILD)/$(DESIGN_STEM).1100.json
 	if [ -n "$$open" ]; then echo "signoff: $(PART) every own check passed; not signed off at$$open (signoff/pending)"; exit 1; fi; \
 	echo "signoff: $(PART) SIGNOFF PASS and every own check passed at both grades"
 
-# Both parts, each in its own build folder. A whole sign-off can take 36 GB,
-# so SIGNOFF_PARTS_IN_TURN=1 runs the parts one after the other, each with
-# every thread. Side by side they share THREADS, and each part's lines carry
-# its name. A failed part never stops the other, and the target fails at the
-# end if either failed.
-SIGNOFF_PARTS_IN_TURN ?=
-SIGNOFF_PART_THREADS   = $(if $(SIGNOFF_PARTS_IN_TURN),$(THREADS),$(shell echo $$(( ($(THREADS) + 1) / 2 ))))
-SIGNOFF_LOGS          := build/signoff/parts
+# A target of both parts, each in its own build folder with its own log in
+# build/parts. Side by side, each part's lines carry its name. A failed part
+# never stops the other, and the target fails at the end if either failed.
+# Arguments: target, IN_TURN to run the parts one after the other, and make
+# variables for each part's run.
+PART_LOGS         := build/parts
 
-signoff:
-	@mkdir -p $(SIGNOFF_LOGS); \
-	rm -f $(SIGNOFF_LOGS)/*.status; \
+define both_parts
+	@mkdir -p $(PART_LOGS); \
+	rm -f $(PART_LOGS)/$(1).*.status; \
 	start=$$(date +%s); \
 	for part in $(PARTS); do \
-	    run="$(MAKE) --no-print-directory signoff-part PART=$$part BUILD=build/$$part THREADS=$(SIGNOFF_PART_THREADS)"; \
-	    if [ -n "$(SIGNOFF_PARTS_IN_TURN)" ]; then \
-	        { $$run; echo $$? > $(SIGNOFF_LOGS)/$$part.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$part.log; \
+	    log=$(PART_LOGS)/$(1).$$part; \
+	    if [ "$(2)" = IN_TURN ]; then \
+	        { $(MAKE) --no-print-directory $(1) PART=$$part BUILD=build/$$part $(3); echo $$? > $$log.status; } 2>&1 \
+	            | tee $$log.log; \
 	    else \
-	        { { $$run; echo $$? > $(SIGNOFF_LOGS)/$$part.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$part.log \
-	            | sed -u "s/^/$$part: /"; } & \
+	        { { $(MAKE) --no-print-directory $(1) PART=$$part BUILD=build/$$part $(3); echo $$? > $$log.status; } 2>&1 \
+	            | tee $$log.log | sed -u "s/^/$$part: /"; } & \
 	    fi; \
 	done; \
 	wait; \
 	failed=""; \
 	for part in $(PARTS); do \
-	    [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \
-	    tail -n 1 $(SIGNOFF_LOGS)/$$part.log; \
+	    [ "$$(cat $(PART_LOGS)/$(1).$$part.status 2>/dev/null)" = 0 ] || failed="$$failed $$part"; \
 	done; \
-	echo "signoff: both parts took $$(( $$(date +%s) - start )) s"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed for both parts at both grades"
+	echo "$(1): both parts took $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ]; then echo "$(1): FAIL in$$failed"; exit 1; fi; \
+	echo "$(1): passed for both parts"
+endef
+
+# A whole sign-off can take 36 GB, so SIGNOFF_PARTS_IN_TURN=1 runs the parts
+# one after the other, each with every thread. Side by side they share
+# THREADS.
+SIGNOFF_PARTS_IN_TURN ?=
+SIGNOFF_PART_THREADS   = $(if $(SIGNOFF_PARTS_IN_TURN),$(THREADS),$(shell echo $$(( ($(THREADS) + 1) / 2 ))))
+
+signoff:
+	$(call both_parts,signoff-part,$(if $(SIGNOFF_PARTS_IN_TURN),IN_TURN),THREADS=$(SIGNOFF_PART_THREADS))
 
 # ============================================================================
 # Hand-off views
@@ -370,17 +378,17 @@ pictures: gds
 # activity, parasitics, port loads and macro views of sign-off's power check
 # on the same layout: POWER_SIGNOFF is the folder of a sign-off run with that
 # check, at the grade of GRADE. The groups must add up to its power_mw.
-POWER_SIGNOFF     ?= build/signoff/scafell_tce$(if $(filter 1100,$(GRADE)),_1100)
+POWER_SIGNOFF     ?= build/signoff/$(PART)$(if $(filter 1100,$(GRADE)),_1100)
 POWER_LAYOUT      ?= $(RESULTS)/6_final.def
 POWER_SPEF        ?= $(POWER_SIGNOFF)/parasitics/TT.spef
 POWER_ACTIVITY    ?= $(POWER_SIGNOFF)/activity/activity.tcl
 POWER_OUT         ?= $(BUILD)/power
-POWER_CLOCKS      := $(shell python3 scripts/grade_design.py design.json $(GRADE) /dev/stdout 2>/dev/null | python3 -c 'import json, sys; print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(sys.stdin)["clocks"]))' 2>/dev/null)
-POWER_MACRO_MW    := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/scafell_tce.limits.toml)
+POWER_CLOCKS      := $(shell python3 scripts/grade_design.py $(DESIGN_FILE) $(GRADE) /dev/stdout 2>/dev/null | python3 -c 'import json, sys; print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(sys.stdin)["clocks"]))' 2>/dev/null)
+POWER_MACRO_MW    := $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1 \2/p' signoff/$(PART).limits.toml)
 
 .PHONY: power-breakdown
 power-breakdown:
-	@test -n "$(POWER_CLOCKS)" || { echo "power-breakdown: design.json gives no clocks"; exit 1; }
+	@test -n "$(POWER_CLOCKS)" || { echo "power-breakdown: $(DESIGN_FILE) gives no clocks"; exit 1; }
 	@test -n "$(POWER_MACRO_MW)" || { echo "power-breakdown: the limits give no macro allowance"; exit 1; }
 	mkdir -p $(POWER_OUT)
 	LAYOUT=$(POWER_LAYOUT) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_ACTIVITY) \
@@ -400,13 +408,13 @@ power-breakdown:
 bench:
 	scripts/run_bench.sh all
 
-# The sign-off command's own view of the design and the bench at both grades'
-# clocks, with coverage and mutants at each grade.
-bench-signoff: $(BUILD)/design.1100.json
-	signoff run signoff/scafell_tce.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
-	    -j $(THREADS) --out build/signoff/bench_1000
-	signoff run signoff/scafell_tce_1100.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
-	    -j $(THREADS) --out build/signoff/bench_1100
+# The sign-off command's own view of the part's design and bench at both
+# grades' clocks, with coverage and mutants at each grade.
+bench-signoff: $(BUILD)/$(DESIGN_STEM).1100.json
+	signoff run signoff/$(PART).toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	    -j $(THREADS) --out build/signoff/$(PART)/bench_1000
+	signoff run signoff/$(PART)_1100.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	    -j $(THREADS) --out build/signoff/$(PART)/bench_1100
 
 occ-sim:
 	scripts/occ_sim.sh rtl
@@ -419,8 +427,13 @@ flag-unit:
 # Landing checks
 # ============================================================================
 
-# The steps that .ci/run calls, one make target each, in order.
-CI_STEPS          := docs bench-signoff flag-unit occ-sim reset-xcheck place check-floorplan equivalence early
+# The steps that .ci/run calls, one make target each, in order. A step
+# named TARGET-parts runs TARGET for both parts side by side.
+CI_STEPS          := docs bench-signoff-parts flag-unit occ-sim reset-xcheck place-parts check-floorplan-parts \
+                     equivalence early-parts
+
+%-parts:
+	$(call both_parts,$*,,)
 
 ci-steps:
 	@echo $(CI_STEPS)

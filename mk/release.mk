@@ -53,6 +53,9 @@ RELEASE_COMMIT_4.0  := cb25afa
 RELEASE_GOALS_4.0   := gds
 RELEASE_THREADS_4.0 := 8
 
+# From release 5.0 on a release may hold both parts, listed in
+# RELEASE_PARTS_N, and each goal is then made for each part in turn.
+
 # =============================================================================
 # Rebuild
 # =============================================================================
@@ -69,13 +72,17 @@ release:
 	tar -xf $(RELEASE_FOLDER)/source.tar -C $(RELEASE_FOLDER)
 	rm $(RELEASE_FOLDER)/source.tar
 	@for goal in $(RELEASE_GOALS_$(RELEASE)); do \
-	    echo "release $(RELEASE): make $$goal THREADS=$(RELEASE_THREADS_$(RELEASE)) in $(RELEASE_FOLDER)"; \
-	    start=$$(date +%s); \
-	    (cd $(RELEASE_FOLDER) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD \
-	        make $$goal THREADS=$(RELEASE_THREADS_$(RELEASE)) \
-	        $(if $(RELEASE_BASE_$(RELEASE)),RELEASES=$(abspath $(RELEASES)))) > $(RELEASE_FOLDER)/$$goal.log 2>&1 \
-	        || { tail -20 $(RELEASE_FOLDER)/$$goal.log; echo "release $(RELEASE): make $$goal failed"; exit 1; }; \
-	    echo "release $(RELEASE): make $$goal took $$(( $$(date +%s) - start )) s"; \
+	    for part in $(or $(RELEASE_PARTS_$(RELEASE)),-); do \
+	        args="$$goal"; log=$(RELEASE_FOLDER)/$$goal.log; \
+	        [ "$$part" = - ] || { args="$$goal PART=$$part"; log=$(RELEASE_FOLDER)/$$goal.$$part.log; }; \
+	        echo "release $(RELEASE): make $$args THREADS=$(RELEASE_THREADS_$(RELEASE)) in $(RELEASE_FOLDER)"; \
+	        start=$$(date +%s); \
+	        (cd $(RELEASE_FOLDER) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD -u PART \
+	            make $$args THREADS=$(RELEASE_THREADS_$(RELEASE)) \
+	            $(if $(RELEASE_BASE_$(RELEASE)),RELEASES=$(abspath $(RELEASES)))) > $$log 2>&1 \
+	            || { tail -20 $$log; echo "release $(RELEASE): make $$args failed"; exit 1; }; \
+	        echo "release $(RELEASE): make $$args took $$(( $$(date +%s) - start )) s"; \
+	    done; \
 	done
 	@$(MAKE) --no-print-directory release-check RELEASE=$(RELEASE) RELEASE_FOLDER=$(RELEASE_FOLDER)
 

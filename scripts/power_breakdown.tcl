@@ -292,7 +292,9 @@ namespace eval power_breakdown {
     # Groups
     # -------------------------------------------------------------------------
 
+    # The deep-history part holds every unit below u_core.
     proc top_unit {name} {
+        regsub {^u_core\.} $name {} name
         if {[regexp {^(u_[^.]+)\.} $name -> unit]} { return $unit }
         return ""
     }

@@ -172,15 +172,21 @@ sheet.shapes(layers["die"]).insert(die)
 
 # Each macro is named by its unit and index, with the unit's instance beside
 # it. The path stops at the unit, because the wrapper and the macro below it
-# (u_ram.u_regfile, u_ram.u_ram) are the same in every unit.
+# (u_ram.u_regfile, u_ram.u_ram) are the same in every unit. The deep-history
+# part holds the units below u_core, and each capture ring has a second bank
+# in g_bank_1.
+banked = any("g_bank_" in name for name, _, _ in macros)
 for name, master, box in sorted(macros):
-    capture = re.match(r"u_capture_ring_(\d+)\.", name)
-    fifo = re.match(r"u_spill_fifo\.g_macro\[(\d+)\]\.", name)
-    if capture:
+    unit_name = re.sub(r"^u_core\.", "", name)
+    capture = re.match(r"u_capture_ring_(\d+)\.(g_bank_(\d+)\.)?", unit_name)
+    fifo = re.match(r"u_spill_fifo\.g_macro\[(\d+)\]\.", unit_name)
+    if capture and banked:
+        kind, label = "capture_ring", f"ring {capture.group(1)} bank {capture.group(3) or 0}"
+    elif capture:
         kind, label = "capture_ring", f"capture ring {capture.group(1)}"
     elif fifo:
         kind, label = "spill_fifo", f"spill FIFO {fifo.group(1)}"
-    elif name.startswith("u_index_table."):
+    elif unit_name.startswith("u_index_table."):
         kind, label = "index_table", "index table"
     else:
         kind, label = "other_macro", master

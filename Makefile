@@ -430,7 +430,7 @@ flag-unit:
 # The steps that .ci/run calls, one make target each, in order. A step
 # named TARGET-parts runs TARGET for both parts side by side.
 CI_STEPS          := docs bench-signoff-parts flag-unit occ-sim reset-xcheck place-parts check-floorplan-parts \
-                     equivalence early-parts
+                     equivalence-parts early-parts
 
 %-parts:
 	$(call both_parts,$*,,)

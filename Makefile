@@ -35,6 +35,7 @@ $(if $(filter $(PART),$(PARTS)),,$(error PART must be one of $(PARTS), not '$(PA
 
 PART_SUFFIX       := $(patsubst scafell_tce%,%,$(PART))
 DESIGN_FILE       := design$(PART_SUFFIX).json
+DESIGN_STEM       := $(basename $(DESIGN_FILE))
 FLOW_CONFIG       := flow/config$(PART_SUFFIX).mk
 CHECK_FLOW_CONFIG := $(FLOW_CONFIG)
 
@@ -255,8 +256,6 @@ equivalence: place
 # The design description of each grade, with the grade's clocks for the
 # bench: design.1100.json from design.json, design_h256.1100.json from
 # design_h256.json.
-DESIGN_STEM       := $(basename $(DESIGN_FILE))
-
 $(BUILD)/$(DESIGN_STEM).%.json: $(DESIGN_FILE) scripts/grade_design.py
 	mkdir -p $(@D)
 	python3 scripts/grade_design.py $(DESIGN_FILE) $* $@

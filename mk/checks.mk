@@ -211,3 +211,19 @@ BENCH_PERIODS_SEEDS ?= 1 2 3
 bench-periods:
 	@PERIODS_BUILD=$(abspath $(BENCH_PERIODS_BUILD)) TRC_PERIODS="$(BENCH_PERIODS_TRC)" \
 	  NOC_PERIODS="$(BENCH_PERIODS_NOC)" SEEDS="$(BENCH_PERIODS_SEEDS)" JOBS=4 scripts/bench_periods.sh
+
+# =============================================================================
+# ECO room
+# =============================================================================
+
+# ECO cells that fit in the free row runs of a final layout, by the bands of
+# the 80% outline in die x (um). ECO_ROOM_BANDS= gives the total alone.
+DEF                ?= $(CHECK_RESULTS)/6_final.def
+LEFS               ?=
+ECO_ROOM_BANDS     ?= 16.56 70.14 106.85 133.64
+
+.PHONY: eco-room
+
+eco-room:
+	@lefs="$(or $(strip $(LEFS)),$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS))"; \
+	python3 scripts/eco_room.py --def "$(DEF)" --bands "$(ECO_ROOM_BANDS)" $$lefs

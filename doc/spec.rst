@@ -36,6 +36,12 @@ The ports are listed in the interface specification, section 1, and the
 registers in its section 3. The physical design, clocks, test modes, reset
 lengths, crossings and budgets follow in sections 8 to 12.
 
+Release 5.0 adds a second part, ``scafell_tce_h256``, whose capture rings
+hold 256 samples per channel in two register files each, which gives it 13
+macros. Its ports and the rest of its function are those of the base part,
+and its layout is its own (section 19). Sections 1 to 18 describe the base
+part ``scafell_tce``.
+
 1.1 Parameters
 --------------
 
@@ -66,7 +72,8 @@ Module                  Domain     Contents
 ``tce_trace_in``        trc        Port registers, 48-bit timestamp, capture
                                    state machine, keep decision, record requests
 ``tce_capture_ring``    trc        One 128x64 two-port macro, 128 valid flops,
-                        (x4)       write pointer, fill count, paced read
+                        (x4)       write pointer, fill count, paced read (two
+                                   macros and 256 flops in section 19)
 ``tce_decimator``       trc        Keep ratio from FIFO fill and packer backlog,
                                    pause
 ``tce_encoder`` (x4)    trc        Delta base, dictionary of DICT_DEPTH entries,
@@ -203,8 +210,9 @@ Bits    Field  Meaning
 51:4    time   Timestamp (section 3.5)
 53:52   ratio  Keep ratio from here on: 0 keeps every cycle, 1 one in two,
                2 one in four
-61:54   count  History: the number of history cycles (0 to 128); else 0
-63:62          0
+62:54   count  History: the number of history cycles, 0 to 128 in
+               ``scafell_tce`` and 0 to 256 in ``scafell_tce_h256``; else 0
+63             0
 ======= ====== =================================================================
 
 The kinds are used as follows.
@@ -434,9 +442,10 @@ noc reset), the engine returns to IDLE. Configuration written later takes
 effect at the next arm.
 
 While ARMED, every cycle's samples and valid bits are written to the capture
-rings, and the fill count increments up to 128. A sample belongs to the state
-of its T1 cycle: recording starts with the sample in T1 in the first ARMED
-cycle, so a trigger in that cycle gives a fill count of 0.
+rings, and the fill count increments up to 128 (256 in the deep-history part,
+section 19.1). A sample belongs to the state of its T1 cycle: recording
+starts with the sample in T1 in the first ARMED cycle, so a trigger in that
+cycle gives a fill count of 0.
 
 A trigger takes effect on the sample in T1 when the trigger pin or command is
 seen. That sample is the first live sample. It is not recorded in the rings,
@@ -448,9 +457,9 @@ when the programmed count of live cycles, the trigger sample included, is
 reached. The sample in T1 when a stop command is seen is not live, and no
 later live cycle is kept. The end record's time is the timestamp of the first
 cycle that is not live. The history section follows: a history record with
-a count of ``h = min(fill, 128)`` and the time ``TRIGGER_TIME - h``, then one
-sample group for each recorded cycle, oldest first, with the recorded valid
-bits. The history section is never decimated or paused. The rings are read
+a count of ``h = min(fill, 128)`` (``min(fill, 256)`` in the deep-history
+part) and the time ``TRIGGER_TIME - h``, then one sample group for each
+recorded cycle, oldest first, with the recorded valid bits. The history section is never decimated or paused. The rings are read
 only while the packer's backlog is under 256 bits and the FIFO has room for
 the words in flight (section 6.5). If a segment starts during the history, the
 next history group gets a restart record with its own timestamp and a ratio
@@ -2993,3 +3002,575 @@ The following were not run for this plan:
 - an ECO replayed on R4.0, beyond the count of room in its rows,
 - other placement seeds and thread counts at 80%, and the 1.0 GHz grade in
   the compact die.
+
+19 The Deep-History Part of Release 5.0
+=======================================
+
+Release 5.0 holds two parts. The base part ``scafell_tce`` keeps the
+function and the layout of release 4.0, with 128 samples of history per
+channel. The deep-history part ``scafell_tce_h256`` keeps 256 samples per
+channel, for products that need a longer window before the trigger. Its top module, in
+``rtl/scafell_tce_h256.v``, instantiates ``scafell_tce`` as ``u_core`` with
+``HISTORY_DEPTH`` at 256 and has the same ports, so every flat instance name
+of its netlist starts with ``u_core.``. Each capture ring is two register
+files instead of one, which gives the part 13 macros. The rest of the
+function is that of release 4.0: DICT_DEPTH 12, the spill FIFO, the index
+table, the clocks, modes, resets and ports, and the 14-cycle bound of section
+2.2. The part has a layout of its own, built at the 1.1 GHz grade's
+constraints and signed off at both grades of section 17 with
+``signoff/scafell_tce_h256_1100.toml`` and ``signoff/scafell_tce_h256.toml``.
+
+The two parts differ in the items below. The register fields are given in
+the interface specification, sections 3.2 and 3.4.
+
+====================================== ==================== ======================
+Item                                   ``scafell_tce``      ``scafell_tce_h256``
+====================================== ==================== ======================
+Top module and cell of the views       ``scafell_tce``      ``scafell_tce_h256``
+Design description                     ``design.json``      ``design_h256.json``
+``HISTORY_DEPTH``                      128                  256
+Register files in each capture ring    1                    2
+Macros                                 9                    13
+Fill count and history count           0 to 128             0 to 256
+ID bits 17:16                          0                    1
+Die                                    148.020 x 98.680 µm  159.680 x 106.450 µm
+                                       (section 18)         (section 19.4)
+====================================== ==================== ======================
+
+19.1 Banks and Addressing
+-------------------------
+
+``scafell_tce`` passes its ``HISTORY_DEPTH`` to the parameter ``DEPTH`` of each
+``tce_capture_ring``, which accepts 128 and 256, and any other value stops
+elaboration. At 256 a ring holds two
+``fakeregfile_128x64`` banks, each behind a ``tce_ram_128x64_2p`` of its
+own, and 256 valid-bit flops beside them. The ring address is 8 bits. Its top
+bit selects the bank, so bank 0 holds ring addresses 0 to 127 and bank 1
+holds 128 to 255, each at the address's lower seven bits.
+
+While ARMED, every sample is written at the write pointer, which is cleared
+at arm and counts modulo 256. Both banks see the write address and data, and
+only the selected bank's write enable, and with it its write clock gate,
+opens. The fill count is 9 bits. It is cleared at arm, counts every write
+and saturates at 256, after which each write replaces the oldest sample.
+
+At stop the read pointer is set to the write pointer minus the fill, modulo
+256, and the ring is read ``h = min(fill, 256)`` times, oldest first, with the
+pointer counting modulo 256. The read therefore passes from bank 0 to bank 1
+after address 127 and wraps from address 255 to address 0. With a full ring it
+starts at the write pointer. Only the bank that holds the address is read. The
+two banks' read data meet in a 64-bit 2:1 multiplexer in front of the
+channel's read data register, selected by the bank bit of the read, delayed to
+meet its data. The valid bit comes from a 256-to-1 multiplexer of the valid
+flops. The multiplexer adds one gate to the macro read paths, which kept
++619.0 ps of setup slack at 1.1 GHz on release 4.0 in the class script of
+run 038.
+
+The history record carries ``h`` in its count field (bits 62:54, section 3.4)
+and the time ``TRIGGER_TIME - h``. The read-out is given below for the fills
+that test the boundaries, counting the samples written since the arm. A
+trigger in the first ARMED cycle gives a fill of 0 (section 6.3).
+
+========== ============= ====== ====== ================================ ===========
+Samples    Write pointer Fill   ``h``  Ring addresses read, in order    Banks, in
+written    at stop                                                      order
+========== ============= ====== ====== ================================ ===========
+0          0             0      0      none, the history record alone   none
+1          1             1      1      0                                0
+128        128           128    128    0 to 127                         0
+129        129           129    129    0 to 128                         0, 1
+255        255           255    255    0 to 254                         0, 1
+256        0             256    256    0 to 255                         0, 1
+300        44            256    256    44 to 255, then 0 to 43          0, 1, 0
+1000       232           256    256    232 to 255, then 0 to 231        1, 0, 1
+========== ============= ====== ====== ================================ ===========
+
+At a fill of 256 STATUS reads 0 in bits 17:10 and 1 in bit 37, and the count
+field reads 256, with bit 62 set. In the base part the write pointer is 7
+bits, the fill count 8 bits saturating at 128, bit 62 of a record is always 0
+and STATUS bit 37 reads 0.
+
+19.2 Read-Out Timing
+--------------------
+
+The read-out is paced as in section 6.3. The read pointer advances only while
+the packer's backlog is under 256 bits and the FIFO holds fewer than 112
+words, which leaves room for the 15 words that can still be in flight
+(section 6.5). The timing of a 256-group history of four-literal groups,
+the longest that the part can produce, is worked from that rule below.
+
+Such a history section carries a 64-bit history record and 256 groups of
+265 bits,
+67,904 bits or 265.25 words. The packer writes at most one word a cycle
+(section 4.2), so no pacing could read it out in fewer than 266 cycles. Each
+group leaves 9 bits more in the window than a cycle writes, so the backlog
+climbs to 256 bits within about 29 groups. The flag that stops the read is
+registered, and it answers a read 11 cycles later: the read, the register of
+the macro's read data, stages T2 to P4 of section 2.2, the write of the open
+word and the flag's own register. The groups already read keep arriving after
+the read stops, and the pointer starts again only when the first gap reaches
+the window. In the steady pattern the pointer reads 28 or 29 groups and then
+waits 11 cycles, about 0.72 groups or 191 bits a cycle. The window holds at
+most about 620 bits in this pattern, well inside its 1,024.
+
+The figures below come from a cycle count of this loop with the port open.
+They are worked from the rules, and no simulation of the RTL has measured
+them yet. Each restart record inside the history (section 19.3) adds about
+three cycles.
+
+================================= ========== ========== ========== ==========
+History                           Bits       Cycles     1.0 GHz    1.1 GHz
+================================= ========== ========== ========== ==========
+128 four-literal groups (base)    33,984     183        183 ns     166 ns
+256 four-literal groups           67,904     356        356 ns     324 ns
+================================= ========== ========== ========== ==========
+
+The cycles run from the first read to the last history bit written into the
+FIFO. The read-out writes 0.75 words a cycle on average, and the AXI port
+takes one word per clk_noc cycle, which is 0.8 words per clk_trc cycle at
+both grades. With the port open the FIFO therefore does not fill during the
+read-out, and the backlog alone paces it. While the port stalls, the FIFO
+fills to 112 words and the read pointer holds until the writer takes words
+again. It then follows the port, and the fill stays under 128 words.
+
+The read-out is never decimated or paused, at either depth. In DRAIN no keep
+decision is made (section 3.6), and decimation and pause act only in
+TRIGGERED (sections 6.4 and 6.5). The only way that the read-out slows is
+the read pointer waiting, which writes no record, so a history section holds
+no ratio or pause record however long it is.
+
+19.3 Segments, Resets and Commands During the Read-Out
+------------------------------------------------------
+
+A 256-group read-out lasts about twice as long as a 128-group one, so a
+segment start, a reset or a command meets it twice as often. The outcomes
+are those of the base part, given below for the deep-history part with the
+sections that fix them.
+
+======================================= ===============================================
+Case                                    Outcome
+======================================= ===============================================
+A segment starts during the read-out    The next history group read gets a restart
+                                        record with its own timestamp and a ratio of 0,
+                                        which writes the index entry of the new
+                                        segment's page. At most five groups that were
+                                        between T2 and P1 land ahead of the record,
+                                        coded with the old dictionary (sections 4.3 and
+                                        6.3). A four-literal history of 256 groups
+                                        crosses up to three segment boundaries, against
+                                        two in the base part, since its 67,904 bits and
+                                        records span up to four segments of 32,768 bits
+rst_trc_n during the read-out           The capture aborts and the engine returns to
+                                        IDLE. No further history group and no end
+                                        record is written, and the words still in the
+                                        FIFO are discarded. The noc side finishes every
+                                        burst whose address it has sent, then the paired
+                                        clear runs (sections 7.2 and 7.4). The fill
+                                        count reads 0, and RESET_STATUS bit 0 is set
+rst_noc_n during the read-out           The AXI outputs go idle at once, the FIFO's
+                                        words are discarded and the writer is cleared.
+                                        The trc side sees the noc side clearing, aborts
+                                        the capture and returns to IDLE (section 7.2).
+                                        The fill count keeps its value until the next
+                                        arm clears it, and RESET_STATUS bit 1 is set
+COMMAND with the clear bit alone        The sticky flags of STATUS are cleared, and the
+                                        read-out goes on unchanged. Decimated and Paused
+                                        then no longer show the losses of the live
+                                        section (interface specification, section 3.3)
+COMMAND with arm, trigger or stop       Ignored in DRAIN, which sets the command-ignored
+                                        flag, and a word with more than one of them is
+                                        ignored whole (section 6.2). The read-out goes
+                                        on unchanged
+======================================= ===============================================
+
+19.4 Area Budget
+----------------
+
+The cells of the deep-history part are estimated below from release 4.0,
+whose sign-off read 7,961.7 µm² of cells, taps aside, for 45,720 function
+cells and 480 spare cells (run 040). The added items are counted from the
+change of section 19.1 with the kit's cell sizes: SDFHx1 at 0.3645 µm² after
+the scan swap, about 0.1 µm² for a 2:1 selection, AO22x1 at 0.131 µm² and
+ICGx4 in SLVT at 0.306 µm². Hold buffers are taken at about one for every
+three switching macro inputs, which is release 4.0's 951 hold buffers split
+as in layout r6 of run 022, at 0.081 µm² each. The figures are estimates
+until the deep-history netlist is synthesized.
+
+=================================================== ============= ===============
+Item                                                Count         Area (µm²)
+=================================================== ============= ===============
+Cells of release 4.0, taps aside (run 040)          46,200        7,961.7
+Valid-bit flops, 128 more in each channel           512           186.6
+Load selection and write decoding of those flops    about 1,000   97
+Valid-bit read multiplexers, 128 more inputs each   about 500     51
+Bank read multiplexers, 64 bits in each channel     256           34
+Pointers, fill counts, count field and history      about 150     25
+time one bit wider
+Clock gates of the four new macros                  8             2.4
+Hold buffers on the new macros' 320 inputs          about 115     9
+Repair buffers for the write data of two banks      about 250     20
+Total, taps aside                                   about 49,000  about 8,390
+=================================================== ============= ===============
+
+The macros take 4,073.0 µm²: twelve register files of 8.36 x 33.6 µm
+(280.9 µm² each, 3,370.8 µm²) and the index table of 16.72 x 42.0 µm
+(702.2 µm²), from the kit's LEF files. Each macro keeps the 1.08 µm row
+keep-outs and the 5.04 µm pin channel of section 11.4, with its clock slot
+rows (section 19.6).
+
+The die is the largest rectangle 1.5 times as wide as tall within the
+17,000 µm² limit, with both sides rounded down to 10 nm as in section 18:
+**159.680 x 106.450 µm** (16,997.9 µm²). The core starts 2.160 µm inside the
+die at the west and south edges, as in section 11.1, and ends on whole sites
+of 0.054 µm and rows of 0.270 µm. It is 2,876 sites by 378 rows,
+**155.304 x 102.060 µm** (15,850.3 µm²), with its upper right corner at
+(157.464, 104.220) µm. That leaves 2.216 µm at the east edge and 2.230 µm at
+the north edge, against 2.220 and 2.290 µm in release 4.0.
+
+The budget of the core is given below for the two arrangements of section
+19.5 beside release 4.0. Rows, keep-outs and channels are counted from the
+macro places with the flow's rules, a count that gives release 4.0's
+8,761.5 µm² of rows exactly. Taps are taken at release 4.0's share of the
+rows, and the tree, hold and repair stages at its 210 µm² between placement
+and routing.
+
+============================================ ========== ============ ============
+Item                                         Release    Deep history Deep history
+                                             4.0        A, estimate  B, estimate
+============================================ ========== ============ ============
+Core (µm²)                                   13,535.2   15,850.3     15,850.3
+Macros (µm²)                                 2,949.4    4,073.0      4,073.0
+Keep-outs and pin channels, less slot rows   1,824.3    2,518.8      2,578.8
+(µm²)
+Rows (µm²)                                   8,761.5    9,258.5      9,198.5
+Cells with taps after routing (µm²)          8,028.3    about 8,460  about 8,460
+Rows filled after routing                    91.6%      about 91%    about 92%
+Rows filled after placement                  89.2%      about 89%    about 90%
+Utilization after routing                    81.1%      about 79%    about 79%
+Utilization after placement                  79.6%      about 78%    about 78%
+============================================ ========== ============ ============
+
+At the limit the rows are about as full as those of release 4.0 after both
+placement and routing, so no smaller outline is planned. The layout trials
+start from release 4.0's placement density of 0.91. The floorplan check keeps
+its limits of 83% of the core after placement and 92% of the trace band. The
+cell mix check holds the final utilization of the deep-history layout between
+74% and 82%, release 4.0's window moved with the planned figure. The room for
+padded ECO registers is counted on the final layout as in section 18.1.
+
+19.5 Floorplan
+--------------
+
+The floorplan follows the data flow from west to east as in section 18.2.
+The trace input registers stand against the trace pins on the west edge,
+channel 0 at the north. The capture rings come next, with the encoders beside
+them, then the packer with the decimator and the segment unit, the index
+table flush with the south edge, the spill FIFO in two columns and the AXI
+writer against the AXI pins on the east edge. Each channel's two banks stand
+side by side, bank 0 to the west, so that the write data reaches both pin
+channels within 13.4 µm and the read multiplexer, the valid flops and the
+fill logic stand in the rows beside the pair. Every macro keeps R0, its pin
+channel on its west side and the snapping of section 11.4. Positions below
+are lower-left corners in die coordinates, from the placement rules of
+``flow/macro_place.tcl`` scaled to the 155.304 µm core, except the FIFO
+columns of arrangement A, which move east of its ring row.
+
+Two arrangements are compared. In arrangement A all eight capture banks
+stand in one row along the north edge, channel 0 west-most, as the four
+rings of release 4.0 do. In arrangement B channels 0 and 1 stand in a row
+along the north edge and channels 2 and 3 in a row along the south edge,
+below them, with the encoders between the rows. The macro places of both are
+given below.
+
+=========================== ==================== ============================ ============================
+Macro                       Cell                 A: x, y (µm)                 B: x, y (µm)
+=========================== ==================== ============================ ============================
+Capture ring c, bank b      fakeregfile_128x64   22.896 + 13.392 (2c + b),    c 0, 1: 22.896 + 13.392
+                                                 70.608                       (2c + b), 70.608
+
+                                                                              c 2, 3: 22.896 + 13.392
+                                                                              (2c - 4 + b), 2.160
+Index table                 fakeram_256x64       87.264, 2.160                87.264, 2.160
+FIFO lanes 0, 1 (column 1)  fakeregfile_128x64   130.464, 70.608 and 2.160    120.096, 70.608 and 2.160
+FIFO lanes 2, 3 (column 2)  fakeregfile_128x64   143.856, 70.608 and 2.160    133.488, 70.608 and 2.160
+=========================== ==================== ============================ ============================
+
+In A the ring row runs from the first pin channel at x 17.856 µm to
+125.000 µm, 107.1 µm of the north edge against 53.6 µm in release 4.0. The
+FIFO columns, whose north macros are flush with the north edge, must stand
+east of it, from x 125.424 µm. That leaves rows 4.168 µm wide east of the
+second FIFO column, against 11.08 µm in release 4.0, and the AXI writer, the
+ring node and the FIFO's read side share those rows with the gap between the
+FIFO macros. The packer, the decimator, the segment unit and the index table
+take the rows below the east half of the ring row, and the encoders those
+below the west half. The south edge is free of macros west of the index
+table, so ``clk_trc`` and OCC A keep their place, but ``clk_noc`` and OCC B
+move east of the second FIFO column, into the 4.2 µm of rows there.
+
+In B the bands of release 4.0 stay as they were, with band 2 cut into a north
+and a south row of 53.6 µm. The trace pins of channels 2 and 3, in the south
+half of the west edge, face the south row, so each channel's write data runs
+to its pair in a straight line. Between the rows the encoders have 32.7 µm
+of height. The south row covers the south edge from x 17.856 to 71.432 µm,
+so the south pins move east of it, with ``clk_trc`` and OCC A near
+x 74 µm, and keep their order.
+
+The bands of each arrangement are compared below with the cells that the
+same bands held in release 4.0, from the rows filled after routing of section
+18.2, and the 430 µm² of new ring logic added to band 2. Each band runs from
+die edge to die edge, and its rows are counted as in section 19.4.
+
+==== ================================== ================== ========== ========== ========
+Band Contents                           x (µm)             Rows (µm²) Cells at   Filled
+                                                                      4.0 (µm²)
+==== ================================== ================== ========== ========== ========
+A1   Trace input                        0 to 17.856        1,602      1,311      82%
+A2   Capture ring row with the          17.856 to 125.000  6,274      5,556      89%
+     encoders, packer, decimator,
+     segment and index below it
+A3   Spill FIFO                         125.000 to 152.216 923        628        68%
+A4   AXI writer, ring node              152.216 to 159.680 459        964        210%
+B1   Trace input                        0 to 17.856        1,600      1,311      82%
+B2   Capture rings, encoders            17.856 to 71.432   1,790      3,376      189%
+B3   Packer, decimator, segment, index  71.432 to 115.056  3,394      2,180      64%
+B4   Spill FIFO                         115.056 to 141.848 897        628        70%
+B5   AXI writer, ring node              141.848 to 159.680 1,518      964        64%
+==== ================================== ================== ========== ========== ========
+
+Both arrangements hold the cells overall, A at 91% and B at 92% of the rows.
+The trace band holds its release 4.0 cells at 82% after routing. After
+placement it would be 76% full, about 250 µm² under the 92% of the floorplan
+check. What each arrangement is expected to meet first follows from the
+table.
+
+- In A the rows east of the ring row, A3 and A4, hold 1,382 µm² against
+  1,592 µm² of FIFO read side, AXI writer and ring node, so about 210 µm² of
+  them spread west across the FIFO columns. The 365 AXI pins arrive beside
+  4.2 µm of rows, and those on M4 beside the FIFO macros (two thirds of the
+  edge) must leave M4 within that strip. The AXI ready fanout, with 529.5 ps
+  at 1.1 GHz (section 17.2), and M6 over the FIFO columns, the busiest layer
+  of that band in release 4.0, are the figures to watch. Channel 3's write
+  data runs about 100 µm from the trace band to its pair.
+- In B band 2 holds 1,790 µm² of rows between the ring rows against about
+  3,376 µm² of encoder and ring logic. About 1,590 µm² of encoder cells must
+  spread east into the packer band, which has about 1,210 µm² free, and west
+  into the trace band. The trace band check and M4 over the encoders, 47% in
+  release 4.0 with a hottest window of 96% (section 18.5), are the figures to
+  watch.
+
+The arrangements are laid out at the 1.1 GHz grade from the synthesized
+deep-history netlist, each to placement and global routing, with every other
+setting of the release 4.0 flow. The figures of the table below are taken as
+in section 18.7 and come from run 041, which also names what fails first in
+each. The arrangement for the layout of the part is chosen from them.
+
+.. table:: Arrangement trials
+
+   ============================= ========================== ==========================
+   Figure                        A                          B
+   ============================= ========================== ==========================
+   Worst setup slack at          to be filled from run 041  to be filled from run 041
+   placement (ps)
+   Worst setup slack at global   to be filled from run 041  to be filled from run 041
+   routing (ps)
+   Overflow edges after the      to be filled from run 041  to be filled from run 041
+   rounds
+   Trace band filled after       to be filled from run 041  to be filled from run 041
+   placement
+   Utilization after placement   to be filled from run 041  to be filled from run 041
+   What fails first              to be filled from run 041  to be filled from run 041
+   ============================= ========================== ==========================
+
+19.6 Clock Slots
+----------------
+
+Each macro's pin channel keeps four rows at its clock pins, covered by a hard
+blockage through placement and opened by the clock tree stage for the
+macro's clock gates, as in sections 17.6 and 18.3. The deep-history part has
+13 slots and 25 gates, two for each register file and one for the index
+table. Of the 25 macro clock pins, 21 are on the trc tree (16 of the capture
+banks, the four FIFO write clocks and the index table) and four on the noc
+tree, against 13 and four in release 4.0. Each gate is placed on the free
+site of its slot nearest its pin and fixed there.
+
+The slot rows lie at y 101.790 to 102.870 µm for every north macro, at 33.210
+to 34.290 µm for every south register file and at 42.930 to 44.010 µm for the
+index table. Between two macros a slot's rows are 2.862 µm long, and the tap
+cells at both ends leave 2.646 µm for the gates, as in section 18.3. A slot
+whose rows run on west of its channel keeps the wider span of section 18.3
+and is fed along those rows. The M5 straps of the core grid stand 5.4 µm
+apart, so the grid gives a pair of its own to each slot that none of them
+crosses. The slots and their supply are listed below for both arrangements.
+
+=================================== ======================= =======================
+Slot                                A: rows x (µm), supply  B: rows x (µm), supply
+=================================== ======================= =======================
+Capture ring 0, bank 0              along the rows          along the rows
+Capture ring 0, bank 1              32.346 to 35.208, core  32.346 to 35.208, core
+Capture ring 1, bank 0              45.738 to 48.600, own   45.738 to 48.600, own
+Capture ring 1, bank 1              59.130 to 61.992, own   59.130 to 61.992, own
+Capture ring 2, bank 0              72.522 to 75.384, core  along the rows
+Capture ring 2, bank 1              85.914 to 88.776, own   32.346 to 35.208, core
+Capture ring 3, bank 0              99.306 to 102.168, core 45.738 to 48.600, own
+Capture ring 3, bank 1              112.698 to 115.560, own 59.130 to 61.992, own
+Index table                         along the rows          along the rows
+FIFO lane 0 (north)                 126.090 to 129.384,     along the rows
+                                    core
+FIFO lane 1 (south)                 along the rows          along the rows
+FIFO lanes 2 and 3                  139.914 to 142.776, own 129.546 to 132.408, core
+=================================== ======================= =======================
+
+"Core" marks a slot that a core strap pair crosses and "own" one that gets
+its own pair. Slots at the same x share one pair, so A adds five pairs and B
+two (release 4.0 three). The trc skew limit of 80 ps includes the macro clock
+pins. Release 4.0 read 56.6 ps with 13 of them (section 18.3). The eight new
+gates hang on the tree as the others do, two levels above the nearest leaf,
+so the skew is expected to stay near that figure. The clock tree report
+measures it on each trial.
+
+19.7 Supply Grid, IR Drop and Power
+-----------------------------------
+
+The grid keeps the layers, widths, pitches and offsets of section 12.1, and
+the number of straps follows the core. The macro grid is defined by cell
+type, so the four new register files get its 2.16 µm M5 straps over their
+supply bars like the others. The grid places a strap wherever its centre line
+falls inside the core, as the placed layout of release 4.0 shows with its
+last M7 strap, centred at x 145.648 µm, 0.152 µm inside the core edge. Counted by
+that rule on the planned core, the straps of each net are given below. Where
+the two nets differ, VDD is given first. The counts are read again from the
+floorplan database of each trial.
+
+============================= ========== ========== ================
+Straps of each net            Pitch (µm) Release    Deep history
+                                         4.0
+============================= ========== ========== ================
+M5 in the core                5.4        27         29
+M5 pairs of the clock slots              3          5 (A), 2 (B)
+M5 over the macros            2.16       40         56
+M6                            5.4        18         19
+M7                            10.8       14         15
+M8                            10.8       9          9, 10
+M9, the supply pins           10.8       13         14, 15
+============================= ========== ========== ================
+
+The M8 mesh keeps its offset, so VSS gets a tenth strap, centred at
+y 103.36 µm over the tops of the north macros, while the last VDD strap stays
+at 95.76 µm, 8.4 µm below those tops. The top M6 crossing of VDD, at
+y 100.26 µm, then reaches M8 through 4.5 µm of M7 from one end. Worked as in
+section 12.2 over a north FIFO macro, that crossing carries 1.65 mA (the
+macro's 22.9 µA/µm² over one M7 pitch of 10.8 µm and the 6.7 µm from half
+an M6 pitch below the crossing to the macro tops), and its M7 term is
+5.5 mV on 0.74 Ω/µm, against 3.0 mV for a span fed at both ends. The worked bound over a FIFO macro rises from 10.2 to about 12.7 mV
+(1.8%) on VDD. The rows at the east edge of the core run 3.8 µm past their
+last M5 pair, at x 153.66 and 153.85 µm, against 2.9 µm in release 4.0,
+which scales the one-sided rail term of section 12.2 from 1.4 to about
+1.8 mV. In A the whole AXI strip is fed by that one pair. No strap is added
+for either, because both terms stay far under the 21.0 mV limit, and the
+sign-off IR check of each layout judges them.
+
+The power is estimated below by group at 1.1 GHz from the breakdown of
+release 4.0 (run 040). A capture ring macro takes about 0.13 mW at rest,
+release 4.0's 0.237 mW a macro less its clocked part at the enable duties of
+section 14.3. The eight macros share release 4.0's writes, since each sample
+goes to one bank, while a full history is read twice as long. The new valid
+flops are clocked only through the store gates, while the ring records or
+reads.
+
+============================================ ========== ================ ========================================
+Group                                        Release    Deep history,    Basis
+                                             4.0 (mW)   estimate (mW)
+============================================ ========== ================ ========================================
+macro fakeram_256x64, index table            0.144      0.144            unchanged
+macro fakeregfile_128x64, capture rings      0.949      about 1.6        eight macros at rest, the same writes,
+                                                                         reads of up to twice as many samples
+macro fakeregfile_128x64, spill FIFO         9.978      9.978            unchanged
+macro allowance                              18.000     26.000           2 mW for each of 13 macros
+clock tree buffers, clock gates, OCCs        4.348      about 4.6        a core 17% larger, eight more gates
+flop clock pins                              8.538      about 8.6        about 40 ungated flops more
+registers, logic, repair, port and hold      9.344      about 9.5        ring logic switches only while the
+buffers                                                                  ring records or reads
+total                                        51.302     about 60.4
+============================================ ========== ================ ========================================
+
+The estimate is 60.4 mW against the goal of **65.0 mW** at 1.1 GHz, which is
+the grade's 57.0 mW and 2 mW of allowance for each of the four added macros.
+It rises 9.1 mW, of which 8.0 mW is the allowance and about 1.1 mW comes
+from the capture ring macros (0.65 mW), the larger clock tree (0.25 mW) and
+the new logic (0.2 mW). At 1.0 GHz the same steps from release 4.0's
+49.04 mW give about 58.0 mW.
+
+The worst static drop of release 4.0 was 0.686% at the macro of FIFO lane 2,
+where each FIFO macro draws 4.5 mW with its allowance. That load does not
+change, and a capture bank draws about 2.2 mW on the same area, so the worst
+point is expected at a north FIFO macro again. The estimate is given below.
+
+=============================================== ============== ===============
+Figure                                          Release 4.0    Deep history,
+                                                (run 040)      estimate
+=============================================== ============== ===============
+Power at the workload, 1.1 GHz                  51.30 mW       about 60.4 mW
+Die area                                        14,606.6 µm²   16,997.9 µm²
+Power per die area                              3.51 µW/µm²    3.55 µW/µm²
+Static drop at the worst point, unchanged load  0.69%          about 0.69%
+Scaled with the whole power, as a bound         none           0.81%
+Worked bound over a north FIFO macro            1.5%           1.8%
+Limit                                           3%             3%
+=============================================== ============== ===============
+
+19.8 Routing Demand
+-------------------
+
+The demand of release 4.0 was read again from its build, whose final DEF
+has the checksum of ``runs/releases.sha256``. The final congestion report of
+its global route (``5_1_grt.log``, GRT-0096) gives the capacity, demand and
+usage of each layer of section 18.5. ``scripts/route_demand.py`` reads the
+placed DEF with its grid and the route guides that the stage writes, not the
+stage's database, so it was run on those files of that build as below, with
+the capacities of that report. It took 5 s and printed the figures of
+release 4.0 in section 18.5 to the digit.
+
+.. code-block:: text
+
+   R=build/scafell_tce/layout/results/asap7/scafell_tce/base
+   L=$FLOW_HOME/platforms/asap7/lef
+   python3 scripts/route_demand.py $R/3_place.def $R/route.guide \
+       --lef $L/fakeregfile_128x64.lef $L/fakeram_256x64.lef \
+       --capacity M2=230967,M3=403968,M4=300757,M5=347272,M6=260413,M7=233218 \
+       --cell-lef $L/asap7sc7p5t_28_R_1x_220121a.lef $L/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $L/asap7sc7p5t_28_SL_1x_220121a.lef $L/asap7sc7p5t_DFFHQNV2X.lef
+
+As it stands the script expects nine macros, four of them capture rings, and
+stops on a deep-history DEF, so the trials need it to take the twelve
+register files.
+
+The demand of the deep-history part is estimated below from those figures.
+Capacity grows with the die on M5 to M7 (16,997.9 against 14,606.6 µm²,
+16.4% more) and with the die less the macros on M2 to M4, which the macros
+block (12,924.9 against 11,657.2 µm², 10.9% more). Demand is taken to grow by
+7% with the wire, 5% for the new cells and 2% for the four macros' pins at
+about 20 µm each.
+
+===== ============ ================ ================ ==========
+Layer Usage, 4.0   Capacity,        Demand,          Usage,
+      (5_1_grt)    estimate         estimate         estimate
+===== ============ ================ ================ ==========
+M2    19.3%        256,100          47,700           18.6%
+M3    31.5%        447,900          136,200          30.4%
+M4    40.0%        333,500          128,600          38.6%
+M5    22.8%        404,100          84,700           21.0%
+M6    34.8%        303,000          97,000           32.0%
+M7    22.6%        271,400          56,500           20.8%
+Total 29.0%        2,016,000        550,600          27.3%
+===== ============ ================ ================ ==========
+
+Over the whole die each layer is used about as much as in release 4.0, and M4
+stays the busiest. The limits lie in the regions that each arrangement
+crowds, which the table of section 18.5 gives for release 4.0. In A these
+are the AXI writer band, which used 34% of M5 and 33% of M7 with a hottest
+window of 87% on M7 over 11.1 µm of rows and gets 4.2 µm, and the spill FIFO
+band, which used 43% of M6 with a window of 103%. In B they are the encoders,
+which used 47% of M4 with a window of 96% over 60.6 µm of height and get
+32.7 µm, and the packer's own cells, 55% of M4, which the encoders' cells
+join in band 3. The script gives these regions for each trial once it takes
+the new macros.

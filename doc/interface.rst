@@ -7,23 +7,31 @@
 Scafell-TCE Interface Specification
 =====================================
 
-This document gives what is seen at the ports and in the registers of
-``scafell_tce``, fully enough to verify the block from outside. The function
-behind it is in the block specification.
+This document gives what is seen at the ports and in the registers of both
+parts of Scafell-TCE, fully enough to verify either from outside. The base
+part ``scafell_tce`` keeps 128 samples of history per channel, and the
+deep-history part ``scafell_tce_h256`` keeps 256. The two parts have the same
+ports, register ring and registers. They differ only in the history depth
+field of ID, in the width of the fill count in STATUS and in the range of the
+history count (section 3.4), and each table that holds one of these gives
+both parts. The function behind them is in the block specification, and the
+deep-history part in its section 19.
 
-It covers four releases. Release 1.1 is an ECO of the release 1.0 layout
-that adds the loss flags of STATUS (bits 34 and 35, section 3.3) and reads
-revision 2 in ID. Release 2.0 is a new layout of the release 1.1 function.
-Release 2.1 is a metal-only ECO of the release 2.0 layout that adds the
-Trigger pin seen flag (STATUS bit 36, section 3.3) and reads revision 3 in
-ID. Everything else is the same in every release. Where a field applies to
-some releases only, the field table says so.
+The document covers the releases of the base part. Release 1.1 is an ECO of
+the release 1.0 layout that adds the loss flags of STATUS (bits 34 and 35,
+section 3.3) and reads revision 2 in ID. Release 2.0 is a new layout of the
+release 1.1 function. Release 2.1 is a metal-only ECO of the release 2.0
+layout that adds the Trigger pin seen flag (STATUS bit 36, section 3.3) and
+reads revision 3 in ID. Releases 3.0 to 5.0 keep the release 2.1 function,
+and release 5.0 adds the deep-history part, which reads revision 3 too.
+Where a field applies to some releases only, the field table says so.
 
 1 Ports
 =======
 
 All ports are listed below, grouped by interface. Inputs are sampled and
-outputs launched on the rising edge of the named clock. Widths are fixed.
+outputs launched on the rising edge of the named clock. Widths are fixed, and
+both parts have the same ports.
 
 1.1 Trace input (west edge)
 ---------------------------
@@ -212,8 +220,11 @@ ignored on write.
 Register         Bits    Field
 ================ ======= ===================================================
 ID               7:0     Revision: 1 in release 1.0, 2 in releases 1.1 and
-                         2.0, 3 in release 2.1
+                         2.0, 3 in release 2.1 and later, in both parts
                  15:8    DICT_DEPTH
+                 17:16   History depth code: the history depth in samples is
+                         128 shifted left by the code. 0 in ``scafell_tce``,
+                         1 in ``scafell_tce_h256`` (section 3.4)
                  63:32   0x54434531
 COMMAND          0       Arm
                  1       Trigger
@@ -236,13 +247,15 @@ STATUS           2:0     State (block specification, section 6.1)
                  6       Noc side ready
                  8:7     Keep ratio (0 for 1, 1 for 1/2, 2 for 1/4)
                  9       Paused
-                 17:10   Capture ring fill count (0 to 128)
+                 17:10   Capture ring fill count, bits 7:0 (section 3.4)
                  33:18   Segment count S of the current or last capture
                          (saturates at 65535)
                  34      Decimated (sticky, release 1.1; reads 0 in 1.0)
                  35      Paused (sticky, release 1.1; reads 0 in 1.0)
                  36      Trigger pin seen (sticky, release 2.1; reads 0
                          before 2.1)
+                 37      Capture ring fill count, bit 8 (``scafell_tce_h256``;
+                         reads 0 in ``scafell_tce``)
 TRIGGER_TIME     47:0    Timestamp of the first live sample
 NOC_STATUS       15:0    Write responses received (wraps)
                  31:16   Error responses received (saturates)
@@ -305,6 +318,32 @@ cleared by rst_trc_n.
 
 Decimated and Paused read 0 in release 1.0, and Trigger pin seen reads 0 in
 every release before 2.1.
+
+3.4 History depth
+-----------------
+
+Software tells the two parts apart by ID bits 17:16 and reads the fill count
+and the history count the same way in both, so one decoder serves both. The
+items that differ are listed below.
+
+=================================== ======================= =======================
+Item                                ``scafell_tce``         ``scafell_tce_h256``
+=================================== ======================= =======================
+ID bits 17:16                       0                       1
+History depth (samples a channel)   128                     256
+Fill count in STATUS                0 to 128                0 to 256
+STATUS bit 37                       always 0                fill count bit 8
+History record count, bits 62:54    0 to 128, bit 62        0 to 256
+                                    always 0
+=================================== ======================= =======================
+
+The fill count is ``STATUS[37] * 256 + STATUS[17:10]``. It is cleared at arm,
+counts the samples recorded while ARMED and stops at the history depth, so a
+full ring of the deep-history part reads 0 in bits 17:10 and 1 in bit 37.
+The history section of a capture holds ``h = min(fill, depth)`` samples of
+each channel, oldest first, and its history record carries ``h`` in bits
+62:54 with the time ``TRIGGER_TIME - h`` (block specification, sections 3.4
+and 19.1). Bit 63 of every record is 0 in both parts.
 
 4 Requests That Meet
 ====================

@@ -43,6 +43,57 @@ outline trials. It found the outline and area arithmetic, the pin edges,
 the hold margins and the places of the macro clock gates sound, and the die
 was then planned at 80%.
 
+DR-54 to DR-57 come from a review of the plan of the deep-history part
+``scafell_tce_h256`` (block specification, section 19, with its sections 3.4
+and 6.3, and the interface specification, section 3.4) by reading the
+requirements, the plan and the release 4.0 reports (runs 037 to 040 and
+block specification, section 18). Its figures were checked against the
+release 4.0 database and sign-off reports, the synthesized netlist of the
+deep-history part, the placements and global routes of the arrangement
+trials of run 041, and a copy of the testbench with the deep-history part as
+its design.
+
+The function cases below held. Fills of 0, 1, 128, 129, 255, 256 and 1000
+samples give history counts of 0, 1, 128, 129, 255, 256 and 256, read from
+ring address 0 wherever a sample is read, except at 1000, which starts at
+232. The count field and STATUS read as section 19.1 gives them, and a count
+of 256 sets bit 62 alone, while 128 sets bit 61 as in release 4.0. A full
+ring with its write pointer at 0, 1, 127, 128, 129 or 255 is read from that
+address modulo 256, and the registered bank bit selects the bank of each
+read for the data register one cycle later, also where the read waits at
+address 127 or 255. A four-literal history of 256 groups (67,904 bits) that
+starts at bit 32,767 of a segment ends in the fourth segment, so it meets at
+most three boundaries, each with a restart record that carries its group's
+time and a ratio of 0 and writes the new page's index entry. The outcomes of
+a COMMAND clear, rst_trc_n and rst_noc_n in the read-out (section 19.3)
+agree with the RTL, in which the read pointer advances only in DRAIN, the
+fill is cleared only at arm and by rst_trc_n, and the packer drops its
+window at an abort. The read-out writes about 0.75 words a cycle, under the
+port's 0.8 words per clk_trc cycle at both grades.
+
+The budgets below held. In release 4.0 the earliest sink of the trc tree at
+SS is the index table's clock pin at 170.3 ps, the capture ring pins follow
+at 171.7 to 177.9 ps and the FIFO write pins at 175.1 to 183.8 ps, against
+226.9 ps at the latest register (clock tree report of the release 4.0
+database in func mode at the 1.1 GHz grade, with each macro pin printed).
+The macro gates therefore set the early end of the 56.6 ps skew, and eight
+more hung in the same way leave room under 80 ps. The die of
+159.680 x 106.450 µm (16,997.9 µm²), the core of 2,876 sites by 378 rows and
+the rows of both arrangements hold. Synthesis of the deep-history part gives
+370.5 µm² more cells than the base part, with 43,661 cells and 537 more
+registers, and with about 37 µm² for the scan swap of 512 flops this comes
+within 3% of the 396 µm² of added logic in section 19.4. The power rows add
+up to 60.4 mW against the goal of 65.0 mW. The capture ring macros come to
+1.55 mW, eight at 0.129 mW at rest with 0.32 mW of writes and 0.19 mW of
+reads at twice the read duty of release 4.0. The drop scaled with the power
+is 0.81%, the M7 span over a north FIFO macro gives 5.5 mV (1.65 mA over
+4.5 µm at 0.74 Ω/µm) and the worked bound 12.7 mV or 1.8%. The rails at the
+east edge of the core give about 2.4 mV rather than 1.8 mV if the term of
+section 12.2 is scaled with the square of their length, still far under the
+21.0 mV limit. The slots that the plan marks as crossed by a core strap pair
+are exactly those that both straps of a pair at x 2.46 + 5.4 k µm (VSS) and
+2.65 + 5.4 k µm (VDD) cross, in both arrangements.
+
 The findings are listed below.
 
 .. list-table::
@@ -663,3 +714,80 @@ The findings are listed below.
        release 3.0, old and new.
      - Comparison of the spare reports of release 3.0 and release 4.0
        (section 18.6). No check compares the names.
+   * - DR-54
+     - The plan gives the trace band (rows west of the first pin channel,
+       x 0 to 17.856 µm) as 76% full after placement, 250 µm² under the
+       92% of the floorplan check, because it holds only its release 4.0
+       cells. The placer fills the band as it fills the whole core. In every
+       layout of section 18.1 the band ended within one point of the rows
+       filled after placement (64.0% against 63.8% in release 3.0, 80.3%
+       against 81.3% at 85%, 90.2% against 89.2% in release 4.0 and 94.6%
+       against 94.0% at 77.5%). The planned rows of about 89% (A) and 90%
+       (B) put the band near 90%, and the arrangement trials of run 041
+       read 89.9% (A) and 90.2% (B) by the rule of the check, about 30 µm²
+       under its limit.
+     - Moderate
+     - Section 19.4 takes the band at the fill of the rows after
+       placement, about 90%, which leaves about 160 µm² for its 52.5 to
+       72.0 µm² of hold buffers and about 30 µm² under the check. The
+       placement density stays the lever, and the trial table of section
+       19.5 gives the band after placement and after the hold stage.
+     - Floorplan check ``trace_band`` (``make check-floorplan``) on each
+       trial and on the final placement, and the band's free rows after the
+       hold stage counted from ``4_cts.def`` as in section 18.1.
+   * - DR-55
+     - The plan says nothing of hold at FF. Release 4.0 ended its ECO stage
+       at +8.8 ps in shift mode, under the stage's 11 ps margin, although
+       its repair had left no end under the margin on the estimated wires
+       and wrote no note. Sign-off reads +8.7 ps in shift mode and +9.7 ps
+       in func and capture mode, each at the trace port path from
+       ``trc_trigger`` to ``u_trace_in.port_trigger``, where the ECO stage
+       reported +11.1 ps in func and capture mode (run 040). The port budget
+       is timed from a reference register, and the two use different ones:
+       ``u_trace_in.t2_data[50]`` (func) and ``u_encoder_0.base[45]``
+       (shift) in sign-off's constraints, ``u_capture_ring_3.read_remaining[0]``
+       and ``u_encoder_1.g_entry[6].entry[56]`` in the stage's. The
+       deep-history part changes the trc tree (21 macro clock pins, OCC A
+       near x 74 µm in B), and this end with it.
+     - Moderate
+     - Section 19 must say how the ECO stage of the new layout reaches its
+       11 ps margin at FF in all three modes, with the trace port ends timed
+       from the reference registers that sign-off uses and a repair after
+       the stage's final extraction, or which ends stop it and why.
+     - ``5_4_eco_fast.rpt`` of the final layout at 11 ps or more in each
+       mode, and sign-off hold at FF at both grades, with the worst end of
+       each mode compared between the two in the run record.
+   * - DR-56
+     - The reference model and the testbench decoder of the reviewed commit
+       keep the record count in bits 61:54, require bits 63:62 to be 0, cut
+       the model's count to 8 bits, hold every history count to 128 and
+       read the fill from STATUS bits 17:10 alone. A copy of the testbench
+       with ``scafell_tce_h256`` as its design fails capture_history at
+       capture 7 (trigger 300 cycles after arm) with "record bits 63:62 are
+       not 0" and "history count 0, expected min(fill, 128) = 128", and the
+       armed-and-stopped captures with "STATUS fill count 0 after 200 armed
+       cycles", since a full ring reads 0 in bits 17:10. A decoder of
+       release 4.0 reads a full deep history the same way.
+     - Moderate
+     - The model and the decoder read a 9-bit count in bits 62:54 and check
+       only bit 63, take the history depth from ID bits 17:16, and read the
+       fill as ``STATUS[37] * 256 + STATUS[17:10]`` (interface
+       specification, section 3.4). The plan needs no change.
+     - Model cases of counts 129, 255 and 256, and capture_history of the
+       deep-history part at fills of 129, 255, 256 and 1000, each history
+       decoded and compared per cycle and channel.
+   * - DR-57
+     - Section 19.8 lets demand grow by 7% with the wire, 5% for the new
+       cells and 2% for the new macros' pins, but its table applies 7%
+       alone (44,541 x 1.07 = 47,700 tracks on M2, 514,624 x 1.07 =
+       550,600 in total). With all three terms, 14%, the total is 586,700
+       tracks or 29.1% of the capacity, with M4 at 41.1% and M6 at 34.1%,
+       against the 27.3%, 38.6% and 32.0% given. The global routes of the
+       arrangement trials of run 041 used 596,206 (A) and 582,535 (B)
+       tracks, 29.5% and 28.7%.
+     - Minor
+     - The table takes all three terms. Each layer is then used about as
+       much as in release 4.0 or a little more, and M4 stays the busiest.
+     - Final congestion report of the global route of each trial and
+       ``scripts/route_demand.py`` on it, in the trial table of section
+       19.5.

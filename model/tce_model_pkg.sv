@@ -14,8 +14,11 @@ package tce_model_pkg;
   localparam int SEGMENT_BITS    = WORD_BITS * SEGMENT_WORDS;
   localparam int RECORD_BITS     = 64;
   localparam int MAX_DEPTH       = 12;
-  localparam int HISTORY_ENTRIES = 128;
   localparam int RESTART_LAG     = 5;
+
+  // Capture ring depths of the two parts
+  localparam int BASE_HISTORY_DEPTH = 128;
+  localparam int DEEP_HISTORY_DEPTH = 256;
 
   localparam bit [2:0] KIND_RESTART = 3'd0;
   localparam bit [2:0] KIND_HISTORY = 3'd1;
@@ -53,8 +56,8 @@ package tce_model_pkg;
     bit [2:0]  kind;
     bit [47:0] time_field;
     bit [1:0]  ratio;
-    bit [7:0]  count;
-    bit [1:0]  spare;
+    bit [8:0]  count;
+    bit        spare;
   } record_t;
 
   // ==========================================================================
@@ -89,8 +92,8 @@ package tce_model_pkg;
     record.kind       = word[3:1];
     record.time_field = word[51:4];
     record.ratio      = word[53:52];
-    record.count      = word[61:54];
-    record.spare      = word[63:62];
+    record.count      = word[62:54];
+    record.spare      = word[63];
     return record;
   endfunction
 
@@ -100,9 +103,32 @@ package tce_model_pkg;
     record.kind       = kind;
     record.time_field = time_value[47:0];
     record.ratio      = ratio;
-    record.count      = count[7:0];
-    record.spare      = 2'b00;
+    record.count      = count[8:0];
+    record.spare      = 1'b0;
     return record;
+  endfunction
+
+  // ==========================================================================
+  // History depth and fill
+  // ==========================================================================
+
+  // ID bits 17:16 give the depth as 128 << code. Codes 2 and 3 are not
+  // defined and give 0.
+  function automatic int history_depth_of(bit [1:0] code);
+    return (code <= 2'd1) ? BASE_HISTORY_DEPTH << code : 0;
+  endfunction
+
+  // The fill count after a number of recorded cycles, saturated at the depth.
+  // It is also the history count of a capture triggered then.
+  function automatic int history_fill(longint recorded, int history_depth);
+    if (recorded <= 0)
+      return 0;
+    return (recorded < longint'(history_depth)) ? int'(recorded) : history_depth;
+  endfunction
+
+  // STATUS bits 17:10 hold fill bits 7:0 and bit 37 holds fill bit 8
+  function automatic int status_fill(bit [63:0] status);
+    return 256 * int'(status[37]) + int'(status[17:10]);
   endfunction
 
   function automatic string kind_name(bit [2:0] kind);
@@ -312,6 +338,7 @@ package tce_model_pkg;
   class tce_decoder;
 
     int              depth;
+    int              history_depth;
     int              index_bits;
     decoded_group_t  groups[$];
     decoded_record_t records[$];
@@ -324,8 +351,9 @@ package tce_model_pkg;
     int        pointer  [CHANNELS];
     bit [63:0] base     [CHANNELS];
 
-    function new(int depth);
-      this.depth = depth;
+    function new(int depth, int history_depth = BASE_HISTORY_DEPTH);
+      this.depth         = depth;
+      this.history_depth = history_depth;
       index_bits = hit_index_bits(depth);
     endfunction
 
@@ -402,6 +430,15 @@ package tce_model_pkg;
           if (first && record.kind != KIND_RESTART && record.kind != KIND_HISTORY) begin
             error = $sformatf("bit %0d: %s record where a restart or history record must start",
                               position, kind_name(record.kind));
+            return 1'b0;
+          end
+          if (record.spare) begin
+            error = $sformatf("bit %0d: %s record with bit 63 set", position, kind_name(record.kind));
+            return 1'b0;
+          end
+          if (record.kind == KIND_HISTORY && int'(record.count) > history_depth) begin
+            error = $sformatf("bit %0d: history count %0d is over the history depth %0d", position,
+                              record.count, history_depth);
             return 1'b0;
           end
           first = 1'b0;

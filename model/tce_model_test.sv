@@ -16,6 +16,7 @@ module tce_model_test;
 
   string      case_file;
   int         depth;
+  int         history_depth;
   bit         expect_pass;
   bit         expected_bits[$];
   bit [255:0] expected_words[int];
@@ -55,6 +56,7 @@ module tce_model_test;
     item_t      item;
 
     depth = 8;
+    history_depth = BASE_HISTORY_DEPTH;
     expect_pass = 1'b1;
     padded = 1'b0;
     expected_word_count = -1;
@@ -75,6 +77,8 @@ module tce_model_test;
       case (keyword)
         "depth":
           void'($sscanf(line, "depth %d", depth));
+        "history_depth":
+          void'($sscanf(line, "history_depth %d", history_depth));
         "record": begin
           void'($sscanf(line, "record %s %h %d %d", text, time_value, ratio, count));
           item = '{default: '0};
@@ -189,7 +193,7 @@ module tce_model_test;
     trace_sample_t want;
     trace_sample_t seen;
 
-    decoder = new(depth);
+    decoder = new(depth, history_depth);
     void'(decoder.decode(stream, 0, stream.available_bits(), stream.length, items[0].is_record));
     if (decoder.error != "")
       problems.push_back({"decoder: ", decoder.error});

@@ -166,6 +166,14 @@ module scafell_tce_tb;
   // Design under test
   // ==========================================================================
 
+  // SCAFELL_TCE_H256 builds the bench around the deep-history part. ID bits
+  // 17:16 must then read 1, and 0 in the base part.
+`ifdef SCAFELL_TCE_H256
+  localparam int DEPTH_CODE = 1;
+`else
+  localparam int DEPTH_CODE = 0;
+`endif
+
   logic [3:0]   trc_valid   = '0;
   logic [255:0] trc_data    = '0;
   logic         trc_trigger = 1'b0;
@@ -197,7 +205,11 @@ module scafell_tce_tb;
   logic [15:0]  scan_in   = '0;
   wire  [15:0]  scan_out;
 
+`ifdef SCAFELL_TCE_H256
+  scafell_tce_h256 dut (
+`else
   scafell_tce dut (
+`endif
     .clk_trc        (bus.clk_trc),
     .clk_noc        (bus.clk_noc),
     .clk_ring       (bus.clk_ring),
@@ -327,7 +339,7 @@ module scafell_tce_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     #0.1;
-    test = new(bus, u_axi.state, u_ring.state, trace, test_name);
+    test = new(bus, u_axi.state, u_ring.state, trace, test_name, DEPTH_CODE);
     test.run();
   end
 

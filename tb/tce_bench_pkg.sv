@@ -488,6 +488,7 @@ package tce_bench_pkg;
     int              number;
     string           label;
     int              depth;
+    int              history_depth;
     tce_sample_store store;
     bit [39:0]       base;
     int              pages;
@@ -529,11 +530,12 @@ package tce_bench_pkg;
     int              lowest_ratio;
     int              history_segments;
 
-    function new(int number, string label, int depth, tce_sample_store store);
-      this.number       = number;
-      this.label        = label;
-      this.depth        = depth;
-      this.store        = store;
+    function new(int number, string label, int depth, int history_depth, tce_sample_store store);
+      this.number        = number;
+      this.label         = label;
+      this.depth         = depth;
+      this.history_depth = history_depth;
+      this.store         = store;
       stream            = new();
       decimation        = 1'b0;
       stop_count        = 0;
@@ -684,8 +686,8 @@ package tce_bench_pkg;
             break;
           end
           record = record_fields(stream.read(position, RECORD_BITS));
-          if (record.spare != 2'b00)
-            fail(position, "record bits 63:62 are not 0 (block specification 3.4)");
+          if (record.spare != 1'b0)
+            fail(position, "record bit 63 is not 0 (block specification 3.4)");
           if (record.kind > KIND_END) begin
             fail(position, $sformatf("record of unused kind %0d (block specification 3.4)",
                                      record.kind));
@@ -794,12 +796,13 @@ package tce_bench_pkg;
                     break;
                   end
                   seen_history = int'(record.count);
-                  if (record.count > HISTORY_ENTRIES)
-                    fail(position, $sformatf("history count %0d is over 128", record.count));
+                  if (int'(record.count) > history_depth)
+                    fail(position, $sformatf("history count %0d is over the history depth %0d",
+                                             record.count, history_depth));
                   if (history_expected >= 0 && int'(record.count) != history_expected)
                     fail(position, $sformatf(
-                      "history count %0d, expected min(fill, 128) = %0d (block specification 6.3)",
-                      record.count, history_expected));
+                      "history count %0d, expected min(fill, %0d) = %0d (block specification 6.3)",
+                      record.count, history_depth, history_expected));
                   if (armed_after >= 0 && longint'(record.count) > seen_trigger_time - armed_after)
                     fail(position, $sformatf(
                       "history count %0d, but the arm reached the engine at most %0d cycles before the trigger",
@@ -1215,7 +1218,7 @@ package tce_bench_pkg;
           return;
         end
 
-      decoder = new(depth);
+      decoder = new(depth, history_depth);
       start = longint'(entry[62:48]);
       clean = decoder.decode(view, start, SEGMENT_BITS, view.available_bits(), 1'b1);
       if (decoder.error != "") begin

@@ -43,6 +43,8 @@ package tce_test_pkg;
     int                  failures;
     real                 watchdog_ns;
     int                  depth;
+    int                  depth_code;
+    int                  history_depth;
     tce_capture          captures [int];
     int                  capture_number;
     bit [39:0]           config_base;
@@ -62,15 +64,17 @@ package tce_test_pkg;
     edge_window_t        command_window;
 
     function new(virtual tce_bench_if vif, tce_axi_state axi, tce_ring_state ring,
-                 tce_trace_state trace, string test_name);
-      this.vif       = vif;
-      this.axi       = axi;
-      this.ring      = ring;
-      this.trace     = trace;
-      this.random    = trace.random;
-      this.test_name = test_name;
-      failures       = 0;
-      depth          = 8;
+                 tce_trace_state trace, string test_name, int depth_code);
+      this.vif        = vif;
+      this.axi        = axi;
+      this.ring       = ring;
+      this.trace      = trace;
+      this.random     = trace.random;
+      this.test_name  = test_name;
+      this.depth_code = depth_code;
+      failures        = 0;
+      depth           = 8;
+      history_depth   = history_depth_of(2'(depth_code));
       capture_number = 0;
       pin_followed   = 0;
       armed_offset   = 0;
@@ -371,6 +375,9 @@ package tce_test_pkg;
       end
 
       if (frame[5:4] == OP_READ && address == REG_STATUS && served) begin
+        if (status_fill(frame_data(reply)) > history_depth || frame_data(reply)[63:38] != '0)
+          fail($sformatf("STATUS %h: fill count %0d with a history depth of %0d, or bits 63:38 set (interface specification 3.2)",
+                         frame_data(reply), status_fill(frame_data(reply)), history_depth));
         wanted = trace.pin_flag.expected(first, last);
         if (wanted >= 0 && frame_data(reply)[36] != wanted[0])
           fail($sformatf("STATUS %h, read at time %0d: Trigger pin seen %0b, the pin samples and clears give %0b (interface specification 3.3)",
@@ -523,11 +530,16 @@ package tce_test_pkg;
       check_loss(status, wanted, when);
     endtask
 
+    // ID bits 17:16 must give the depth of the part that the bench was built
+    // for, 0 for scafell_tce and 1 for scafell_tce_h256.
     task learn_depth();
       bit [63:0] id;
       read_ok(REG_ID, id);
-      if (id[63:32] != 32'h54434531 || id[31:16] != 16'd0 || id[7:0] != 8'd3)
+      if (id[63:32] != 32'h54434531 || id[31:18] != 14'd0 || id[7:0] != 8'd3)
         fail($sformatf("ID reads %h", id));
+      if (int'(id[17:16]) != depth_code)
+        fail($sformatf("ID %h gives history depth code %0d, the part under test has code %0d (%0d samples)",
+                       id, id[17:16], depth_code, history_depth));
       depth = int'(id[15:8]);
       if (depth < 4 || depth > 12) begin
         fail($sformatf("ID gives DICT_DEPTH %0d, outside 4 to 12", depth));
@@ -565,7 +577,7 @@ package tce_test_pkg;
 
     function tce_capture new_capture(string label);
       tce_capture capture;
-      capture = new(capture_number, label, depth, trace.store);
+      capture = new(capture_number, label, depth, history_depth, trace.store);
       capture.base       = config_base;
       capture.pages      = config_pages;
       capture.decimation = config_decimation;
@@ -972,10 +984,10 @@ package tce_test_pkg;
       configure(BASE_A, 16, 1'b1, 1'b1, 300);
       capture = new_capture("four literals at each word edge");
       capture.expect_steady = 1'b1;
-      capture.history_expected = 128;
+      capture.history_expected = history_depth;
       set_traffic_phase("idle");
       arm_and_wait(capture);
-      wait_cycles(140);
+      wait_cycles(history_depth + 12);
       start = trc_now() + 1 + 20;
       trace.literal_at[start] = 1'b1;
       for (int k = 0; k < 256; k++)
@@ -1071,7 +1083,7 @@ package tce_test_pkg;
       // History drain of 265-bit groups with the write port stalled
       configure(BASE_A, 32, 1'b0, 1'b1, 5);
       capture = new_capture("stalled history drain");
-      capture.history_expected = 128;
+      capture.history_expected = history_depth;
       set_traffic_phase("literal");
       arm_and_wait(capture);
       wait_cycles(300);
@@ -1102,12 +1114,12 @@ package tce_test_pkg;
 
       configure(BASE_A, 32, 1'b1, 1'b1, 0);
       capture = new_capture("decimated and paused");
-      capture.history_expected = 128;
+      capture.history_expected = history_depth;
       capture.expect_decimated = 1;
       capture.expect_paused    = 0;
       set_traffic_phase("mixed");
       arm_and_wait(capture);
-      wait_cycles(150);
+      wait_cycles(history_depth + 22);
       trigger_after(capture, 4);
       wait_cycles(100);
       axi.w_hold = 1'b1;
@@ -1328,7 +1340,7 @@ package tce_test_pkg;
       frame_base(tag, arm_window, 1'b0, {"the arm of ", label}, base, ring_ps);
       armed_at = base + armed_offset;
       capture.trigger_time = armed_at + cycles;
-      capture.history_expected = (cycles < HISTORY_ENTRIES) ? cycles : HISTORY_ENTRIES;
+      capture.history_expected = history_fill(cycles, history_depth);
       if (armed_at - 1 < trc_now() + 2)
         fail($sformatf("cannot aim the arm of %s: ARMED is aimed at cycle %0d, too soon after cycle %0d to drive the pin before it",
                        label, armed_at, trc_now()));
@@ -1350,8 +1362,8 @@ package tce_test_pkg;
       end
       finish_capture(capture);
 
-      // ARMED shows at the ports through the history count below 128
-      if (cycles < HISTORY_ENTRIES && capture.seen_history >= 0 &&
+      // ARMED shows at the ports through a history count below the depth
+      if (cycles < history_depth && capture.seen_history >= 0 &&
           capture.seen_trigger_time - capture.seen_history != armed_at)
         fail($sformatf("%s: ARMED from cycle %0d, aimed at cycle %0d with the edge order of the calibrating arm",
                        capture.name(), capture.seen_trigger_time - capture.seen_history, armed_at));
@@ -1386,16 +1398,19 @@ package tce_test_pkg;
                        capture.seen_history, armed_offset));
     endtask
 
-    // An arm and a stop in ARMED, which writes nothing
+    // An arm and a stop in ARMED, which writes nothing. The fill count has
+    // saturated at the depth by the STATUS read.
     task armed_and_stopped();
       tce_capture capture;
       bit [63:0]  status;
       capture = new_capture("armed and stopped");
       arm_and_wait(capture);
-      wait_cycles(200);
+      wait_cycles(history_depth + 72);
       read_status(status);
-      if (status[17:10] != 8'd128)
-        fail($sformatf("STATUS fill count %0d after 200 armed cycles", status[17:10]));
+      if (status_fill(status) != history_depth)
+        fail($sformatf("STATUS %h: fill count %0d (bit 37 %0b, bits 17:10 %0d) after %0d armed cycles, expected %0d",
+                       status, status_fill(status), status[37], status[17:10], history_depth + 72,
+                       history_depth));
       command(COMMAND_STOP);
       wait_state(STATE_IDLE, 2000.0, status);
       repeat (400) @(negedge vif.clk_noc);
@@ -1567,15 +1582,25 @@ package tce_test_pkg;
     // stop_padding
     // ========================================================================
 
-    // With fixed ramps and a full history, the end record starts at bit
-    // 5061 + 37 (N - 1) for a stop count N, while no segment starts.
-    task padded_capture(string label, longint stop_count, int expected_words);
-      tce_capture capture;
+    // With fixed ramps and a full history of D groups, the end record starts
+    // at bit 362 + 37 (D + N - 2) for a stop count N, while no segment
+    // starts. That is 5061 + 37 (N - 1) in the base part.
+    function longint end_bit(longint stop_count);
+      return 362 + 37 * (longint'(history_depth) + stop_count - 2);
+    endfunction
+
+    // Stop count that ends the content, end record included, in the middle
+    // of the given word
+    function longint stop_for_words(int words);
+      return (longint'(words) * WORD_BITS - 128 - RECORD_BITS - 362) / 37 - longint'(history_depth) + 2;
+    endfunction
+
+    task padded_capture(string label, longint stop_count, int expected_words, output tce_capture capture);
       configure(BASE_C, 8, 1'b0, 1'b1, stop_count);
       capture = new_capture(label);
-      capture.history_expected = 128;
+      capture.history_expected = history_depth;
       arm_and_wait(capture);
-      wait_cycles(150);
+      wait_cycles(history_depth + 22);
       trigger_after(capture, 4);
       wait_until_time(capture.trigger_time + stop_count);
       finish_capture(capture);
@@ -1588,15 +1613,23 @@ package tce_test_pkg;
 
     task run_stop_padding();
       tce_capture capture;
+      int         words;
+      longint     stop_count;
+      longint     group;
 
-      // Stops at 16k+1 and 16k+15 words, back to back
+      // Stops at 16k+1 and 16k+15 words, back to back. The full history
+      // leaves room for 33 and 47 words in the base part and 49 and 63 in
+      // the deep-history part.
       fixed_ramp_traffic();
-      padded_capture("33 words", 87, 33);
-      padded_capture("47 words", 184, 47);
+      words = (history_depth > BASE_HISTORY_DEPTH) ? 49 : 33;
+      padded_capture($sformatf("%0d words", words), stop_for_words(words), words, capture);
+      padded_capture($sformatf("%0d words", words + 14), stop_for_words(words + 14), words + 14, capture);
 
       // The last groups of the history cross into a new segment
-      for (int n = 749; n <= 758; n++)
-        padded_capture($sformatf("end at bit %0d", 5061 + 37 * (n - 1)), n, 0);
+      for (int n = 749; n <= 758; n++) begin
+        stop_count = n - (history_depth - BASE_HISTORY_DEPTH);
+        padded_capture($sformatf("end at bit %0d", end_bit(stop_count)), stop_count, 0, capture);
+      end
 
       // End and padding with the write port stalled and the FIFO near full,
       // then an arm while the writer still sends that capture's words
@@ -2000,7 +2033,7 @@ package tce_test_pkg;
       // ARMED, recording four-literal samples
       where = $sformatf("with the pin enable %0s", enable ? "on" : "off");
       set_traffic_phase("literal");
-      wait_cycles(140);
+      wait_cycles(history_depth + 12);
       if (enable) begin
         clear_flags();
         expect_pin_flag(1'b0, {"in ARMED after a clear ", where}, status);
@@ -2051,7 +2084,7 @@ package tce_test_pkg;
       // 11 ring cycles and 20 clk_trc cycles after it is posted.
       read_ok(REG_TRIGGER_TIME, trigger_time);
       history_bits = 320;
-      for (longint t = longint'(trigger_time) - HISTORY_ENTRIES; t < longint'(trigger_time); t++) begin
+      for (longint t = longint'(trigger_time) - history_depth; t < longint'(trigger_time); t++) begin
         history_bits += 1;
         for (int c = 0; c < CHANNELS; c++)
           history_bits += trace.store.sample[t].valid[c] ? 66 : 2;
@@ -2093,7 +2126,7 @@ package tce_test_pkg;
       // CLEARING until the writer has sent those words. The accepted arm
       // clears the flag, and a pulse in CLEARING holds into ARMED.
       next = new_capture($sformatf("pin pulses in every state, pin enable %0s", next_enable ? "on" : "off"));
-      next.history_expected = 128;
+      next.history_expected = history_depth;
       axi.next_owner      = next.number;
       axi.handover_bursts = segments * SEGMENT_WORDS / 16;
       tag = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND, COMMAND_ARM));
@@ -2267,7 +2300,7 @@ package tce_test_pkg;
 
       configure(BASE_C, 8, 1'b0, 1'b0, 0);
       capture = new_capture("pin pulses in every state, pin enable off");
-      capture.history_expected = 128;
+      capture.history_expected = history_depth;
       set_traffic_phase("literal");
       arm_and_wait(capture);
       pin_tour(capture, 1'b0, 1'b1, next);
@@ -2809,9 +2842,9 @@ package tce_test_pkg;
       tce_capture capture;
       configure(BASE_C, 4, 1'b0, 1'b1, 60);
       capture = new_capture(label);
-      capture.history_expected = 128;
+      capture.history_expected = history_depth;
       arm_and_wait(capture);
-      wait_cycles(150);
+      wait_cycles(history_depth + 22);
       trigger_after(capture, 4);
       wait_until_time(capture.trigger_time + 60);
       finish_capture(capture);

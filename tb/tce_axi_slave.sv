@@ -82,6 +82,8 @@ module tce_axi_slave (
     // The interconnect shares rst_noc_n, so the slave forgets everything.
     if (!rst_n) begin
       state.clear();
+      aw_waiting = 1'b0;
+      w_waiting  = 1'b0;
       awready <= 1'b0;
       wready  <= 1'b0;
       bvalid  <= 1'b0;

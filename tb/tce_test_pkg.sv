@@ -1418,11 +1418,101 @@ package tce_test_pkg;
         fail("a stop in ARMED wrote data");
     endtask
 
+    // A history of four-literal groups behind an idle live section, with
+    // the write port held from the trigger. The FIFO fills before the
+    // read-out ends, so the engine waits in DRAIN with part of the history
+    // still in the rings.
+    task hold_in_readout(string label, output tce_capture capture);
+      bit [63:0] status;
+      configure(BASE_A, 8, 1'b0, 1'b1, 400);
+      capture = new_capture(label);
+      capture.history_expected = history_depth;
+      set_traffic_phase("literal");
+      arm_and_wait(capture);
+      wait_cycles(history_depth + 12);
+      trigger_after(capture, 4);
+      axi.w_hold = 1'b1;
+      set_traffic_phase("idle");
+      wait_until_time(capture.trigger_time + 400);
+      wait_state(STATE_DRAIN, 20000.0, status);
+    endtask
+
+    // After an aborted read-out, a capture triggered on its first ARMED
+    // sample has an empty history, and the next one a full history of its
+    // own samples.
+    task capture_after_readout(string label);
+      tce_capture capture;
+      configure(BASE_A, 8, 1'b0, 1'b1, 50);
+      trace.traffic.set_all(DATA_MIXED, 50);
+      capture = new_capture({label, ", trigger held through the arm"});
+      capture.history_expected = 0;
+      start_held_capture(capture);
+      finish_capture(capture);
+      capture = new_capture({label, ", full history"});
+      capture.history_expected = history_depth;
+      arm_and_wait(capture);
+      wait_cycles(history_depth + 12);
+      trigger_after(capture, 4);
+      finish_capture(capture);
+    endtask
+
+    // A COMMAND clear, rst_noc_n and rst_trc_n, each while the engine waits
+    // in DRAIN. The clear takes the sticky flags and leaves the read-out
+    // whole. Either reset aborts the capture and the next one starts with
+    // an empty ring.
+    task readout_cut();
+      tce_capture capture;
+      bit [63:0]  status;
+
+      write_ok(REG_RESET_STATUS, 64'd3);
+
+      // Clear
+      hold_in_readout("clear in the read-out", capture);
+      clear_flags();
+      read_status(status);
+      if (state_of(status) != STATE_DRAIN)
+        fail($sformatf("STATUS %h: a clear in DRAIN must leave the read-out running", status));
+      check_loss(status, 2'b00, "after a clear in DRAIN");
+      check_pin_flag(status, 1'b0, "after a clear in DRAIN");
+      axi.w_hold = 1'b0;
+      finish_capture(capture);
+
+      // rst_noc_n
+      hold_in_readout("rst_noc_n in the read-out", capture);
+      reset_noc(NOC_RESET_NS);
+      axi.w_hold = 1'b0;
+      wait_out_of_reset();
+      wait_state(STATE_IDLE, 5000.0, status);
+      expect_register(REG_RESET_STATUS, 64'd2, "after rst_noc_n in the read-out");
+      write_ok(REG_RESET_STATUS, 64'd3);
+      check_aborted(capture, 1'b0);
+      wait_noc_clear();
+      capture_after_readout("first after rst_noc_n in the read-out");
+
+      // rst_trc_n, with the held burst finished after it
+      hold_in_readout("rst_trc_n in the read-out", capture);
+      trace.trigger_at = -1;
+      reset_trc(TRC_RESET_NS);
+      wait_out_of_reset();
+      repeat (100) @(negedge vif.clk_noc);
+      axi.w_hold = 1'b0;
+      check_aborted(capture, 1'b1);
+      wait_noc_clear();
+      read_status(status);
+      if (state_of(status) != STATE_IDLE || status[5])
+        fail($sformatf("STATUS %h after rst_trc_n in the read-out: IDLE with the copies unloaded expected", status));
+      expect_register(REG_RESET_STATUS, 64'd1, "after rst_trc_n in the read-out");
+      write_ok(REG_RESET_STATUS, 64'd1);
+      capture_after_readout("first after rst_trc_n in the read-out");
+    endtask
+
     task run_capture_history();
       tce_capture capture;
-      int         offsets [6];
+      int         offsets [10];
 
-      offsets = '{0, 1, 40, 127, 128, 300};
+      // Fills from empty to far beyond the depth. In the base part every
+      // trigger from 128 cycles on gives 128.
+      offsets = '{0, 1, 40, 127, 128, 129, 255, 256, 300, 1000};
       configure(BASE_A, 8, 1'b0, 1'b1, 50);
       trace.traffic.set_all(DATA_MIXED, 50);
       calibrate_arm();
@@ -1465,6 +1555,8 @@ package tce_test_pkg;
         start_held_capture(capture);
         finish_capture(capture);
       end
+
+      readout_cut();
     endtask
 
     // ========================================================================
@@ -1630,6 +1722,19 @@ package tce_test_pkg;
         stop_count = n - (history_depth - BASE_HISTORY_DEPTH);
         padded_capture($sformatf("end at bit %0d", end_bit(stop_count)), stop_count, 0, capture);
       end
+
+      // With 256 groups, the base part's first four stop counts start a
+      // segment in the middle of the history, in the group that holds
+      // segment bit 0. A restart record must come ahead of a later history
+      // group.
+      if (history_depth > BASE_HISTORY_DEPTH)
+        for (int n = 749; n <= 752; n++) begin
+          group = (SEGMENT_BITS - 362 - 37 * (n - 1)) / 37 + 2;
+          padded_capture($sformatf("segment start in history group %0d of %0d", group, history_depth),
+                         n, 0, capture);
+          if (capture.errors.size() == 0 && capture.history_segments == 0)
+            fail($sformatf("%s: no restart record in the history", capture.name()));
+        end
 
       // End and padding with the write port stalled and the FIFO near full,
       // then an arm while the writer still sends that capture's words

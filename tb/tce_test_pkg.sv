@@ -1435,7 +1435,15 @@ package tce_test_pkg;
       set_traffic_phase("idle");
       wait_until_time(capture.trigger_time + 400);
       wait_state(STATE_DRAIN, 20000.0, status);
+      check_fill(status, history_depth, "in DRAIN");
     endtask
+
+    // The read-out leaves the fill count as the arm and the writes set it
+    function void check_fill(bit [63:0] status, int wanted, string when);
+      if (status_fill(status) != wanted)
+        fail($sformatf("STATUS %h %s: fill count %0d, expected %0d (interface specification 3.4)",
+                       status, when, status_fill(status), wanted));
+    endfunction
 
     // After an aborted read-out, a capture triggered on its first ARMED
     // sample has an empty history, and the next one a full history of its
@@ -1456,24 +1464,30 @@ package tce_test_pkg;
       finish_capture(capture);
     endtask
 
-    // A COMMAND clear, rst_noc_n and rst_trc_n, each while the engine waits
-    // in DRAIN. The clear takes the sticky flags and leaves the read-out
-    // whole. Either reset aborts the capture and the next one starts with
-    // an empty ring.
+    // An arm, a COMMAND clear, rst_noc_n and rst_trc_n, each while the
+    // engine waits in DRAIN. The arm is ignored and the clear takes the
+    // sticky flags, and the read-out goes on whole. Either reset aborts the
+    // capture, and the next one starts with an empty ring.
     task readout_cut();
       tce_capture capture;
       bit [63:0]  status;
 
       write_ok(REG_RESET_STATUS, 64'd3);
 
-      // Clear
-      hold_in_readout("clear in the read-out", capture);
+      // Arm, then clear
+      hold_in_readout("arm and clear in the read-out", capture);
+      command(COMMAND_ARM);
+      read_status(status);
+      if (state_of(status) != STATE_DRAIN || !status[3])
+        fail($sformatf("STATUS %h: an arm in DRAIN must be ignored and flagged", status));
       clear_flags();
       read_status(status);
-      if (state_of(status) != STATE_DRAIN)
-        fail($sformatf("STATUS %h: a clear in DRAIN must leave the read-out running", status));
+      if (state_of(status) != STATE_DRAIN || status[4:3] != 2'b00)
+        fail($sformatf("STATUS %h: a clear in DRAIN must take the sticky flags and leave the read-out running",
+                       status));
       check_loss(status, 2'b00, "after a clear in DRAIN");
       check_pin_flag(status, 1'b0, "after a clear in DRAIN");
+      check_fill(status, history_depth, "after a clear in DRAIN");
       axi.w_hold = 1'b0;
       finish_capture(capture);
 
@@ -1483,6 +1497,7 @@ package tce_test_pkg;
       axi.w_hold = 1'b0;
       wait_out_of_reset();
       wait_state(STATE_IDLE, 5000.0, status);
+      check_fill(status, history_depth, "after rst_noc_n in the read-out");
       expect_register(REG_RESET_STATUS, 64'd2, "after rst_noc_n in the read-out");
       write_ok(REG_RESET_STATUS, 64'd3);
       check_aborted(capture, 1'b0);
@@ -1501,6 +1516,7 @@ package tce_test_pkg;
       read_status(status);
       if (state_of(status) != STATE_IDLE || status[5])
         fail($sformatf("STATUS %h after rst_trc_n in the read-out: IDLE with the copies unloaded expected", status));
+      check_fill(status, 0, "after rst_trc_n in the read-out");
       expect_register(REG_RESET_STATUS, 64'd1, "after rst_trc_n in the read-out");
       write_ok(REG_RESET_STATUS, 64'd1);
       capture_after_readout("first after rst_trc_n in the read-out");

@@ -451,10 +451,16 @@ package tce_bench_pkg;
     int            next_tag;
     int            trc_epoch;
 
+    // First change of ring_out at or after watch_from_ps, -1 while none
+    longint        watch_from_ps;
+    longint        watch_change_ps;
+
     function new();
-      edge_count = 0;
-      next_tag   = 0;
-      trc_epoch  = 0;
+      edge_count      = 0;
+      next_tag        = 0;
+      trc_epoch       = 0;
+      watch_from_ps   = -1;
+      watch_change_ps = -1;
     endfunction
 
     function int post(bit [87:0] frame);

@@ -100,6 +100,10 @@ module tce_ring_master (
   // Monitor of the bytes leaving the node
   // --------------------------------------------------------------------------
 
+  always @(out_valid or out_data)
+    if (state.watch_from_ps >= 0 && state.watch_change_ps < 0)
+      state.watch_change_ps = longint'($realtime * 1000.0);
+
   always @(negedge clk) begin
     bit expected;
     expected = state.flights.size() > 0 &&

@@ -1831,6 +1831,38 @@ package tce_test_pkg;
         fail($sformatf("write of unmapped address %04h does not fail", address));
     endtask
 
+    // Each mapped address with one address bit from 4 to 15 inverted, other
+    // than bit 8, which leads into INDEX, and INDEX[0] with one of bits 9 to
+    // 15 inverted. Reads and writes go back to back, and every one must fail
+    // with zero read data.
+    task expect_aliases_fail();
+      bit [15:0] mapped [10];
+      bit [87:0] frames [$];
+      int        tags [$];
+      bit [87:0] reply;
+      bit        lost;
+      bit [15:0] address;
+      string     operation;
+      mapped = '{REG_ID, REG_COMMAND, REG_CAPTURE_CONFIG, REG_BUFFER_CONFIG, REG_TEST_CONTROL,
+                 REG_RESET_STATUS, REG_STATUS, REG_TRIGGER_TIME, REG_NOC_STATUS, REG_INDEX};
+      foreach (mapped[i])
+        for (int b = 4; b < 16; b++)
+          if (b > 8 || (b < 8 && mapped[i] != REG_INDEX)) begin
+            address = mapped[i] ^ (16'd1 << b);
+            frames.push_back(make_frame(4'd0, OP_READ, 1'b0, 1'b0, address, '0));
+            frames.push_back(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, address, random.next()));
+          end
+      foreach (frames[i])
+        tags.push_back(ring.post(frames[i]));
+      foreach (frames[i]) begin
+        collect(tags[i], reply, lost);
+        operation = (frames[i][5:4] == OP_READ) ? "read" : "write";
+        if (lost || !frame_error(reply) || (frames[i][5:4] == OP_READ && frame_data(reply) != '0))
+          fail($sformatf("%s of unmapped address %02h%02h: %s, must fail (interface specification 3.1)",
+                         operation, frames[i][15:8], frames[i][23:16], lost ? "lost" : frame_text(reply)));
+      end
+    endtask
+
     task run_register_ring();
       tce_capture capture;
       bit [63:0]  value;
@@ -1890,6 +1922,7 @@ package tce_test_pkg;
                    16'h0fff, 16'h8000, 16'hffff};
       foreach (unmapped[i])
         expect_fail(unmapped[i]);
+      expect_aliases_fail();
 
       // Frames for other nodes, frames already served, and no operation
       for (int hop = 1; hop < 16; hop += 3) begin
@@ -2895,6 +2928,7 @@ package tce_test_pkg;
     // A frame for another node is inside the ring node across the window, and
     // E0 comes lead ring cycles after its first byte.
     task capture_window(int trc_pulses, int noc_pulses, int lead);
+      longint    e0_ps;
       realtime   give_up;
       bit [87:0] frame;
       bit [87:0] wanted;
@@ -2914,9 +2948,12 @@ package tce_test_pkg;
       while (!ring.start_edge.exists(tag) || ring.edge_count < ring.start_edge[tag] + lead - 1)
         @(negedge vif.clk_ring);
 
-      // Capture mode, trigger at the next scan_clk edge (E0)
+      // Capture mode, trigger at the next scan_clk edge (E0). The ring mux
+      // switches in the common low phase, so ring_out must hold until E0.
       #0.2;
       wait_clear_of_fast_edges(4.0);
+      ring.watch_change_ps = -1;
+      ring.watch_from_ps   = now_ps();
       vif.scan_mode  = 1'b1;
       vif.trc_frozen = 1'b1;
       axi.b_force    = 1'b1;
@@ -2925,9 +2962,14 @@ package tce_test_pkg;
       // as that ring cycle, and the two after E1 and E2 count as none, so the
       // frame must leave exactly one ring cycle later than with no edge at all.
       @(posedge vif.scan_clk);
+      e0_ps = now_ps();
       @(negedge vif.clk_ring);
       #0.2;
       vif.ring_frozen = 1'b1;
+      if (ring.watch_change_ps >= 0 && ring.watch_change_ps < e0_ps)
+        fail($sformatf("ring_out changed %0d ps after the switch to capture mode and %0d ps before E0, where the ring tree has no edge (block specification 8.3)",
+                       ring.watch_change_ps - ring.watch_from_ps, e0_ps - ring.watch_change_ps));
+      ring.watch_from_ps = -1;
 
       // E1 and E2, then back to functional mode
       repeat (2) @(posedge vif.scan_clk);

@@ -10,9 +10,11 @@ Scafell-TCE Testbench and Reference Model
 1 Testbench
 ===========
 
-The top-level testbench ``scafell_tce_tb`` instantiates ``scafell_tce`` once,
-with its default parameters, and drives it only at its ports. It learns
-DICT_DEPTH from the ID register. clk_trc runs at the period given by
+The top-level testbench ``scafell_tce_tb`` instantiates one part once, with
+its default parameters, and drives it only at its ports. The part is
+``scafell_tce``, or ``scafell_tce_h256`` where ``SCAFELL_TCE_H256`` is defined
+(section 11). The testbench learns DICT_DEPTH from the ID register and
+checks there that the history depth is that of the part. clk_trc runs at the period given by
 ``+period_ns`` and clk_noc at the period given by ``+noc_period_ns`` (1.0
 and 1.25 ns when not given), and clk_ring at 10 ns. Their first edges are
 offset so that no two clocks rise together at those periods. Where a run
@@ -138,16 +140,17 @@ review.
        from its own entry.
    * - capture_history
      - ``+test=capture_history +period_ns=0.9 +noc_period_ns=2.5``
-     - Triggers 0, 1, 40, 127, 128 and 300 cycles after ARMED with 50%
-       random valid bits, after a stop in ARMED and after rst_trc_n, and by
-       command. clk_trc runs at 0.9 ns and clk_noc at 2.5 ns, where noc
+     - Triggers 0, 1, 40, 127, 128, 129, 255, 256, 300 and 1,000 cycles
+       after ARMED with 50% random valid bits, after a stop in ARMED and
+       after rst_trc_n, and by command. clk_trc runs at 0.9 ns and clk_noc at 2.5 ns, where noc
        ready reaches trc up to three cycles after the clear in CLEARING.
        Each arm is sent with the clock edge order of the arm that measured
        the latency to ARMED (section 10.1), with a pin pulse in the last
        CLEARING cycle. Eleven unaimed arms at a spread of ring cycles
-       follow (section 4.2).
+       follow (section 4.2), and last an arm, a clear and each of rst_noc_n
+       and rst_trc_n while a read-out waits in DRAIN (section 11.3).
      - DR-3, DR-4
-     - Every arm reaches ARMED. The history count is min(fill, 128), and
+     - Every arm reaches ARMED. The history count is min(fill, depth), and
        each history cycle and channel decodes to the sample driven.
    * - page_ring
      - ``+test=page_ring``
@@ -163,7 +166,9 @@ review.
    * - stop_padding
      - ``+test=stop_padding``
      - Back-to-back captures ending in words 16k+1 and 16k+15, ten ends in
-       which the last history groups cross into a new segment, and an end
+       which the last history groups cross into a new segment, in the
+       deep-history part four segment starts in the middle of the history,
+       and an end
        with ``axi_wready`` low for 500 cycles, followed at once by an arm
        while the writer still sends.
      - DR-8, DR-16, DR-17
@@ -172,8 +177,8 @@ review.
        decoded.
    * - register_ring
      - ``+test=register_ring``
-     - Every register, unmapped addresses, frames for other nodes, served
-       frames, back-to-back frames, commands in each state, refused arms,
+     - Every register, unmapped addresses and the aliases of the mapped
+       ones, frames for other nodes, served frames, back-to-back frames, commands in each state, refused arms,
        configuration written during a capture, and rst_ring_n in mid-frame
        at both toggle parities.
      - DR-10
@@ -210,7 +215,8 @@ review.
      - Hits on every dictionary entry. NOC_STATUS counts exactly the
        pulses of OCC B, and the next capture's timestamps have advanced by
        exactly the pulses of OCC A. The frame leaves one ring cycle later
-       than with no edge in the window.
+       than with no edge in the window, and ``ring_out`` holds from the
+       switch to capture mode until E0.
 
 3.1 Capture windows
 -------------------
@@ -1832,3 +1838,359 @@ The items below were not checked:
   read after the loop, where the window of the fault starts.
 - Handles are probed by their ``number`` field where the class has one, and
   by whether they are null otherwise.
+
+11 Release 5.0
+==============
+
+Release 5.0 adds the deep-history part ``scafell_tce_h256``, which keeps 256
+samples of history per channel beside the 128 of ``scafell_tce`` (block
+specification, section 19). One testbench and one model serve both parts.
+The bench of ``design_h256.json`` defines ``SCAFELL_TCE_H256``, which builds
+the testbench around ``scafell_tce_h256``, and the bench of ``design.json``
+defines nothing and builds it around ``scafell_tce`` as before. Both
+descriptions list the same twelve runs. The testbench takes the history
+depth of the part that it was built for, 128 or 256, and every check of the
+release 4.0 testbench runs on both parts against that depth.
+
+11.1 Changes to the Model
+-------------------------
+
+The changes of ``model/`` are listed below.
+
+=========================== =========================================== ==========================================
+Item                        Change                                      Reason
+=========================== =========================================== ==========================================
+``record_t``                Count field of 9 bits at record bits 62:54,  The deep-history count reaches 256
+                            bit 63 alone as the zero field. It was 8
+                            bits at 61:54 with bits 63:62 zero
+``HISTORY_ENTRIES``         Replaced by ``BASE_HISTORY_DEPTH`` (128)    The depth belongs to the part
+                            and ``DEEP_HISTORY_DEPTH`` (256)
+``history_depth_of``        New: the depth from ID bits 17:16, 128      One decoder serves both parts
+                            shifted left by the code, 0 for codes 2
+                            and 3
+``history_fill``            New: the fill count after a number of       The expected history count of every
+                            recorded cycles, saturated at the depth     capture
+``status_fill``             New: ``STATUS[37] * 256 + STATUS[17:10]``   The fill count takes bit 37 at 256
+``tce_decoder``             Takes the history depth (128 when not       A count over the depth or a set bit 63
+                            given), and fails on a history count over   cannot come from either part
+                            it and on a record with bit 63 set
+``tce_model_test``          Reads a ``history_depth`` line in a case    Cases of the deep-history part
+                            file, 128 when absent
+=========================== =========================================== ==========================================
+
+The new cases in ``tests/cases`` are listed below. Each holds history
+records of 129, 255 and 256 cycles, one group after each and an end record,
+with every bit written out. ``scripts/run_bench.sh model`` runs them with the
+earlier five.
+
+================================ ============== ===========================================
+Case                             Verdict        What it shows
+================================ ============== ===========================================
+``model_history_counts``         pass           The model writes the counts into bits 62:54
+                                                with bit 63 at 0, and the decoder reads them
+                                                back at a history depth of 256
+``model_history_over_depth``     corruption     The same stream at a history depth of 128:
+                                 seen           the decoder rejects the count of 129
+``model_history_count_cut``      corruption     The count of 256 cut to its low eight bits:
+                                 seen           the bits differ from the model's and the
+                                                decoded record differs
+================================ ============== ===========================================
+
+11.2 Changes to the Testbench
+-----------------------------
+
+The changes of ``tb/`` against release 4.0 are listed below, one line for
+each check or stimulus. Every check of release 4.0 is kept, with the same or
+a stricter condition, and in the base part every stimulus is the same as
+before, apart from the cases added to capture_history.
+
+============================ ========================================== ==========================================
+Check or stimulus            Change                                     Reason
+============================ ========================================== ==========================================
+Design under test            ``scafell_tce_h256`` where                 One testbench for both parts, with no
+                             ``SCAFELL_TCE_H256`` is defined, else      parameter override
+                             ``scafell_tce``
+ID                           Bits 17:16 must equal the part's code (0   Software tells the parts apart by the code
+                             or 1), and bits 31:18 must read 0. Bits
+                             31:16 had to read 0
+Record bit 63                Must be 0. Bits 63:62 had to be 0          Bit 62 carries count bit 8
+History count                At most the history depth, and equal to    The depth is the part's
+                             ``min(fill, depth)`` where a run expects
+                             a count. Both used 128
+Page decode                  The decoder of each page takes the         As above
+                             capture's history depth
+STATUS on every read         New: the fill count may not exceed the     Bit 37 must not show a fill that the part
+                             history depth, and bits 63:38 must read 0  cannot hold, in any run
+Fill after a stop in ARMED   The STATUS fill (bits 37 and 17:10) must   The fill saturates at the part's depth
+                             equal the depth after depth + 72 armed
+                             cycles. Bits 17:10 had to read 128 after
+                             200 cycles
+Full histories               decimation, pause_stall, register_ring,    A full history of the deep-history part
+                             stop_padding and test_modes wait depth +   needs 256 recorded cycles
+                             12 or depth + 22 armed cycles before the
+                             trigger (140 and 150 in the base part)
+                             and expect a count of the depth
+History size in pin_tour     Counted over depth groups                  It times the stop for a short padding
+stop_padding, padding        Ends in words 49 and 63 in the             The longer history leaves no room for 33
+                             deep-history part, 33 and 47 in the base,  words. The formula gives the base part's
+                             with stop counts worked from the end bit   stop counts of release 4.0, 87 and 184
+                             362 + 37 (depth + N - 2)
+stop_padding, end crossing   Stop counts 749 to 758 less depth - 128,   The same ends at bits 32,737 to 33,070 in
+                             so 621 to 630 in the deep-history part     both parts
+stop_padding, mid-history    New, deep-history part: stop counts 749    A segment start in the middle of a
+                             to 752 start a segment in history groups   256-group read-out
+                             129 to 126, and a restart record must
+                             follow in the history
+capture_history, fills       Triggers 129, 255, 256 and 1,000 cycles    Fills beyond the base depth, over the bank
+                             after ARMED added to 0, 1, 40, 127, 128    boundary and the wrap
+                             and 300
+capture_history, read-out    New: an arm, a clear, rst_noc_n and        Commands and resets that meet the
+                             rst_trc_n while a four-literal read-out    read-out (block specification 19.3)
+                             waits in DRAIN, then captures from an
+                             empty and a full ring
+register_ring, aliases       New: every mapped address with one of      Mutant 26 of the deep-history draw, an
+                             address bits 4 to 15 inverted (bit 8       alias of CAPTURE_CONFIG at 0x2002,
+                             aside, and INDEX[0] with bits 9 to 15),    survived the ten unmapped addresses
+                             read and written back to back, must fail
+                             with zero read data
+test_modes, mode switch      New: ``ring_out`` must hold from the       Mutant 17 of the deep-history draw gave
+                             switch to capture mode until E0            the ring node its one edge at the switch
+                                                                        instead of at E0, with the same count
+AXI slave in reset           A waiting address or beat is forgotten     rst_noc_n with ``axi_wready`` held read as
+                             in reset                                   ``axi_wvalid`` dropped before ready,
+                                                                        which a reset allows
+Test constructor             Takes the part's depth code from the top   The top module alone knows the part
+============================ ========================================== ==========================================
+
+11.3 Directed Cases
+-------------------
+
+Each case below runs in both parts, with the outcome that the block
+specification (sections 6.3 and 19) and the interface specification
+(section 3.4) give for each. In capture_history the ring is filled with 50%
+random valid bits, the stop count is 50, and every history group is decoded
+and compared per cycle and channel with the sample driven, its valid bits
+included. The history record must give the count in bits 62:54, bit 63 at 0
+and the time ``TRIGGER_TIME - h``, and the groups must follow oldest first.
+The trigger comes the given number of cycles after the aimed first ARMED
+cycle, so the fill is that number up to the depth. The cases and their
+counts are listed below.
+
+================ ============== ============== ==================================
+Cycles           Count, base    Count, deep    Ring addresses read in the deep
+                 part           history        history part (section 19.1)
+================ ============== ============== ==================================
+0                0              0              none
+1                1              1              0
+40               40             40             0 to 39
+127              127            127            0 to 126
+128              128            128            0 to 127, bank 0 alone
+129              128            129            0 to 128, across the bank boundary
+255              128            255            0 to 254
+256              128            256            0 to 255, both banks
+300              128            256            44 to 255 and 0 to 43, across the
+                                               wrap
+1,000            128            256            232 to 255 and 0 to 231
+================ ============== ============== ==================================
+
+The ring addresses are not seen at the ports. They follow from the write
+pointer, which the arm clears, and the bench checks only the samples and
+their order, which a read from the wrong bank or a wrong turn at the wrap
+would change. The other cases are listed below.
+
+=========================== ================ ========================================== ==========================================
+Case                        Run              Base part                                  Deep-history part
+=========================== ================ ========================================== ==========================================
+ID                          every run        Bits 17:16 read 0, revision 3              Bits 17:16 read 1, revision 3
+STATUS fill, every read     every run        At most 128, bit 37 at 0                   At most 256
+Stop in ARMED               capture_history  After 200 armed cycles the fill is 128:    After 328 armed cycles the fill is 256:
+                                             bit 37 at 0, bits 17:10 at 128             bit 37 at 1, bits 17:10 at 0
+Full history                decimation,      Count 128                                  Count 256, bit 62 set
+                            pause_stall,
+                            register_ring,
+                            stop_padding,
+                            test_modes
+Read-out held in DRAIN      capture_history  Four-literal history of 128 groups, write  The same with 256 groups (265 words). The
+                                             port held from the trigger, stop count     fill reads 256
+                                             400. The engine waits in DRAIN with the
+                                             FIFO full, and the fill reads 128
+Arm in DRAIN                capture_history  Ignored, command-ignored flag set, state   The same
+                                             DRAIN
+COMMAND clear in DRAIN      capture_history  Sticky flags 0 (Trigger pin seen, set by   The same, with 256 history groups and
+                                             the trigger, among them), state DRAIN,     three segments
+                                             fill 128. The port is released and the
+                                             capture ends whole: 128 history groups,
+                                             end record, padding, every page decoded
+rst_noc_n in DRAIN          capture_history  IDLE, fill still 128, RESET_STATUS 2.      The same, fill still 256
+                                             Every word that reached DRAM is the next
+                                             word of the capture. A capture triggered
+                                             on its first ARMED sample then has count
+                                             0, and one after 140 armed cycles count
+                                             128
+rst_trc_n in DRAIN          capture_history  IDLE, trc copies unloaded, fill 0,         The same, the last capture with count 256
+                                             RESET_STATUS 1. The held burst is sent
+                                             whole once the port is released, and the
+                                             same two captures follow
+Stop at 16k+1, 16k+15 words stop_padding     Stop counts 87 and 184, 33 and 47 words    Stop counts 70 and 166, 49 and 63 words
+End across a segment start  stop_padding     Stop counts 749 to 758, end record at bits Stop counts 621 to 630, end record at the
+                                             32,737 to 33,070                           same bits
+Segment start mid-history   stop_padding     Not run                                    Stop counts 749 to 752: segment bit 0
+                                                                                        falls in history groups 129 to 126 of
+                                                                                        256, a restart record with its own time
+                                                                                        and ratio 0 comes ahead of a later history
+                                                                                        group, at most five groups after the
+                                                                                        segment start, and each page decodes
+                                                                                        from its own entry
+=========================== ================ ========================================== ==========================================
+
+11.4 Checks Seen to Fail
+------------------------
+
+Each new check was seen to fail on a scratch copy of ``tb/`` and
+``model/`` under ``build/scratch``, built in Verilator on the part named,
+with seed 1. The copies and the first line of their own check are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Copy, run and part
+     - First line of its own check
+   * - Base part built as the deep-history part (code 1), workload, base
+     - ``ID 5443453100000c03 gives history depth code 0, the part under
+       test has code 1 (256 samples)``
+   * - Expected count min(fill, 256), capture_history, base
+     - ``capture 7 (trigger 129 cycles after arm) ...: history count 128,
+       expected min(fill, 128) = 129 (block specification 6.3)``, and the
+       same at 255, 256, 300 and 1,000 cycles
+   * - Fill limit of every read at half the depth, fill after a stop in
+       ARMED at twice the depth, capture_history, base
+     - ``STATUS 000000100005fc60: fill count 127 with a history depth of
+       128, or bits 63:38 set (interface specification 3.2)``, then for
+       the stop in ARMED ``STATUS 0000000000020062: fill count 128 (bit 37
+       0, bits 17:10 128) after 200 armed cycles``
+   * - State ENDING and Trigger pin seen 1 expected after the clear, count
+       128 expected for the held captures, capture_history, base
+     - ``STATUS 0000000000060064: a clear in DRAIN must leave the read-out
+       running``, ``... after a clear in DRAIN: Trigger pin seen 0,
+       expected 1``, and ``capture 43 (first after rst_noc_n in the
+       read-out, trigger held through the arm) ...: history count 0,
+       expected min(fill, 128) = 128``
+   * - Arm in DRAIN expected without the flag, fill 0 expected in DRAIN
+       and the depth after rst_trc_n, capture_history, base
+     - ``STATUS 0000001000060064 in DRAIN: fill count 128, expected 0
+       (interface specification 3.4)``, ``STATUS 000000100006006c: an arm
+       in DRAIN must be ignored and flagged``, and ``STATUS
+       0000000000000040 after rst_trc_n in the read-out: fill count 0,
+       expected 128``
+   * - Deep-history part built as the base part (code 0), workload, deep
+     - ``ID 5443453100010c03 gives history depth code 1, the part under
+       test has code 0 (128 samples)``, then ``STATUS 0000002000000062:
+       fill count 256 with a history depth of 128, or bits 63:38 set``
+   * - Expected count min(fill, 128), capture_history, deep
+     - ``capture 7 (trigger 129 cycles after arm) ...: history count 129,
+       expected min(fill, 256) = 128 (block specification 6.3)``
+   * - Record bit 63 read from bit 62, capture_history, deep
+     - ``capture 9 (trigger 256 cycles after arm) ...: record bit 63 is not
+       0 (block specification 3.4)``, at each count of 256
+   * - Mid-history cases run in the base part, stop_padding
+     - ``capture 12 (segment start in history group 129 of 128): no
+       restart record in the history``
+   * - Model with the count at bits 61:54 and bits 63:62 zero
+     - ``model_history_counts.txt: stream bit 226: model 0, case 1``, then
+       ``CASE FAIL tests/cases/model_history_counts.txt: model or decoder
+       disagrees``
+
+11.5 Results
+------------
+
+The runs below were made on the RTL of release 5.0 (commit ee54435) with
+the testbench of this section, seed 1. The base part was run with
+``signoff/scafell_tce_1100.toml`` and ``signoff/scafell_tce.toml`` with
+``-D build=build/base``, after ``make build/base/design.1100.json
+BUILD=build/base``. The deep-history part was run with two configurations
+kept outside the repository, one for each grade, which include
+``signoff/scafell_tce_h256_1100.limits.toml`` or
+``signoff/scafell_tce_h256.limits.toml`` with ``signoff/logic.toml`` and
+``signoff/implementation.toml`` and name ``design_h256.json``, at the 1.1 GHz
+grade through ``scripts/grade_design.py``. Every command had ``-j 4``. The
+bench times are sign-off's ``rtl_simulation_s``, the twelve runs added
+together, which moved between 7.8 and 11.9 s with the load of the machine.
+
+=============================== ====================== ====================== ====================== ======================
+Check                           Base, 1.1 GHz          Base, 1.0 GHz          Deep history, 1.1 GHz  Deep history, 1.0 GHz
+=============================== ====================== ====================== ====================== ======================
+Design description              pass                   pass                   pass                   pass
+Testbench runs                  12 of 12, 9.95 s       12 of 12, 10.92 s      12 of 12, 8.40 s       12 of 12, 11.27 s
+Lines covered                   997 of 997 (100%)      not run                1,001 of 1,001 (100%)  not run
+Branches covered                477 of 477 (100%)      not run                481 of 481 (100%)      not run
+Mutants caught, all modules     28 of 30 (93.3%)       not run                27 of 30 (90%)         not run
+Mutants caught, control logic   18 of 20 (90%)         not run                17 of 20 (85%)         not run
+Workload AXI write throughput   26.156 GB/s            23.76 GB/s             26.156 GB/s            23.76 GB/s
+Workload encoded bits per cycle 256                    256                    256                    256
+=============================== ====================== ====================== ====================== ======================
+
+``scripts/run_bench.sh model`` passed all eight model cases. The base part's
+bench run (``--only lock,design,bench``) took 26 s, and
+its coverage and mutant run (``--only design,bench,coverage,mutants``) took
+4 min 46 s. The deep-history part's coverage and mutant run took 5 min 0 s.
+The lock check was not applicable in the checkout where these ran, which has
+no locked limits beside it. The longest single runs were register_ring
+(127 µs simulated in the base part, 135 µs in the deep-history part) and
+capture_history (103 and 105 µs), each under 1.6 s.
+
+The base part's survivors are the four of release 4.0 (section 10.6):
+mutants 4, 12, 97 and 103 of its draw. The deep-history part's draw differs,
+since its instance names start with ``u_core.``. Before the alias and mode
+switch checks of section 11.2 it left 25 of 30 caught, under the bar of 26,
+with survivors 2, 7, 17, 26 and 29. Those two checks catch 17 and 26, which
+was confirmed with the mutated build of that sign-off run before the run was
+made again. The survivors that stay are listed below. None was proved
+equivalent, and none is answered by a test here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mutant
+     - Why no run sees it
+   * - 2 (all), ``tce_occ.v`` line 66: ``train_ended`` stuck at 1 where
+       ``pulses_left`` is cleared
+     - It ends a two-pulse train of OCC A one cycle early in the done flag
+       only. The pulse count is unchanged, and OCC B starts one clk_trc
+       cycle sooner, which no port shows
+   * - 7 (all), ``tce_reset_sync.v`` line 36: ``scan_mode`` stuck at 0 at
+       the inverter
+     - The trc reset synchronizer is not bypassed in test mode. No run
+       applies a reset pin while ``scan_mode`` is high
+   * - 29 (all), ``tce_reg_ring.v`` line 186: ``~trc_busy`` stuck at 1 in
+       ``trc_free``
+     - The trc handshake is busy at the start of an access only if an
+       earlier answer came after its frame left, which needs clk_trc
+       stopped during an access. Patterns keep the ring node idle in a
+       capture window (block specification 8.3)
+   * - 91, 93 and 103 (control), ``tce_spill_fifo.v`` line 230,
+       ``tce_axi_writer.v`` line 68 and ``tce_trace_in.v`` line 434
+     - Not analysed
+
+11.6 Not Checked
+----------------
+
+The items below were not run or not checked for release 5.0.
+
+- The gate-level runs of sign-off, on the synthesized and the final netlist
+  of either part.
+- The runs on the four-state simulator, the period sweep, the planted
+  faults, the mutant tests and the check of locals in timed loops. Their
+  scripts build the testbench without ``SCAFELL_TCE_H256``, so they cover
+  the base part alone, and they were not run on the testbench of this
+  section.
+- Seeds other than 1.
+- Coverage and mutants at the 1.0 GHz grade.
+- The ring addresses and banks of each read-out, which the ports do not
+  show. The order and values of the history samples are checked, and the
+  table of section 11.3 gives the addresses that block specification 19.1
+  assigns to them.
+- A reset of either domain while ``scan_mode`` is high, and ring accesses
+  across a capture window, which the specifications leave open.

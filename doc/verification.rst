@@ -1889,10 +1889,11 @@ Case                             Verdict        What it shows
 ``model_history_counts``         pass           The model writes the counts into bits 62:54
                                                 with bit 63 at 0, and the decoder reads them
                                                 back at a history depth of 256
-``model_history_over_depth``     corruption     The same stream at a history depth of 128:
-                                 seen           the decoder rejects the count of 129
-``model_history_count_cut``      corruption     The count of 256 cut to its low eight bits:
-                                 seen           the bits differ from the model's and the
+``model_history_over_depth``     corruption     The same stream read at a history depth of
+                                 seen           128, where the decoder rejects the count of
+                                                129
+``model_history_count_cut``      corruption     The count of 256 cut to its low eight bits,
+                                 seen           so the bits differ from the model's and the
                                                 decoded record differs
 ================================ ============== ===========================================
 
@@ -1902,7 +1903,7 @@ Case                             Verdict        What it shows
 The changes of ``tb/`` against release 4.0 are listed below, one line for
 each check or stimulus. Every check of release 4.0 is kept, with the same or
 a stricter condition, and in the base part every stimulus is the same as
-before, apart from the cases added to capture_history.
+before, apart from the cases added to capture_history and register_ring.
 
 ============================ ========================================== ==========================================
 Check or stimulus            Change                                     Reason
@@ -1965,9 +1966,9 @@ Test constructor             Takes the part's depth code from the top   The top 
 11.3 Directed Cases
 -------------------
 
-Each case below runs in both parts, with the outcome that the block
-specification (sections 6.3 and 19) and the interface specification
-(section 3.4) give for each. In capture_history the ring is filled with 50%
+Each case below runs in both parts, unless its table says otherwise, with
+the outcome that the block specification (sections 6.3 and 19) and the
+interface specification (section 3.4) give for each. In capture_history the ring is filled with 50%
 random valid bits, the stop count is 50, and every history group is decoded
 and compared per cycle and channel with the sample driven, its valid bits
 included. The history record must give the count in bits 62:54, bit 63 at 0

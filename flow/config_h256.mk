@@ -31,7 +31,7 @@ DIE_OUTLINE                = 0 0 159.680 106.450
 # flow/macro_place.tcl places them. A: the eight capture banks in one row
 # along the north edge. B: channels 0 and 1 along the north edge and
 # channels 2 and 3 along the south edge, with the encoders between.
-MACRO_ARRANGEMENT         ?= A
+MACRO_ARRANGEMENT         ?= B
 export MACRO_ARRANGEMENT
 
 # In arrangement B the south capture row runs under the place of the clk_trc

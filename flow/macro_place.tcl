@@ -134,12 +134,18 @@ place_unrotated $inst [expr {$core_west + 95.0 * $scale - [width_of $inst] / 2}]
 # Spill FIFO
 # ============================================================================
 
-# Two columns from x 115, each with one bank flush north and one flush south,
-# banks 0 and 1 in the west column. A north capture row that reaches further
-# east pushes the columns east of it, with the west column's channel after
-# the row's last bank.
-set x [expr {max($core_west + 115.0 * $scale + $channel, $row_east)}]
+# Two columns, each with one bank flush north and one flush south, banks 0
+# and 1 in the west column. The AXI writer keeps a band of 12.16 um east of
+# them, as in the base part, where the columns stand at x 115 of the 158 um
+# frame. In a wider core, a wider band drew the FIFO's write data inverters
+# east of the macros, so that their wires crossed each macro twice on M6 and
+# overflowed there. A north capture row that reaches further east pushes the
+# columns east of it, with the west column's channel after the row's last
+# bank.
+set core_east  [expr {[$core xMax] / double($unit)}]
 set banks [by_name $fifo_banks]
+set axi_band 12.16
+set x [expr {max($core_east - $axi_band - 2 * [width_of [lindex $banks 0]] - $channel, $row_east)}]
 foreach {north south} $banks {
     place_unrotated $north $x [expr {$core_north - [height_of $north]}]
     place_unrotated $south $x $core_south

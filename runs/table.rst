@@ -87,6 +87,13 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 038   timing      +95.9 / 0    \-           \-           \-           \-     0        0      \-        \-
 039   signoff     +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
 040   signoff     +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
+041   place A     +19.8 / 0    +25.1 / 0    +4773.7 / 0  +9551.6 / 0  \-     \-       \-     8,207.3   78.0
+041   grt A       +88.3 / 0    \-           \-           \-           \-     7        \-     \-        79.8
+041   place B     +65.0 / 0    +232.0 / 0   +4848.7 / 0  +9551.9 / 0  \-     \-       \-     8,192.7   78.0
+041   grt B       +65.4 / 0    \-           \-           \-           \-     5        \-     \-        79.6
+041   place B2    +61.0 / 0    +105.6 / 0   +4754.2 / 0  +9550.3 / 0  \-     \-       \-     8,200.2   78.1
+041   grt B2      +64.7 / 0    \-           \-           \-           \-     0        \-     \-        79.7
+042   timing      +61.7 / 0    \-           \-           \-           \-     \-       \-     \-        \-
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -233,3 +240,18 @@ Notes on the rows:
   window (76% to 84%) and in documents. Same final DEF as 039, SIGNOFF
   PASS at both grades and every own check passed, the cell mix included,
   in 140 min 19 s. The row is the 1.1 GHz grade.
+* 041: the macro arrangement trials of the deep-history part
+  ``scafell_tce_h256`` at 1.1 GHz, in its die of 159.680 x 106.450 µm at a
+  placement density of 0.91, each built to global routing from one
+  synthesized netlist. Trials A and B ran on the flow of commit 882996b at
+  four threads, and B2, arrangement B with the FIFO columns at the base
+  part's AXI band, on commit f19dc3b at six. The place rows are the flow's
+  placement report, its cell area and the detailed placer's utilization.
+  The grt rows give the worst setup slack after the repair of the global
+  route stage, the edges over the reserve after the congestion rounds (A on
+  M2, M4 and M6, B on M6) and the detailed placer's utilization after the
+  repair. The part takes B2.
+* 042: the placed database of B2 timed by ``scripts/setup_classes.tcl``,
+  func mode at SS with ideal clocks, the worst over all ends. The flow's
+  placement report reads +61.0 ps at the same end. The ECO stage, hold at
+  FF and sign-off of this layout had not run.

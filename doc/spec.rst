@@ -3064,7 +3064,9 @@ channel's read data register, selected by the bank bit of the read, delayed to
 meet its data. The valid bit comes from a 256-to-1 multiplexer of the valid
 flops. The multiplexer adds one gate to the macro read paths, which kept
 +619.0 ps of setup slack at 1.1 GHz on release 4.0 in the class script of
-run 038.
+run 038. At the first placement of the part the class reads +457.7 ps,
+135 ps under release 4.0 at placement, because the gate drives the wire to
+the register with a slow slew (run 042).
 
 The history record carries ``h`` in its count field (bits 62:54, section 3.4)
 and the time ``TRIGGER_TIME - h``. The read-out is given below for the fills
@@ -3246,6 +3248,7 @@ Rows (µm²)                                   8,761.5    9,258.5      9,198.5
 Cells with taps after routing (µm²)          8,028.3    about 8,460  about 8,460
 Rows filled after routing                    91.6%      about 91%    about 92%
 Rows filled after placement                  89.2%      about 89%    about 90%
+Trace band filled after placement            90.1%      about 89%    about 90%
 Utilization after routing                    81.1%      about 79%    about 79%
 Utilization after placement                  79.6%      about 78%    about 78%
 ============================================ ========== ============ ============
@@ -3253,10 +3256,25 @@ Utilization after placement                  79.6%      about 78%    about 78%
 At the limit the rows are about as full as those of release 4.0 after both
 placement and routing, so no smaller outline is planned. The layout trials
 start from release 4.0's placement density of 0.91. The floorplan check keeps
-its limits of 83% of the core after placement and 92% of the trace band. The
-cell mix check holds the final utilization of the deep-history layout between
-74% and 82%, release 4.0's window moved with the planned figure. The room for
-padded ECO registers is counted on the final layout as in section 18.1.
+its limits of 83% of the core after placement and 92% of the trace band.
+
+The trace band, the rows west of the first pin channel (x 0 to 17.856 µm),
+is filled by the placer as the rest of the core is, and in every layout of
+section 18.1 it ended within one point of the rows filled after placement.
+It is therefore taken at about 90% after placement, about 30 µm² under the
+check's limit, with about 160 µm² of free rows for its hold buffers.
+Release 4.0 put 52.5 µm² of hold buffers there and kept 48.0 µm² after the
+hold stage. The layout of the part (B2 of run 041) read 90.6% after
+placement, 22.4 µm² under the limit, with 150.2 µm² free. Its tree and hold
+stages put 989 hold buffers of 75.0 µm² into the band and left 40.8 µm², less
+than release 4.0 kept. The placement density stays the lever if a later
+layout passes the limit. No check holds the band after the hold stage, so
+each run record of the layout reads it from ``4_cts.odb``.
+
+The cell mix check holds the final utilization of the deep-history layout
+between 74% and 82%, release 4.0's window moved with the planned figure. The
+room for padded ECO registers is counted on the final layout as in section
+18.1.
 
 19.5 Floorplan
 --------------
@@ -3273,7 +3291,10 @@ fill logic stand in the rows beside the pair. Every macro keeps R0, its pin
 channel on its west side and the snapping of section 11.4. Positions below
 are lower-left corners in die coordinates, from the placement rules of
 ``flow/macro_place.tcl`` scaled to the 155.304 µm core, except the FIFO
-columns of arrangement A, which move east of its ring row.
+columns. In arrangement A they move east of its ring row. In B they keep
+the base part's AXI band of 12.16 µm at the core's east edge, the fix of
+run 041, and trial B had them 3.456 µm further west, at x 115 µm of the
+158 µm frame scaled to the core.
 
 Two arrangements are compared. In arrangement A all eight capture banks
 stand in one row along the north edge, channel 0 west-most, as the four
@@ -3291,8 +3312,10 @@ Capture ring c, bank b      fakeregfile_128x64   22.896 + 13.392 (2c + b),    c 
                                                                               c 2, 3: 22.896 + 13.392
                                                                               (2c - 4 + b), 2.160
 Index table                 fakeram_256x64       87.264, 2.160                87.264, 2.160
-FIFO lanes 0, 1 (column 1)  fakeregfile_128x64   130.464, 70.608 and 2.160    120.096, 70.608 and 2.160
-FIFO lanes 2, 3 (column 2)  fakeregfile_128x64   143.856, 70.608 and 2.160    133.488, 70.608 and 2.160
+FIFO lanes 0, 1 (column 1)  fakeregfile_128x64   130.464, 70.608 and 2.160    123.552, 70.608 and 2.160
+                                                                              (trial B 120.096)
+FIFO lanes 2, 3 (column 2)  fakeregfile_128x64   143.856, 70.608 and 2.160    136.944, 70.608 and 2.160
+                                                                              (trial B 133.488)
 =========================== ==================== ============================ ============================
 
 In A the ring row runs from the first pin channel at x 17.856 µm to
@@ -3338,10 +3361,10 @@ B5   AXI writer, ring node              141.848 to 159.680 1,518      964       
 ==== ================================== ================== ========== ========== ========
 
 Both arrangements hold the cells overall, A at 91% and B at 92% of the rows.
-The trace band holds its release 4.0 cells at 82% after routing. After
-placement it would be 76% full, about 250 µm² under the 92% of the floorplan
-check. What each arrangement is expected to meet first follows from the
-table.
+The trace band would hold its release 4.0 cells alone at 82% after routing,
+but the placer fills it as it fills the other rows, so it is taken at about
+90% after placement (section 19.4). What each arrangement is expected to
+meet first follows from the table.
 
 - In A the rows east of the ring row, A3 and A4, hold 1,382 µm² against
   1,592 µm² of FIFO read side, AXI writer and ring node, so about 210 µm² of
@@ -3366,20 +3389,57 @@ each. The arrangement for the layout of the part is chosen from them.
 
 .. table:: Arrangement trials
 
-   ============================= ========================== ==========================
-   Figure                        A                          B
-   ============================= ========================== ==========================
-   Worst setup slack at          to be filled from run 041  to be filled from run 041
-   placement (ps)
-   Worst setup slack at global   to be filled from run 041  to be filled from run 041
+   ================================ ============== ============== ============== ==============
+   Figure                           A              B              B2             Release 4.0
+   ================================ ============== ============== ============== ==============
+   Worst setup slack at placement,  +25.9          +65.6          +61.7          +80.4
+   class script (ps)
+   Worst setup slack at placement,  +19.8          +65.0          +61.0          +61.7
+   flow report (ps)
+   Worst setup slack at global      +88.3          +65.4          +64.7          +85.6
    routing (ps)
-   Overflow edges after the      to be filled from run 041  to be filled from run 041
-   rounds
-   Trace band filled after       to be filled from run 041  to be filled from run 041
+   Overflow edges after the rounds  M2 3, M4 3,    M6 5           none           none
+                                    M6 1
+   Tightest window                  104%           106%           105%           105%
+   Usage of all layers at global    29.5%          28.7%          27.7%          29.0%
+   routing
+   Utilization after placement      77.9%          77.9%          77.9%          79.6%
+   Trace band filled after          89.9%          90.2%          90.6%          90.1%
    placement
-   Utilization after placement   to be filled from run 041  to be filled from run 041
-   What fails first              to be filled from run 041  to be filled from run 041
-   ============================= ========================== ==========================
+   Trace band free after the hold   62.3           71.9           40.8           48.0
+   stage (µm²)
+   Hold buffers                     1,259          932            1,195          918
+   What fails first                 global route,  global route,  none at these  none at these
+                                    7 edges over   5 edges over   stages         stages
+   ================================ ============== ============== ============== ==============
+
+B2 is arrangement B with the FIFO columns at the base part's AXI band. The
+setup slack at placement is that of ``scripts/setup_classes.tcl`` and of the
+flow's report (ideal clocks), and at global routing that of the last row of
+the stage's repair. Hold buffers are those of the tree, hold and global route
+stages.
+
+Both trials kept positive setup at every stage and passed every floorplan
+check, but neither ended the congestion rounds of global routing within the
+reserve, which release 4.0 did. A failed by more, on three layers at the
+north end of the index table's pin channel, where the packer stands under
+the long ring row, and it had the thinnest setup at placement, with 920
+ends under 150 ps, 455 of them in the group rotation. B failed by 5 tracks
+on M6 beside the north-east FIFO macro. The nets there are the FIFO's write
+data and mask bits, whose inverters stood east of the macros in an AXI band
+of 15.6 µm, so each of their wires crossed its macro twice on M6. Placing
+the columns with the base part's band of 12.16 µm took the drivers east of
+the macros from 327 of 512 to 104 (release 4.0 77), and B2 ends the rounds
+with no edge over the reserve.
+
+The part takes arrangement B with the FIFO columns at the base part's AXI
+band, as laid out in B2. It is the only layout of the three whose global
+route ends within the reserve, its setup at placement is within 0.7 ps of
+release 4.0 in the flow's report, and its FIFO band uses 40.9% of M6
+against 43.3% in release 4.0. Its thinnest margins are the trace band after
+the hold stage (section 19.4) and setup at global routing, 20.9 ps under
+release 4.0. The base part keeps its columns where they were, since its band
+is already 12.16 µm.
 
 19.6 Clock Slots
 ----------------
@@ -3417,16 +3477,17 @@ Index table                         along the rows          along the rows
 FIFO lane 0 (north)                 126.090 to 129.384,     along the rows
                                     core
 FIFO lane 1 (south)                 along the rows          along the rows
-FIFO lanes 2 and 3                  139.914 to 142.776, own 129.546 to 132.408, core
+FIFO lanes 2 and 3                  139.914 to 142.776, own 133.002 to 135.864, own
 =================================== ======================= =======================
 
-"Core" marks a slot that a core strap pair crosses and "own" one that gets
-its own pair. Slots at the same x share one pair, so A adds five pairs and B
-two (release 4.0 three). The trc skew limit of 80 ps includes the macro clock
-pins. Release 4.0 read 56.6 ps with 13 of them (section 18.3). The eight new
-gates hang on the tree as the others do, two levels above the nearest leaf,
-so the skew is expected to stay near that figure. The clock tree report
-measures it on each trial.
+"Core" marks a slot that a core strap pair crosses and "own" one that gets its
+own pair. Slots at the same x share one pair, so A adds five pairs and B
+three, as release 4.0 does. The slots of FIFO lanes 2 and 3 stood at 129.546
+to 132.408 µm in trial B, where a core pair crossed them. The trc skew limit
+of 80 ps includes the macro clock pins. Release 4.0 read 56.6 ps with 13 of
+them (section 18.3). The eight new gates hang on the tree as the others do,
+two levels above the nearest leaf, so the skew is expected to stay near that
+figure. The clock tree report measures it on each trial.
 
 19.7 Supply Grid, IR Drop and Power
 -----------------------------------
@@ -3446,7 +3507,7 @@ Straps of each net            Pitch (µm) Release    Deep history
                                          4.0
 ============================= ========== ========== ================
 M5 in the core                5.4        27         29
-M5 pairs of the clock slots              3          5 (A), 2 (B)
+M5 pairs of the clock slots              3          5 (A), 3 (B)
 M5 over the macros            2.16       40         56
 M6                            5.4        18         19
 M7                            10.8       14         15

@@ -3601,37 +3601,75 @@ release 4.0 in section 18.5 to the digit.
        --cell-lef $L/asap7sc7p5t_28_R_1x_220121a.lef $L/asap7sc7p5t_28_L_1x_220121a.lef \
                   $L/asap7sc7p5t_28_SL_1x_220121a.lef $L/asap7sc7p5t_DFFHQNV2X.lef
 
-As it stands the script expects nine macros, four of them capture rings, and
-stops on a deep-history DEF, so the trials need it to take the twelve
-register files.
+Since commit 882996b the script also takes the twelve register files of the
+deep-history part, in one north row or in north and south rows, and run 041
+gives its regions for each trial.
 
 The demand of the deep-history part is estimated below from those figures.
 Capacity grows with the die on M5 to M7 (16,997.9 against 14,606.6 µm²,
 16.4% more) and with the die less the macros on M2 to M4, which the macros
 block (12,924.9 against 11,657.2 µm², 10.9% more). Demand is taken to grow by
 7% with the wire, 5% for the new cells and 2% for the four macros' pins at
-about 20 µm each.
+about 20 µm each, 14% in all. The usage that the global route of the part's
+layout (B2 of run 041) reported is given beside the estimate.
 
-===== ============ ================ ================ ==========
-Layer Usage, 4.0   Capacity,        Demand,          Usage,
-      (5_1_grt)    estimate         estimate         estimate
-===== ============ ================ ================ ==========
-M2    19.3%        256,100          47,700           18.6%
-M3    31.5%        447,900          136,200          30.4%
-M4    40.0%        333,500          128,600          38.6%
-M5    22.8%        404,100          84,700           21.0%
-M6    34.8%        303,000          97,000           32.0%
-M7    22.6%        271,400          56,500           20.8%
-Total 29.0%        2,016,000        550,600          27.3%
-===== ============ ================ ================ ==========
+===== ============ ================ ================ ========== ==========
+Layer Usage, 4.0   Capacity,        Demand,          Usage,     Usage, B2
+      (5_1_grt)    estimate         estimate         estimate   (5_1_grt)
+===== ============ ================ ================ ========== ==========
+M2    19.3%        256,100          50,800           19.8%      18.3%
+M3    31.5%        447,900          145,100          32.4%      30.0%
+M4    40.0%        333,500          137,000          41.1%      37.8%
+M5    22.8%        404,100          90,200           22.3%      21.4%
+M6    34.8%        303,000          103,400          34.1%      35.2%
+M7    22.6%        271,400          60,200           22.2%      21.7%
+Total 29.0%        2,016,000        586,700          29.1%      27.7%
+===== ============ ================ ================ ========== ==========
 
-Over the whole die each layer is used about as much as in release 4.0, and M4
-stays the busiest. The limits lie in the regions that each arrangement
-crowds, which the table of section 18.5 gives for release 4.0. In A these
-are the AXI writer band, which used 34% of M5 and 33% of M7 with a hottest
-window of 87% on M7 over 11.1 µm of rows and gets 4.2 µm, and the spill FIFO
-band, which used 43% of M6 with a window of 103%. In B they are the encoders,
-which used 47% of M4 with a window of 96% over 60.6 µm of height and get
-32.7 µm, and the packer's own cells, 55% of M4, which the encoders' cells
-join in band 3. The script gives these regions for each trial once it takes
-the new macros.
+Over the whole die each layer is used about as much as in release 4.0 or a
+little more, and M4 stays the busiest. The global route of B2 used 561,233
+tracks of 2,025,967, 9.1% more demand than release 4.0 rather than 14%, and
+every layer but M6 stayed under its estimate. M6, the horizontal layer over
+the macros, grew 18.3% to 35.2%. Over the capture ring rows it is used 35.6%
+against 25.3% in release 4.0, and over the encoders between the two rows 51.3%
+against 39.7%. The limits lie in the regions that each arrangement crowds,
+which the table of section 18.5 gives for release 4.0. In A these are the AXI
+writer band, which used 34% of M5 and 33% of M7 with a hottest window of 87%
+on M7 over 11.1 µm of rows and gets 4.2 µm, and the spill FIFO band, which
+used 43% of M6 with a window of 103%. In B they are the encoders, which used
+47% of M4 with a window of 96% over 60.6 µm of height and get 32.7 µm, and the
+packer's own cells, 55% of M4, which the encoders' cells join in band 3. Run
+041 gives these regions for each trial.
+
+19.9 Hold at the Fast Corner
+----------------------------
+
+The hold repairs of the deep-history layout are those of section 12.5. The
+last, in the first session of the ECO stage, pads every end that extraction
+puts under 11 ps at FF in func, shift and capture mode. In release 4.0 that
+stage ended at +8.8 ps in shift mode, under its own margin, although its
+repair had left no end under the margin on the estimated wires, and it wrote
+no note of the miss. Sign-off read +8.7 ps in shift mode and +9.7 ps in func
+and capture mode (run 040), each at the trace port path from ``trc_trigger``
+to ``u_trace_in.port_trigger``, where the ECO stage had read +11.1 ps in func
+and capture mode.
+
+The two disagree on that end because a port budget is timed from a
+reference register, and each picks its own. Sign-off's constraints take
+``u_trace_in.t2_data[50]`` in func mode and ``u_encoder_0.base[45]`` in shift
+mode, and the stage's took ``u_capture_ring_3.read_remaining[0]`` and
+``u_encoder_1.g_entry[6].entry[56]``. The deep-history part changes the trc
+tree, with 21 macro clock pins and OCC A near x 77 µm, and with it the
+latency of each reference register.
+
+On the deep-history layout the ECO stage must end with every end at 11 ps or
+more at FF in all three modes. Two changes of the stage are planned for it,
+and neither is in the flow of commit f19dc3b. The stage is to time the trace
+port ends from the reference registers that sign-off's constraints use, and to
+repair hold once more after its final extraction, which today only reports.
+Where the stage cannot reach the margin, the run record of the layout names
+each end that stops it, with its slack in the stage and in sign-off, and says
+why it was not mended. That record also gives the worst hold end of each mode
+from the stage and from sign-off side by side, at both grades. Run 041 judges
+the layouts only up to global routing, where the hold repair of B2 ended at
++21.1 ps at SS, so nothing of this is measured yet.

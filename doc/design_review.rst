@@ -733,8 +733,8 @@ The findings are listed below.
        placement density stays the lever, and the trial table of section
        19.5 gives the band after placement and after the hold stage.
      - Floorplan check ``trace_band`` (``make check-floorplan``) on each
-       trial and on the final placement, and the band's free rows after the
-       hold stage counted from ``4_cts.def`` as in section 18.1.
+       trial of run 041 and on the final placement, and the band's free rows
+       after the hold stage counted from ``4_cts.def`` as in section 18.1.
    * - DR-55
      - The plan says nothing of hold at FF. Release 4.0 ended its ECO stage
        at +8.8 ps in shift mode, under the stage's 11 ps margin, although
@@ -788,6 +788,6 @@ The findings are listed below.
      - Minor
      - The table takes all three terms. Each layer is then used about as
        much as in release 4.0 or a little more, and M4 stays the busiest.
-     - Final congestion report of the global route of each trial and
-       ``scripts/route_demand.py`` on it, in the trial table of section
-       19.5.
+     - Final congestion report of the global route of each trial of run
+       041 and ``scripts/route_demand.py`` on it, in the trial table of
+       section 19.5.

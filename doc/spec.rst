@@ -3425,9 +3425,9 @@ reserve, which release 4.0 did. A failed by more, on three layers at the
 north end of the index table's pin channel, where the packer stands under
 the long ring row, and it had the thinnest setup at placement, with 920
 ends under 150 ps, 455 of them in the group rotation. B failed by 5 tracks
-on M6 beside the north-east FIFO macro. The nets there are the FIFO's write
-data and mask bits, whose inverters stood east of the macros in an AXI band
-of 15.6 µm, so each of their wires crossed its macro twice on M6. Placing
+on M6 beside the north-east FIFO macro. Most nets there are the FIFO's
+write data and mask bits, whose inverters stood east of the macros in an AXI
+band of 15.6 µm, so each of their wires crossed its macro twice on M6. Placing
 the columns with the base part's band of 12.16 µm took the drivers east of
 the macros from 327 of 512 to 104 (release 4.0 77), and B2 ends the rounds
 with no edge over the reserve.

@@ -53,10 +53,10 @@ x 17.856 µm in ``4_cts.odb``.
 =========
 
 The figures of the three layouts are given below beside release 4.0 (R4.0,
-runs 037 and 038). Setup slack is at SS with ideal clocks at placement and
+from runs 037 and 038 and from its build). Setup slack is at SS with ideal clocks at placement and
 on global route parasitics at the global route stage. Hold at the global
 route stage is at SS (block specification, section 12.5). Overflow is
-counted against the reserve of section 18.5. A dash marks a figure that was
+counted against the reserve of block specification, section 18.5. A dash marks a figure that was
 not measured.
 
 ============================================= ================ ================ ================ ================
@@ -146,18 +146,19 @@ east edge is at x 141.848 µm:
 4 Cause and Fix
 ===============
 
-The nets on the five edges of B are the FIFO's write data and mask bits. The
-packer's ``fifo_write_data`` and ``fifo_write_mask`` flops, which drive each
-pin through an inverter on their QN output, sit west of and below the FIFO
-columns. In B many of those inverters stood east of the macros when the
-global route started, in an AXI band of 15.6 µm against 12.16 µm in
-release 4.0. Each such wire
-runs from its flop east over the macro to the inverter and back west to the
-pin on the macro's west edge, so it crosses the macro twice on M6, and the
-edges just east of the north-east macro overflowed. The table of section 2
-counts the drivers of the 128 write data and mask pins of each macro that
-stand east of its east edge, in ``4_cts.def``, where the global route
-starts. B has 327 of the 512, against 77 in release 4.0.
+Of the 30 nets that ``congestion.rpt`` names on the five edges of B, 27
+carry the FIFO's write data and mask bits, from a flop to its inverter or
+from the inverter to the macro pin. The packer's ``fifo_write_data`` and
+``fifo_write_mask`` flops, which drive each pin through an inverter on their
+QN output, sit west of and below the FIFO columns. In B many of those
+inverters stood east of the macros when the global route started, in an AXI
+band of 15.6 µm against 12.16 µm in release 4.0. Each such wire runs from
+its flop east over the macro to the inverter and back west to the pin on the
+macro's west edge, so it crosses the macro twice on M6, and the edges just
+east of the north-east macro overflowed. The table of section 2 counts the
+drivers of the 128 write data and mask pins of each macro that stand east of
+its east edge, in ``4_cts.def``, where the global route starts. B has 327 of
+the 512, against 77 in release 4.0.
 
 The fix (``flow/macro_place.tcl``, commit f19dc3b) places the FIFO columns
 from the core's east edge, with the AXI band of 12.16 µm that the base part

@@ -15,7 +15,7 @@ RELEASE_LIST        ?= runs/releases.sha256
 
 # Each release is rebuilt with the make goals and the thread count of its own
 # clean run, and its checksums are known at that thread count only.
-RELEASE_NAMES       := 1.0 1.1 2.0 2.1 3.0 3.1 4.0
+RELEASE_NAMES       := 1.0 1.1 2.0 2.1 3.0 3.1 4.0 5.0
 
 RELEASE_COMMIT_1.0  := e042423
 RELEASE_GOALS_1.0   := gds
@@ -55,6 +55,13 @@ RELEASE_THREADS_4.0 := 8
 
 # From release 5.0 on a release may hold both parts, listed in
 # RELEASE_PARTS_N, and each goal is then made for each part in turn.
+
+# Release 5.0 holds both parts. The base part keeps the release 4.0 layout,
+# and the deep-history part is a new layout.
+RELEASE_COMMIT_5.0  := 8f8a911
+RELEASE_GOALS_5.0   := gds
+RELEASE_THREADS_5.0 := 8
+RELEASE_PARTS_5.0   := scafell_tce scafell_tce_h256
 
 # =============================================================================
 # Rebuild

@@ -1266,11 +1266,15 @@ start of 0.274 ns keeps that distance, and the sweep above was made with it.
 The release 3.1 testbench on the release 3.0 RTL gave the results below,
 with the checks and stimulus added after review (section 10.2). The sign-off
 runs were made by ``make bench-signoff THREADS=6 BUILD=build/sig``, which
-ran ``signoff run signoff/scafell_tce_1100.toml -D build=build/sig
+runs ``signoff run signoff/scafell_tce_1100.toml -D build=build/sig
 --only lock,design,bench,coverage,mutants -j 6 --out
-build/signoff/bench_1100``, with ``build/sig/design.1100.json`` written by
-``scripts/grade_design.py``, and the same with ``signoff/scafell_tce.toml``
-into ``build/signoff/bench_1000``, in 7.6 minutes. The four-state runs were
+build/signoff/scafell_tce/bench_1100``, with ``build/sig/design.1100.json``
+written by ``scripts/grade_design.py``, and the same with
+``signoff/scafell_tce.toml`` into ``build/signoff/scafell_tce/bench_1000``,
+and took 7.6 minutes. From release 5.0 on the target takes the part and
+writes into ``build/signoff/PART/bench_1000`` and ``bench_1100``. Up to
+release 4.0 it wrote into ``build/signoff/bench_1000`` and ``bench_1100``,
+where these runs left their reports. The four-state runs were
 ``make bench-sim GRADE=1000`` and ``GRADE=1100`` with ``THREADS=3``
 (``tools/bench.mk``), seed 1. In every grade, capture_history runs at its own 0.9 / 2.5 ns. The
 period sweep holds both grades' pairs and is the same figure in both

@@ -3271,10 +3271,11 @@ than release 4.0 kept. The placement density stays the lever if a later
 layout passes the limit. No check holds the band after the hold stage, so
 each run record of the layout reads it from ``4_cts.odb``.
 
-The cell mix check holds the final utilization of the deep-history layout
-between 74% and 82%, release 4.0's window moved with the planned figure. The
-room for padded ECO registers is counted on the final layout as in section
-18.1.
+The cell mix check (``scripts/cell_mix_report.tcl``) holds the final
+utilization of the deep-history layout between 76% and 84% around a target
+of 80%, the window of release 4.0. The planned 79% lies inside it, and the
+final layout reads 79.6% (run 043). The room for padded ECO registers is
+counted on the final layout as in section 18.1.
 
 19.5 Floorplan
 --------------

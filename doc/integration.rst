@@ -7,26 +7,31 @@
 Scafell-TCE Integration Notes
 ==============================
 
-Scafell-TCE is delivered as one hardened block, ``scafell_tce``, placed once
-on each compute die. It takes four trace channels from the west edge on
-clk_trc, writes the compressed stream to DRAM through an AXI4 write master
-on the east edge on clk_noc, and is configured over the debug register ring
-on the south edge. This document gives what the die around the block must
-provide and what the hand-off views contain. The ports and registers are
-defined in the interface specification, and the function in the block
-specification.
+Scafell-TCE is delivered as a hardened block placed once on each compute
+die. It takes four trace channels from the west edge on clk_trc, writes the
+compressed stream to DRAM through an AXI4 write master on the east edge on
+clk_noc, and is configured over the debug register ring on the south edge.
+From release 5.0 on it comes as two parts with the same ports and
+registers: ``scafell_tce``, which keeps 128 samples of history per channel,
+and ``scafell_tce_h256``, which keeps 256. This document gives what the die
+around the block must provide and what the hand-off views contain. The
+ports and registers are defined in the interface specification, and the
+function in the block specification.
 
 Figures measured on a layout carry the number of the run that measured them.
-Every other number is a requirement or a constraint of the block. The notes
-describe release 4.0, the compact die, unless a section names another
-release. Section 15 lists what changes for the die against release 3.1.
+Every other number is a requirement or a constraint of the block. Sections
+1 to 15 describe the base part ``scafell_tce``, whose layout is that of
+release 4.0, the compact die, unless a section names another release.
+Section 15 lists what changes for the die against release 3.1, and section
+16 gives the deep-history part, how it differs from the base part for the
+die and for software, and what is the same.
 
 1 Block
 =======
 
-The block is one flat layout in ASAP7 with nine SRAM macros. The outline of
-release 4.0 is given below with that of release 3.1 beside it, which
-releases 1.0 to 3.0 share.
+The base part is one flat layout in ASAP7 with nine SRAM macros. The outline
+of release 4.0, which release 5.0 keeps, is given below with that of
+release 3.1 beside it, which releases 1.0 to 3.0 share.
 
 =============================== ============================ ============================
 Item                            Release 4.0                  Release 3.1
@@ -404,8 +409,8 @@ every one of them.
 ---------------------
 
 The static IR drop within the block is limited to 3% of the 0.70 V supply
-(21 mV) on each rail, with 2 mW assumed for each of the nine SRAM macros on
-top of what their Liberty views give. Sign-off measures both at TT on the
+(21 mV) on each rail, with 2 mW assumed for each of the nine SRAM macros of
+the base part on top of what their Liberty views give. Sign-off measures both at TT on the
 workload run of the testbench, at the clock periods of each grade. The
 results of release 4.0 (run 039) and of release 3.1 (run 035) are given
 below.
@@ -955,3 +960,159 @@ trace pin at the north end of the west edge moves 12.384 µm south, and
 ``clk_noc`` moves 15.360 µm west (pin table). The die's wires to the block,
 its supply connections to the M9 shapes and its timing against the block's
 views must all be made again from the release 4.0 files.
+
+16 Release 5.0
+==============
+
+Release 5.0 holds two parts, which a chip can take side by side from one
+library. The base part ``scafell_tce`` is the release 4.0 block. Its RTL now
+carries the history depth as a parameter, but it synthesizes to the same
+netlist as release 4.0, so ``make gds`` gives the release 4.0 DEF and GDS
+(``runs/releases.sha256``), and the die takes it as in section 15. Its
+netlist, scan chains and pattern set are those of release 4.0, and its views
+are written from the same layout. Software sees release 4.0 in it. ID bits
+17:16 and STATUS bit 37 read 0, as every unlisted bit did before, and history
+counts stay within 0 to 128.
+
+The deep-history part ``scafell_tce_h256`` keeps 256 samples of history per
+channel, in two register files per capture ring, so it has 13 SRAM macros
+(block specification, section 19). It is a layout of its own, built at the 1.1
+GHz grade's constraints and signed off at both grades on one database (runs
+043 and 045), so the die must time it with the SDC files of the grade that it
+runs at, as for the base part.
+
+16.1 Differences for the Die
+----------------------------
+
+The items in which the two parts differ for the die are listed below. The
+figures of the deep-history part are those of runs 043 and 045 and of
+``make views`` on its layout, and those of the base part are those of
+sections 1 to 15.
+
+=========================== ============================ ============================
+Item                        ``scafell_tce``              ``scafell_tce_h256``
+=========================== ============================ ============================
+Cell in the LEF, GDS,       ``scafell_tce``              ``scafell_tce_h256``
+Liberty and netlist
+Hand-off files (section 7)  ``scafell_tce.*``            ``scafell_tce_h256.*``
+Die                         148.020 x 98.680 µm          159.680 x 106.450 µm
+                            (14,606.6 µm²)               (16,997.9 µm²)
+Core, lower left at         143.640 x 94.230 µm          155.304 x 102.060 µm
+(2.160, 2.160) µm
+SRAM macros                 9: four capture rings, four  13: eight capture banks, two
+                            FIFO lanes, the index table  for each channel, four FIFO
+                                                         lanes, the index table
+Macro clock pins            17, each behind its own gate 25, each behind its own gate
+                            1.8 to 2.0 µm from the pin   1.8 to 2.0 µm from the pin
+Function cells, spare cells 45,720, 480                  49,043, 480
+Area of the SS timing view  10,851.2 µm²                 12,449.3 µm²
+M9 supply shapes            13 of each net, y 2.151 to   14 of VDD and 15 of VSS,
+                            96.560 (VDD) or 96.399 µm    y 2.151 to 104.229 µm
+                            (VSS)
+Scan chains 0 to 12 (trc)   780 or 781 flops             821 or 822 flops
+Scan load                   781 ``scan_clk`` cycles      822 ``scan_clk`` cycles
+                            (7.81 µs)                    (8.22 µs)
+Insertion / skew, trc, SS   240.8 / 56.6 ps              252.3 / 74.8 ps
+Power at the workload,      51.30 mW, 49.04 mW           60.73 mW, 58.34 mW
+1.1 and 1.0 GHz, estimate
+IR drop, worse rail,        0.69%, 0.67%                 0.76%, 0.70%
+1.1 and 1.0 GHz, estimate
+Spare groups                32, named as in section 10   32, named by the units
+                                                         around them in that layout
+=========================== ============================ ============================
+
+The deep-history abstract has the base part's 687 pins: 685 signal pins on
+the same edges and layers and in the same order, and the two supplies. Its
+pin shapes have the base part's sizes, and its blockages cover the whole
+159.680 x 106.450 µm outline on M1 to M9 and the threshold voltage layers.
+The pins are spread over the longer edges, as summarized below. Spans run
+from north to south on the west and east edges and from west to east on
+the south edge.
+
+====== ==== ========== ========================= =========================
+Edge   Pins Layer      ``scafell_tce``           ``scafell_tce_h256``
+====== ==== ========== ========================= =========================
+West   261  M4         y 96.204 to 2.364 µm,     y 104.028 to 2.364 µm,
+                       0.336 to 0.384 µm apart   0.384 to 0.432 µm apart
+East   365  M4 and M6  y 96.252 to 2.268 µm,     y 104.076 to 2.316 µm,
+                       0.204 to 0.308 µm apart   0.228 to 0.332 µm apart
+South  59   M5         x 56.700 to 136.716 µm,   x 76.860 to 147.612 µm,
+                       1.344 to 1.680 µm apart   1.200 to 1.584 µm apart
+====== ==== ========== ========================= =========================
+
+The south capture banks of the deep-history part cover the south edge from
+x 17.856 to 71.432 µm, so its south pins start east of them: ``clk_trc`` at
+x 76.860 µm and ``clk_noc`` at x 147.612 µm, against 56.700 and 136.716 µm
+in the base part. The pin table of section 4.1 covers the base part. The
+position of every pin of the deep-history part, with that of the same pin
+in the base part, is written from the deep-history abstract by
+``scripts/pin_table.py``, which also fails if a pin has left its edge, its
+layer or its order:
+
+.. code-block:: text
+
+   python3 scripts/pin_table.py --lef build/scafell_tce_h256/views/scafell_tce_h256.lef \
+       --top scafell_tce_h256 \
+       --def build/scafell_tce/layout/results/asap7/scafell_tce/base/6_final.def \
+       --new 5.0 --old 4.0 --output build/pins_h256.rst
+
+The die's wires to each part, its supply connections to the M9 shapes and
+its timing against the part's views must therefore be drawn for each part,
+even where both share a place on the die. The worst static drop of the
+deep-history part lies on VSS at a packer register beside the north-west
+corner of the index table, near (81.4, 42.7) µm, and on VDD at the macro of
+FIFO lane 2, near (141.1, 87.6) µm. The power includes the 2 mW that the
+specification assumes for each macro, 26 mW for the 13 macros against 18 mW
+for nine. Like every power and IR figure of the block, it is an estimate
+(section 8).
+
+16.2 Differences for Software
+-----------------------------
+
+One decoder serves both parts. It reads the history depth from ID and the
+fill count and history count at their full widths, as listed below
+(interface specification, section 3.4).
+
+=================================== =================== =====================
+Item                                Base part           Deep-history part
+=================================== =================== =====================
+ID bits 17:16, history depth code   0, 128 samples      1, 256 samples
+(depth = 128 << code)
+Fill count, STATUS[37] * 256 +      0 to 128            0 to 256
+STATUS[17:10]
+STATUS bit 37                       always 0            fill count bit 8
+History record count, bits 62:54    0 to 128            0 to 256
+Longest history section, four       33,984 bits         67,904 bits
+literals a group
+=================================== =================== =====================
+
+A full history of the deep-history part reads 0 in STATUS bits 17:10, so a
+decoder that takes the fill from those bits alone, as one written for
+release 4.0 may, reads an empty ring. Bit 63 of every record stays 0. A
+history section of the deep-history part can be 33,920 bits (4,240 bytes)
+longer than the base part's, a little over one 4 KB page, and crosses up
+to three segment boundaries (block specification, section 19.3). Software
+that sizes the DRAM ring in BUFFER_CONFIG for a capture must allow for it.
+
+16.3 What Stays the Same
+------------------------
+
+The items below are the same in both parts.
+
+- The ports, their names, widths, edges, layers and order, and the port
+  budgets, drivers and loads of section 4.
+- The clocks and their periods at each grade, the OCCs, the modes, the
+  capture procedure and the mask list of section 5, and the number of
+  chains and the lengths of chains 13 to 15.
+- The resets, their minimum lengths and their order (section 3).
+- The register ring, the register map and every field but ID bits 17:16
+  and STATUS bit 37, revision 3 in ID bits 7:0, DICT_DEPTH 12, the stream
+  format and the AXI behaviour.
+- The supply grid's layers, widths and pitches (section 6.2), the single
+  supply, and the 3% limit of static IR drop.
+- The hand-off set of section 7 with its files for each grade, mode and
+  corner, the Liberty revisions, and the notes on the views. The reference
+  registers of the port budgets are chosen in each part's own layout.
+- The 480 spare cells in 32 groups of the same mix (section 10). The group
+  names follow the units around each group, so an ECO script takes them
+  from the layout of its part (``3_spare_cells.rst``).

@@ -3671,6 +3671,14 @@ repair hold once more after its final extraction, which today only reports.
 Where the stage cannot reach the margin, the run record of the layout names
 each end that stops it, with its slack in the stage and in sign-off, and says
 why it was not mended. That record also gives the worst hold end of each mode
-from the stage and from sign-off side by side, at both grades. Run 041 judges
-the layouts only up to global routing, where the hold repair of B2 ended at
-+21.1 ps at SS, so nothing of this is measured yet.
+from the stage and from sign-off side by side, at both grades.
+
+The layout of the part (run 043) was built without the two changes. Its ECO
+stage took the worst hold at FF from +8.1, +1.3 and +8.1 ps in func, shift
+and capture mode to +11.1 ps in each, with 20 hold buffers, so the stage
+reached its margin. Sign-off reads +9.8 ps at worst in every mode and at
+both grades, at a scan path end from one dictionary flop to the next, and
+15 to 20 ends of each mode under 11 ps, among them the trace port ends at
++10.0 ps. The readback of the hand-off views, on the router's extraction,
+reads +10.9 to +11.1 ps, so the difference lies in sign-off's own
+extraction and its reading of the constraints.

@@ -27,9 +27,152 @@ open at 1.1 GHz on one testbench run (run 033). Release 3.1 keeps that
 layout and mends the testbench, and is signed off at both grades (run 035).
 Release 4.0 places the release 3.1 function in a die of 80% of the earlier
 area, and is signed off at both grades by a clean ``make signoff`` of its
-release commit (run 040).
+release commit (run 040). Release 5.0 adds the deep-history part
+``scafell_tce_h256``, with 256 samples of history per channel in 13 macros,
+beside the base part, which keeps the release 4.0 layout. Both parts are
+signed off at both grades (runs 043 to 045).
 
-1 Release 4.0
+1 Release 5.0
+=============
+
+Release 5.0 is commit RELEASE50. It holds two parts with the same ports and
+registers, which one chip library can hold side by side:
+
+- The base part ``scafell_tce`` keeps 128 samples of history per channel.
+  Its RTL takes the history depth as a parameter now, but synthesis gives
+  the same netlist as release 4.0, byte for byte, so the release 4.0 layout
+  stands and ``make gds`` rebuilds its DEF and GDS.
+- The deep-history part ``scafell_tce_h256`` keeps 256 samples per channel
+  for products that need a longer window before the trigger. Each capture
+  ring holds two ``fakeregfile_128x64`` banks, so the part has 13 macros. It
+  has a layout of its own in a die of 159.680 x 106.450 µm (16,997.9 µm²),
+  under its limit of 17,000 µm², built at the 1.1 GHz grade's constraints
+  and judged by sign-off at both grades. Its plan is section 19 of the
+  block specification, with the arrangement trials of run 041.
+
+.. image:: ../runs/release-5-0-h256.png
+   :width: 560
+   :alt: Routed layout of the deep-history part
+
+The changes against release 4.0 are listed below.
+
+- ``tce_capture_ring`` takes the parameter ``DEPTH``, 128 or 256, and any
+  other value stops elaboration. At 256 the ring holds two banks on the top
+  address bit, 256 valid-bit flops, a 9-bit fill count that saturates at 256
+  and a read-out of ``min(fill, 256)`` groups oldest first across both banks
+  and the wrap (block specification, section 19.1). ``scafell_tce_h256`` is
+  a top module of its own that instantiates ``scafell_tce`` with
+  ``HISTORY_DEPTH`` at 256, so every flat instance name of its netlist
+  starts with ``u_core.``.
+- The count field of the history record is bits 62:54, 0 to 256, and bit 63
+  stays 0. STATUS bit 37 is bit 8 of the fill count, and ID bits 17:16 give
+  the history depth, 0 in the base part and 1 in the deep-history part
+  (interface specification, section 3.4). The base part reads 0 in both
+  fields, as before, so its software view is that of release 4.0.
+- The model and the testbench serve both depths, with directed runs for the
+  fills, bank boundaries and read-out cases of the review (design review,
+  DR-54 to DR-57, and verification plan, section 11). Coverage and mutants
+  are run for both parts.
+- The deep-history layout takes macro arrangement B, channels 0 and 1 along
+  the north edge and channels 2 and 3 along the south edge, with the FIFO
+  columns at the base part's 12.16 µm AXI band (run 041). Its ``clk_trc``
+  pin and OCC A stand near x 77 µm, east of the south capture row.
+- Every make target takes ``PART``. ``make signoff`` signs off both parts
+  side by side, and CI runs the bench of both parts and the flow of both
+  through placement with the early sign-off at 1.1 GHz. The cell mix check
+  holds each part's final utilization to 76% to 84%, around 81% in the base
+  part and 80% in the deep-history part.
+
+The checksums (sha256) of the final layouts of release 5.0 are given below.
+The base part's are those of release 4.0. ``make release RELEASE=5.0``
+rebuilds both parts and compares them with ``runs/releases.sha256``.
+
+================ ============================ ================================================================
+Part             File                         sha256
+================ ============================ ================================================================
+scafell_tce      ``6_final.def``              1e06b386b6c3dd169ee60034b54afd6e103eb097f6f8483ac3bc58b84fdb636b
+scafell_tce      ``6_final.gds``, dates zero  4c937563a9e1d62e7cb5c1771a0c34015685527b514db88bf8d527b777eb34fd
+scafell_tce_h256 ``6_final.def``              20c4204ec5f222e7ce54c0d9005594f2e7b5ee53e2d373b20900cae2fbb586a7
+scafell_tce_h256 ``6_final.gds``, dates zero  1431bc82ea0f10b56c73edae96716a621421d5629ab5c090c8f0d93fd3c3a413
+================ ============================ ================================================================
+
+Each part's files lie in ``build/PART/layout/results/asap7/PART/base``.
+The deep-history layout was signed off in run 043 and the base part with
+the release 5.0 RTL and testbench in run 044, each with ``signoff run
+CONFIG -D build=build/PART -j 8 --record`` at 1.1 GHz. Run 045, one clean
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` of a fresh clone of
+commit 8f8a911, rebuilt both layouts with the final DEFs above and gave
+SIGNOFF PASS for both parts at both grades, with the figures of runs 043
+and 044 at 1.1 GHz. ``make views PART=scafell_tce_h256`` wrote the
+hand-off set of the deep-history part and read it back (run 043).
+
+The results of both parts are compared below. Setup is the worst at SS and
+hold the worst at FF over the three modes. The sign-off figures are those
+of run 045, the clock tree figures those of its own checks, and the cell
+counts and ECO room those of run 043 and of the release 4.0 records.
+
+============================= ============= ============= ============= =============
+Figure                        Base,         Base,         Deep history, Deep history,
+                              1.1 GHz       1.0 GHz       1.1 GHz       1.0 GHz
+============================= ============= ============= ============= =============
+Sign-off verdict, run 045     SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS  SIGNOFF PASS
+Checks passed                 28            28            28            28
+Setup slack, SS               +101.3 ps     +192.3 ps     +93.0 ps      +184.0 ps
+Hold slack, FF                +8.7 ps       +8.7 ps       +9.8 ps       +9.8 ps
+Workload power                51.30 mW      49.04 mW      60.73 mW      58.34 mW
+Power goal                    57.0 mW       none          65.0 mW       none
+Static IR drop, worse rail    0.69%         0.67%         0.76%         0.70%
+AXI write throughput          26.156 GB/s   23.76 GB/s    26.156 GB/s   23.76 GB/s
+Skew, trc, SS (own)           56.6 ps       56.6 ps       74.8 ps       74.8 ps
+Insertion, worst, SS (own)    240.8 ps      240.8 ps      252.3 ps      252.3 ps
+Die area                      14,606.6 µm²  14,606.6 µm²  16,997.9 µm²  16,997.9 µm²
+Macros                        9             9             13            13
+Utilization, final            81.1%         81.1%         79.6%         79.6%
+SLVT share                    3.2%          3.2%          4.3%          4.3%
+Wire length                   290,729 µm    290,729 µm    320,943 µm    320,943 µm
+Function cells, spare cells   45,720, 480   45,720, 480   49,043, 480   49,043, 480
+Cells after synthesis         41,366        41,366        43,648        43,648
+Padded ECO registers in place 247           247           128           128
+Lines, branches covered       997, 477      997, 477      1,001, 481    1,001, 481
+Mutants caught, all, control  93.3%, 90%    93.3%, 90%    90%, 85%      90%, 85%
+============================= ============= ============= ============= =============
+
+The deep-history part draws 9.43 mW more than the base part at 1.1 GHz,
+8.00 mW of it the allowance of 2 mW for each added macro. The other
+1.43 mW are the capture ring macros (0.59 mW), the clock tree buffers
+(0.43 mW), the repair buffers (0.17 mW), the flops' clock pins and
+registers (0.19 mW) and the hold buffers (0.05 mW), while the other groups
+together change by less than 0.01 mW (run 043, section 6). At 1.0 GHz it
+draws 9.30 mW more, 1.30 mW beyond the allowance, in the same groups. The
+power of the base part is that of release 4.0.
+
+The items below are open at release 5.0. Those of release 4.0 still hold
+for the base part, and hold for the deep-history part where they name no
+layout.
+
+- Hold at FF in the deep-history part. The ECO stage reached its own
+  margin of 11 ps in every mode, but sign-off reads +9.8 ps at worst, at a
+  scan path end, and 15 to 20 ends of each mode under 11 ps, on its own
+  extraction. The trace port timing and the repair after the final
+  extraction that block specification, section 19.9 plans for the stage
+  are not in the flow (run 043, section 4).
+- The trc skew of the deep-history part is 74.8 ps at SS, 5.2 ps under its
+  limit, against 56.6 ps in the base part, and its cause was not traced.
+- The deep-history trace band is 97.5% full after the hold stage, as in B2
+  of run 041, which left 40.8 µm² free, and no check holds it after
+  placement.
+- The free rows of the deep-history layout hold 128 padded ECO registers,
+  about half of the base part's 247, and no ECO was replayed on it.
+- Three of the six mutants that survive in the deep-history part's draw
+  (91, 93 and 103) are not analysed. The period sweep, the planted faults,
+  the mutant tests and the check of locals build the testbench for the base
+  part alone (verification plan, sections 11.5 and 11.6).
+- The design rule check of sign-off read 36 of the 176 windows of the
+  deep-history die with its default seed.
+- The deep-history layout was built with one placement seed and one thread
+  count.
+
+2 Release 4.0
 =============
 
 Release 4.0 is commit cb25afa, whose layout files are those of commit
@@ -178,7 +321,7 @@ The items below are open at release 4.0. Those of release 3.1 still hold.
 - The compact die was laid out with one placement seed and one thread
   count, and its power was split by group at 1.1 GHz only.
 
-2 Release 3.1
+3 Release 3.1
 =============
 
 Release 3.1 is commit 2c53da5. It is the release 3.0 layout with a changed
@@ -251,7 +394,7 @@ The items below stay open at release 3.1.
   not show whether those cycles were dropped. This is a property of the
   stream format (verification plan, section 5).
 
-3 Release 3.0
+4 Release 3.0
 =============
 
 Release 3.0 is commit eaaebbc. It is one new layout of the release 2.1
@@ -299,7 +442,7 @@ RELEASE=2.0`` and ``RELEASE=2.1`` rebuilt both earlier releases to their
 checksums from their commits in 4 min 43 s, and ``RELEASE=3.0`` release 3.0
 in 2 min 9 s (run 033).
 
-4 Release 2.1
+5 Release 2.1
 =============
 
 Release 2.1 is commit d4db252. It adds the Trigger pin seen flag of
@@ -365,7 +508,7 @@ empty build folder in a fresh clone of commit 6f70092, with an empty HOME,
 took 7 min 6 s while a ``make signoff`` ran on the same machine, and ended
 with 9 passed, 0 failed.
 
-5 Release 2.0
+6 Release 2.0
 =============
 
 Release 2.0 is commit 073b183, a new layout of the release 1.1 function
@@ -418,7 +561,7 @@ determinism check could not read the spare flops (fixed in 073b183).
 Later commits change only documents, run records, log excerpts and the
 commit that ``make release`` builds for release 2.0.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 is commit 5d1dd2d. It adds the Decimated and Paused flags of
@@ -473,7 +616,7 @@ the same commands in another folder. The GDS files of the two builds
 differ only in their 231 dated records. The final layout holds 986 SLVT
 cells of 48,034 (2.1%), read by ``make cell-mix`` on its DEF.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit e042423. ``make signoff THREADS=8`` from a clean
@@ -526,7 +669,7 @@ The final layout holds 986 SLVT cells of 48,022 (2.1%), read by ``make
 cell-mix`` on its DEF. After placement the share was 1.0% (446 of 44,473),
 and the 442 SLVT buffers of the clock tree make up most of the rise.
 
-8 Targets and Results of Releases 2.0 and 2.1
+9 Targets and Results of Releases 2.0 and 2.1
 =============================================
 
 The targets of the statement of work are compared below with the figures
@@ -732,8 +875,8 @@ because the kit gives those macros a typical view only (derated by 10% at
 every corner). The worst ends in the table are named in the run record of
 run 016.
 
-9 Workload Power of Releases 1.1 and 2.0
-========================================
+10 Workload Power of Releases 1.1 and 2.0
+=========================================
 
 Sign-off measures power at TT on the workload run of the testbench and
 adds the specification's 2 mW for each of the nine macros. ``make
@@ -762,7 +905,7 @@ flops' clock pins and in the tree below them, and the smaller hold repair
 mW (run 027): its flag's flop is one more clock sink and its spares switch
 only when the flag or a read changes.
 
-10 Open Items at Release 2.1
+11 Open Items at Release 2.1
 ============================
 
 The items below were open at release 2.1, and none of them failed a

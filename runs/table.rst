@@ -94,6 +94,8 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 041   place B2    +61.0 / 0    +105.6 / 0   +4754.2 / 0  +9550.3 / 0  \-     \-       \-     8,200.2   78.1
 041   grt B2      +64.7 / 0    \-           \-           \-           \-     0        \-     \-        79.7
 042   timing      +61.7 / 0    \-           \-           \-           \-     \-       \-     \-        \-
+043   signoff     +93.0 / 0    \-           \-           +468.8 / 0   +9.8   \-       0      8,459.0   79.6
+044   signoff     +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -255,3 +257,17 @@ Notes on the rows:
   func mode at SS with ideal clocks, the worst over all ends. The flow's
   placement report reads +61.0 ps at the same end. The ECO stage, hold at
   FF and sign-off of this layout had not run.
+* 043: the whole sign-off of the deep-history layout (B2 of run 041, built
+  by ``make gds PART=scafell_tce_h256`` at commit b8a4c93) with
+  ``--record`` at 1.1 GHz, SIGNOFF PASS with 28 checks passed. The row
+  gives sign-off's worst setup slack over all clocks in func and in shift
+  mode, its worst hold at FF (the same scan path end in every mode) and its
+  cell area and utilization. The 1.0 GHz grade, signed off in run 045 on a
+  rebuild with the same final DEF, gave +184.0 ps of setup slack and the
+  same hold. The ECO stage had ended at +11.1 ps of hold at FF in every
+  mode.
+* 044: the whole sign-off of the base part at 1.1 GHz with the release 5.0
+  RTL and testbench, on the release 4.0 layout, which the base part's
+  netlist rebuilds unchanged. SIGNOFF PASS with 28 checks passed, and every
+  layout and timing figure equal to run 040. Run 045 gave the same figures
+  and SIGNOFF PASS at 1.0 GHz.

@@ -35,7 +35,7 @@ signed off at both grades (runs 043 to 045).
 1 Release 5.0
 =============
 
-Release 5.0 is commit RELEASE50. It holds two parts with the same ports and
+Release 5.0 is commit 8f8a911. It holds two parts with the same ports and
 registers, which one chip library can hold side by side:
 
 - The base part ``scafell_tce`` keeps 128 samples of history per channel.

@@ -29,6 +29,21 @@ scafell_tce_1100,setup_slack_ns,0.101277
 scafell_tce_1100,synth_cells,41366
 scafell_tce_1100,timed_endpoints,75940
 scafell_tce_1100,wire_length_um,290729
+scafell_tce_h256,bench_axi_write_gbytes_per_s,23.76
+scafell_tce_h256,bench_encoded_bits_per_cycle,256
+scafell_tce_h256,cell_area_um2,8459.02
+scafell_tce_h256,core_area_um2,15850.3
+scafell_tce_h256,die_area_um2,16997.9
+scafell_tce_h256,excepted_endpoints,12220
+scafell_tce_h256,exceptions,33
+scafell_tce_h256,hold_slack_ns,0.009848
+scafell_tce_h256,max_delays_ns,17.75
+scafell_tce_h256,period_ns,1
+scafell_tce_h256,power_mw,58.3392
+scafell_tce_h256,setup_slack_ns,0.183991
+scafell_tce_h256,synth_cells,43648
+scafell_tce_h256,timed_endpoints,80146
+scafell_tce_h256,wire_length_um,320943
 scafell_tce_h256_1100,bench_axi_write_gbytes_per_s,26.156
 scafell_tce_h256_1100,bench_encoded_bits_per_cycle,256
 scafell_tce_h256_1100,cell_area_um2,8459.02

@@ -96,6 +96,8 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 042   timing      +61.7 / 0    \-           \-           \-           \-     \-       \-     \-        \-
 043   signoff     +93.0 / 0    \-           \-           +468.8 / 0   +9.8   \-       0      8,459.0   79.6
 044   signoff     +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
+045   signoff B   +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
+045   signoff H   +93.0 / 0    \-           \-           +468.8 / 0   +9.8   \-       0      8,459.0   79.6
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -271,3 +273,8 @@ Notes on the rows:
   netlist rebuilds unchanged. SIGNOFF PASS with 28 checks passed, and every
   layout and timing figure equal to run 040. Run 045 gave the same figures
   and SIGNOFF PASS at 1.0 GHz.
+* 045: ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` of a fresh clone
+  of the release 5.0 commit 8f8a911 with an empty HOME and build folder,
+  both parts side by side at 7 threads each. Row B is the base part and
+  row H the deep-history part, both at 1.1 GHz. It passed in 174 min 0 s
+  with SIGNOFF PASS at both grades of both parts and every own check.

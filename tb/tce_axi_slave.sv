@@ -115,6 +115,11 @@ module tce_axi_slave (
         state.w_hold       = 1'b1;
         state.hold_at_beat = -1;
       end
+      // A requested address stall starts once that many bursts have been taken
+      if (state.aw_hold_after >= 0 && state.burst_number >= state.aw_hold_after) begin
+        state.aw_hold       = 1'b1;
+        state.aw_hold_after = -1;
+      end
 
       aw_ready_next = !state.aw_hold && state.random.chance(state.aw_ready_percent) &&
                       (state.credit_rate == 0.0 || state.credit >= 16.0);

@@ -367,6 +367,7 @@ package tce_bench_pkg;
     int            owner_bursts;
     int            hold_at_beat;
     int            hold_owner;
+    int            aw_hold_after;
     bit [39:0]     window_base;
     longint        window_bytes;
     real           noc_period_ns;
@@ -402,6 +403,7 @@ package tce_bench_pkg;
       owner_bursts     = 0;
       hold_at_beat     = -1;
       hold_owner       = -1;
+      aw_hold_after    = -1;
       window_base      = '0;
       window_bytes     = 0;
       noc_period_ns    = 1.25;
@@ -509,6 +511,12 @@ package tce_bench_pkg;
     int              expect_decimated;
     int              expect_paused;
 
+    // A second page ring that a capture armed across a BUFFER_CONFIG write
+    // may take instead. Its first word shows which one it took.
+    bit [39:0]       other_base;
+    int              other_pages;
+    bit              took_other;
+
     // Words as they arrive
     tce_stream       stream;
     real             word_ns[$];
@@ -553,6 +561,9 @@ package tce_bench_pkg;
       expect_steady     = 1'b0;
       expect_decimated  = -1;
       expect_paused     = -1;
+      other_base        = '0;
+      other_pages       = 0;
+      took_other        = 1'b0;
     endfunction
 
     function string name();
@@ -567,7 +578,16 @@ package tce_bench_pkg;
     // Every beat must be the next word of the capture, at its page ring address
     function void add_word(bit [39:0] address, bit [255:0] data, real ns);
       longint index;
+      int     pages_taken;
       index = stream.words.size();
+      if (index == 0 && other_pages > 0 && address == other_base && address != base) begin
+        pages_taken = other_pages;
+        other_base  = base;
+        other_pages = pages;
+        base        = address;
+        pages       = pages_taken;
+        took_other  = 1'b1;
+      end
       if (address != word_address(index))
         arrival_errors.push_back($sformatf(
           "%s: word %0d written at %h, expected %h (block specification 5.3)",

@@ -16,6 +16,14 @@ package tce_test_pkg;
   localparam int        INDEX_READ_LEAD = 15;
   localparam int        INDEX_SWEEP     = 4;
 
+  // BUFFER_CONFIG written in CLEARING, and the port released from
+  // RELEASE_FIRST to RELEASE_LAST clk_noc periods from the ring edge that
+  // takes byte 10 of the write
+  localparam bit [39:0] BASE_D           = 40'h12_3460_0000;
+  localparam longint    CLEARING_STOP    = 1000;
+  localparam int        RELEASE_FIRST    = -22;
+  localparam int        RELEASE_LAST     = 8;
+
   // Aiming at clk_trc cycles
   localparam longint    AIM_GUARD_PS    = 2;
   localparam int        AIM_SEARCH      = 1000;
@@ -1676,6 +1684,138 @@ package tce_test_pkg;
         fail("the index reads do not straddle the entry write");
     endtask
 
+    // A capture of one segment leaves its last burst at the port with
+    // axi_awready low, so that the next arm waits in CLEARING. BUFFER_CONFIG
+    // is then written with another base and page count, and the port is
+    // released at an offset from the ring edge that takes byte 10 of the
+    // write. The capture may take the old ring or the new one, but its
+    // bursts and its index entries must both follow the ring it took.
+    task ring_change_in_clearing(longint offset_ps, output bit took_new);
+      tce_capture held;
+      tce_capture capture;
+      bit [63:0]  status;
+      realtime    give_up;
+      longint     ring_ps;
+      int         tags [4];
+      bit [87:0]  reply;
+      bit         lost;
+
+      // One segment, triggered by the pin held through the arm
+      config_base       = BASE_A;
+      config_pages      = 4;
+      config_pin        = 1'b1;
+      config_decimation = 1'b0;
+      config_stop       = 20;
+      held = new_capture("one segment, last address held");
+      held.history_expected = 0;
+      axi.owner         = held.number;
+      axi.owner_bursts  = 0;
+      axi.window_base   = BASE_A;
+      axi.window_bytes  = longint'(BASE_D - BASE_A) + 5 * 4096;
+      axi.aw_hold_after = axi.burst_number + 7;
+      trace.trigger_hold = 1'b1;
+      tags[0] = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_CAPTURE_CONFIG,
+                                     capture_config(1'b0, 1'b1, 20)));
+      tags[1] = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_BUFFER_CONFIG,
+                                     buffer_config(BASE_A, 4)));
+      tags[2] = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND, COMMAND_ARM));
+      accepted_arm[tags[2]] = 1'b1;
+      last_arm_tag = tags[2];
+      collect_ok(tags[0], "write of CAPTURE_CONFIG");
+      collect_ok(tags[1], "write of BUFFER_CONFIG");
+      while (!ring.access_trc.exists(tags[2]))
+        @(negedge vif.clk_trc);
+      held.armed_after = ring.access_trc[tags[2]];
+      collect_ok(tags[2], "arm");
+
+      // Seven bursts taken, the eighth address held
+      give_up = $realtime + 20000.0;
+      while ((!axi.aw_hold || held.stream.words.size() < 7 * 16) && $realtime < give_up) begin
+        @(negedge vif.clk_noc);
+        if (held.stream.words.size() > 0)
+          trace.trigger_hold = 1'b0;
+      end
+      trace.trigger_hold = 1'b0;
+      if (!axi.aw_hold || held.stream.words.size() != 7 * 16)
+        fail($sformatf("%s: %0d words arrived before the held address, 112 expected", held.name(),
+                       held.stream.words.size()));
+
+      // Arm behind it, read STATUS in CLEARING, then write the new ring and
+      // release the port at the offset from the access of that write. The
+      // pin is held from the arm on, which IDLE and CLEARING ignore, so the
+      // capture triggers in its first ARMED cycle.
+      trace.trigger_hold = 1'b1;
+      config_stop = CLEARING_STOP;
+      capture = new_capture($sformatf("BUFFER_CONFIG in CLEARING, port released at %0d ps", offset_ps));
+      capture.history_expected = 0;
+      capture.other_base  = BASE_D;
+      capture.other_pages = 5;
+      axi.next_owner      = capture.number;
+      axi.handover_bursts = SEGMENT_WORDS / 16;
+      tags[0] = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_CAPTURE_CONFIG,
+                                     capture_config(1'b0, 1'b1, CLEARING_STOP)));
+      tags[1] = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_COMMAND, COMMAND_ARM));
+      tags[2] = ring.post(make_frame(4'd0, OP_READ, 1'b0, 1'b0, REG_STATUS, '0));
+      tags[3] = ring.post(make_frame(4'd0, OP_WRITE, 1'b0, 1'b0, REG_BUFFER_CONFIG,
+                                     buffer_config(BASE_D, 5)));
+      // Byte 10 is taken ten ring edges after byte 0
+      while (!ring.start_edge.exists(tags[3]))
+        @(negedge vif.clk_ring);
+      ring_ps = vif.ring_rise_ps + (ring.start_edge[tags[3]] + 10 - ring.edge_count) * vif.ring_period_ps;
+      if (ring_ps + offset_ps <= now_ps())
+        fail($sformatf("release at %0d ps is due before the write was sent", offset_ps));
+      else
+        #(real'(ring_ps + offset_ps - now_ps()) / 1000.0);
+      axi.aw_hold = 1'b0;
+
+      capture.armed_after = ring.access_trc[tags[1]];
+      collect_ok(tags[0], "write of CAPTURE_CONFIG");
+      collect_ok(tags[1], "arm behind the held address");
+      collect(tags[2], reply, lost);
+      status = frame_data(reply);
+      if (lost || frame_error(reply) || state_of(status) != STATE_CLEARING || status[33:18] != 16'd1)
+        fail($sformatf("STATUS %h: an arm behind one segment with words still in the FIFO must wait in CLEARING",
+                       status));
+      collect_ok(tags[3], "write of BUFFER_CONFIG in CLEARING");
+      config_base  = BASE_D;
+      config_pages = 5;
+
+      // The held burst, then the capture on either ring
+      give_up = $realtime + 20000.0;
+      while (capture.stream.words.size() == 0 && $realtime < give_up)
+        @(negedge vif.clk_noc);
+      trace.trigger_hold = 1'b0;
+      held.check(1'b1);
+      foreach (held.errors[i])
+        fail(held.errors[i]);
+      if (held.stream.words.size() != SEGMENT_WORDS)
+        fail($sformatf("%s: %0d words arrived, one segment expected", held.name(), held.stream.words.size()));
+      finish_capture(capture);
+      if (capture.errors.size() == 0 && capture.segment_count() < 6)
+        fail($sformatf("%s: %0d segments, too few to wrap either ring", capture.name(),
+                       capture.segment_count()));
+      took_new = capture.took_other;
+      $display("  release at %0d ps from the access of the write: %s ring", offset_ps,
+               took_new ? "new" : "old");
+    endtask
+
+    task release_sweep();
+      bit took_new;
+      bit seen_old;
+      bit seen_new;
+      seen_old = 1'b0;
+      seen_new = 1'b0;
+      for (int step = RELEASE_FIRST; step <= RELEASE_LAST; step++) begin
+        ring_change_in_clearing(step * vif.noc_period_ps, took_new);
+        if (took_new)
+          seen_new = 1'b1;
+        else
+          seen_old = 1'b1;
+      end
+      if (!seen_old || !seen_new)
+        fail("the port releases do not straddle the BUFFER_CONFIG write");
+    endtask
+
     task run_page_ring();
       trace.traffic.literal_percent = 60;
       set_traffic_phase("mixed");
@@ -1684,6 +1824,7 @@ package tce_test_pkg;
       ring_capture("3 pages", 3, 7, 1'b1);
       ring_capture("5 pages", 5, 11, 1'b1);
       index_read_at_write();
+      release_sweep();
     endtask
 
     // ========================================================================

@@ -143,6 +143,7 @@ module scafell_tce #(
 
   wire [33:0]          capture_config;
   wire [7:0]           buffer_page_count_minus_one;
+  wire [7:0]           writer_page_count_minus_one;
   wire                 config_loaded;
   wire                 command_arm;
   wire                 command_trigger;
@@ -204,6 +205,7 @@ module scafell_tce #(
     .trc_trigger                 (trc_trigger),
     .capture_config              (capture_config),
     .buffer_page_count_minus_one (buffer_page_count_minus_one),
+    .writer_page_count_minus_one (writer_page_count_minus_one),
     .config_loaded               (config_loaded),
     .command_arm                 (command_arm),
     .command_trigger             (command_trigger),
@@ -563,6 +565,7 @@ module scafell_tce #(
     .noc_buffer_base          (noc_buffer_base),
     .noc_page_count_minus_one (noc_page_count_minus_one),
     .noc_config_loaded        (noc_config_loaded),
+    .page_count_minus_one     (writer_page_count_minus_one),
     .noc_status               (noc_status),
     .axi_awvalid              (axi_awvalid),
     .axi_awready              (axi_awready),

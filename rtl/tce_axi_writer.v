@@ -17,6 +17,7 @@ module tce_axi_writer (
   input  [27:0]  noc_buffer_base,
   input  [7:0]   noc_page_count_minus_one,
   input          noc_config_loaded,
+  output [7:0]   page_count_minus_one,
   output [63:0]  noc_status,
 
   output         axi_awvalid,
@@ -239,7 +240,8 @@ module tce_axi_writer (
   assign idle = ~awvalid_q & (pop_budget_q == 8'd0) & ~macro_full_q & ~data_full_q &
                 ~wvalid_q & ~spare_full_q;
 
-  assign writer_idle = idle;
+  assign writer_idle          = idle;
+  assign page_count_minus_one = page_limit_q;
 
   // ===========================================================================
   // Response channel

@@ -15,6 +15,7 @@ module tce_trace_in #(
 
   input  [33:0]  capture_config,
   input  [7:0]   buffer_page_count_minus_one,
+  input  [7:0]   writer_page_count_minus_one,
   input          config_loaded,
   input          command_arm,
   input          command_trigger,
@@ -287,16 +288,26 @@ module tce_trace_in #(
 
   always @(posedge clk) begin
     if (reset) begin
-      page_count_q        <= 8'd0;
       decimation_enable_q <= 1'b0;
       trigger_pin_enable  <= 1'b0;
       stop_limited        <= 1'b0;
     end else if (clear_latch) begin
-      page_count_q        <= buffer_page_count_minus_one;
       decimation_enable_q <= capture_config[32];
       trigger_pin_enable  <= capture_config[33];
       stop_limited        <= capture_config[31:0] != 32'd0;
     end
+  end
+
+  // Page count of the writer
+  // The page count is taken from the writer, not from this side's copy, so
+  // that the index entries and the bursts follow one page ring whenever a
+  // BUFFER_CONFIG write lands during the clear. The writer stops loading
+  // when the noc side ends its clear, at least two cycles before clear_finish.
+  always @(posedge clk) begin
+    if (reset)
+      page_count_q <= 8'd0;
+    else if (clear_finish)
+      page_count_q <= writer_page_count_minus_one;
   end
 
   // Counts the live cycles still to come after this one

@@ -47,6 +47,11 @@ from   = ["*u_trace_in.clear_request_q", "*u_spill_fifo.clearing_q",
           "*u_spill_fifo.served_q", "*u_spill_fifo.ready_q"]
 reason = "single-bit levels: the paired clear's request, clearing and served flags, and the noc side's ready flag"
 
+[[crossing]]
+scheme = "qualified"
+from   = ["*u_axi_writer.page_limit_q"]
+reason = "the writer's page count, loaded only while the noc side clears and held until its next clear; the trc side copies it only at clear_finish, after the clear's end has reached it through the served flag's synchronizer"
+
 # ============================================================================
 # Reset states
 # ============================================================================

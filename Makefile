@@ -82,9 +82,6 @@ GRT_INPUTS        := flow/pre_global_route.tcl
 ROUTE_INPUTS      := flow/pre_global_route.tcl
 ECO_INPUTS        := flow/eco.tcl flow/extract.tcl flow/write_mode_sdc.tcl tools/layout.mk
 
-# Hold slack in ps that the ECO keeps at FF on the extracted layout
-ECO_HOLD_MARGIN   ?= 5
-
 SYNTH_KEY         := $(call chain_of,$(call rule_of,synth) $(GRADE),$(SYNTH_INPUTS))
 FLOORPLAN_KEY     := $(call chain_of,$(SYNTH_KEY) $(LAYOUT_SETTINGS_KEY) $(call rule_of,floorplan) $(MACRO_ARRANGEMENT),$(FLOORPLAN_INPUTS))
 PLACE_KEY         := $(call chain_of,$(FLOORPLAN_KEY) $(call rule_of,place),$(PLACE_INPUTS))
@@ -92,7 +89,7 @@ CTS_KEY           := $(call chain_of,$(PLACE_KEY) $(call rule_of,cts),$(CTS_INPU
 HOLD_KEY          := $(call chain_of,$(CTS_KEY) $(call rule_of,hold),$(HOLD_INPUTS))
 GRT_KEY           := $(call chain_of,$(HOLD_KEY) $(call rule_of,grt),$(GRT_INPUTS))
 ROUTE_KEY         := $(call chain_of,$(HOLD_KEY) $(call rule_of,route),$(ROUTE_INPUTS))
-ECO_KEY           := $(call chain_of,$(ROUTE_KEY) $(call rule_of,eco) $(ECO_HOLD_MARGIN),$(ECO_INPUTS))
+ECO_KEY           := $(call chain_of,$(ROUTE_KEY) $(call rule_of,eco),$(ECO_INPUTS))
 GDS_KEY           := $(call chain_of,$(ECO_KEY) $(call rule_of,gds),)
 
 # ============================================================================

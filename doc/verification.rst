@@ -2046,6 +2046,18 @@ Segment start mid-history   stop_padding     Not run                            
                                                                                         group, at most five groups after the
                                                                                         segment start, and each page decodes
                                                                                         from its own entry
+BUFFER_CONFIG in CLEARING   page_ring        A capture of one segment holds its last    The same
+                                             address at the port, so the next arm
+                                             waits in CLEARING. BUFFER_CONFIG then
+                                             moves the buffer from 4 pages to 5 at
+                                             another base, and the port is released
+                                             at each clk_noc edge from 22 periods
+                                             before to 8 after the ring edge that
+                                             takes byte 10 of the write. The bursts
+                                             of each capture follow the old or the
+                                             new ring, each page decodes from its
+                                             entry of that ring, and both rings are
+                                             seen
 =========================== ================ ========================================== ==========================================
 
 11.4 Checks Seen to Fail

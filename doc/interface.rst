@@ -168,10 +168,12 @@ whose done bit is 0 and whose hop count is not 0 leaves with the hop count
 decremented by one. Any other frame leaves unchanged.
 
 A served frame fails when its address is not in the register map, when a
-register on another domain does not answer before byte 3 leaves, or when that
-domain is in reset. A write that fails on one domain may have changed the
-copy on another. A write to a read-only register is ignored and does not
-fail.
+register on another domain does not answer before the frame's header leaves,
+or when that domain is in reset. A write that fails on one domain may have
+changed the copy on another. Reads of CAPTURE_CONFIG, BUFFER_CONFIG and
+COMMAND and writes to read-only registers need no other domain, so they do
+not fail while trc or noc is in reset or busy. A write to a read-only
+register is ignored.
 
 2.3 Timing of an access
 -----------------------
@@ -193,22 +195,23 @@ is reset.
 
 Registers are 64 bits wide. Addresses not listed here fail. A read-write
 register reads back the ring's copy, which is the last value written since
-rst_ring_n.
+rst_ring_n. The registers are listed below with the domains that a write and
+a read must reach (section 2.2).
 
-======== ================== ===== ======= ===================================
-Address  Name               Kind  Domain  Reset value
-======== ================== ===== ======= ===================================
-0x0000   ID                 RO    ring    see 3.2
-0x0001   COMMAND            WO    trc     reads 0
-0x0002   CAPTURE_CONFIG     RW    trc     0
-0x0003   BUFFER_CONFIG      RW    trc,noc 0
-0x0004   TEST_CONTROL       RW    ring    0
-0x0005   RESET_STATUS       RW1C  ring    0
-0x0008   STATUS             RO    trc     0
-0x0009   TRIGGER_TIME       RO    trc     0
-0x000A   NOC_STATUS         RO    noc     0
-0x0100+k INDEX[k]           RO    trc     not reset (k = 0 to 255)
-======== ================== ===== ======= ===================================
+======== ================== ===== ======= ====== ============================
+Address  Name               Kind  Write   Read   Reset value
+======== ================== ===== ======= ====== ============================
+0x0000   ID                 RO    ring    ring   see 3.2
+0x0001   COMMAND            WO    trc     ring   reads 0
+0x0002   CAPTURE_CONFIG     RW    trc     ring   0
+0x0003   BUFFER_CONFIG      RW    trc,noc ring   0
+0x0004   TEST_CONTROL       RW    ring    ring   0
+0x0005   RESET_STATUS       RW1C  ring    ring   0, see 3.2
+0x0008   STATUS             RO    ring    trc    0
+0x0009   TRIGGER_TIME       RO    ring    trc    0
+0x000A   NOC_STATUS         RO    ring    noc    0
+0x0100+k INDEX[k]           RO    ring    trc    not reset (k = 0 to 255)
+======== ================== ===== ======= ====== ============================
 
 3.2 Fields
 ----------
@@ -234,15 +237,21 @@ CAPTURE_CONFIG   31:0    Stop count: live cycles after the trigger; 0 means
                          no limit
                  32      Decimation enable
                  33      Trigger pin enable
-BUFFER_CONFIG    39:12   Base address bits 39:12 (the base is page aligned)
+BUFFER_CONFIG    39:12   Base address bits 39:12 (the base is page
+                         aligned). The buffer must lie below 2\ :sup:`40`
                  47:40   Page count minus one (1 to 255 for 2 to 256 pages)
 TEST_CONTROL     0       OCC A issues two pulses (else one)
                  1       OCC B issues two pulses (else one)
-RESET_STATUS     0       rst_trc_n was seen since last cleared
-                 1       rst_noc_n was seen since last cleared
+RESET_STATUS     0       trc reset seen. Set in every clk_ring cycle in
+                         which the ring domain sees the trc domain in
+                         reset, so after power-up it reads 1 if the ring
+                         domain left reset before the trc domain
+                 1       noc reset seen. As bit 0, for the noc domain
 STATUS           2:0     State (block specification, section 6.1)
-                 3       Command ignored (sticky)
-                 4       Arm refused (sticky)
+                 3       Command ignored (sticky). Cleared only by
+                         rst_trc_n and by a COMMAND write with bit 3 set
+                         that is not ignored whole, not by an arm
+                 4       Arm refused (sticky), cleared as bit 3
                  5       Configuration loaded in trc (both copies)
                  6       Noc side ready
                  8:7     Keep ratio (0 for 1, 1 for 1/2, 2 for 1/4)
@@ -256,14 +265,23 @@ STATUS           2:0     State (block specification, section 6.1)
                          before 2.1)
                  37      Capture ring fill count, bit 8 (``scafell_tce_h256``;
                          reads 0 in ``scafell_tce``)
-TRIGGER_TIME     47:0    Timestamp of the first live sample
-NOC_STATUS       15:0    Write responses received (wraps)
+TRIGGER_TIME     47:0    Timestamp of the first live sample, kept until
+                         the next trigger
+NOC_STATUS       15:0    Write responses received since rst_noc_n (wraps)
                  31:16   Error responses received (saturates)
                  32      Error flag (sticky until rst_noc_n)
                  33      Clearing
                  34      BUFFER_CONFIG loaded in noc
 INDEX[k]         63:0    Index entry of page k (block specification, 5.2)
 ================ ======= ===================================================
+
+For each of the five sticky flags of STATUS (bits 3, 4 and 34 to 36), a set
+and a clear in the same clk_trc cycle leave the flag set, so a clear never
+hides an event. Outside TRIGGERED, bits 8:7 keep the last capture's ratio
+until the engine next enters ARMED, and bit 9 reads 0. Both follow the state
+one clk_trc cycle late, so a read that samples STATUS in the first ARMED
+cycle, or in the first cycle after TRIGGERED, can return their earlier
+values.
 
 A write to CAPTURE_CONFIG or BUFFER_CONFIG updates the ring's copy and loads
 the copies on the trc side (and the noc side for BUFFER_CONFIG). A capture
@@ -297,14 +315,13 @@ All three        Cleared by rst_trc_n, by a COMMAND write with bit 3 set that is
                  CLEARING)
 ================ ==============================================================
 
-A set and a clear in the same clk_trc cycle leave the flag set, so a clear
-never hides an event. Decimated and Paused cannot be set in the cycle of an
-accepted arm, so every capture starts with both clear. Trigger pin seen
-stays set after an arm if the port register holds 1 in the cycle of the
-arm, and a pin that is held high sets it again in every cycle after a
-clear. A flag is set from the clk_trc cycle after the event, so
-a STATUS read that samples STATUS in the cycle of the event returns the flag
-as it was before, and the next read returns 1. A decimated or paused capture
+A set wins over a clear in the same cycle (section 3.2). Decimated and Paused
+cannot be set in the cycle of an accepted arm, so every capture starts with
+both clear. Trigger pin seen stays set after an arm if the port register
+holds 1 in the cycle of the arm, and a pin that is held high sets it again in
+every cycle after a clear. A flag is set from the clk_trc cycle after the
+event, so a STATUS read that samples STATUS in the cycle of the event returns
+the flag as it was before, and the next read returns 1. A decimated or paused capture
 keeps both flags set through DRAIN and ENDING and in IDLE afterwards, until
 the next clear.
 
@@ -364,8 +381,8 @@ Arm while the FIFO still holds words of    CLEARING waits until the writer has
 the previous capture                       sent them
 Trigger pin and trigger command in the     One trigger
 same cycle
-Capture flag set and cleared in the same   The flag is set (section 3.3)
-clk_trc cycle
+Sticky flag of STATUS set and cleared in   The flag is set (section 3.2)
+the same clk_trc cycle
 Trigger pin high in the clk_trc cycle in   The read may return either value;
 which a STATUS read samples STATUS, which  the next STATUS read returns 1
 is not known from the ports to the cycle   (section 3.3)

@@ -229,8 +229,9 @@ history  Ahead of the first history group      The timestamp of the oldest
          (section 6.3)                         history cycle
 ratio    Ahead of the first group kept after   The timestamp of the group that
          a change of keep ratio or a pause     follows
-pause    When the engine stops keeping groups  The timestamp of the first cycle
-         to protect the FIFO                   that is not kept
+pause    When the engine stops keeping groups  The timestamp of the first
+         to protect the FIFO                   paused cycle, whatever the keep
+                                               ratio
 end      After the last group of a capture     The timestamp of the stop
 ======== ===================================== ===================================
 
@@ -492,9 +493,9 @@ Up to 15 words can still be on their way to the FIFO after a keep decision
 TRIGGERED, the engine pauses when the FIFO fill reaches 112 words, or, with
 decimation disabled, when the backlog is over 336 bits: it keeps no group and
 writes a pause record. It resumes when the fill is under 96 words and the
-backlog under 256 bits, and the first kept group carries a ratio record. This happens only
-while the AXI port is stalled, so the FIFO never overflows and the stream
-stays decodable.
+backlog under 256 bits, and the first kept group carries a ratio record.
+With decimation enabled, this happens only while the AXI port is stalled.
+The FIFO never overflows, and the stream stays decodable.
 
 6.6 End and padding
 -------------------

@@ -285,9 +285,11 @@ values.
 
 A write to CAPTURE_CONFIG or BUFFER_CONFIG updates the ring's copy and loads
 the copies on the trc side (and the noc side for BUFFER_CONFIG). A capture
-uses the values latched at its arm, so a write during a capture takes effect
-at the next arm. TEST_CONTROL is held in the ring domain, which is on
-``scan_clk`` in test mode, so its flops are loaded by the scan chains there.
+takes its values during CLEARING (block specification, section 6.3) and
+keeps them to its end, so a write from ARMED on takes effect at the next arm.
+Section 4 gives the outcome of a write during CLEARING. TEST_CONTROL is held
+in the ring domain, which is on ``scan_clk`` in test mode, so its flops are
+loaded by the scan chains there.
 
 3.3 Capture flags
 -----------------
@@ -354,9 +356,10 @@ History record count, bits 62:54    0 to 128, bit 62        0 to 256
                                     always 0
 =================================== ======================= =======================
 
-The fill count is ``STATUS[37] * 256 + STATUS[17:10]``. It is cleared at arm,
-counts the samples recorded while ARMED and stops at the history depth, so a
-full ring of the deep-history part reads 0 in bits 17:10 and 1 in bit 37.
+The fill count is ``STATUS[37] * 256 + STATUS[17:10]``. It is cleared in
+CLEARING (block specification, section 6.3), counts the samples recorded
+while ARMED and stops at the history depth, so a full ring of the
+deep-history part reads 0 in bits 17:10 and 1 in bit 37.
 The history section of a capture holds ``h = min(fill, depth)`` samples of
 each channel, oldest first, and its history record carries ``h`` in bits
 62:54 with the time ``TRIGGER_TIME - h`` (block specification, sections 3.4
@@ -375,8 +378,12 @@ Ring read of INDEX[k] in the cycle that    The read waits one clk_trc cycle and
 the packer writes an index entry           returns the table after the write
 Ring read of INDEX[k] for the page being   Returns the entry as it is; it may
 written in the current capture             belong to the previous lap or capture
-Write to CAPTURE_CONFIG or BUFFER_CONFIG   Accepted into the copies; the running
-while a capture runs                       capture keeps its latched values
+Write to CAPTURE_CONFIG or BUFFER_CONFIG   Accepted into the copies. The capture
+from ARMED to ENDING                       keeps the values that it took in
+                                           CLEARING
+Write to CAPTURE_CONFIG or BUFFER_CONFIG   Taken by this capture or by the
+during CLEARING                            next. The trc side and the writer
+                                           take the same value
 Arm while the FIFO still holds words of    CLEARING waits until the writer has
 the previous capture                       sent them
 Trigger pin and trigger command in the     One trigger

@@ -390,9 +390,8 @@ The engine moves through the states below. STATUS gives the state code.
 Code  State      Work
 ===== ========== =============================================================
 0     IDLE       Nothing recorded or encoded
-1     CLEARING   Waits for the FIFO to empty, latches the configuration,
-                 then clears the segment and page counts and the writer's
-                 address through the paired clear
+1     CLEARING   Waits for the FIFO to empty, takes the configuration and
+                 clears the fill counts and the writer (section 6.3)
 2     ARMED      Records every cycle's samples and valid bits in the capture
                  rings; nothing is encoded
 3     TRIGGERED  Encodes kept live cycles
@@ -425,22 +424,33 @@ ENDING       ignored                        ignored      ignored      n/a
 Arm is refused, and the arm-refused flag in STATUS set, while CAPTURE_CONFIG
 or BUFFER_CONFIG has not been loaded into the trc copies since rst_trc_n,
 while the noc side is not ready (in reset, its copy of BUFFER_CONFIG not
-loaded since rst_noc_n, or clearing), or when the page count is below 2. A
-command word with more than one of arm, trigger and stop set is ignored
-whole, its clear bit included. A trigger from the pin in the same cycle as a
-stop command in ARMED is overridden by the stop.
+loaded since rst_noc_n, or clearing), or when the page count in the trc copy
+of BUFFER_CONFIG is below 2. A command word with more than one of arm,
+trigger and stop set is ignored whole, its clear bit included. A trigger from
+the pin in the same cycle as a stop command in ARMED is overridden by the
+stop.
 
 6.3 Arm, trigger and stop
 -------------------------
 
-At arm, the engine enters CLEARING. It waits until the FIFO is empty, latches
-the trc copies of CAPTURE_CONFIG and BUFFER_CONFIG for the capture, and
-clears the segment count, the page count and the capture rings' fill counts.
-The noc side then latches its copy of BUFFER_CONFIG and clears its page and
-burst counts through the paired clear of section 7.4. The engine is ARMED
-when the clear completes. If the noc side stops being ready before then (a
-noc reset), the engine returns to IDLE. Configuration written later takes
-effect at the next arm.
+At arm, the engine enters CLEARING and waits until the FIFO is empty. The
+capture rings' fill counts keep their values until then. Once the FIFO is
+empty, the trc side latches its copy of CAPTURE_CONFIG for the capture,
+clears the fill counts and the rings' write pointers, and requests the paired
+clear of section 7.4. In every cycle of that clear after the writer has sent
+its last burst, the writer takes the base address and the page count from
+the noc copy of BUFFER_CONFIG, so the value that the copy holds in the last
+cycle of the clear is the one used. The writer keeps it until the next paired
+clear. The engine enters ARMED once the trc side sees the clear complete, and
+at that edge the trc side takes the writer's page count, so that its index
+entries and the writer's bursts follow one page ring. The segment count and
+the trc side's page position are cleared at the end of the first ARMED
+cycle. If the noc side stops being ready before ARMED (a noc reset), the
+engine returns to IDLE.
+
+A configuration write during CLEARING is therefore taken by this capture or
+by the next, and the trc side and the writer use the same page count.
+Configuration written from ARMED on takes effect at the next arm.
 
 While ARMED, every cycle's samples and valid bits are written to the capture
 rings, and the fill count increments up to 128 (256 in the deep-history part,
@@ -569,14 +579,16 @@ rst_trc_n aborts any capture and returns the engine to IDLE. The trc copies of
 the configuration become unloaded. Words still in the FIFO are discarded. The
 noc side finishes every burst whose address it has sent, then the FIFO
 pointers and the writer's page and burst counts are cleared through the
-paired clear. The ring records the reset in RESET_STATUS.
+paired clear. The fill and segment counts are cleared. The ring records the
+reset in RESET_STATUS.
 
 rst_noc_n sets the AXI outputs idle at once, discards the FIFO's words and
 clears the writer. The noc copy of BUFFER_CONFIG becomes unloaded. The trc
 side sees the noc side clearing, aborts any capture and returns to IDLE. The
-ring records the reset in RESET_STATUS. A burst cannot be cut short on AXI,
-so rst_noc_n must be asserted together with the interconnect's reset of this
-port.
+fill and segment counts keep their values until the next capture clears them
+(section 6.3). The ring records the reset in RESET_STATUS. A burst cannot be
+cut short on AXI, so rst_noc_n must be asserted together with the
+interconnect's reset of this port.
 
 rst_ring_n clears the ring node and the ring's registers. The copies held in
 trc and noc keep their values, and a capture in progress goes on.
@@ -603,10 +615,11 @@ the pointers are known after any reset of at least the minimum length. The noc s
 when the trc side requests one at arm, when it sees the trc side in reset, or
 after its own reset. It raises its clearing flag, stops issuing bursts,
 finishes the W beats of every burst already issued, sets its read pointer and
-its page and burst counts to 0, and latches its copy of BUFFER_CONFIG. The
-trc side, seeing the clearing flag and a read pointer of 0, sets its write
-pointer to 0. The noc side lowers the clearing flag once it sees a write
-pointer of 0. Each side ignores the other's pointer while the flag is raised.
+its page and burst counts to 0, and takes its copy of BUFFER_CONFIG
+(section 6.3). The trc side, seeing the clearing flag and a read pointer of
+0, sets its write pointer to 0. The noc side lowers the clearing flag once it
+sees a write pointer of 0. Each side ignores the other's pointer while the
+flag is raised.
 Because the flag is held until the noc side has finished its bursts, no new
 capture can be armed, or write into the FIFO, while an old burst is still
 being sent, however long the interconnect stalls it.
@@ -997,6 +1010,7 @@ noc to trc         FIFO read pointer, Gray          Two-stage synchronizer      
 trc to noc         FIFO words                       Written before the pointer moves none
 trc to noc         Clear request                    Two-stage synchronizer           1.00
 noc to trc         Clearing, clear served, ready    Two-stage synchronizer           1.00
+noc to trc         Page count of the writer         Data held, taken on clear served 1.00
 each to the others Reset state                      Two-stage synchronizer           1.00 (a)
 ring to trc, noc   Configuration, commands          Toggle handshake, data held      1.00 (a)
 trc, noc to ring   Status, index data, answers      Toggle handshake, data held      1.00 (a)
@@ -1017,8 +1031,12 @@ to 5.5 ns outside shift, because nothing samples ``scan_out`` until the next
 shift, where every register runs on ``scan_clk``. No scan chain ends on a
 synchronizer stage that feeds another stage.
 
-The FIFO macros have no timing arc from ``wclk`` to ``rdata_out``, so the
-words need no exception. A word is read only after its pointer has passed the
+The writer's page count changes only during a paired clear, and the trc side
+takes it as the engine enters ARMED, after clear served has passed its
+synchronizer. As with a toggle handshake, the value is then stable (section
+6.3). The FIFO
+macros have no timing arc from ``wclk`` to ``rdata_out``, so the words need
+no exception. A word is read only after its pointer has passed the
 synchronizer, at least two ``clk_noc`` cycles after the write.
 
 10.2 The bound
@@ -3050,10 +3068,11 @@ bit selects the bank, so bank 0 holds ring addresses 0 to 127 and bank 1
 holds 128 to 255, each at the address's lower seven bits.
 
 While ARMED, every sample is written at the write pointer, which is cleared
-at arm and counts modulo 256. Both banks see the write address and data, and
-only the selected bank's write enable, and with it its write clock gate,
-opens. The fill count is 9 bits. It is cleared at arm, counts every write
-and saturates at 256, after which each write replaces the oldest sample.
+with the fill count (section 6.3) and counts modulo 256. Both banks see the
+write address and data, and only the selected bank's write enable, and with
+it its write clock gate, opens. The fill count is 9 bits. It counts every
+write and saturates at 256, after which each write replaces the oldest
+sample.
 
 At stop the read pointer is set to the write pointer minus the fill, modulo
 256, and the ring is read ``h = min(fill, 256)`` times, oldest first, with the
@@ -3173,9 +3192,9 @@ rst_trc_n during the read-out           The capture aborts and the engine return
 rst_noc_n during the read-out           The AXI outputs go idle at once, the FIFO's
                                         words are discarded and the writer is cleared.
                                         The trc side sees the noc side clearing, aborts
-                                        the capture and returns to IDLE (section 7.2).
-                                        The fill count keeps its value until the next
-                                        arm clears it, and RESET_STATUS bit 1 is set
+                                        the capture and returns to IDLE. The fill and
+                                        segment counts keep their values (section 7.2),
+                                        and RESET_STATUS bit 1 is set
 COMMAND with the clear bit alone        The sticky flags of STATUS are cleared, and the
                                         read-out goes on unchanged. Decimated and Paused
                                         then no longer show the losses of the live

@@ -162,11 +162,13 @@ A capture is set up and read as follows.
 
 1. Write BUFFER_CONFIG with the page-aligned base and the page count, and
    CAPTURE_CONFIG with the stop count and the enables.
-2. Write COMMAND with the arm bit, and poll STATUS until the state is
-   ARMED. The engine clears its page count at every arm.
+2. Read NOC_STATUS and keep its count of write responses (bits 15:0) as
+   N0. Write COMMAND with the arm bit, and poll STATUS until the state is
+   ARMED. Every capture starts at page 0.
 3. Trigger by the pin or by COMMAND. Stop by COMMAND or by the stop count.
-4. Poll STATUS until the state is IDLE, then read NOC_STATUS until the count
-   of write responses covers the last segment (S times 8 bursts).
+4. Poll STATUS until the state is IDLE and read the segment count S. Then
+   poll NOC_STATUS until its count of write responses equals N0 + 8 S,
+   modulo 65,536, since every segment is written as 8 bursts.
 5. Read INDEX[k] for the pages 0 to min(S, P) - 1 and decode each page from
    its own entry.
 

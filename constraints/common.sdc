@@ -132,8 +132,8 @@ set_output_delay {*}$outside -min 0    $ring_outputs
 # The tester drives and samples the scan pins with the ring's 100 MHz
 # budgets: 4.0 ns outside on inputs and 4.5 ns on outputs leave 5.7 ns and
 # 5.2 ns inside after the 300 ps uncertainty. Outside shift the scan inputs
-# are held by case analysis in the mode files.
-set scan_inputs  [get_ports {scan_in[*]}]
+# and scan_en are held by case analysis in the mode files.
+set scan_inputs  [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set outside [at_mean_arrival scan_clk]

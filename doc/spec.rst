@@ -769,8 +769,33 @@ domain, and no chain ends on a synchronizer's first stage.
 through a tree of buffers and inverters that the layout flow's repair
 builds. In run 016 the tree reached 11,988 scan flops and 48 clock gates
 through 3 to 11 levels, with a fanout of at most 45. In release 2.0 it
-reaches the 75 clock gates of section 8.5 as well. It is timed in shift
-mode against ``scan_clk`` (section 12.4).
+reaches the 75 clock gates of section 8.5 as well.
+
+``scan_en`` is timed in shift mode only, from the budget of section 12.4,
+at the ends listed below. In func and capture modes it is held low by case
+analysis and is not timed.
+
+=================================================== ===== ======================================
+End                                                 Count Check
+=================================================== ===== ======================================
+SE of each scan flop                                all   Setup and hold against ``scan_clk``
+SE of each functional clock gate (section 8.5)      75    Setup and hold against ``scan_clk``
+Enable of each OCC's ``scan_clk`` gate              2     Setup and hold against ``scan_clk``
+Enable of the gate in ``tce_ring_scan_clock``       1     Setup and hold against ``scan_clk``
+D of OCC A's trigger flop                           1     Setup and hold against ``scan_clk``
+Enable of each OCC's fast gate                      2     At most one ``scan_clk`` period less
+                                                          one period of the fast clock, no hold
+=================================================== ===== ======================================
+
+The setup check at the next ``scan_clk`` edge covers both edges of the
+capture window: the fall after the last shift edge must reach the
+``scan_clk`` gates before E0, and the rise at E2 must reach every end
+before E3. The fast gate's enable changes with ``scan_en`` only when a pulse
+train outlives its window, and the gate must then be shut before the last
+fast edge ahead of E3. Because ``scan_en`` is asynchronous to the fast
+clocks, that end has a bound and no hold check. In shift the fast gate's
+output is held low, as ``scan_en`` high makes it, so that the fast clocks
+do not reach the trees.
 
 8.5 Clock gates and clock-path cells
 ------------------------------------
@@ -1356,8 +1381,7 @@ scan_in, scan_en                scan_clk 4.0, 0                     5.4
 scan_out                        scan_clk               4.5, 0       4.9
 =============================== ======== ============= ============ ==========
 
-``scan_en`` is timed in shift mode, where its fanout tree has about 5.4 ns,
-and is held low by case analysis in func and capture modes.
+The ends at which ``scan_en`` is timed are listed in section 8.4.
 
 All inputs, the clocks included, are driven by a ``BUFx4_ASAP7_75t_L``,
 which stands for a neighbouring block's output buffer. Each output carries

@@ -29,7 +29,7 @@ uncertainty_ns = [0.008, 0.300]
 # scan_clk: the tester's 100 MHz budgets, as the ring's.
 
 [[timing.port]]
-name      = ["scan_in*"]
+name      = ["scan_in*", "scan_en"]
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 

@@ -53,9 +53,10 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # Shift mode
 # ============================================================================
 
-# Func mode holds the scan inputs low, so the paths from scan_in to the
-# chain heads were never padded there and missed hold in shift by up to
-# 56 ps at sign-off. Hold is repaired once more in shift mode, which is made
+# Func mode holds the scan inputs and scan_en low, so the paths from scan_in
+# to the chain heads were never padded there and missed hold in shift by up
+# to 56 ps at sign-off. The scan_en tree is timed in shift alone as well.
+# Hold is repaired once more in shift mode, which is made
 # current and given its wires before its constraints are read, because the
 # port budgets find their reference registers in the current mode. Read
 # ahead of the wires, the budgets came out up to 10 ps easier at the ports

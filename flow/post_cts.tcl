@@ -246,17 +246,15 @@ repair_timing_helper
 # Scan enable tree
 # ============================================================================
 
-# scan_en is held by case analysis in every mode, so no repair looked at its
-# tree, and one branch left 27 SE pins at 342 ps against the 320 ps limit at
-# SS once routed. The port is freed for one repair of slew and load at SS,
+# scan_en is free only in shift, so the repair above, in func, passes its
+# tree by. One branch left 27 SE pins at 342 ps against the 320 ps limit at
+# SS once routed. The tree gets one repair of slew and load in shift at SS,
 # with a margin for the routed wires.
 set_mode shift_slow
 define_scene shift_slow -mode shift_slow -liberty $::env(LIB_FILES)
 read_sdc -mode shift_slow $::env(PROJECT_ROOT)/constraints/shift.sdc
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 1 [get_ports scan_en]
 
 # The stage writes the constraints of the current mode for the later stages.
 set_mode func

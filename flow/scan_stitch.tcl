@@ -157,3 +157,16 @@ close $chain_file
 # usual repair leaves its thousands of loads on one net. The router's own
 # hook builds the tree.
 source $::env(SCAN_ENABLE_TREE_TCL)
+
+# scan_en switches in shift, so its port gets a buffer at the pin, as the
+# scan_in and scan_out ports do. The tree's first stage moves behind it. Left
+# on the port, an SE pin there missed hold in shift by 29 ps at FF.
+set scan_en    [$block findBTerm scan_en]
+set tree_root  [odb::dbNet_create $block scan_en_tree]
+set tree_loads [[$scan_en getNet] getITerms]
+foreach iterm $tree_loads {
+    $iterm disconnect
+    $iterm connect $tree_root
+}
+port_buffer $block $scan_en $tree_root input
+utl::info FLW 923 "scan_en port buffer drives [llength $tree_loads] loads"

@@ -494,9 +494,14 @@ check spare_cells {
 }
 
 check scan_enable_tree {
-    set net [[$block findBTerm scan_en] getNet]
-    set loads [llength [$net getITerms]]
-    result scan_enable_tree [expr {$loads <= 64}] "$loads loads on the scan_en port net, at most 64"
+    set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+    set buffer [[lindex $port_loads 0] getInst]
+    if {[llength $port_loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        result scan_enable_tree 0 "[llength $port_loads] loads on the scan_en port net, not one port buffer"
+    } else {
+        set loads [expr {[llength [[[$buffer findITerm Y] getNet] getITerms]] - 1}]
+        result scan_enable_tree [expr {$loads <= 64}] "$loads loads behind the scan_en port buffer, at most 64"
+    }
 }
 
 # ============================================================================

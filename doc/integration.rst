@@ -493,6 +493,10 @@ Note the following about the views.
   ``u_encoder_0.g_entry[10].entry[58]`` at SS and from
   ``u_encoder_3.g_entry[8].entry[35]`` at FF. Every clock is propagated,
   and the inputs are driven by ``BUFx4_ASAP7_75t_L`` without a library name.
+- The shift files time ``scan_en`` from its budget at the SE pins and gate
+  enables listed in the block specification, section 8.4, with the output
+  of each OCC's fast gate held low. The func and capture files hold
+  ``scan_en`` low, so the die times its tree in shift alone.
 - The timing views hold func mode with ``scan_mode`` and ``scan_en`` low.
   They carry no driving cell, because the model would count the driver into
   every arc and the die adds its own. The model leaves out exceptions with

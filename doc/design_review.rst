@@ -145,8 +145,9 @@ The findings are listed below.
        drained 88 stale or never-written entries (X in RTL, random in the
        netlist).
      - Serious
-     - A fill count cleared at arm saturates at 128. The drain reads
-       min(fill, 128) cycles, and the history record carries the count.
+     - A fill count, cleared as each capture starts (block specification,
+       section 6.3), saturates at 128. The drain reads min(fill, 128)
+       cycles, and the history record carries the count.
      - "capture_history": triggers 0, 1, 40, 127 and 128 cycles after arm,
        after a re-arm and after rst_trc_n.
    * - DR-5

@@ -53,6 +53,17 @@ deep-history part, the placements and global routes of the arrangement
 trials of run 041, and a copy of the testbench with the deep-history part as
 its design.
 
+DR-58 to DR-60 come from a review of two changes of run 046, the page
+count that the trc side takes from the writer (block specification,
+sections 6.3, 7.4 and 10.1, and interface specification, sections 3.2 and
+4) and the timing of ``scan_en`` in shift mode (block specification,
+sections 8.2 to 8.4 and 12.4, with the constraints). It worked writes that
+land at each moment from the arm to ARMED, resets of each domain during
+CLEARING, back-to-back arms and both parts through the RTL and a copy of
+the testbench, and timed the ``scan_en`` ends of a routed layout of the
+base part in shift mode at SS and FF at both grades. It found the page
+ring of every case one ring on both sides, and every ``scan_en`` end timed.
+
 The function cases below held. Fills of 0, 1, 128, 129, 255, 256 and 1000
 samples give history counts of 0, 1, 128, 129, 255, 256 and 256, read from
 ring address 0 wherever a sample is read, except at 1000, which starts at
@@ -792,3 +803,34 @@ The findings are listed below.
      - Final congestion report of the global route of each trial of run
        041 and ``scripts/route_demand.py`` on it, in the trial table of
        section 19.5.
+   * - DR-58
+     - Arm is refused below two pages, but the check reads the trc copy at
+       the arm alone. A BUFFER_CONFIG write of one page (bits 47:40 = 0)
+       that lands while CLEARING waits is taken by the writer and then by
+       the trc side, so the capture runs on a one-page ring. A copy of the
+       page_ring case with one page, released 10 ns after the write, gave
+       seven segments, every burst to page 0 and the arm-refused flag low,
+       in both parts. The testbench's model accepts one page, so no run
+       fails on it.
+     - Moderate
+     - None in the RTL of run 046. The interface specification, section
+       4, gives the outcome. A ring node that fails a write of one page,
+       or a second check at ``clear_finish``, would close it. Listed open.
+     - None. Listed in the README's open items.
+   * - DR-59
+     - After a BUFFER_CONFIG write during CLEARING, no register shows
+       which value the capture took, so software cannot tell P, and with it
+       which index entries are valid (block specification, section 5.2).
+     - Minor
+     - The interface specification, section 3.2, tells software that must
+       know its page ring to write BUFFER_CONFIG only in IDLE.
+     - None needed beyond the document.
+   * - DR-60
+     - Block specification, section 8.1, said that shift mode declares
+       ``scan_clk`` alone, while the constraints declare all four clocks in
+       every mode, and the bound on the fast gates' enables in shift is
+       timed against ``clk_trc`` and ``clk_noc``.
+     - Minor
+     - Section 8.1 says that every mode declares all four clocks and what
+       the fast clocks reach in shift.
+     - Sign-off's clocks and sdc checks of run 047.

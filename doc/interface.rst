@@ -287,7 +287,9 @@ A write to CAPTURE_CONFIG or BUFFER_CONFIG updates the ring's copy and loads
 the copies on the trc side (and the noc side for BUFFER_CONFIG). A capture
 takes its values during CLEARING (block specification, section 6.3) and
 keeps them to its end, so a write from ARMED on takes effect at the next arm.
-Section 4 gives the outcome of a write during CLEARING. TEST_CONTROL is held
+Section 4 gives the outcome of a write during CLEARING. No register shows
+which value a capture took, so software that must know the capture's page
+ring writes BUFFER_CONFIG only in IDLE. TEST_CONTROL is held
 in the ring domain, which is on ``scan_clk`` in test mode, so its flops are
 loaded by the scan chains there.
 
@@ -384,6 +386,10 @@ from ARMED to ENDING                       keeps the values that it took in
 Write to CAPTURE_CONFIG or BUFFER_CONFIG   Taken by this capture or by the
 during CLEARING                            next. The trc side and the writer
                                            take the same value
+Write to BUFFER_CONFIG with one page       May be taken by this capture, which
+(bits 47:40 = 0) during CLEARING           then writes every segment to page 0
+                                           and describes it in INDEX[0]; the
+                                           arm check is not made again
 Arm while the FIFO still holds words of    CLEARING waits until the writer has
 the previous capture                       sent them
 Trigger pin and trigger command in the     One trigger

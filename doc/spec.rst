@@ -646,11 +646,12 @@ capture 1         0       1 or 2 pulses of clk_trc   1 or 2 pulses of clk_noc,  
                                                      after OCC A
 ======= ========= ======= ========================== ============================= =================
 
-The constraints declare ``clk_trc``, ``clk_noc`` and ``clk_ring`` in func
-mode, ``scan_clk`` in shift mode and all four in capture mode. In capture,
-``clk_ring`` reaches no register, since the ring tree runs on ``scan_clk``,
-but the specification's limits name it in that mode. ``scan_mode`` is held by
-case analysis in each mode.
+The constraints declare all four clocks in every mode. In shift,
+``clk_trc`` and ``clk_noc`` reach only the OCCs' own registers and the
+clock pins of the fast gates, whose outputs are held low (section 8.4). In
+capture, ``clk_ring`` reaches no register, since the ring tree runs on
+``scan_clk``, but the specification's limits name it in that mode.
+``scan_mode`` is held by case analysis in each mode.
 
 8.2 On-chip clock controllers
 -----------------------------
@@ -1056,10 +1057,11 @@ to 5.5 ns outside shift, because nothing samples ``scan_out`` until the next
 shift, where every register runs on ``scan_clk``. No scan chain ends on a
 synchronizer stage that feeds another stage.
 
-The writer's page count changes only during a paired clear, and the trc side
-takes it as the engine enters ARMED, after clear served has passed its
-synchronizer. As with a toggle handshake, the value is then stable (section
-6.3). The FIFO
+The writer's page count changes only during a paired clear or a noc reset.
+The trc side takes it as the engine enters ARMED, after clear served has
+passed its synchronizer, so it is then stable as with a toggle handshake
+(section 6.3). A noc reset at that moment also takes the noc side's ready
+flag away, and the capture is aborted whatever value was taken. The FIFO
 macros have no timing arc from ``wclk`` to ``rdata_out``, so the words need
 no exception. A word is read only after its pointer has passed the
 synchronizer, at least two ``clk_noc`` cycles after the write.

@@ -95,3 +95,12 @@ from   = ["*u_reg_ring.test_control_q"]
 to     = ["*u_occ_*.pulses_left"]
 modes  = ["capture"]
 reason = "TEST_CONTROL is loaded by the ring chain in shift and holds still through capture, so each OCC reads its pulse count without a synchronizer"
+
+# scan_en is free in shift mode, so that its tree is timed, and the path
+# from TEST_CONTROL to the pulse count is no longer cut there by constants.
+[[crossing]]
+scheme = "other"
+from   = ["*u_reg_ring.test_control_q"]
+to     = ["*u_occ_*.pulses_left"]
+modes  = ["shift"]
+reason = "in shift scan_en is high, which holds each OCC's capture request at 0, so train_clear keeps the pulse count at 0 and the count is never loaded while TEST_CONTROL shifts"

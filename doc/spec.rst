@@ -781,8 +781,8 @@ off the chains. Synchronizer flops are on the chains of their receiving
 domain, and no chain ends on a synchronizer's first stage.
 
 ``scan_en`` drives the SE pins of every scan flop and of the clock gates
-through a tree of buffers and inverters that the layout flow's repair
-builds. In run 016 the tree reached 11,988 scan flops and 48 clock gates
+through a buffer at its pin and a tree of buffers and inverters behind it
+that the layout flow's repair builds. In run 016 the tree reached 11,988 scan flops and 48 clock gates
 through 3 to 11 levels, with a fanout of at most 45. In release 2.0 it
 reaches the 75 clock gates of section 8.5 as well.
 

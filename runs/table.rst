@@ -98,6 +98,10 @@ Run   Stage       clk_trc      clk_noc      clk_ring     scan_clk     Hold   Ove
 044   signoff     +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
 045   signoff B   +101.3 / 0   \-           \-           +262.7 / 0   +8.7   \-       0      7,961.7   81.1
 045   signoff H   +93.0 / 0    \-           \-           +468.8 / 0   +9.8   \-       0      8,459.0   79.6
+046   slack B     +84.2 / 0    \-           \-           \-           +9.0   \-       \-     \-        \-
+046   slack H     +132.9 / 0   \-           \-           \-           +9.4   \-       \-     \-        \-
+047   signoff B   +93.2 / 0    \-           \-           +323.2 / 0   +10.4  \-       0      8,007.7   81.4
+047   signoff H   +133.6 / 0   \-           \-           +279.0 / 0   +9.8   \-       0      8,485.9   79.7
 ===== =========== ============ ============ ============ ============ ====== ======== ====== ========= ======
 
 Notes on the rows:
@@ -278,3 +282,15 @@ Notes on the rows:
   both parts side by side at 7 threads each. Row B is the base part and
   row H the deep-history part, both at 1.1 GHz. It passed in 174 min 0 s
   with SIGNOFF PASS at both grades of both parts and every own check.
+* 046: the layouts of commit 48cf31c, which takes the trc side's page
+  count from the writer, timed by ``signoff run --only slack,electrical``
+  at 1.1 GHz. Row B is the base part, built at 6 threads, and row H the
+  deep-history part, built at 4. The row gives sign-off's worst setup
+  slack over all clocks and its worst hold at FF. The layouts that also
+  time ``scan_en`` are those of run 047.
+* 047: ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` of a fresh clone
+  of commit 37f4cca with an empty HOME and build folder, both parts side by
+  side at 7 threads each, on the new layouts of both parts. Row B is the
+  base part and row H the deep-history part, both at 1.1 GHz, with
+  sign-off's utilization. It passed in 159 min 28 s with SIGNOFF PASS at both
+  grades of both parts and every own check.

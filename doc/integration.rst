@@ -26,6 +26,13 @@ Section 15 lists what changes for the die against release 3.1, and section
 16 gives the deep-history part, how it differs from the base part for the
 die and for software, and what is the same.
 
+After release 5.0 both parts were laid out again in the same dies, with
+the same pin order and macro arrangement, because a capture now takes one
+value of BUFFER_CONFIG on both sides and ``scan_en`` is timed in shift mode
+(runs 046 and 047). The figures of those layouts are given in the README
+and in the record of run 047. The sections below keep the figures of the
+released layouts.
+
 1 Block
 =======
 

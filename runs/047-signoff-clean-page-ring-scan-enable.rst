@@ -137,6 +137,13 @@ pictures``.
    :width: 480
    :alt: Routed layout of the deep-history part
 
+After the run, ``make views PART=scafell_tce THREADS=4`` and the same for
+``scafell_tce_h256``, side by side in the same clone, wrote the hand-off
+views of both layouts and read them back (``views_readback: PASS`` for
+each). The shift-mode SDC files carry the ``scan_en`` budget and the two
+fast-gate bounds. The SS timing views give areas of 10,897.2 µm² and
+12,476.2 µm², against 10,851.2 µm² and 12,449.3 µm² in release 5.0.
+
 Not run here: the period sweep, the mutant tests and the testbench loop
 check. ``make bench-faults`` ran on main at commit 363662f, with the RTL of
 this run, on the base part at both grades and caught 4 of 4 faults.
